@@ -1,0 +1,188 @@
+Lyssa-LPD interface
+===================
+
+Lyssa-LPD has three clock domains and four interfaces: the pixel stream in,
+the result stream out, an AXI4-Lite slave for settings, status and the tree
+store, and the test pins. This page gives what is seen at each port and in
+each register, and is written so that the block can be verified from it. The
+processing itself is in the design plan (``doc/plan.rst``).
+
+Ports
+-----
+
+==================  ===  =====  =========  ====================================================
+Port                Dir  Width  Clock      Function
+==================  ===  =====  =========  ====================================================
+pix_clk             in   1                 Pixel clock, 80 MHz, asynchronous to the others
+pix_rst_n           in   1      async      Pixel domain reset, active low
+pix_tdata           in   32     pix_clk    Luma [11:0], Cb [21:12], Cr [31:22]
+pix_tvalid          in   1      pix_clk    A pixel is present
+pix_tuser           in   1      pix_clk    First pixel of a frame
+pix_tlast           in   1      pix_clk    Last pixel of a line
+core_clk            in   1                 Core clock, 120 MHz
+core_rst_n          in   1      async      Core domain reset, active low
+axi_clk             in   1                 AXI4-Lite clock, core_clk divided by two, rising edges aligned
+axi_rst_n           in   1      async      AXI4-Lite domain reset, active low
+res_tdata           out  64     core_clk   Result record
+res_tvalid          out  1      core_clk   Record present
+res_tready          in   1      core_clk   Receiver takes the record
+res_tlast           out  1      core_clk   Last record of a frame
+axil_awaddr         in   16     axi_clk    Write address (byte address, bits 1:0 ignored)
+axil_awvalid        in   1      axi_clk
+axil_awready        out  1      axi_clk
+axil_wdata          in   32     axi_clk
+axil_wstrb          in   4      axi_clk    Byte strobes, used by the tree store only
+axil_wvalid         in   1      axi_clk
+axil_wready         out  1      axi_clk
+axil_bresp          out  2      axi_clk    00 OKAY, 10 SLVERR, 11 DECERR
+axil_bvalid         out  1      axi_clk
+axil_bready         in   1      axi_clk
+axil_araddr         in   16     axi_clk    Read address
+axil_arvalid        in   1      axi_clk
+axil_arready        out  1      axi_clk
+axil_rdata          out  32     axi_clk
+axil_rresp          out  2      axi_clk
+axil_rvalid         out  1      axi_clk
+axil_rready         in   1      axi_clk
+test_mode           in   1      static     Scan test; bypasses the reset synchronizers
+scan_en             in   1      static     Scan shift enable
+scan_in             in   8      core_clk   Scan chain inputs
+scan_out            out  8      core_clk   Scan chain outputs, low in functional mode
+mbist_en            in   1      async      Runs memory BIST while high
+mbist_done          out  1      core_clk   BIST finished
+mbist_fail          out  1      core_clk   BIST found a fault, valid with mbist_done
+==================  ===  =====  =========  ====================================================
+
+Pixel stream
+------------
+
+The ISP sends one pixel in each pix_clk cycle in which pix_tvalid is high and
+never waits. There is no pix_tready. Pixels before the first pix_tuser after a
+reset are ignored. A frame is accepted only when detection is enabled and a
+TS bank is free at its first pixel (see the design plan). A frame whose
+pix_tuser arrives within 16 pix_clk cycles after pix_rst_n rises, or within 16
+core_clk cycles after core_rst_n rises, may be ignored whole. From then on the
+first pix_tuser starts a frame.
+
+Result stream
+-------------
+
+The result output is an AXI4-Stream master. A record is transferred on a
+core_clk edge where res_tvalid and res_tready are both high. While
+res_tready is low, res_tvalid and res_tdata hold. Records of one frame form
+one packet that ends with res_tlast. A frame without accepted pairs sends no
+packet. Packets leave in frame order and never interleave.
+
+=========  =======  ==========================================
+Bits       Field    Meaning
+=========  =======  ==========================================
+63:48      frame    Frame number F modulo 65,536
+47:41      i        Index of the pair's first record
+40:34      k        Index of the pair's second record (i < k)
+33:27      track_i  Track of record i
+26:20      track_k  Track of record k
+19:0       score    Score, 20-bit signed
+=========  =======  ==========================================
+
+While res_tready stays low the lanes stop taking new pairs once the result
+queue is full, so a long stall can hold a frame's tail past the start of the
+next frames, and a frame that finds its bank busy is discarded and counted.
+
+AXI4-Lite
+---------
+
+The write address and write data channels are each ready whenever the slave
+is idle, so a channel is taken on the first edge where its valid is high. A
+write is performed once both its address and its data have been taken, and
+axil_bvalid then holds until axil_bready. A master that presents both channels
+together sees both taken on the same edge. The read address channel is ready
+whenever no read response is waiting, and axil_rvalid then holds until
+axil_rready. Only one write and one read are outstanding at
+a time. The write and read channels are independent. When a write and a read
+of one address are taken on the same axi_clk edge, the read returns the value
+from before the write. While axi_rst_n's synchronized reset is asserted, the
+ready and valid outputs are low and nothing is taken. The first access can be
+presented in the first cycle after axi_rst_n rises, and it is taken once the
+synchronized reset has released, at most three axi_clk edges later.
+
+The core domain's reset reaches the AXI4-Lite side through the core's reset
+synchronizer. An access to a core register or the tree store that is taken on
+one of the first two axi_clk rising edges after core_rst_n rises returns
+SLVERR. From the fifth such edge on, the core is out of reset. In between,
+either answer is correct.
+
+Register map
+~~~~~~~~~~~~
+
+Registers are 32 bits at word addresses. Unused bits read as zero and ignore
+writes. Writes ignore axil_wstrb except in the tree store. Core registers
+return SLVERR, and data zero, while the core domain is in reset, and so do
+writes to them. Addresses in no row return DECERR.
+
+=======  ===============  ======  ====  ==============================================================
+Address  Name             Access  Core  Fields (bits, reset value)
+=======  ===============  ======  ====  ==============================================================
+0x000    ID               RO            0x4C504431
+0x004    CTRL             RW            ENABLE [0] 0; TREES_VALID [1] 0 (core: cleared by core reset
+                                        and BIST, kept through an AXI reset); CLEAR_COUNTERS [8] write 1
+                                        clears the seven 16-bit counters, reads 0
+0x008    STATUS           RO      yes   LANES_IDLE [0]; FRAME_ACTIVE [1]; TAIL_ACTIVE [2]; BIST_HOLD [3];
+                                        LANES [11:8]
+0x010    FRAME_SIZE       RW            WIDTH [10:0] 1920; HEIGHT [26:16] 1280
+0x014    LEVEL01          RW            L0 [11:0] 0x800; L1 [27:16] 0xA00
+0x018    LEVEL23          RW            L2 [11:0] 0xC00; L3 [27:16] 0xE00
+0x01C    CHROMA           RW            RED_MARGIN [9:0] 64; WHITE_TOL [25:16] 48
+0x020    MIN_AREA         RW            MIN_AREA [11:0] 4
+0x024    MATCH_DIST       RW            MATCH_DIST [11:0] 64
+0x028    PAIR_GATE        RW            PAIR_DX [10:0] 400; PAIR_DY [26:16] 32
+0x02C    SCORE_THRESHOLD  RW            SCORE_THRESHOLD [19:0] 0, signed
+0x040    RUNS_DROPPED     RO      yes   Count [15:0]
+0x044    EVENTS_DROPPED   RO      yes   Count [15:0]
+0x048    BLOBS_DROPPED    RO      yes   Count [15:0]
+0x04C    PAIRS_DROPPED    RO      yes   Count [15:0]
+0x050    FRAMES_DISCARDED RO      yes   Count [15:0]
+0x054    SHORT_FRAMES     RO      yes   Count [15:0]
+0x058    FRAMES_DONE      RO      yes   Count [15:0]
+0x05C    LAST_BLOBS       RO      yes   Records of the last finished frame [7:0]
+0x060    LAST_PAIRS       RO      yes   Candidates scored in the last finished frame [12:0]
+0x064    LAST_ACCEPTED    RO      yes   Records sent for the last finished frame [12:0]
+0x068    SCORE_CYCLES     RO      yes   Core cycles from the last frame's first pair entering a lane to
+                                        its last score [19:0]
+0x06C    MBIST_STATUS     RO      yes   DONE [0]; FAIL [1]; FAILED_MACROS [30:16], bit 16 + m for macro m
+0x1000-  TREES            RW      yes   Tree t, word w at 0x1000 + 64 t + 4 w, w = 0 to 9
+0x1FFC
+=======  ===============  ======  ====  ==============================================================
+
+Counters are 16 bits and saturate. They count events of processed frames
+only, so a disabled frame changes none of them. A counter that is cleared and incremented
+in the same cycle reads zero. Counters count from the core reset.
+
+Macro numbers in FAILED_MACROS are RL0 0, RL1 1, MT 2, DS0 to DS4 3 to 7, TS 8,
+TH 9, TR0 to TR4 10 to 14.
+
+Settings are copied at each accepted pix_tuser (see the design plan), so a
+write in the middle of a frame takes effect at the next frame. A write in the
+same cycle as the copy is either taken whole or not at all.
+
+Tree store
+~~~~~~~~~~
+
+Word w of tree t holds bits ``32w + 31`` to ``32w`` of the tree's 320-bit
+word, so words 0 and 1 are in TR0 and words 8 and 9 in TR4. Each write becomes
+one masked write of the macro, with the bit mask selecting the 32-bit half and
+honouring axil_wstrb, so the order of writes is free and a partial write
+changes only its strobed bytes. Words 10 to 15 of a tree return DECERR.
+
+A tree store access is taken only while the core reports the lanes idle:
+CTRL.ENABLE is 0, no frame whose copy has detection enabled is in progress,
+and no pair is queued or in flight. The core must also be out of reset and out
+of BIST. Otherwise the access returns SLVERR, a write changes nothing and a
+read returns zero. Software clears CTRL.ENABLE, waits for STATUS.LANES_IDLE,
+loads the trees, sets CTRL.TREES_VALID and then sets CTRL.ENABLE.
+
+Test pins
+---------
+
+scan_out is low while test_mode is low. mbist_done and mbist_fail are low
+while mbist_en is low, and hold their result from the end of the test until
+mbist_en falls.

@@ -1,0 +1,527 @@
+Lyssa-LPD design plan
+=====================
+
+Lyssa-LPD finds headlamp and taillight pairs in the ISP's pixel stream of an
+automatic high-beam camera. It classifies every pixel, joins bright pixels into
+blobs in one pass over the frame, follows the blobs from frame to frame as
+tracks, pairs the blobs of a frame and scores every pair with 64 boosted trees.
+Pairs that score at or above a threshold leave as 64-bit records on an AXI4-Stream
+master. The block is hardened as one flat level, ``lyssa_lpd``, in IHP SG13G2
+at a 120 MHz core clock, with 15 SRAM macros and about 32,000 standard cells.
+
+This page is the specification. Ports, registers and record formats are in
+the interface specification (``doc/interface.rst``). Every rule below is
+bit-exact, and the reference model in ``model/`` follows it line by line.
+
+Data flow
+---------
+
+Pixels enter on the west edge and results leave on the east edge, and the
+units are placed west to east in this order.
+
+=================  ==================  =========  ===================================================
+Unit               Module              Clock      Job
+=================  ==================  =========  ===================================================
+Pixel input        lpd_pixel_in        pix_clk    Registers the stream into an 8-entry asynchronous FIFO
+Front end          lpd_front_end       core_clk   Classifies pixels and sends run start and run end events
+Labeler            lpd_labeler         core_clk   Joins runs into blobs and keeps their 160-bit descriptors
+Tracker            lpd_tracker         core_clk   Turns finished blobs into records and matches them with tracks
+Pair builder       lpd_pair_builder    core_clk   Forms up to 4,096 candidate pairs and their 16 features
+Tree lanes         lpd_tree_lanes      core_clk   LANES lanes, each scoring one pair with one tree a cycle
+Result output      lpd_result_out      core_clk   Queues accepted pairs and drives the AXI4-Stream master
+Registers          lpd_regs            axi_clk    AXI4-Lite slave, settings, status and the tree store's load path
+Memory BIST        lpd_mbist           core_clk   March C- test of all 15 macros through their BIST ports
+=================  ==================  =========  ===================================================
+
+LANES is a parameter of the top, 6 unless trial synthesis moves it within 4
+to 8.
+
+Pixel classification
+--------------------
+
+A pixel has luma Y (12 bits), Cb and Cr (10 bits each) and its position x, y
+in the frame. Its level is the number of luma thresholds that Y reaches::
+
+    level = (Y >= L0) + (Y >= L1) + (Y >= L2) + (Y >= L3)
+
+Its colour is decided in integers, with red taking priority::
+
+    red   = Cr >= Cb + RED_MARGIN
+    white = not red and |Cr - 512| <= WHITE_TOL and |Cb - 512| <= WHITE_TOL
+
+A pixel is foreground when level >= 1 and it is red or white. A run is a
+maximal horizontal stretch of foreground pixels in one line. Its statistics
+are its start and end column, the count of pixels at level 1 or more, 2 or
+more, 3 or more and 4, the sums of x and of y over its pixels, its peak Y,
+and its counts of red and white pixels.
+
+Positions come from the stream. x counts pixels from 0 after ``pix_tuser`` or
+after the previous ``pix_tlast``. y counts lines from 0 at ``pix_tuser`` and
+steps after each ``pix_tlast``. Pixels at x >= FRAME_WIDTH are background.
+The frame ends with the ``pix_tlast`` of line FRAME_HEIGHT - 1. Pixels after
+that are ignored until the next ``pix_tuser``. A ``pix_tuser`` that arrives
+before the frame has ended first ends it, as if its current line had ended and
+it had no further lines, and counts it in SHORT_FRAMES. A line holds at most
+256 runs. Later runs of the line are treated as background and counted in
+RUNS_DROPPED.
+
+Labeling
+--------
+
+The labeler is a single-pass run labeler that keeps one line of state, in the
+manner of the streaming labeler of *Smart Camera Architectures for Wireless and
+Multi-Sensor Vision Applications*, section 3.2.3, extended to runs, merges
+and full descriptors. Runs join with 4-connectivity: run P of line y-1 and run
+C of line y touch when ``P.start <= C.end`` and ``C.start <= P.end``.
+
+Sets and slots
+~~~~~~~~~~~~~~
+
+Each line's runs are numbered 0, 1, 2 and so on from the left. A set is a
+group of runs of one line that belong to one blob, as far as the labeler
+knows at the end of that line. A set is named by its slot, which is the number
+of its leftmost run. Line parity selects which half of the merge table (MT)
+and the descriptor store (DS) a line uses, so that slot s of line y lives at
+address ``256 * (y mod 2) + s``. The run list of line y (RL0 for even lines,
+RL1 for odd ones) holds each run's start, end and final slot. At most 256 sets
+live per line and 512 in the two halves, so labels never run out and are never
+freed one by one.
+
+Order of events
+~~~~~~~~~~~~~~~
+
+The labeler walks line y's runs and line y-1's runs together in order of
+column. Each current run C has a start point at C.start and an end point at
+C.end. Each previous run P has a resolution point at P.end. At one column,
+start points come first, then resolution points, then end points. At each
+point:
+
+* C starts: C becomes the open run, with no set yet.
+* P is resolved: if a run C is open, P touches it and P's set joins C's set
+  (merge kind A). Otherwise P touches no open run. If P's set has then joined
+  no run of line y and P is the last run of its set, the set's blob has
+  finished (see below).
+* C ends: if the next unresolved previous run P starts at or before C.end, it
+  touches C and joins C's set (merge kind B: a previous run that outlasts the
+  current run). C is then written to the run list with its set's slot.
+
+A merge of kind B leaves P unresolved, so P can also join the next current
+run at its own resolution point. Merges therefore follow every pair of
+touching runs, which keeps ``A: 0-2, B: 4-10`` over ``C: 1-5`` in one blob.
+
+Joining sets
+~~~~~~~~~~~~
+
+C takes the set of the first run that it touches. If that run's set has not
+yet joined line y, C creates a new set whose slot is C's own number. When C
+touches further runs whose sets differ from its own, the sets join and the
+joined set keeps the smaller slot. A previous set that joins line y is mapped
+to the current set, and every later lookup of it yields that set. A current
+set that loses a join points to the winner in MT.
+
+Because the winner is always the set with the smaller slot, and slots grow left
+to right, a lookup walks at most from a later slot to an earlier one. After
+the comb (256 one-pixel runs at x = 0, 2, ..., 510 under one run 0 to 511)
+every previous set maps straight to current slot 0, so each lookup takes one
+read. A staircase of falling labels from left to right behaves the same way,
+since every join keeps the leftmost set and nothing points at a set that
+later loses. A chain of two or more hops forms only when U-shaped blobs nest
+inside one another within one line, one hop for each level of nesting. The
+labeler writes the end of the chain back to the first entry after each
+lookup, so the next lookup of that set takes one read. Each extra hop costs two
+core cycles and is absorbed by the event FIFO. Nothing is lost silently: an
+event that finds the FIFO full is dropped and counted in EVENTS_DROPPED.
+
+Finished blobs
+~~~~~~~~~~~~~~
+
+A set of line y-1 whose runs touch no run of line y has finished. The labeler
+sees this when it resolves the set's last run. Finished blobs of one line are
+passed on in the order of their last runs, left to right. After the frame's
+last line, the labeler resolves every run of that line with no current runs,
+so every remaining set finishes, again in the order of its last run.
+
+Descriptor
+~~~~~~~~~~
+
+Each set carries a 160-bit descriptor across DS0 (bits 31 to 0) to DS4
+(bits 159 to 128). All fields saturate at their maximum instead of wrapping.
+
+=========  =========  =============================  ================
+Field      Bits       Meaning                        Merge
+=========  =========  =============================  ================
+a1         11:0       pixels at level 1 or more      add, saturate 4095
+a2         21:12      pixels at level 2 or more      add, saturate 1023
+a3         31:22      pixels at level 3 or more      add, saturate 1023
+a4         41:32      pixels at level 4              add, saturate 1023
+xmin       52:42      least x                        min
+xmax       63:53      greatest x                     max
+ymin       74:64      least y                        min
+ymax       85:75      greatest y                     max
+sum_x      106:86     sum of x                       add, saturate 2,097,151
+sum_y      127:107    sum of y                       add, saturate 2,097,151
+peak       139:128    greatest Y                     max
+n_red      149:140    red pixels                     add, saturate 1023
+n_white    159:150    white pixels                   add, saturate 1023
+=========  =========  =============================  ================
+
+A blob of at most 1,023 pixels is held exactly, since x and y stay below
+2,048 and 1,023 x 2,047 is below 2^21. A larger blob keeps its bounding box
+and peak exactly and has its counts and sums saturated. The widest merge adder
+is 21 bits, and no field needs a multiply.
+
+Blob records and the track state
+--------------------------------
+
+When a blob finishes, the tracker turns its descriptor into a 64-bit record
+and writes it at once into the current frame's bank of TS. A blob with
+``a1 < MIN_AREA`` is dropped without a record and without a count. A bank
+holds 128 records. Later blobs of the frame are dropped and counted in
+BLOBS_DROPPED. Records are numbered from 0 in the order in which their blobs
+finished; this number is the blob's index in the frame.
+
+The record fields are (integer division rounds down)::
+
+    cx     = sum_x / a1              if a1 <= 1023, else (xmin + xmax) / 2
+    cy     = sum_y / a1              if a1 <= 1023, else (ymin + ymax) / 2
+    area   = min(a1, 2047)
+    height = min(ymax - ymin + 1, 63)
+    peak10 = peak / 4
+    red4   = min(15, 16 * n_red / a1)
+    levels = {2*a4 >= a1, 2*a3 >= a1, 2*a2 >= a1}   (bit 2 down to bit 0)
+    white  = 2 * n_white >= a1
+    track  = assigned by matching, 0 until then
+
+=========  =======
+Field      Bits
+=========  =======
+cx         63:53
+cy         52:42
+area       41:31
+height     30:25
+peak10     24:15
+red4       14:11
+levels     10:8
+white      7
+track      6:0
+=========  =======
+
+TS holds two banks of 128 records (bank 0 at addresses 0 to 127). Frames use
+the banks in turn.
+
+Tracking
+--------
+
+After a frame's last blob, its records are matched with those of the previous
+processed frame, if there is one (after a core reset there is none). Frames
+are numbered F = 0, 1, 2 and so on from the core reset, counting only the
+frames that are processed. For each record i of frame F in index order, the
+tracker finds the previous record j that is not yet claimed and has the least
+distance ``|cx_i - cx_j| + |cy_i - cy_j|``, the lowest j on a tie. If that
+distance is at most MATCH_DIST, i claims j and takes j's track number and age
+plus one, saturating at 3. Records that claim nothing then take, in index
+order, the lowest track numbers that no matched record of frame F uses, and
+age 0. Each record's track number is written back into its TS record.
+
+TH keeps four frames of history for 128 tracks. The entry of track t for frame
+F is at address ``4 * t + (F mod 4)`` and holds cx (bits 10 to 0), cy (21 to
+11), age (23 to 22) and F modulo 65,536 (39 to 24). Bits 63 to 40 are zero.
+The tracker writes each record's entry after matching.
+
+A record's motion over four frames is ``(cx - cx_old, cy - cy_old)``, where
+the old values come from the entry of its track for frame F - 3, used only
+when the record's age is 3 and that entry's frame number is F - 3. Otherwise
+the motion is (0, 0).
+
+Pairs and features
+------------------
+
+The pair builder visits the records of a frame in the order
+(0, 1), (0, 2), ... (0, n-1), (1, 2), ... (n-2, n-1). Pair (i, k) is a
+candidate when ``|cx_i - cx_k| <= PAIR_DX`` and ``|cy_i - cy_k| <= PAIR_DY``.
+The first 4,096 candidates are scored and the rest are counted in
+PAIRS_DROPPED.
+
+In the features, a is the record with the smaller cx (i on a tie) and b is the
+other one. Every feature is a 12-bit unsigned number.
+
+=====  =====================================================
+f      Value
+=====  =====================================================
+0      min(area_a, area_b)
+1      abs(area_a - area_b)
+2      height_a
+3      abs(height_a - height_b)
+4      peak10_a
+5      abs(peak10_a - peak10_b)
+6      16 * red4_a + red4_b
+7      abs(red4_a - red4_b)
+8      cx_b - cx_a
+9      abs(cy_a - cy_b)
+10     (cy_a + cy_b) / 2
+11     32 * levels_a + 4 * levels_b + 2 * white_a + white_b
+12     motion x of a + 2048
+13     motion y of a + 2048
+14     motion x of b + 2048
+15     motion y of b + 2048
+=====  =====================================================
+
+Trees and scores
+----------------
+
+The tree store holds 64 trees, one 320-bit word each, across TR0 (bits 63 to
+0) to TR4 (bits 319 to 256). Bits 63 to 0 hold the four levels of the tree,
+level d in bits ``16d + 15`` to ``16d``, as a feature number (bits 15 to 12 of
+the field) and a threshold (bits 11 to 0). Bits 319 to 64 hold sixteen leaf
+fields, leaf l in bits ``64 + 16l + 15`` to ``64 + 16l``. A leaf is the 14-bit
+signed value in bits 13 to 0 of its field; bits 15 and 14 are ignored.
+
+A tree sends a pair to the leaf::
+
+    b_d  = feature[f_d] >= threshold_d       for d = 0 to 3
+    leaf = 8*b_0 + 4*b_1 + 2*b_2 + b_3
+
+The pair's score is the sum of its 64 leaves as a 20-bit signed number. Sixty-four
+leaves lie between -524,288 and 524,224, so the sum never overflows and the
+order in which a lane meets the trees does not change it. A pair is accepted
+when ``score >= SCORE_THRESHOLD`` (20-bit signed).
+
+Lanes
+~~~~~
+
+The tree word is read from TR0 to TR4 every cycle, tree by tree in a circle,
+and is broadcast to every lane. A lane loads a pair's features, takes the
+next 64 tree words whichever tree they start at, and then holds the score for
+the result output. Pairs are issued to free lanes in candidate order, and a
+pair is issued only when the result queue has room for its record, so a lane
+never stalls and scores leave in candidate order. Scoring 4,096 pairs takes
+``4096 * 64 / LANES`` cycles plus the pipeline's fill.
+
+Results
+-------
+
+Accepted pairs leave in candidate order as 64-bit records (format in the
+interface specification). ``res_tlast`` marks the frame's last accepted
+record. The result output holds back the newest accepted record until a later
+pair of the frame is accepted or the frame's scoring ends, so that it knows
+whether to set ``res_tlast``. A frame without accepted pairs sends nothing.
+
+Frames, banks and settings
+--------------------------
+
+All settings that the core uses are copied into a frame copy at each accepted
+``pix_tuser``. The labeler, min area and the frame size use the frame copy.
+When the frame's tail starts (its last blob has been passed on), the match
+distance, pair gates and score threshold are copied from the frame copy into
+a tail copy, which stays until the frame's last pair is scored. All of a
+frame's records are thus judged with the settings of its first pixel.
+
+A frame is processed only when detection is enabled (CTRL.ENABLE and
+CTRL.TREES_VALID both set) at its first pixel. A disabled frame is ignored
+and not counted.
+
+A frame's TS bank is free again when its own pairs have all been scored and
+the next frame's matching against it is complete. The next frame's matching
+waits until the previous frame's pair builder has finished, because its TH
+writes would overwrite the history that those pairs use. A frame whose first
+pixel arrives while its bank is not free is discarded whole and counted in
+FRAMES_DISCARDED, so that records of two frames never mix. Note that a short
+frame ends only at its successor's first pixel, before its own matching has
+run, so the frame that follows a short frame directly is always discarded.
+
+Frames must be separated by at least 512 pix_clk cycles of vertical blanking,
+so that the labeler has started each frame's tail, and taken its settings,
+before the next frame's first pixel replaces the frame copy. The ISP's 1.3 ms
+is far above this.
+
+Tail
+~~~~
+
+After the frame's last pixel the labeler resolves the last line, the tracker
+matches up to 128 records against up to 128 (one previous record a cycle for
+each current record, at most 16,384 cycles), and the pair builder and lanes
+score up to 4,096 pairs (43,691 cycles at 6 lanes). The whole tail, from the
+last pixel to the last record, must stay under the 156,000 core cycles of the
+1.3 ms vertical blanking.
+
+Clocks, resets and modes
+------------------------
+
+=========  ==========  ===========================================================
+Clock      Period      Relation
+=========  ==========  ===========================================================
+pix_clk    12.5 ns     Asynchronous to the others
+core_clk   8.333 ns    Main clock
+axi_clk    16.666 ns   The SoC's core clock divided by two, rising edges aligned
+                       with core_clk at the pins, timed synchronously with it
+=========  ==========  ===========================================================
+
+Each domain has an active-low reset port. Its assertion and its release are
+both taken through a two-flop synchronizer in its own clock domain, so no
+flop of a running domain sees a reset edge that is not aligned to its clock.
+In test_mode the synchronizers are bypassed and the reset pins drive the flops
+directly. The effect of each reset alone is:
+
+* pix_rst_n: the pixel side stops, both FIFO pointers and both pointer
+  synchronizer chains clear, each in its own domain, and the core discards
+  the frame whose pixels are still arriving (counted in FRAMES_DISCARDED). Such
+  a frame takes no frame number, is never matched against, and its bank is
+  free again at once. A frame already in its tail completes. The core's FIFO reads
+  stop before its pointer is cleared.
+* core_rst_n: every core register clears, including counters and
+  CTRL.TREES_VALID. The pixel side stops writing the FIFO. ``res_tvalid`` is
+  low. AXI4-Lite accesses to core resources (the tree store and every
+  register marked core in the register map) return SLVERR.
+* axi_rst_n: the AXI4-Lite port accepts nothing and the settings return to
+  their defaults. A frame in progress keeps its frame copy.
+
+After either the pixel or the core reset, the FIFO's writer waits for a
+synchronized ready from its reader and resumes at the next ``pix_tuser``, so
+neither side sees stale entries or a pointer that jumped.
+
+A core reset can disturb the tree store's contents, because the macros' address
+and enable pins can change inside their hold window while the reset is
+asserted. Every core reset therefore clears CTRL.TREES_VALID, and detection
+stays off until software has reloaded the trees and set it again. The same
+holds after BIST.
+
+Modes
+~~~~~
+
+The sign-off modes are ``func`` (test_mode, scan_en and mbist_en low),
+``shift`` (test_mode and scan_en high, every clock port at 25 MHz) and
+``mbist`` (mbist_en high, core_clk at 120 MHz).
+
+Memory BIST
+~~~~~~~~~~~
+
+The macros forbid any access in the cycle before and the cycle after their
+BIST_EN changes. When the synchronized mbist_en rises, the controller holds the
+functional core logic in reset with every MEN low, waits one idle cycle,
+raises BIST_EN, waits one more idle cycle and then runs March C-
+(``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``) on all 15
+macros at once, each from a small collar beside the macro. When every collar
+is done, mbist_done rises and mbist_fail shows whether any read differed.
+Both hold until mbist_en falls. Leaving BIST takes the same steps in reverse.
+The core stays in reset until then, and software must reload the trees
+afterwards, since the March test overwrites every macro.
+
+Memories
+--------
+
+Every macro sits behind a wrapper, and its read data is captured in a register
+beside its pins before any logic sees it. Its inputs come from a driver
+register beside its pins too. Bit masks are tied to all ones except on TR0 to
+TR4, and A_DLY and B_DLY are tied to 1. Each macro's CLK and BIST_CLK pins
+share one clock net.
+
+========  ===========================================  ==========================================
+Instance  Macro                                        Use
+========  ===========================================  ==========================================
+RL0, RL1  RM_IHPSG13_2P_256x32_c2_bm_bist              Run lists of even and odd lines
+MT        RM_IHPSG13_2P_512x16_c2_bm_bist              Merge table, two halves of 256 slots
+DS0-DS4   RM_IHPSG13_2P_512x32_c2_bm_bist              Descriptors, 160 bits a slot
+TS        RM_IHPSG13_1P_256x64_c2_bm_bist              Blob records, two banks of 128
+TH        RM_IHPSG13_1P_512x64_c2_bm_bist              Track history, 128 tracks by 4 frames
+TR0-TR4   RM_IHPSG13_1P_64x64_c2_bm_bist               Tree store, one tree a 320-bit word
+========  ===========================================  ==========================================
+
+A read issued in cycle t is registered by the driver register at edge t+1,
+performed by the macro at edge t+2 and captured at edge t+3. A write issued
+in cycle t is performed at edge t+2. The two ports of a two-port macro have no conflict handling, so a read and a
+write of one address performed on the same edge return the old data. The
+labeler therefore compares every descriptor and merge-table read with the
+writes still in flight and takes the newest matching one. We state the
+forwarding depth as the write edge minus the read edge: a write performed at
+edge w is seen by a read performed at edge r only when w < r, so every write
+whose edge w satisfies ``r <= w`` and whose issue came before the read is
+forwarded. The labeler's RTL states the resulting count next to its forwarding
+logic.
+
+Floorplan
+---------
+
+The block is a 3:1 strip between the ISP and the video encoder. The macros
+take 1.530 mm2 (five 512x32 two-port macros at 0.1507 mm2 each, two 256x32 at
+0.0963, one 512x16 at 0.0885, TS at 0.0932, TH at 0.1501 and five 64x64 at
+0.0505). With an estimated 0.75 mm2 of standard cells, 52% utilization gives a
+core of about 4.4 mm2, or 3,680 by 1,200 um, inside a die 20 um larger on
+every side. The trial runs use this outline. At RTL freeze it is fixed from the
+measured cell area so that the placed design is at 52%.
+
+Every macro has its signal pins on Metal2 along the bottom edge of its LEF
+(y = 0), and Metal1 to Metal4 are blocked over it. The top row (DS0 to DS4,
+west to east) is therefore placed in orientation N with its pins facing down
+into the centre band, and the bottom row (RL0, RL1, MT, TS, TH) in FS with its
+pins facing up. The tree store is a column at the east end of the centre band
+in face-to-face pairs across 60 um channels (TR0 in FS under TR1 in N, TR2 in
+FS under TR3 in N) and TR4 in FS facing the channel under the top row. Pixels
+and pix_clk enter on the west edge, and every other pin is on the east edge
+within the centre band's height.
+
+Each macro keeps a 20 um halo at its sides and back. The channels may hold the
+capture and driver registers, the BIST collars, delay cells, decap and spare
+groups, and their mouths are kept clear so that routing does not overflow
+there. Signals route on Metal1 to Metal5.
+
+Power
+-----
+
+The grid uses Metal1 rails under the cells, Metal5 stripes running east to
+west and TopMetal1 straps running north to south. Metal5 stripes cross the
+SRAMs' Metal4 supply pins (VDD!, VDDARRAY! and VSS!), and over the macros
+Metal5 carries only the stripes that the SRAMs need, so that buses can cross
+there. The chip's TopMetal2 straps feed each rail at five taps on the strip's
+centreline, at a tenth, three tenths, half, seven tenths and nine tenths of its
+length, and the IR analysis uses these ten points as its only sources. Static
+drop must stay under 2% per rail at 1.25 times peak power, which is 1.6% at the
+measured peak, since drop scales with current. Peak power comes from the
+testbench's sustained run on a small, dense night frame with every lane busy.
+Decap of at least 5% of standard-cell area is placed beside the SRAMs first.
+
+Timing budget
+-------------
+
+The SRAMs set the pace. At the slow corner a 512-word macro needs up to
+6.62 ns from clock to data out, or 6.95 ns with 5% OCV. With 0.25 ns of
+uncertainty and about 0.15 ns of capture setup, 0.98 ns of the 8.333 ns period
+remains for wire and skew, so every read is captured in a register beside the
+macro. The macros' data inputs need up to 1.09 ns of hold at the slow corner
+(0.19 ns clock slew) and 0.42 ns at the fast one, on about 950 functional and
+1,200 BIST pins. Their clock pins are taken from an early tap of the tree,
+about 0.9 ns ahead of the register leaves at the slow corner, which turns most
+of that hold into margin and adds the same 0.9 ns to the read paths. Delay
+cells are budgeted only for what the offset leaves.
+
+Two loops must close in one cycle. The descriptor merge runs from the
+registered read data through a 21-bit saturating add, the bounding-box
+compares and the forwarding mux to the write-back register. Each lane's 20-bit
+score accumulate is the other. The 320-bit tree word is captured beside TR0
+to TR4, registered again at the tree store's west face and once more at the
+centre of the lane cluster, so that no segment runs more than about 800 um in a
+cycle.
+
+The frame's tail is bounded as follows at 6 lanes: up to 16,384 cycles of
+matching (128 by 128 records), 43,691 cycles of scoring for 4,096 pairs, and a
+few hundred cycles for the last line and the pipelines, about 61,000 in all
+against the 156,000 core cycles of the vertical blanking.
+
+Test
+----
+
+Every flop is a scan flop, stitched after placement into eight chains of
+balanced length, each kept within one clock domain where possible, with a
+lockup latch wherever a chain changes domain and no chain ending on a
+synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind
+``lpd_clock_gate``, with the test enable driven by test_mode or scan_en.
+
+Verification
+------------
+
+The reference model (``model/lpd_model.py``) follows this page bit for bit and
+writes every testbench case into ``tests/cases/`` with its generator
+(``model/gen_cases.py``). The top-level testbench runs twelve cases, listed in
+the design review with the findings they cover. The sustained case
+(``workload``) streams a small dense night frame with more than 4,096
+candidate pairs and prints ``FIGURE lanes``, ``FIGURE score_cycles`` and
+``FIGURE tail_cycles``.
