@@ -153,8 +153,9 @@ Address  Name             Access  Core  Fields (bits, reset value)
 0x1FFC
 =======  ===============  ======  ====  ==============================================================
 
-Counters are 16 bits and saturate. They count events of processed frames
-only, so a disabled frame changes none of them. A counter that is cleared and incremented
+Counters are 16 bits and saturate. They count events of accepted frames,
+including those of a frame that a pixel reset later discards, so a disabled
+frame changes none of them. A counter that is cleared and incremented
 in the same cycle reads zero. Counters count from the core reset.
 
 Macro numbers in FAILED_MACROS are RL0 0, RL1 1, MT 2, DS0 to DS4 3 to 7, TS 8,

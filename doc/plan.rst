@@ -327,7 +327,9 @@ writes would overwrite the history that those pairs use. A frame whose first
 pixel arrives while its bank is not free is discarded whole and counted in
 FRAMES_DISCARDED, so that records of two frames never mix. Note that a short
 frame ends only at its successor's first pixel, before its own matching has
-run, so the frame that follows a short frame directly is always discarded.
+run. The successor needs the bank of the frame before the short one, which is
+still waiting for that matching, so it is discarded. Only when the short frame
+is the first after a core reset is that bank free and the successor processed.
 
 Frames must be separated by at least 512 pix_clk cycles of vertical blanking,
 so that the labeler has started each frame's tail, and taken its settings,
