@@ -25,20 +25,48 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "pix_clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "axi_clk", "period_ns": 16.666, "target_ns": 16.666}
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 16.666,
+      "target_ns": 16.666
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "pix_rst_n", "active": "low", "sync": false},
-    {"port": "axi_rst_n", "active": "low", "sync": false}
+    {
+      "port": "pix_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "lyssa_lpd_tb",
-    "files": ["tb/lyssa_lpd_tb.sv"],
+    "files": [
+      "tb/lyssa_lpd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+case=workload",
@@ -66,7 +94,17 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/clocks.sdc",
+      "constraints/ports.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -120,17 +120,21 @@ to the current set, and every later lookup of it yields that set. A current
 set that loses a join points to the winner in MT.
 
 Because the winner is always the set with the smaller slot, and slots grow left
-to right, a lookup walks at most from a later slot to an earlier one. After
-the comb (256 one-pixel runs at x = 0, 2, ..., 510 under one run 0 to 511)
-every previous set maps straight to current slot 0, so each lookup takes one
-read. A staircase of falling labels from left to right behaves the same way,
-since every join keeps the leftmost set and nothing points at a set that
-later loses. A chain of two or more hops forms only when U-shaped blobs nest
-inside one another within one line, one hop for each level of nesting. The
-labeler writes the end of the chain back to the first entry after each
-lookup, so the next lookup of that set takes one read. Each extra hop costs two
-core cycles and is absorbed by the event FIFO. Nothing is lost silently: an
-event that finds the FIFO full is dropped and counted in EVENTS_DROPPED.
+to right, a lookup walks only from a later slot to an earlier one. A lookup of
+a previous run reads its set's merge-table entry, and a set that has been
+mapped into line y takes one more read to confirm its current root. After the
+comb (256 one-pixel runs at x = 0, 2, ..., 510 under one run 0 to 511) every
+previous set maps straight to current slot 0, so no lookup needs more. A
+staircase of falling labels from left to right behaves the same way, since
+every join keeps the leftmost set and nothing points at a set that later loses.
+A longer chain forms only when U-shaped blobs nest inside one another within
+one line, one read for each level of nesting. Each such read costs four core
+cycles (issue, three cycles of macro latency, next issue). The labeler looks
+four previous runs ahead and snoops merge-table writes for them, so most of
+this is hidden, and the rest is absorbed by the event FIFO. Nothing is lost
+silently: an event that finds the FIFO full is dropped and counted in
+EVENTS_DROPPED. Only deeply nested shapes in narrow frames without horizontal
+blanking have been seen to drop events.
 
 Finished blobs
 ~~~~~~~~~~~~~~

@@ -216,6 +216,9 @@ class Case:
         self.device.mbist()
         self.emit("MBIST 0")
 
+    def test_mode(self, value):
+        self.emit(f"T {value:x}", note=False)
+
     def figure(self, name):
         self.emit(f"FIG {name}")
 
@@ -234,7 +237,8 @@ class Case:
             for x, tdata in enumerate(row):
                 user = int(start and y == 0 and x == 0)
                 self.pixel(tdata, user, int(x == len(row) - 1), bank_busy and user)
-            self.gap(line_blank)
+            if line_blank:
+                self.gap(line_blank)
 
     def send_frame(self, image, tag=None, line_blank=LINE_BLANK, bank_busy=False):
         frames_before = len(self.device.frames)
@@ -490,6 +494,34 @@ def shapes_frame_two():
     return image
 
 
+def shapes_frame_three():
+    """An arch over a block, closed by a line whose second run (x 11 to 20) takes the arch's set at the left
+    arm, then joins the block's set and ends under the right arm.
+
+    The lamp on the left lies exactly PAIR_DX from the arch's centroid, so the pair is lost if the block's
+    pixels are.
+    """
+    image = Image(48, 16)
+    image.draw(8, 2, [
+        "######################",
+        "####........##########",
+    ] + ["####.######.##########"] * 8 + [
+        "##.##########.........",
+    ], WHITE)
+    image.rect(1, 4, 3, 5, RED)
+    image.rect(30, 14, 3, 2, WARM)
+    image.rect(40, 14, 3, 2, WARM)
+    return image
+
+
+def shapes_frame_four():
+    """Three bars, the first of which starts every line, for a frame of odd width sent without line blanking."""
+    image = Image(33, 24)
+    for x in (0, 16, 31):
+        image.rect(x, 2, 2, 12, WHITE)
+    return image
+
+
 def shapes(case):
     case.comment("settings and trees")
     case.start({
@@ -509,6 +541,25 @@ def shapes(case):
     case.comment("arches with arms 1 to 7 pixels apart")
     case.enable()
     case.send_frame(shapes_frame_two())
+    case.settle()
+
+    case.comment("a run that ends under an arch whose set it holds, after it has joined a second set")
+    case.settings({
+        REG_FRAME_SIZE: frame_size(48, 16),
+        REG_PAIR_GATE: pair_gate(16, 1),
+        REG_SCORE_THRESHOLD: LOWEST_SCORE & 0xFFFFF,
+    })
+    case.enable()
+    case.send_frame(shapes_frame_three())
+    case.settle()
+
+    case.comment("lines without blanking, so that the first pixel of a line can wait while the last one ends")
+    case.settings({
+        REG_FRAME_SIZE: frame_size(33, 24),
+        REG_PAIR_GATE: pair_gate(40, 1),
+    })
+    case.enable()
+    case.send_frame(shapes_frame_four(), line_blank=0)
     case.settle()
     case.end()
     return {"shapes": share(0.5)}
@@ -546,6 +597,15 @@ def limits_frame():
     return image
 
 
+def tall_frame():
+    """A line down the whole frame and two pixels at its foot, so that a pair is 520 lines apart."""
+    image = Image(16, 1040)
+    image.rect(8, 0, 1, 1040, WHITE)
+    image.put(2, 1039, lamp_pixel(WHITE, 4))
+    image.put(12, 1039, lamp_pixel(WHITE, 4))
+    return image
+
+
 def limits(case):
     case.comment("settings and trees")
     case.start({
@@ -572,6 +632,18 @@ def limits(case):
     case.comment("the largest exact blob, one beyond it, saturation, 140 lamps and over 4,096 candidates")
     case.write(REG_FRAME_SIZE, frame_size(256, 96))
     case.send_frame(limits_frame(), tag="limits")
+    case.settle()
+
+    case.comment("a frame 1,040 lines tall, where the line's centroid is 520 lines above the pixels at its foot")
+    case.settings({
+        REG_FRAME_SIZE: frame_size(16, 1040),
+        REG_MIN_AREA: 1,
+        REG_PAIR_GATE: pair_gate(15, 16),
+        REG_SCORE_THRESHOLD: LOWEST_SCORE & 0xFFFFF,
+    })
+    case.enable()
+    case.send_frame(tall_frame(), line_blank=8)
+    case.wait_records()
     case.settle()
     case.end()
     return {"limits": share(0.15)}
@@ -864,8 +936,8 @@ def axireset(case):
     case.wait_records()
     case.wait_idle()
 
-    case.comment("every setting is back at its default")
-    case.read(REG_CTRL, mask=CTRL_ENABLE)
+    case.comment("every setting is back at its default, and CTRL.TREES_VALID is kept")
+    case.read(REG_CTRL)
     for address in SETTING_DEFAULTS:
         if address != REG_CTRL:
             case.read(address)
@@ -876,6 +948,20 @@ def axireset(case):
     case.send_frame(scene(2))
     case.wait_records()
     case.settle()
+
+    case.comment("in test_mode axi_rst_n drives the registers directly, and a pulse of one axi_clk cycle "
+                 "restores every default")
+    case.test_mode(1)
+    case.settings(old)
+    case.enable()
+    case.reset(2, 1)
+    case.read(REG_CTRL)
+    for address in SETTING_DEFAULTS:
+        if address != REG_CTRL:
+            case.read(address)
+    case.test_mode(0)
+    case.write(REG_MIN_AREA, 5)
+    case.read(REG_MIN_AREA)
     case.end()
     return {"old": share(0.5)}
 

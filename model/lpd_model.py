@@ -528,7 +528,10 @@ class Device:
             self.core_reset_edges = 0
             self.core_reset_exact = True
         elif domain == 2:
+            # CTRL.TREES_VALID lives in the core domain
+            trees_valid = self.regs[REG_CTRL] & CTRL_TREES_VALID
             self.regs.update(SETTING_DEFAULTS)
+            self.regs[REG_CTRL] |= trees_valid
         else:
             raise ValueError(f"unknown reset domain {domain}")
 

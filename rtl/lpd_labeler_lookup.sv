@@ -255,8 +255,10 @@ module lpd_labeler_lookup (
             entry_state[e] <= STATE_NEED;
           end
 
-          // read issued: writes from now until the data returns are missed
-          // by the memory and kept here instead
+          // A read issued in cycle t is performed at edge t+2 and returns in
+          // cycle t+3. Writes issued in cycles t to t+3 land at edges t+2 to
+          // t+5, so the forwarding depth (write edge minus read edge) is 3.
+          // They are kept here, and the last one is taken on return.
           if (mt_rd_en && issue_entry == 2'(e)) begin
             entry_state[e] <= STATE_WAIT;
             entry_override[e] <= write_hit;

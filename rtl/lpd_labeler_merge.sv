@@ -197,8 +197,21 @@ module lpd_labeler_merge #(
     end
   end
 
+  // This flag alone starts at zero, so that the check below waits for the
+  // first reset instead of judging random start values.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
+  end
+
   always_ff @(posedge clk) begin
-    if (stage3_reads && stage_valid[4] && writes(stage_kind[4]))
+    if (reset_seen && stage3_reads && stage_valid[4] && writes(stage_kind[4]))
       assert (stage_addr[4] != stage_addr[3])
       else $error("%m: descriptor read right after a write of the same slot");
   end

@@ -198,10 +198,13 @@ module lpd_pair_builder (
     end
   end
 
-  // The datapath below only runs while a frame is in the pair builder.
+  // The datapath below only runs while a frame is in the pair builder. The
+  // gate is also open during reset, because a reset held low from power-up
+  // has no falling edge and these flops would otherwise keep their start
+  // values.
   lpd_clock_gate u_pair_gate (
     .clk       (clk),
-    .enable    (frame_state != P_IDLE || pairs_request),
+    .enable    (!rst_n || frame_state != P_IDLE || pairs_request),
     .test_en   (test_en),
     .gated_clk (pair_clk)
   );

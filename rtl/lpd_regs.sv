@@ -15,7 +15,10 @@ module lpd_regs #(
   input  logic        core_clk,
   input  logic        core_rst_n,
 
+  // byte address bits 1 and 0 are not decoded
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0] axil_awaddr,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        axil_awvalid,
   output logic        axil_awready,
   input  logic [31:0] axil_wdata,
@@ -25,7 +28,9 @@ module lpd_regs #(
   output logic [1:0]  axil_bresp,
   output logic        axil_bvalid,
   input  logic        axil_bready,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0] axil_araddr,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        axil_arvalid,
   output logic        axil_arready,
   output logic [31:0] axil_rdata,
@@ -94,9 +99,11 @@ module lpd_regs #(
   } port_state_t;
 
   // decode of word addresses (byte address bits 15 to 2)
+  // verilator lint_off UNUSEDSIGNAL
   function automatic logic is_tree(input logic [13:0] word);
     return word[13:10] == 4'h1;
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   function automatic logic is_core(input logic [13:0] word);
     return word == 14'h0002 || (word >= 14'h0010 && word <= 14'h001B) || is_tree(word);

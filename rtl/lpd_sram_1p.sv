@@ -179,6 +179,14 @@ module lpd_sram_1p #(
   logic access_last;
   logic bist_en_last;
   logic bist_switched_last;
+  logic check_armed;
+
+  // These two alone start at zero, because they must wait out the random
+  // start values of every other register.
+  // verilator lint_off PROCASSINIT
+  logic       reset_seen = 1'b0;
+  logic [3:0] reset_cycles = 4'd0;
+  // verilator lint_on PROCASSINIT
 
   assign access = enable_q | bist_enable;
 
@@ -188,8 +196,25 @@ module lpd_sram_1p #(
     bist_switched_last <= bist_en_q != bist_en_last;
   end
 
+  // The check starts eight cycles after the functional reset is first seen.
+  // Until then the pin register and the history above may still hold their
+  // power-up values, and so may the controller that drives them.
+  assign check_armed = reset_cycles[3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
+  end
+
   always_ff @(posedge clk) begin
-    if (bist_en_q != bist_en_last || bist_switched_last)
+    if (reset_seen && !check_armed)
+      reset_cycles <= reset_cycles + 4'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_armed && (bist_en_q != bist_en_last || bist_switched_last))
       assert (!access && !access_last)
       else $error("%m: macro access next to a BIST_EN change");
   end

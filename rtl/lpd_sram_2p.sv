@@ -104,7 +104,8 @@ module lpd_sram_2p #(
     .fail         (bist_fail)
   );
 
-  // macro
+  // macro, port A only writes
+  // verilator lint_off PINCONNECTEMPTY
   generate
     if (WORDS == 256 && BITS == 32) begin : g_256x32
       RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
@@ -219,6 +220,7 @@ module lpd_sram_2p #(
       );
     end
   endgenerate
+  // verilator lint_on PINCONNECTEMPTY
 
   // No access may fall in the cycle before, of or after a change of the
   // BIST_EN pins. The macros leave such an access undefined.
@@ -226,6 +228,14 @@ module lpd_sram_2p #(
   logic access_last;
   logic bist_en_last;
   logic bist_switched_last;
+  logic check_armed;
+
+  // These two alone start at zero, because they must wait out the random
+  // start values of every other register.
+  // verilator lint_off PROCASSINIT
+  logic       reset_seen = 1'b0;
+  logic [3:0] reset_cycles = 4'd0;
+  // verilator lint_on PROCASSINIT
 
   assign access = write_q | read_q | bist_enable;
 
@@ -235,8 +245,25 @@ module lpd_sram_2p #(
     bist_switched_last <= bist_en_q != bist_en_last;
   end
 
+  // The check starts eight cycles after the functional reset is first seen.
+  // Until then the pin register and the history above may still hold their
+  // power-up values, and so may the controller that drives them.
+  assign check_armed = reset_cycles[3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
+  end
+
   always_ff @(posedge clk) begin
-    if (bist_en_q != bist_en_last || bist_switched_last)
+    if (reset_seen && !check_armed)
+      reset_cycles <= reset_cycles + 4'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_armed && (bist_en_q != bist_en_last || bist_switched_last))
       assert (!access && !access_last)
       else $error("%m: macro access next to a BIST_EN change");
   end

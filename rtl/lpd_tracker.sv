@@ -621,7 +621,10 @@ module lpd_tracker (
   end
 
   // The matching datapath and its 128-entry vectors only run in the tail.
-  assign match_clock_enable = match_state != M_IDLE;
+  // The gate is also open during reset, because a reset held low from
+  // power-up has no falling edge and the vectors would otherwise keep their
+  // start values.
+  assign match_clock_enable = !rst_n || match_state != M_IDLE;
 
   lpd_clock_gate u_match_gate (
     .clk       (clk),
@@ -849,8 +852,21 @@ module lpd_tracker (
   assign th_we = match_th_req && match_th_we;
   assign th_addr = match_th_req ? match_th_addr : pb_th_addr;
 
+  // This flag alone starts at zero, so that the check below waits for the
+  // first reset instead of judging random start values.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
+  end
+
   always_ff @(posedge clk) begin
-    if (match_th_req)
+    if (reset_seen && match_th_req)
       assert (!pb_th_req)
       else $error("%m: TH requested by the matcher and the pair builder at once");
   end

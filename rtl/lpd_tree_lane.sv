@@ -44,9 +44,12 @@ module lpd_tree_lane (
   assign free = !busy || tree_count == 6'd63;
   assign idle = !busy && !compare_valid && !leaf_valid;
 
+  // The gate is also open during reset, because a reset held low from
+  // power-up has no falling edge and the lane would otherwise keep its start
+  // state.
   lpd_clock_gate u_lane_gate (
     .clk       (clk),
-    .enable    (load || !idle),
+    .enable    (!rst_n || load || !idle),
     .test_en   (test_en),
     .gated_clk (lane_clk)
   );

@@ -1,7 +1,7 @@
 // Lyssa-LPD headlamp and taillight pair detector
 
 module lyssa_lpd #(
-  parameter int LANES = 6
+  parameter int LANES = 4
 ) (
   input  logic        pix_clk,
   input  logic        pix_rst_n,
@@ -40,7 +40,10 @@ module lyssa_lpd #(
 
   input  logic        test_mode,
   input  logic        scan_en,
+  // scan stitching after synthesis connects the chains
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0]  scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]  scan_out,
   input  logic        mbist_en,
   output logic        mbist_done,

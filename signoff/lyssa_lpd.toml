@@ -2,10 +2,29 @@ include = "signoff/lyssa_lpd.limits.toml"
 design = "design.json"
 patience = 4
 
+# axi_clk is core_clk divided by two outside the block, rising edges aligned at the pins
+related_clocks = [["core_clk", "axi_clk"]]
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/clocks.sdc", "constraints/ports.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/clocks.sdc", "constraints/ports.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc", "constraints/clocks.sdc", "constraints/ports.sdc"]
+
+# Macros
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -19,3 +38,51 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Pixel FIFO between pix_clk and core_clk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_in.write_gray[*", "u_pixel_in.read_gray[*"]
+modes = ["func", "mbist"]
+reason = "Gray-coded FIFO pointers, one bit changes per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_in.write_valid", "u_pixel_in.read_ready"]
+modes = ["func", "mbist"]
+reason = "level handshake that restarts the FIFO after a reset of either domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pixel_in.entry[*"]
+modes = ["func", "mbist"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written"
+
+# Resets and the BIST request
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pix_rst_n", "core_rst_n", "axi_rst_n"]
+modes = ["func", "mbist"]
+reason = "reset pins sampled by a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+modes = ["func", "mbist"]
+reason = "BIST request from the tester, synchronized into core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "core_rst_n", "axi_rst_n", "mbist_en"]
+modes = ["shift"]
+reason = "in scan shift test_mode hands the reset pins straight to the flops and the tester drives every input"
+
+# Scan ports stand in the RTL, tied off until the chains are stitched after placement
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops at placement and the chains are stitched after it; functional mode holds scan_en and test_mode low"

@@ -175,7 +175,7 @@ module lyssa_lpd_tb;
   // Case files
   typedef enum logic [3:0] {
     OP_W, OP_R, OP_WR, OP_P, OP_G, OP_WAITREC, OP_WAITCORE, OP_WAITIDLE, OP_READY,
-    OP_RESET, OP_FLUSHEXP, OP_MBIST, OP_FIG, OP_END
+    OP_RESET, OP_FLUSHEXP, OP_MBIST, OP_TEST, OP_FIG, OP_END
   } op_t;
 
   typedef struct {
@@ -260,6 +260,7 @@ module lyssa_lpd_tb;
       "RESET":    begin command.op = OP_RESET;    widths = '{2, 32}; end
       "FLUSHEXP": begin command.op = OP_FLUSHEXP; widths.delete(); end
       "MBIST":    begin command.op = OP_MBIST;    widths = '{1}; end
+      "T":        begin command.op = OP_TEST;     widths = '{1}; end
       "END":      begin command.op = OP_END;      widths.delete(); end
       "FIG": begin
         command.op = OP_FIG;
@@ -474,7 +475,7 @@ module lyssa_lpd_tb;
       take_record(res_tdata, res_tlast);
 
     // Test pins
-    if (settled && scan_out != 0)
+    if (settled && !test_mode && scan_out != 0)
       fail($sformatf("scan_out is %02h while test_mode is low", scan_out));
     if (settled && mbist_low_edges >= MBIST_EXIT_EDGES && (mbist_done || mbist_fail))
       fail("mbist_done or mbist_fail is high while mbist_en is low");
@@ -829,6 +830,12 @@ module lyssa_lpd_tb;
         mark_aligned(CLOCK_CORE);
       end
 
+      // test_mode with scan_en low, so that the reset pins bypass their synchronizers
+      OP_TEST: begin
+        align_core();
+        test_mode = command.arg[0][0];
+      end
+
       OP_FIG:
         case (command.arg[0])
           0: begin
@@ -908,7 +915,7 @@ module lyssa_lpd_tb;
       command_line = commands[index].line;
       command_text = commands[index].text;
       command_start_cycle = core_cycles;
-      command_watched = !(commands[index].op inside {OP_P, OP_G, OP_WAITCORE, OP_READY, OP_RESET, OP_FLUSHEXP});
+      command_watched = !(commands[index].op inside {OP_P, OP_G, OP_WAITCORE, OP_READY, OP_RESET, OP_FLUSHEXP, OP_TEST});
       if (commands[index].op != OP_P)
         stop_pixels();
       if (!(commands[index].op inside {OP_W, OP_R, OP_WR}))

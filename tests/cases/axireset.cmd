@@ -5322,8 +5322,8 @@ G 52
 WAITREC 20
 WAITIDLE
 
-# every setting is back at its default
-R 0004 00000000 00000001 0
+# every setting is back at its default, and CTRL.TREES_VALID is kept
+R 0004 00000002 ffffffff 0
 R 0010 05000780 ffffffff 0
 R 0014 0a000800 ffffffff 0
 R 0018 0e000c00 ffffffff 0
@@ -7678,4 +7678,29 @@ R 0058 00000003 ffffffff 0
 R 005c 0000000b ffffffff 0
 R 0060 00000037 ffffffff 0
 R 0064 0000001b ffffffff 0
+
+# in test_mode axi_rst_n drives the registers directly, and a pulse of one axi_clk cycle restores every default
+T 1
+W 0010 00180060 f 0
+W 0014 09000700 f 0
+W 0018 0d000b00 f 0
+W 001c 00500064 f 0
+W 0020 00000002 f 0
+W 0024 00000006 f 0
+W 0028 000a003c f 0
+W 002c 00000301 f 0
+W 0004 00000003 f 0
+RESET 2 1
+R 0004 00000002 ffffffff 0
+R 0010 05000780 ffffffff 0
+R 0014 0a000800 ffffffff 0
+R 0018 0e000c00 ffffffff 0
+R 001c 00300040 ffffffff 0
+R 0020 00000004 ffffffff 0
+R 0024 00000040 ffffffff 0
+R 0028 00200190 ffffffff 0
+R 002c 00000000 ffffffff 0
+T 0
+W 0020 00000005 f 0
+R 0020 00000005 ffffffff 0
 END

@@ -1,0 +1,125 @@
+# lyssa_lpd build
+
+# Reference model and test cases
+
+# Regenerates tests/cases from the model
+cases:
+	python3 model/gen_cases.py
+
+# The model's own examples, and the committed cases against a fresh generation
+model-check:
+	python3 model/lpd_model.py --selftest
+	python3 model/gen_cases.py --check
+
+# Flow from synthesis to placement
+
+THREADS ?= 4
+LANES ?= 4
+CORE_WIDTH ?= 3680
+CORE_HEIGHT ?= 1200
+DESIGN ?= design.json
+FLOW_DIR ?= build/flow
+OPENROAD ?= openroad -exit -no_init -threads $(THREADS)
+SIGNOFF_CONFIG ?= signoff/lyssa_lpd.toml
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 8
+MODES ?= func shift mbist
+
+export THREADS LANES FLOW_DIR CORE_WIDTH CORE_HEIGHT
+export TMPDIR ?= /tmp
+
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+SETTINGS := flow/settings.tcl
+SDC := constraints/func.sdc constraints/clocks.sdc constraints/ports.sdc
+RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+SYNTH := $(FLOW_DIR)/1_synth.v
+FLOORPLAN := $(FLOW_DIR)/2_floorplan.odb
+PDN := $(FLOW_DIR)/3_pdn.odb
+GLOBAL_PLACE := $(FLOW_DIR)/4_1_global_place.odb
+DETAIL_PLACE := $(FLOW_DIR)/4_2_detail_place.odb
+
+.PHONY: cases model-check synth floorplan pdn global-place place check-constraints check-floorplan check-floorplan-selftest ci ci-flow clean FORCE
+
+synth: $(SYNTH)
+floorplan: $(FLOORPLAN)
+pdn: $(PDN)
+global-place: $(GLOBAL_PLACE)
+place: $(DETAIL_PLACE)
+
+# A stage runs again only when the sha256 of its inputs and settings differs from the one that its last good run
+# left in OUTPUT.sha256, so dates play no part. A log that shows a constraint matching nothing fails the stage.
+# $(1) output, $(2) input files, $(3) settings, $(4) command
+define run_stage
+	@mkdir -p $(dir $(1))
+	@sum=$$( (sha256sum $(2); echo '$(3)') | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(1) ] && [ "$$(cat $(1).sha256 2>/dev/null)" = "$$sum" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(1).sha256; \
+	    echo "$(1): $(4) > $(1).log"; \
+	    if ! $(4) > $(1).log 2>&1; then tail -n 40 $(1).log; echo "FAIL: $(1), see $(1).log"; exit 1; fi; \
+	    if grep -E 'WARNING STA-[0-9]+\].*(not found|no valid objects)' $(1).log; then echo "FAIL: a constraint matches nothing"; exit 1; fi; \
+	    echo $$sum > $(1).sha256; \
+	fi
+endef
+
+$(SYNTH): FORCE
+	@mkdir -p $(FLOW_DIR)
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) > $(FLOW_DIR)/rtl_files.txt
+	$(call run_stage,$@,$(DESIGN) $(RTL_FILES) flow/synth.tcl $(SETTINGS),LANES=$(LANES),env RTL_LIST=$(FLOW_DIR)/rtl_files.txt yosys -c flow/synth.tcl)
+	@grep -A3 'Chip area' $(FLOW_DIR)/synth_stat.txt
+
+$(FLOORPLAN): $(SYNTH) FORCE
+	$(call run_stage,$@,$(SYNTH) flow/floorplan.tcl $(SETTINGS) $(SDC),CORE=$(CORE_WIDTH)x$(CORE_HEIGHT),$(OPENROAD) flow/floorplan.tcl)
+
+$(PDN): $(FLOORPLAN) FORCE
+	$(call run_stage,$@,$(FLOORPLAN) flow/pdn.tcl $(SETTINGS),,$(OPENROAD) flow/pdn.tcl)
+
+$(GLOBAL_PLACE): $(PDN) FORCE
+	$(call run_stage,$@,$(PDN) flow/global_place.tcl $(SETTINGS) $(SDC) $(RC),,$(OPENROAD) flow/global_place.tcl)
+
+$(DETAIL_PLACE): $(GLOBAL_PLACE) FORCE
+	$(call run_stage,$@,$(GLOBAL_PLACE) flow/detail_place.tcl $(SETTINGS) $(SDC) $(RC),,$(OPENROAD) flow/detail_place.tcl)
+	@grep -E '^(timing|worst slack|tns|placed cells)' $(DETAIL_PLACE).log
+
+# Every mode's constraints on the placed netlist, with no name that matches nothing and no unconstrained endpoint
+check-constraints: $(DETAIL_PLACE)
+	@for mode in $(MODES); do \
+	    echo "constraints: $$mode"; \
+	    if ! MODE=$$mode DATABASE=$(DETAIL_PLACE) $(OPENROAD) flow/check_constraints.tcl > $(FLOW_DIR)/constraints_$$mode.log 2>&1; then \
+	        tail -n 20 $(FLOW_DIR)/constraints_$$mode.log; echo "FAIL: constraints of $$mode"; exit 1; fi; \
+	    if grep -E 'WARNING STA-[0-9]+\].*(not found|no valid objects)' $(FLOW_DIR)/constraints_$$mode.log; then \
+	        echo "FAIL: a constraint of $$mode matches nothing"; exit 1; fi; \
+	done
+
+# Floorplan and scan targets on the legal placement (keep-outs mean little before legalization)
+PLACED ?= $(DETAIL_PLACE)
+check-floorplan: $(PLACED)
+	@DATABASE=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|NOTE)' $(FLOW_DIR)/check_floorplan.log; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(FLOW_DIR)/check_floorplan.log; exit 1; fi
+
+# The check must fail on a database with one macro flipped
+check-floorplan-selftest: $(PLACED)
+	DATABASE=$(PLACED) FLIPPED=$(FLOW_DIR)/selftest_flipped.odb $(OPENROAD) flow/flip_macro.tcl > $(FLOW_DIR)/selftest_flip.log 2>&1
+	@if DATABASE=$(FLOW_DIR)/selftest_flipped.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/selftest_check.log 2>&1; then \
+	    echo "FAIL: check_floorplan passed a flipped macro"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(FLOW_DIR)/selftest_check.log
+	@echo "PASS: check_floorplan rejects a flipped macro"
+
+# CI runs the sign-off checks that need no layout, the flow through placement, the early sign-off run and the
+# floorplan check
+ci: model-check
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
+	$(MAKE) ci-flow
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(DETAIL_PLACE) --out build/signoff/early
+	$(MAKE) check-floorplan check-floorplan-selftest
+
+ci-flow: place check-constraints
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+FORCE:

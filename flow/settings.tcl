@@ -1,0 +1,162 @@
+# Flow settings of lyssa_lpd by stage
+
+# Kit
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set stdcell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_masters {
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_2P_512x16_c2_bm_bist
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+
+proc kit_liberty {corner} {
+    set sram_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
+    set files [list $::kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+    foreach master $::sram_masters {
+        lappend files $::kit_ref/sg13g2_sram/lib/${master}_$sram_corner.lib
+    }
+    return $files
+}
+
+# Synthesis
+set synth_corner slow_1p08V_125C
+set synth_period_ps 8333
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_min_flops 4
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Floorplan
+# The outline is a trial until RTL freeze, and CORE_WIDTH and CORE_HEIGHT (um) override it from make
+set core_width [expr {[info exists ::env(CORE_WIDTH)] ? $::env(CORE_WIDTH) : 3680.0}]
+set core_height [expr {[info exists ::env(CORE_HEIGHT)] ? $::env(CORE_HEIGHT) : 1200.0}]
+set core_margin 20.0
+set macro_halo 20.0
+set macro_row_gap 25.0
+set tree_channel 60.0
+set io_column_width 200.0
+set channel_mouth_depth 30.0
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Power grid
+set rail_width 0.44
+# Metal5 runs parallel to the Metal1 rails, so its stripes sit mid-row (16 rows apart, 7.5 rows up) and leave the
+# rails' via stacks to TopMetal1 free
+set metal5_stripe_width 2.2
+set metal5_stripe_pitch 60.48
+set metal5_stripe_offset 28.35
+set topmetal1_strap_width 2.2
+set topmetal1_strap_pitch 75.6
+set sram_stripe_width 2.2
+set sram_stripe_pitch 40.0
+set sram_stripe_offset 9.0
+
+# Placement
+set place_density 0.60
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set timing_corner slow_1p08V_125C
+set scan_flop_map {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Floorplan check
+set utilization_target 52.0
+set utilization_tolerance 2.0
+set outline_fixed 0
+
+# Shared steps
+
+# The flow times the functional clocks with scan_en left free, so that scan shift paths are timed (and later
+# repaired) at the functional period. test_mode stays 0, because it switches the reset trees between the
+# synchronizers and the pins, which is static in every mode.
+set flow_sdc {constraints/func.sdc constraints/clocks.sdc constraints/ports.sdc}
+
+proc read_design_views {} {
+    read_lef $::tech_lef
+    read_lef $::stdcell_lef
+    foreach master $::sram_masters {
+        read_lef $::kit_ref/sg13g2_sram/lef/$master.lef
+    }
+    foreach lib [kit_liberty $::timing_corner] {
+        read_liberty $lib
+    }
+}
+
+proc read_flow_constraints {} {
+    foreach file $::flow_sdc {
+        read_sdc $file
+    }
+    unset_case_analysis [get_ports scan_en]
+}
+
+proc check_supply_pins {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins are not connected: [lrange $open 0 9]"
+    }
+}
+
+proc set_parasitics_model {} {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Unstitched scan inputs (SCD) are the only endpoints allowed without a constraint
+proc check_constrained {} {
+    set loose {}
+    foreach finding [sta::check_timing_cmd 1 1 0 1 1 0 0] {
+        foreach pin [lrange $finding 1 end] {
+            if {![regexp {/SCD$} $pin]} {
+                lappend loose "[lindex $finding 0] $pin"
+            }
+        }
+    }
+    if {[llength $loose]} {
+        error "[llength $loose] unconstrained items: [lrange $loose 0 9]"
+    }
+}
+
+# Placed standard cells without fill, decap, tap and tie cells, and utilization with the macros over the core
+proc report_cell_count {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![regexp {fill|decap|tap|tie} [$master getName]]} {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+    puts [format "placed cells: %d, cell area %.0f um2, macro area %.0f um2, utilization %.1f%%" \
+        $cells $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+}
