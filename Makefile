@@ -21,7 +21,7 @@ DESIGN ?= design.json
 FLOW_DIR ?= build/flow
 OPENROAD ?= openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG ?= signoff/lyssa_lpd.toml
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_JOBS ?= 8
 MODES ?= func shift mbist
 
@@ -123,3 +123,6 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# Own checks beside sign-off
+-include scripts/checks.mk
