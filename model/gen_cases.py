@@ -799,6 +799,8 @@ def stalls(case):
     case.enable()
     case.send_frame(stalls_scene(3, 30))
     case.gap(0x1000)
+    case.comment("a new threshold written while frame 3's tail is stalled applies from frame 4 on")
+    case.write(REG_SCORE_THRESHOLD, 0)
     case.send_frame(stalls_scene(4, 10))
     case.gap(0x400)
     case.send_frame(stalls_scene(5, 10), bank_busy=True)

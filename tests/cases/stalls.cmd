@@ -10029,6 +10029,9 @@ P 0 0 0
 P 0 0 1
 G 52
 G 1000
+
+# a new threshold written while frame 3's tail is stalled applies from frame 4 on
+W 002c 00000000 f 0
 P 0 1 0
 P 0 0 0
 P 0 0 0
@@ -14688,7 +14691,7 @@ P 0 0 1
 G 52
 G 400
 READY 1 99
-WAITREC 202
+WAITREC 1e6
 READY 0 0
 G 40
 W 0004 00000002 f 0
@@ -14702,7 +14705,7 @@ R 0054 00000000 ffffffff 0
 R 0058 00000005 ffffffff 0
 R 005c 0000000a ffffffff 0
 R 0060 0000002d ffffffff 0
-R 0064 0000002d ffffffff 0
+R 0064 00000011 ffffffff 0
 
 # frame 6 after the stall is normal
 W 002c 000ffa5e f 0
@@ -17035,7 +17038,7 @@ P 0 0 0
 P 0 0 0
 P 0 0 1
 G 52
-WAITREC 230
+WAITREC 214
 G 40
 W 0004 00000002 f 0
 WAITIDLE
