@@ -155,7 +155,10 @@ run on the design.
      - High
      - A bank is free only when its own pairs are scored and the next frame's
        matching against it is done.
-     - Case ``stalls`` (res_tready low across frames).
+     - Case ``stalls`` (res_tready low across frames, and the frame that finds
+       its bank busy is discarded with no mixed records). No case yet hits the
+       narrower window in which a bank's own pairs are scored but the next
+       frame's matching against it is still running.
    * - 19
      - The next frame's start changed the score threshold of pairs still being
        scored.
