@@ -55,4 +55,16 @@ timing repair yet in the flow. With scan_en left free, its 11,222-load net
 reached -0.81 to -1.91 ns in two of the working runs; sign-off times func
 with scan_en held low, and shift at 40 ns.
 
-Not run: clock tree, hold, routing, extraction, the fast corner.
+The SRAM and tree-word paths (review findings 11 and 13) were read on the same
+database with ideal clocks::
+
+    DS4 read data into its capture register (u_ds.rd_data[31])        +0.13
+    centre tree word into a lane's compare stage (compare_leaf[0])      +0.67
+    hold into TS data pins (A_DIN[17]) at the slow corner               -0.76
+
+The read path meets timing with the macro clocked like the registers, so the
+early macro tap of the plan will add its 0.9 ns to this margin. The hold
+misses at the macros' data pins are the ones the early tap is meant to cover.
+Both are to be measured again after the clock tree.
+
+Not run: clock tree, routing, extraction, the fast corner.
