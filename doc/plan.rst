@@ -33,8 +33,9 @@ Registers          lpd_regs            axi_clk    AXI4-Lite slave, settings, sta
 Memory BIST        lpd_mbist           core_clk   March C- test of all 15 macros through their BIST ports
 =================  ==================  =========  ===================================================
 
-LANES is a parameter of the top, 6 unless trial synthesis moves it within 4
-to 8.
+LANES is a parameter of the top. The plan had 6 and accepted 4 to 8. Trial
+synthesis and placement gave about 2,000 cells a lane and 45,105 placed cells
+at 4 lanes, well above the planned 32,000, so LANES is 4.
 
 Pixel classification
 --------------------
@@ -346,7 +347,7 @@ Tail
 After the frame's last pixel the labeler resolves the last line, the tracker
 matches up to 128 records against up to 128 (one previous record a cycle for
 each current record, at most 16,384 cycles), and the pair builder and lanes
-score up to 4,096 pairs (43,691 cycles at 6 lanes). The whole tail, from the
+score up to 4,096 pairs (65,536 cycles at 4 lanes). The whole tail, from the
 last pixel to the last record, must stay under the 156,000 core cycles of the
 1.3 ms vertical blanking.
 
@@ -507,10 +508,11 @@ to TR4, registered again at the tree store's west face and once more at the
 centre of the lane cluster, so that no segment runs more than about 800 um in a
 cycle.
 
-The frame's tail is bounded as follows at 6 lanes: up to 16,384 cycles of
-matching (128 by 128 records), 43,691 cycles of scoring for 4,096 pairs, and a
-few hundred cycles for the last line and the pipelines, about 61,000 in all
-against the 156,000 core cycles of the vertical blanking.
+The frame's tail is bounded as follows at 4 lanes: up to 16,384 cycles of
+matching (128 by 128 records), 65,536 cycles of scoring for 4,096 pairs, and a
+few thousand cycles for the last line, the records and the pipelines, about
+85,000 in all against the 156,000 core cycles of the vertical blanking. The
+testbench's sustained run measures 85,787.
 
 Test
 ----
