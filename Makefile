@@ -83,6 +83,58 @@ $(DETAIL_PLACE): $(GLOBAL_PLACE) FORCE
 	$(call run_stage,$@,$(GLOBAL_PLACE) flow/detail_place.tcl $(SETTINGS) $(SDC) $(RC),,$(OPENROAD) flow/detail_place.tcl)
 	@grep -E '^(timing|worst slack|tns|placed cells)' $(DETAIL_PLACE).log
 
+# Back end from the placed database to GDS
+
+ROUTE_THREADS ?= 8
+SCAN := $(FLOW_DIR)/5_scan.odb
+CTS := $(FLOW_DIR)/6_cts.odb
+GLOBAL_ROUTE := $(FLOW_DIR)/7_global_route.odb
+DETAIL_ROUTE := $(FLOW_DIR)/8_detail_route.odb
+ECO := $(FLOW_DIR)/9_eco.odb
+FINAL := $(FLOW_DIR)/final.odb
+LIBERTY := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
+
+.PHONY: scan cts global-route detail-route eco final timing-report
+
+scan: $(SCAN)
+cts: $(CTS)
+global-route: $(GLOBAL_ROUTE)
+detail-route: $(DETAIL_ROUTE)
+eco: $(ECO)
+final: $(FINAL)
+
+$(SCAN): $(DETAIL_PLACE) FORCE
+	$(call run_stage,$@,$(DETAIL_PLACE) flow/scan.tcl $(SETTINGS) $(SDC) $(RC),,$(OPENROAD) flow/scan.tcl)
+	@grep -E '^(chain|scan:|placed cells)' $(SCAN).log
+
+$(CTS): $(SCAN) FORCE
+	$(call run_stage,$@,$(SCAN) flow/cts.tcl $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,$(OPENROAD) flow/cts.tcl)
+	@grep -E '^(axi_clk|clock|macro clock|registers|timing|worst slack|tns|placed cells)' $(CTS).log
+
+$(GLOBAL_ROUTE): $(CTS) FORCE
+	$(call run_stage,$@,$(CTS) flow/global_route.tcl $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,$(OPENROAD) flow/global_route.tcl)
+	@grep -E '^(spares|decap|global route|timing|worst slack|tns|placed cells)|GRT-0096|ANT-0002' $(GLOBAL_ROUTE).log
+
+# Detailed routing alone runs on ROUTE_THREADS
+$(DETAIL_ROUTE): $(GLOBAL_ROUTE) FORCE
+	$(call run_stage,$@,$(GLOBAL_ROUTE) flow/detail_route.tcl $(SETTINGS) $(SDC) $(RC),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl)
+	@grep -E '^detailed routing|ANT-0002' $(DETAIL_ROUTE).log
+
+$(ECO): $(DETAIL_ROUTE) FORCE
+	$(call run_stage,$@,$(DETAIL_ROUTE) flow/eco.tcl $(SETTINGS),,$(OPENROAD) flow/eco.tcl)
+
+$(FINAL): $(ECO) FORCE
+	$(call run_stage,$@,$(ECO) flow/finish.tcl $(SETTINGS),,$(OPENROAD) flow/finish.tcl)
+
+# Every mode at the slow and fast corners on the final database, with extracted parasitics
+timing-report: $(FINAL)
+	@for mode in $(MODES); do \
+	    echo "timing: $$mode"; \
+	    if ! MODE=$$mode DATABASE=$(FINAL) $(OPENROAD) flow/report_timing.tcl > $(FLOW_DIR)/timing_$$mode.log 2>&1; then \
+	        tail -n 20 $(FLOW_DIR)/timing_$$mode.log; echo "FAIL: timing of $$mode"; exit 1; fi; \
+	    grep -E '^(timing|tns|worst slack)' $(FLOW_DIR)/timing_$$mode.log; \
+	done
+
 # Every mode's constraints on the placed netlist, with no name that matches nothing and no unconstrained endpoint
 check-constraints: $(DETAIL_PLACE)
 	@for mode in $(MODES); do \

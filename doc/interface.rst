@@ -119,39 +119,39 @@ writes. Writes ignore axil_wstrb except in the tree store. Core registers
 return SLVERR, and data zero, while the core domain is in reset, and so do
 writes to them. Addresses in no row return DECERR.
 
-=======  ===============  ======  ====  ==============================================================
-Address  Name             Access  Core  Fields (bits, reset value)
-=======  ===============  ======  ====  ==============================================================
-0x000    ID               RO            0x4C504431
-0x004    CTRL             RW            ENABLE [0] 0; TREES_VALID [1] 0 (core: cleared by core reset
-                                        and BIST, kept through an AXI reset); CLEAR_COUNTERS [8] write 1
-                                        clears the seven 16-bit counters, reads 0
-0x008    STATUS           RO      yes   LANES_IDLE [0]; FRAME_ACTIVE [1]; TAIL_ACTIVE [2]; BIST_HOLD [3];
-                                        LANES [11:8]
-0x010    FRAME_SIZE       RW            WIDTH [10:0] 1920; HEIGHT [26:16] 1280
-0x014    LEVEL01          RW            L0 [11:0] 0x800; L1 [27:16] 0xA00
-0x018    LEVEL23          RW            L2 [11:0] 0xC00; L3 [27:16] 0xE00
-0x01C    CHROMA           RW            RED_MARGIN [9:0] 64; WHITE_TOL [25:16] 48
-0x020    MIN_AREA         RW            MIN_AREA [11:0] 4
-0x024    MATCH_DIST       RW            MATCH_DIST [11:0] 64
-0x028    PAIR_GATE        RW            PAIR_DX [10:0] 400; PAIR_DY [26:16] 32
-0x02C    SCORE_THRESHOLD  RW            SCORE_THRESHOLD [19:0] 0, signed
-0x040    RUNS_DROPPED     RO      yes   Count [15:0]
-0x044    EVENTS_DROPPED   RO      yes   Count [15:0]
-0x048    BLOBS_DROPPED    RO      yes   Count [15:0]
-0x04C    PAIRS_DROPPED    RO      yes   Count [15:0]
-0x050    FRAMES_DISCARDED RO      yes   Count [15:0]
-0x054    SHORT_FRAMES     RO      yes   Count [15:0]
-0x058    FRAMES_DONE      RO      yes   Count [15:0]
-0x05C    LAST_BLOBS       RO      yes   Records of the last finished frame [7:0]
-0x060    LAST_PAIRS       RO      yes   Candidates scored in the last finished frame [12:0]
-0x064    LAST_ACCEPTED    RO      yes   Records sent for the last finished frame [12:0]
-0x068    SCORE_CYCLES     RO      yes   Core cycles from the last frame's first pair entering a lane to
-                                        its last score [19:0]
-0x06C    MBIST_STATUS     RO      yes   DONE [0]; FAIL [1]; FAILED_MACROS [30:16], bit 16 + m for macro m
-0x1000-  TREES            RW      yes   Tree t, word w at 0x1000 + 64 t + 4 w, w = 0 to 9
+=======  ================  ======  ====  ==============================================================
+Address  Name              Access  Core  Fields (bits, reset value)
+=======  ================  ======  ====  ==============================================================
+0x000    ID                RO            0x4C504431
+0x004    CTRL              RW            ENABLE [0] 0; TREES_VALID [1] 0 (core: cleared by core reset
+                                         and BIST, kept through an AXI reset); CLEAR_COUNTERS [8] write 1
+                                         clears the seven 16-bit counters, reads 0
+0x008    STATUS            RO      yes   LANES_IDLE [0]; FRAME_ACTIVE [1]; TAIL_ACTIVE [2]; BIST_HOLD [3];
+                                         LANES [11:8]
+0x010    FRAME_SIZE        RW            WIDTH [10:0] 1920; HEIGHT [26:16] 1280
+0x014    LEVEL01           RW            L0 [11:0] 0x800; L1 [27:16] 0xA00
+0x018    LEVEL23           RW            L2 [11:0] 0xC00; L3 [27:16] 0xE00
+0x01C    CHROMA            RW            RED_MARGIN [9:0] 64; WHITE_TOL [25:16] 48
+0x020    MIN_AREA          RW            MIN_AREA [11:0] 4
+0x024    MATCH_DIST        RW            MATCH_DIST [11:0] 64
+0x028    PAIR_GATE         RW            PAIR_DX [10:0] 400; PAIR_DY [26:16] 32
+0x02C    SCORE_THRESHOLD   RW            SCORE_THRESHOLD [19:0] 0, signed
+0x040    RUNS_DROPPED      RO      yes   Count [15:0]
+0x044    EVENTS_DROPPED    RO      yes   Count [15:0]
+0x048    BLOBS_DROPPED     RO      yes   Count [15:0]
+0x04C    PAIRS_DROPPED     RO      yes   Count [15:0]
+0x050    FRAMES_DISCARDED  RO      yes   Count [15:0]
+0x054    SHORT_FRAMES      RO      yes   Count [15:0]
+0x058    FRAMES_DONE       RO      yes   Count [15:0]
+0x05C    LAST_BLOBS        RO      yes   Records of the last finished frame [7:0]
+0x060    LAST_PAIRS        RO      yes   Candidates scored in the last finished frame [12:0]
+0x064    LAST_ACCEPTED     RO      yes   Records sent for the last finished frame [12:0]
+0x068    SCORE_CYCLES      RO      yes   Core cycles from the last frame's first pair entering a lane to
+                                         its last score [19:0]
+0x06C    MBIST_STATUS      RO      yes   DONE [0]; FAIL [1]; FAILED_MACROS [30:16], bit 16 + m for macro m
+0x1000-  TREES             RW      yes   Tree t, word w at 0x1000 + 64 t + 4 w, w = 0 to 9
 0x1FFC
-=======  ===============  ======  ====  ==============================================================
+=======  ================  ======  ====  ==============================================================
 
 Counters are 16 bits and saturate. They count events of accepted frames,
 including those of a frame that a pixel reset later discards, so a disabled

@@ -160,3 +160,86 @@ proc report_cell_count {} {
     puts [format "placed cells: %d, cell area %.0f um2, macro area %.0f um2, utilization %.1f%%" \
         $cells $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 }
+
+# Scan stitching
+set scan_chain_count 8
+set scan_clock_order {pix_clk core_clk axi_clk}
+set scan_port_clock core_clk
+set lockup_cell sg13g2_dllrq_1
+set port_buffer_cell sg13g2_buf_2
+
+# Clock tree and timing repair
+# Repair runs at the slow and fast corners together, each with the SRAMs' own view. Delay cells are allowed from here
+# on, for hold.
+set repair_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set clock_fanout_limit 8
+set clock_split_buffer sg13g2_buf_8
+set cts_cluster_diameter 100
+set cts_buffer_distance 400
+set macro_clock_offset 0.9
+set macro_clock_buffer sg13g2_buf_8
+set macro_tap_delay 0.15
+set macro_tap_wire_delay 0.0004
+set macro_tap_radius 250.0
+set axi_delay_buffer sg13g2_buf_8
+set axi_delay_step 0.105
+set setup_margin 0.0
+set setup_repair_moves unbuffer,sizeup,swap,buffer
+set setup_repair_iterations 300
+set hold_margin 0.05
+
+proc read_corner_views {} {
+    read_lef $::tech_lef
+    read_lef $::stdcell_lef
+    foreach master $::sram_masters {
+        read_lef $::kit_ref/sg13g2_sram/lef/$master.lef
+    }
+    define_corners {*}[dict keys $::repair_corners]
+    dict for {corner name} $::repair_corners {
+        foreach lib [kit_liberty $name] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# scan_en switches only in test, where shift runs at 40 ns, and func and mbist hold it at 0. The flow leaves it free so
+# that shift paths get hold repair, and drops only its setup at the functional period, which no sign-off mode times.
+# With scan_en free it also gates every clock through the clock gates' test enable, ahead of the port budgets'
+# reference pins, and the timer's path search then does not end. The flow therefore disables that arc of the
+# clock gate. It is static in every mode.
+proc read_repair_constraints {} {
+    read_flow_constraints
+    set_false_path -setup -from [get_ports scan_en]
+    set_disable_timing -from SCE -to GCLK [get_lib_cells */$::clock_gate_cell]
+}
+
+# Global routing, spares and decap
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set spare_cells {
+    nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1 nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1
+    inverter0 sg13g2_inv_1 inverter1 sg13g2_inv_1 mux sg13g2_mux2_1 flop sg13g2_sdfrbpq_1
+}
+set spare_pitch 140.0
+set spare_reach 150.0
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_share 0.05
+set decap_step 20.0
+
+# Detailed routing
+set route_bottom_layer Metal1
+set route_top_layer Metal5
+set route_iterations 64
+
+# Finishing
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set metal_fill_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set gds_layer_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+set gds_layer_map $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+set gds_merge_script $::env(FLOW_HOME)/util/def2stream.py
+# The SRAM views hold empty placeholder cells of the bit array
+set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

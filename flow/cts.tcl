@@ -1,0 +1,324 @@
+# Clock tree, SRAM clock taps and timing repair of lyssa_lpd
+
+source flow/settings.tcl
+set out $::env(FLOW_DIR)
+set_thread_count $::env(THREADS)
+file mkdir $out/reports
+
+read_corner_views
+read_db $out/5_scan.odb
+read_repair_constraints
+set_parasitics_model
+set_dont_use $repair_dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins
+# They leave the tree builder's sinks here and are hung on an early tap once the tree exists
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            if {[[$iterm getNet] getName] ne "core_clk"} {
+                error "[$inst getName]/[[$iterm getMTerm] getName] is clocked by [[$iterm getNet] getName], not core_clk"
+            }
+            dict lappend macro_clock_pins $inst $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "clock tree: [dict size $macro_clock_pins] SRAMs off the tree"
+
+# Clock tree
+# The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold at most 8 sinks
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+    -root_buf $cts_root_buffer -buf_list $cts_buffers -apply_ndr none -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Clock fanout
+# The tree builder leaves some root nets of small gated trees at 16 or 32 sinks. Their sinks are split by position
+# into groups of at most clock_fanout_limit, each behind its own buffer.
+proc clock_nets_over {limit} {
+    set over {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] <= $limit} continue
+        if {[sta::is_clock [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]]} {
+            lappend over $net
+        }
+    }
+    return $over
+}
+
+set split 0
+foreach net [clock_nets_over $clock_fanout_limit] {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {int(ceil([llength $loads] / double($clock_fanout_limit)))}]
+    if {$groups > $clock_fanout_limit} {
+        error "[$net getName] has [llength $loads] clock sinks, more than two levels of $clock_fanout_limit"
+    }
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $clock_fanout_limit}] [expr {($group + 1) * $clock_fanout_limit - 1}]]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_split_buffer] clock_split_$split]
+        set branch [odb::dbNet_create $block clock_split_$split]
+        $branch setSigType CLOCK
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member x y iterm
+            $iterm disconnect
+            $iterm connect $branch
+            incr sum_x $x
+            incr sum_y $y
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        incr split
+    }
+}
+puts "clock fanout: $split buffers added"
+estimate_parasitics -placement
+detailed_placement
+write_db $out/6_1_tree.odb
+
+# axi_clk against core_clk
+# Both are timed together, but the tree builder balances each clock alone, and the smaller axi_clk tree comes out
+# earlier. A chain of buffers at its port makes up the difference at the slow corner.
+set ::clock_tree_built 1
+read_repair_constraints
+estimate_parasitics -placement
+proc clock_mean {clock corner} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    return [expr {[dict get $means $corner] * 1e9}]
+}
+# A second round corrects the count with the step delay that the first one measured.
+set port [$block findBTerm axi_clk]
+set box [$port getBBox]
+set step_delay $axi_delay_step
+set steps 0
+foreach round {estimate measured} {
+    set start [clock_mean axi_clk slow]
+    set difference [expr {[clock_mean core_clk slow] - $start}]
+    set count [expr {max(0, int(round($difference / $step_delay)))}]
+    set root [$port getNet]
+    set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set net $root
+    for {set step 0} {$step < $count} {incr step} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $axi_delay_buffer] axi_clk_delay_$steps]
+        set next [odb::dbNet_create $block axi_clk_delay_$steps]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $next
+        $buffer setLocation [expr {[$box xMin] - 40 * $dbu}] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set net $next
+        incr steps
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    if {$count} {
+        set step_delay [expr {([clock_mean axi_clk slow] - $start) / $count}]
+    }
+}
+puts [format "axi_clk: %d delay buffers, means now core_clk %.3f and axi_clk %.3f ns at slow, %.3f and %.3f at fast" \
+    $steps [clock_mean core_clk slow] [clock_mean axi_clk slow] [clock_mean core_clk fast] [clock_mean axi_clk fast]]
+
+set over [clock_nets_over $clock_fanout_limit]
+puts "clock nets over a fanout of $clock_fanout_limit: [llength $over] [lrange [lmap net $over {$net getName}] 0 9]"
+
+# Timing repair
+# Repair runs before the SRAMs are hung on the tree. With their clock pins connected, the first setup pass stayed in
+# the timer's required-time search for over 10 minutes, three times.
+estimate_parasitics -placement
+puts "timing after the tree"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+repair_design
+set before [llength [$block getInsts]]
+# Cloning and load splitting are left out, because on the high-fanout reset and enable nets the first pass of either
+# did not end in 20 minutes. The iterations are capped, since the port paths of the reset synchronizers cannot be
+# repaired and would hold repair on them.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations -sequence $setup_repair_moves
+set after_setup [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set after_hold [llength [$block getInsts]]
+puts "timing repair: [expr {$after_setup - $before}] cells from setup repair, [expr {$after_hold - $after_setup}] hold buffers"
+
+# Early SRAM taps
+# Each SRAM gets its own buffer, fed from the ungated core_clk tree net whose arrival brings the SRAM's clock pins
+# macro_clock_offset ahead of the mean register arrival at the slow corner. A first pick uses an estimate of the
+# buffer and wire delay, and a second one corrects it with the delay that was measured.
+
+proc arrival {pin corner} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times core_clk $corner]} {
+        error "no core_clk arrival at [sta::get_full_name $pin]"
+    }
+    return [expr {[dict get $times core_clk $corner] * 1e9}]
+}
+
+proc ungated {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+set taps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || ![ungated $net]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            lappend taps [list $net $x $y [arrival $pin slow]]
+        }
+    }
+}
+puts "clock tree: [llength $taps] ungated core_clk nets to tap"
+
+set mean_slow [clock_mean core_clk slow]
+set target [expr {$mean_slow - $macro_clock_offset}]
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set buffers {}
+set estimate {}
+set index 0
+dict for {inst iterms} $macro_clock_pins {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[$inst getOrient] eq "R0" ? [$box yMin] - 2 * $dbu : [$box yMax] + 2 * $dbu}]
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_$index]
+    set net [odb::dbNet_create $block macro_clock_$index]
+    [$buffer findITerm X] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    dict set buffers $inst $buffer
+    dict set estimate $inst $macro_tap_delay
+    incr index
+}
+
+# Only taps within macro_tap_radius count, widened until one is found, because a long wire to the tap scales
+# differently from the tree's cells between corners
+proc hang {inst buffer delay x y} {
+    global taps target dbu
+    set best ""
+    set best_error inf
+    for {set radius $::macro_tap_radius} {$best eq ""} {set radius [expr {2 * $radius}]} {
+        foreach tap $taps {
+            lassign $tap net tap_x tap_y time
+            set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+            if {$distance > $radius} continue
+            set error [expr {abs($time + $delay + $distance * $::macro_tap_wire_delay - $target)}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+    }
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $best
+}
+
+foreach pass {estimate measured} {
+    dict for {inst buffer} $buffers {
+        set box [$buffer getBBox]
+        hang $inst $buffer [dict get $estimate $inst] [$box xMin] [$box yMin]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    dict for {inst buffer} $buffers {
+        set input [sta::find_pin [$buffer getName]/A]
+        set clock [lindex [dict get $macro_clock_pins $inst] 0]
+        set pin [sta::find_pin [$inst getName]/[[$clock getMTerm] getName]]
+        dict set estimate $inst [expr {[arrival $pin slow] - [arrival $input slow]}]
+    }
+}
+
+# Offset at both corners
+proc report_macro_offsets {file} {
+    global macro_clock_pins
+    set report [open $file w]
+    set means [dict create slow [clock_mean core_clk slow] fast [clock_mean core_clk fast]]
+    puts $report [format "%-48s %10s %10s" "SRAM" "slow (ns)" "fast (ns)"]
+    puts [format "registers' mean core_clk arrival: slow %.3f ns, fast %.3f ns" [dict get $means slow] [dict get $means fast]]
+    dict for {inst iterms} $macro_clock_pins {
+        set line [format "%-48s" [$inst getName]]
+        foreach corner {slow fast} {
+            set early {}
+            foreach iterm $iterms {
+                lappend early [expr {[dict get $means $corner] - [arrival [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] $corner]}]
+            }
+            append line [format " %10.3f" [tcl::mathfunc::min {*}$early]]
+        }
+        puts $report $line
+        puts "macro clock offset $line"
+    }
+    close $report
+}
+report_macro_offsets $out/reports/cts_macro_clock.rpt
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+write_db $out/6_cts.odb
+
+# Timing at both corners
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    puts "timing at $corner"
+    report_checks -corner $corner -path_delay max -group_path_count 1 -format end
+    report_checks -corner $corner -path_delay min -group_path_count 1 -format end
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format summary > $out/reports/cts_worst_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format summary > $out/reports/cts_worst_hold_paths.rpt
+report_macro_offsets $out/reports/cts_macro_clock_final.rpt
+report_cell_count

@@ -1,0 +1,268 @@
+# Spare cells, global routing, timing repair, decap and antenna repair of lyssa_lpd
+
+source flow/settings.tcl
+set out $::env(FLOW_DIR)
+set_thread_count $::env(THREADS)
+file mkdir $out/reports
+
+read_corner_views
+read_db $out/6_cts.odb
+set ::clock_tree_built 1
+read_repair_constraints
+set_parasitics_model
+set_dont_use $repair_dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc inside_any {x y boxes margin} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Spare cell groups
+# Groups stand on a grid of spare_pitch, skipping the macros, and a second pass adds a group beside any cell that is
+# still farther than spare_reach from one. Every input is tied low, the flop's clock and reset included.
+set spare_groups {}
+proc add_spare_group {x y} {
+    global block spare_groups spare_cells tie_low
+    set group [llength $spare_groups]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tie_low 0]] spare_${group}_tie]
+    set net [odb::dbNet_create $block spare_${group}_low]
+    [$tie findITerm [lindex $tie_low 1]] connect $net
+    $tie setLocation [expr {int($x)}] [expr {int($y)}]
+    $tie setPlacementStatus PLACED
+    foreach {kind master} $spare_cells {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] spare_${group}_$kind]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK RESET}} {
+                $iterm connect $net
+            }
+        }
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        $inst setPlacementStatus PLACED
+    }
+    lappend spare_groups [list $x $y]
+}
+
+set pitch [expr {$spare_pitch * $dbu}]
+for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch}]} {
+    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {set x [expr {$x + $pitch}]} {
+        if {![inside_any $x $y $macro_boxes [expr {$macro_halo * $dbu}]]} {
+            add_spare_group $x $y
+        }
+    }
+}
+detailed_placement
+
+proc spare_sites {} {
+    set sites {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^spare_(\d+)_nand} [$inst getName]]} {
+            lappend sites [$inst getLocation]
+        }
+    }
+    return $sites
+}
+
+# Cells farther than spare_reach from every group, binned so that each cell looks only at nearby groups
+proc far_cells {reach} {
+    set bin [expr {$reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    array set bins {}
+    foreach site [spare_sites] {
+        lassign $site x y
+        lappend bins([expr {int($x / $bin)}],[expr {int($y / $bin)}]) $site
+    }
+    set far {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set column [expr {int($x / $bin)}]
+        set row [expr {int($y / $bin)}]
+        set near 0
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                if {![info exists bins([expr {$column + $dx}],[expr {$row + $dy}])]} continue
+                foreach site $bins([expr {$column + $dx}],[expr {$row + $dy}]) {
+                    if {hypot([lindex $site 0] - $x, [lindex $site 1] - $y) <= $bin} {
+                        set near 1
+                        break
+                    }
+                }
+                if {$near} break
+            }
+            if {$near} break
+        }
+        if {!$near} {
+            lappend far $inst
+        }
+    }
+    return $far
+}
+
+set far [far_cells $spare_reach]
+while {[llength $far]} {
+    lassign [[lindex $far 0] getLocation] x y
+    add_spare_group $x $y
+    set added [list $x $y]
+    set far [lmap inst $far {
+        lassign [$inst getLocation] cx cy
+        expr {hypot($cx - $x, $cy - $y) <= $spare_reach * $dbu * 0.9 ? [continue] : $inst}
+    }]
+}
+detailed_placement
+set far [far_cells $spare_reach]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]] && ![string match *_flop [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+set spare_count [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^spare_\d+_(?!tie)}]]
+puts [format "spares: %d groups, %d cells, %.2f%% of %d instances, %d cells beyond %.0f um" [llength $spare_groups] \
+    $spare_count [expr {100.0 * $spare_count / [llength [$block getInsts]]}] [llength [$block getInsts]] [llength $far] $spare_reach]
+global_connect
+
+# Global routing
+# Metal2 and Metal3 carry the cells' pin access and lose more capacity than the upper layers
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+if {[catch {global_route -congestion_report_file $out/reports/congestion.rpt} message]} {
+    write_db $out/7_global_route_failed.odb
+    error $message
+}
+estimate_parasitics -global_routing
+puts "timing after global routing"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Timing repair on routed estimates
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations -sequence $setup_repair_moves
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+puts "global route repair: [expr {[llength [$block getInsts]] - $before}] hold buffers"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+
+# Decap
+# Decap fills free sites beside the SRAMs first, for their read current, and moves outwards in steps of decap_step
+# until it reaches decap_share of the standard-cell area. Placement blockages (halos and channel mouths) stay clear.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![regexp {fill|decap|tap|tie} [$master getName]]} {
+        set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+    }
+}
+set decap_target [expr {$decap_share * $cell_area}]
+set blocked {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set row_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set decap_masters [lmap name $decap_cells {[ord::get_db] findMaster $name}]
+set decap_area 0.0
+set decap_count 0
+set reach 0
+while {$decap_area < $decap_target && $reach < [$core dx]} {
+    set reach [expr {$reach + int($decap_step * $dbu)}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        set site [[$row getSite] getWidth]
+        set origin [$box xMin]
+        set near {}
+        foreach macro $macro_boxes {
+            lassign $macro mx0 my0 mx1 my1
+            if {$y1 > $my0 - $reach && $y0 < $my1 + $reach} {
+                lappend near [list [expr {$mx0 - $reach}] [expr {$mx1 + $reach}]]
+            }
+        }
+        if {![llength $near]} continue
+        set near [lsort -integer -index 0 $near]
+        set taken [expr {[dict exists $row_cells $y0] ? [dict get $row_cells $y0] : {}}]
+        foreach area $blocked {
+            lassign $area bx0 by0 bx1 by1
+            if {$by0 < $y1 && $by1 > $y0} {
+                lappend taken [list $bx0 $bx1]
+            }
+        }
+        lappend taken [list [$box xMax] [$box xMax]]
+        set x $origin
+        foreach interval [lsort -integer -index 0 $taken] {
+            lassign $interval start end
+            foreach span $near {
+                lassign $span from to
+                set left [expr {max($x, $from)}]
+                set left [expr {$origin + $site * int(ceil(($left - $origin) / double($site)))}]
+                set right [expr {min($start, $to)}]
+                foreach master $decap_masters {
+                    set width [$master getWidth]
+                    while {$left + $width <= $right && $decap_area < $decap_target} {
+                        set inst [odb::dbInst_create $block $master decap_$decap_count]
+                        $inst setOrient [$row getOrient]
+                        $inst setLocation $left $y0
+                        $inst setPlacementStatus FIRM
+                        set decap_area [expr {$decap_area + $width * double([$master getHeight])}]
+                        incr decap_count
+                        dict lappend row_cells $y0 [list $left [expr {$left + $width}]]
+                        set left [expr {$left + $width}]
+                    }
+                }
+                set x [expr {max($x, $left)}]
+            }
+            set x [expr {max($x, $end)}]
+        }
+    }
+}
+puts [format "decap: %d cells, %.0f um2, %.2f%% of the standard-cell area %.0f um2, within %.0f um of an SRAM" \
+    $decap_count [expr {$decap_area / $dbu / $dbu}] [expr {100 * $decap_area / $cell_area}] [expr {$cell_area / $dbu / $dbu}] \
+    [expr {$reach / $dbu}]]
+global_connect
+check_placement -verbose
+check_supply_pins
+
+# Antennas
+repair_antennas -iterations 5 -ratio_margin 10
+check_placement -verbose
+global_connect
+check_supply_pins
+check_antennas -report_file $out/reports/global_route_antennas.rpt
+
+# Timing
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    puts "timing at $corner"
+    report_checks -corner $corner -path_delay max -group_path_count 1 -format end
+    report_checks -corner $corner -path_delay min -group_path_count 1 -format end
+}
+report_tns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format summary > $out/reports/global_route_worst_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/global_route_electrical.rpt
+report_cell_count
+
+write_db $out/7_global_route.odb
+write_guides $out/7_global_route.guide

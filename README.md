@@ -11,8 +11,9 @@ clock with 15 SRAM macros.
 
 ![Trial placement, CI run of commit 5146dcd](runs/trial_place.png)
 
-Status: trial netlist placed at full size. Not signed off. Clock tree,
-routing, GDS and the full sign-off run have not been done yet.
+Status: trial netlist placed at full size, and a first back-end run through
+scan stitching and the clock tree. Not signed off. Routing, GDS and the full
+sign-off run have not been done yet.
 
 ## Targets and results
 
@@ -33,7 +34,8 @@ Figures come from the CI run of commit 5146dcd on a clean clone
 | Zero antenna violations, DRC and LVS clean with fill | not run | | open |
 | Fill density | not run | | open |
 | Decap at least 5% of standard-cell area | not placed yet | | open |
-| Spare cells at least 1%, within 150 um | not placed yet | | open |
+| Spare cells at least 1%, within 150 um | 1.02% in 140 groups, no cell beyond 150 um, on an unrouted LANES = 6 working tree | backend-first | open: not yet on the routed design |
+| SRAM clocks about 0.9 ns ahead of the registers (hold at the macros) | 0.90 to 1.14 ns at slow, 0.31 to 0.56 ns at fast, 4,767 hold buffers | backend-first | open: repaired slack not recorded |
 | Testbench passes on RTL | 12 of 12 cases, 17 of 17 items | signoff bench, commit 5146dcd | closed |
 | Mutants | 27 of 30 overall, 17 of 20 in control logic | signoff mutants, commit 5146dcd | closed |
 | Coverage 90% lines and branches | 98.8% lines, 96.0% branches | signoff coverage, commit 5146dcd | closed, now in CI |
@@ -84,8 +86,14 @@ model and twelve testbench cases, which all pass, mutants, coverage, the constra
 the three modes, and the flow to detailed placement with timing within 5% of
 the period.
 
-Open: scan stitching, the clock tree with the macros' early tap, hold,
-routing, decap, spares, fill, GDS, the own checks (scan shift, four-state
-reset, BIST on the netlist, target scripts) and the full sign-off run. The
+Open: the back-end stages (`make scan cts global-route detail-route eco
+final`) exist and scan stitching, the clock tree with the macros' early taps,
+timing repair and spares have run once (`runs/backend_first.rst`), but
+global routing did not finish, and decap, detailed routing, fill, GDS and the
+full sign-off run were not reached. The stitched scan outputs are not yet
+gated by test_mode. The own checks (`make check-reset check-scan check-bist
+check-targets`) run: reset and BIST pass on the synthesized netlist, scan
+shift passes on a stitched development netlist, and the targets fail until
+decap, spares and the routed design exist. The
 flat-timing script that a hierarchy needs does not apply, since there is one
 flat level.
