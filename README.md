@@ -71,7 +71,7 @@ It runs the model's self-test and a fresh generation of the cases, then
 `signoff run signoff/lyssa_lpd.toml --only lock,design,bench,mutants,coverage`, the
 flow through detailed placement with a check of every mode's constraints,
 `signoff run --early` on the placed database, and the floorplan check with its
-self-test. It took 12 minutes 40 seconds on a clean clone.
+self-test. It took about 15 minutes on a clean clone (commit 3445941).
 
 Stages run one at a time with `make synth`, `make floorplan`, `make pdn`,
 `make global-place` and `make place` (outputs in `build/flow/`). A stage runs
