@@ -15,8 +15,8 @@ model-check:
 
 THREADS ?= 4
 LANES ?= 4
-CORE_WIDTH ?= 3680
-CORE_HEIGHT ?= 1200
+CORE_WIDTH ?= 3870
+CORE_HEIGHT ?= 1290
 DESIGN ?= design.json
 FLOW_DIR ?= build/flow
 OPENROAD ?= openroad -exit -no_init -threads $(THREADS)
@@ -134,6 +134,19 @@ timing-report: $(FINAL)
 	        tail -n 20 $(FLOW_DIR)/timing_$$mode.log; echo "FAIL: timing of $$mode"; exit 1; fi; \
 	    grep -E '^(timing|tns|worst slack)' $(FLOW_DIR)/timing_$$mode.log; \
 	done
+
+# Full sign-off
+# Rebuilds every stage to the filled GDS, runs the sign-off command in every mode and then the own checks. A failing
+# sign-off run still lets the own checks run, and the target fails if either failed.
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_RECORD ?= --record
+
+.PHONY: signoff
+signoff: $(FINAL)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-selftest || status=1; \
+	exit $$status
 
 # Every mode's constraints on the placed netlist, with no name that matches nothing and no unconstrained endpoint
 check-constraints: $(DETAIL_PLACE)

@@ -48,12 +48,23 @@ set_output_delay {*}$core_arrival -max [expr {0.4 * $core_period}] $test_outputs
 set_output_delay {*}$core_arrival -min 0.0 $test_outputs
 
 # Resets and BIST enable
-set_input_delay {*}$pix_arrival -max [expr {0.4 * $pix_period}] [get_ports pix_rst_n]
-set_input_delay {*}$pix_arrival -min 0.0 [get_ports pix_rst_n]
-set_input_delay {*}$core_arrival -max [expr {0.4 * $core_period}] [get_ports {core_rst_n mbist_en}]
-set_input_delay {*}$core_arrival -min 0.0 [get_ports {core_rst_n mbist_en}]
-set_input_delay {*}$axi_arrival -max [expr {0.4 * $axi_period}] [get_ports axi_rst_n]
-set_input_delay {*}$axi_arrival -min 0.0 [get_ports axi_rst_n]
+# Outside shift these inputs are asynchronous to every register, so their budgets count from the clock edge at the
+# pins. Counted from the mean register arrival, the tree's latency would fall inside the one-period bound below, which
+# leaves out clock latency only at the registers.
+set pix_async $pix_arrival
+set core_async $core_arrival
+set axi_async $axi_arrival
+if {!$scan_shift} {
+    set pix_async {-clock pix_clk}
+    set core_async {-clock core_clk}
+    set axi_async {-clock axi_clk}
+}
+set_input_delay {*}$pix_async -max [expr {0.4 * $pix_period}] [get_ports pix_rst_n]
+set_input_delay {*}$pix_async -min 0.0 [get_ports pix_rst_n]
+set_input_delay {*}$core_async -max [expr {0.4 * $core_period}] [get_ports {core_rst_n mbist_en}]
+set_input_delay {*}$core_async -min 0.0 [get_ports {core_rst_n mbist_en}]
+set_input_delay {*}$axi_async -max [expr {0.4 * $axi_period}] [get_ports axi_rst_n]
+set_input_delay {*}$axi_async -min 0.0 [get_ports axi_rst_n]
 
 if {!$scan_shift} {
     # Resets are asserted asynchronously and released through two-flop synchronizers, and mbist_en enters through one.

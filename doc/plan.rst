@@ -451,10 +451,20 @@ Floorplan
 The block is a 3:1 strip between the ISP and the video encoder. The macros
 take 1.530 mm2 (five 512x32 two-port macros at 0.1507 mm2 each, two 256x32 at
 0.0963, one 512x16 at 0.0885, TS at 0.0932, TH at 0.1501 and five 64x64 at
-0.0505). With an estimated 0.75 mm2 of standard cells, 52% utilization gives a
-core of about 4.4 mm2, or 3,680 by 1,200 um, inside a die 20 um larger on
-every side. The trial runs use this outline. At RTL freeze it is fixed from the
-measured cell area so that the placed design is at 52%.
+0.0505). With an estimated 0.75 mm2 of standard cells, 52% utilization gave a
+trial core of about 4.4 mm2, or 3,680 by 1,200 um, inside a die 20 um larger on
+every side. The trial runs used that outline.
+
+The RTL is frozen at the RTL of commit 5146dcd, and the outline is now fixed
+from the frozen design's measured area. Later RTL changes need a reason from a
+report, a review or a failing test. Utilization counts placed standard cells
+(tie cells included, fill and decap excluded) plus the macros, over the core.
+At detailed placement the cells take 1,063,707 um2 and the macros 1,529,994
+um2, 2,593,701 um2 together, so 52% needs a core of 2,593,701 / 0.52 =
+4,987,887 um2. At 3:1 that is about 3,868 by 1,289 um. We set 3,870 by 1,290
+um, which the row and site grid make 3,869.76 by 1,288.98 um (4,988,043 um2,
+52.0%), inside a die of 3,910.08 by 1,334.34 um. The clock tree, hold buffers,
+spares and decap come on top of this figure.
 
 Every macro has its signal pins on Metal2 along the bottom edge of its LEF
 (y = 0), and Metal1 to Metal4 are blocked over it. The top row (DS0 to DS4,

@@ -239,13 +239,15 @@ dict for {inst iterms} $macro_clock_pins {
     incr index
 }
 
-# Only taps within macro_tap_radius count, widened until one is found, because a long wire to the tap scales
-# differently from the tree's cells between corners
+# Taps within macro_tap_radius come first, because a long wire to the tap scales differently from the tree's cells
+# between corners. The radius doubles up to macro_tap_reach while no tap lands within macro_tap_tolerance of the
+# target, since the nets near the bottom row's west end are all late leaves.
 proc hang {inst buffer delay x y} {
     global taps target dbu
     set best ""
     set best_error inf
-    for {set radius $::macro_tap_radius} {$best eq ""} {set radius [expr {2 * $radius}]} {
+    for {set radius $::macro_tap_radius} {$best eq "" || ($best_error > $::macro_tap_tolerance && $radius <= $::macro_tap_reach)} \
+        {set radius [expr {2 * $radius}]} {
         foreach tap $taps {
             lassign $tap net tap_x tap_y time
             set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
@@ -301,6 +303,13 @@ proc report_macro_offsets {file} {
     close $report
 }
 report_macro_offsets $out/reports/cts_macro_clock.rpt
+
+# Hold at the SRAM pins
+# What the early taps leave of the SRAMs' hold is repaired once their clock pins are on the tree
+estimate_parasitics -placement
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+puts "SRAM hold repair: [expr {[llength [$block getInsts]] - $before}] hold buffers"
 
 detailed_placement
 check_placement -verbose

@@ -125,6 +125,7 @@ while {[llength $far]} {
 }
 detailed_placement
 set far [far_cells $spare_reach]
+global_connect
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]] && ![string match *_flop [$inst getName]]} {
         $inst setDoNotTouch 1
@@ -133,7 +134,6 @@ foreach inst [$block getInsts] {
 set spare_count [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^spare_\d+_(?!tie)}]]
 puts [format "spares: %d groups, %d cells, %.2f%% of %d instances, %d cells beyond %.0f um" [llength $spare_groups] \
     $spare_count [expr {100.0 * $spare_count / [llength [$block getInsts]]}] [llength [$block getInsts]] [llength $far] $spare_reach]
-global_connect
 
 # Global routing
 # Metal2 and Metal3 carry the cells' pin access and lose more capacity than the upper layers

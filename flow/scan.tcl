@@ -261,7 +261,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set previous $inst
     }
 
-    # The RTL ties scan_out low, and the tie cell gives way to the chain's last flop
+    # The RTL ties scan_out low, and the tie cell gives way to the chain's last flop, gated by test_mode. Outside test
+    # the port then stays low as in the RTL, and is never unknown after reset, whatever the last flop holds.
     set port [$block findBTerm scan_out\[$chain\]]
     set old_net [$port getNet]
     foreach iterm [$old_net getITerms] {
@@ -276,28 +277,18 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     if {[llength [$last_net getBTerms]]} {
         error "[$previous getName] drives a port already"
     }
-    $port connect $last_net
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate_cell] scan_out_gate_$chain]
+    set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm A] connect $last_net
+    [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+    [$gate findITerm X] connect $gated_net
+    $port connect $gated_net
+    set box [$port getBBox]
+    place_near $gate [expr {[$box xMin] - 20 * $dbu}] [$box yMin]
     puts [format "chain %d: %d flops, %d lockup latches, from %s to %s" $chain [llength $order] \
         [llength [lsearch -all -glob [lmap latch $lockups {$latch getName}] lockup_$chain\_*]] [[lindex $order 0] getName] [$previous getName]]
 }
 close $chain_file
-
-# Scan description in the database
-set dft [$block getDft]
-$dft setScanInserted 1
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set record [odb::dbScanChain_create $dft]
-    $record setScanIn [$block findBTerm scan_in\[$chain\]]
-    $record setScanOut [$block findBTerm scan_out\[$chain\]]
-    $record setScanEnable [$block findBTerm scan_en]
-    $record setTestMode [$block findBTerm test_mode]
-    set partition [odb::dbScanPartition_create $record]
-    set list [odb::dbScanList_create $partition]
-    foreach inst [lindex $ordered $chain] {
-        set entry [$list add $inst]
-        $entry setBits 1
-    }
-}
 
 # Port buffers
 # Every switching port gets a buffer, test_mode included, which the functional case analysis would make buffer_ports skip

@@ -37,9 +37,9 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # Floorplan
-# The outline is a trial until RTL freeze, and CORE_WIDTH and CORE_HEIGHT (um) override it from make
-set core_width [expr {[info exists ::env(CORE_WIDTH)] ? $::env(CORE_WIDTH) : 3680.0}]
-set core_height [expr {[info exists ::env(CORE_HEIGHT)] ? $::env(CORE_HEIGHT) : 1200.0}]
+# Outline fixed at RTL freeze for 52% utilization at placement. CORE_WIDTH and CORE_HEIGHT (um) override it from make.
+set core_width [expr {[info exists ::env(CORE_WIDTH)] ? $::env(CORE_WIDTH) : 3870.0}]
+set core_height [expr {[info exists ::env(CORE_HEIGHT)] ? $::env(CORE_HEIGHT) : 1290.0}]
 set core_margin 20.0
 set macro_halo 20.0
 set macro_row_gap 25.0
@@ -77,7 +77,7 @@ set scan_flop_map {
 # Floorplan check
 set utilization_target 52.0
 set utilization_tolerance 2.0
-set outline_fixed 0
+set outline_fixed 1
 
 # Shared steps
 
@@ -167,6 +167,7 @@ set scan_clock_order {pix_clk core_clk axi_clk}
 set scan_port_clock core_clk
 set lockup_cell sg13g2_dllrq_1
 set port_buffer_cell sg13g2_buf_2
+set scan_out_gate_cell sg13g2_and2_1
 
 # Clock tree and timing repair
 # Repair runs at the slow and fast corners together, each with the SRAMs' own view. Delay cells are allowed from here
@@ -185,6 +186,8 @@ set macro_clock_buffer sg13g2_buf_8
 set macro_tap_delay 0.15
 set macro_tap_wire_delay 0.0004
 set macro_tap_radius 250.0
+set macro_tap_reach 1000.0
+set macro_tap_tolerance 0.1
 set axi_delay_buffer sg13g2_buf_8
 set axi_delay_step 0.105
 set setup_margin 0.0

@@ -241,36 +241,82 @@ foreach inst [$block getInsts] {
 result [expr {[llength $plain] == 0}] "every flop is a scan flop ([llength $scan_flops] scan, [llength $plain] plain: [lrange $plain 0 4])"
 
 # Scan chains
-set chains {}
-set dft [$block getDft]
-if {$dft ne "NULL"} {
-    set chains [$dft getScanChains]
+# Each chain is traced from its scan_in port to the next SCD through buffers and delay cells, across lockup
+# latches, and must end at its own scan_out through the test_mode gate. Spare flops stay out of the chains.
+proc scan_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD" || ($pin eq "D" && [string match lockup_* [$inst getName]]) || \
+                ($pin eq "A" && [string match scan_out_gate_* [$inst getName]])} {
+                lappend found $iterm
+            } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                set out [[$inst findITerm X] getNet]
+                if {$out ne "NULL"} {
+                    lappend nets $out
+                }
+            }
+        }
+    }
+    return $found
 }
-if {[llength $chains] == 0} {
-    puts "NOTE: not stitched yet, the database holds no scan chain"
+
+proc port_behind {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_buf} [[[$iterm getInst] getMaster] getName]]} {
+                set next [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+set chain_flops [lmap inst $scan_flops {expr {[string match spare_* [$inst getName]] ? [continue] : $inst}}]
+if {[$block findInst scan_out_gate_0] eq "NULL"} {
+    puts "NOTE: not stitched yet, the database holds no scan_out gate"
 } else {
-    result [expr {[llength $chains] == 8}] "eight scan chains ([llength $chains] found)"
     set lengths {}
     set chained 0
-    foreach chain $chains {
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set net [[$block findBTerm scan_in\[$chain\]] getNet]
         set length 0
-        foreach partition [$chain getScanPartitions] {
-            foreach list [$partition getScanLists] {
-                incr length [llength [$list getScanInsts]]
+        set end ""
+        while {$end eq ""} {
+            set loads [scan_loads $net]
+            if {[llength $loads] != 1} {
+                set end "[llength $loads] scan loads after $length flops"
+                break
+            }
+            set inst [[lindex $loads 0] getInst]
+            if {[string match scan_out_gate_* [$inst getName]]} {
+                set end [port_behind [[$inst findITerm X] getNet]]
+                break
+            }
+            if {![string match lockup_* [$inst getName]]} {
+                incr length
+            }
+            set net [[$inst findITerm Q] getNet]
+            if {$net eq "NULL" || $length > [llength $chain_flops]} {
+                set end "an open output after $length flops"
             }
         }
         lappend lengths $length
         incr chained $length
+        result [expr {$end eq "scan_out\[$chain\]"}] "chain $chain runs from scan_in\[$chain\] through $length flops to $end"
     }
-    result [expr {$chained == [llength $scan_flops]}] "every scan flop in a chain ($chained of [llength $scan_flops])"
+    result [expr {$chained == [llength $chain_flops]}] "every scan flop but the spares in a chain ($chained of [llength $chain_flops])"
     result [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] "chains balanced (lengths $lengths)"
-    set open {}
-    foreach inst $scan_flops {
-        if {[[$inst findITerm SCD] getNet] eq "NULL"} {
-            lappend open [$inst getName]
-        }
-    }
-    result [expr {[llength $open] == 0}] "every scan input connected ([llength $open] open: [lrange $open 0 4])"
 }
 
 if {$failures} {
