@@ -373,6 +373,8 @@ module lyssa_lpd_tb;
   longint  records_received = 0;
   longint  last_record_cycle = -1;
   longint  last_pixel_cycle = -1;
+  realtime last_record_ns = 0.0;
+  realtime last_pixel_ns = 0.0;
   bit      packet_open = 1'b0;
   logic [15:0] packet_frame = '0;
 
@@ -391,8 +393,10 @@ module lyssa_lpd_tb;
 
   function automatic void take_record(logic [63:0] data, logic last);
     records_received++;
-    if (last)
+    if (last) begin
       last_record_cycle = core_cycles;
+      last_record_ns = $realtime;
+    end
 
     // Packet rules, also for records that a flush leaves unchecked
     if (data[47:41] >= data[40:34])
@@ -505,8 +509,10 @@ module lyssa_lpd_tb;
 
   // Last pixel of a line, for the tail figure
   always @(posedge pix_clk)
-    if (pix_rst_n && pix_tvalid && pix_tlast)
+    if (pix_rst_n && pix_tvalid && pix_tlast) begin
       last_pixel_cycle = core_cycles;
+      last_pixel_ns = $realtime;
+    end
 
   // AXI4-Lite port checks
   int axi_reset_edges = 0;
@@ -857,8 +863,12 @@ module lyssa_lpd_tb;
           default:
             if (last_pixel_cycle < 0 || last_record_cycle <= last_pixel_cycle)
               fail("no last record has arrived since the last pixel of a line, so the tail cannot be measured");
-            else
+            else begin
               $display("FIGURE tail_cycles %0d", last_record_cycle - last_pixel_cycle);
+              // Window of the sign-off power run, the tail, most of which is scoring with every lane busy
+              $display("FIGURE tail_start_ns %0d", $rtoi(last_pixel_ns));
+              $display("FIGURE tail_end_ns %0d", $rtoi(last_record_ns));
+            end
         endcase
 
       OP_END: begin
