@@ -115,13 +115,14 @@ $(GLOBAL_ROUTE): $(CTS) FORCE
 	$(call run_stage,$@,$(CTS) flow/global_route.tcl $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,$(OPENROAD) flow/global_route.tcl)
 	@grep -E '^(spares|decap|global route|timing|worst slack|tns|placed cells)|GRT-0096|ANT-0002' $(GLOBAL_ROUTE).log
 
-# Detailed routing alone runs on ROUTE_THREADS
+# Detailed routing and the ECO, which routes again, run on ROUTE_THREADS
 $(DETAIL_ROUTE): $(GLOBAL_ROUTE) FORCE
 	$(call run_stage,$@,$(GLOBAL_ROUTE) flow/detail_route.tcl $(SETTINGS) $(SDC) $(RC),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl)
 	@grep -E '^detailed routing|ANT-0002' $(DETAIL_ROUTE).log
 
 $(ECO): $(DETAIL_ROUTE) FORCE
-	$(call run_stage,$@,$(DETAIL_ROUTE) flow/eco.tcl $(SETTINGS),,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,$@,$(DETAIL_ROUTE) flow/eco.tcl $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl)
+	@grep -E '^(eco|timing|worst slack|tns|placed cells)' $(ECO).log
 
 $(FINAL): $(ECO) FORCE
 	$(call run_stage,$@,$(ECO) flow/finish.tcl $(SETTINGS),,$(OPENROAD) flow/finish.tcl)

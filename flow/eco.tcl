@@ -1,13 +1,75 @@
-# ECO stage of lyssa_lpd on the routed database
+# Timing ECO of lyssa_lpd on the routed database
 
 source flow/settings.tcl
 set out $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
+file mkdir $out/reports
 
-read_design_views
+read_corner_views
 read_db $out/8_detail_route.odb
+set ::clock_tree_built 1
+read_repair_constraints
+set_propagated_clock [all_clocks]
+set_parasitics_model
+set_dont_use $repair_dont_use
+set block [ord::get_db_block]
 
-# No change is pending, so the routed database passes through unchanged
-check_placement -verbose
+# Extracted parasitics
+# One extraction serves both corners, since the platform's rules hold a single model
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $out/9_eco_before.spef
+read_spef $out/9_eco_before.spef
+
+puts "timing before the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair
+# Only new, resized or moved cells lose their wires, so the rest of the routing stays as it is
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+if {$setup < 0 || $hold < 0} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
+        -sequence $setup_repair_moves
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    detailed_placement
+    check_placement -verbose
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells]}] cells added, [dict size $touched] nets rerouted"
+    global_route -end_incremental
+    global_connect
+    check_supply_pins
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+        -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    check_antennas -report_file $out/reports/eco_antennas.rpt
+} else {
+    puts "eco: timing met, the routed database passes through unchanged"
+}
+
 report_cell_count
 write_db $out/9_eco.odb

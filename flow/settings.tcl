@@ -237,6 +237,10 @@ set route_bottom_layer Metal1
 set route_top_layer Metal5
 set route_iterations 64
 
+# ECO on the routed database
+set eco_setup_margin 0.02
+set eco_hold_margin 0.05
+
 # Finishing
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set metal_fill_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
