@@ -35,23 +35,25 @@ proc inside_any {x y boxes margin} {
 
 # Spare cell groups
 # Groups stand on a grid of spare_pitch, skipping the macros, and a second pass adds a group beside any cell that is
-# still farther than spare_reach from one. Every input is tied low, the flop's clock and reset included.
+# still farther than spare_reach from one. Every input is tied low, the flop's clock and reset included. Each cell has
+# a tie cell of its own, because a group's 18 inputs on one tie would break the kit's fanout limit of 8.
 set spare_groups {}
 proc add_spare_group {x y} {
     global block spare_groups spare_cells tie_low
     set group [llength $spare_groups]
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tie_low 0]] spare_${group}_tie]
-    set net [odb::dbNet_create $block spare_${group}_low]
-    [$tie findITerm [lindex $tie_low 1]] connect $net
-    $tie setLocation [expr {int($x)}] [expr {int($y)}]
-    $tie setPlacementStatus PLACED
     foreach {kind master} $spare_cells {
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tie_low 0]] spare_${group}_${kind}_tie]
+        set net [odb::dbNet_create $block spare_${group}_${kind}_low]
+        [$tie findITerm [lindex $tie_low 1]] connect $net
+        $tie setLocation [expr {int($x)}] [expr {int($y)}]
+        $tie setPlacementStatus PLACED
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] spare_${group}_$kind]
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK RESET}} {
                 $iterm connect $net
             }
         }
+        $net setDoNotTouch 1
         $inst setLocation [expr {int($x)}] [expr {int($y)}]
         $inst setPlacementStatus PLACED
     }
@@ -131,7 +133,7 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
-set spare_count [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^spare_\d+_(?!tie)}]]
+set spare_count [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^spare_\d+_[a-z0-9]+$}]]
 puts [format "spares: %d groups, %d cells, %.2f%% of %d instances, %d cells beyond %.0f um" [llength $spare_groups] \
     $spare_count [expr {100.0 * $spare_count / [llength [$block getInsts]]}] [llength [$block getInsts]] [llength $far] $spare_reach]
 
@@ -140,7 +142,11 @@ puts [format "spares: %d groups, %d cells, %.2f%% of %d instances, %d cells beyo
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-if {[catch {global_route -congestion_report_file $out/reports/congestion.rpt} message]} {
+# Each SRAM pin lies in a gcell that the macro's blockage leaves with no vertical capacity, so every pin counts one
+# overflow that no rerouting removes (about 2,400 gcells over the tree store, where 1,400 pins face each channel). The
+# router therefore stops after a few rounds, and detailed routing, which reaches the pins from the channel, decides.
+if {[catch {global_route -allow_congestion -congestion_iterations $route_congestion_iterations -verbose \
+    -congestion_report_file $out/reports/congestion.rpt} message]} {
     write_db $out/7_global_route_failed.odb
     error $message
 }
@@ -158,7 +164,8 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 puts "global route repair: [expr {[llength [$block getInsts]] - $before}] hold buffers"
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/congestion_repair.rpt
+write_db $out/7_1_repaired.odb
 
 # Decap
 # Decap fills free sites beside the SRAMs first, for their read current, and moves outwards in steps of decap_step
@@ -218,7 +225,7 @@ while {$decap_area < $decap_target && $reach < [$core dx]} {
                 lassign $span from to
                 set left [expr {max($x, $from)}]
                 set left [expr {$origin + $site * int(ceil(($left - $origin) / double($site)))}]
-                set right [expr {min($start, $to)}]
+                set right [expr {min($start, $to, [$box xMax])}]
                 foreach master $decap_masters {
                     set width [$master getWidth]
                     while {$left + $width <= $right && $decap_area < $decap_target} {

@@ -222,6 +222,7 @@ proc read_repair_constraints {} {
 
 # Global routing, spares and decap
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_congestion_iterations 10
 set spare_cells {
     nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1 nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1
     inverter0 sg13g2_inv_1 inverter1 sg13g2_inv_1 mux sg13g2_mux2_1 flop sg13g2_sdfrbpq_1

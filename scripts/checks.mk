@@ -26,11 +26,11 @@ NETLIST_MODELS := $(SIM_CELLS) $(KIT_VERILOG)/sg13g2_udp.v $(SRAM_MODELS)
 IVERILOG := iverilog -g2012 -DFUNCTIONAL
 
 .PHONY: checks checks-selftest check-reset check-reset-rtl check-reset-netlist check-reset-selftest check-scan \
-    check-scan-selftest check-bist check-targets
+    check-scan-selftest check-bist check-targets check-targets-selftest
 
-checks: check-reset check-scan check-bist check-targets
+checks: check-reset check-scan check-bist check-targets check-floorplan
 
-checks-selftest: check-reset-selftest check-scan-selftest
+checks-selftest: check-reset-selftest check-scan-selftest check-targets-selftest
 
 $(SIM_CELLS): scripts/check_cells.py
 	python3 scripts/check_cells.py $(KIT_VERILOG)/sg13g2_stdcell.v $@
@@ -111,3 +111,7 @@ check-targets:
 	grep -q '^check_targets: ' $(CHECKS_DIR)/targets.log || tail -n 5 $(CHECKS_DIR)/targets.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^check_targets: all passed' $(CHECKS_DIR)/targets.log; then \
 	    echo "FAIL: targets, see $(CHECKS_DIR)/targets.log"; exit 1; fi
+
+# The placed database has no decap, spares or clock tree, so the targets must fail on it
+check-targets-selftest: $(DETAIL_PLACE)
+	$(call expect_failure,check-targets TARGETS_DB=$(DETAIL_PLACE),$(CHECKS_DIR)/targets_selftest.log,the placed database)
