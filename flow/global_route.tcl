@@ -253,10 +253,9 @@ check_placement -verbose
 check_supply_pins
 
 # Antennas
-repair_antennas -iterations 5 -ratio_margin 10
-check_placement -verbose
-global_connect
-check_supply_pins
+# Diodes are not inserted here. After its first 132 diodes, repair_antennas reroutes the changed nets incrementally,
+# and that rerouting stayed over ten minutes in maze routing against the SRAM pins' overflow. The check reports what
+# detailed routing has to settle.
 check_antennas -report_file $out/reports/global_route_antennas.rpt
 
 # Timing

@@ -1,0 +1,108 @@
+First full pass: scan, clock tree, routing, GDS and sign-off
+=============================================================
+
+This pass took the frozen RTL (the RTL of commit 5146dcd, LANES = 4) on the
+fixed outline through every stage of the flow, from synthesis to the filled
+GDS, and then ran the full sign-off command. It is the run ``full-1`` in
+``runs.rst``. The stages ran with ``make final THREADS=8 ROUTE_THREADS=8`` on
+the working tree of the commits named below, and the figures come from their
+logs in ``build/flow/``.
+
+Outline and placement
+---------------------
+
+The outline is fixed at RTL freeze from the measured area (``doc/plan.rst``,
+Floorplan). At detailed placement the cells take 1,063,707 um2 with tie
+cells and the macros 1,529,994 um2, so a core of 3,869.76 by 1,288.98 um
+gives 52.0%::
+
+    NOTE: utilization 52.0% (cells 1063707 um2, macros 1529994 um2, core 4988043 um2), target 52%
+    placed cells: 44925, cell area 1007257 um2, macro area 1529994 um2, utilization 50.9%
+
+The second line leaves out the tie cells. The wider outline also eased timing
+at placement, from -0.35 ns on the trial outline to +0.15 ns (ideal clocks).
+
+Scan
+----
+
+Eight chains of 1,402 or 1,403 flops, with four lockup latches where chains 0
+and 7 pass through the pixel and AXI domains::
+
+    scan: 11222 flops in 8 chains, 4 lockup latches
+
+The stitched scan outputs now pass through an AND with test_mode, so the
+four-state reset check passes on the stitched netlist
+(``RESET CHECK PASS: 21 control bits known in 233 core cycles``). A first
+run of this pass also wrote scan-chain records into the database. OpenROAD
+gives them no name and its Tcl and Python interfaces cannot set one, and
+write_def then stops (``basic_string: construction from null is not
+valid``), which stopped sign-off's export. The scan stage no longer writes the
+records, and the floorplan check now traces each chain through the netlist
+instead.
+
+Clock tree
+----------
+
+Trees for the three clocks, at most 8 sinks a net, with 100 buffers that
+split root nets above that limit and 21 delay buffers that bring axi_clk onto
+core_clk::
+
+    axi_clk: 21 delay buffers, means now core_clk 4.533 and axi_clk 4.557 ns at slow, 2.383 and 2.250 at fast
+
+The SRAM clock pins are hung on early taps of the ungated core_clk tree. The
+first search, limited to taps within 250 um, left RL0, RL1 and MT only 0.21
+to 0.45 ns early, because the nets near the bottom row's west end are all
+late leaves. The search now widens to 1,000 um while no tap comes within
+0.1 ns of the target. Offsets at the slow and fast corners after the change
+(estimated parasitics)::
+
+    DS0 0.550 0.264   DS1 1.118 0.536   DS2 0.918 0.506   DS3 1.028 0.479   DS4 1.133 0.526
+    RL0 0.212 0.121   RL1 1.136 0.554   MT  1.053 0.569   TS  0.940 0.452   TH  1.131 0.452
+    TR0 1.034 0.403   TR1 1.037 0.405   TR2 1.070 0.389   TR3 1.068 0.387   TR4 1.081 0.487
+
+RL0 and DS0, at the west end, still find no early tap within 1,000 um, since
+the core_clk trunk comes from the east edge. This is open.
+
+Repair at both corners after the tree added 26 cells for setup and 4,287 hold
+buffers, and 280 more hold buffers at the SRAM pins once the taps were in
+place. Timing after the stage (estimated parasitics, scan_en free)::
+
+    worst slack max -0.31   (u_labeler.u_clock_gate.u_cell/GATE)
+    worst slack min 0.05
+    tns max -1.63
+
+The one failing path is the labeler's clock-gate enable. It starts at the
+core reset synchronizer, which the tree clocks 4.52 ns late, passes a hold
+buffer and eight levels of the reset net's buffer tree, and ends at a gate
+whose clock arrives 1.97 ns after the edge, with 0.56 ns of setup. The
+asynchronous reset and BIST inputs had shown -0.77 ns as well, because their
+budgets counted from the mean register arrival and so put the tree's latency
+inside their one-period bound. They now count from the clock edge at the
+pins.
+
+Global routing
+--------------
+
+The first global route did not end: after 37 minutes it was still in
+FastRoute's maze rerouting. A run limited to three rounds finished in 45 s
+and showed why::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          326169        107783           33.05%             1 /  4 / 1289
+    Metal3          571821        231295           40.45%             2 /  1 / 300
+    Metal4          807103         89800           11.13%             1 /  5 / 4651
+    Metal5          921797        166061           18.01%             4 /  1 / 365
+    Total          2626890        594939           22.65%             8 / 11 / 6605
+
+Every vertical overflow entry (5,938 of 6,605) has a capacity of zero and a
+usage of one to five, and lies at the edge of a tree-store macro (y = 393 to
+458, 518 to 583, 624 to 689, 748 to 813 and 854 to 919 um). These are the
+gcells that hold the macros' pins: the macro's blockage leaves them no
+vertical capacity, so each pin counts one overflow that no rerouting removes.
+Halving the layer adjustments only brought the total to 4,504, and a region
+adjustment over the tree store lowers capacity further rather than raising
+it. The remaining 667 horizontal entries, one or two over a capacity of 16
+to 22, sit in the tree-store channels.
+
+The flow therefore routes with ``-allow_congestion`` and ten rounds of
+rerouting, and detailed routing decides.
