@@ -78,7 +78,7 @@ foreach net [clock_nets_over $clock_fanout_limit] {
     for {set group 0} {$group < $groups} {incr group} {
         set members [lrange $loads [expr {$group * $clock_fanout_limit}] [expr {($group + 1) * $clock_fanout_limit - 1}]]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_split_buffer] clock_split_$split]
-        set branch [odb::dbNet_create $block clock_split_$split]
+        set branch [odb::dbNet_create $block clock_split_branch_$split]
         $branch setSigType CLOCK
         set sum_x 0
         set sum_y 0
@@ -125,7 +125,7 @@ foreach round {estimate measured} {
     set net $root
     for {set step 0} {$step < $count} {incr step} {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $axi_delay_buffer] axi_clk_delay_$steps]
-        set next [odb::dbNet_create $block axi_clk_delay_$steps]
+        set next [odb::dbNet_create $block axi_clk_delayed_$steps]
         $next setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $next
@@ -227,7 +227,7 @@ dict for {inst iterms} $macro_clock_pins {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {[$inst getOrient] eq "R0" ? [$box yMin] - 2 * $dbu : [$box yMax] + 2 * $dbu}]
     set buffer [odb::dbInst_create $block $buffer_master macro_clock_$index]
-    set net [odb::dbNet_create $block macro_clock_$index]
+    set net [odb::dbNet_create $block macro_clock_tap_$index]
     [$buffer findITerm X] connect $net
     foreach iterm $iterms {
         $iterm connect $net

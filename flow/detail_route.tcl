@@ -11,7 +11,8 @@ set ::clock_tree_built 1
 read_repair_constraints
 set_parasitics_model
 
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+set_routing_layers -signal $route_bottom_layer-$route_top_layer
+detailed_route \
     -output_drc $out/reports/detail_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # Antennas that the router's own repair left

@@ -61,11 +61,11 @@ if {$setup < 0 || $hold < 0} {
         }
     }
     puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells]}] cells added, [dict size $touched] nets rerouted"
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     global_connect
     check_supply_pins
-    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-        -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    set_routing_layers -signal $route_bottom_layer-$route_top_layer
+    detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
     check_antennas -report_file $out/reports/eco_antennas.rpt
 } else {
     puts "eco: timing met, the routed database passes through unchanged"

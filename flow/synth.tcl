@@ -25,8 +25,9 @@ synth -top lyssa_lpd -run fine:check
 select -assert-none t:\$_DLATCH_* t:\$_DLATCHSR_* t:\$_SR_*
 
 # Clock gating of enable registers
-# Yosys leaves the new gates' SCE pin open. It is joined to the test enable of the RTL's own gates, so that scan shift
-# and capture clock every register behind a gate.
+# Yosys leaves the new gates' SCE pin open. It is joined to scan_en, so that scan shift clocks every register behind a
+# gate. The RTL's own gates also open with test_mode, but a new gate must not: it has taken its registers' enable, so
+# in test mode with scan_en low they would load on every edge and no longer match the RTL.
 set rtl_gates [tee -q -s result.string select -list t:$clock_gate_cell]
 set test_enable [tee -q -s result.string select -list t:$clock_gate_cell %ci1:+\[SCE\] w:* %i]
 if {[llength $test_enable] != 1} {
@@ -36,16 +37,17 @@ clockgate -pos $clock_gate_cell GATE:CLK:GCLK -min_net_size $clock_gate_min_flop
 yosys cd lyssa_lpd
 foreach gate [tee -q -s result.string select -list t:$clock_gate_cell] {
     if {$gate ni $rtl_gates} {
-        connect -port [lindex [split $gate /] end] SCE [lindex [split [lindex $test_enable 0] /] end]
+        connect -port [lindex [split $gate /] end] SCE scan_en
     }
 }
 yosys cd
 set joined [tee -q -s result.string select -list [lindex $test_enable 0] %co1:+\[SCE\] t:$clock_gate_cell %i]
+set inferred [tee -q -s result.string select -list w:scan_en %co1:+\[SCE\] t:$clock_gate_cell %i]
 set gates [tee -q -s result.string select -list t:$clock_gate_cell]
-if {[llength $joined] != [llength $gates]} {
-    error "[expr {[llength $gates] - [llength $joined]}] clock gates have no test enable"
+if {[llength $joined] != [llength $rtl_gates] || [llength $joined] + [llength $inferred] != [llength $gates]} {
+    error "clock gate test enables: [llength $joined] of [llength $rtl_gates] RTL gates on the test enable, [llength $inferred] of [expr {[llength $gates] - [llength $rtl_gates]}] inferred gates on scan_en"
 }
-log "clock gates: [llength $rtl_gates] from the RTL, [expr {[llength $gates] - [llength $rtl_gates]}] inferred"
+log "clock gates: [llength $rtl_gates] from the RTL, [llength $inferred] inferred"
 
 # Register names survive mapping
 splitnets

@@ -5,10 +5,14 @@ patience = 4
 # axi_clk is core_clk divided by two outside the block, rising edges aligned at the pins
 related_clocks = [["core_clk", "axi_clk"]]
 
+# Folder of the final views; another one can be judged with -D final=FOLDER
+[vars]
+final = "build/flow"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "$final/final.odb"
+gds = "$final/final.gds"
 
 # Power
 # The chip's TopMetal2 straps feed each rail at five taps on the strip's centreline, at a tenth, three tenths, half,
@@ -87,9 +91,21 @@ reason = "BIST request from the tester, synchronized into core_clk"
 
 [[crossing]]
 scheme = "other"
-from = ["pix_rst_n", "core_rst_n", "axi_rst_n", "mbist_en"]
+from = ["pix_rst_n", "core_rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "in scan shift test_mode hands the reset pins straight to the flops and the tester drives every input"
+
+# Netlist structure
+
+[[allow]]
+what = "latch"
+names = ["lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain, open while the launching clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits 1:0 are ignored, as the interface specifies"
 
 # Scan ports stand in the RTL, tied off until the chains are stitched after placement
 
