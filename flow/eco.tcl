@@ -27,40 +27,40 @@ report_worst_slack -min
 report_tns
 
 # Repair
-# Only new, resized or moved cells lose their wires, so the rest of the routing stays as it is
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-if {$setup < 0 || $hold < 0} {
-    set cells {}
-    foreach inst [$block getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
-        -sequence $setup_repair_moves
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-    detailed_placement
-    check_placement -verbose
+# Slew, capacitance and fanout first, then setup and hold at both corners. Only new, resized or moved cells lose
+# their wires, so the rest of the routing stays as it is.
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
+    -sequence $setup_repair_moves
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+detailed_placement
+check_placement -verbose
 
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                dict set touched [$net getName] $net
-            }
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] $net
         }
     }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells]}] cells added, [dict size $touched] nets rerouted"
+if {[dict size $touched]} {
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells]}] cells added, [dict size $touched] nets rerouted"
     global_route -end_incremental -allow_congestion
     global_connect
     check_supply_pins
@@ -68,7 +68,7 @@ if {$setup < 0 || $hold < 0} {
     detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
     check_antennas -report_file $out/reports/eco_antennas.rpt
 } else {
-    puts "eco: timing met, the routed database passes through unchanged"
+    global_route -end_incremental -allow_congestion
 }
 
 report_cell_count
