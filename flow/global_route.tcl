@@ -142,9 +142,9 @@ puts [format "spares: %d groups, %d cells, %.2f%% of %d instances, %d cells beyo
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# Each SRAM pin lies in a gcell that the macro's blockage leaves with no vertical capacity, so every pin counts one
-# overflow that no rerouting removes (about 2,400 gcells over the tree store, where 1,400 pins face each channel). The
-# router therefore stops after a few rounds, and detailed routing, which reaches the pins from the channel, decides.
+# Vertical routes between the tree store's channels have no way across its macros, and with the full number of
+# rerouting rounds global routing did not end in 37 minutes. Until the floorplan gives them room, the router stops
+# after a few rounds and leaves that overflow (about 5,500 gcells over the tree store) to show up in detailed routing.
 if {[catch {global_route -allow_congestion -congestion_iterations $route_congestion_iterations -verbose \
     -congestion_report_file $out/reports/congestion.rpt} message]} {
     write_db $out/7_global_route_failed.odb

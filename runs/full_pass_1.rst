@@ -95,14 +95,82 @@ and showed why::
     Total          2626890        594939           22.65%             8 / 11 / 6605
 
 Every vertical overflow entry (5,938 of 6,605) has a capacity of zero and a
-usage of one to five, and lies at the edge of a tree-store macro (y = 393 to
-458, 518 to 583, 624 to 689, 748 to 813 and 854 to 919 um). These are the
-gcells that hold the macros' pins: the macro's blockage leaves them no
-vertical capacity, so each pin counts one overflow that no rerouting removes.
-Halving the layer adjustments only brought the total to 4,504, and a region
-adjustment over the tree store lowers capacity further rather than raising
-it. The remaining 667 horizontal entries, one or two over a capacity of 16
-to 22, sit in the tree-store channels.
+usage of one to five, and lies over a tree-store macro (y = 393 to 458, 518
+to 583, 624 to 689, 748 to 813 and 854 to 919 um). We first read these as the
+macros' pins, which lie in gcells that the blockage leaves with no vertical
+capacity, and so as overflow that no rerouting could remove. Halving the
+layer adjustments only brought the total to 4,504, and a region adjustment
+over the tree store lowers capacity further rather than raising it. The
+remaining 667 horizontal entries, one or two over a capacity of 16 to 22, sit
+in the tree-store channels.
 
-The flow therefore routes with ``-allow_congestion`` and ten rounds of
-rerouting, and detailed routing decides.
+On that reading the flow routes with ``-allow_congestion`` and ten rounds of
+rerouting (3.5 minutes), and detailed routing was left to decide. Detailed
+routing showed the reading to be wrong (below): the entries are vertical
+routes across the macros.
+
+After the repair at global routing (estimated from the global routes, both
+corners, scan_en free)::
+
+    res_tready (input)                u_result_out.reserved[2]/D     -0.66
+    u_regs.core_start[3]/Q            u_regs.axil_rdata[2]/D         -0.46
+    u_front_end.u_event_fifo.read_pointer[0]/Q   clock gate _69213_/GATE   -0.42
+    worst hold at slow -0.41 ns, at fast -0.15 ns (scan inputs of the tree store's write registers)
+    tns max -21.53
+
+Repair left setup 84 endpoints short (``RSZ-0062``) and hold 5 (``RSZ-0064``).
+The electrical report shows the register file's tree write data reaching the
+five tree-store wrappers at 4.2 to 5.7 ns of slew against 2.5 ns; the ECO
+stage now runs repair_design for this. Decap and spares::
+
+    spares: 180 groups, 1440 cells, 2.23% of 64656 instances, 0 cells beyond 150 um
+    decap: 5418 cells, 63789 um2, 5.00% of the standard-cell area 1275561 um2, within 40 um of an SRAM
+
+Three faults of the stage were found on the way and fixed: one tie cell fed a
+whole spare group's 18 inputs (repair_design then stopped on the dont_touch
+spares, ``RSZ-3006``, and the fanout limit of 8 was broken), decap ran past
+the end of cut rows into macro area (3,740 cells outside rows, one overlapping
+TR0), and ``repair_antennas`` after its first 132 diodes stayed over ten
+minutes in the incremental rerouting, again against the pin-edge overflow.
+The stage now inserts no diodes; 197 nets broke the antenna rules after
+global routing. This run's global-route database was completed from the
+stage's checkpoint before decap with the committed second half of the script.
+
+Detailed routing
+----------------
+
+The first detailed route, with up to 64 iterations, converged slowly::
+
+    iteration 0: 19514 violations   iteration 1: 9560   iteration 2: 8999   iteration 3: 7008   iteration 4: 6915
+
+At about ten minutes an iteration it would not have finished in this
+session, so it was stopped and run again with at most six iterations, to give
+a routed database for the sign-off run. The committed stage still allows 64.
+
+The second run ended after seven iterations with 6,809 violations::
+
+    [INFO DRT-0198] Complete detail routing.
+    [INFO ANT-0002] Found 153 net violations.
+    detailed routing: 6809 violations
+    Short 5708, Metal Spacing 1055, Cut Spacing 46; Metal4 6149, Metal5 589, Via4 46
+
+6,738 of them lie over the five tree-store macros (TR3 2,557, TR2 2,269, TR1
+951, TR0 850, TR4 111) and 5,643 involve VDD or VSS. They are signal wires on
+Metal4 that cross a macro over its Metal4 supply pins, for example::
+
+    violation type: Short
+        srcs: net:_17778_ net:VDD
+        bbox = (2989.8200, 671.0150) - (2990.0200, 674.6650) on Layer Metal4
+
+So global routing's zero-capacity entries were real routes across the macros,
+and allowing congestion handed them to detailed routing, which cannot remove
+them. Only Metal5 (horizontal) may cross a macro, so in the tree-store column
+every vertical connection between two channels, or between a channel and the
+logic above or below the column, has to go round the column's ends. The
+placer put collar, driver and capture registers, clock-tree leaves and scan
+neighbours in different channels with nets between them. The next pass needs
+the column's vertical traffic taken out of the channels: a placement fence
+for each tree-store wrapper in its own channel, scan ordering and clock
+clusters that do not cross the column, and a vertical routing gap through the
+column, or fewer macros a column. Global routing must then end without
+overflow, and ``-allow_congestion`` goes.
