@@ -79,7 +79,8 @@ run on the design.
        idle cycle passes on each side of the BIST_EN change. CLK and BIST_CLK
        share one net. A core reset and a tree reload follow BIST.
      - Case ``mbist`` (entered in mid-traffic) and the wrapper assertion on
-       BIST_EN changes; the BIST run on the final netlist (open).
+       BIST_EN changes; the BIST run on the netlist of the first full pass
+       (``make check-bist``), entered in mid-frame.
    * - 8
      - Saturating score addition is not associative, so a lane's score depended
        on the tree it started at.
@@ -105,16 +106,18 @@ run on the design.
      - Medium
      - The macros' clock pins come from an early tap about 0.9 ns ahead of the
        register leaves at the slow corner, checked at the fast corner.
-     - Sign-off hold in all three modes at both corners on the first full pass
-       (open), with the hold-cell count in its run record.
+     - Sign-off hold in all three modes at both corners on the first full pass,
+       with the hold-cell count in its run record (5,168 hold buffers; hold
+       still misses on scan inputs in the tree store, listed as pending).
    * - 12
      - The channel keep-out barred the cells that the plan needs inside the
        60 um channels between tree-store macros.
      - Medium
      - Capture and driver registers, collars, delay cells, decap and spare
        groups may sit in the channels. Only their mouths are kept clear.
-     - The spare-distance and decap scripts on the placed and final databases
-       (open).
+     - The spare-distance and decap scripts on the final database of the first
+       full pass. Decap is 4.75% by the script's count, which includes tie
+       cells, and legalization scattered 37 spare groups (open).
    * - 13
      - The tree word's first wire segment was 1.2 to 1.5 mm, not 600 um.
      - Low
@@ -124,7 +127,8 @@ run on the design.
      - The tree-store power was overstated (write energy used for reads).
      - Low
      - Estimate corrected to about 23 mW for five macros read every cycle.
-     - The sign-off power figure from the sustained run (open).
+     - The sign-off power check on the first full pass, over the sustained
+       run's tail.
    * - 15
      - A previous run that outlasts the current run got no merge: A (0-2) and
        B (4-10) over C (1-5) left B as a separate blob.
@@ -146,8 +150,8 @@ run on the design.
      - High
      - Each internal reset is asserted and released through a synchronizer in
        its own clock domain. FIFO reads stop before the pointer clears.
-     - Sign-off recovery and removal checks on the reset nets, and the
-       crossing check (open until the first full pass); cases ``pixreset`` and
+     - Sign-off recovery and removal checks on the reset nets and the crossing
+       check, which pass on the first full pass; cases ``pixreset`` and
        ``axireset``.
    * - 18
      - A new frame could overwrite tracks that the previous frame is still

@@ -174,3 +174,68 @@ for each tree-store wrapper in its own channel, scan ordering and clock
 clusters that do not cross the column, and a vertical routing gap through the
 column, or fewer macros a column. Global routing must then end without
 overflow, and ``-allow_congestion`` goes.
+
+GDS
+---
+
+The ECO stage was not run in this pass: the routed database went straight to
+the finishing stage, which placed 157,981 filler cells, added metal fill on
+Metal1 to Metal5, and merged the GDS. The flow adds no Activ or GatPoly fill
+yet. The clock-tree nets that were named like their buffers (which Verilog
+rejects) were renamed in this run's routed database by a one-off script; the
+committed clock-tree stage now names them apart. The layout picture is
+``full_pass_1.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/lyssa_lpd.toml -D final=<this run's folder> --record``
+ran every check on the routed database and the filled GDS. By class:
+
+* Passed: lock, design, size, bench, coverage, mutants, structure, equiv,
+  crossings, placement, macros, grid, parasitics, corners, sdc, constrained,
+  exceptions, power.
+* Timing (slack): setup -1.22 ns at slow in func and mbist (30 endpoints,
+  worst ``u_regs.core_start[3]`` to ``u_regs.axil_rdata[2]``); hold -0.21 ns
+  in func and mbist on scan inputs in the tree store; hold -2.66 ns in shift
+  from the pixel FIFO's entries into its core-side read register.
+* Clocks: 823 ps of clock slew at typical on 210 tree-store register clock
+  pins (limit 150 ps).
+* Electrical: the tree write data from the register file, 903 fF and 6.35 ns
+  at slow, and TR4's mask pins at 0.69 ns against 0.6 ns.
+* Antenna: 153 nets, worst ratio 675.6.
+* Gate-level simulation: ``axireset`` on both netlists, from the inferred
+  clock gates' test enable (fixed in synthesis since, not rebuilt).
+
+The routing, drc, lvs, ir, rtl, goals and record checks had not finished when
+this record was written (the routing check alone ran over 20 minutes), so no
+line of ``signoff.csv`` comes from this pass. The same netlist's rtl check
+passed on the global-routed database of this pass, whose cells are the routed
+database's.
+
+Own checks
+----------
+
+On the routed netlist and database (``make check-scan check-reset-netlist
+check-bist check-targets`` with this run's files):
+
+* Four-state reset: ``RESET CHECK PASS: 21 control bits known in 233 core
+  cycles``.
+* Scan shift through all eight chains, and BIST entered in mid-frame with a
+  stuck-at cell in TH: both passed on the global-routed netlist of this pass
+  (``SCAN CHECK PASS: 8 chains shifted at 25 MHz, lengths 1402 1403 1403 1403
+  1402 1403 1403 1403``; ``BIST CHECK PASS: 5133 core cycles from mbist_en to
+  mbist_done, fault in TH found``).
+* Targets, 10 misses: decap 4.75% of the standard-cell area when tie cells
+  count (the flow's own count, without them, gave 5.00%); 37 of 180 spare
+  groups no longer complete after legalization, with one cell 279 um from a
+  complete group; and the SRAM clock offset, which with extracted parasitics
+  and the register mean of 2.91 ns at slow is within 0.9 +- 0.2 ns for only 7
+  of 15 macros (RL0 is 0.09 ns late).
+
+Not run
+-------
+
+The ECO stage, Activ and GatPoly fill, diode insertion, and a second pass with
+the synthesis fix for the inferred clock gates. The floorplan check on the
+final database (chains traced through the netlist) had not finished.

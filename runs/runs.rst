@@ -7,22 +7,32 @@ uncertainty. Before the clock tree the clocks are ideal and parasitics are
 estimated from placement. Cells are placed standard cells without fill,
 decap, tap and tie cells.
 
-=================  =========  =====  =====  =========  ======  =========  ====  =======  ================
-Run                Commit     LANES  Stage  WNS (ns)   TNS     Hold (ns)  Ovfl  DRC      Cells
-=================  =========  =====  =====  =========  ======  =========  ====  =======  ================
-trial-synth        working    4      synth  n/a        n/a     n/a        n/a   n/a      46,626 (synth)
-trial-synth        working    6      synth  n/a        n/a     n/a        n/a   n/a      51,377 (synth)
-trial-synth        working    8      synth  n/a        n/a     n/a        n/a   n/a      56,713 (synth)
-trial-place        working    6      place  -0.48      -14.7   not run    n/a   not run  49,618
-trial-place        working    4      place  -0.10      -0.6    not run    n/a   not run  44,730
-ci-place           5146dcd    4      place  -0.35      -3.3    not run    n/a   not run  45,105
-backend-first      working    6      cts    -1.78 (1)  -581    -1.25 (1)  n/a   not run  68,468 instances
-=================  =========  =====  =====  =========  ======  =========  ====  =======  ================
+=================  =========  =====  ======  =========  ======  =========  ====  =======  ================
+Run                Commit     LANES  Stage   WNS (ns)   TNS     Hold (ns)  Ovfl  DRC      Cells
+=================  =========  =====  ======  =========  ======  =========  ====  =======  ================
+trial-synth        working    4      synth   n/a        n/a     n/a        n/a   n/a      46,626 (synth)
+trial-synth        working    6      synth   n/a        n/a     n/a        n/a   n/a      51,377 (synth)
+trial-synth        working    8      synth   n/a        n/a     n/a        n/a   n/a      56,713 (synth)
+trial-place        working    6      place   -0.48      -14.7   not run    n/a   not run  49,618
+trial-place        working    4      place   -0.10      -0.6    not run    n/a   not run  44,730
+ci-place           5146dcd    4      place   -0.35      -3.3    not run    n/a   not run  45,105
+backend-first      working    6      cts     -1.78 (1)  -581    -1.25 (1)  n/a   not run  68,468 instances
+ci-place           38717a9    4      place   +0.15      0.0     not run    n/a   not run  44,925
+full-1             (2)        4      cts     -0.31      -1.6    +0.05      n/a   not run  53,987
+full-1             (2)        4      groute  -0.66      -21.5   -0.41      5549  n/a      56,133
+full-1             (2)        4      droute  -1.22 (3)  -14.1   -0.21 (3)  n/a   6,809    56,133
+=================  =========  =====  ======  =========  ======  =========  ====  =======  ================
 
 (1) After the clock tree and before repair; the repaired slack was not
-recorded. Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
+recorded. (2) Working trees of commits d94a813 to dcde819 with the frozen RTL;
+``full_pass_1.rst`` says which stage ran with which script. (3) Sign-off's
+figures with extracted parasitics, func mode; the earlier rows of full-1 are
+the flow's estimates with scan_en free. The ci-place row moved to the fixed
+outline (3,869.76 by 1,288.98 um of core, 52.0% at placement). Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
 (6 lanes), 1.009 mm2 (ci-place). "working" means a working tree between
 commits, so the run cannot be repeated exactly.
 
-Records: ``trial.rst`` (trial synthesis, LANES and the first placement) and
-``backend_first.rst`` (scan, clock tree and spares, not routed).
+Records: ``trial.rst`` (trial synthesis, LANES and the first placement),
+``backend_first.rst`` (scan, clock tree and spares, not routed) and
+``full_pass_1.rst`` (the first pass to GDS and sign-off). The sign-off figures
+of full-1 are in ``signoff.csv``.

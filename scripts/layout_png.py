@@ -1,4 +1,5 @@
-# Layout picture of a DEF or GDS for the run records (klayout -zz -r scripts/layout_png.py -rd in=... -rd out=...)
+# Layout picture of a DEF or GDS for the run records (klayout -zz -r scripts/layout_png.py -rd in=... -rd out=..., and
+# optionally -rd layers=FILE.lyp)
 import os
 import pya
 
@@ -18,6 +19,8 @@ lefdef.read_lef_with_def = False
 view = pya.LayoutView()
 view.load_layout(source, options, True)
 view.max_hier()
+if globals().get("layers"):
+    view.load_layer_props(globals()["layers"])
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

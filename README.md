@@ -9,36 +9,42 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Trial placement, CI run of commit 5146dcd](runs/trial_place.png)
+![Routed layout of the first full pass, run full-1](runs/full_pass_1.png)
 
-Status: trial netlist placed at full size, and a first back-end run through
-scan stitching and the clock tree. Not signed off. Routing, GDS and the full
-sign-off run have not been done yet.
+Status: not signed off. The RTL is frozen (the RTL of commit 5146dcd) and
+the outline is fixed at 3,869.76 by 1,288.98 um of core for 52% utilization
+at placement. The first full pass (`runs/full_pass_1.rst`) took the design
+through scan, the clock trees, global and detailed routing to a filled GDS,
+but detailed routing was stopped with violations left, so the GDS is not
+clean and the sign-off run on it fails in several checks. Every miss stands
+in `signoff/pending` and `tb/pending`.
 
 ## Targets and results
 
-Figures come from the CI run of commit 5146dcd on a clean clone
-(`runs/runs.rst`, run `ci-place`) unless the row says otherwise.
+Figures name their run in `runs/runs.rst`. `ci-place` is the clean-clone CI
+run of commit 38717a9; `full-1` is the first full pass, run on the working
+trees of commits d94a813 to dcde819 with the frozen RTL (see
+`runs/full_pass_1.rst` for what each stage ran with).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | WNS -0.35 ns, TNS -3.3 ns after placement, ideal clocks | ci-place | open: no clock tree, routing or extraction yet |
-| Hold at the fast corner | not run | | open |
-| Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | early sign-off, ci-place | closed for the constraints |
-| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | sdc, constrained and exceptions pass in `signoff --early` | ci-place | open until routed timing |
-| Utilization 52% | 57.6% on the trial outline (58.9% with tie cells) | ci-place | open: outline is fixed at RTL freeze |
-| About 32,000 placed cells | 45,105 at LANES = 4 | ci-place | LANES = 4 is nearest; see `runs/trial.rst` |
-| Tail under 156,000 core cycles | 85,787 | testbench `workload`, commit 5146dcd | closed |
-| Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | testbench `workload`, commit 5146dcd | closed |
-| Static IR drop 1.6% at measured peak | not run | | open |
-| Zero antenna violations, DRC and LVS clean with fill | not run | | open |
-| Fill density | not run | | open |
-| Decap at least 5% of standard-cell area | not placed yet | | open |
-| Spare cells at least 1%, within 150 um | 1.02% in 140 groups, no cell beyond 150 um, on an unrouted LANES = 6 working tree | backend-first | open: not yet on the routed design |
-| SRAM clocks about 0.9 ns ahead of the registers (hold at the macros) | 0.90 to 1.14 ns at slow, 0.31 to 0.56 ns at fast, 4,767 hold buffers | backend-first | open: repaired slack not recorded |
-| Testbench passes on RTL | 12 of 12 cases, 17 of 17 items | signoff bench, commit 5146dcd | closed |
-| Mutants | 27 of 30 overall, 17 of 20 in control logic | signoff mutants, commit 5146dcd | closed |
-| Coverage 90% lines and branches | 98.8% lines, 96.0% branches | signoff coverage, commit 5146dcd | closed, now in CI |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | +0.15 ns after placement (ideal clocks); -1.22 ns, 30 endpoints, TNS -14.1 ns in sign-off on the routed database (no ECO yet) | ci-place, full-1 | open |
+| Hold at the fast corner | -0.14 ns at fast and -0.21 ns at slow in func, on scan inputs in the tree store; -2.66 ns in shift on the pixel FIFO | full-1 | open |
+| Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
+| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | sdc, constrained and exceptions pass on the routed database | full-1 | closed for the constraints; the port paths' slack is part of the timing row |
+| Utilization 52%, outline fixed at RTL freeze | 52.0% at placement on a core of 3,869.76 by 1,288.98 um (die 3,910.08 by 1,334.34 um); 56.2% after the clock tree, repair, spares and decap | ci-place, full-1 | closed at placement |
+| About 32,000 placed cells | 44,925 at placement with LANES = 4, the lowest accepted; 56,133 after the clock tree and repair | ci-place, full-1 | open: above the plan, see `runs/trial.rst` |
+| Tail under 156,000 core cycles | 85,787 | testbench `workload`, ci-place | closed |
+| Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | testbench `workload`, ci-place | closed |
+| Decap at least 5% of standard-cell area | 5.00% by the flow's count, 4.75% by `make check-targets`, which counts tie cells too (5,418 cells, 63,789 um2, all within 40 um of an SRAM) | full-1 | open |
+| Spare cells at least 1%, within 150 um | 1,440 cells, 2.57% of instances, but legalization scattered 37 of 180 groups and the farthest cell is 279 um from a whole group | full-1 | open |
+| Static IR drop 1.6% at measured peak | sign-off's ir check had not finished when this was written | full-1 | open |
+| Zero antenna violations, DRC and LVS clean with fill | 153 antenna nets; 6,809 detailed-routing violations; routing, drc and lvs checks had not finished | full-1 | open |
+| Fill density | metal fill only; no Activ or GatPoly fill yet | full-1 | open |
+| SRAM clocks about 0.9 ns ahead of the registers | 0.92 to 1.14 ns at slow for 13 macros at the clock-tree stage (estimated); on the routed database with extracted parasitics 7 of 15 are within 0.9 +- 0.2 ns, RL0 is 0.09 ns late | full-1 | open |
+| Testbench passes on RTL | 12 of 12 cases, 17 of 17 items | ci-place | closed |
+| Mutants | 27 of 30 overall, 17 of 20 in control logic | ci-place | closed |
+| Coverage 90% lines and branches | 98.8% lines, 96.0% branches | ci-place | closed |
 
 ## Layout of the repository
 
@@ -71,29 +77,64 @@ It runs the model's self-test and a fresh generation of the cases, then
 `signoff run signoff/lyssa_lpd.toml --only lock,design,bench,mutants,coverage`, the
 flow through detailed placement with a check of every mode's constraints,
 `signoff run --early` on the placed database, and the floorplan check with its
-self-test. It took about 15 minutes on a clean clone (commit 3445941).
+self-test. It took 15 minutes on a clean clone (commit 38717a9).
 
-Stages run one at a time with `make synth`, `make floorplan`, `make pdn`,
-`make global-place` and `make place` (outputs in `build/flow/`). A stage runs
-again only when the content of its inputs changes. `LANES`, `THREADS` and the
+The full flow and sign-off:
+
+    make signoff
+
+It builds every stage from synthesis to the filled GDS (`make synth floorplan
+pdn global-place place scan cts global-route detail-route eco final`,
+outputs in `build/flow/`), runs `signoff run signoff/lyssa_lpd.toml` with
+`--record`, and then the own checks and their self-tests (`make checks
+checks-selftest`): scan shift through all eight chains, the four-state reset
+simulation, BIST entered in mid-frame, and the targets that sign-off does not
+measure (cell count, decap, spares, the SRAM clock offset) together with the
+floorplan check at placement. It takes hours. A stage runs again only when the
+content of its inputs changes. `LANES`, `THREADS`, `ROUTE_THREADS` and the
 core size are make variables.
+
+There is one flat level, so the flat-timing script that a hierarchy needs
+does not apply.
 
 ## Closed and open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review table (`doc/design_review.rst`), the RTL of every unit, the reference
-model and twelve testbench cases, which all pass, mutants, coverage, the constraints of
-the three modes, and the flow to detailed placement with timing within 5% of
-the period.
+review table (`doc/design_review.rst`), the RTL of every unit, frozen at the
+RTL of commit 5146dcd, the reference model and twelve testbench cases, which
+all pass on the RTL, mutants, coverage, the constraints of the three modes,
+the fixed outline with 52% utilization at placement, and scan stitching with
+test_mode-gated scan outputs (scan shift, four-state reset and BIST pass on
+the routed netlist).
 
-Open: the back-end stages (`make scan cts global-route detail-route eco
-final`) exist and scan stitching, the clock tree with the macros' early taps,
-timing repair and spares have run once (`runs/backend_first.rst`), but
-global routing did not finish, and decap, detailed routing, fill, GDS and the
-full sign-off run were not reached. The stitched scan outputs are not yet
-gated by test_mode. The own checks (`make check-reset check-scan check-bist
-check-targets`) run: reset and BIST pass on the synthesized netlist, scan
-shift passes on a stitched development netlist, and the targets fail until
-decap, spares and the routed design exist. The
-flat-timing script that a hierarchy needs does not apply, since there is one
-flat level.
+Open, with every sign-off miss in `signoff/pending` and `tb/pending`:
+
+- Routing: 6,809 detailed-routing violations are left, 6,738 of them over
+  the tree-store macros, where vertical routes between the column's channels
+  cross the macros' Metal4 supply pins. Global routing already showed them as
+  about 5,500 overflow counts, which the flow lets through with
+  `-allow_congestion`. The floorplan of the tree-store column has to change;
+  see `runs/full_pass_1.rst`.
+- Timing, clocks and electrical: sign-off on the routed database gives setup
+  -1.22 ns (AXI read data, clock-gate enables behind the reset tree, the
+  result-ready input), hold -0.21 ns in func on scan inputs in the tree store
+  and -2.66 ns in shift on the pixel FIFO, 823 ps of clock slew on tree-store
+  registers, and up to 903 fF on the tree write data. The ECO stage, which
+  now repairs slew, capacitance and fanout as well, has not run on a routed
+  database.
+- Antennas: 153 nets; no diodes are inserted yet.
+- The SRAM clock offset: with extracted parasitics only 7 of 15 macros are
+  within 0.9 +- 0.2 ns of the register mean, and RL0, at the west end, finds
+  no early tap within 1,000 um.
+- Decap counts 4.75% once tie cells join the standard-cell area, and
+  legalization scatters spare groups (37 of 180 incomplete, 279 um to the
+  farthest cell).
+- Sign-off's routing, drc, lvs, ir, rtl, goals and record checks on the
+  routed database had not finished when this was written, so
+  `runs/signoff.csv` is not recorded yet.
+- The gate-level `axireset` run failed because inferred clock gates opened
+  with test_mode; `flow/synth.tcl` is fixed, but the routed netlist of this
+  pass predates the fix.
+- Activ and GatPoly fill: the flow places metal fill only.
+- The placed cell count (44,925) is above the planned 32,000 at the lowest
+  accepted LANES.
