@@ -221,11 +221,11 @@ check-bist check-targets`` with this run's files):
 
 * Four-state reset: ``RESET CHECK PASS: 21 control bits known in 233 core
   cycles``.
-* Scan shift through all eight chains, and BIST entered in mid-frame with a
-  stuck-at cell in TH: both passed on the global-routed netlist of this pass
-  (``SCAN CHECK PASS: 8 chains shifted at 25 MHz, lengths 1402 1403 1403 1403
-  1402 1403 1403 1403``; ``BIST CHECK PASS: 5133 core cycles from mbist_en to
-  mbist_done, fault in TH found``).
+* Scan shift through all eight chains: ``SCAN CHECK PASS: 8 chains shifted
+  at 25 MHz, lengths 1402 1403 1403 1403 1402 1403 1403 1403``.
+* BIST entered in mid-frame, with a good run and one with a stuck-at cell in
+  TH: ``BIST CHECK PASS: 5133 core cycles from mbist_en to mbist_done, fault
+  in TH found``.
 * Targets, 10 misses: decap 4.75% of the standard-cell area when tie cells
   count (the flow's own count, without them, gave 5.00%); 37 of 180 spare
   groups no longer complete after legalization, with one cell 279 um from a

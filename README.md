@@ -17,7 +17,7 @@ at placement. The first full pass (`runs/full_pass_1.rst`) took the design
 through scan, the clock trees, global and detailed routing to a filled GDS,
 but detailed routing was stopped with violations left, so the GDS is not
 clean and the sign-off run on it fails in several checks. Every miss stands
-in `signoff/pending` and `tb/pending`.
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -107,7 +107,7 @@ the fixed outline with 52% utilization at placement, and scan stitching with
 test_mode-gated scan outputs (scan shift, four-state reset and BIST pass on
 the routed netlist).
 
-Open, with every sign-off miss in `signoff/pending` and `tb/pending`:
+Open, with every sign-off miss in `signoff/pending`:
 
 - Routing: 6,809 detailed-routing violations are left, 6,738 of them over
   the tree-store macros, where vertical routes between the column's channels
