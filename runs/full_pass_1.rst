@@ -204,12 +204,15 @@ ran every check on the routed database and the filled GDS. By class:
 * Electrical: the tree write data from the register file, 903 fF and 6.35 ns
   at slow, and TR4's mask pins at 0.69 ns against 0.6 ns.
 * Antenna: 153 nets, worst ratio 675.6.
+* Routing: 4 of 13 items; 5,599 Metal4 shorts, 891 Metal4 and 171 Metal5
+  spacing markers, 416 Metal5 shorts and 878 traced shorts, nearly all over
+  the tree-store macros, as detailed routing left them.
 * Gate-level simulation: ``axireset`` on both netlists, from the inferred
   clock gates' test enable (fixed in synthesis since, not rebuilt).
 
-The routing, drc, lvs, ir, rtl, goals and record checks had not finished when
-this record was written (the routing check alone ran over 20 minutes), so no
-line of ``signoff.csv`` comes from this pass. The same netlist's rtl check
+The drc, lvs, ir, rtl, goals and record checks had not finished when this
+record was written (the routing check alone took 33 minutes), so no line of
+``signoff.csv`` comes from this pass. The same netlist's rtl check
 passed on the global-routed database of this pass, whose cells are the routed
 database's.
 

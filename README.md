@@ -39,7 +39,7 @@ trees of commits d94a813 to dcde819 with the frozen RTL (see
 | Decap at least 5% of standard-cell area | 5.00% by the flow's count, 4.75% by `make check-targets`, which counts tie cells too (5,418 cells, 63,789 um2, all within 40 um of an SRAM) | full-1 | open |
 | Spare cells at least 1%, within 150 um | 1,440 cells, 2.57% of instances, but legalization scattered 37 of 180 groups and the farthest cell is 279 um from a whole group | full-1 | open |
 | Static IR drop 1.6% at measured peak | sign-off's ir check had not finished when this was written | full-1 | open |
-| Zero antenna violations, DRC and LVS clean with fill | 153 antenna nets; 6,809 detailed-routing violations; routing, drc and lvs checks had not finished | full-1 | open |
+| Zero antenna violations, DRC and LVS clean with fill | 153 antenna nets; sign-off's routing check fails with 5,599 Metal4 shorts over the tree store; drc and lvs had not finished | full-1 | open |
 | Fill density | metal fill only; no Activ or GatPoly fill yet | full-1 | open |
 | SRAM clocks about 0.9 ns ahead of the registers | 0.92 to 1.14 ns at slow for 13 macros at the clock-tree stage (estimated); on the routed database with extracted parasitics 7 of 15 are within 0.9 +- 0.2 ns, RL0 is 0.09 ns late | full-1 | open |
 | Testbench passes on RTL | 12 of 12 cases, 17 of 17 items | ci-place | closed |
@@ -129,7 +129,7 @@ Open, with every sign-off miss in `signoff/pending`:
 - Decap counts 4.75% once tie cells join the standard-cell area, and
   legalization scatters spare groups (37 of 180 incomplete, 279 um to the
   farthest cell).
-- Sign-off's routing, drc, lvs, ir, rtl, goals and record checks on the
+- Sign-off's drc, lvs, ir, rtl, goals and record checks on the
   routed database had not finished when this was written, so
   `runs/signoff.csv` is not recorded yet.
 - The gate-level `axireset` run failed because inferred clock gates opened
