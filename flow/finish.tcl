@@ -52,8 +52,12 @@ foreach master $sram_masters {
 }
 set ::env(GDS_ALLOW_EMPTY) $gds_allow_empty
 exec klayout -zz -rd design_name=lyssa_lpd -rd in_def=$out/final.def -rd in_files=[join $cells " "] -rd seal_file= \
-    -rd out_file=$out/final.gds -rd tech_file=$out/final.lyt -rd layer_map=$gds_layer_map \
+    -rd out_file=$out/final_merged.gds -rd tech_file=$out/final.lyt -rd layer_map=$gds_layer_map \
     -r $gds_merge_script >@ stdout 2>@ stderr
+
+# Activ and GatPoly fill
+# Filler cells hold neither layer and the SRAMs cover much of the die, so Activ would miss its global density of 35%
+exec klayout -zz -r flow/fill_front.py -rd in=$out/final_merged.gds -rd out=$out/final.gds >@ stdout 2>@ stderr
 
 # Power sources for sign-off
 # The chip's TopMetal2 straps feed each rail at five taps on the strip's centreline. Each tap lands on the rail's

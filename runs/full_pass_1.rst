@@ -239,6 +239,15 @@ check-bist check-targets`` with this run's files):
 Not run
 -------
 
-The ECO stage, Activ and GatPoly fill, diode insertion, and a second pass with
+The ECO stage, diode insertion, and a second pass with
 the synthesis fix for the inferred clock gates. The floorplan check on the
 final database (chains traced through the netlist) had not finished.
+
+Activ and GatPoly fill (``flow/fill_front.py``) joined the finishing stage
+after this run. On this run's GDS it placed 13,064 Activ squares and 13,619
+GatPoly bars in 72 s, for 36.8% Activ and 24.5% GatPoly over the die. On a GDS
+of the same design made from the global-routed database, the kit's density
+deck found AFil.g (33.2% against at least 35%) failing without the fill and
+passing with it, and its fill-rule tables found no AFil or GFil violation.
+The squares are 3.8 um on a 5 um grid rather than the kit's 3.4 um, since
+3.4 um reached only 36.2%.

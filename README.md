@@ -40,7 +40,7 @@ trees of commits d94a813 to dcde819 with the frozen RTL (see
 | Spare cells at least 1%, within 150 um | 1,440 cells, 2.57% of instances, but legalization scattered 37 of 180 groups and the farthest cell is 279 um from a whole group | full-1 | open |
 | Static IR drop 1.6% at measured peak | sign-off's ir check had not finished when this was written | full-1 | open |
 | Zero antenna violations, DRC and LVS clean with fill | 153 antenna nets; sign-off's routing check fails with 5,599 Metal4 shorts over the tree store; drc and lvs had not finished | full-1 | open |
-| Fill density | metal fill only; no Activ or GatPoly fill yet | full-1 | open |
+| Fill density | full-1 had metal fill only; the finishing stage now adds Activ and GatPoly fill, which gives 36.8% Activ and 24.5% GatPoly on full-1's GDS (not yet in a sign-off run) | full-1 | open |
 | SRAM clocks about 0.9 ns ahead of the registers | 0.92 to 1.14 ns at slow for 13 macros at the clock-tree stage (estimated); on the routed database with extracted parasitics 7 of 15 are within 0.9 +- 0.2 ns, RL0 is 0.09 ns late | full-1 | open |
 | Testbench passes on RTL | 12 of 12 cases, 17 of 17 items | ci-place | closed |
 | Mutants | 27 of 30 overall, 17 of 20 in control logic | ci-place | closed |
@@ -135,6 +135,7 @@ Open, with every sign-off miss in `signoff/pending`:
 - The gate-level `axireset` run failed because inferred clock gates opened
   with test_mode; `flow/synth.tcl` is fixed, but the routed netlist of this
   pass predates the fix.
-- Activ and GatPoly fill: the flow places metal fill only.
+- Activ and GatPoly fill (`flow/fill_front.py`) joined the finishing stage
+  after run full-1 and has not been through a sign-off run.
 - The placed cell count (44,925) is above the planned 32,000 at the lowest
   accepted LANES.
