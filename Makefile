@@ -30,6 +30,7 @@ export TMPDIR ?= /tmp
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
 SETTINGS := flow/settings.tcl
+FENCES := flow/fences.tcl
 SDC := constraints/func.sdc constraints/clocks.sdc constraints/ports.sdc
 RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
@@ -77,10 +78,10 @@ $(PDN): $(FLOORPLAN) FORCE
 	$(call run_stage,$@,$(FLOORPLAN) flow/pdn.tcl $(SETTINGS),,$(OPENROAD) flow/pdn.tcl)
 
 $(GLOBAL_PLACE): $(PDN) FORCE
-	$(call run_stage,$@,$(PDN) flow/global_place.tcl $(SETTINGS) $(SDC) $(RC),,$(OPENROAD) flow/global_place.tcl)
+	$(call run_stage,$@,$(PDN) flow/global_place.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC),,$(OPENROAD) flow/global_place.tcl)
 
 $(DETAIL_PLACE): $(GLOBAL_PLACE) FORCE
-	$(call run_stage,$@,$(GLOBAL_PLACE) flow/detail_place.tcl $(SETTINGS) $(SDC) $(RC),,$(OPENROAD) flow/detail_place.tcl)
+	$(call run_stage,$@,$(GLOBAL_PLACE) flow/detail_place.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC),,$(OPENROAD) flow/detail_place.tcl)
 	@grep -E '^(timing|worst slack|tns|placed cells)' $(DETAIL_PLACE).log
 
 # Back end from the placed database to GDS
@@ -104,15 +105,15 @@ eco: $(ECO)
 final: $(FINAL)
 
 $(SCAN): $(DETAIL_PLACE) FORCE
-	$(call run_stage,$@,$(DETAIL_PLACE) flow/scan.tcl $(SETTINGS) $(SDC) $(RC),,$(OPENROAD) flow/scan.tcl)
+	$(call run_stage,$@,$(DETAIL_PLACE) flow/scan.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC),,$(OPENROAD) flow/scan.tcl)
 	@grep -E '^(chain|scan:|placed cells)' $(SCAN).log
 
 $(CTS): $(SCAN) FORCE
-	$(call run_stage,$@,$(SCAN) flow/cts.tcl $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,$@,$(SCAN) flow/cts.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,$(OPENROAD) flow/cts.tcl)
 	@grep -E '^(axi_clk|clock|macro clock|registers|timing|worst slack|tns|placed cells)' $(CTS).log
 
 $(GLOBAL_ROUTE): $(CTS) FORCE
-	$(call run_stage,$@,$(CTS) flow/global_route.tcl $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,$(OPENROAD) flow/global_route.tcl)
+	$(call run_stage,$@,$(CTS) flow/global_route.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,$(OPENROAD) flow/global_route.tcl)
 	@grep -E '^(spares|decap|global route|timing|worst slack|tns|placed cells)|GRT-0096|ANT-0002' $(GLOBAL_ROUTE).log
 
 # Detailed routing and the ECO, which routes again, run on ROUTE_THREADS
@@ -121,7 +122,7 @@ $(DETAIL_ROUTE): $(GLOBAL_ROUTE) FORCE
 	@grep -E '^detailed routing|ANT-0002' $(DETAIL_ROUTE).log
 
 $(ECO): $(DETAIL_ROUTE) FORCE
-	$(call run_stage,$@,$(DETAIL_ROUTE) flow/eco.tcl $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl)
+	$(call run_stage,$@,$(DETAIL_ROUTE) flow/eco.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl)
 	@grep -E '^(eco|timing|worst slack|tns|placed cells)' $(ECO).log
 
 $(FINAL): $(ECO) FORCE

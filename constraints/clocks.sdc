@@ -25,3 +25,12 @@ if {$pix_clock_asynchronous} {
     set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pix_clk]
 }
+
+# Pixel FIFO words in shift
+if {$scan_shift} {
+    # In shift, scan_en holds every scan flop on its scan input, so the D inputs of the FIFO's core-side read register
+    # capture nothing, and the FIFO words that reach them from pix_clk registers have no hold to meet. The two trees
+    # are balanced apart, by 2.7 ns at the slow corner in the first full pass. Scan data crosses between the two clocks
+    # only through the chains' lockup latches, whose checks stay.
+    set_false_path -hold -from [get_clocks pix_clk] -to [get_pins {u_pixel_in.fifo_data*/D}]
+}

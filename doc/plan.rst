@@ -481,6 +481,29 @@ capture and driver registers, the BIST collars, delay cells, decap and spare
 groups, and their mouths are kept clear so that routing does not overflow
 there. Signals route on Metal1 to Metal5.
 
+Since nothing below Metal5 crosses a macro, a net with pins on two sides of a
+tree-store macro must go round the column's west end or through the I/O
+column east of it. In the first full pass the placer filled the column's
+channels with lane, register and pair-builder logic, and 486 nets crossed the
+macros in global routing (run record of the first full pass). The column is
+therefore cut into zones (``flow/fences.tcl``): the one between TH's pins and
+TR0's back, channel A between TR0 and TR1, channel B between TR2 and TR3, and
+the one between TR4's pins and DS4's. Channels A and B and the top zone are
+exclusive fences that hold the wrappers of TR0 and TR1, of TR2 and TR3, and of
+TR4 and DS4. A fence takes its wrappers' cells, the tie cells that serve
+them, and every gate whose fan-out reaches only that fence's registers and
+macros (synthesis names only registers after their module). The bottom zone
+is not fenced, since the pair builder's logic sits there beside TH and TS.
+Global placement runs twice. The first pass, for wirelength, places the
+fences' cells inside them and the rest outside. The second holds the fences'
+cells, blocks the zones and places the rest again, timing-driven. The
+legalizer then enforces the fences, on whole rows and clear of the channel
+mouths. Every cell that a later stage adds inside a fence (clock, repair and
+hold buffers, lockup latches, spares, decap, diodes) joins that fence's group
+before legalization. The scan stitcher counts the distance between two zones
+round the column, and each stage from placement on reports the nets whose
+pins lie in two zones.
+
 Power
 -----
 

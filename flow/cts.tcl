@@ -1,6 +1,7 @@
 # Clock tree, SRAM clock taps and timing repair of lyssa_lpd
 
 source flow/settings.tcl
+source flow/fences.tcl
 set out $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 file mkdir $out/reports
@@ -98,6 +99,7 @@ foreach net [clock_nets_over $clock_fanout_limit] {
 }
 puts "clock fanout: $split buffers added"
 estimate_parasitics -placement
+adopt_fenced_cells
 detailed_placement
 write_db $out/6_1_tree.odb
 
@@ -138,6 +140,7 @@ foreach round {estimate measured} {
         $iterm disconnect
         $iterm connect $net
     }
+    adopt_fenced_cells
     detailed_placement
     estimate_parasitics -placement
     if {$count} {
@@ -203,13 +206,17 @@ proc ungated {net} {
     return 0
 }
 
+# A net can be tapped at its driver or at any tree buffer that it feeds, with the arrival there. The buffer inputs
+# give the upper levels' early arrivals far from their drivers, which the macros at the west end need, since the
+# core_clk trunk enters from the east edge.
 set taps {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK} || ![ungated $net]} continue
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ([$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]])} {
             lassign [$iterm getAvgXY] found x y
-            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
             lappend taps [list $net $x $y [arrival $pin slow]]
         }
     }
@@ -241,21 +248,26 @@ dict for {inst iterms} $macro_clock_pins {
 
 # Taps within macro_tap_radius come first, because a long wire to the tap scales differently from the tree's cells
 # between corners. The radius doubles up to macro_tap_reach while no tap lands within macro_tap_tolerance of the
-# target, since the nets near the bottom row's west end are all late leaves.
-proc hang {inst buffer delay x y} {
+# target, since the nets near the bottom row's west end are all late leaves. The first pick estimates the buffer and
+# wire delay. Each later one uses the buffer's measured delay and corrects the estimate by what the previous pick
+# missed at the SRAM's clock pin.
+proc hang {inst buffer delay bias x y} {
     global taps target dbu
     set best ""
     set best_error inf
+    set best_time 0.0
     for {set radius $::macro_tap_radius} {$best eq "" || ($best_error > $::macro_tap_tolerance && $radius <= $::macro_tap_reach)} \
         {set radius [expr {2 * $radius}]} {
         foreach tap $taps {
             lassign $tap net tap_x tap_y time
             set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
             if {$distance > $radius} continue
-            set error [expr {abs($time + $delay + $distance * $::macro_tap_wire_delay - $target)}]
+            set predicted [expr {$time + $delay + $distance * $::macro_tap_wire_delay}]
+            set error [expr {abs($predicted + $bias - $target)}]
             if {$error < $best_error} {
                 set best $net
                 set best_error $error
+                set best_time $predicted
             }
         }
     }
@@ -264,13 +276,20 @@ proc hang {inst buffer delay x y} {
         $input disconnect
     }
     $input connect $best
+    return $best_time
 }
 
-foreach pass {estimate measured} {
+set bias {}
+dict for {inst buffer} $buffers {
+    dict set bias $inst 0.0
+}
+foreach pass {estimate measured corrected} {
+    set predicted {}
     dict for {inst buffer} $buffers {
         set box [$buffer getBBox]
-        hang $inst $buffer [dict get $estimate $inst] [$box xMin] [$box yMin]
+        dict set predicted $inst [hang $inst $buffer [dict get $estimate $inst] [dict get $bias $inst] [$box xMin] [$box yMin]]
     }
+    adopt_fenced_cells
     detailed_placement
     estimate_parasitics -placement
     dict for {inst buffer} $buffers {
@@ -278,6 +297,9 @@ foreach pass {estimate measured} {
         set clock [lindex [dict get $macro_clock_pins $inst] 0]
         set pin [sta::find_pin [$inst getName]/[[$clock getMTerm] getName]]
         dict set estimate $inst [expr {[arrival $pin slow] - [arrival $input slow]}]
+        if {$pass ne "estimate"} {
+            dict set bias $inst [expr {[dict get $bias $inst] + [arrival $pin slow] - [dict get $predicted $inst]}]
+        }
     }
 }
 
@@ -311,10 +333,12 @@ set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 puts "SRAM hold repair: [expr {[llength [$block getInsts]] - $before}] hold buffers"
 
+adopt_fenced_cells
 detailed_placement
 check_placement -verbose
 global_connect
 check_supply_pins
+report_column_crossings $out/reports/cts_crossings.txt
 write_db $out/6_cts.odb
 
 # Timing at both corners

@@ -1,6 +1,7 @@
 # Design repair, detailed placement and placed timing of lyssa_lpd
 
 source flow/settings.tcl
+source flow/fences.tcl
 set out $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 file mkdir $out/reports
@@ -14,8 +15,83 @@ set_parasitics_model
 estimate_parasitics -placement
 repair_design
 
+# Fences on the row grid
+# The legalizer puts a fence's cells on rows that start at the fence's lower edge, and inside a fence it ignores
+# placement blockages. Each fence is therefore cut into one fence for each stretch between the channel mouths'
+# blockages, shrunk to whole rows and sites, and each of its cells goes to the stretch nearest to it. Stretches under
+# min_stretch are left to other cells.
+proc snap_fences {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set min_stretch [expr {20 * $dbu}]
+    set row [lindex [$block getRows] 0]
+    set site [[$row getSite] getWidth]
+    set pitch [[$row getSite] getHeight]
+    set core [$block getCoreArea]
+    foreach region [$block getRegions] {
+        set name [$region getName]
+        set box [lindex [$region getBoundaries] 0]
+        set y0 [expr {[$core yMin] + $pitch * int(ceil(([$box yMin] - [$core yMin]) / double($pitch)))}]
+        set y1 [expr {[$core yMin] + $pitch * int(floor(([$box yMax] - [$core yMin]) / double($pitch)))}]
+        set cuts {}
+        foreach blockage [$block getBlockages] {
+            set b [$blockage getBBox]
+            if {[$b yMin] < $y1 && [$b yMax] > $y0 && [$b xMin] < [$box xMax] && [$b xMax] > [$box xMin]} {
+                lappend cuts [list [$b xMin] [$b xMax]]
+            }
+        }
+        set stretches {}
+        set x [$box xMin]
+        foreach cut [concat [lsort -integer -index 0 $cuts] [list [list [$box xMax] [$box xMax]]]] {
+            lassign $cut cut0 cut1
+            set x0 [expr {[$core xMin] + $site * int(ceil(($x - [$core xMin]) / double($site)))}]
+            set x1 [expr {[$core xMin] + $site * int(floor((min($cut0, [$box xMax]) - [$core xMin]) / double($site)))}]
+            if {$x1 - $x0 >= $min_stretch} {
+                lappend stretches [list $x0 $x1]
+            }
+            set x [expr {max($x, $cut1)}]
+        }
+        set type [$region getRegionType]
+        set group [lindex [$region getGroups] 0]
+        set members [$group getInsts]
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+        set groups {}
+        set index 0
+        foreach stretch $stretches {
+            lassign $stretch x0 x1
+            set part [odb::dbRegion_create $block ${name}_$index]
+            $part setRegionType $type
+            odb::dbBox_create $part $x0 $y0 $x1 $y1
+            lappend groups [list [odb::dbGroup_create $part ${name}_$index] $x0 $x1]
+            puts [format "fence %-14s on rows: (%.2f %.2f) (%.2f %.2f)" ${name}_$index [expr {$x0 / double($dbu)}] \
+                [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+            incr index
+        }
+        foreach inst $members {
+            set box [$inst getBBox]
+            set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set best ""
+            set best_distance inf
+            foreach entry $groups {
+                lassign $entry part x0 x1
+                set distance [expr {$cx < $x0 ? $x0 - $cx : ($cx > $x1 ? $cx - $x1 : 0)}]
+                if {$distance < $best_distance} {
+                    set best $part
+                    set best_distance $distance
+                }
+            }
+            $best addInst $inst
+        }
+    }
+}
+snap_fences
+
 # Legal placement
-detailed_placement
+# Global placement leaves a few buffers over the tree-store macros, whose nearest legal site outside the fences lies
+# at the column's west end or in the I/O column, beyond the legalizer's default reach of 500 sites
+adopt_fenced_cells
+detailed_placement -max_displacement {1000 400}
 optimize_mirroring
 check_placement -verbose
 
@@ -52,3 +128,4 @@ report_design_area
 
 # Cells and utilization
 report_cell_count
+report_column_crossings $out/reports/place_crossings.txt

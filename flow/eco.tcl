@@ -1,6 +1,7 @@
 # Timing ECO of lyssa_lpd on the routed database
 
 source flow/settings.tcl
+source flow/fences.tcl
 set out $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 file mkdir $out/reports
@@ -38,6 +39,7 @@ repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
     -sequence $setup_repair_moves
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+adopt_fenced_cells
 detailed_placement
 check_placement -verbose
 
@@ -61,14 +63,14 @@ if {[dict size $touched]} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental
     global_connect
     check_supply_pins
     set_routing_layers -signal $route_bottom_layer-$route_top_layer
     detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
     check_antennas -report_file $out/reports/eco_antennas.rpt
 } else {
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental
 }
 
 report_cell_count

@@ -1,6 +1,7 @@
 # Spare cells, global routing, timing repair, decap and antenna repair of lyssa_lpd
 
 source flow/settings.tcl
+source flow/fences.tcl
 set out $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 file mkdir $out/reports
@@ -37,16 +38,94 @@ proc inside_any {x y boxes margin} {
 # Groups stand on a grid of spare_pitch, skipping the macros, and a second pass adds a group beside any cell that is
 # still farther than spare_reach from one. Every input is tied low, the flop's clock and reset included. Each cell has
 # a tie cell of its own, because a group's 18 inputs on one tie would break the kit's fanout limit of 8.
+# A group is packed into two abutting rows at the nearest free spot, clear of blockages and of the fences' edges,
+# and fixed there (FIRM), so that legalization moves the cells around it instead of scattering the group.
 set spare_groups {}
+set spare_boxes {}
+set blocked_boxes {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set fence_edges [lmap box [fence_boxes] {lrange $box 1 4}]
+# Row segments by their lower edge: {x0 x1 orient}
+set row_segments {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_levels [lsort -integer [dict keys $row_segments]]
+set row_pitch [expr {[lindex $row_levels 1] - [lindex $row_levels 0]}]
+
+proc overlaps {x0 y0 x1 y1 boxes} {
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Orientation of the row segment at level y that holds x0 to x1, or "" if none does
+proc segment_orient {y x0 x1} {
+    if {![dict exists $::row_segments $y]} {
+        return ""
+    }
+    foreach segment [dict get $::row_segments $y] {
+        lassign $segment sx0 sx1 orient
+        if {$x0 >= $sx0 && $x1 <= $sx1} {
+            return $orient
+        }
+    }
+    return ""
+}
+
+# Lower-left corner of the nearest spot for a block of two rows, each width wide, or "" if none within reach
+proc spare_spot {x y width} {
+    global dbu row_levels row_pitch
+    set site [expr {round(0.48 * $dbu)}]
+    set origin [[lindex [[ord::get_db_block] getRows] 0] getBBox]
+    set x_origin [$origin xMin]
+    set x [expr {$x_origin + $site * round(($x - $x_origin) / double($site))}]
+    set base [lindex $row_levels 0]
+    set level [expr {$base + $row_pitch * round(($y - $base) / double($row_pitch))}]
+    set candidates {}
+    for {set dy -8} {$dy <= 8} {incr dy} {
+        for {set dx -25} {$dx <= 25} {incr dx} {
+            lappend candidates [list [expr {abs($dx) * 4 * $site + abs($dy) * $row_pitch}] \
+                [expr {$x + $dx * 4 * $site}] [expr {$level + $dy * $row_pitch}]]
+        }
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate - cx cy
+        set x1 [expr {$cx + $width}]
+        set y1 [expr {$cy + 2 * $row_pitch}]
+        if {[segment_orient $cy $cx $x1] eq "" || [segment_orient [expr {$cy + $row_pitch}] $cx $x1] eq ""} continue
+        if {[overlaps $cx $cy $x1 $y1 $::blocked_boxes] || [overlaps $cx $cy $x1 $y1 $::spare_boxes]} continue
+        set straddles 0
+        foreach fence $::fence_edges {
+            lassign $fence fx0 fy0 fx1 fy1
+            set within [expr {$cx >= $fx0 && $x1 <= $fx1 && $cy >= $fy0 && $y1 <= $fy1}]
+            if {!$within && [overlaps $cx $cy $x1 $y1 [list $fence]]} {
+                set straddles 1
+            }
+        }
+        if {$straddles} continue
+        return [list $cx $cy]
+    }
+    return ""
+}
+
 proc add_spare_group {x y} {
-    global block spare_groups spare_cells tie_low
+    global block spare_groups spare_cells tie_low row_pitch
     set group [llength $spare_groups]
+    set tie_master [[ord::get_db] findMaster [lindex $tie_low 0]]
+    set cells {}
     foreach {kind master} $spare_cells {
-        set tie [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tie_low 0]] spare_${group}_${kind}_tie]
+        set tie [odb::dbInst_create $block $tie_master spare_${group}_${kind}_tie]
         set net [odb::dbNet_create $block spare_${group}_${kind}_low]
         [$tie findITerm [lindex $tie_low 1]] connect $net
-        $tie setLocation [expr {int($x)}] [expr {int($y)}]
-        $tie setPlacementStatus PLACED
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] spare_${group}_$kind]
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK RESET}} {
@@ -54,10 +133,40 @@ proc add_spare_group {x y} {
             }
         }
         $net setDoNotTouch 1
-        $inst setLocation [expr {int($x)}] [expr {int($y)}]
-        $inst setPlacementStatus PLACED
+        lappend cells $inst $tie
     }
-    lappend spare_groups [list $x $y]
+    # Widest first, each into the shorter row
+    set rows {{} {}}
+    set widths {0 0}
+    foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $cells] {
+        set r [expr {[lindex $widths 0] <= [lindex $widths 1] ? 0 : 1}]
+        lset rows $r [concat [lindex $rows $r] [list $inst]]
+        lset widths $r [expr {[lindex $widths $r] + [[$inst getMaster] getWidth]}]
+    }
+    set width [tcl::mathfunc::max {*}$widths]
+    set spot [spare_spot $x $y $width]
+    if {$spot eq ""} {
+        foreach inst $cells {
+            odb::dbInst_destroy $inst
+        }
+        puts [format "spares: no room for a group near (%.1f, %.1f)" [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        return 0
+    }
+    lassign $spot sx sy
+    foreach r {0 1} {
+        set cy [expr {$sy + $r * $row_pitch}]
+        set orient [segment_orient $cy $sx [expr {$sx + $width}]]
+        set cx $sx
+        foreach inst [lindex $rows $r] {
+            $inst setOrient $orient
+            $inst setLocation $cx $cy
+            $inst setPlacementStatus FIRM
+            set cx [expr {$cx + [[$inst getMaster] getWidth]}]
+        }
+    }
+    lappend ::spare_boxes [list $sx $sy [expr {$sx + $width}] [expr {$sy + 2 * $row_pitch}]]
+    lappend spare_groups [list $sx $sy]
+    return 1
 }
 
 set pitch [expr {$spare_pitch * $dbu}]
@@ -68,6 +177,7 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {set y [expr 
         }
     }
 }
+adopt_fenced_cells
 detailed_placement
 
 proc spare_sites {} {
@@ -125,6 +235,7 @@ while {[llength $far]} {
         expr {hypot($cx - $x, $cy - $y) <= $spare_reach * $dbu * 0.9 ? [continue] : $inst}
     }]
 }
+adopt_fenced_cells
 detailed_placement
 set far [far_cells $spare_reach]
 global_connect
@@ -142,10 +253,9 @@ puts [format "spares: %d groups, %d cells, %.2f%% of %d instances, %d cells beyo
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# Vertical routes between the tree store's channels have no way across its macros, and with the full number of
-# rerouting rounds global routing did not end in 37 minutes. Until the floorplan gives them room, the router stops
-# after a few rounds and leaves that overflow (about 5,500 gcells over the tree store) to show up in detailed routing.
-if {[catch {global_route -allow_congestion -congestion_iterations $route_congestion_iterations -verbose \
+# Any overflow left after the rerouting rounds stops the stage. Routes between the tree store's zones must go round
+# its macros, and the fences keep their number small (report_column_crossings).
+if {[catch {global_route -congestion_iterations $route_congestion_iterations -verbose \
     -congestion_report_file $out/reports/congestion.rpt} message]} {
     write_db $out/7_global_route_failed.odb
     error $message
@@ -163,8 +273,9 @@ set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 puts "global route repair: [expr {[llength [$block getInsts]] - $before}] hold buffers"
 global_route -start_incremental
+adopt_fenced_cells
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 write_db $out/7_1_repaired.odb
 
 # Decap
@@ -173,7 +284,7 @@ write_db $out/7_1_repaired.odb
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && ![regexp {fill|decap|tap|tie} [$master getName]]} {
+    if {![$master isBlock] && ![regexp {fill|decap} [$master getName]]} {
         set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
     }
 }
@@ -253,9 +364,12 @@ check_placement -verbose
 check_supply_pins
 
 # Antennas
-# Diodes are not inserted here. After its first 132 diodes, repair_antennas reroutes the changed nets incrementally,
-# and that rerouting stayed over ten minutes in maze routing against the SRAM pins' overflow. The check reports what
-# detailed routing has to settle.
+# Diodes beside the gates of nets that break the ratio on the global routes, with a margin of 30%, before detailed
+# routing. Diodes that land inside a fence join its zone.
+check_antennas -report_file $out/reports/global_route_antennas_before.rpt
+repair_antennas -iterations 5 -ratio_margin 30
+adopt_fenced_cells
+check_placement -verbose
 check_antennas -report_file $out/reports/global_route_antennas.rpt
 
 # Timing
@@ -269,6 +383,7 @@ report_tns
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format summary > $out/reports/global_route_worst_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/global_route_electrical.rpt
 report_cell_count
+report_column_crossings $out/reports/global_route_crossings.txt
 
 write_db $out/7_global_route.odb
 write_guides $out/7_global_route.guide

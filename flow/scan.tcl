@@ -1,6 +1,7 @@
 # Scan chain stitching of lyssa_lpd
 
 source flow/settings.tcl
+source flow/fences.tcl
 set out $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 
@@ -117,22 +118,52 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 
 # Nearest-neighbour order
-# Within each chain, each domain's flops are ordered by the nearest unplaced unit, starting from the scan input's pin
+# Within each chain, each domain's flops are ordered by the nearest unplaced unit, starting from the scan input's pin.
+# Distance is Manhattan, except between two zones of the tree-store column, where a scan net has to go round the
+# column's west end or through the I/O column east of it.
+set column_boxes [fence_boxes]
+set column_x0 [lindex $column_boxes 1 1]
+set column_x1 [lindex $column_boxes 1 3]
+set column_cuts [lmap box $column_boxes {lindex $box 2}]
+set column_east [[$block getCoreArea] xMax]
+
+proc column_zone {x y} {
+    if {$x < $::column_x0 || $x >= $::column_x1} {
+        return -1
+    }
+    set zone 0
+    foreach cut $::column_cuts {
+        if {$y >= $cut} {
+            incr zone
+        }
+    }
+    return $zone
+}
+
 proc nearest_order {units x y} {
     set xs {}
     set ys {}
+    set zs {}
     foreach unit $units {
         lassign [centre [lindex $unit 0]] ux uy
         lappend xs $ux
         lappend ys $uy
+        lappend zs [column_zone $ux $uy]
     }
+    set x0 $::column_x0
+    set x1 $::column_east
     set order {}
     while {[llength $units]} {
         set best 0
         set best_distance inf
         set i 0
-        foreach ux $xs uy $ys {
-            set distance [expr {abs($ux - $x) + abs($uy - $y)}]
+        set z [column_zone $x $y]
+        foreach ux $xs uy $ys uz $zs {
+            if {$uz >= 0 && $z >= 0 && $uz != $z} {
+                set distance [expr {abs($uy - $y) + min($ux + $x - 2 * $x0, 2 * $x1 - $ux - $x)}]
+            } else {
+                set distance [expr {abs($ux - $x) + abs($uy - $y)}]
+            }
             if {$distance < $best_distance} {
                 set best $i
                 set best_distance $distance
@@ -145,6 +176,7 @@ proc nearest_order {units x y} {
         set units [lreplace $units $best $best]
         set xs [lreplace $xs $best $best]
         set ys [lreplace $ys $best $best]
+        set zs [lreplace $zs $best $best]
     }
     return $order
 }
@@ -297,9 +329,11 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
 # Legal placement and long scan nets
 set_parasitics_model
+adopt_fenced_cells
 detailed_placement
 estimate_parasitics -placement
 repair_design
+adopt_fenced_cells
 detailed_placement
 check_placement -verbose
 global_connect
@@ -307,5 +341,6 @@ check_supply_pins
 
 puts "scan: [llength $flops] flops in $scan_chain_count chains, [llength $lockups] lockup latches"
 report_cell_count
+report_column_crossings $out/reports/scan_crossings.txt
 write_db $out/5_scan.odb
 write_verilog $out/5_scan.v

@@ -230,7 +230,8 @@ set spare_cells {
 set spare_pitch 140.0
 set spare_reach 150.0
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
-set decap_share 0.05
+# Decap share of the standard-cell area, tie cells included, with a margin for the cells that the ECO stage adds
+set decap_share 0.051
 set decap_step 20.0
 
 # Detailed routing
