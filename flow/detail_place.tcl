@@ -87,6 +87,61 @@ proc snap_fences {} {
 }
 snap_fences
 
+# Buffers and gates that the timing-driven pass added for a fence's cells
+# With the zones blocked, the second placement pass put them at the nearest free spot, often across a macro from
+# the cells that they drive (reset buffers under TR0 for TR0's registers). Each one whose fan-out reaches only one
+# fence's registers and macros moves to the mean of its loads in that fence and joins the fence's stretch nearest
+# to it.
+proc pull_into_fences {} {
+    set block [ord::get_db_block]
+    array unset ::endpoint_memo
+    set parts {}
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        regexp {^(.*)_\d+$} [$region getName] -> zone
+        dict lappend parts $zone [list [lindex [$region getGroups] 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set pulled 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master isSequential] || [string match sg13g2_tie* [$master getName]]} continue
+        set zones [endpoint_zones $inst]
+        if {[llength $zones] != 1 || ![dict exists $parts $zones]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load getInst] eq $inst || [[$load getInst] getGroup] eq "NULL"} continue
+                set box [[$load getInst] getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {![llength $xs]} continue
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set best ""
+        set best_distance inf
+        foreach part [dict get $parts $zones] {
+            lassign $part group x0 y0 x1 y1
+            set cx [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+            set cy [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$distance < $best_distance} {
+                set best [list $group $cx $cy]
+                set best_distance $distance
+            }
+        }
+        lassign $best group cx cy
+        $inst setLocation [expr {int($cx)}] [expr {int($cy)}]
+        $group addInst $inst
+        incr pulled
+    }
+    puts "fences: $pulled buffers and gates pulled in to the fence they serve"
+}
+pull_into_fences
+
 # Legal placement
 # Global placement leaves a few buffers over the tree-store macros, whose nearest legal site outside the fences lies
 # at the column's west end or in the I/O column, beyond the legalizer's default reach of 500 sites

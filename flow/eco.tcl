@@ -40,7 +40,9 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterat
     -sequence $setup_repair_moves
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 adopt_fenced_cells
-detailed_placement
+# Repair buffers that land over the tree-store macros find their nearest legal site outside the fences beyond
+# the legalizer's default reach of 500 sites
+detailed_placement -max_displacement {1000 400}
 check_placement -verbose
 
 set touched {}

@@ -178,8 +178,9 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {set y [expr 
     }
 }
 adopt_fenced_cells
-detailed_placement
-
+# Repair buffers that land over the tree-store macros find their nearest legal site outside the fences beyond
+# the legalizer's default reach of 500 sites
+detailed_placement -max_displacement {1000 400}
 proc spare_sites {} {
     set sites {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -236,7 +237,7 @@ while {[llength $far]} {
     }]
 }
 adopt_fenced_cells
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 set far [far_cells $spare_reach]
 global_connect
 foreach inst [$block getInsts] {
@@ -274,7 +275,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 puts "global route repair: [expr {[llength [$block getInsts]] - $before}] hold buffers"
 global_route -start_incremental
 adopt_fenced_cells
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 write_db $out/7_1_repaired.odb
 
