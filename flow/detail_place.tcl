@@ -87,11 +87,11 @@ proc snap_fences {} {
 }
 snap_fences
 
-# Buffers and gates that the timing-driven pass added for a fence's cells
+# Buffers, gates and clock gates that serve only a fence's cells
 # With the zones blocked, the second placement pass put them at the nearest free spot, often across a macro from
-# the cells that they drive (reset buffers under TR0 for TR0's registers). Each one whose fan-out reaches only one
-# fence's registers and macros moves to the mean of its loads in that fence and joins the fence's stretch nearest
-# to it.
+# the cells that they drive (reset buffers and clock gates under TR0 for TR0's registers). Each one whose fan-out
+# reaches only one fence's registers and macros moves to the mean of its loads in that fence and joins the fence's
+# stretch nearest to it.
 proc pull_into_fences {} {
     set block [ord::get_db_block]
     array unset ::endpoint_memo
@@ -104,7 +104,8 @@ proc pull_into_fences {} {
     set pulled 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master isSequential] || [string match sg13g2_tie* [$master getName]]} continue
+        if {[$inst getGroup] ne "NULL" || [$master isBlock] || [string match sg13g2_tie* [$master getName]]} continue
+        if {[$master isSequential] && [$master getName] ne $::clock_gate_cell} continue
         set zones [endpoint_zones $inst]
         if {[llength $zones] != 1 || ![dict exists $parts $zones]} continue
         set xs {}
