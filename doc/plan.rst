@@ -471,8 +471,14 @@ Every macro has its signal pins on Metal2 along the bottom edge of its LEF
 west to east) is therefore placed in orientation N with its pins facing down
 into the centre band, and the bottom row (RL0, RL1, MT, TS, TH) in FS with its
 pins facing up. The tree store is a column at the east end of the centre band
-in face-to-face pairs across 60 um channels (TR0 in FS under TR1 in N, TR2 in
-FS under TR3 in N) and TR4 in FS facing the channel under the top row. Pixels
+in face-to-face pairs across 120 um channels (TR0 in FS under TR1 in N, TR2
+in FS under TR3 in N) and TR4 in FS facing the channel under the top row. The
+plan's first figure of 60 um did not route: each of channels A and B carries
+about 500 nets out of its ends (the two macros' read, write and mask words and
+their control), nothing below Metal5 can leave it across the macros, and at
+60 um global routing overflowed in the channels and then over the macros
+(second full pass). At 120 um the band still leaves about 118 um for the zone
+between TH and TR0 and as much for the one between TR4 and DS4. Pixels
 and pix_clk enter on the west edge, and every other pin is on the east edge
 within the centre band's height.
 

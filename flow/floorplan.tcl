@@ -98,21 +98,21 @@ foreach inst $bottom_macros {
 }
 
 # Tree store column at the east end of the centre band
-# TR0 and TR1, and TR2 and TR3, face each other across tree_channel. Backs stand two halos apart, and what is left of the
+# TR0 and TR1, and TR2 and TR3, face each other across tree_pair_channel. Backs stand two halos apart, and what is left of the
 # band's height is split between the channel above the bottom row and the one under the top row.
 set band_y0 [expr {$core_y0 + [tcl::mathfunc::max {*}[lmap inst $bottom_macros {height_of $inst}]]}]
 set band_y1 [expr {$core_y1 - [height_of [lindex $descriptor_macros 0]]}]
 set tree_h [height_of [lindex $tree_macros 0]]
 set tree_x [expr {$core_x1 - $io_column_width - [width_of [lindex $tree_macros 0]]}]
 set below [lindex $bottom_macros end]
-set spare [expr {$band_y1 - $core_y0 - [height_of $below] - 5 * $tree_h - 2 * $tree_channel - 4 * $macro_halo}]
+set spare [expr {$band_y1 - $core_y0 - [height_of $below] - 5 * $tree_h - 2 * $tree_pair_channel - 4 * $macro_halo}]
 set tree_y0 [expr {$core_y0 + [height_of $below] + $spare / 2}]
 if {$spare < 2 * $tree_channel} {
     error "the centre band leaves [format %.1f $spare] um for the channels around the tree store"
 }
 # Each one starts on a row boundary, since the legalizer rejects cells in a sliver under one micron beside a macro.
 set y $tree_y0
-foreach inst $tree_macros orient {MX R0 MX R0 MX} gap [list $tree_channel [expr {2 * $macro_halo}] $tree_channel [expr {2 * $macro_halo}] 0] {
+foreach inst $tree_macros orient {MX R0 MX R0 MX} gap [list $tree_pair_channel [expr {2 * $macro_halo}] $tree_pair_channel [expr {2 * $macro_halo}] 0] {
     set y [expr {$core_y0 + ceil(($y - $core_y0) / $row_height - 1e-6) * $row_height}]
     place_macro_at $inst $tree_x $y $orient
     set y [expr {$y + $tree_h + $gap}]

@@ -43,7 +43,12 @@ set core_height [expr {[info exists ::env(CORE_HEIGHT)] ? $::env(CORE_HEIGHT) : 
 set core_margin 20.0
 set macro_halo 20.0
 set macro_row_gap 25.0
+# Least clearance in front of any macro's pins
 set tree_channel 60.0
+# Channel between the tree-store pairs' pins. Each of channels A and B carries about 500 nets out of its ends (TR0 and
+# TR1's, or TR2 and TR3's, read, write and mask words), and at 60 um global routing overflowed there (first and second
+# full passes), so the pairs face each other across twice that.
+set tree_pair_channel 120.0
 set io_column_width 200.0
 set channel_mouth_depth 30.0
 set pin_layer_horizontal Metal3
@@ -221,8 +226,12 @@ proc read_repair_constraints {} {
 }
 
 # Global routing, spares and decap
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set route_congestion_iterations 10
+# Metal3 and Metal5 carry the tree-store channels' buses out of the column, where nothing below Metal5 crosses the
+# macros. At 0.5 and 0.15 the channels and the zone under DS4 overflowed by one to three tracks a gcell (run full-2b:
+# 3,247, of which 992 in the top zone and 565 in channel B); a region adjustment over the column alone raised the
+# overflow to 7,925 instead.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.1}
+set route_congestion_iterations 30
 set spare_cells {
     nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1 nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1
     inverter0 sg13g2_inv_1 inverter1 sg13g2_inv_1 mux sg13g2_mux2_1 flop sg13g2_sdfrbpq_1

@@ -21,6 +21,13 @@ ci-place           38717a9    4      place   +0.15      0.0     not run    n/a  
 full-1             (2)        4      cts     -0.31      -1.6    +0.05      n/a   not run  53,987
 full-1             (2)        4      groute  -0.66      -21.5   -0.41      5549  n/a      56,133
 full-1             (2)        4      droute  -1.22 (3)  -14.1   -0.21 (3)  n/a   6,809    56,133
+full-2a            4ac9519    4      place   -2.09 (4)  -81.8   not run    n/a   not run  45,186
+full-2a            4ac9519    4      cts     -0.37      -1.6    +0.05      n/a   not run  53,632
+full-2a            4ac9519    4      groute  n/a        n/a     n/a        6727  not run  n/a (5)
+full-2b            (6)        4      place   -3.15 (4)  -86.5   not run    n/a   not run  45,155
+full-2b            (6)        4      cts     -0.90      -27.1   +0.05      n/a   not run  54,033
+full-2b            (6)        4      groute  n/a        n/a     n/a        3247  not run  n/a (5)
+full-2c            (6)        4      groute  n/a        n/a     n/a        519   not run  n/a (5)
 =================  =========  =====  ======  =========  ======  =========  ====  =======  ================
 
 (1) After the clock tree and before repair; the repaired slack was not
@@ -28,11 +35,19 @@ recorded. (2) Working trees of commits d94a813 to dcde819 with the frozen RTL;
 ``full_pass_1.rst`` says which stage ran with which script. (3) Sign-off's
 figures with extracted parasitics, func mode; the earlier rows of full-1 are
 the flow's estimates with scan_en free. The ci-place row moved to the fixed
-outline (3,869.76 by 1,288.98 um of core, 52.0% at placement). Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
+outline (3,869.76 by 1,288.98 um of core, 52.0% at placement). (4) Functional
+mode, with the tree-store fences; full-2a used 60 um channels. (5) Global
+routing stopped on overflow, before repair and decap. (6) Working tree of the
+commit that records full-2b and full-2c in ``full_pass_2.rst``: 120 um channels;
+full-2c also with global-routing adjustments of 0.3 on Metal3 and 0.1 on
+Metal5 and 30 rerouting rounds. Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
 (6 lanes), 1.009 mm2 (ci-place). "working" means a working tree between
 commits, so the run cannot be repeated exactly.
 
 Records: ``trial.rst`` (trial synthesis, LANES and the first placement),
 ``backend_first.rst`` (scan, clock tree and spares, not routed) and
-``full_pass_1.rst`` (the first pass to GDS and sign-off). The sign-off figures
-of full-1 are in ``signoff.csv``.
+``full_pass_1.rst`` (the first pass to GDS and sign-off) and
+``full_pass_2.rst`` (fences round the tree-store column and wider channels,
+to global routing). No sign-off run has been recorded yet: full-1's run did
+not finish its drc, lvs, ir, rtl, goals and record checks, so there is no
+``signoff.csv``.
