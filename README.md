@@ -83,7 +83,7 @@ It runs the model's self-test and a fresh generation of the cases, then
 `signoff run signoff/lyssa_lpd.toml --only lock,design,bench,mutants,coverage`, the
 flow through detailed placement with a check of every mode's constraints,
 `signoff run --early` on the placed database, and the floorplan check with its
-self-test. It took 17.5 minutes on a clean clone (commit 4ac9519).
+self-test. It took 13.7 minutes on a clean clone (commit 5f37e34).
 
 The full flow and sign-off:
 
