@@ -170,8 +170,8 @@ there is no ``7_global_route.odb`` yet. What remains: route or re-place those
 across the macros), then repair at global routing, decap, diodes, detailed
 routing, the ECO stage and the GDS. A scratch global route of the same
 database with 100 rounds, run outside the flow and without clock definitions,
-was still in its extra rounds after 35 minutes and was stopped unfinished; it
-settles nothing.
+was at its 63rd of 100 extra rounds after about 35 minutes and was stopped
+unfinished; it settles nothing.
 
 ``full_pass_2.png`` is the layout after the clock tree (green: placed cells;
 magenta: empty rows). The fenced channels hold their wrappers' cells in the
