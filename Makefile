@@ -113,7 +113,7 @@ $(CTS): $(SCAN) FORCE
 	@grep -E '^(axi_clk|clock|macro clock|registers|timing|worst slack|tns|placed cells)' $(CTS).log
 
 $(GLOBAL_ROUTE): $(CTS) FORCE
-	$(call run_stage,$@,$(CTS) flow/global_route.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,$(OPENROAD) flow/global_route.tcl)
+	$(call run_stage,$@,$(CTS) flow/global_route.tcl $(FENCES) flow/fence_state.tcl $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,$(OPENROAD) flow/global_route.tcl)
 	@grep -E '^(spares|decap|global route|timing|worst slack|tns|placed cells)|GRT-0096|ANT-0002' $(GLOBAL_ROUTE).log
 
 # Detailed routing and the ECO, which routes again, run on ROUTE_THREADS
@@ -122,7 +122,7 @@ $(DETAIL_ROUTE): $(GLOBAL_ROUTE) FORCE
 	@grep -E '^detailed routing|ANT-0002' $(DETAIL_ROUTE).log
 
 $(ECO): $(DETAIL_ROUTE) FORCE
-	$(call run_stage,$@,$(DETAIL_ROUTE) flow/eco.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl)
+	$(call run_stage,$@,$(DETAIL_ROUTE) flow/eco.tcl $(FENCES) flow/fence_state.tcl $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl)
 	@grep -E '^(eco|timing|worst slack|tns|placed cells)' $(ECO).log
 
 $(FINAL): $(ECO) FORCE

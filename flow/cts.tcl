@@ -99,10 +99,9 @@ foreach net [clock_nets_over $clock_fanout_limit] {
 }
 puts "clock fanout: $split buffers added"
 estimate_parasitics -placement
-adopt_fenced_cells
 # Repair buffers that land over the tree-store macros find their nearest legal site outside the fences beyond
 # the legalizer's default reach of 500 sites
-detailed_placement -max_displacement {1000 400}
+legalize
 write_db $out/6_1_tree.odb
 
 # axi_clk against core_clk
@@ -142,8 +141,7 @@ foreach round {estimate measured} {
         $iterm disconnect
         $iterm connect $net
     }
-    adopt_fenced_cells
-    detailed_placement -max_displacement {1000 400}
+    legalize
     estimate_parasitics -placement
     if {$count} {
         set step_delay [expr {([clock_mean axi_clk slow] - $start) / $count}]
@@ -291,8 +289,7 @@ foreach pass {estimate measured corrected} {
         set box [$buffer getBBox]
         dict set predicted $inst [hang $inst $buffer [dict get $estimate $inst] [dict get $bias $inst] [$box xMin] [$box yMin]]
     }
-    adopt_fenced_cells
-    detailed_placement -max_displacement {1000 400}
+    legalize
     estimate_parasitics -placement
     dict for {inst buffer} $buffers {
         set input [sta::find_pin [$buffer getName]/A]
@@ -335,8 +332,7 @@ set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 puts "SRAM hold repair: [expr {[llength [$block getInsts]] - $before}] hold buffers"
 
-adopt_fenced_cells
-detailed_placement -max_displacement {1000 400}
+legalize
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -146,8 +146,7 @@ pull_into_fences
 # Legal placement
 # Global placement leaves a few buffers over the tree-store macros, whose nearest legal site outside the fences lies
 # at the column's west end or in the I/O column, beyond the legalizer's default reach of 500 sites
-adopt_fenced_cells
-detailed_placement -max_displacement {1000 400}
+legalize
 optimize_mirroring
 check_placement -verbose
 

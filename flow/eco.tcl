@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/fences.tcl
+source flow/fence_state.tcl
 set out $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 file mkdir $out/reports
@@ -35,14 +36,15 @@ foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+set fences [take_down_fences]
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
     -sequence $setup_repair_moves
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-adopt_fenced_cells
+put_up_fences $fences
 # Repair buffers that land over the tree-store macros find their nearest legal site outside the fences beyond
 # the legalizer's default reach of 500 sites
-detailed_placement -max_displacement {1000 400}
+legalize
 check_placement -verbose
 
 set touched {}

@@ -241,3 +241,102 @@ proc report_column_crossings {{file ""}} {
     }
     return $count
 }
+
+# Legalization with the fences
+# The legalizer packs a fence's cells against the ends of its region (in full-2c, channel A's 911 cells went from a
+# spread of 2,900 to 3,650 um at global placement to two heaps at its ends at up to 100% density, and global routing
+# overflowed there). The fences are therefore taken down for legalization, which runs in two rounds: the zones'
+# cells alone, every other cell held, and then every other cell, with the zones held and blocked. The fences go up
+# again afterwards with the same members. Cells added since the last round join the zone they stand in first.
+proc legalize {} {
+    adopt_fenced_cells
+    set block [ord::get_db_block]
+    set fences {}
+    set members {}
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        set group [lindex [$region getGroups] 0]
+        set insts [$group getInsts]
+        lappend fences [list [$region getName] [$region getRegionType] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $insts]
+        foreach inst $insts {
+            dict set members $inst 1
+        }
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+    # Only cells that the legalizer may move take part; fixed and firm cells (macros, spare groups, decap) stay
+    set zone_cells {}
+    set other_cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $members $inst]} {
+            lappend zone_cells $inst
+        } else {
+            lappend other_cells $inst
+        }
+    }
+    foreach inst $other_cells {
+        $inst setPlacementStatus LOCKED
+    }
+    # In the first round, a zone's cell outside its fence (global placement put some in the channel mouths, which the
+    # snapped fences leave out) moves to the nearest point inside it, and strips round each fence keep its cells in it
+    foreach fence $fences {
+        lassign $fence name type x0 y0 x1 y1 insts
+        foreach inst $insts {
+            if {[$inst getPlacementStatus] ne "PLACED"} continue
+            set box [$inst getBBox]
+            set x [expr {min(max([$box xMin], $x0), $x1 - [$box getDX])}]
+            set y [expr {min(max([$box yMin], $y0), $y1 - [$box getDY])}]
+            if {$x != [$box xMin] || $y != [$box yMin]} {
+                $inst setLocation $x $y
+            }
+        }
+    }
+    set reach [expr {200 * [$block getDbUnitsPerMicron]}]
+    set strips {}
+    foreach fence $fences {
+        lassign $fence name type x0 y0 x1 y1
+        foreach box [list [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] $x0 [expr {$y1 + $reach}]] \
+                [list $x1 [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]] \
+                [list $x0 [expr {$y0 - $reach}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + $reach}]]] {
+            lappend strips [odb::dbBlockage_create $block {*}$box]
+        }
+    }
+    detailed_placement -max_displacement {1000 400}
+    foreach blockage $strips {
+        odb::dbBlockage_destroy $blockage
+    }
+    foreach inst $zone_cells {
+        $inst setPlacementStatus LOCKED
+    }
+    foreach inst $other_cells {
+        $inst setPlacementStatus PLACED
+    }
+    set blockages [lmap fence $fences {odb::dbBlockage_create $block {*}[lrange $fence 2 5]}]
+    detailed_placement -max_displacement {1000 400}
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    foreach inst $zone_cells {
+        $inst setPlacementStatus PLACED
+    }
+    # A zone's cell outside its fence is counted, and check_placement fails on it
+    set strays 0
+    foreach fence $fences {
+        lassign $fence name type x0 y0 x1 y1 insts
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType $type
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        set group [odb::dbGroup_create $region $name]
+        foreach inst $insts {
+            $group addInst $inst
+            set box [$inst getBBox]
+            if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+                incr strays
+                puts [format "legalize: %s (%s) at (%.2f %.2f) is outside %s" [$inst getName] [[$inst getMaster] getName] \
+                    [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] $name]
+            }
+        }
+    }
+    puts "legalize: [llength $zone_cells] zone cells, [llength $other_cells] others, $strays outside their fence"
+}

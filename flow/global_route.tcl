@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/fences.tcl
+source flow/fence_state.tcl
 set out $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 file mkdir $out/reports
@@ -177,10 +178,9 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {set y [expr 
         }
     }
 }
-adopt_fenced_cells
 # Repair buffers that land over the tree-store macros find their nearest legal site outside the fences beyond
 # the legalizer's default reach of 500 sites
-detailed_placement -max_displacement {1000 400}
+legalize
 proc spare_sites {} {
     set sites {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -236,8 +236,7 @@ while {[llength $far]} {
         expr {hypot($cx - $x, $cy - $y) <= $spare_reach * $dbu * 0.9 ? [continue] : $inst}
     }]
 }
-adopt_fenced_cells
-detailed_placement -max_displacement {1000 400}
+legalize
 set far [far_cells $spare_reach]
 global_connect
 foreach inst [$block getInsts] {
@@ -267,15 +266,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Timing repair on routed estimates
+# Timing repair on routed estimates, with the fences down while repair legalizes its own cells
+set fences [take_down_fences]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations -sequence $setup_repair_moves
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 puts "global route repair: [expr {[llength [$block getInsts]] - $before}] hold buffers"
+put_up_fences $fences
 global_route -start_incremental
-adopt_fenced_cells
-detailed_placement -max_displacement {1000 400}
+legalize
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 write_db $out/7_1_repaired.odb
 
@@ -366,9 +366,12 @@ check_supply_pins
 
 # Antennas
 # Diodes beside the gates of nets that break the ratio on the global routes, with a margin of 30%, before detailed
-# routing. Diodes that land inside a fence join its zone.
+# routing. The repair legalizes its diodes itself, so the fences are down meanwhile; diodes that land inside a fence
+# join its zone.
 check_antennas -report_file $out/reports/global_route_antennas_before.rpt
+set fences [take_down_fences]
 repair_antennas -iterations 5 -ratio_margin 30
+put_up_fences $fences
 adopt_fenced_cells
 check_placement -verbose
 check_antennas -report_file $out/reports/global_route_antennas.rpt

@@ -329,14 +329,12 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
 # Legal placement and long scan nets
 set_parasitics_model
-adopt_fenced_cells
 # Repair buffers that land over the tree-store macros find their nearest legal site outside the fences beyond
 # the legalizer's default reach of 500 sites
-detailed_placement -max_displacement {1000 400}
+legalize
 estimate_parasitics -placement
 repair_design
-adopt_fenced_cells
-detailed_placement -max_displacement {1000 400}
+legalize
 check_placement -verbose
 global_connect
 check_supply_pins
