@@ -26,11 +26,16 @@ if {$pix_clock_asynchronous} {
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pix_clk]
 }
 
-# Pixel FIFO words in shift
+# Pixel FIFO words and synchronizers in shift
 if {$scan_shift} {
     # In shift, scan_en holds every scan flop on its scan input, so the D inputs of the FIFO's core-side read register
-    # capture nothing, and the FIFO words that reach them from pix_clk registers have no hold to meet. The two trees
-    # are balanced apart, by 2.7 ns at the slow corner in the first full pass. Scan data crosses between the two clocks
-    # only through the chains' lockup latches, whose checks stay.
+    # and of the synchronizers' stages capture nothing, and what reaches them from the other clock's registers has no
+    # hold to meet. The two trees are balanced apart, by 2.7 ns at the slow corner in the first full pass and 2.3 ns
+    # on the synchronizers in the third. Scan data crosses between the two clocks only through the chains' lockup
+    # latches, whose checks stay.
     set_false_path -hold -from [get_clocks pix_clk] -to [get_pins {u_pixel_in.fifo_data*/D}]
+    set_false_path -hold -from [get_clocks pix_clk] \
+        -to [get_pins {u_pixel_in.u_sync_valid.stage*/D u_pixel_in.u_sync_write_gray.stage*/D}]
+    set_false_path -hold -from [get_clocks core_clk] \
+        -to [get_pins {u_pixel_in.u_sync_ready.stage*/D u_pixel_in.u_sync_read_gray.stage*/D}]
 }

@@ -503,10 +503,16 @@ is not fenced, since the pair builder's logic sits there beside TH and TS.
 Global placement runs twice. The first pass, for wirelength, places the
 fences' cells inside them and the rest outside. The second holds the fences'
 cells, blocks the zones and places the rest again, timing-driven. The
-legalizer then enforces the fences, on whole rows and clear of the channel
-mouths. Every cell that a later stage adds inside a fence (clock, repair and
-hold buffers, lockup latches, spares, decap, diodes) joins that fence's group
-before legalization. The scan stitcher counts the distance between two zones
+fences are then cut to whole rows, clear of the channel mouths. The
+legalizer, given the fences as regions, packed their cells against the
+regions' ends at up to 100% density, and global routing overflowed there, so
+each legalization takes the fences down and runs in two rounds: the zones'
+cells alone, with every other cell held and strips round the fences blocked,
+and then every other cell, with the zones held and blocked. Every cell that a
+later stage adds inside a fence (clock, repair and hold buffers, lockup
+latches, spares, decap, diodes) joins that fence's group before legalization,
+and the repairs that legalize their own cells (repair on global routes,
+antenna repair) run with the fences down. The scan stitcher counts the distance between two zones
 round the column, and each stage from placement on reports the nets whose
 pins lie in two zones.
 

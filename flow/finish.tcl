@@ -10,7 +10,14 @@ read_db $out/9_eco.odb
 set block [ord::get_db_block]
 
 # Filler cells
-# Decap is placed before routing, so only plain filler cells close the rows here
+# Decap is placed before routing, so only plain filler cells close the rows here. The fences have done their work
+# and go first, so that filler cells close the rows inside them too.
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
 filler_placement $filler_cells
 check_placement -verbose
 global_connect
