@@ -29,26 +29,9 @@ report_worst_slack -min
 report_tns
 
 # Repair
-# Slew, capacitance and fanout first, then setup and hold at both corners. Only new, resized or moved cells lose
-# their wires, so the rest of the routing stays as it is.
-# What the repair may change: each cell's master, place and orientation, and each net's pins. Pin swaps and buffer
-# removal change a net's pins without moving a cell, and the router stops on the old wires (DRT-1010).
-proc cell_state {inst} {
-    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
-}
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-}
-set cells {}
-foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [cell_state $inst]
-}
-set pins {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-        dict set pins [$net getName] [net_pins $net]
-    }
-}
+# Slew, capacitance and fanout first, then setup and hold at both corners, on the extracted parasitics, with the
+# fences down while repair legalizes its own cells
+set before [llength [$block getInsts]]
 global_route -start_incremental
 set fences [take_down_fences]
 repair_design
@@ -61,86 +44,36 @@ put_up_fences $fences
 legalize
 check_placement -verbose
 
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $touched [$net getName]]} continue
-    if {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne [net_pins $net]} {
-        dict set touched [$net getName] $net
-    }
-}
-# The router misreads its own wires at some SRAM and port pins, where a wire leaves the pin with an off-track jog,
-# and stops (DRT-1010, a non-orthogonal wire: on 41 nets of full-3 with an SRAM pin, and then on two with a port).
-# Every net with an SRAM or port pin is therefore routed again whenever the router runs.
-proc unroute_macro_nets {} {
-    set block [ord::get_db_block]
-    set nets {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL"} {
-                lappend nets $net
-            }
-        }
-    }
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getNet] ne "NULL"} {
-            lappend nets [$bterm getNet]
-        }
-    }
-    set count 0
-    foreach net [lsort -unique $nets] {
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-    }
-    puts "eco: wires of $count nets with an SRAM or port pin taken up"
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells]}] cells added, [dict size $touched] nets rerouted"
-if {[dict size $touched]} {
-    dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    global_connect
-    check_supply_pins
-    set_routing_layers -signal $route_bottom_layer-$route_top_layer
-    unroute_macro_nets
-    detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-} else {
-    global_route -end_incremental
-}
+puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
+global_route -end_incremental
 
-# Antennas
-# Detailed routing leaves some nets over the ratio (38 after the first route of full-3). Diodes go beside their
-# gates, with the fences down while the repair legalizes them, and the router mends the nets that changed, for up to
-# three rounds, since rerouted nets can break the rule again.
-set round 0
-while {[check_antennas] && $round < 3} {
-    set fences [take_down_fences]
-    repair_antennas
-    put_up_fences $fences
-    adopt_fenced_cells
-    global_connect
-    unroute_macro_nets
-    detailed_route -output_drc $out/reports/eco_antenna_drc.rpt -droute_end_iter $route_iterations -verbose 1
-    incr round
+# Routing
+# The router misread its own wires on the routed database: it stopped on non-orthogonal wires at SRAM and port pins
+# (DRT-1010, 43 nets in full-3), and with those nets' wires taken up, its first iteration found 589,785 violations,
+# against 19,300 on the first route from global routes. Every signal and clock wire is therefore taken up after the
+# repair, and the design is routed again as in the routing stages: global routing, diodes on the global routes, and
+# detailed routing.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
 }
+puts "eco: wires of $unrouted nets taken up"
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_congestion_iterations -verbose
+set fences [take_down_fences]
+repair_antennas -iterations 5 -ratio_margin 30
+put_up_fences $fences
+adopt_fenced_cells
+check_placement -verbose
+global_connect
+check_supply_pins
+set_routing_layers -signal $route_bottom_layer-$route_top_layer
+detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $out/reports/eco_antennas.rpt
 
 report_cell_count
