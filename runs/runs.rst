@@ -28,6 +28,12 @@ full-2b            (6)        4      place   -3.15 (4)  -86.5   not run    n/a  
 full-2b            (6)        4      cts     -0.90      -27.1   +0.05      n/a   not run  54,033
 full-2b            (6)        4      groute  n/a        n/a     n/a        3247  not run  n/a (5)
 full-2c            (6)        4      groute  n/a        n/a     n/a        519   not run  n/a (5)
+full-3             83879f8    4      place   -2.50 (4)  -70.7   not run    n/a   not run  45,155
+full-3             83879f8    4      cts     -1.01      -2.2    +0.05      n/a   not run  53,522
+full-3             83879f8    4      groute  -0.64      -38.1   -0.06      0     n/a      55,837
+full-3             83879f8    4      droute  -0.61 (7)  -6.8    -0.24 (7)  n/a   0        55,837
+full-3             aa8d467    4      final   -0.93 (3)  -9.2    -0.34 (3)  n/a   0 (8)    55,837
+full-3             1ddeb76    4      eco     -1.19 (3)  -26.7   -0.13 (3)  0     0        56,373
 =================  =========  =====  ======  =========  ======  =========  ====  =======  ================
 
 (1) After the clock tree and before repair; the repaired slack was not
@@ -40,7 +46,12 @@ mode, with the tree-store fences; full-2a used 60 um channels. (5) Global
 routing stopped on overflow, before repair and decap. (6) Working tree of the
 commit that records full-2b and full-2c in ``full_pass_2.rst``: 120 um channels;
 full-2c also with global-routing adjustments of 0.3 on Metal3 and 0.1 on
-Metal5 and 30 rerouting rounds. Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
+Metal5 and 30 rerouting rounds. (7) With extracted parasitics at the
+start of the ECO stage, scan_en free, both corners. (8) Sign-off's routing
+check on the routed database before the ECO; see ``full_pass_3.rst`` for its
+drc and lvs. The eco row is a partial sign-off run (slack, clocks,
+electrical, antenna, routing, lvs) on the ECO's finished database, which
+routes the whole design again after the repair. Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
 (6 lanes), 1.009 mm2 (ci-place). "working" means a working tree between
 commits, so the run cannot be repeated exactly.
 
@@ -48,6 +59,8 @@ Records: ``trial.rst`` (trial synthesis, LANES and the first placement),
 ``backend_first.rst`` (scan, clock tree and spares, not routed) and
 ``full_pass_1.rst`` (the first pass to GDS and sign-off) and
 ``full_pass_2.rst`` (fences round the tree-store column and wider channels,
-to global routing). No sign-off run has been recorded yet: full-1's run did
-not finish its drc, lvs, ir, rtl, goals and record checks, so there is no
-``signoff.csv``.
+to global routing) and ``full_pass_3.rst`` (legalization that keeps the
+fences' cells spread, clean global and detailed routing, the GDS and the
+first recorded sign-off run, in ``signoff.csv``). full-1's sign-off run did
+not finish its drc, lvs, ir, rtl, goals and record checks and was not
+recorded.

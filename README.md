@@ -9,19 +9,18 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Layout after the clock tree of the second pass, run full-2b](runs/full_pass_2.png)
+![Layout after global routing of the third pass, run full-3](runs/full_pass_3.png)
 
 Status: not signed off. The RTL is frozen (the RTL of commit 5146dcd) and
 the outline is fixed at 3,869.76 by 1,288.98 um of core for 52% utilization
-at placement. The first full pass (`runs/full_pass_1.rst`) took the design
-through scan, the clock trees, global and detailed routing to a filled GDS,
-but 6,809 detailed-routing violations were left over the tree-store macros,
-and the sign-off run on it fails in several checks (every miss stands in
-`signoff/pending`). The second pass (`runs/full_pass_2.rst`) changes the
-tree-store column so that it can route: fences keep other logic out of its
-channels, the channels between the macro pairs are 120 um instead of 60, and
-global routing now stops on any overflow. It has reached global routing; see
-the open list below for where it stands.
+at placement. The third full pass (`runs/full_pass_3.rst`, run full-3) is the
+first to route cleanly: global routing ends with no overflow and detailed
+routing with no violations, and `signoff run` went through every mode and
+check on its routed database and filled GDS (`--record`; every check but drc had finished when this was landed, with drc in its last deck, so `runs/signoff.csv` has no line from it yet). That run
+judges the database before the ECO stage, which did not finish in time for
+it (see the open list); its misses stand in `signoff/pending`. The first two passes
+(`runs/full_pass_1.rst`, `runs/full_pass_2.rst`) changed the tree-store
+column so that it can route.
 
 ## Targets and results
 
@@ -30,25 +29,28 @@ run of commit 38717a9; `full-1` is the first full pass, run on the working
 trees of commits d94a813 to dcde819 with the frozen RTL (see
 `runs/full_pass_1.rst` for what each stage ran with); `full-2a` to `full-2c`
 are the second pass (commit 4ac9519 and the working tree of the commit that
-records them in `runs/full_pass_2.rst`).
+records them in `runs/full_pass_2.rst`); `full-3` is the third pass, commit
+83879f8 to detailed routing and aa8d467's finishing stage and constraints for
+the GDS and the sign-off run (`runs/full_pass_3.rst`). Own checks on full-3
+ran on its finished database before the ECO.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | +0.15 ns after placement without fences (ideal clocks); -1.22 ns, 30 endpoints, TNS -14.1 ns in sign-off on full-1's routed database (no ECO); with fences -3.15 ns at placement and -0.90 ns, TNS -27.1 ns after the clock tree and repair (estimated parasitics) | ci-place, full-1, full-2b | open |
-| Hold at the fast corner | -0.14 ns at fast and -0.21 ns at slow in func, on scan inputs in the tree store; -2.66 ns in shift on the pixel FIFO, whose D inputs shift mode now leaves unchecked (not yet through sign-off) | full-1 | open |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | -0.93 ns, 41 endpoints, TNS -9.18 ns in sign-off on full-3's routed database before the ECO (AXI read data from the core status, the labeler's lookup); -2.50 ns at placement; after the ECO, which now routes everything again, -1.19 ns on 84 endpoints in a partial sign-off run (open list) | full-3 | open |
+| Hold at the fast corner | -0.10 ns at fast, -0.12 ns at typical and -0.34 ns at slow in func and mbist, and -0.34 ns in shift, on scan inputs of the register file's tree write data and tracker records, in sign-off on full-3 before the ECO; after it, met at slow and -0.13 ns at fast on 4 endpoints (TR4's address) in a partial run | full-3 | open |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
 | Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | sdc, constrained and exceptions pass on the routed database | full-1 | closed for the constraints; the port paths' slack is part of the timing row |
-| Utilization 52%, outline fixed at RTL freeze | 52.0% at placement on a core of 3,869.76 by 1,288.98 um (die 3,910.08 by 1,334.34 um); 56.2% after the clock tree, repair, spares and decap | ci-place, full-1 | closed at placement |
-| About 32,000 placed cells | 44,925 at placement with LANES = 4, the lowest accepted; 56,133 after the clock tree and repair | ci-place, full-1 | open: above the plan, see `runs/trial.rst` |
+| Utilization 52%, outline fixed at RTL freeze | 51.0% at placement on a core of 3,869.76 by 1,288.98 um (die 3,910.08 by 1,334.34 um); 57.5% on the finished database (cells without fill and decap, plus macros, over core) | full-3 | closed at placement |
+| About 32,000 placed cells | 45,155 at placement with LANES = 4, the lowest accepted; 55,837 after the clock tree, repair and diodes | full-3 | open: above the plan, see `runs/trial.rst` |
 | Tail under 156,000 core cycles | 85,787 | testbench `workload`, ci-place | closed |
 | Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | testbench `workload`, ci-place | closed |
-| Decap at least 5% of standard-cell area | full-1: 5.00% by the flow's count, 4.75% by `make check-targets`, which counts tie cells too. The flow now counts tie cells and aims at 5.1%; not yet run to the decap step | full-1 | open |
-| Spare cells at least 1%, within 150 um | full-1: 37 of 180 groups scattered by legalization, 279 um to the farthest cell. Groups are now packed and fixed: 179 complete groups, 1,432 cells, farthest cell 140.6 um (`make check-targets` on full-2a's database before global routing) | full-1, full-2a | open until a routed database |
-| Static IR drop 1.6% at measured peak | sign-off's ir check had not finished on full-1 | full-1 | open |
-| Zero antenna violations, DRC and LVS clean with fill | 153 antenna nets and 5,599 Metal4 shorts in sign-off on full-1; the flow now inserts diodes after global routing; drc and lvs not finished | full-1 | open |
-| Fill density | full-1 had metal fill only; the finishing stage now adds Activ and GatPoly fill, which gives 36.8% Activ and 24.5% GatPoly on full-1's GDS (not yet in a sign-off run) | full-1 | open |
-| SRAM clocks about 0.9 ns ahead of the registers | 13 of 15 within 0.9 +- 0.2 ns at slow after the clock tree (estimated); DS0 (0.16 ns) and RL0 (0.24 ns), at the west end, are not | full-2b | open |
-| Testbench passes on RTL | 12 of 12 cases, 17 of 17 items | ci-place | closed |
+| Decap at least 5% of standard-cell area | 5.10% (68,113 um2), placed beside the SRAMs before detailed routing | full-3 | closed |
+| Spare cells at least 1%, within 150 um | 1,400 cells in 175 complete groups, 2.51% of instances, farthest cell 139.6 um | full-3 | closed |
+| Static IR drop 1.6% at measured peak | sign-off's ir check passes (static, the five taps per rail on the centreline) | full-3 | closed before the ECO |
+| Zero antenna violations, DRC and LVS clean with fill | 38 antenna nets, worst ratio 333.3, left by detailed routing (the ECO's diodes are not in the run); LVS 14 of 15 (two faults where a wire touches TR1's and TR3's inner Metal1 at their lower edges); sign-off's drc check had not finished at landing; its finished decks report Metal1 spacing markers along the tree-store macros' edges (`runs/full_pass_3.rst`) | full-3 | open |
+| Fill density | 36.8% Activ and 24.5% GatPoly from the finishing stage's fill, on full-3's GDS; sign-off's density deck ran, its verdict is part of the drc check | full-3 | open until the drc check's verdict |
+| SRAM clocks about 0.9 ns ahead of the registers | 7 of 15 within 0.9 +- 0.2 ns at slow with extracted parasitics on full-3's finished database (DS0 0.22, RL0 0.13, DS1 to DS3, MT, RL1 and TS about 0.5 ns); 13 of 15 by the clock-tree stage's estimate from placement | full-3 | open |
+| Testbench passes on RTL | 12 of 12 cases, 17 of 17 items | ci-place, full-3 | closed |
 | Mutants | 27 of 30 overall, 17 of 20 in control logic | ci-place | closed |
 | Coverage 90% lines and branches | 98.8% lines, 96.0% branches | ci-place | closed |
 
@@ -83,7 +85,8 @@ It runs the model's self-test and a fresh generation of the cases, then
 `signoff run signoff/lyssa_lpd.toml --only lock,design,bench,mutants,coverage`, the
 flow through detailed placement with a check of every mode's constraints,
 `signoff run --early` on the placed database, and the floorplan check with its
-self-test. It took 13.7 minutes on a clean clone (commit 5f37e34).
+self-test. It took 17.0 minutes on a clean clone of commit 1ddeb76, beside
+other runs (13.7 minutes on 5f37e34 alone).
 
 The full flow and sign-off:
 
@@ -109,36 +112,49 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table (`doc/design_review.rst`), the RTL of every unit, frozen at the
 RTL of commit 5146dcd, the reference model and twelve testbench cases, which
 all pass on the RTL, mutants, coverage, the constraints of the three modes,
-the fixed outline with 52% utilization at placement, and scan stitching with
-test_mode-gated scan outputs (scan shift, four-state reset and BIST pass on
-full-1's routed netlist).
+the fixed outline with 52% utilization at placement, scan stitching with
+test_mode-gated scan outputs, global and detailed routing without overflow or
+violations (full-3), decap and spares (full-3), and the gate-level runs
+(sign-off's gatesim on full-3). On full-3's finished database before the ECO,
+the four-state reset simulation and the scan shift through all eight chains
+pass (`make check-reset-netlist check-scan` with that netlist), as does
+BIST entered in mid-frame (5,133 core cycles, the stuck-at cell in TH found),
+and each check's self-test fails on its broken input.
 
 Open, with every sign-off miss in `signoff/pending`:
 
-- Routing: the second pass has not reached detailed routing. Global routing
-  (run full-2c) ends with 519 overflow counts, against 6,727 with 60 um
-  channels (full-2a) and about 5,500 in full-1: the channels are nearly
-  clear, and 38 nets still cross tree-store macros instead of going round
-  them. The stage stops on overflow, so `make signoff` stops there too.
-- Timing, clocks and electrical: sign-off on full-1's routed database gives
-  setup -1.22 ns, hold -0.21 ns in func and -2.66 ns in shift, 823 ps of
-  clock slew on tree-store registers, and up to 903 fF on the tree write
-  data. With the fences, setup at placement is -3.15 ns (BIST collar of TR4,
-  spread along its channel by the placement pass that ignores timing, and the
-  BIST hold gate's reset fan-out) and -0.90 ns after the clock tree and repair
-  (full-2b). The ECO stage has not run on a routed database.
-- Antennas: 153 nets on full-1; diodes are inserted from the second pass on,
-  not yet routed.
-- The SRAM clock offset of DS0 and RL0: the core_clk trunk enters from the
-  east edge and no tap is early enough near the west end.
-- Decap and spares: fixed in the flow (see the table), not yet measured on a
-  routed database.
-- No sign-off run has been recorded (`runs/signoff.csv` does not exist):
-  full-1's run did not finish its drc, lvs, ir, rtl, goals and record checks,
-  and the second pass has not reached a GDS. `make signoff` has not been run
-  end to end from a clean checkout.
-- The gate-level `axireset` run failed on full-1's netlists because inferred
-  clock gates opened with test_mode; `flow/synth.tcl` is fixed (scan_en
-  alone), not yet through a sign-off run.
-- The placed cell count (44,925 without fences, 45,155 with them) is above
-  the planned 32,000 at the lowest accepted LANES.
+- The ECO stage: the router misread the routed database's wires when asked
+  to route only the change (non-orthogonal wires at SRAM and port pins, then
+  589,785 violations in its first iteration), so the stage now takes up
+  every wire after the repair and routes the design again from global
+  routing (commit 1ddeb76). On full-3 that took 43 minutes and ended with no
+  routing violations and 39 antenna nets, too late for the recorded sign-off
+  run, which judges the routed database without the ECO. A partial sign-off
+  run on the ECO's database is in `runs/full_pass_3.rst`. Antenna repair
+  after detailed routing would need the router to read its own wires, so the
+  stage has none.
+- Timing: setup -0.93 ns at slow (41 endpoints) and hold -0.34 ns at slow and
+  -0.10 ns at fast in sign-off before the ECO. The clock tree is the main
+  cause: core_clk's register arrivals at slow spread over 3.2 ns (5% to 95%
+  over 0.69 ns) with 3,211 clock buffers, and on the worst paths the
+  launching register's branch is up to 0.9 ns later than the capturing one's
+  (gated against free branches). The tree builder's level balancing, delay
+  buffer derate, clustering levels and obstruction awareness each left the
+  tree unchanged in a scratch run.
+- Clocks: 301.8 ps of clock slew at typical on 104 clock pins (limit 150 ps),
+  and port skew in shift 1.23 ns against 1.2 ns on 16 tree-store registers.
+- Electrical: slew and capacitance on the tree-store address, write data and
+  read registers (4.19 ns against 2.51 ns at slow); the ECO's repair_design
+  is not in the judged database.
+- Antennas: 38 nets after detailed routing; the diodes that global routing
+  inserted covered 331 nets.
+- The SRAM clock offset: 7 of 15 SRAMs within 0.9 +- 0.2 ns at slow with
+  extracted parasitics on the finished database (`make check-targets`), all
+  the misses too small (0.13 to 0.59 ns). The clock-tree stage picks the taps
+  from placement estimates, by which 13 of 15 were within the band; why the
+  two differ is not yet traced.
+- `make signoff` has not been run end to end from a clean checkout; full-3's
+  ECO and finishing stages ran outside make, and the own checks ran on the
+  finished database before the ECO.
+- The placed cell count (45,155 at placement) is above the planned 32,000 at
+  the lowest accepted LANES.
