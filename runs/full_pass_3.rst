@@ -201,13 +201,16 @@ start, with six jobs beside the ECO run on eight threads):
   touches the macro's inner Metal1 at x = 3,297.68 um, above decap cells in
   the row that abuts the macro. Not on the pending list when the run
   started; added since.
-* DRC: not finished when this record was landed, 80 minutes into its last
-  deck (the one with the Nwell rules), so the run has not written its
-  verdict or its line in ``signoff.csv``. The decks that had finished report,
-  before sign-off's own judgement: 1,566 M1.b and 780 M1.e markers, about 70
-  for every 100 um along the tree-store macros' edges (for example at TR2's
-  lower edge, y = 623.92 um), 3 NW.b1, 1 LU.a, and density markers M1.j to
-  M4.j and M1Fil.h to M4Fil.h (28).
+* DRC, failed: 3 of 19 items pass. 1,554 M1.b and 774 M1.e markers, about
+  70 for every 100 um along the tree-store macros' edges (for example at
+  TR2's lower edge, y = 623.95 um); global density of Metal1 to Metal4 under
+  35% (M1.j to M4.j) and 27 windows of 800 um under 25% (M1Fil.h to
+  M4Fil.h); 3 NW.b1 and 4 NW.d at macro edges; and 4 more items in
+  ``report.json``. The drc check took 8,003 s, most of it in one deck.
+
+The run ended ``SIGNOFF FAIL lyssa_lpd (not signed off): 23 passed; failed:
+drc, lvs; open: antenna, slack, clocks, electrical`` and wrote its figures to
+``signoff.csv`` (setup slack -0.93 ns, power 63.1 mW among them).
 
 Partial sign-off on the ECO's database
 --------------------------------------
