@@ -205,8 +205,9 @@ start, with six jobs beside the ECO run on eight threads):
   70 for every 100 um along the tree-store macros' edges (for example at
   TR2's lower edge, y = 623.95 um); global density of Metal1 to Metal4 under
   35% (M1.j to M4.j) and 27 windows of 800 um under 25% (M1Fil.h to
-  M4Fil.h); 3 NW.b1 and 4 NW.d at macro edges; and 4 more items in
-  ``report.json``. The drc check took 8,003 s, most of it in one deck.
+  M4Fil.h); 3 NW.b1, 4 NW.d and 12 pSD.c, pSD.d, pSD.f and pSD.g markers at
+  macro edges (TR1's and TR3's lower edges among them, near the LVS faults).
+  No Activ or GatPoly density item fails. The drc check took 8,003 s, most of it in one deck.
 
 The run ended ``SIGNOFF FAIL lyssa_lpd (not signed off): 23 passed; failed:
 drc, lvs; open: antenna, slack, clocks, electrical`` and wrote its figures to

@@ -47,8 +47,8 @@ ran on its finished database before the ECO.
 | Decap at least 5% of standard-cell area | 5.10% (68,113 um2), placed beside the SRAMs before detailed routing | full-3 | closed |
 | Spare cells at least 1%, within 150 um | 1,400 cells in 175 complete groups, 2.51% of instances, farthest cell 139.6 um | full-3 | closed |
 | Static IR drop 1.6% at measured peak | sign-off's ir check passes (static, the five taps per rail on the centreline) | full-3 | closed before the ECO |
-| Zero antenna violations, DRC and LVS clean with fill | 38 antenna nets, worst ratio 333.3, left by detailed routing (the ECO's diodes are not in the run); LVS 14 of 15 (two faults where a wire touches TR1's and TR3's inner Metal1 at their lower edges); DRC 3 of 19 items: 1,554 M1.b and 774 M1.e along the tree-store macros' edges, global Metal1 to Metal4 density under 35% and 800 um windows under 25%, 3 NW.b1 and 4 NW.d at macro edges, and 4 more (`runs/full_pass_3.rst`) | full-3 | open |
-| Fill density | 36.8% Activ and 24.5% GatPoly from the finishing stage's fill, on full-3's GDS; sign-off's drc: Activ and GatPoly pass; Metal1 to Metal4 miss their global density of 35% and 25% in some 800 um windows, since the finishing stage's metal fill leaves them short | full-3 | open |
+| Zero antenna violations, DRC and LVS clean with fill | 38 antenna nets, worst ratio 333.3, left by detailed routing (the ECO's diodes are not in the run); LVS 14 of 15 (two faults where a wire touches TR1's and TR3's inner Metal1 at their lower edges); DRC 3 of 19 items: 1,554 M1.b and 774 M1.e along the tree-store macros' edges, global Metal1 to Metal4 density under 35% and 800 um windows under 25%, 3 NW.b1, 4 NW.d and 12 pSD markers at macro edges (`runs/full_pass_3.rst`) | full-3 | open |
+| Fill density | 36.8% Activ and 24.5% GatPoly from the finishing stage's fill, on full-3's GDS; sign-off's drc: no Activ or GatPoly density item fails; Metal1 to Metal4 miss their global density of 35% and 25% in some 800 um windows, since the finishing stage's metal fill leaves them short | full-3 | open |
 | SRAM clocks about 0.9 ns ahead of the registers | 7 of 15 within 0.9 +- 0.2 ns at slow with extracted parasitics on full-3's finished database (DS0 0.22, RL0 0.13, DS1 to DS3, MT, RL1 and TS about 0.5 ns); 13 of 15 by the clock-tree stage's estimate from placement | full-3 | open |
 | Testbench passes on RTL | 12 of 12 cases, 17 of 17 items | ci-place, full-3 | closed |
 | Mutants | 27 of 30 overall, 17 of 20 in control logic | ci-place | closed |
