@@ -113,20 +113,20 @@ $(CTS): $(SCAN) FORCE
 	@grep -E '^(axi_clk|clock|macro clock|registers|timing|worst slack|tns|placed cells)' $(CTS).log
 
 $(GLOBAL_ROUTE): $(CTS) FORCE
-	$(call run_stage,$@,$(CTS) flow/global_route.tcl $(FENCES) flow/fence_state.tcl $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,$(OPENROAD) flow/global_route.tcl)
+	$(call run_stage,$@,$(CTS) flow/global_route.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,$(OPENROAD) flow/global_route.tcl)
 	@grep -E '^(spares|decap|global route|timing|worst slack|tns|placed cells)|GRT-0096|ANT-0002' $(GLOBAL_ROUTE).log
 
 # Detailed routing and the ECO, which routes again, run on ROUTE_THREADS
 $(DETAIL_ROUTE): $(GLOBAL_ROUTE) FORCE
-	$(call run_stage,$@,$(GLOBAL_ROUTE) flow/detail_route.tcl $(SETTINGS) $(SDC) $(RC),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl)
+	$(call run_stage,$@,$(GLOBAL_ROUTE) flow/detail_route.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl)
 	@grep -E '^detailed routing|ANT-0002' $(DETAIL_ROUTE).log
 
 $(ECO): $(DETAIL_ROUTE) FORCE
-	$(call run_stage,$@,$(DETAIL_ROUTE) flow/eco.tcl $(FENCES) flow/fence_state.tcl $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl)
+	$(call run_stage,$@,$(DETAIL_ROUTE) flow/eco.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl)
 	@grep -E '^(eco|timing|worst slack|tns|placed cells)' $(ECO).log
 
 $(FINAL): $(ECO) FORCE
-	$(call run_stage,$@,$(ECO) flow/finish.tcl $(SETTINGS),,$(OPENROAD) flow/finish.tcl)
+	$(call run_stage,$@,$(ECO) flow/finish.tcl flow/metal_fill.json flow/fill_front.py $(SETTINGS),,$(OPENROAD) flow/finish.tcl)
 
 # Every mode at the slow and fast corners on the final database, with extracted parasitics
 timing-report: $(FINAL)

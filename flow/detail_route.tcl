@@ -1,6 +1,7 @@
 # Detailed routing of lyssa_lpd
 
 source flow/settings.tcl
+source flow/fences.tcl
 set out $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 file mkdir $out/reports
@@ -12,10 +13,12 @@ read_repair_constraints
 set_parasitics_model
 
 set_routing_layers -signal $route_bottom_layer-$route_top_layer
-detailed_route \
-    -output_drc $out/reports/detail_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+set route_args [list -output_drc $out/reports/detail_route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
+detailed_route {*}$route_args
 
-# Antennas that the router's own repair left
+# Antennas
+# Diodes placed on global routes left 38 nets over the ratio after detailed routing in full-3
+repair_routed_antennas $route_args
 check_antennas -report_file $out/reports/detail_route_antennas.rpt
 
 write_db $out/8_detail_route.odb

@@ -2,7 +2,6 @@
 
 source flow/settings.tcl
 source flow/fences.tcl
-source flow/fence_state.tcl
 set out $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 file mkdir $out/reports
@@ -14,6 +13,9 @@ read_repair_constraints
 set_propagated_clock [all_clocks]
 set_parasitics_model
 set_dont_use $repair_dont_use
+# Margins of repair_design on slew and capacitance (%), as on global routes
+set repair_slew_margin 20
+set repair_cap_margin 20
 set block [ord::get_db_block]
 
 # Extracted parasitics
@@ -34,10 +36,11 @@ report_tns
 set before [llength [$block getInsts]]
 global_route -start_incremental
 set fences [take_down_fences]
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
     -sequence $setup_repair_moves
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 put_up_fences $fences
 # Repair buffers that land over the tree-store macros find their nearest legal site outside the fences beyond
 # the legalizer's default reach of 500 sites
@@ -73,7 +76,9 @@ check_placement -verbose
 global_connect
 check_supply_pins
 set_routing_layers -signal $route_bottom_layer-$route_top_layer
-detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+set route_args [list -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
+detailed_route {*}$route_args
+repair_routed_antennas $route_args
 check_antennas -report_file $out/reports/eco_antennas.rpt
 
 report_cell_count

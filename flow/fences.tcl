@@ -251,18 +251,12 @@ proc report_column_crossings {{file ""}} {
 proc legalize {} {
     adopt_fenced_cells
     set block [ord::get_db_block]
-    set fences {}
+    set fences [take_down_fences]
     set members {}
-    foreach region [$block getRegions] {
-        set box [lindex [$region getBoundaries] 0]
-        set group [lindex [$region getGroups] 0]
-        set insts [$group getInsts]
-        lappend fences [list [$region getName] [$region getRegionType] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $insts]
-        foreach inst $insts {
-            dict set members $inst 1
+    foreach fence $fences {
+        foreach name [lindex $fence 6] {
+            dict set members [$block findInst $name] 1
         }
-        odb::dbGroup_destroy $group
-        odb::dbRegion_destroy $region
     }
     # Only cells that the legalizer may move take part; fixed and firm cells (macros, spare groups, decap) stay
     set zone_cells {}
@@ -281,8 +275,9 @@ proc legalize {} {
     # In the first round, a zone's cell outside its fence (global placement put some in the channel mouths, which the
     # snapped fences leave out) moves to the nearest point inside it, and strips round each fence keep its cells in it
     foreach fence $fences {
-        lassign $fence name type x0 y0 x1 y1 insts
-        foreach inst $insts {
+        lassign $fence name type x0 y0 x1 y1 names
+        foreach member $names {
+            set inst [$block findInst $member]
             if {[$inst getPlacementStatus] ne "PLACED"} continue
             set box [$inst getBBox]
             set x [expr {min(max([$box xMin], $x0), $x1 - [$box getDX])}]
@@ -320,23 +315,84 @@ proc legalize {} {
     foreach inst $zone_cells {
         $inst setPlacementStatus PLACED
     }
+    put_up_fences $fences
     # A zone's cell outside its fence is counted, and check_placement fails on it
     set strays 0
-    foreach fence $fences {
-        lassign $fence name type x0 y0 x1 y1 insts
-        set region [odb::dbRegion_create $block $name]
-        $region setRegionType $type
-        odb::dbBox_create $region $x0 $y0 $x1 $y1
-        set group [odb::dbGroup_create $region $name]
-        foreach inst $insts {
-            $group addInst $inst
-            set box [$inst getBBox]
-            if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        foreach inst [[lindex [$region getGroups] 0] getInsts] {
+            set cell [$inst getBBox]
+            if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
                 incr strays
                 puts [format "legalize: %s (%s) at (%.2f %.2f) is outside %s" [$inst getName] [[$inst getMaster] getName] \
-                    [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] $name]
+                    [expr {[$cell xMin] / 1000.0}] [expr {[$cell yMin] / 1000.0}] [$region getName]]
             }
         }
     }
     puts "legalize: [llength $zone_cells] zone cells, [llength $other_cells] others, $strays outside their fence"
+}
+
+# Taking the fences down and putting them up again
+# Timing repair on global routes legalizes the cells that it adds by itself, within 500 sites, and fails where a new
+# cell stands in a fence that it does not belong to (DPL-0036 in the global-routing stage). The stages that repair
+# on routes take the fences down first and put them up again, with the same members, before their own legalization.
+
+# Removes every fence and returns what put_up_fences needs to make it again, with its members by name
+proc take_down_fences {} {
+    set block [ord::get_db_block]
+    set fences {}
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        set group [lindex [$region getGroups] 0]
+        lappend fences [list [$region getName] [$region getRegionType] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [lmap inst [$group getInsts] {$inst getName}]]
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+    if {![llength $fences]} {
+        error "the database has no fences"
+    }
+    return $fences
+}
+
+# Makes the fences from take_down_fences again. A member that repair removed is gone from the database and is left out.
+proc put_up_fences {fences} {
+    set block [ord::get_db_block]
+    foreach fence $fences {
+        lassign $fence name type x0 y0 x1 y1 names
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType $type
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        set group [odb::dbGroup_create $region $name]
+        foreach member $names {
+            set inst [$block findInst $member]
+            if {$inst ne "NULL"} {
+                $group addInst $inst
+            }
+        }
+    }
+}
+
+# Antenna repair on detailed routes
+# Nets that still break the antenna ratio after detailed routing get diodes beside their gates, and the router then
+# routes again in the same session with its other wires kept, for at most five rounds. The fences are
+# down while the repair legalizes its diodes, as on global routes, and diodes that land inside a fence join its zone.
+proc repair_routed_antennas {route_args {rounds 5}} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set nets [check_antennas]
+        puts "antenna round $round: $nets nets over the ratio"
+        if {!$nets} {
+            return
+        }
+        set fences [take_down_fences]
+        set inserted [repair_antennas]
+        put_up_fences $fences
+        adopt_fenced_cells
+        puts "antenna round $round: diodes inserted: $inserted"
+        if {!$inserted} {
+            return
+        }
+        detailed_route {*}$route_args
+    }
+    puts "antenna rounds: [check_antennas] nets over the ratio after $rounds rounds"
 }

@@ -179,8 +179,11 @@ for {set i 0} {$i < [llength $stack] - 1} {incr i} {
 }
 
 # Rows
-# Rows stop a halo short of each macro's sides, which also clears the narrow gaps inside the macro rows
-cut_rows -halo_width_x $macro_halo -halo_width_y 0 -row_min_width 10
+# Rows stop a halo short of each macro's sides, which also clears the narrow gaps inside the macro rows. Above and
+# below, a row whose edge meets a macro goes too: the tree-store macros stand on row boundaries, and there the Metal1
+# rail on that edge reached 0.22 um into the macro (M1.b and M1.e, and an LVS short to the macro's own Metal1, in
+# full-3), and the macro's Nwell, drawn 0.225 um beyond its outline, met the cells' wells (NW and pSD markers).
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_row_clearance -row_min_width 10
 
 # Pins
 # The pixel stream enters on the west edge and everything else uses the east edge, all within the centre band

@@ -2,7 +2,6 @@
 
 source flow/settings.tcl
 source flow/fences.tcl
-source flow/fence_state.tcl
 set out $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 file mkdir $out/reports
@@ -13,6 +12,9 @@ set ::clock_tree_built 1
 read_repair_constraints
 set_parasitics_model
 set_dont_use $repair_dont_use
+# Margins of repair_design on slew and capacitance (%)
+set repair_slew_margin 20
+set repair_cap_margin 20
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -267,12 +269,16 @@ report_worst_slack -min
 report_tns
 
 # Timing repair on routed estimates, with the fences down while repair legalizes its own cells
+# Slew and capacitance are repaired with a margin of 20%, since full-3's extracted slews in sign-off reached 4.19 ns
+# where these estimates gave at most 2.63 ns against the limit of 2.51 ns. A second repair_design after the timing
+# repair takes up what setup and hold repair left (full-3 ended this stage with fanouts of up to 15 on scan flops).
 set fences [take_down_fences]
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations -sequence $setup_repair_moves
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 puts "global route repair: [expr {[llength [$block getInsts]] - $before}] hold buffers"
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 put_up_fences $fences
 global_route -start_incremental
 legalize

@@ -43,6 +43,8 @@ set core_height [expr {[info exists ::env(CORE_HEIGHT)] ? $::env(CORE_HEIGHT) : 
 set core_margin 20.0
 set macro_halo 20.0
 set macro_row_gap 25.0
+# Least clearance between a row and a macro above or below it (um)
+set macro_row_clearance 1.0
 # Least clearance in front of any macro's pins
 set tree_channel 60.0
 # Channel between the tree-store pairs' pins. Each of channels A and B carries about 500 nets out of its ends (TR0 and
@@ -254,7 +256,11 @@ set eco_hold_margin 0.05
 
 # Finishing
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set metal_fill_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
+# Metal fill of the project's own: squares of 5, 3 and 2 um, 0.6 um apart (the kit's filler rules, section 5.18 of
+# its layout rules: width 1 to 5 um, 0.42 um to each other and to metal, 1 um to transistors), 0.6 um from other metal
+# on Metal2 to Metal5 and 1 um on Metal1. full-3 filled 2 by 5 um bars 1.2 um apart and left Metal1 to Metal4 at 27
+# to 34% against the global minimum of 35%.
+set metal_fill_rules flow/metal_fill.json
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set gds_layer_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 set gds_layer_map $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
