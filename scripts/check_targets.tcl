@@ -226,7 +226,13 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set clock_net [[$block findBTerm core_clk] getNet]
 if {[$clock_net getWire] ne "NULL"} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    # Extracted parasitics reach both corners only through a SPEF. Read straight from the extractor, the mean
+    # core_clk arrival on full-3's final database was 2.55 ns at slow, against 3.66 ns through the SPEF.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $extraction_rules
+    set spef $::env(CHECKS_DIR)/targets.spef
+    write_spef $spef
+    read_spef $spef
     puts "NOTE: clock arrivals from extracted parasitics"
 } else {
     estimate_parasitics -placement

@@ -106,7 +106,7 @@ check-targets:
 	@mkdir -p $(CHECKS_DIR)
 	@test -f $(TARGETS_DB) || { echo "FAIL: no database $(TARGETS_DB)"; exit 1; }
 	@echo "check-targets: $(TARGETS_DB)"
-	@DATABASE=$(TARGETS_DB) timeout $(SIM_TIMEOUT) $(OPENROAD) scripts/check_targets.tcl > $(CHECKS_DIR)/targets.log 2>&1; status=$$?; \
+	@DATABASE=$(TARGETS_DB) CHECKS_DIR=$(CHECKS_DIR) timeout $(SIM_TIMEOUT) $(OPENROAD) scripts/check_targets.tcl > $(CHECKS_DIR)/targets.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|NOTE|check_targets)' $(CHECKS_DIR)/targets.log; \
 	grep -q '^check_targets: ' $(CHECKS_DIR)/targets.log || tail -n 5 $(CHECKS_DIR)/targets.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^check_targets: all passed' $(CHECKS_DIR)/targets.log; then \
