@@ -1,11 +1,39 @@
-// Memory BIST of lyssa_lpd entered in mid-frame, once on good macros and once with a stuck-at cell in TH
+// Memory BIST of lyssa_lpd entered in mid-frame, on good macros and then with a stuck-at cell in each macro in turn
 `timescale 1ns / 1ps
 
-// The bench reaches into one macro's array by its instance path, which differs between RTL and netlist.
+// The bench reaches into each macro's array by its instance path, which differs between RTL and netlist.
 `ifdef NETLIST
-  `define FAULT_ARRAY dut.\u_tracker.u_th.g_512x64.u_macro .i_SRAM_1P_behavioral_bm_bist.memory
+  `define ARRAY_RL0 dut.\u_labeler.u_rl0.g_256x32.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr
+  `define ARRAY_RL1 dut.\u_labeler.u_rl1.g_256x32.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr
+  `define ARRAY_MT dut.\u_labeler.u_mt.g_512x16.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr
+  `define ARRAY_DS0 dut.\u_labeler.g_ds[0].u_ds.g_512x32.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr
+  `define ARRAY_DS1 dut.\u_labeler.g_ds[1].u_ds.g_512x32.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr
+  `define ARRAY_DS2 dut.\u_labeler.g_ds[2].u_ds.g_512x32.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr
+  `define ARRAY_DS3 dut.\u_labeler.g_ds[3].u_ds.g_512x32.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr
+  `define ARRAY_DS4 dut.\u_labeler.g_ds[4].u_ds.g_512x32.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr
+  `define ARRAY_TS dut.\u_tracker.u_ts.g_256x64.u_macro .i_SRAM_1P_behavioral_bm_bist.memory
+  `define ARRAY_TH dut.\u_tracker.u_th.g_512x64.u_macro .i_SRAM_1P_behavioral_bm_bist.memory
+  `define ARRAY_TR0 dut.\u_tree_lanes.g_macro[0].u_tr.g_64x64.u_macro .i_SRAM_1P_behavioral_bm_bist.memory
+  `define ARRAY_TR1 dut.\u_tree_lanes.g_macro[1].u_tr.g_64x64.u_macro .i_SRAM_1P_behavioral_bm_bist.memory
+  `define ARRAY_TR2 dut.\u_tree_lanes.g_macro[2].u_tr.g_64x64.u_macro .i_SRAM_1P_behavioral_bm_bist.memory
+  `define ARRAY_TR3 dut.\u_tree_lanes.g_macro[3].u_tr.g_64x64.u_macro .i_SRAM_1P_behavioral_bm_bist.memory
+  `define ARRAY_TR4 dut.\u_tree_lanes.g_macro[4].u_tr.g_64x64.u_macro .i_SRAM_1P_behavioral_bm_bist.memory
 `else
-  `define FAULT_ARRAY dut.u_tracker.u_th.g_512x64.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
+  `define ARRAY_RL0 dut.u_labeler.u_rl0.g_256x32.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
+  `define ARRAY_RL1 dut.u_labeler.u_rl1.g_256x32.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
+  `define ARRAY_MT dut.u_labeler.u_mt.g_512x16.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
+  `define ARRAY_DS0 dut.u_labeler.g_ds[0].u_ds.g_512x32.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
+  `define ARRAY_DS1 dut.u_labeler.g_ds[1].u_ds.g_512x32.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
+  `define ARRAY_DS2 dut.u_labeler.g_ds[2].u_ds.g_512x32.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
+  `define ARRAY_DS3 dut.u_labeler.g_ds[3].u_ds.g_512x32.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
+  `define ARRAY_DS4 dut.u_labeler.g_ds[4].u_ds.g_512x32.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
+  `define ARRAY_TS dut.u_tracker.u_ts.g_256x64.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
+  `define ARRAY_TH dut.u_tracker.u_th.g_512x64.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
+  `define ARRAY_TR0 dut.u_tree_lanes.g_macro[0].u_tr.g_64x64.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
+  `define ARRAY_TR1 dut.u_tree_lanes.g_macro[1].u_tr.g_64x64.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
+  `define ARRAY_TR2 dut.u_tree_lanes.g_macro[2].u_tr.g_64x64.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
+  `define ARRAY_TR3 dut.u_tree_lanes.g_macro[3].u_tr.g_64x64.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
+  `define ARRAY_TR4 dut.u_tree_lanes.g_macro[4].u_tr.g_64x64.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
 `endif
 
 module lpd_bist_check_tb;
@@ -19,7 +47,7 @@ module lpd_bist_check_tb;
   localparam int BIST_TIMEOUT = 20000;
   localparam int FAULT_ADDRESS = 7;
   localparam int FAULT_BIT = 3;
-  localparam int TH_MACRO = 9;
+  localparam int MACROS = 15;
 
   logic        pix_clk = 1'b0;
   logic        pix_rst_n = 1'b0;
@@ -86,12 +114,31 @@ module lpd_bist_check_tb;
   endfunction
 
   // stuck-at-0 cell
-  // The cell is cleared after every edge, so each write of a one to it is lost before the next read.
+  // The cell is cleared after every edge, so each write of a one to it is lost before the next read. Macros are
+  // numbered as in FAILED_MACROS.
   bit fault_on = 1'b0;
+  int fault_macro = 0;
 
   always @(negedge core_clk) begin
     if (fault_on)
-      `FAULT_ARRAY[FAULT_ADDRESS][FAULT_BIT] = 1'b0;
+      case (fault_macro)
+        0: `ARRAY_RL0[FAULT_ADDRESS][FAULT_BIT] = 1'b0;
+        1: `ARRAY_RL1[FAULT_ADDRESS][FAULT_BIT] = 1'b0;
+        2: `ARRAY_MT[FAULT_ADDRESS][FAULT_BIT] = 1'b0;
+        3: `ARRAY_DS0[FAULT_ADDRESS][FAULT_BIT] = 1'b0;
+        4: `ARRAY_DS1[FAULT_ADDRESS][FAULT_BIT] = 1'b0;
+        5: `ARRAY_DS2[FAULT_ADDRESS][FAULT_BIT] = 1'b0;
+        6: `ARRAY_DS3[FAULT_ADDRESS][FAULT_BIT] = 1'b0;
+        7: `ARRAY_DS4[FAULT_ADDRESS][FAULT_BIT] = 1'b0;
+        8: `ARRAY_TS[FAULT_ADDRESS][FAULT_BIT] = 1'b0;
+        9: `ARRAY_TH[FAULT_ADDRESS][FAULT_BIT] = 1'b0;
+        10: `ARRAY_TR0[FAULT_ADDRESS][FAULT_BIT] = 1'b0;
+        11: `ARRAY_TR1[FAULT_ADDRESS][FAULT_BIT] = 1'b0;
+        12: `ARRAY_TR2[FAULT_ADDRESS][FAULT_BIT] = 1'b0;
+        13: `ARRAY_TR3[FAULT_ADDRESS][FAULT_BIT] = 1'b0;
+        14: `ARRAY_TR4[FAULT_ADDRESS][FAULT_BIT] = 1'b0;
+        default: ;
+      endcase
   end
 
   // AXI4-Lite accesses
@@ -234,19 +281,24 @@ module lpd_bist_check_tb;
       fail($sformatf("MBIST_STATUS reads 0x%h with good macros", bist_status));
     wait (frame_done);
 
-    // one stuck-at-0 cell in TH
-    fault_on = 1'b1;
-    run_bist();
-    fault_on = 1'b0;
-    $display("stuck-at-0 at TH word %0d bit %0d: mbist_fail %b, MBIST_STATUS 0x%h (response %b) after %0d cycles",
-             FAULT_ADDRESS, FAULT_BIT, bist_result, bist_status, bist_response, bist_cycles);
-    if (bist_result !== 1'b1)
-      fail("mbist_fail is not 1 with a stuck-at cell in TH");
-    if (bist_response == 2'b00 && bist_status[30:16] !== 15'(1 << TH_MACRO))
-      fail($sformatf("MBIST_STATUS reads 0x%h, expected only TH (macro %0d) failed", bist_status, TH_MACRO));
+    // one stuck-at-0 cell in each macro
+    for (int macro = 0; macro < MACROS; macro++) begin
+      fault_macro = macro;
+      fault_on = 1'b1;
+      run_bist();
+      fault_on = 1'b0;
+      $display("stuck-at-0 at word %0d bit %0d of macro %0d: mbist_fail %b, MBIST_STATUS 0x%h (response %b) after %0d cycles",
+               FAULT_ADDRESS, FAULT_BIT, macro, bist_result, bist_status, bist_response, bist_cycles);
+      if (bist_result !== 1'b1)
+        fail($sformatf("mbist_fail is not 1 with a stuck-at cell in macro %0d", macro));
+      if (bist_response !== 2'b00 || bist_status[30:16] !== 15'(1 << macro))
+        fail($sformatf("MBIST_STATUS reads 0x%h (response %b), expected only macro %0d failed", bist_status,
+                       bist_response, macro));
+    end
 
     if (errors == 0)
-      $display("BIST CHECK PASS: %0d core cycles from mbist_en to mbist_done, fault in TH found", bist_cycles);
+      $display("BIST CHECK PASS: %0d core cycles from mbist_en to mbist_done, a fault in each of %0d macros found",
+               bist_cycles, MACROS);
     else
       $display("BIST CHECK FAIL: %0d errors", errors);
     $finish;
