@@ -126,7 +126,7 @@ $(ECO): $(DETAIL_ROUTE) FORCE
 	@grep -E '^(eco|timing|worst slack|tns|placed cells)' $(ECO).log
 
 $(FINAL): $(ECO) FORCE
-	$(call run_stage,$@,$(ECO) flow/finish.tcl flow/metal_fill.json flow/fill_front.py $(SETTINGS),,$(OPENROAD) flow/finish.tcl)
+	$(call run_stage,$@,$(ECO) flow/finish.tcl flow/metal_fill.json flow/fill_front.py flow/fill_metal.py $(SETTINGS),,$(OPENROAD) flow/finish.tcl)
 
 # Every mode at the slow and fast corners on the final database, with extracted parasitics
 timing-report: $(FINAL)

@@ -64,7 +64,10 @@ exec klayout -zz -rd design_name=lyssa_lpd -rd in_def=$out/final.def -rd in_file
 
 # Activ and GatPoly fill
 # Filler cells hold neither layer and the SRAMs cover much of the die, so Activ would miss its global density of 35%
-exec klayout -zz -r flow/fill_front.py -rd in=$out/final_merged.gds -rd out=$out/final.gds >@ stdout 2>@ stderr
+exec klayout -zz -r flow/fill_front.py -rd in=$out/final_merged.gds -rd out=$out/final_front.gds >@ stdout 2>@ stderr
+
+# Metal fill in the rows
+exec klayout -zz -r flow/fill_metal.py -rd in=$out/final_front.gds -rd out=$out/final.gds >@ stdout 2>@ stderr
 
 # Power sources for sign-off
 # The chip's TopMetal2 straps feed each rail at five taps on the strip's centreline. Each tap lands on the rail's
