@@ -15,12 +15,14 @@ Latest run (full-4, `make signoff` from an empty build folder, commits df44180 t
 c78267f for the stages to the ECO, and an earlier state of `flow/fill_metal.py` for
 the finishing stage): SIGNOFF FAIL, 23 checks passed (recorded in
 `runs/signoff.csv`). LVS and antennas are now clean (their pending rows are
-stale and go next), DRC is down to 8 markers in 3 of 7 items (M2 window
+gone), DRC is down to 8 markers in 3 of 7 items (M2 window
 density, two fill spacings, NW.b1), setup -0.81 ns on 23 endpoints, hold
 -0.055 ns at fast, recovery -0.19 ns, clock slew 379 ps at typical, and SRAM
-pin slew on the tree store. Its own checks failed only check-targets, which
-was pointed at the placed database by the make run; they still need a run on
-its finished database. Details in `signoff/pending`; the run record of
+pin slew on the tree store. On its final netlist the reset simulation, the scan shift through all eight
+chains and BIST with a fault in each of the 15 macros pass. The targets check's
+log was overwritten by its self-test, which writes the same file, so its
+result on the finished database is not known; that is a fault of
+scripts/checks.mk still to fix. Details in `signoff/pending`; the run record of
 full-4 is not yet written.
 
 Status: not signed off. The RTL is frozen (the RTL of commit 5146dcd) and
