@@ -98,6 +98,121 @@ foreach net [clock_nets_over $clock_fanout_limit] {
     }
 }
 puts "clock fanout: $split buffers added"
+
+# Long clock nets
+# The tree builder puts repeaters only on its own branches. Its leaf buffers sit by their sinks, up to 2 mm from the
+# net that drives them, and the small gated trees' leaf nets span up to 1.8 mm (over 1.3 ns of slew at slow on
+# placement estimates in a scratch run). Each net with a load slower than clock_repeat_slew has its loads split by
+# position into groups within clock_repeat_span, and each group farther than clock_repeat_step from the driver gets
+# a chain of buffers toward it, one every clock_repeat_step, the last at the group's centre (before its single load
+# when the group has one). A net driven by anything but a
+# clock_repeat_buffer gets one beside its driver first.
+proc clock_load_groups {loads span} {
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] == 1 || $width + $height <= $span} {
+        return [list $loads]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [clock_load_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [clock_load_groups [lrange $sorted $half end] $span]]
+}
+
+proc slow_clock_nets {limit} {
+    set slow {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]]} continue
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {[$iterm isOutputSignal]} {
+                set driver $pin
+            } elseif {[$iterm isInputSignal]} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$driver ne "" && $worst > $limit && [sta::is_clock $driver]} {
+            lappend slow $net
+        }
+    }
+    return $slow
+}
+
+set repeaters 0
+set repeat_master [[ord::get_db] findMaster $clock_repeat_buffer]
+for {set round 0} {$round < $clock_repeat_rounds} {incr round} {
+    estimate_parasitics -placement
+    set slow [slow_clock_nets $clock_repeat_slew]
+    puts "long clock nets, round $round: [llength $slow] nets with a clock pin over $clock_repeat_slew ns at slow"
+    if {![llength $slow]} break
+    foreach net $slow {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                set driver_x $x
+                set driver_y $y
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        # A clock gate or a smaller buffer first gets a repeater beside it that takes over its whole net, since the
+        # gates' sg13g2_slgcp_1 drove root buffers 850 um away across the tree-store column with 0.9 ns of slew
+        if {[[[$driver getInst] getMaster] getName] ne $clock_repeat_buffer} {
+            set buffer [odb::dbInst_create $block $repeat_master clock_repeat_$repeaters]
+            set branch [odb::dbNet_create $block clock_repeat_net_$repeaters]
+            $branch setSigType CLOCK
+            foreach load $loads {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            $buffer setLocation $driver_x $driver_y
+            $buffer setPlacementStatus PLACED
+            incr repeaters
+            continue
+        }
+        foreach group [clock_load_groups $loads [expr {$clock_repeat_span * $dbu}]] {
+            set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+            set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
+            set count [expr {int(ceil($distance / $clock_repeat_step))}]
+            if {[llength $group] == 1} {
+                incr count -1
+            }
+            if {$distance <= $clock_repeat_step || $count < 1} continue
+            set steps [expr {[llength $group] == 1 ? $count + 1 : $count}]
+            set from $net
+            for {set step 1} {$step <= $count} {incr step} {
+                set buffer [odb::dbInst_create $block $repeat_master clock_repeat_$repeaters]
+                set branch [odb::dbNet_create $block clock_repeat_net_$repeaters]
+                $branch setSigType CLOCK
+                [$buffer findITerm A] connect $from
+                [$buffer findITerm X] connect $branch
+                $buffer setLocation [expr {int($driver_x + ($centre_x - $driver_x) * $step / double($steps))}] \
+                    [expr {int($driver_y + ($centre_y - $driver_y) * $step / double($steps))}]
+                $buffer setPlacementStatus PLACED
+                set from $branch
+                incr repeaters
+            }
+            foreach load $group {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $from
+            }
+        }
+    }
+    # Repeaters that land over the tree-store column move to its sides, so each round judges legal positions
+    legalize
+}
+puts "long clock nets: $repeaters repeaters added"
 estimate_parasitics -placement
 # Repair buffers that land over the tree-store macros find their nearest legal site outside the fences beyond
 # the legalizer's default reach of 500 sites

@@ -30,6 +30,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Hold margin of the repair before the routes are drawn again
+# full-4's sign-off found hold misses of up to 0.055 ns at fast on TR4's A_DIN after the ECO, whose hold repair had
+# worked with eco_hold_margin on the extracted routes that the new ones replace; the repair here keeps twice that margin.
+set reroute_hold_margin [expr {2 * $eco_hold_margin}]
+
 # Repair
 # Slew, capacitance and fanout first, then setup and hold at both corners, on the extracted parasitics, with the
 # fences down while repair legalizes its own cells
@@ -39,7 +44,7 @@ set fences [take_down_fences]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
     -sequence $setup_repair_moves
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $reroute_hold_margin -setup_margin $eco_setup_margin
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 put_up_fences $fences
 # Repair buffers that land over the tree-store macros find their nearest legal site outside the fences beyond

@@ -188,6 +188,14 @@ set clock_fanout_limit 8
 set clock_split_buffer sg13g2_buf_8
 set cts_cluster_diameter 100
 set cts_buffer_distance 400
+# Repeaters on long clock nets after the tree builder, whose leaf buffers can sit up to 2 mm from the net that drives
+# them: nets with a clock pin slower than clock_repeat_slew at slow (placement estimate) get their loads grouped
+# within clock_repeat_span and a chain of buffers every clock_repeat_step toward each group.
+set clock_repeat_slew 0.18
+set clock_repeat_span 200.0
+set clock_repeat_step 400.0
+set clock_repeat_buffer sg13g2_buf_16
+set clock_repeat_rounds 4
 set macro_clock_offset 0.9
 set macro_clock_buffer sg13g2_buf_8
 set macro_tap_delay 0.15

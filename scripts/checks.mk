@@ -101,17 +101,20 @@ check-bist: $(SIM_CELLS) $(filter $(CHECKS_DIR)/%,$(NETLIST))
 	$(call run_sim,bist_netlist,lpd_bist_check_tb,-DNETLIST tb/lpd_bist_check_tb.sv $(NETLIST) $(NETLIST_MODELS),,BIST CHECK PASS)
 
 # Placement targets and the macros' clock offset
+# The self-test writes its own log, so that it leaves the finished database's result in place
+
+TARGETS_LOG ?= $(CHECKS_DIR)/targets.log
 
 check-targets:
 	@mkdir -p $(CHECKS_DIR)
 	@test -f $(TARGETS_DB) || { echo "FAIL: no database $(TARGETS_DB)"; exit 1; }
 	@echo "check-targets: $(TARGETS_DB)"
-	@DATABASE=$(TARGETS_DB) CHECKS_DIR=$(CHECKS_DIR) timeout $(SIM_TIMEOUT) $(OPENROAD) scripts/check_targets.tcl > $(CHECKS_DIR)/targets.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|NOTE|check_targets)' $(CHECKS_DIR)/targets.log; \
-	grep -q '^check_targets: ' $(CHECKS_DIR)/targets.log || tail -n 5 $(CHECKS_DIR)/targets.log; \
-	if [ $$status -ne 0 ] || ! grep -q '^check_targets: all passed' $(CHECKS_DIR)/targets.log; then \
-	    echo "FAIL: targets, see $(CHECKS_DIR)/targets.log"; exit 1; fi
+	@DATABASE=$(TARGETS_DB) CHECKS_DIR=$(CHECKS_DIR) timeout $(SIM_TIMEOUT) $(OPENROAD) scripts/check_targets.tcl > $(TARGETS_LOG) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|NOTE|check_targets)' $(TARGETS_LOG); \
+	grep -q '^check_targets: ' $(TARGETS_LOG) || tail -n 5 $(TARGETS_LOG); \
+	if [ $$status -ne 0 ] || ! grep -q '^check_targets: all passed' $(TARGETS_LOG); then \
+	    echo "FAIL: targets, see $(TARGETS_LOG)"; exit 1; fi
 
 # The placed database has no decap, spares or clock tree, so the targets must fail on it
 check-targets-selftest: $(DETAIL_PLACE)
-	$(call expect_failure,check-targets TARGETS_DB=$(DETAIL_PLACE),$(CHECKS_DIR)/targets_selftest.log,the placed database)
+	$(call expect_failure,check-targets TARGETS_DB=$(DETAIL_PLACE) TARGETS_LOG=$(CHECKS_DIR)/targets_placed.log,$(CHECKS_DIR)/targets_selftest.log,the placed database)
