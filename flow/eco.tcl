@@ -35,12 +35,34 @@ report_tns
 # worked with eco_hold_margin on the extracted routes that the new ones replace; the repair here keeps twice that margin.
 set reroute_hold_margin [expr {2 * $eco_hold_margin}]
 
+# Hold buffers on failing setup paths
+# Hold repair at the clock tree put a 0.75 ns delay cell on the stem that res_tready shares with the result queue's
+# count, which then missed setup by 0.84 ns on global routes (full-5) with 0.44 ns of hold slack at that cell. Hold
+# buffers whose output misses setup are taken out before the repair, and hold repair puts back what the short paths
+# need, where setup allows. On full-5's global-routing database this gave WNS -0.48 ns instead of -0.84 ns after setup
+# repair, and hold repair then met hold with six buffers.
+proc remove_setup_critical_hold_buffers {} {
+    set critical {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match hold* [$inst getName]] || [$inst isDoNotTouch]} continue
+        set output [get_pins -quiet [$inst getName]/X]
+        if {[llength $output] && [get_property $output slack_max] < 0} {
+            lappend critical [$inst getName]
+        }
+    }
+    if {[llength $critical]} {
+        remove_buffers [get_cells $critical]
+    }
+    puts "eco: [llength $critical] hold buffers on failing setup paths removed"
+}
+
 # Repair
 # Slew, capacitance and fanout first, then setup and hold at both corners, on the extracted parasitics, with the
 # fences down while repair legalizes its own cells
 set before [llength [$block getInsts]]
 global_route -start_incremental
 set fences [take_down_fences]
+remove_setup_critical_hold_buffers
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
     -sequence $setup_repair_moves
