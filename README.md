@@ -27,7 +27,12 @@ its finished database was lost (its self-test wrote the same log, fixed
 since).
 
 The RTL is frozen (the RTL of commit 5146dcd) and the outline is fixed at
-3,869.76 by 1,288.98 um of core for 52% utilization at placement. The first
+3,869.76 by 1,288.98 um of core for 52% utilization at placement: at
+detailed placement the frozen design's cells take 1,063,707 um2 and the
+macros 1,529,994 um2, so 52% needs 2,593,701 / 0.52 = 4,987,887 um2, about
+3,868 by 1,289 um at 3:1, set as 3,870 by 1,290 um and made 3,869.76 by
+1,288.98 um (52.0%) by the row and site grid, in a die of 3,910.08 by
+1,334.34 um (`doc/plan.rst`, floorplan section). The first
 three passes (`runs/full_pass_1.rst` to `runs/full_pass_3.rst`) made the
 tree-store column route and brought the design to a clean detailed route.
 
