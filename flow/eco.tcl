@@ -51,7 +51,7 @@ proc remove_setup_critical_hold_buffers {} {
         }
     }
     if {[llength $critical]} {
-        remove_buffers [get_cells $critical]
+        remove_buffers {*}$critical
     }
     puts "eco: [llength $critical] hold buffers on failing setup paths removed"
 }
@@ -59,10 +59,11 @@ proc remove_setup_critical_hold_buffers {} {
 # Repair
 # Slew, capacitance and fanout first, then setup and hold at both corners, on the extracted parasitics, with the
 # fences down while repair legalizes its own cells
+# The hold buffers go before incremental global routing starts, which stopped on their merged nets' wires (GRT-0703).
 set before [llength [$block getInsts]]
+remove_setup_critical_hold_buffers
 global_route -start_incremental
 set fences [take_down_fences]
-remove_setup_critical_hold_buffers
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
     -sequence $setup_repair_moves
