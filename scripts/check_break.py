@@ -25,7 +25,7 @@ def replace_pin(text, match, pin, net):
 
 
 def untie_reset(text, port):
-    """Ties high the reset of the flop that drives PORT, through buffers and inverters."""
+    """Ties high the reset of the flop that drives PORT, through buffers, delay cells and inverters."""
     drivers = {}
     for match, pins in instances(text):
         for pin in OUTPUTS:
@@ -39,7 +39,7 @@ def untie_reset(text, port):
         if "RESET_B" in pins:
             print(f"check_break: reset of {match.group(3)} ({match.group(2)}, drives {port}) tied high")
             return replace_pin(text, match, "RESET_B", "1'b1")
-        if not re.match(r"sg13g2_(buf|inv)_", match.group(2)):
+        if not re.match(r"sg13g2_(buf|inv|dlygate\w+)_", match.group(2)):
             sys.exit(f"check_break: {port} is driven by logic ({match.group(2)}), not by a flop")
         net = pins["A"]
     sys.exit(f"check_break: no flop found behind {port}")
