@@ -20,6 +20,11 @@ set block [ord::get_db_block]
 
 # Extracted parasitics
 # One extraction serves both corners, since the platform's rules hold a single model
+# Nets that the repair makes have no extracted parasitics. With no estimate behind them the resizer took them for
+# bare pins (EST-0027) and drove them with sg13g2_buf_1: in full-5, one such buffer drove 702 fF and TR1's A_DIN[2]
+# reached 2.37 ns of slew at slow. Placement estimates first give the new and changed nets a wire, and the extracted
+# parasitics then stand for every net that the repair leaves as it is.
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $out/9_eco_before.spef
