@@ -34,6 +34,16 @@ full-3             83879f8    4      groute  -0.64      -38.1   -0.06      0    
 full-3             83879f8    4      droute  -0.61 (7)  -6.8    -0.24 (7)  n/a   0        55,837
 full-3             aa8d467    4      final   -0.93 (3)  -9.2    -0.34 (3)  n/a   0 (8)    55,837
 full-3             1ddeb76    4      eco     -1.19 (3)  -26.7   -0.13 (3)  0     0        56,373
+full-4             (9)        4      place   -1.72 (4)  -24.0   not run    n/a   not run  45,130
+full-4             (9)        4      cts     -0.75      -1.1    +0.05      n/a   not run  n/a
+full-4             (9)        4      groute  -0.86      -15.1   n/a        0     n/a      n/a
+full-4             (9)        4      final   -0.81 (3)  -8.7    -0.08 (3)  0     8 (10)   n/a
+full-5             3546c41    4      place   -1.72 (4)  -24.0   not run    n/a   not run  45,130
+full-5             3546c41    4      cts     -1.50      -3.2    +0.05      n/a   not run  53,368
+full-5             3546c41    4      groute  -0.84      -25.8   n/a        0     n/a      55,687
+full-5             3546c41    4      droute  -1.06 (7)  -7.2    -0.19 (7)  n/a   0        55,687
+full-5             8f56a7b    4      final   -0.95 (3)  -4.9    -0.26 (3)  0     58 (10)  57,197
+full-5b            fff7832    4      eco     -1.05 (11) -7.2    -0.24 (11) 0     n/a      57,212
 =================  =========  =====  ======  =========  ======  =========  ====  =======  ================
 
 (1) After the clock tree and before repair; the repaired slack was not
@@ -46,12 +56,18 @@ mode, with the tree-store fences; full-2a used 60 um channels. (5) Global
 routing stopped on overflow, before repair and decap. (6) Working tree of the
 commit that records full-2b and full-2c in ``full_pass_2.rst``: 120 um channels;
 full-2c also with global-routing adjustments of 0.3 on Metal3 and 0.1 on
-Metal5 and 30 rerouting rounds. (7) With extracted parasitics at the
+Metal5 and 30 rerouting rounds.
+(7) With extracted parasitics at the
 start of the ECO stage, scan_en free, both corners. (8) Sign-off's routing
 check on the routed database before the ECO; see ``full_pass_3.rst`` for its
-drc and lvs. The eco row is a partial sign-off run (slack, clocks,
+drc and lvs. full-3's eco row is a partial sign-off run (slack, clocks,
 electrical, antenna, routing, lvs) on the ECO's finished database, which
-routes the whole design again after the repair. Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
+routes the whole design again after the repair. (9) ``make signoff`` from an
+empty build folder, commits df44180 to c78267f, with an earlier state of
+``flow/fill_metal.py`` for the finishing stage; see ``full_pass_4.rst``. Its
+cell counts were not kept. (10) Markers in sign-off's drc check. (11) Partial
+sign-off run (slack, clocks, electrical) on the ECO of commit fff7832, run on
+full-5's routed database; see ``full_pass_5.rst``. Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
 (6 lanes), 1.009 mm2 (ci-place). "working" means a working tree between
 commits, so the run cannot be repeated exactly.
 
@@ -61,6 +77,9 @@ Records: ``trial.rst`` (trial synthesis, LANES and the first placement),
 ``full_pass_2.rst`` (fences round the tree-store column and wider channels,
 to global routing) and ``full_pass_3.rst`` (legalization that keeps the
 fences' cells spread, clean global and detailed routing, the GDS and the
-first recorded sign-off run, in ``signoff.csv``). full-1's sign-off run did
+first recorded sign-off run, in ``signoff.csv``), ``full_pass_4.rst`` (the
+first ``make signoff`` from an empty build folder: clean LVS and antennas,
+metal fill) and ``full_pass_5.rst`` (repeaters on long clock nets, the ECO's
+parasitics for new nets). full-1's sign-off run did
 not finish its drc, lvs, ir, rtl, goals and record checks and was not
 recorded.
