@@ -53,7 +53,10 @@ def units(microns):
 # 5 um), so a 2 um square fits between the Metal1 rails of filler cells, 3.34 um apart. The 5 um squares stand 1 um
 # apart, which holds an open area under 70% and so under the 75% that any 800 um window may hold. In full-3's
 # layout, 2 um squares as the smallest left Metal2 at 22% in one 800 um window, against the minimum of 25%. The
-# SRAMs draw Metal1 to Metal4, so fill on those layers stays off their outlines.
+# SRAMs draw Metal1 to Metal4, so fill on those layers stays off their outlines. Every pass fills on one lattice
+# from the die's corner: left to pick an origin for each free area, neighbouring areas' squares stood diagonally
+# 0.32 um apart (full-5: 54 M2Fil.b and 2 M3Fil.b markers). On full-5's layout the lattice gives no fill closer than
+# 0.42 um and Metal2 at 25.8% in its emptiest 800 um window (KLayout, windows stepped by 400 um).
 metals = {"Metal1": (8, "horizontal"), "Metal2": (10, "vertical"), "Metal3": (30, "horizontal"),
           "Metal4": (50, "vertical"), "Metal5": (67, "horizontal")}
 sram_metals = {"Metal1", "Metal2", "Metal3", "Metal4"}
@@ -131,7 +134,7 @@ for name, (number, direction) in metals.items():
     for side, space in squares:
         if full():
             break
-        free, area = fill(free, name, f"{side:g}".replace(".", "p"), side, side, space)
+        free, area = fill(free, name, f"{side:g}".replace(".", "p"), side, side, space, pya.Point(die.left, die.bottom))
         filled += area
     # The free area between wires is one polygon with many holes, so a single lattice of bars misses most of the
     # gaps; the bars go in at several offsets across the routing direction, each in what the last one left.
