@@ -9,22 +9,24 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Layout after global routing of the third pass, run full-3](runs/full_pass_3.png)
+![Layout after global routing of the fifth pass, run full-5](runs/full_pass_5.png)
 
-Status: not signed off. The latest recorded sign-off run is full-4
-(`runs/full_pass_4.rst`): `make signoff` from an empty build folder, commits
-df44180 to c78267f for the stages to the ECO and an earlier state of
-`flow/fill_metal.py` for the finishing stage. Its verdict was SIGNOFF FAIL
-with 23 checks passed (recorded in `runs/signoff.csv`). LVS and antennas
-are clean; open are setup -0.81 ns on 23 endpoints, recovery -0.19 ns, hold
--0.055 ns at fast, clock slew 379 ps at typical, port skew in func and
-mbist, SRAM pin slew and capacitance on the tree store, and 8 DRC markers in
-3 of 7 items (Metal2 window density, two fill spacings, NW.b1). Every miss
-stands in `signoff/pending` with its figure. On full-4's final netlist the
-reset simulation, the scan shift through all eight chains and BIST with a
-stuck-at cell in each of the 15 macros pass; the targets check's result on
-its finished database was lost (its self-test wrote the same log, fixed
-since).
+Status: not signed off. The latest recorded sign-off run is full-5
+(`runs/full_pass_5.rst`): `make signoff` from an empty build folder, commit
+3546c41 to detailed routing and commit 8f56a7b for the ECO, finishing and
+sign-off. Its verdict was SIGNOFF FAIL with 25 checks passed (recorded in
+`runs/signoff.csv`): LVS, antennas, IR drop and every density item pass;
+failed or open are setup -0.95 ns on 13 endpoints, recovery -0.68 ns, hold
+and removal in shift (-0.26 ns, on axi_rst_n's paths), clock slew 199 ps at
+typical (379 ps in full-4), port skew, slew and capacitance (mostly behind
+repeaters that the ECO's repair sized without parasitics, fixed since in
+commit fff7832 and judged in a partial run, full-5b), and 58 DRC markers in
+3 of 6 items (fill spacing, fixed since in commit 75daeb5 and checked with a
+KLayout space check only, and 2 NW.b1). Every miss stands in
+`signoff/pending` with its figure. On full-5's final netlist the reset
+simulation, the scan shift through all eight chains and BIST with a
+stuck-at cell in each of the 15 macros pass; the targets check fails on the
+SRAM clock offset of 5 of 15 macros.
 
 The RTL is frozen (the RTL of commit 5146dcd) and the outline is fixed at
 3,869.76 by 1,288.98 um of core for 52% utilization at placement: at
@@ -48,27 +50,30 @@ records them in `runs/full_pass_2.rst`); `full-3` is the third pass, commit
 the GDS and the sign-off run (`runs/full_pass_3.rst`). Own checks on full-3
 ran on its finished database before the ECO. `full-4` is the first `make
 signoff` from an empty build folder, commits df44180 to c78267f
-(`runs/full_pass_4.rst`).
+(`runs/full_pass_4.rst`). `full-5` is the second, commit 3546c41 to
+detailed routing and 8f56a7b for the ECO, finishing and sign-off
+(`runs/full_pass_5.rst`); `full-5b` is a partial sign-off run on the ECO of
+commit fff7832, run on full-5's routed database.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | -0.81 ns, 23 endpoints, TNS -8.74 ns in sign-off after the ECO (res_tready into the result queue's count; u_mbist.bist_start into TR4's collar at -0.73 ns); recovery -0.19 ns on 8 endpoints (u_mbist.bist_hold into the result data registers' resets); -1.72 ns at placement | full-4 | open |
-| Hold at the fast corner | -0.055 ns at fast in func and mbist (TR4's write data registers into its A_DIN pins); in shift -0.076 ns at slow (axi_rst_n into the AXI reset synchronizer) | full-4 | open |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | -0.95 ns, 13 endpoints, TNS -4.91 ns in sign-off after the ECO (u_mbist.bist_en into TR2's collar, through a repeater that the ECO sized without parasitics); recovery -0.68 ns on 23 endpoints (u_mbist.bist_hold into the result data registers' resets); -1.72 ns at placement; full-5b (partial run, ECO of commit fff7832): -1.05 ns on 43 endpoints, recovery -0.52 ns | full-5 | open |
+| Hold at the fast corner | met in func and mbist (+0.021 ns at fast); in shift -0.26 ns at slow on axi_rst_n into the AXI reset synchronizer, and removal -0.149 ns at fast on axi_rst_n into u_regs.tree_wdata's resets | full-5 | open (shift) |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
 | Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | sdc, constrained and exceptions pass on the routed database | full-1 | closed for the constraints; the port paths' slack is part of the timing row |
-| Utilization 52%, outline fixed at RTL freeze | 51.0% at placement on a core of 3,869.76 by 1,288.98 um (die 3,910.08 by 1,334.34 um), full-4; 57.5% on full-3's finished database (cells without fill and decap, plus macros, over core) | full-4, full-3 | closed at placement |
-| About 32,000 placed cells | 45,130 at placement with LANES = 4, the lowest accepted | full-4 | open: above the plan, see `runs/trial.rst` |
+| Utilization 52%, outline fixed at RTL freeze | 51.0% at placement on a core of 3,869.76 by 1,288.98 um (die 3,910.08 by 1,334.34 um); 58.2% on the finished database (cells without fill and decap, plus macros, over core) | full-5 | closed at placement |
+| About 32,000 placed cells | 45,130 at placement with LANES = 4, the lowest accepted; 57,197 on the finished database (ceiling 64,000 passes) | full-5 | open: above the plan, see `runs/trial.rst` |
 | Tail under 156,000 core cycles | 85,787 | testbench `workload`, ci-place | closed |
 | Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | testbench `workload`, ci-place | closed |
-| Decap at least 5% of standard-cell area | 5.10%, placed beside the SRAMs before detailed routing | full-4 | closed |
-| Spare cells at least 1%, within 150 um | 1,384 cells in 173 groups, 2.18% of instances (global-routing stage) | full-4 | closed |
-| Static IR drop 1.6% at measured peak | sign-off's ir check passes (static, the five taps per rail on the centreline) | full-3 | closed before the ECO |
-| Zero antenna violations, DRC and LVS clean with fill | antennas 0 nets and LVS clean in sign-off; DRC 3 of 7 items pass: 4 windows of 800 um under 25% Metal2, one M4Fil.b and one M5Fil.b near the die edge, 2 NW.b1 by the bottom macro row (`runs/full_pass_4.rst`) | full-4 | open (DRC) |
-| Fill density | Metal1 37.4%, Metal2 39.6%, Metal3 40.1%, Metal4 51.8%, Metal5 55.2% after the project's metal fill; no Activ or GatPoly density item fails; 4 Metal2 windows of 800 um under 25% | full-4 | open |
-| SRAM clocks about 0.9 ns ahead of the registers | 11 of 15 within 0.9 +- 0.2 ns at slow with extracted parasitics read through a SPEF on full-3's finished database (`make check-targets`) | full-3 | open |
-| Testbench passes on RTL | 12 of 12 cases, 17 of 17 items | ci-place, full-3 | closed |
-| Mutants | 27 of 30 overall, 17 of 20 in control logic | ci-place | closed |
-| Coverage 90% lines and branches | 98.8% lines, 96.0% branches | ci-place | closed |
+| Decap at least 5% of standard-cell area | 5.10% when placed beside the SRAMs before detailed routing, 5.02% of the finished database's standard-cell area | full-5 | closed |
+| Spare cells at least 1%, within 150 um | 1,384 cells in 173 complete groups, 2.42% of the finished database's instances, farthest cell 141.0 um | full-5 | closed |
+| Static IR drop 1.6% at measured peak | 1.29% (15.5 mV) in sign-off's ir check (static, the five taps per rail on the centreline) | full-5 | closed |
+| Zero antenna violations, DRC and LVS clean with fill | antennas 0 nets and LVS 15 of 15 in sign-off; DRC 3 of 6 items pass: 54 M2Fil.b and 2 M3Fil.b fill spacing markers (fixed in commit 75daeb5, checked with a KLayout space check only) and 2 NW.b1 by TH's upper edge | full-5 | open (DRC) |
+| Fill density | every density item of sign-off's drc passes (global and 800 um windows); Metal1 44.6%, Metal2 43.0%, Metal3 42.6%, Metal4 51.1%, Metal5 52.0%, Activ 36.9%, GatPoly 24.4%; with commit 75daeb5's fill Metal2 is 41.7%, 25.8% in its emptiest window (KLayout) | full-5 | closed for full-5 |
+| SRAM clocks about 0.9 ns ahead of the registers | 10 of 15 within 0.9 +- 0.2 ns at slow with extracted parasitics on the finished database (`make check-targets`); DS0, DS2, RL0, TH and TR4 0.48 to 0.69 ns | full-5 | open |
+| Testbench passes on RTL | 12 of 12 cases, 17 of 17 items | full-5 | closed |
+| Mutants | 90% overall, 85% in control logic (sign-off's mutants check) | full-5 | closed |
+| Coverage 90% lines and branches | 98.8% lines, 96.0% branches | full-5 | closed |
 
 ## Layout of the repository
 
@@ -130,37 +135,40 @@ RTL of commit 5146dcd, the reference model and twelve testbench cases, which
 all pass on the RTL, mutants, coverage, the constraints of the three modes,
 the fixed outline with 52% utilization at placement, scan stitching with
 test_mode-gated scan outputs, global and detailed routing without overflow or
-violations, decap and spares, the gate-level runs (sign-off's gatesim), LVS
-and antennas (full-4). On full-4's final netlist the four-state reset
-simulation, the scan shift through all eight chains and BIST entered in
-mid-frame with a stuck-at cell in each of the 15 macros pass, and each
-check's self-test fails on its broken input.
+violations, decap and spares, the gate-level runs (sign-off's gatesim), LVS,
+antennas, static IR drop and fill density (full-5). On full-5's final
+netlist the four-state reset simulation, the scan shift through all eight
+chains and BIST entered in mid-frame with a stuck-at cell in each of the 15
+macros pass, and each check's self-test fails on its broken input (the
+reset self-test after commit 4f36317).
 
 Open, with every sign-off miss in `signoff/pending`:
 
-- Timing (full-4): setup -0.81 ns at slow on 23 endpoints, recovery -0.19
-  ns, hold -0.055 ns at fast. The clock tree is one cause: on the worst
-  register paths the launching register's branch, through a clock gate and
-  the tree builder's delay buffers, is up to 0.9 ns later than the capturing
-  one's. Another is a 0.75 ns hold delay cell on the stem that res_tready
-  shares with the result queue's count; the ECO stage now takes such cells
-  out before its repair.
-- Clocks (full-4): 379 ps of clock slew at typical on 116 clock pins (limit
-  150 ps). The tree builder leaves clock nets of up to 2 mm on one
-  sg13g2_buf_16; the clock-tree stage now adds repeaters on them. Port skew
-  0.58 ns for core_clk and 0.503 ns for axi_clk against 0.5 ns in func and
-  mbist.
-- Electrical (full-4): slew on the tree-store macros' A_DIN pins up to 1.72
-  ns against 0.60 ns, and capacitance on u_regs.tree_wdata and TR0's A_DOUT.
-  The ECO repairs on extracted parasitics and then routes everything again,
-  and the new routes are longer than the ones it judged.
-- DRC (full-4): 8 markers in 3 of 7 items (Metal2 window density, M4Fil.b,
-  M5Fil.b, NW.b1). The two NW.b1 markers' positions match two
-  sg13g2_buf_16 clock buffers that full-5's database has in the first row
-  over TH's upper edge (y = 215.46 um, 1.44 um above the macro); rows
-  closer than 1.0 um are already cut.
-- The SRAM clock offset: 11 of 15 SRAMs within 0.9 +- 0.2 ns at slow on
-  full-3's finished database with extracted parasitics.
+- Timing (full-5): setup -0.95 ns at slow on 13 endpoints, recovery -0.68
+  ns on u_mbist.bist_hold's resets, and in shift hold -0.26 ns and removal
+  -0.149 ns on axi_rst_n's paths. The worst setup path runs through a 0.74
+  ns hold delay cell and an sg13g2_buf_1 repeater that the ECO's repair put
+  on a net with no parasitics; commit fff7832 gives such nets placement
+  estimates (full-5b: -1.05 ns on 43 endpoints, recovery -0.52 ns). The
+  clock tree is another cause: on register paths through clock gates the
+  launching branch, through the tree builder's delay buffers, is up to 0.9
+  ns later than the capturing one.
+- Clocks (full-5): clock slew 199 ps at typical on 33 pins (limit 150 ps),
+  on clock nets across the tree-store column, where no repeater can stand.
+  Port skew: axi_clk 1.26 ns against 0.5 ns at slow, because the
+  clock-tree repeaters lengthen the register file's gated branches and
+  nothing balances them again (0.503 ns in full-4, without repeaters);
+  core_clk 0.57 ns.
+- Electrical (full-5): 101 pins over slew and 33 over capacitance at slow,
+  most behind the ECO's sg13g2_buf_1 repeaters; full-5b: 26 and 29.
+- DRC (full-5): 54 M2Fil.b and 2 M3Fil.b fill spacing markers, fixed in
+  commit 75daeb5 but not yet judged by sign-off's drc; 2 NW.b1 markers
+  where sg13g2_buf_16 clock buffers stand in the first row over TH's upper
+  edge (y = 215.46 um, 1.44 um above the macro, whose NWell runs along that
+  edge). Cutting the rows within about 3 um of the macros, instead of 1 um,
+  would keep cells' NWell clear of it; not yet done.
+- The SRAM clock offset: 10 of 15 SRAMs within 0.9 +- 0.2 ns at slow on
+  full-5's finished database with extracted parasitics.
 - The placed cell count (45,130 at placement) is above the planned 32,000 at
   the lowest accepted LANES.
 - Mutants 18, 95, 101 and 103 change no output port in any of the three
