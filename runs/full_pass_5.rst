@@ -186,11 +186,60 @@ netlist and database:
   netlist, because a hold delay cell now drives axil_bvalid; with delay
   cells followed (commit 4f36317) the reset check fails on it as it should.
 
+Run full-5c: the committed ECO and fill
+---------------------------------------
+
+``make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_OUT=build/signoff/full5c``
+on commit 75daeb5, in the same build folder: synthesis to detailed routing
+were unchanged (full-5's), the ECO (commit fff7832), the finishing stage
+(the fill of commit 75daeb5) and the whole sign-off ran again, with
+``--record`` (``signoff.csv`` now holds this run's figures).
+
+* ECO: the same as full-5b (15 hold buffers removed, 261 hold buffers,
+  1,354 cells added, 57,212 cells after routing again, antennas 0).
+* Fill: Metal1 38.8%, Metal2 41.8%, Metal3 41.9%, Metal4 50.7%, Metal5
+  52.1%; Activ 36.9%, GatPoly 24.4%.
+* Verdict: ``SIGNOFF OPEN lyssa_lpd (not signed off): 25 passed; open: drc,
+  slack, clocks, electrical``. Every miss now stands under a pending row.
+* DRC: 3 of 4 items pass. The fill spacing markers are gone and every
+  density item passes; the 2 NW.b1 markers remain. The drc check took
+  3,351 s.
+* Slack: setup -1.052 ns at slow in func and mbist (43 endpoints, TR3's
+  collar count), recovery -0.524 ns (23 endpoints), in shift hold -0.242 ns
+  at slow and removal -0.250 ns at fast (7 endpoints), both on axi_rst_n's
+  paths. Hold in func and mbist passes (+0.007 ns at fast).
+* Clocks: slew 210.5 ps at typical on 36 pins; port skew axi_clk 1.14 ns,
+  core_clk 0.62 ns at slow; shift 1.49 ns and 1.26 ns.
+* Electrical: 26 pins over slew at slow (worst 3.70 ns), 29 over
+  capacitance (worst 469 fF), 2 A_DIN pins over at typical (0.51 ns).
+* Power 69.3 mW, IR drop 1.30%, LVS 15 of 15, antennas 0.
+* Own checks: reset, scan (8 chains) and BIST (15 of 15 faults) pass; the
+  targets check fails on 5 SRAM clock offsets (DS0 0.657, DS2 0.633, RL0
+  0.467, TH 0.614, TR4 0.685 ns at slow), with 57,212 placed cells, decap
+  5.01%, 1,384 spare cells (2.42%), farthest cell 141.0 um. All three
+  self-tests fail on their broken inputs, the reset self-test included.
+
+Worst slack of each mode and corner in full-5c (ns)::
+
+    mode   corner            setup     hold
+    func   slow_1p08V_125C    -1.052   +0.131
+    func   typ_1p20V_25C      +1.790   +0.099
+    func   fast_1p32V_m40C    +2.792   +0.007
+    shift  slow_1p08V_125C    +4.868   -0.242
+    shift  typ_1p20V_25C      +6.057   -0.124
+    shift  fast_1p32V_m40C    +6.699   -0.250
+    mbist  slow_1p08V_125C    -1.052   +0.131
+    mbist  typ_1p20V_25C      +1.790   +0.099
+    mbist  fast_1p32V_m40C    +2.792   +0.007
+
 Not run
 -------
 
-* A full sign-off run on full-5b's ECO: only slack, clocks and electrical
-  were run on it.
+* full-5b itself had only slack, clocks and electrical; full-5c ran the
+  same ECO through the whole sign-off.
 * No DRC deck beyond sign-off's drc check; the fill spacing cause above was
   found with a KLayout space check of the fill layers written for the
-  purpose, which gives the same 54 and 2 markers.
+  purpose, which gave the same 54 and 2 markers on full-5's GDS and none on
+  the lattice fill.
+* The NW.b1 fix (rows cut farther from the macros) needs the flow from the
+  floorplan on and was not run.

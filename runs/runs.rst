@@ -44,6 +44,7 @@ full-5             3546c41    4      groute  -0.84      -25.8   n/a        0    
 full-5             3546c41    4      droute  -1.06 (7)  -7.2    -0.19 (7)  n/a   0        55,687
 full-5             8f56a7b    4      final   -0.95 (3)  -4.9    -0.26 (3)  0     58 (10)  57,197
 full-5b            fff7832    4      eco     -1.05 (11) -7.2    -0.24 (11) 0     n/a      57,212
+full-5c            75daeb5    4      final   -1.05 (3)  -7.2    -0.25 (3)  0     2 (10)   57,212
 =================  =========  =====  ======  =========  ======  =========  ====  =======  ================
 
 (1) After the clock tree and before repair; the repaired slack was not
@@ -67,7 +68,9 @@ empty build folder, commits df44180 to c78267f, with an earlier state of
 ``flow/fill_metal.py`` for the finishing stage; see ``full_pass_4.rst``. Its
 cell counts were not kept. (10) Markers in sign-off's drc check. (11) Partial
 sign-off run (slack, clocks, electrical) on the ECO of commit fff7832, run on
-full-5's routed database; see ``full_pass_5.rst``. Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
+full-5's routed database; see ``full_pass_5.rst``. full-5c is that ECO and
+commit 75daeb5's fill through the whole sign-off, on full-5's routed
+database. Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
 (6 lanes), 1.009 mm2 (ci-place). "working" means a working tree between
 commits, so the run cannot be repeated exactly.
 

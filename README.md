@@ -11,22 +11,19 @@ clock with 15 SRAM macros.
 
 ![Layout after global routing of the fifth pass, run full-5](runs/full_pass_5.png)
 
-Status: not signed off. The latest recorded sign-off run is full-5
-(`runs/full_pass_5.rst`): `make signoff` from an empty build folder, commit
-3546c41 to detailed routing and commit 8f56a7b for the ECO, finishing and
-sign-off. Its verdict was SIGNOFF FAIL with 25 checks passed (recorded in
-`runs/signoff.csv`): LVS, antennas, IR drop and every density item pass;
-failed or open are setup -0.95 ns on 13 endpoints, recovery -0.68 ns, hold
-and removal in shift (-0.26 ns, on axi_rst_n's paths), clock slew 199 ps at
-typical (379 ps in full-4), port skew, slew and capacitance (mostly behind
-repeaters that the ECO's repair sized without parasitics, fixed since in
-commit fff7832 and judged in a partial run, full-5b), and 58 DRC markers in
-3 of 6 items (fill spacing, fixed since in commit 75daeb5 and checked with a
-KLayout space check only, and 2 NW.b1). Every miss stands in
-`signoff/pending` with its figure. On full-5's final netlist the reset
-simulation, the scan shift through all eight chains and BIST with a
-stuck-at cell in each of the 15 macros pass; the targets check fails on the
-SRAM clock offset of 5 of 15 macros.
+Status: not signed off. The latest recorded sign-off run is full-5c
+(`runs/full_pass_5.rst`): commit 75daeb5's ECO, finishing stage and whole
+sign-off on full-5's routed database (full-5 is `make signoff` from an empty
+build folder, commit 3546c41 to detailed routing). Its verdict was SIGNOFF
+OPEN with 25 checks passed (recorded in `runs/signoff.csv`), every miss
+under a row of `signoff/pending` with its figure. LVS, antennas, IR drop
+(1.30%) and every density item pass. Open: setup -1.05 ns on 43 endpoints,
+recovery -0.52 ns, hold and removal in shift (-0.24 and -0.25 ns, on
+axi_rst_n's paths), clock slew 210 ps at typical (379 ps in full-4), port
+skew, slew and capacitance on 26 and 29 pins, and 2 NW.b1 DRC markers. On
+full-5c's final netlist the reset simulation, the scan shift through all
+eight chains and BIST with a stuck-at cell in each of the 15 macros pass;
+the targets check fails on the SRAM clock offset of 5 of 15 macros.
 
 The RTL is frozen (the RTL of commit 5146dcd) and the outline is fixed at
 3,869.76 by 1,288.98 um of core for 52% utilization at placement: at
@@ -53,24 +50,26 @@ signoff` from an empty build folder, commits df44180 to c78267f
 (`runs/full_pass_4.rst`). `full-5` is the second, commit 3546c41 to
 detailed routing and 8f56a7b for the ECO, finishing and sign-off
 (`runs/full_pass_5.rst`); `full-5b` is a partial sign-off run on the ECO of
-commit fff7832, run on full-5's routed database.
+commit fff7832, run on full-5's routed database; `full-5c` is commit
+75daeb5's ECO, finishing stage and whole sign-off on full-5's routed
+database.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | -0.95 ns, 13 endpoints, TNS -4.91 ns in sign-off after the ECO (u_mbist.bist_en into TR2's collar, through a repeater that the ECO sized without parasitics); recovery -0.68 ns on 23 endpoints (u_mbist.bist_hold into the result data registers' resets); -1.72 ns at placement; full-5b (partial run, ECO of commit fff7832): -1.05 ns on 43 endpoints, recovery -0.52 ns | full-5 | open |
-| Hold at the fast corner | met in func and mbist (+0.021 ns at fast); in shift -0.26 ns at slow on axi_rst_n into the AXI reset synchronizer, and removal -0.149 ns at fast on axi_rst_n into u_regs.tree_wdata's resets | full-5 | open (shift) |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | -1.05 ns, 43 endpoints, TNS -7.15 ns in sign-off after the ECO (TR3's collar count); recovery -0.52 ns on 23 endpoints (u_mbist.bist_hold into the result data registers' resets); -1.72 ns at placement; full-5, before the ECO's fix for new nets: -0.95 ns on 13 endpoints | full-5c | open |
+| Hold at the fast corner | met in func and mbist (+0.007 ns at fast); in shift -0.24 ns at slow on axi_rst_n into the AXI reset synchronizer, and removal -0.25 ns at fast on axi_rst_n into u_regs.tree_wdata's resets | full-5c | open (shift) |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
 | Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | sdc, constrained and exceptions pass on the routed database | full-1 | closed for the constraints; the port paths' slack is part of the timing row |
-| Utilization 52%, outline fixed at RTL freeze | 51.0% at placement on a core of 3,869.76 by 1,288.98 um (die 3,910.08 by 1,334.34 um); 58.2% on the finished database (cells without fill and decap, plus macros, over core) | full-5 | closed at placement |
-| About 32,000 placed cells | 45,130 at placement with LANES = 4, the lowest accepted; 57,197 on the finished database (ceiling 64,000 passes) | full-5 | open: above the plan, see `runs/trial.rst` |
+| Utilization 52%, outline fixed at RTL freeze | 51.0% at placement on a core of 3,869.76 by 1,288.98 um (die 3,910.08 by 1,334.34 um); 58.2% on the finished database (cells without fill and decap, plus macros, over core) | full-5c | closed at placement |
+| About 32,000 placed cells | 45,130 at placement with LANES = 4, the lowest accepted; 57,212 on the finished database (ceiling 64,000 passes) | full-5c | open: above the plan, see `runs/trial.rst` |
 | Tail under 156,000 core cycles | 85,787 | testbench `workload`, ci-place | closed |
 | Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | testbench `workload`, ci-place | closed |
-| Decap at least 5% of standard-cell area | 5.10% when placed beside the SRAMs before detailed routing, 5.02% of the finished database's standard-cell area | full-5 | closed |
-| Spare cells at least 1%, within 150 um | 1,384 cells in 173 complete groups, 2.42% of the finished database's instances, farthest cell 141.0 um | full-5 | closed |
-| Static IR drop 1.6% at measured peak | 1.29% (15.5 mV) in sign-off's ir check (static, the five taps per rail on the centreline) | full-5 | closed |
-| Zero antenna violations, DRC and LVS clean with fill | antennas 0 nets and LVS 15 of 15 in sign-off; DRC 3 of 6 items pass: 54 M2Fil.b and 2 M3Fil.b fill spacing markers (fixed in commit 75daeb5, checked with a KLayout space check only) and 2 NW.b1 by TH's upper edge | full-5 | open (DRC) |
-| Fill density | every density item of sign-off's drc passes (global and 800 um windows); Metal1 44.6%, Metal2 43.0%, Metal3 42.6%, Metal4 51.1%, Metal5 52.0%, Activ 36.9%, GatPoly 24.4%; with commit 75daeb5's fill Metal2 is 41.7%, 25.8% in its emptiest window (KLayout) | full-5 | closed for full-5 |
-| SRAM clocks about 0.9 ns ahead of the registers | 10 of 15 within 0.9 +- 0.2 ns at slow with extracted parasitics on the finished database (`make check-targets`); DS0, DS2, RL0, TH and TR4 0.48 to 0.69 ns | full-5 | open |
+| Decap at least 5% of standard-cell area | 5.10% when placed beside the SRAMs before detailed routing, 5.01% of the finished database's standard-cell area | full-5c | closed |
+| Spare cells at least 1%, within 150 um | 1,384 cells in 173 complete groups, 2.42% of the finished database's instances, farthest cell 141.0 um | full-5c | closed |
+| Static IR drop 1.6% at measured peak | 1.30% in sign-off's ir check (static, the five taps per rail on the centreline) | full-5c | closed |
+| Zero antenna violations, DRC and LVS clean with fill | antennas 0 nets and LVS 15 of 15 in sign-off; DRC 3 of 4 items pass: 2 NW.b1 by TH's upper edge | full-5c | open (DRC) |
+| Fill density | every density item of sign-off's drc passes (global and 800 um windows) and no fill spacing item fails; Metal1 38.8%, Metal2 41.8%, Metal3 41.9%, Metal4 50.7%, Metal5 52.1%, Activ 36.9%, GatPoly 24.4% | full-5c | closed |
+| SRAM clocks about 0.9 ns ahead of the registers | 10 of 15 within 0.9 +- 0.2 ns at slow with extracted parasitics on the finished database (`make check-targets`); DS0, DS2, RL0, TH and TR4 0.47 to 0.69 ns | full-5c | open |
 | Testbench passes on RTL | 12 of 12 cases, 17 of 17 items | full-5 | closed |
 | Mutants | 90% overall, 85% in control logic (sign-off's mutants check) | full-5 | closed |
 | Coverage 90% lines and branches | 98.8% lines, 96.0% branches | full-5 | closed |
@@ -136,7 +135,7 @@ all pass on the RTL, mutants, coverage, the constraints of the three modes,
 the fixed outline with 52% utilization at placement, scan stitching with
 test_mode-gated scan outputs, global and detailed routing without overflow or
 violations, decap and spares, the gate-level runs (sign-off's gatesim), LVS,
-antennas, static IR drop and fill density (full-5). On full-5's final
+antennas, static IR drop and fill density (full-5c). On full-5c's final
 netlist the four-state reset simulation, the scan shift through all eight
 chains and BIST entered in mid-frame with a stuck-at cell in each of the 15
 macros pass, and each check's self-test fails on its broken input (the
@@ -144,31 +143,31 @@ reset self-test after commit 4f36317).
 
 Open, with every sign-off miss in `signoff/pending`:
 
-- Timing (full-5): setup -0.95 ns at slow on 13 endpoints, recovery -0.68
-  ns on u_mbist.bist_hold's resets, and in shift hold -0.26 ns and removal
-  -0.149 ns on axi_rst_n's paths. The worst setup path runs through a 0.74
-  ns hold delay cell and an sg13g2_buf_1 repeater that the ECO's repair put
-  on a net with no parasitics; commit fff7832 gives such nets placement
-  estimates (full-5b: -1.05 ns on 43 endpoints, recovery -0.52 ns). The
-  clock tree is another cause: on register paths through clock gates the
-  launching branch, through the tree builder's delay buffers, is up to 0.9
-  ns later than the capturing one.
-- Clocks (full-5): clock slew 199 ps at typical on 33 pins (limit 150 ps),
+- Timing (full-5c): setup -1.05 ns at slow on 43 endpoints (TR3's collar
+  count, single-strength gates on long nets in the tree-store channel),
+  recovery -0.52 ns on u_mbist.bist_hold's resets, and in shift hold -0.24
+  ns and removal -0.25 ns on axi_rst_n's paths. The clock tree is another
+  cause: on register paths through clock gates the launching branch,
+  through the tree builder's delay buffers, is up to 0.9 ns later than the
+  capturing one.
+- Clocks (full-5c): clock slew 210 ps at typical on 36 pins (limit 150 ps),
   on clock nets across the tree-store column, where no repeater can stand.
-  Port skew: axi_clk 1.26 ns against 0.5 ns at slow, because the
+  Port skew: axi_clk 1.14 ns against 0.5 ns at slow, because the
   clock-tree repeaters lengthen the register file's gated branches and
   nothing balances them again (0.503 ns in full-4, without repeaters);
-  core_clk 0.57 ns.
-- Electrical (full-5): 101 pins over slew and 33 over capacitance at slow,
-  most behind the ECO's sg13g2_buf_1 repeaters; full-5b: 26 and 29.
-- DRC (full-5): 54 M2Fil.b and 2 M3Fil.b fill spacing markers, fixed in
-  commit 75daeb5 but not yet judged by sign-off's drc; 2 NW.b1 markers
-  where sg13g2_buf_16 clock buffers stand in the first row over TH's upper
-  edge (y = 215.46 um, 1.44 um above the macro, whose NWell runs along that
-  edge). Cutting the rows within about 3 um of the macros, instead of 1 um,
-  would keep cells' NWell clear of it; not yet done.
+  core_clk 0.62 ns.
+- Electrical (full-5c): 26 pins over slew and 29 over capacitance at slow,
+  and two of TR4's A_DIN pins at typical, on long nets across and along the
+  tree-store column, which the ECO routes again after its repair. The
+  ECO's new nets now get estimates (commit fff7832); in full-5 its
+  sg13g2_buf_1 repeaters left 101 and 33.
+- DRC (full-5c): 2 NW.b1 markers where sg13g2_buf_16 clock buffers stand in
+  the first row over TH's upper edge (y = 215.46 um, 1.44 um above the
+  macro, whose NWell runs along that edge). Cutting the rows within about
+  3 um of the macros, instead of 1 um, would keep cells' NWell clear of
+  it; not yet done. The fill spacing markers of full-5 are gone.
 - The SRAM clock offset: 10 of 15 SRAMs within 0.9 +- 0.2 ns at slow on
-  full-5's finished database with extracted parasitics.
+  full-5c's finished database with extracted parasitics.
 - The placed cell count (45,130 at placement) is above the planned 32,000 at
   the lowest accepted LANES.
 - Mutants 18, 95, 101 and 103 change no output port in any of the three
