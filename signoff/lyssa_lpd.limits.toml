@@ -72,6 +72,11 @@ output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# Outline, fixed at RTL freeze for 52% utilization: die 3,910.08 by 1,334.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 5217400
+
 # Throughput
 
 # tail of a frame, last pixel to last record, inside the 1.3 ms vertical blanking at 120 MHz
