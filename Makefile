@@ -128,6 +128,49 @@ $(ECO): $(DETAIL_ROUTE) FORCE
 $(FINAL): $(ECO) FORCE
 	$(call run_stage,$@,$(ECO) flow/finish.tcl flow/metal_fill.json flow/fill_front.py flow/fill_metal.py $(SETTINGS),,$(OPENROAD) flow/finish.tcl)
 
+# Hand-off views
+# Cut from the final database, which they build first. Each view runs again only when its inputs change, as a stage
+# does.
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_SPEF := $(VIEWS_DIR)/lyssa_lpd.spef
+VIEW_MODEL_SDC := $(FLOW_DIR)/views_model.sdc
+VIEW_FILES := $(VIEWS_DIR)/lyssa_lpd.gds $(VIEWS_DIR)/lyssa_lpd.lef $(VIEWS_DIR)/lyssa_lpd.v $(VIEW_SPEF) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lyssa_lpd_$(corner).lib) $(foreach mode,$(MODES),$(VIEWS_DIR)/lyssa_lpd_$(mode).sdc)
+VIEW_INPUTS := $(FINAL) flow/views.tcl $(SETTINGS)
+VIEW_RUN := env VIEWS_DIR=$(VIEWS_DIR) DATABASE=$(FINAL) $(OPENROAD) flow/views.tcl
+mode_sdc = $(shell python3 -c 'import sys, tomllib; print(" ".join(next(mode["sdc"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2])))' $(SIGNOFF_CONFIG) $(1))
+
+.PHONY: views
+
+views: $(VIEW_FILES)
+
+$(VIEW_FILES): | $(FINAL)
+
+$(VIEWS_DIR)/lyssa_lpd.gds: FORCE
+	$(call run_stage,$@,$(FLOW_DIR)/final.gds,,cp $(FLOW_DIR)/final.gds $@)
+
+$(VIEWS_DIR)/lyssa_lpd.lef: FORCE
+	$(call run_stage,$@,$(VIEW_INPUTS),,env VIEW=lef $(VIEW_RUN))
+
+$(VIEWS_DIR)/lyssa_lpd.v: FORCE
+	$(call run_stage,$@,$(VIEW_INPUTS),,env VIEW=netlist $(VIEW_RUN))
+
+$(VIEW_SPEF): FORCE
+	$(call run_stage,$@,$(VIEW_INPUTS) $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules,,env VIEW=spef $(VIEW_RUN))
+
+# The timing models take the functional constraints without input drivers and output loads. The chip supplies both,
+# and a load left in was counted twice at the chip (20 fF, 47 ps on res_tdata[0] at slow).
+$(VIEW_MODEL_SDC): FORCE
+	@mkdir -p $(dir $@)
+	@sed -E '/^[[:space:]]*(set_driving_cell|set_load)[[:space:]]/d' $(call mode_sdc,func) > $@
+
+$(VIEWS_DIR)/lyssa_lpd_%.lib: $(VIEW_SPEF) $(VIEW_MODEL_SDC) FORCE
+	$(call run_stage,$@,$(VIEW_INPUTS) $(VIEW_SPEF) $(VIEW_MODEL_SDC) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$*.lib,,env VIEW=liberty CORNER=$* MODEL_SDC=$(VIEW_MODEL_SDC) $(VIEW_RUN))
+
+$(VIEWS_DIR)/lyssa_lpd_%.sdc: $(VIEW_SPEF) FORCE
+	$(call run_stage,$@,$(VIEW_INPUTS) $(VIEW_SPEF) $(SIGNOFF_CONFIG) $(call mode_sdc,$*),,env VIEW=sdc MODE=$* MODE_SDC="$(call mode_sdc,$*)" $(VIEW_RUN))
+
 # Every mode at the slow and fast corners on the final database, with extracted parasitics
 timing-report: $(FINAL)
 	@for mode in $(MODES); do \
@@ -144,7 +187,7 @@ SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff
-signoff: $(FINAL)
+signoff: $(FINAL) views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory -k checks checks-selftest || status=1; \

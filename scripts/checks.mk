@@ -28,9 +28,9 @@ IVERILOG := iverilog -g2012 -DFUNCTIONAL
 .PHONY: checks checks-selftest check-reset check-reset-rtl check-reset-netlist check-reset-selftest check-scan \
     check-scan-selftest check-bist check-targets check-targets-selftest
 
-checks: check-reset check-scan check-bist check-targets check-floorplan
+checks: check-reset check-scan check-bist check-targets check-floorplan check-views
 
-checks-selftest: check-reset-selftest check-scan-selftest check-targets-selftest
+checks-selftest: check-reset-selftest check-scan-selftest check-targets-selftest check-views-selftest
 
 $(SIM_CELLS): scripts/check_cells.py
 	python3 scripts/check_cells.py $(KIT_VERILOG)/sg13g2_stdcell.v $@
@@ -118,3 +118,58 @@ check-targets:
 # The placed database has no decap, spares or clock tree, so the targets must fail on it
 check-targets-selftest: $(DETAIL_PLACE)
 	$(call expect_failure,check-targets TARGETS_DB=$(DETAIL_PLACE) TARGETS_LOG=$(CHECKS_DIR)/targets_placed.log,$(CHECKS_DIR)/targets_selftest.log,the placed database)
+
+# Hand-off views
+# VIEWS_CHECKED names the folder under test, so that the self-test can hand in a broken copy. The block's own timing
+# at each corner is kept, since it depends only on the final database, the SPEF and the model's constraints.
+
+VIEWS_CHECKED ?= $(VIEWS_DIR)
+VIEWS_CHECK_DIR ?= $(FLOW_DIR)/views_check
+VIEWS_LOG_NAME ?= check
+VIEW_BLOCK_FIGURES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/block_$(corner).txt)
+CHECK_VIEWS := env VIEWS=$(VIEWS_CHECKED) WORK=$(VIEWS_CHECK_DIR)
+STA ?= sta -no_init -no_splash -exit
+
+.PHONY: check-views check-views-selftest
+
+$(VIEWS_CHECK_DIR)/block_%.txt: $(VIEW_SPEF) $(VIEW_MODEL_SDC) FORCE
+	$(call run_stage,$@,$(FINAL_DB) $(VIEW_SPEF) $(VIEW_MODEL_SDC) scripts/check_views.tcl $(SETTINGS),CORNER=$*,env CHECK=block CORNER=$* VIEWS=$(VIEWS_DIR) DATABASE=$(FINAL_DB) MODEL_SDC=$(VIEW_MODEL_SDC) FIGURES=$@ $(OPENROAD) scripts/check_views.tcl)
+
+# Every session must end on its own verdict line, so that a crash or an unread view fails
+check-views: views $(VIEW_BLOCK_FIGURES)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@echo "check-views: $(VIEWS_CHECKED)"
+	@logs=$(VIEWS_CHECK_DIR)/$(VIEWS_LOG_NAME); rm -f $${logs}_*.log; \
+	$(CHECK_VIEWS) CHECK=views $(OPENROAD) scripts/check_views.tcl > $${logs}_views.log 2>&1; \
+	for mode in $(MODES); do \
+	    $(CHECK_VIEWS) CHECK=sdc MODE=$$mode $(OPENROAD) scripts/check_views.tcl > $${logs}_sdc_$$mode.log 2>&1; \
+	done; \
+	for corner in $(VIEW_CORNERS); do \
+	    $(CHECK_VIEWS) CHECK=model CORNER=$$corner FIGURES=$(VIEWS_CHECK_DIR)/block_$$corner.txt $(STA) scripts/check_views.tcl \
+	        > $${logs}_model_$$corner.log 2>&1; \
+	done; \
+	status=0; \
+	for log in $${logs}_*.log; do \
+	    grep -E '^(PASS|FAIL)' $$log; \
+	    if grep -E 'WARNING STA-[0-9]+\].*(not found|no valid objects)' $$log; then echo "FAIL: a name matches nothing, see $$log"; status=1; fi; \
+	    if ! grep -q '^check_views: ' $$log; then tail -n 3 $$log; fi; \
+	    if ! grep -q '^check_views: all passed' $$log; then echo "FAIL: see $$log"; status=1; fi; \
+	done; \
+	exit $$status
+
+# One copy of the views loses the pin res_tdata[0] from the LEF, another has that pin's clock-to-output rise arc
+# 0.1 ns late in the slow model. Each check must fail on the item that was broken.
+check-views-selftest: views $(VIEW_BLOCK_FIGURES)
+	@for broken in lef liberty; do \
+	    rm -rf $(VIEWS_CHECK_DIR)/broken_$$broken; mkdir -p $(VIEWS_CHECK_DIR)/broken_$$broken; \
+	    for view in $(VIEWS_DIR)/lyssa_lpd*; do ln -s $(abspath $(VIEWS_DIR))/$$(basename $$view) $(VIEWS_CHECK_DIR)/broken_$$broken/; done; \
+	done
+	@rm $(VIEWS_CHECK_DIR)/broken_lef/lyssa_lpd.lef $(VIEWS_CHECK_DIR)/broken_liberty/lyssa_lpd_slow_1p08V_125C.lib
+	env CHECK=break BREAK=pin IN=$(VIEWS_DIR)/lyssa_lpd.lef OUT=$(VIEWS_CHECK_DIR)/broken_lef/lyssa_lpd.lef \
+	    $(STA) scripts/check_views.tcl
+	env CHECK=break BREAK=arc IN=$(VIEWS_DIR)/lyssa_lpd_slow_1p08V_125C.lib OUT=$(VIEWS_CHECK_DIR)/broken_liberty/lyssa_lpd_slow_1p08V_125C.lib \
+	    $(STA) scripts/check_views.tcl
+	$(call expect_failure,check-views VIEWS_CHECKED=$(VIEWS_CHECK_DIR)/broken_lef VIEWS_LOG_NAME=broken_lef,$(VIEWS_CHECK_DIR)/selftest_lef.log,a pin missing from the LEF)
+	@grep -q '^FAIL: every netlist port is a LEF pin' $(VIEWS_CHECK_DIR)/selftest_lef.log || { echo "FAIL: the LEF copy failed for another reason"; exit 1; }
+	$(call expect_failure,check-views VIEWS_CHECKED=$(VIEWS_CHECK_DIR)/broken_liberty VIEWS_LOG_NAME=broken_liberty,$(VIEWS_CHECK_DIR)/selftest_liberty.log,a late arc in the slow model)
+	@grep -q '^FAIL: slow_1p08V_125C res_tdata\[0\] from core_clk rise' $(VIEWS_CHECK_DIR)/selftest_liberty.log || { echo "FAIL: the model copy failed for another reason"; exit 1; }
