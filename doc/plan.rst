@@ -7,7 +7,8 @@ blobs in one pass over the frame, follows the blobs from frame to frame as
 tracks, pairs the blobs of a frame and scores every pair with 64 boosted trees.
 Pairs that score at or above a threshold leave as 64-bit records on an AXI4-Stream
 master. The block is hardened as one flat level, ``lyssa_lpd``, in IHP SG13G2
-at a 120 MHz core clock, with 15 SRAM macros and about 32,000 standard cells.
+at a 120 MHz core clock, with 15 SRAM macros and about 45,000 standard cells
+at placement (see Planned size).
 
 This page is the specification. Ports, registers and record formats are in
 the interface specification (``doc/interface.rst``). Every rule below is
@@ -35,7 +36,101 @@ Memory BIST        lpd_mbist           core_clk   March C- test of all 15 macros
 
 LANES is a parameter of the top. The plan had 6 and accepted 4 to 8. Trial
 synthesis and placement gave about 2,000 cells a lane and 45,105 placed cells
-at 4 lanes, well above the planned 32,000, so LANES is 4.
+at 4 lanes, well above the first estimate of 32,000, so LANES is 4.
+
+Planned size
+~~~~~~~~~~~~
+
+The estimate of about 32,000 cells was made before synthesis and is too low.
+At LANES = 4 the synthesized netlist holds 37,829 cells besides its buffers,
+which the floorplan removes, and 11,222 of them are flops. Design repair at
+placement adds 7,301 buffers, so the planned size is 45,130 placed cells,
+counted as the flow counts them: placed standard cells without tie, fill and
+decap cells. From placement on the flops are scan flops, and they take 712,642
+of the 1,012,306 um2 that these cells cover (70%). The outline was fixed from
+the measured area at placement, so the corrected count changes nothing in the
+floorplan.
+
+About 4,400 of the flops are queues and pipeline words: the front end's two
+FIFOs (1,320), the pixel FIFO (272), the labeler's forwarding history and
+finished blobs (956), the pair and result queues (678), and the tree word
+pipeline and the lanes' features (1,200).
+
+The table gives each unit's cells and flops in the synthesized netlist, as
+``scripts/unit_size.py`` counts them. A flop counts for the unit that names
+it. A gate counts for the unit of the nearest register or macro that it feeds,
+so a FIFO's read multiplexer counts for the unit that registers its output
+(1,073 gates feed more than one unit).
+
+=====================================  ======  ======  ===============================================================
+Unit                                    Cells   Flops  Flops hold
+=====================================  ======  ======  ===============================================================
+u_pixel_in                                816     387  The 8-entry FIFO of 34-bit pixels (272), the input register and
+                                                       the Gray pointers with their synchronizers
+u_front_end                             3,366   1,861  The run statistics FIFO of 8 runs by 137 bits (1,096), the
+                                                       event FIFO of 16 by 14 bits (224), the classification pipeline,
+                                                       the run accumulators and the frame copy of the settings
+u_labeler                              11,227   2,850  The merge pipeline (1,688) with four 160-bit writes kept for
+                                                       forwarding (640), two finished blobs (316) and the accumulated,
+                                                       travelling and written descriptors, and the lookup's window of
+                                                       previous runs (304)
+  of which SRAM wrappers (RL0 to DS4)     929     558  Driver and capture registers beside the pins of 8 macros
+  of which BIST collars (8)             1,353     252  March C- address, element and compare state
+u_tracker                               5,560   1,399  Three 128-bit masks of claimed records, matched tracks and used
+                                                       track numbers (384), the record being matched, the tail copy of
+                                                       the settings and the dividers for centroids and red share (81)
+  of which SRAM wrappers (TS, TH)         498     259  Driver and capture registers
+  of which BIST collars (2)               403      62  March C- state
+u_pair_builder                          3,355   1,113  A queue of four 72-bit candidate records (288), the 156 feature
+                                                       bits being formed and the row, gate and history records (192)
+u_tree_lanes                           10,147   2,478  The tree word registered at the tree store's west face and
+                                                       again at the centre of the lanes (288 bits each, the leaves'
+                                                       unused bits left out)
+  of which lanes (4)                    7,496   1,052  Per lane 263: the pair's 156 feature bits, its identifiers, the
+                                                       leaf under way and the 20-bit score
+  of which SRAM wrappers (TR0 to TR4)     710     575  Capture of the 320-bit word and the load path's write data and
+                                                       masks
+  of which BIST collars (5)               888     130  March C- state
+u_result_out                            1,276     627  A queue of six 65-bit records (LANES + 2, 390) and the held,
+                                                       checked and output records (192)
+u_regs                                  1,980     475  The settings (158), seven 16-bit counters (112), the AXI4-Lite
+                                                       address and data registers and the tree store's load path
+u_mbist                                    96      26  Step counter, failed-macro flags and outputs
+Reset synchronizers                         6       6  Two stages for each of the three domains
+All units                              37,829  11,222
+=====================================  ======  ======  ===============================================================
+
+A synthesis of the same RTL with the hierarchy kept (the flow's synthesis
+commands with ``read_slang --keep-hierarchy``, and ``stat`` per module) gives 43,012 cells and
+12,140 flops, because only the flat run sees constants and equal values across
+unit boundaries. Of the 192 feature bits, 36 are always zero, and the flat run
+drops them from each lane's feature register and comparisons (2,652 cells a
+lane with the hierarchy kept, 1,874 flat). Both 32-bit halves of a tree-store
+macro's write word carry the same AXI4-Lite word and merge, and so do the
+bytes of its masks. The front end's FIFO read multiplexers count for the
+front end there (4,931 cells) and for the labeler in the table.
+
+Later stages add the following cells, counted by instance name on the
+finished database of run full-5c:
+
+==============  ======  ======  ====================================================================
+Stage            Added  Placed  Cells
+==============  ======  ======  ====================================================================
+Synthesis       37,829  37,829  Logic cells, without the 8,771 buffers that the floorplan removes
+Placement        7,301  45,130  Design repair buffers
+Scan               388  45,518  233 port buffers, 143 buffers on scan nets, 4 lockup latches and 8
+                                scan-out gates
+Clock tree       7,850  53,368  4,668 tree cells (609 repeaters on long nets, 469 delay buffers, 748
+                                dummy loads, 15 SRAM clock taps and 8 axi_clk delay buffers among
+                                them), 3,115 hold buffers and 67 repair buffers
+Global routing   2,319  55,687  1,384 spare cells, 592 hold buffers, 117 antenna diodes and 226
+                                repair buffers
+ECO              1,525  57,212  1,241 hold buffers (after 15 removed), 171 antenna diodes and 113
+                                repair buffers
+==============  ======  ======  ====================================================================
+
+Tie cells (9,158) and decap cells (5,469) are not counted. Each lane adds
+about 1,900 cells before placement, so LANES = 6 would place about 50,000.
 
 Pixel classification
 --------------------
