@@ -68,7 +68,7 @@ endef
 $(SYNTH): FORCE
 	@mkdir -p $(FLOW_DIR)
 	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) > $(FLOW_DIR)/rtl_files.txt
-	$(call run_stage,$@,$(DESIGN) $(RTL_FILES) flow/synth.tcl $(SETTINGS),LANES=$(LANES),env RTL_LIST=$(FLOW_DIR)/rtl_files.txt yosys -c flow/synth.tcl)
+	$(call run_stage,$@,$(FLOW_DIR)/rtl_files.txt $(RTL_FILES) flow/synth.tcl $(SETTINGS),LANES=$(LANES),env RTL_LIST=$(FLOW_DIR)/rtl_files.txt yosys -c flow/synth.tcl)
 	@grep -A3 'Chip area' $(FLOW_DIR)/synth_stat.txt
 
 $(FLOORPLAN): $(SYNTH) FORCE

@@ -11,6 +11,154 @@ read_db $out/4_1_global_place.odb
 read_flow_constraints
 set_parasitics_model
 
+# High-fanout trees
+set block [ord::get_db_block]
+# Timing-driven global placement buffers every net to Liberty's fanout limit of 8 as it goes, and on the largest nets
+# it strings its buffers into chains: in full-5 the core reset with bist_hold reached 4,283 reset pins through 13
+# levels of mostly sg13g2_buf_1 (recovery -0.52 ns at sign-off), and a FIFO read pointer reached 333 mux inputs
+# through 11. Each reset and scan enable net gets its buffers taken out and a tree built again from the bottom: the
+# loads are split by halves along the longer side of their spread into groups of at most fanout_tree_group, each
+# group gets a buffer at its centre, the buffers form the next level, and a strong buffer beside the driver takes
+# the top.
+set fanout_tree_group 8
+set fanout_tree_min_loads 32
+set fanout_tree_root sg13g2_buf_16
+# Only nets whose loads are mostly these pins are rebuilt. On data nets the chains are the placer's timing-driven
+# buffering, which puts the critical loads first: balanced trees there took WNS from -1.72 to -4.29 ns at placement
+# (u_labeler.u_merge.blob_read into the tracker).
+set fanout_tree_pins {RESET_B SET_B SCE}
+set fanout_tree_share 0.75
+# The BIST controller's commands go to every collar and are rebuilt too (bist_start reached the collars through six
+# levels, -2.85 ns at placement)
+set fanout_tree_drivers {^u_mbist\.bist_}
+set fanout_tree_count 0
+
+proc is_tree_buffer {inst} {
+    expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}
+}
+
+proc is_clock_load {iterm} {
+    string match *CLK [[$iterm getMTerm] getName]
+}
+
+# Loads behind the tree buffers of a net, and the buffers and depth: {loads buffers depth}
+proc tree_of {net} {
+    set loads {}
+    set buffers {}
+    set depth 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set output [expr {[is_tree_buffer $inst] ? [[$inst findITerm X] getNet] : "NULL"}]
+        if {$output eq "NULL" || [llength [$output getBTerms]]} {
+            lappend loads $iterm
+            continue
+        }
+        lassign [tree_of $output] below inner level
+        lappend buffers [$inst getName] {*}$inner
+        lappend loads {*}$below
+        set depth [expr {max($depth, $level + 1)}]
+    }
+    list $loads $buffers $depth
+}
+
+proc split_groups {items size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $index $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_groups [lrange $sorted 0 $half-1] $size] [split_groups [lrange $sorted $half end] $size]
+}
+
+# The net is found again through one of its loads, since removing the buffers may keep another net's name
+proc rebuild_fanout_tree {load buffers} {
+    set block [ord::get_db_block]
+    lassign $load inst_name pin_name
+    if {[llength $buffers]} {
+        remove_buffers {*}$buffers
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    set level 0
+    while {1} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] <= $::fanout_tree_group} break
+        set items [lmap iterm $loads {
+            set box [[$iterm getInst] getBBox]
+            list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        }]
+        set master [[ord::get_db] findMaster [expr {$level ? "sg13g2_buf_8" : "sg13g2_buf_4"}]]
+        foreach group [split_groups $items $::fanout_tree_group] {
+            set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+            set name fanout_tree_[incr ::fanout_tree_count]
+            set buffer [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+        incr level
+    }
+    # A strong buffer beside the driver takes the top level, which spans the loads' whole spread
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set box [expr {$driver eq "" ? [[lindex [$net getBTerms] 0] getBBox] : [[$driver getInst] getBBox]}]
+    set name fanout_tree_[incr ::fanout_tree_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::fanout_tree_root] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return [incr level]
+}
+
+set rebuilt 0
+set candidates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [is_tree_buffer $inst]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend candidates [$iterm getNet]
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [[$bterm getNet] getSigType] eq "SIGNAL"} {
+        lappend candidates [$bterm getNet]
+    }
+}
+foreach net $candidates {
+    lassign [tree_of $net] loads buffers depth
+    set count [llength $loads]
+    if {$count < $fanout_tree_min_loads} continue
+    if {[llength [lmap iterm $loads {expr {[is_clock_load $iterm] ? 1 : [continue]}}]]} continue
+    set control [llength [lmap iterm $loads {expr {[[$iterm getMTerm] getName] in $fanout_tree_pins ? 1 : [continue]}}]]
+    set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+    if {$control < $fanout_tree_share * $count && ![regexp $fanout_tree_drivers [lindex $driver 0]]} continue
+    set name [$net getName]
+    set first [lindex $loads 0]
+    set levels [rebuild_fanout_tree [list [[$first getInst] getName] [[$first getMTerm] getName]] $buffers]
+    puts [format "fanout tree: %s, %d loads, depth %d with %d buffers, now %d" $name $count $depth [llength $buffers] $levels]
+    incr rebuilt
+}
+puts "fanout trees rebuilt: $rebuilt"
+
 # Slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

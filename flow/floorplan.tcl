@@ -183,7 +183,16 @@ for {set i 0} {$i < [llength $stack] - 1} {incr i} {
 # below, a row whose edge meets a macro goes too: the tree-store macros stand on row boundaries, and there the Metal1
 # rail on that edge reached 0.22 um into the macro (M1.b and M1.e, and an LVS short to the macro's own Metal1, in
 # full-3), and the macro's Nwell, drawn 0.225 um beyond its outline, met the cells' wells (NW and pSD markers).
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_row_clearance -row_min_width 10
+# The clearance comes from the layouts. Rows stood 1 um clear in full-5, where the first row over TH's upper edge,
+# whose NWell reaches the outline, put two sg13g2_buf_16 wells 1.05 um from it (NW.b1, 1.8 um).
+set wells [exec klayout -zz -r flow/macro_wells.py -rd rules=$drc_rules_json \
+    -rd cells=$kit_ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    -rd macros=[join [lmap master $sram_masters {string cat $kit_ref/sg13g2_sram/gds/$master.gds}] " "]]
+puts $wells
+if {![regexp {clearance max ([0-9.]+)} $wells -> row_clearance] || $row_clearance <= 0} {
+    error "no row clearance from the macros' layouts"
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $row_clearance -row_min_width 10
 
 # Pins
 # The pixel stream enters on the west edge and everything else uses the east edge, all within the centre band

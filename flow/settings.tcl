@@ -43,8 +43,8 @@ set core_height [expr {[info exists ::env(CORE_HEIGHT)] ? $::env(CORE_HEIGHT) : 
 set core_margin 20.0
 set macro_halo 20.0
 set macro_row_gap 25.0
-# Least clearance between a row and a macro above or below it (um)
-set macro_row_clearance 1.0
+# Rows above and below a macro keep NWell spacing (NW.b1) from the macro's own NWell, which runs along its edges
+set drc_rules_json $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
 # Least clearance in front of any macro's pins
 set tree_channel 60.0
 # Channel between the tree-store pairs' pins. Each of channels A and B carries about 500 nets out of its ends (TR0 and
