@@ -64,10 +64,11 @@ proc remove_setup_critical_hold_buffers {} {
 # Repair
 # Slew, capacitance and fanout first, then setup and hold at both corners, on the extracted parasitics, with the
 # fences down while repair legalizes its own cells
-# The hold buffers go before incremental global routing starts, which stopped on their merged nets' wires (GRT-0703).
+# The repair runs without incremental global routing, whose route updates stopped on nets with detailed wires
+# (GRT-0703, first on the hold buffers' merged nets and then inside setup repair in full-6), since every wire is
+# taken up after it in any case.
 set before [llength [$block getInsts]]
 remove_setup_critical_hold_buffers
-global_route -start_incremental
 set fences [take_down_fences]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
@@ -81,7 +82,6 @@ legalize
 check_placement -verbose
 
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
-global_route -end_incremental
 
 # Routing
 # The router misread its own wires on the routed database: it stopped on non-orthogonal wires at SRAM and port pins
