@@ -236,3 +236,11 @@ FORCE:
 
 # Own checks beside sign-off
 -include scripts/checks.mk
+
+# Equivalence proofs of the mutants that no bench case reaches, outside CI (about 35 minutes). UNDECIDED fails.
+.PHONY: mutant-proofs mutant-proofs-selftest
+mutant-proofs:
+	python3 tests/equiv/prove_mutants.py
+
+mutant-proofs-selftest:
+	python3 tests/equiv/prove_mutants.py --selftest

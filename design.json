@@ -75,7 +75,7 @@
       "+case=shapes",
       "+case=limits",
       "+case=trees",
-      "+case=stalls",
+      "+case=stalls,window",
       "+case=pixreset",
       "+case=corereset",
       "+case=axireset",

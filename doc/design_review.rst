@@ -160,9 +160,11 @@ run on the design.
      - A bank is free only when its own pairs are scored and the next frame's
        matching against it is done.
      - Case ``stalls`` (res_tready low across frames, and the frame that finds
-       its bank busy is discarded with no mixed records). No case yet hits the
-       narrower window in which a bank's own pairs are scored but the next
-       frame's matching against it is still running.
+       its bank busy is discarded with no mixed records) and case ``window``:
+       frame 1's pairs are all scored before frame 2 arrives, frame 2 is then
+       matched against frame 1's bank for about 18,000 cycles, and frame 3
+       arrives inside that window and must be discarded. A tracker that frees a
+       bank once its pairs are scored fails ``window`` and passes ``stalls``.
    * - 19
      - The next frame's start changed the score threshold of pairs still being
        scored.

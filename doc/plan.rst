@@ -668,8 +668,10 @@ Verification
 
 The reference model (``model/lpd_model.py``) follows this page bit for bit and
 writes every testbench case into ``tests/cases/`` with its generator
-(``model/gen_cases.py``). The top-level testbench runs twelve cases, listed in
-the design review with the findings they cover. The sustained case
+(``model/gen_cases.py``). The top-level testbench runs thirteen cases in
+twelve runs, listed in the design review with the findings they cover; one run
+(``+case=stalls,window``) takes two cases in turn with every reset in between,
+since sign-off allows twelve runs. The sustained case
 (``workload``) streams a small dense night frame with more than 4,096
 candidate pairs and prints ``FIGURE lanes``, ``FIGURE score_cycles`` and
 ``FIGURE tail_cycles``.

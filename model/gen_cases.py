@@ -820,6 +820,54 @@ def stalls(case):
     return {"random": share(0.5), "one": exactly_one_not_last, "none": none_accepted}
 
 
+def dots(columns, pitch, offset=(0, 0)):
+    """Single white pixels on every other line, one blob each."""
+    image = Image(64, 16)
+    for row in range(8):
+        for column in range(columns):
+            image.put(offset[0] + pitch * column, offset[1] + 2 * row, lamp_pixel(WHITE, 4))
+    return image
+
+
+def window(case):
+    """A frame whose bank has all its own pairs scored while the next frame is still matched against it."""
+    case.comment("settings and trees")
+    case.start({
+        REG_FRAME_SIZE: frame_size(64, 16),
+        REG_MIN_AREA: 1,
+        REG_MATCH_DIST: 1,
+        REG_PAIR_GATE: pair_gate(4, 0),
+        REG_SCORE_THRESHOLD: case.threshold("tracks"),
+    })
+
+    case.comment("frame 0, 64 dots eight pixels apart, so that it has no candidate pairs")
+    case.enable()
+    case.send_frame(dots(8, 8, offset=(4, 0)))
+    case.gap(0x800)
+
+    case.comment("frame 1, 128 dots: every other one takes a track of frame 0 and the rest take new ones")
+    case.send_frame(dots(16, 4), tag="tracks")
+    case.wait_records()
+    case.gap(0x40)
+
+    case.comment("frame 2, the dots one pixel to the right, matched for about 17,000 cycles against frame 1's bank")
+    case.send_frame(dots(16, 4, offset=(1, 0)))
+    case.gap(0x258)
+
+    case.comment("frame 3 arrives while that matching runs, although frame 1's own pairs are scored, so it is "
+                 "discarded")
+    case.send_frame(dots(16, 4, offset=(1, 1)), bank_busy=True)
+    case.wait_records()
+    case.gap(0x40)
+
+    case.comment("frame 4 takes the bank and is matched against frame 2")
+    case.send_frame(dots(16, 4))
+    case.wait_records()
+    case.settle()
+    case.end()
+    return {"tracks": share(0.5)}
+
+
 def small_scene(frame, seed, count=10):
     image = Image(96, 24)
     rng = random.Random(seed)
@@ -1081,7 +1129,7 @@ def axi(case):
     case.end()
 
 
-CASES = [workload, basic, comb, shapes, limits, trees, stalls, pixreset, corereset, axireset, mbist, axi]
+CASES = [workload, basic, comb, shapes, limits, trees, stalls, pixreset, corereset, axireset, mbist, axi, window]
 
 
 def write_cases(directory, names=None):

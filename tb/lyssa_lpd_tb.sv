@@ -1,4 +1,4 @@
-// Self-checking top-level testbench, run once per case in tests/cases
+// Self-checking top-level testbench, run for one or more cases of tests/cases
 module lyssa_lpd_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -289,19 +289,30 @@ module lyssa_lpd_tb;
     return 1'b1;
   endfunction
 
-  task automatic read_case();
+  // +case=NAME runs one case, and +case=FIRST,SECOND runs several in turn with every domain reset in between.
+  string case_names [$];
+
+  function automatic void split_cases(string text);
+    int start = 0;
+    case_names.delete();
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text.getc(i) == 8'h2c) begin
+        if (i > start)
+          case_names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  task automatic read_case(string name);
     string path;
     string text;
     int file;
     int line;
     bit ended = 1'b0;
 
-    if (!$value$plusargs("case=%s", case_name) || case_name == "") begin
-      fail("no case given; run with +case=NAME");
-      return;
-    end
-    void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
-
+    case_name = name;
+    commands.delete();
+    expected.delete();
     path = {"tests/cases/", case_name, ".cmd"};
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -877,11 +888,8 @@ module lyssa_lpd_tb;
         command_watched = 1'b0;
         repeat (END_SETTLE_CYCLES)
           step_core();
-        if (!failed) begin
-          $display("records received %0d, core cycles %0d", records_received, core_cycles);
-          $display("BENCH PASS");
-        end
-        $finish;
+        if (!failed)
+          $display("case %s: records received %0d, core cycles %0d", case_name, records_received, core_cycles);
       end
 
       default:
@@ -889,24 +897,35 @@ module lyssa_lpd_tb;
     endcase
   endtask
 
-  initial begin
-    read_case();
-
-    // Initial reset of all three domains
+  // Reset of all three domains, held from time zero for the first case and asserted again before each further one
+  task automatic reset_all();
+    stop_pixels();
     fork
       begin
+        if (core_rst_n) begin
+          align_core();
+          core_rst_n = 1'b0;
+        end
         repeat (16)
           @(posedge core_clk);
         #(DRIVE_SKEW_NS);
         core_rst_n = 1'b1;
       end
       begin
+        if (axi_rst_n) begin
+          align_axi();
+          axi_rst_n = 1'b0;
+        end
         repeat (8)
           @(posedge axi_clk);
         #(DRIVE_SKEW_NS);
         axi_rst_n = 1'b1;
       end
       begin
+        if (pix_rst_n) begin
+          align_pix();
+          pix_rst_n = 1'b0;
+        end
         repeat (16)
           @(posedge pix_clk);
         #(DRIVE_SKEW_NS);
@@ -917,22 +936,52 @@ module lyssa_lpd_tb;
     // A frame that starts within 16 cycles of a reset release may be ignored, so the first command waits longer.
     repeat (20)
       @(posedge pix_clk);
-    settled = 1'b1;
+  endtask
 
-    foreach (commands[index]) begin
-      if (failed)
-        break;
-      command_line = commands[index].line;
-      command_text = commands[index].text;
-      command_start_cycle = core_cycles;
-      command_watched = !(commands[index].op inside {OP_P, OP_G, OP_WAITCORE, OP_READY, OP_RESET, OP_FLUSHEXP, OP_TEST});
-      if (commands[index].op != OP_P)
-        stop_pixels();
-      if (!(commands[index].op inside {OP_W, OP_R, OP_WR}))
-        axi_fresh = 1'b0;
-      run_command(commands[index]);
-      if (commands[index].op inside {OP_W, OP_R, OP_WR})
-        axi_fresh = 1'b0;
+  initial begin
+    string case_list;
+
+    if (!$value$plusargs("case=%s", case_list) || case_list == "")
+      fail("no case given; run with +case=NAME");
+    void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
+    split_cases(case_list);
+    if (case_names.size() == 0)
+      fail($sformatf("no case in '%s'", case_list));
+
+    foreach (case_names[number]) begin
+      reset_all();
+      read_case(case_names[number]);
+
+      // Bench state of one case
+      expected_index = 0;
+      flush_until = -1;
+      records_received = 0;
+      packet_open = 1'b0;
+      ready_mode = 2'd0;
+      ready_state = 32'h2545_f491;
+      axi_fresh = 1'b0;
+      settled = 1'b1;
+
+      foreach (commands[index]) begin
+        if (failed)
+          break;
+        command_line = commands[index].line;
+        command_text = commands[index].text;
+        command_start_cycle = core_cycles;
+        command_watched = !(commands[index].op inside {OP_P, OP_G, OP_WAITCORE, OP_READY, OP_RESET, OP_FLUSHEXP, OP_TEST});
+        if (commands[index].op != OP_P)
+          stop_pixels();
+        if (!(commands[index].op inside {OP_W, OP_R, OP_WR}))
+          axi_fresh = 1'b0;
+        run_command(commands[index]);
+        if (commands[index].op inside {OP_W, OP_R, OP_WR})
+          axi_fresh = 1'b0;
+      end
+      command_line = 0;
     end
+
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
   end
 endmodule
