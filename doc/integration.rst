@@ -9,8 +9,8 @@ signals on Metal1 to Metal5 and its supply grid on Metal5 and TopMetal1.
 TopMetal2 is left to the chip, which brings the supply down on it.
 
 The block is not signed off yet. The figures on this page come from run
-full-5c, the sign-off run on the finished database of the fifth full pass, and
-will be renewed from the closing run.
+full-6, the closing run of the sixth full pass (release 1.0), except where a
+figure names run full-5c, the sign-off run of the fifth pass.
 
 Pins
 ----
@@ -156,8 +156,8 @@ that feeds the block anywhere else must repeat the analysis.
 Peak power is measured on the testbench's sustained run (``workload``) over the
 frame's tail, which is mostly scoring with every lane busy, at the typical
 corner (1.2 V, 25 C) with extracted parasitics. The activity comes from a
-simulation without cell delays, so glitch power is left out. Of the 69.3 mW,
-the clock network takes 33.3 mW and the SRAMs 16.0 mW.
+simulation without cell delays, so glitch power is left out. Of the 70.2 mW,
+the clock network takes 34.2 mW and the SRAMs 16.0 mW.
 
 Static drop scales with current. The requirement of 2% at 1.25 times peak
 power holds from the chip's supply to every cell, and the drops of the block's
@@ -165,19 +165,19 @@ grid and of the chip's grid up to the taps add, so the chip's grid keeps what
 the block leaves. VSS is the tighter rail.
 
 ==================================================  ==========  ==========
-Figure (run full-5c)                                VDD         VSS
+Figure (run full-6)                                 VDD         VSS
 ==================================================  ==========  ==========
-Current at peak power (69.3 mW)                     57.8 mA     57.8 mA
-Current at 1.25 times peak                          72.2 mA     72.2 mA
-Block's static drop at peak                         1.13%       1.30%
-                                                    (13.5 mV)   (15.6 mV)
-Block's static drop at 1.25 times peak              1.41%       1.62%
-Left to the chip's grid at 1.25 times peak          0.59%       0.38%
-                                                    (7.1 mV)    (4.5 mV)
+Current at peak power (70.2 mW)                     58.5 mA     58.5 mA
+Current at 1.25 times peak                          73.1 mA     73.1 mA
+Block's static drop at peak                         1.15%       1.27%
+                                                    (13.8 mV)   (15.2 mV)
+Block's static drop at 1.25 times peak              1.44%       1.59%
+Left to the chip's grid at 1.25 times peak          0.56%       0.41%
+                                                    (6.8 mV)    (5.0 mV)
 ==================================================  ==========  ==========
 
-For example, on VSS the chip's grid may drop 4.5 mV up to the taps while it
-carries the block's 72.2 mA, about 14 mA a tap. These figures will be renewed
+For example, on VSS the chip's grid may drop 5.0 mV up to the taps while it
+carries the block's 73.1 mA, about 15 mA a tap. These figures will be renewed
 from the closing run.
 
 Test
@@ -300,20 +300,20 @@ mbist  test_mode and scan_en low, mbist_en free            80, 120 and 60 MHz
 Open
 ----
 
-The misses of full-5c, each of them in the sign-off's pending list, are:
+The misses of full-6, each of them in the sign-off's pending list, are:
 
 =================================  ============================================  ======================================
-Item                               Figure in full-5c                             Effect at the chip
+Item                               Figure in full-6                              Effect at the chip
 =================================  ============================================  ======================================
-Setup at slow, func and mbist      -1.05 ns on 43 endpoints in TR3's BIST        Inside the block, not in the
-                                   collar, recovery -0.52 ns on 23 endpoints     model's port arcs
-Hold and removal in shift          -0.24 ns and -0.25 ns on axi_rst_n's paths    In scan test, axi_rst_n needs
-                                                                                 0.25 ns more hold than its budget
+Setup at slow, func and mbist      -0.88 ns on 103 endpoints, event FIFO into    Inside the block, not in the
+                                   RL0's write data                              model's port arcs
+Hold at fast, func and mbist       -0.111 ns on 83 endpoints at TR3's SRAM pins  Inside the block
+Hold in shift                      -0.31 ns at slow on axi_rst_n into its        In scan test, axi_rst_n needs
+                                   synchronizer                                  0.31 ns more hold than its budget
                                                                                  gives
-Port skew at slow                  axi_clk 1.14 ns, core_clk 0.62 ns against     Carried in the model's port arcs
+Port skew at slow                  axi_clk 1.48 ns, core_clk 0.99 ns against     Carried in the model's port arcs
                                    0.5 ns
-Clock slew at typical              210 ps on 36 pins against 150 ps              Inside the block
-Slew and capacitance at slow       26 and 29 pins                                Inside the block
-DRC                                2 NW.b1 markers over TH's upper edge          The GDS is not DRC clean yet
-SRAM clock offset                  10 of 15 within 0.9 +- 0.2 ns                 Inside the block
+Clock slew at typical              354 ps on 22 pins against 150 ps              Inside the block
+Slew and capacitance at slow       38 and 18 pins                                Inside the block
+Antenna                            1 net (ratio 262.87 against 200)              The GDS breaks one antenna rule
 =================================  ============================================  ======================================

@@ -45,6 +45,16 @@ full-5             3546c41    4      droute  -1.06 (7)  -7.2    -0.19 (7)  n/a  
 full-5             8f56a7b    4      final   -0.95 (3)  -4.9    -0.26 (3)  0     58 (10)  57,197
 full-5b            fff7832    4      eco     -1.05 (11) -7.2    -0.24 (11) 0     n/a      57,212
 full-5c            75daeb5    4      final   -1.05 (3)  -7.2    -0.25 (3)  0     2 (10)   57,212
+p0                 working    4      place   -4.29 (4)  -406    not run    n/a   not run  45,954
+r4                 working    4      place   -1.29 (4)  -105.9  not run    n/a   not run  45,669
+r4                 working    4      cts     -0.64      -26.2   +0.05      n/a   not run  54,592
+r3                 working    4      cts     -2.64      -116.5  +0.05      n/a   not run  61,756
+eco-inc-1          working    4      eco     -0.80 (12) n/a     -0.02 (12) 0     0        n/a
+full-6             f92347f    4      place   -1.29 (4)  -105.9  not run    n/a   not run  45,669
+full-6             f92347f    4      cts     -0.64      -26.2   +0.05      n/a   not run  54,592
+full-6             f92347f    4      groute  -0.92      -76.0   n/a        0     n/a      57,278
+full-6             f92347f    4      droute  -2.32 (7)  -32.3   -0.20 (7)  n/a   0        57,278
+full-6             b076694    4      final   -0.88 (3)  -21.1   -0.11 (3)  0     0 (10)   58,627
 =================  =========  =====  ======  =========  ======  =========  ====  =======  ================
 
 (1) After the clock tree and before repair; the repaired slack was not
@@ -70,13 +80,20 @@ cell counts were not kept. (10) Markers in sign-off's drc check. (11) Partial
 sign-off run (slack, clocks, electrical) on the ECO of commit fff7832, run on
 full-5's routed database; see ``full_pass_5.rst``. full-5c is that ECO and
 commit 75daeb5's fill through the whole sign-off, on full-5's routed
-database. Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
+database. (12) ``flow/report_timing.tcl`` on the incremental ECO's database
+of full-5's routed database, func mode, setup at slow and hold at fast; see
+``eco_incremental.rst``. p0, r3 and r4 are ``closure_1.rst``'s runs; r4's
+stages are repeated exactly by full-6. full-6 is ``make signoff`` from an
+empty build folder in a clean clone; see ``full_pass_6.rst``. Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
 (6 lanes), 1.009 mm2 (ci-place). "working" means a working tree between
 commits, so the run cannot be repeated exactly.
 
 Records: ``trial.rst`` (trial synthesis, LANES and the first placement),
 ``backend_first.rst`` (scan, clock tree and spares, not routed) and
-``full_pass_1.rst`` (the first pass to GDS and sign-off) and
+``full_pass_1.rst`` (the first pass to GDS and sign-off),
+``closure_1.rst`` (reset trees, clock gate clones, shift hold repair and row
+clearance), ``eco_incremental.rst`` (an ECO that routes only what it touches),
+``full_pass_6.rst`` (the closing run of release 1.0) and
 ``full_pass_2.rst`` (fences round the tree-store column and wider channels,
 to global routing) and ``full_pass_3.rst`` (legalization that keeps the
 fences' cells spread, clean global and detailed routing, the GDS and the
