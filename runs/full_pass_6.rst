@@ -102,8 +102,10 @@ SRAM offsets in band     10 of 15          12 of 15
 Cells, finished          57,212            58,627
 =======================  ================  ================
 
-The own checks ran on the final netlist and database (``make checks
-checks-selftest``): reset, scan through all eight chains (1,402 and 1,403
+The own checks ran on the final netlist and database by hand in the same
+clone, beside the sign-off run (``make -k checks checks-selftest
+CHECKS_DIR=build/checks_now``); ``make signoff``'s own call of them was
+stopped after the sign-off verdict, once these figures were in: reset, scan through all eight chains (1,402 and 1,403
 flops), BIST (5,133 core cycles, a fault in each of the 15 macros), cell
 count, decap (5.03%), spares (172 groups, 140.8 um), the floorplan and the
 views pass; the targets check fails on the SRAM clock offset of DS0, RL0 and
