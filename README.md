@@ -24,7 +24,9 @@ figure and cause. DRC is clean with fill (the NW.b1 markers of full-5c are
 gone), LVS 15 of 15, IR drop 1.27%, every density item passes, and recovery
 and removal are met in every mode. Open: setup -0.88 ns, hold -0.11 ns at
 fast in func and mbist and -0.31 ns in shift, one antenna net, clock slew
-354 ps, port skew, and 38 slew and 18 capacitance pins.
+354 ps, port skew, and 38 slew and 18 capacitance pins. The commits after
+b076694 add the `window` bench case, the mutant proofs, the pending rows and
+the records; none of them is an input of a flow stage.
 
 The RTL is frozen (the RTL of commit 5146dcd) and the outline is fixed at
 3,869.76 by 1,288.98 um of core for 52% utilization at placement, in a die
