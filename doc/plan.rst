@@ -508,6 +508,31 @@ Both hold until mbist_en falls. Leaving BIST takes the same steps in reverse.
 The core stays in reset until then, and software must reload the trees
 afterwards, since the March test overwrites every macro.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock gets its own tree from the tree builder, with leaf clusters of at
+most eight sinks, because the kit's fanout limit of 8 binds clock nets too.
+Every clock net whose slowest pin is over 0.18 ns at the slow corner on
+placement estimates then gets buffers, one every 400 um toward each group of
+its loads. A chain of buffers at the axi_clk port brings that tree's mean
+register arrival to core_clk's, since the two clocks are timed together.
+
+Two kinds of sink are then hung on planned taps of the ungated tree:
+
+* each SRAM's CLK and BIST_CLK pins, through a buffer at the macro, 0.9 ns
+  ahead of the mean register arrival at the slow corner;
+* each clock gate above the result and AXI4-Lite port registers, so that
+  those registers' mean arrival meets their clock's mean register arrival at
+  the slow corner, since port skew is measured against that mean.
+
+A tap farther than 300 um from its sink reaches it through a line of
+repeaters, one every 300 um, so that no tap is a long unbuffered wire, whose
+delay changes less than the cells' between corners. The tap is looked for
+within 250 um first, and then at twice the distance, up to 4,000 um, until one
+lands within 0.1 ns of the target. Three passes correct the estimate with the
+delays measured after each.
+
 Memories
 --------
 

@@ -268,6 +268,255 @@ puts [format "axi_clk: %d delay buffers, means now core_clk %.3f and axi_clk %.3
 set over [clock_nets_over $clock_fanout_limit]
 puts "clock nets over a fanout of $clock_fanout_limit: [llength $over] [lrange [lmap net $over {$net getName}] 0 9]"
 
+# Clock taps
+# SRAM clock pins and the port registers' clock gates are hung on taps of the ungated tree, each through a line of
+# repeaters from the tap.
+estimate_parasitics -placement
+
+proc arrival {pin corner {clock core_clk}} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times $clock $corner]} {
+        error "no $clock arrival at [sta::get_full_name $pin]"
+    }
+    return [expr {[dict get $times $clock $corner] * 1e9}]
+}
+
+# The clock port that reaches the net through buffers alone, or ""
+proc ungated {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+# A net can be tapped at its driver or at any tree buffer that it feeds, with the arrival there. The buffer inputs
+# give the upper levels' early arrivals far from their drivers, which the macros at the west end need, since the
+# core_clk trunk enters from the east edge.
+proc clock_tap_points {} {
+    set points {core_clk {} axi_clk {}}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set clock [ungated $net]
+        if {![dict exists $points $clock]} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ([$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]])} {
+                lassign [$iterm getAvgXY] found x y
+                set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+                dict lappend points $clock [list $net $x $y [arrival $pin slow $clock]]
+            }
+        }
+    }
+    return $points
+}
+
+# Taps within macro_tap_radius come first. The radius doubles up to macro_tap_reach while no tap lands within
+# macro_tap_tolerance of the target, since the nets near the bottom row's west end are all late leaves. A tap farther
+# than macro_tap_step from the SRAM's buffer reaches it through a line of repeaters, the first one beside the tap.
+# In full-6 TR3's buffer hung on a 575 fF net 1.3 mm long, whose wire delay fell less than the cells' from slow to
+# fast, so the SRAM was 0.35 ns early at slow but 0.04 ns late at fast, and its input pins missed hold after routing.
+# The first pick estimates the buffer and repeater delays. Each later one uses the buffer's measured delay and
+# corrects the estimate by what the previous pick missed at the SRAM's clock pin.
+proc tap_repeater_count {distance} {
+    expr {$distance > $::macro_tap_step ? int(ceil($distance / $::macro_tap_step)) : 0}
+}
+
+proc remove_tap_line {key} {
+    global tap_lines
+    if {![dict exists $tap_lines $key]} return
+    foreach {repeater net} [dict get $tap_lines $key] {
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $net
+    }
+    dict unset tap_lines $key
+}
+
+proc hang {key input taps target delay bias x y} {
+    global dbu block tap_lines tap_repeaters
+    set best ""
+    set best_error inf
+    set best_time 0.0
+    for {set radius $::macro_tap_radius} {$best eq "" || ($best_error > $::macro_tap_tolerance && $radius <= $::macro_tap_reach)} \
+        {set radius [expr {2 * $radius}]} {
+        foreach tap $taps {
+            lassign $tap net tap_x tap_y time
+            set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+            if {$distance > $radius} continue
+            set predicted [expr {$time + $delay + [tap_repeater_count $distance] * $::macro_tap_repeater_delay}]
+            set error [expr {abs($predicted + $bias - $target)}]
+            if {$error < $best_error} {
+                set best [list $net $tap_x $tap_y $distance]
+                set best_error $error
+                set best_time $predicted
+            }
+        }
+    }
+
+    remove_tap_line $key
+    lassign $best net tap_x tap_y distance
+    set count [tap_repeater_count $distance]
+    set master [[ord::get_db] findMaster $::clock_repeat_buffer]
+    for {set step 0} {$step < $count} {incr step} {
+        set repeater [odb::dbInst_create $block $master macro_tap_repeater_$tap_repeaters]
+        set line [odb::dbNet_create $block macro_tap_line_$tap_repeaters]
+        $line setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $line
+        $repeater setLocation [expr {int($tap_x + ($x - $tap_x) * $step / double($count))}] \
+            [expr {int($tap_y + ($y - $tap_y) * $step / double($count))}]
+        $repeater setPlacementStatus PLACED
+        dict lappend tap_lines $key $repeater $line
+        set net $line
+        incr tap_repeaters
+    }
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+    return $best_time
+}
+
+set tap_lines {}
+set tap_repeaters 0
+
+# Port register clocks
+# The tree builder balances each gated tree on its own and the repeaters after it lengthen some, so in full-6 the
+# result registers came out up to 0.99 ns and the AXI4-Lite read data registers 1.48 ns after their clock's mean
+# register arrival at slow, against 0.5 ns. The clock gate above each group of port registers is therefore hung on a
+# tap like an SRAM's buffer, chosen so that its port registers meet their clock's mean at the slow corner.
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return ""
+}
+
+# The clock gate whose clock input sits on an ungated net, above a register's clock pin, or ""
+proc port_gate {clock_pin} {
+    set gate ""
+    set iterm $clock_pin
+    for {set depth 0} {$depth < 48} {incr depth} {
+        if {[ungated [$iterm getNet]] ne ""} {
+            return $gate
+        }
+        set driver [clock_driver $iterm]
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {$master eq $::clock_gate_cell} {
+            set gate $driver
+            set iterm [$driver findITerm CLK]
+        } elseif {[string match sg13g2_buf_* $master]} {
+            set iterm [$driver findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set clock_taps [clock_tap_points]
+set port_registers {}
+set port_inputs [get_ports {res_tready axil_awaddr* axil_awvalid axil_wdata* axil_wstrb* axil_wvalid axil_bready
+    axil_araddr* axil_arvalid axil_rready}]
+set port_outputs [get_ports {res_tdata* res_tvalid res_tlast axil_awready axil_wready axil_bresp* axil_bvalid
+    axil_arready axil_rdata* axil_rresp* axil_rvalid}]
+foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to $port_outputs -startpoints_only -only_cells -flat]] {
+    set inst [sta::sta_to_db_inst $cell]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $clock_gate_cell} continue
+    dict set port_registers [$inst getName] $clock_pin
+}
+set port_gates {}
+set ungated_ports 0
+dict for {name clock_pin} $port_registers {
+    set gate [port_gate $clock_pin]
+    if {$gate eq ""} {
+        incr ungated_ports
+        continue
+    }
+    dict lappend port_gates $gate $clock_pin
+}
+puts "port registers: [dict size $port_registers], under [dict size $port_gates] clock gates, $ungated_ports ungated"
+
+proc gate_lag {gate pins clock} {
+    set input [sta::find_pin [$gate getName]/CLK]
+    set sum 0.0
+    foreach iterm $pins {
+        set sum [expr {$sum + [arrival [sta::find_pin [[$iterm getInst] getName]/CLK] slow $clock]}]
+    }
+    return [expr {$sum / [llength $pins] - [arrival $input slow $clock]}]
+}
+
+set gate_bias {}
+dict for {gate pins} $port_gates {
+    dict set gate_bias $gate 0.0
+    set clock [ungated [[$gate findITerm CLK] getNet]]
+    set input [sta::find_pin [$gate getName]/CLK]
+    puts [format "port clock gate %s, %s, as built: %d port registers %.3f ns after the mean at slow" [$gate getName] \
+        $clock [llength $pins] [expr {[gate_lag $gate $pins $clock] + [arrival $input slow $clock] - [clock_mean $clock slow]}]]
+}
+foreach pass {estimate measured corrected} {
+    set predicted {}
+    set aims {}
+    dict for {gate pins} $port_gates {
+        set input [$gate findITerm CLK]
+        set clock [ungated [$input getNet]]
+        set aim [expr {[clock_mean $clock slow] - [gate_lag $gate $pins $clock]}]
+        set box [$gate getBBox]
+        dict set predicted $gate [hang [$gate getName] $input [dict get $clock_taps $clock] $aim 0.0 \
+            [dict get $gate_bias $gate] [$box xMin] [$box yMin]]
+    }
+    legalize
+    estimate_parasitics -placement
+    dict for {gate pins} $port_gates {
+        set clock [ungated [[$gate findITerm CLK] getNet]]
+        set input [sta::find_pin [$gate getName]/CLK]
+        dict set gate_bias $gate [expr {[dict get $gate_bias $gate] + [arrival $input slow $clock] - [dict get $predicted $gate]}]
+        puts [format "port clock gate %s, %s, pass %s: %d port registers %.3f ns after the mean at slow" [$gate getName] \
+            $clock $pass [llength $pins] [expr {[gate_lag $gate $pins $clock] + [arrival $input slow $clock] - [clock_mean $clock slow]}]]
+    }
+}
+
+# Buffers that fed only a clock gate's old input are taken out
+set removed 0
+set swept 1
+while {$swept} {
+    set swept 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm X]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set swept 1
+    }
+}
+puts "port clock gates: $removed clock buffers left without loads removed"
+
 # Timing repair
 # Repair runs before the SRAMs are hung on the tree. With their clock pins connected, the first setup pass stayed in
 # the timer's required-time search for over 10 minutes, three times.
@@ -289,53 +538,9 @@ set after_hold [llength [$block getInsts]]
 puts "timing repair: [expr {$after_setup - $before}] cells from setup repair, [expr {$after_hold - $after_setup}] hold buffers"
 
 # Early SRAM taps
-# Each SRAM gets its own buffer, fed from the ungated core_clk tree net whose arrival brings the SRAM's clock pins
-# macro_clock_offset ahead of the mean register arrival at the slow corner. A first pick uses an estimate of the
-# buffer and wire delay, and a second one corrects it with the delay that was measured.
-
-proc arrival {pin corner} {
-    sta::worst_slack_cmd max
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $times core_clk $corner]} {
-        error "no core_clk arrival at [sta::get_full_name $pin]"
-    }
-    return [expr {[dict get $times core_clk $corner] * 1e9}]
-}
-
-proc ungated {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        if {[llength [$net getBTerms]]} {
-            return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}]
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
-            return 0
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return 0
-}
-
-# A net can be tapped at its driver or at any tree buffer that it feeds, with the arrival there. The buffer inputs
-# give the upper levels' early arrivals far from their drivers, which the macros at the west end need, since the
-# core_clk trunk enters from the east edge.
-set taps {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || ![ungated $net]} continue
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || ([$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]])} {
-            lassign [$iterm getAvgXY] found x y
-            set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-            lappend taps [list $net $x $y [arrival $pin slow]]
-        }
-    }
-}
+# Each SRAM gets its own buffer, hung on the ungated core_clk tree where its arrival brings the SRAM's clock pins
+# macro_clock_offset ahead of the mean register arrival at the slow corner.
+set taps [dict get [clock_tap_points] core_clk]
 puts "clock tree: [llength $taps] ungated core_clk nets to tap"
 
 set mean_slow [clock_mean core_clk slow]
@@ -361,39 +566,6 @@ dict for {inst iterms} $macro_clock_pins {
     incr index
 }
 
-# Taps within macro_tap_radius come first, because a long wire to the tap scales differently from the tree's cells
-# between corners. The radius doubles up to macro_tap_reach while no tap lands within macro_tap_tolerance of the
-# target, since the nets near the bottom row's west end are all late leaves. The first pick estimates the buffer and
-# wire delay. Each later one uses the buffer's measured delay and corrects the estimate by what the previous pick
-# missed at the SRAM's clock pin.
-proc hang {inst buffer delay bias x y} {
-    global taps target dbu
-    set best ""
-    set best_error inf
-    set best_time 0.0
-    for {set radius $::macro_tap_radius} {$best eq "" || ($best_error > $::macro_tap_tolerance && $radius <= $::macro_tap_reach)} \
-        {set radius [expr {2 * $radius}]} {
-        foreach tap $taps {
-            lassign $tap net tap_x tap_y time
-            set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-            if {$distance > $radius} continue
-            set predicted [expr {$time + $delay + $distance * $::macro_tap_wire_delay}]
-            set error [expr {abs($predicted + $bias - $target)}]
-            if {$error < $best_error} {
-                set best $net
-                set best_error $error
-                set best_time $predicted
-            }
-        }
-    }
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-        $input disconnect
-    }
-    $input connect $best
-    return $best_time
-}
-
 set bias {}
 dict for {inst buffer} $buffers {
     dict set bias $inst 0.0
@@ -402,7 +574,8 @@ foreach pass {estimate measured corrected} {
     set predicted {}
     dict for {inst buffer} $buffers {
         set box [$buffer getBBox]
-        dict set predicted $inst [hang $inst $buffer [dict get $estimate $inst] [dict get $bias $inst] [$box xMin] [$box yMin]]
+        dict set predicted $inst [hang $inst [$buffer findITerm A] $taps $target [dict get $estimate $inst] \
+            [dict get $bias $inst] [$box xMin] [$box yMin]]
     }
     legalize
     estimate_parasitics -placement

@@ -199,9 +199,10 @@ set clock_repeat_rounds 4
 set macro_clock_offset 0.9
 set macro_clock_buffer sg13g2_buf_8
 set macro_tap_delay 0.15
-set macro_tap_wire_delay 0.0004
+set macro_tap_step 300.0
+set macro_tap_repeater_delay 0.1
 set macro_tap_radius 250.0
-set macro_tap_reach 1000.0
+set macro_tap_reach 4000.0
 set macro_tap_tolerance 0.1
 set axi_delay_buffer sg13g2_buf_8
 set axi_delay_step 0.105
