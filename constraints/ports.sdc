@@ -75,10 +75,11 @@ if {!$scan_shift} {
     set_max_delay $axi_period -ignore_clock_latency -from [get_ports axi_rst_n]
     set_false_path -hold -from [get_ports {pix_rst_n core_rst_n axi_rst_n mbist_en}]
 } else {
-    # The reset pins and mbist_en reach their synchronizers' first stage as data. In shift, scan_en holds every scan
-    # flop on its scan input, so these D inputs capture nothing and we drop their hold (-0.31 ns at slow on axi_rst_n
-    # in run full-6). The four flops are in the chains, and the scan shift simulation of the final netlist
-    # (make check-scan) shows every chain flop taking its scan input while scan_en is high.
-    set_false_path -hold -from [get_ports {pix_rst_n core_rst_n axi_rst_n mbist_en}] \
-        -to [get_pins {u_pix_reset.u_sync.stage*/D u_core_reset.u_sync.stage*/D u_axi_reset.u_sync.stage*/D u_mbist.u_sync_en.stage*/D}]
+    # The reset pins reach their synchronizers' first stage as data. In shift, scan_en holds every scan flop on its
+    # scan input, so these D inputs capture nothing and we drop their hold (-0.31 ns at slow on axi_rst_n in run
+    # full-6). The three flops are in the chains, and the scan shift simulation of the final netlist (make
+    # check-scan) shows every chain flop taking its scan input while scan_en is high. The pins keep their removal
+    # checks at the registers that they reset.
+    set_false_path -hold -from [get_ports {pix_rst_n core_rst_n axi_rst_n}] \
+        -to [get_pins {u_pix_reset.u_sync.stage*/D u_core_reset.u_sync.stage*/D u_axi_reset.u_sync.stage*/D}]
 }
