@@ -92,16 +92,18 @@ CTS := $(FLOW_DIR)/6_cts.odb
 GLOBAL_ROUTE := $(FLOW_DIR)/7_global_route.odb
 DETAIL_ROUTE := $(FLOW_DIR)/8_detail_route.odb
 ECO := $(FLOW_DIR)/9_eco.odb
+FIX := $(FLOW_DIR)/9_fix.odb
 FINAL := $(FLOW_DIR)/final.odb
 LIBERTY := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
 
-.PHONY: scan cts global-route detail-route eco final timing-report
+.PHONY: scan cts global-route detail-route eco fix final timing-report
 
 scan: $(SCAN)
 cts: $(CTS)
 global-route: $(GLOBAL_ROUTE)
 detail-route: $(DETAIL_ROUTE)
 eco: $(ECO)
+fix: $(FIX)
 final: $(FINAL)
 
 $(SCAN): $(DETAIL_PLACE) FORCE
@@ -116,7 +118,7 @@ $(GLOBAL_ROUTE): $(CTS) FORCE
 	$(call run_stage,$@,$(CTS) flow/global_route.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,$(OPENROAD) flow/global_route.tcl)
 	@grep -E '^(spares|decap|global route|timing|worst slack|tns|placed cells)|GRT-0096|ANT-0002' $(GLOBAL_ROUTE).log
 
-# Detailed routing and the ECO, which routes again, run on ROUTE_THREADS
+# Detailed routing, the ECO, which routes again, and the fix after it run on ROUTE_THREADS
 $(DETAIL_ROUTE): $(GLOBAL_ROUTE) FORCE
 	$(call run_stage,$@,$(GLOBAL_ROUTE) flow/detail_route.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl)
 	@grep -E '^detailed routing|ANT-0002' $(DETAIL_ROUTE).log
@@ -125,8 +127,12 @@ $(ECO): $(DETAIL_ROUTE) FORCE
 	$(call run_stage,$@,$(DETAIL_ROUTE) flow/eco.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl)
 	@grep -E '^(eco|timing|worst slack|tns|placed cells)' $(ECO).log
 
-$(FINAL): $(ECO) FORCE
-	$(call run_stage,$@,$(ECO) flow/finish.tcl flow/metal_fill.json flow/fill_front.py flow/fill_metal.py $(SETTINGS),,$(OPENROAD) flow/finish.tcl)
+$(FIX): $(ECO) FORCE
+	$(call run_stage,$@,$(ECO) flow/fix.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix.tcl)
+	@grep -E '^(fix|timing|worst slack|tns|antenna|placed cells)' $(FIX).log
+
+$(FINAL): $(FIX) FORCE
+	$(call run_stage,$@,$(FIX) flow/finish.tcl flow/metal_fill.json flow/fill_front.py flow/fill_metal.py $(SETTINGS),,$(OPENROAD) flow/finish.tcl)
 
 # Hand-off views
 # Cut from the final database, which they build first. Each view runs again only when its inputs change, as a stage

@@ -139,7 +139,7 @@ The full flow and sign-off:
     make signoff
 
 It builds every stage from synthesis to the filled GDS (`make synth floorplan
-pdn global-place place scan cts global-route detail-route eco final`,
+pdn global-place place scan cts global-route detail-route eco fix final`,
 outputs in `build/flow/`) and the hand-off views (`make views`), runs
 `signoff run signoff/lyssa_lpd.toml` with `--record`, and then the own checks
 and their self-tests (`make checks checks-selftest`): scan shift through all
