@@ -7,55 +7,60 @@ uncertainty. Before the clock tree the clocks are ideal and parasitics are
 estimated from placement. Cells are placed standard cells without fill,
 decap, tap and tie cells.
 
-=================  =========  =====  ======  =========  ======  =========  ====  =======  ================
-Run                Commit     LANES  Stage   WNS (ns)   TNS     Hold (ns)  Ovfl  DRC      Cells
-=================  =========  =====  ======  =========  ======  =========  ====  =======  ================
-trial-synth        working    4      synth   n/a        n/a     n/a        n/a   n/a      46,626 (synth)
-trial-synth        working    6      synth   n/a        n/a     n/a        n/a   n/a      51,377 (synth)
-trial-synth        working    8      synth   n/a        n/a     n/a        n/a   n/a      56,713 (synth)
-trial-place        working    6      place   -0.48      -14.7   not run    n/a   not run  49,618
-trial-place        working    4      place   -0.10      -0.6    not run    n/a   not run  44,730
-ci-place           5146dcd    4      place   -0.35      -3.3    not run    n/a   not run  45,105
-backend-first      working    6      cts     -1.78 (1)  -581    -1.25 (1)  n/a   not run  68,468 instances
-ci-place           38717a9    4      place   +0.15      0.0     not run    n/a   not run  44,925
-full-1             (2)        4      cts     -0.31      -1.6    +0.05      n/a   not run  53,987
-full-1             (2)        4      groute  -0.66      -21.5   -0.41      5549  n/a      56,133
-full-1             (2)        4      droute  -1.22 (3)  -14.1   -0.21 (3)  n/a   6,809    56,133
-full-2a            4ac9519    4      place   -2.09 (4)  -81.8   not run    n/a   not run  45,186
-full-2a            4ac9519    4      cts     -0.37      -1.6    +0.05      n/a   not run  53,632
-full-2a            4ac9519    4      groute  n/a        n/a     n/a        6727  not run  n/a (5)
-full-2b            (6)        4      place   -3.15 (4)  -86.5   not run    n/a   not run  45,155
-full-2b            (6)        4      cts     -0.90      -27.1   +0.05      n/a   not run  54,033
-full-2b            (6)        4      groute  n/a        n/a     n/a        3247  not run  n/a (5)
-full-2c            (6)        4      groute  n/a        n/a     n/a        519   not run  n/a (5)
-full-3             83879f8    4      place   -2.50 (4)  -70.7   not run    n/a   not run  45,155
-full-3             83879f8    4      cts     -1.01      -2.2    +0.05      n/a   not run  53,522
-full-3             83879f8    4      groute  -0.64      -38.1   -0.06      0     n/a      55,837
-full-3             83879f8    4      droute  -0.61 (7)  -6.8    -0.24 (7)  n/a   0        55,837
-full-3             aa8d467    4      final   -0.93 (3)  -9.2    -0.34 (3)  n/a   0 (8)    55,837
-full-3             1ddeb76    4      eco     -1.19 (3)  -26.7   -0.13 (3)  0     0        56,373
-full-4             (9)        4      place   -1.72 (4)  -24.0   not run    n/a   not run  45,130
-full-4             (9)        4      cts     -0.75      -1.1    +0.05      n/a   not run  n/a
-full-4             (9)        4      groute  -0.86      -15.1   n/a        0     n/a      n/a
-full-4             (9)        4      final   -0.81 (3)  -8.7    -0.08 (3)  0     8 (10)   n/a
-full-5             3546c41    4      place   -1.72 (4)  -24.0   not run    n/a   not run  45,130
-full-5             3546c41    4      cts     -1.50      -3.2    +0.05      n/a   not run  53,368
-full-5             3546c41    4      groute  -0.84      -25.8   n/a        0     n/a      55,687
-full-5             3546c41    4      droute  -1.06 (7)  -7.2    -0.19 (7)  n/a   0        55,687
-full-5             8f56a7b    4      final   -0.95 (3)  -4.9    -0.26 (3)  0     58 (10)  57,197
-full-5b            fff7832    4      eco     -1.05 (11) -7.2    -0.24 (11) 0     n/a      57,212
-full-5c            75daeb5    4      final   -1.05 (3)  -7.2    -0.25 (3)  0     2 (10)   57,212
-p0                 working    4      place   -4.29 (4)  -406    not run    n/a   not run  45,954
-r4                 working    4      place   -1.29 (4)  -105.9  not run    n/a   not run  45,669
-r4                 working    4      cts     -0.64      -26.2   +0.05      n/a   not run  54,592
-r3                 working    4      cts     -2.64      -116.5  +0.05      n/a   not run  61,756
-eco-inc-1          working    4      eco     -0.80 (12) n/a     -0.02 (12) 0     0        n/a
-full-6             f92347f    4      place   -1.29 (4)  -105.9  not run    n/a   not run  45,669
-full-6             f92347f    4      cts     -0.64      -26.2   +0.05      n/a   not run  54,592
-full-6             f92347f    4      groute  -0.92      -76.0   n/a        0     n/a      57,278
-full-6             f92347f    4      droute  -2.32 (7)  -32.3   -0.20 (7)  n/a   0        57,278
-full-6             b076694    4      final   -0.88 (3)  -21.1   -0.11 (3)  0     0 (10)   58,627
-=================  =========  =====  ======  =========  ======  =========  ====  =======  ================
+=================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
+Run                Commit     LANES  Stage   WNS (ns)    TNS     Hold (ns)   Ovfl  DRC      Cells
+=================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
+trial-synth        working    4      synth   n/a         n/a     n/a         n/a   n/a      46,626 (synth)
+trial-synth        working    6      synth   n/a         n/a     n/a         n/a   n/a      51,377 (synth)
+trial-synth        working    8      synth   n/a         n/a     n/a         n/a   n/a      56,713 (synth)
+trial-place        working    6      place   -0.48       -14.7   not run     n/a   not run  49,618
+trial-place        working    4      place   -0.10       -0.6    not run     n/a   not run  44,730
+ci-place           5146dcd    4      place   -0.35       -3.3    not run     n/a   not run  45,105
+backend-first      working    6      cts     -1.78 (1)   -581    -1.25 (1)   n/a   not run  68,468 instances
+ci-place           38717a9    4      place   +0.15       0.0     not run     n/a   not run  44,925
+full-1             (2)        4      cts     -0.31       -1.6    +0.05       n/a   not run  53,987
+full-1             (2)        4      groute  -0.66       -21.5   -0.41       5549  n/a      56,133
+full-1             (2)        4      droute  -1.22 (3)   -14.1   -0.21 (3)   n/a   6,809    56,133
+full-2a            4ac9519    4      place   -2.09 (4)   -81.8   not run     n/a   not run  45,186
+full-2a            4ac9519    4      cts     -0.37       -1.6    +0.05       n/a   not run  53,632
+full-2a            4ac9519    4      groute  n/a         n/a     n/a         6727  not run  n/a (5)
+full-2b            (6)        4      place   -3.15 (4)   -86.5   not run     n/a   not run  45,155
+full-2b            (6)        4      cts     -0.90       -27.1   +0.05       n/a   not run  54,033
+full-2b            (6)        4      groute  n/a         n/a     n/a         3247  not run  n/a (5)
+full-2c            (6)        4      groute  n/a         n/a     n/a         519   not run  n/a (5)
+full-3             83879f8    4      place   -2.50 (4)   -70.7   not run     n/a   not run  45,155
+full-3             83879f8    4      cts     -1.01       -2.2    +0.05       n/a   not run  53,522
+full-3             83879f8    4      groute  -0.64       -38.1   -0.06       0     n/a      55,837
+full-3             83879f8    4      droute  -0.61 (7)   -6.8    -0.24 (7)   n/a   0        55,837
+full-3             aa8d467    4      final   -0.93 (3)   -9.2    -0.34 (3)   n/a   0 (8)    55,837
+full-3             1ddeb76    4      eco     -1.19 (3)   -26.7   -0.13 (3)   0     0        56,373
+full-4             (9)        4      place   -1.72 (4)   -24.0   not run     n/a   not run  45,130
+full-4             (9)        4      cts     -0.75       -1.1    +0.05       n/a   not run  n/a
+full-4             (9)        4      groute  -0.86       -15.1   n/a         0     n/a      n/a
+full-4             (9)        4      final   -0.81 (3)   -8.7    -0.08 (3)   0     8 (10)   n/a
+full-5             3546c41    4      place   -1.72 (4)   -24.0   not run     n/a   not run  45,130
+full-5             3546c41    4      cts     -1.50       -3.2    +0.05       n/a   not run  53,368
+full-5             3546c41    4      groute  -0.84       -25.8   n/a         0     n/a      55,687
+full-5             3546c41    4      droute  -1.06 (7)   -7.2    -0.19 (7)   n/a   0        55,687
+full-5             8f56a7b    4      final   -0.95 (3)   -4.9    -0.26 (3)   0     58 (10)  57,197
+full-5b            fff7832    4      eco     -1.05 (11)  -7.2    -0.24 (11)  0     n/a      57,212
+full-5c            75daeb5    4      final   -1.05 (3)   -7.2    -0.25 (3)   0     2 (10)   57,212
+p0                 working    4      place   -4.29 (4)   -406    not run     n/a   not run  45,954
+r4                 working    4      place   -1.29 (4)   -105.9  not run     n/a   not run  45,669
+r4                 working    4      cts     -0.64       -26.2   +0.05       n/a   not run  54,592
+r3                 working    4      cts     -2.64       -116.5  +0.05       n/a   not run  61,756
+eco-inc-1          working    4      eco     -0.80 (12)  n/a     -0.02 (12)  0     0        n/a
+full-6             f92347f    4      place   -1.29 (4)   -105.9  not run     n/a   not run  45,669
+full-6             f92347f    4      cts     -0.64       -26.2   +0.05       n/a   not run  54,592
+full-6             f92347f    4      groute  -0.92       -76.0   n/a         0     n/a      57,278
+full-6             f92347f    4      droute  -2.32 (7)   -32.3   -0.20 (7)   n/a   0        57,278
+full-6             b076694    4      final   -0.88 (3)   -21.1   -0.11 (3)   0     0 (10)   58,627
+cts1               working    4      cts     -0.62       -14.2   +0.05       n/a   not run  54,404
+cts2               working    4      cts     -0.78       -17.6   +0.05       n/a   not run  54,307
+cts3               working    4      cts     -1.09       -66.0   +0.05       n/a   not run  56,714
+cts4               working    4      cts     -1.09       -14.8   +0.05       n/a   not run  54,213
+fix-1              working    4      fix     -0.82 (13)  -25.3   +0.04 (13)  n/a   0        58,794
+=================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (1) After the clock tree and before repair; the repaired slack was not
 recorded. (2) Working trees of commits d94a813 to dcde819 with the frozen RTL;
@@ -84,7 +89,10 @@ database. (12) ``flow/report_timing.tcl`` on the incremental ECO's database
 of full-5's routed database, func mode, setup at slow and hold at fast; see
 ``eco_incremental.rst``. p0, r3 and r4 are ``closure_1.rst``'s runs; r4's
 stages are repeated exactly by full-6. full-6 is ``make signoff`` from an
-empty build folder in a clean clone; see ``full_pass_6.rst``. Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
+empty build folder in a clean clone; see ``full_pass_6.rst``. cts1 to cts4
+ran the clock-tree stage alone on full-6's scan database and fix-1 the fix
+stage on full-6's ECO database; see ``closure_2.rst``. (13) A fresh
+extraction with the functional constraints at both corners, scan_en free. Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
 (6 lanes), 1.009 mm2 (ci-place). "working" means a working tree between
 commits, so the run cannot be repeated exactly.
 
