@@ -149,5 +149,6 @@ buffer. Sign-off did not run on fix-1.
 Not run
 -------
 
-None of these databases was routed. The closing run of this round gives the
-routed figures.
+None of the clock-tree databases was routed. Runs full-7 and full-7b
+(``full_pass_7.rst``) give the routed figures of cts4's form and of the fix
+stage.

@@ -60,6 +60,12 @@ cts2               working    4      cts     -0.78       -17.6   +0.05       n/a
 cts3               working    4      cts     -1.09       -66.0   +0.05       n/a   not run  56,714
 cts4               working    4      cts     -1.09       -14.8   +0.05       n/a   not run  54,213
 fix-1              working    4      fix     -0.82 (13)  -25.3   +0.04 (13)  n/a   0        58,794
+full-7             b1bc6d8    4      place   -1.29 (4)   -105.9  not run     n/a   not run  45,669
+full-7             b1bc6d8    4      cts     -1.09       -14.8   +0.05       n/a   not run  54,213
+full-7             b1bc6d8    4      groute  -0.93       -68.1   n/a         0     n/a      56,850
+full-7             b1bc6d8    4      droute  -2.25 (7)   -41.0   -0.15 (7)   n/a   0        56,850
+full-7             b1bc6d8    4      final   -0.93 (3)   -29.7   met (3)     0     0 (10)   58,338
+full-7b            67be7c0    4      final   -0.73 (3)   -27.9   +0.07 (3)   0     n/a      58,394
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (1) After the clock tree and before repair; the repaired slack was not
@@ -92,7 +98,12 @@ stages are repeated exactly by full-6. full-6 is ``make signoff`` from an
 empty build folder in a clean clone; see ``full_pass_6.rst``. cts1 to cts4
 ran the clock-tree stage alone on full-6's scan database and fix-1 the fix
 stage on full-6's ECO database; see ``closure_2.rst``. (13) A fresh
-extraction with the functional constraints at both corners, scan_en free. Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
+extraction with the functional constraints at both corners, scan_en free. full-7 is ``make
+signoff`` from an empty build folder in a clean clone, and full-7b the fix
+stage and the finishing stage on a copy of full-7's stages with a partial
+sign-off run (slack, clocks, electrical, antenna, routing); see
+``full_pass_7.rst``; drc did not run on full-7b.
+Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
 (6 lanes), 1.009 mm2 (ci-place). "working" means a working tree between
 commits, so the run cannot be repeated exactly.
 

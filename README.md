@@ -9,24 +9,31 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Layout after global routing of the sixth pass, run full-6](runs/full_pass_6.png)
+![Layout after global routing of the seventh pass, run full-7](runs/full_pass_7.png)
 
-Status: not signed off. The closing run of this round is full-6
-(`runs/full_pass_6.rst`): `make signoff` in a clean clone from an empty build
-folder, commit f92347f to detailed routing and commit b076694 (which changes
-only `flow/eco.tcl`) for the ECO, finishing stage, views and sign-off. Its
-verdict was SIGNOFF FAIL with 24 checks passed (failed: antenna, drc, slack;
-open: clocks, electrical; recorded in `runs/signoff.csv`): two misses were new and had
-no pending row then (hold at TR3's SRAM pins after the ECO's reroute, and one
-antenna net), and the pending rows for recovery, removal and DRC had nothing
-left under them. `signoff/pending` now lists every miss of full-6 with its
-figure and cause. DRC is clean with fill (the NW.b1 markers of full-5c are
-gone), LVS 15 of 15, IR drop 1.27%, every density item passes, and recovery
-and removal are met in every mode. Open: setup -0.88 ns, hold -0.11 ns at
-fast in func and mbist and -0.31 ns in shift, one antenna net, clock slew
-354 ps, port skew, and 38 slew and 18 capacitance pins. The commits after
-b076694 add the `window` bench case, the mutant proofs, the pending rows and
-the records; none of them is an input of a flow stage.
+Status: not signed off. The closing run of this round is full-7
+(`runs/full_pass_7.rst`): `make signoff` in a clean clone of commit b1bc6d8
+from an empty build folder. Its verdict was SIGNOFF FAIL with 25 checks
+passed (failed: antenna and slack; open: clocks and electrical; recorded in
+`runs/signoff.csv`). The antenna check failed only on its pending row, which
+had nothing left under it, and slack on setup and on the three hold rows in
+the same way. Hold is now met in every mode at every corner, no antenna net
+is left, DRC is clean with fill, LVS passes 15 of 15, all 15 SRAMs are
+within 0.9 +- 0.2 ns, and 1 of 82 result registers is outside the port-skew
+window instead of 66. The own checks all pass on full-7's final netlist
+and database, the SRAM clock offset included, and each self-test fails on
+its broken input.
+
+The fix stage after the ECO (commit 67be7c0) was committed while full-7's
+flow was under way, so it ran as full-7b: the fix stage and the finishing
+stage on a copy of full-7's stages, then sign-off's slack, clocks,
+electrical, antenna and routing checks. full-7b gives the figures of the
+current flow: setup -0.73 ns on 107 endpoints, hold +0.074 ns, 0 antenna
+nets, clock slew 352 ps at typical, port skew 1.02 ns (axi_clk) and 0.64 ns
+(core_clk), and 14 slew and 14 capacitance pins at slow. `signoff/pending`
+lists every miss with its figure and cause. Its hold and antenna rows are
+gone, since nothing fails under them. No `make signoff` has run on the
+current commit.
 
 The RTL is frozen (the RTL of commit 5146dcd) and the outline is fixed at
 3,869.76 by 1,288.98 um of core for 52% utilization at placement, in a die
@@ -40,7 +47,9 @@ floorplan section).
 ## Release 1.0
 
 Release 1.0 is commit b076694's design as built by run full-6, handed over
-with every open item listed. It is not signed off.
+with every open item listed. It is not signed off. The later runs full-7
+and full-7b improve on it (hold met, no antenna net), and the release run
+has not been repeated on them.
 
 - Verdict: `signoff run signoff/lyssa_lpd.toml --release` on full-6's final
   database gave SIGNOFF FAIL with 24 checks passed (antenna, drc, slack,
@@ -53,8 +62,8 @@ with every open item listed. It is not signed off.
   equivalence, crossings, structure, constraints, placement, routing, DRC,
   LVS, power and IR drop, the outline goal, the hand-off views and their
   read-back check.
-- Open: everything in `signoff/pending` and the own checks' misses listed
-  under Closed and open below.
+- Open: the misses of full-6 (`runs/full_pass_6.rst`). `signoff/pending`
+  now lists those that remain after full-7 and full-7b.
 - Rebuild from a clean checkout: `make signoff` (flow, views, sign-off and
   own checks, about three hours on 8 threads) and `make views` (the
   hand-off views alone, from the final database that it builds first).
@@ -70,35 +79,36 @@ chip team's notes are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures name their run in `runs/runs.rst`. `full-6` is the closing run
-above (`runs/full_pass_6.rst`), and `full-5c` the one before it
-(`runs/full_pass_5.rst`); `ci-place` is the clean-clone CI run of commit
+Figures name their run in `runs/runs.rst`. `full-7` is the closing run
+above (commit b1bc6d8) and `full-7b` its fix-stage continuation (commit
+67be7c0), both in `runs/full_pass_7.rst`; `full-6` is the one before
+(`runs/full_pass_6.rst`), and `ci-place` the clean-clone CI run of commit
 38717a9. The earlier passes are in `runs/full_pass_1.rst` to
-`runs/full_pass_4.rst`.
+`runs/full_pass_5.rst`.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup -0.88 ns in func and mbist, 103 endpoints, TNS -21.06 ns (event FIFO read pointer into RL0's write data); recovery met (+1.73 ns at global routing); shift setup +3.22 ns | full-6 | open |
-| Hold at the fast corner | -0.111 ns at fast in func and mbist on 83 endpoints (TR3's A_DIN and A_BM), -0.046 ns at typical; shift -0.31 ns at slow (axi_rst_n into the AXI reset synchronizer) and -0.14 ns at fast; removal met in every mode | full-6 | open |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup -0.73 ns in func and mbist, 107 endpoints, TNS -27.91 ns (full-7b; full-7 -0.93 ns on 108); recovery met; shift setup +4.09 ns | full-7b | open |
+| Hold at the fast corner | +0.074 ns (shift at fast), +0.078 ns in func and mbist at fast, met at every corner in every mode; full-7 +0.011 ns; removal met | full-7b | closed |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
-| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | sdc, constrained and exceptions pass | full-6 | closed for the constraints; the port paths' slack is part of the timing row |
-| Utilization 52%, outline fixed at RTL freeze | 51.6% at placement; 59.1% on the finished database (sign-off's placement figure, cells without fill plus macros over core); die 5,217,376 um2 against at most 5,217,400 um2 | full-6 | closed |
-| Planned size 45,130 placed cells at LANES = 4 (first estimate about 32,000) | 45,669 at placement, 58,627 on the finished database; sign-off's size check passes | full-6 | closed for the corrected plan (`doc/plan.rst`, planned size) |
-| Tail under 156,000 core cycles | 85,787 | full-6 (bench) | closed |
-| Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | full-6 (bench) | closed |
-| Decap at least 5% of standard-cell area | 5.10% when placed beside the SRAMs before detailed routing, 5.03% of the finished database's standard-cell area (`make check-targets`) | full-6 | closed |
-| Spare cells at least 1%, within 150 um | 1,376 cells in 172 complete groups, 2.35% of instances, farthest cell 140.8 um | full-6 | closed |
-| Static IR drop at most 2% at 1.25 times peak | 1.27% on VSS and 1.15% on VDD at the measured peak of 70.2 mW, against the block's share of 1.6% (the five taps per rail on the centreline) | full-6 | closed |
-| Zero antenna violations, DRC and LVS clean with fill | DRC 0 markers (590 rules and density), LVS 15 of 15; 1 antenna net (tree_wdata[5] at an ECO hold buffer, ratio 262.87 against 200) | full-6 | open (antenna) |
-| Fill density | every density item of sign-off's drc passes | full-6 | closed |
-| SRAM clocks about 0.9 ns ahead of the registers | 12 of 15 within 0.9 +- 0.2 ns at slow with extracted parasitics (`make check-targets`); DS0 0.525 ns, RL0 0.452 ns and TR3 0.346 ns, and TR3 0.040 ns late at fast, which is the cause of the hold misses at its pins | full-6 | open |
-| Clock slew and port skew | clock slew 354.3 ps at typical on 22 pins (at most 150 ps); port skew axi_clk 1.48 ns and core_clk 0.99 ns at slow (at most 0.5 ns) | full-6 | open |
-| Scan shift through all eight chains on the final netlist | 8 chains shifted at 25 MHz, 1,402 and 1,403 flops | full-6 | closed |
-| BIST on the final netlist | entered in mid-frame, 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-6 | closed |
-| Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-6 | closed |
-| Testbench passes on RTL and netlists | 12 of 12 runs, 17 of 17 items; gatesim 24 of 24 | full-6 | closed |
-| Mutants | 90% overall, 85% in control logic | full-6 | closed |
-| Coverage 90% lines and branches | 98.8% lines, 96.0% branches | full-6 | closed |
+| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | sdc, constrained and exceptions pass | full-7 | closed for the constraints; the port paths' slack is part of the timing row |
+| Utilization 52%, outline fixed at RTL freeze | 51.7% at placement; 59.0% on the finished database (sign-off's placement figure, cells without fill plus macros over core); die 5,217,376 um2 against at most 5,217,400 um2 | full-7 | closed |
+| Planned size 45,130 placed cells at LANES = 4 (first estimate about 32,000) | 45,669 at placement, 58,338 on the finished database (58,394 in full-7b); sign-off's size check passes | full-7 | closed for the corrected plan (`doc/plan.rst`, planned size) |
+| Tail under 156,000 core cycles | 85,787 | full-7 (bench) | closed |
+| Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | full-7 (bench) | closed |
+| Decap at least 5% of standard-cell area | 5.10% when placed beside the SRAMs before detailed routing, 5.02% of the finished database's standard-cell area (`make check-targets`) | full-7 | closed |
+| Spare cells at least 1%, within 150 um | 1,384 cells in 173 complete groups, 2.37% of instances, farthest cell 140.8 um | full-7 | closed |
+| Static IR drop at most 2% at 1.25 times peak | 1.27% on VSS and 1.15% on VDD at the measured peak of 70.9 mW, against the block's share of 1.6% (the five taps per rail on the centreline) | full-7 | closed |
+| Zero antenna violations, DRC and LVS clean with fill | 0 antenna nets (full-7 and full-7b), DRC 0 markers (590 rules and density), LVS 15 of 15 | full-7 | closed |
+| Fill density | every density item of sign-off's drc passes | full-7 | closed |
+| SRAM clocks about 0.9 ns ahead of the registers | 15 of 15 within 0.9 +- 0.2 ns at slow with extracted parasitics, 0.705 to 0.993 ns, and 0.240 to 0.435 ns early at fast (`make check-targets`) | full-7 | closed |
+| Clock slew and port skew | clock slew 352.1 ps at typical on 36 pins (at most 150 ps); port skew axi_clk 1.02 ns (11 of 111 registers) and core_clk 0.64 ns (1 of 82) at slow (at most 0.5 ns) | full-7b | open |
+| Scan shift through all eight chains on the final netlist | 8 chains shifted at 25 MHz, 1,402 and 1,403 flops | full-7 | closed |
+| BIST on the final netlist | entered in mid-frame, 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-7 | closed |
+| Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-7 | closed |
+| Testbench passes on RTL and netlists | 12 of 12 runs, 17 of 17 items; gatesim 24 of 24 | full-7 | closed |
+| Mutants | 90% overall, 85% in control logic | full-7 | closed |
+| Coverage 90% lines and branches | 98.8% lines, 96.1% branches | full-7 | closed |
 
 ## Layout of the repository
 
@@ -131,7 +141,7 @@ It runs the model's self-test and a fresh generation of the cases, then
 `signoff run signoff/lyssa_lpd.toml --only lock,design,bench,mutants,coverage`, the
 flow through detailed placement with a check of every mode's constraints,
 `signoff run --early` on the placed database, and the floorplan check with its
-self-test. It took 10.9 minutes on a clean clone of commit f92347f, beside
+self-test. It took 8.9 minutes on a clean clone of commit b1bc6d8, beside
 other runs.
 
 The full flow and sign-off:
@@ -162,39 +172,34 @@ RTL of commit 5146dcd, the reference model and thirteen testbench cases in
 twelve runs, which all pass on the RTL and both netlists, mutants, coverage,
 the constraints of the three modes, the fixed outline, scan stitching,
 global and detailed routing without overflow or violations, decap and
-spares, LVS, DRC with fill, static IR drop and fill density, the hand-off
-views and their read-back check, and the integration notes (full-6).
+spares, LVS, DRC with fill, static IR drop and fill density, hold in every
+mode, antennas, the hand-off views and their read-back check (full-7), and
+the integration notes, whose figures come from full-6.
 
 Open, with every sign-off miss in `signoff/pending`:
 
-- Setup (full-6): -0.88 ns on 103 endpoints, the event FIFO's read pointer
-  into RL0's write data, where the labeler's gated clock arrives 0.48 ns
-  before the front end's (1.2 ns at global routing). The clock structure
-  is the tree builder's, and its gated trees are balanced coarsely.
-- Hold (full-6): -0.111 ns at fast in func and mbist at TR3's A_DIN and
-  A_BM pins, which the ECO's hold repair judged on routes that its full
-  reroute then replaces; in shift -0.31 ns on axi_rst_n, because hold
-  repair runs on the functional constraints, which drop the resets' hold.
-  A repair pass with test_mode at 1 on the functional constraints was tried
-  and would have put 4 ns on the reset paths (`runs/closure_1.rst`).
-- Antenna (full-6): one net at an ECO hold buffer after five rounds of
-  diodes.
-- Clocks (full-6): slew 354 ps at typical on 22 pins, port skew axi_clk
-  1.48 ns and core_clk 0.99 ns. Cloning the clock gates (one per 8
-  registers) was tried and not kept (`runs/closure_1.rst`).
-- Electrical (full-6): 38 pins over slew and 18 over capacitance at slow, on
-  long nets across and along the tree-store column.
-- The floorplan corridor through the tree-store column, a designed clock
-  structure, registers at the SRAM pins and an ECO that routes only what it
-  touches are not done. An ECO of the last kind routed clean on full-5's
-  database (`runs/eco_incremental.rst`), found why the router misread its
-  wires (the ECO's extraction rewrites them in place), and is not landed.
-- The SRAM clock offset (full-6): 12 of 15 within 0.9 +- 0.2 ns; DS0, RL0
-  and TR3 are late, TR3 by 0.04 ns after the registers at fast. The early
-  taps are picked on placement estimates at the clock tree, and the routed
-  tree moves them. The other own checks pass on full-6's final netlist:
-  reset, scan through all eight chains, BIST, cell count, decap, spares,
-  the floorplan and the views, and each self-test fails on its broken input.
+- Setup (full-7b): -0.73 ns on 107 endpoints. The worst paths now run
+  between the tree lanes and the register file's core-clock registers of
+  the tree-store load path (`u_tree_lanes.host_word` into `u_regs.tree_data`,
+  `u_regs.tree_req` into TR2's address), which cross the tree-store column,
+  then `u_front_end.active` into `u_regs.axil_rdata` (-0.42 ns) and the
+  event FIFO's read pointer into the labeler (-0.47 ns). These paths were
+  not read further in this round.
+- Clocks (full-7b): slew 352 ps at typical on 36 pins, on clock nets across
+  and along the tree-store column; port skew axi_clk 1.02 ns (11 of 111
+  registers, the AXI4-Lite read data) and core_clk 0.64 ns (1 of 82). A
+  lower repeater threshold for the clock slew was tried at the clock tree
+  and not kept (`runs/closure_2.rst`), as was cloning the clock gates
+  (`runs/closure_1.rst`).
+- Electrical (full-7b): 14 pins over slew and 14 over capacitance at slow,
+  the worst at the tree store's data input pins (slew) and at repair
+  buffers (capacitance).
+- The floorplan corridor through the tree-store column and registers at the
+  SRAM pins are not done. The clock structure now has planned taps for the
+  SRAMs and the port registers' clock gates, on the tree builder's tree.
+- The own checks pass on full-7 (reset, scan through all eight chains, BIST,
+  the targets with the SRAM clock offset, the floorplan and the views). They
+  did not run on full-7b's database.
 - Mutants 27 and 28 need a faulty macro, and the bench may not reach inside
   the design, so they survive in sign-off's mutants check; `make check-bist`
   plants a stuck-at cell in each of the 15 macros on the final netlist.
