@@ -93,6 +93,10 @@ repair. The fix stage repaired them on the routes that stay and left 14 and
 The sign-off verdicts failed on pending rows with nothing left under them
 (hold in func, mbist and shift, and antennas), which ``signoff/pending`` no
 longer has. Its rows now give full-7b's figures where full-7b measured them.
+With those rows (commit f8298a7), the same partial run on full-7b's database
+(slack, clocks, electrical, antenna) gave SIGNOFF PARTIAL: antenna passes,
+and slack, clocks and electrical are open with nothing failing outside a
+pending row.
 
 Own checks
 ----------

@@ -32,8 +32,9 @@ current flow: setup -0.73 ns on 107 endpoints, hold +0.074 ns, 0 antenna
 nets, clock slew 352 ps at typical, port skew 1.02 ns (axi_clk) and 0.64 ns
 (core_clk), and 14 slew and 14 capacitance pins at slow. `signoff/pending`
 lists every miss with its figure and cause. Its hold and antenna rows are
-gone, since nothing fails under them. No `make signoff` has run on the
-current commit.
+gone, since nothing fails under them. With these rows the partial run on
+full-7b's database gives open, not fail, for slack, clocks and electrical,
+and a pass for antennas. No `make signoff` has run on the current commit.
 
 The RTL is frozen (the RTL of commit 5146dcd) and the outline is fixed at
 3,869.76 by 1,288.98 um of core for 52% utilization at placement, in a die
