@@ -31,7 +31,7 @@ electrical, antenna and routing checks. full-7b gives the figures of the
 current flow: setup -0.73 ns on 107 endpoints, hold +0.074 ns, 0 antenna
 nets, clock slew 352 ps at typical, port skew 1.02 ns (axi_clk) and 0.64 ns
 (core_clk), and 14 slew and 14 capacitance pins at slow. `signoff/pending`
-lists every miss with its figure and cause. Its hold and antenna rows are
+lists every miss with its figure and cause. Its hold, antenna and targets rows are
 gone, since nothing fails under them. With these rows the partial run on
 full-7b's database gives open, not fail, for slack, clocks and electrical,
 and a pass for antennas. No `make signoff` has run on the current commit.
