@@ -66,7 +66,7 @@ has not been repeated on them.
 - Open: the misses of full-6 (`runs/full_pass_6.rst`). `signoff/pending`
   now lists those that remain after full-7 and full-7b.
 - Rebuild from a clean checkout: `make signoff` (flow, views, sign-off and
-  own checks, about three hours on 8 threads) and `make views` (the
+  own checks, about three and a half hours on 8 threads) and `make views` (the
   hand-off views alone, from the final database that it builds first).
 
 The hand-off views (`make views`, in `build/flow/views/`) are the filled
