@@ -77,7 +77,7 @@
       "+case=trees",
       "+case=stalls,window",
       "+case=pixreset",
-      "+case=corereset",
+      "+case=corereset,mbistfail +sram_stuck_at=1",
       "+case=axireset",
       "+case=mbist",
       "+case=axi"

@@ -693,10 +693,29 @@ Verification
 
 The reference model (``model/lpd_model.py``) follows this page bit for bit and
 writes every testbench case into ``tests/cases/`` with its generator
-(``model/gen_cases.py``). The top-level testbench runs thirteen cases in
-twelve runs, listed in the design review with the findings they cover; one run
-(``+case=stalls,window``) takes two cases in turn with every reset in between,
-since sign-off allows twelve runs. The sustained case
+(``model/gen_cases.py``). The top-level testbench runs fourteen cases in
+twelve runs, listed in the design review with the findings they cover. Since
+sign-off allows twelve runs, two runs take two cases in turn with every reset
+in between (``+case=stalls,window`` and ``+case=corereset,mbistfail
++sram_stuck_at=1``). The sustained case
 (``workload``) streams a small dense night frame with more than 4,096
 candidate pairs and prints ``FIGURE lanes``, ``FIGURE score_cycles`` and
 ``FIGURE tail_cycles``.
+
+Every BIST run in the testbench also reads MBIST_STATUS while the result
+holds. Case ``mbistfail`` runs BIST with a faulty cell in every macro and
+expects mbist_fail high and MBIST_STATUS 0x7FFF0003, so each collar must find
+its own macro's fault. The faults come from the simulation models of the
+macros (``tb/lpd_sram_models.sv``), which wrap the kit's behavioural cores and
+act exactly as the kit's wrappers unless ``+sram_stuck_at=V`` is given. Then
+bit 15 of each macro's last word always reads V.
+
+The plusarg holds for the whole run, so the faults must stay invisible to
+``corereset``. Its frames of 96 by 24 pixels with at most 40 lamps never reach
+run 255 of a line (RL word 255), slot 255 of an odd line (MT and DS word 511),
+record 127 of TS bank 1 (TS word 255) or track 127 in frame 3 modulo 4 (TH
+word 511). In the tree store, word 63 holds tree 63. Its bit 15 in TR0 is the
+top bit of the level-0 feature, which is 9 in the standard trees, and in TR1
+to TR4 it is bit 15 of a leaf field, which the lanes ignore. ``corereset``
+reads no tree back. We therefore use V = 1, because a cell stuck at 0 turns
+that feature into 1 and fails ``corereset`` at its sixth record.

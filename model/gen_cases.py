@@ -32,6 +32,9 @@ FRAME_BLANK = 64
 
 LOWEST_SCORE = -(1 << 19)
 
+# FAILED_MACROS of MBIST_STATUS with every macro failed
+ALL_MACROS = 0x7FFF
+
 # Pixel colours as (Cb, Cr) under the default chroma settings
 WHITE = (512, 512)
 WARM = (480, 540)
@@ -212,9 +215,9 @@ class Case:
         self.device.flush()
         self.emit("FLUSHEXP")
 
-    def mbist(self):
+    def mbist(self, failed=0):
         self.device.mbist()
-        self.emit("MBIST 0")
+        self.emit(f"MBIST {int(failed != 0)} {failed:x}")
 
     def test_mode(self, value):
         self.emit(f"T {value:x}", note=False)
@@ -1046,6 +1049,19 @@ def mbist(case):
     return {"small": share(0.4)}
 
 
+def mbistfail(case):
+    """BIST with a stuck-at cell in every macro, planted by the memory model of the run's +sram_stuck_at."""
+    case.comment("settings and trees")
+    case.start(SMALL_SETTINGS)
+    case.read(REG_MBIST_STATUS, mask=0x7FFF0003)
+
+    case.comment("every collar finds the cell of its macro")
+    case.mbist(failed=ALL_MACROS)
+    case.read(REG_MBIST_STATUS, mask=0x7FFF0003)
+    case.read(REG_CTRL, mask=CTRL_TREES_VALID)
+    case.end()
+
+
 def axi(case):
     case.ready(0)
     case.comment("defaults")
@@ -1129,7 +1145,8 @@ def axi(case):
     case.end()
 
 
-CASES = [workload, basic, comb, shapes, limits, trees, stalls, pixreset, corereset, axireset, mbist, axi, window]
+CASES = [workload, basic, comb, shapes, limits, trees, stalls, pixreset, corereset, axireset, mbist, axi, window,
+         mbistfail]
 
 
 def write_cases(directory, names=None):

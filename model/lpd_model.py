@@ -683,7 +683,7 @@ class Device:
             name, _ = FRAME_REGS[register]
             return self.last[name], 0xFFFFFFFF, RESP_OKAY
         if register == REG_MBIST_STATUS:
-            # The cases expect no fault, and DONE follows mbist_en
+            # FAIL and FAILED_MACROS clear when mbist_en falls, and DONE follows mbist_en
             return 0, 0x7FFF0002, RESP_OKAY
         # SCORE_CYCLES is zero until a frame has been scored
         return 0, 0 if self.frames_scored else 0xFFFFFFFF, RESP_OKAY

@@ -57,6 +57,7 @@ module lyssa_lpd_tb;
   localparam real DRIVE_SKEW_NS = 1.0;
   localparam logic [15:0] STATUS_ADDRESS = 16'h0008;
   localparam logic [15:0] SCORE_CYCLES_ADDRESS = 16'h0068;
+  localparam logic [15:0] MBIST_STATUS_ADDRESS = 16'h006C;
 
   // The longest wait of a case is a 4,096-pair frame at 4 lanes, about 82,000 core cycles with matching.
   real     core_period_ns = 8.333;
@@ -259,7 +260,7 @@ module lyssa_lpd_tb;
       "READY":    begin command.op = OP_READY;    widths = '{2, 32}; end
       "RESET":    begin command.op = OP_RESET;    widths = '{2, 32}; end
       "FLUSHEXP": begin command.op = OP_FLUSHEXP; widths.delete(); end
-      "MBIST":    begin command.op = OP_MBIST;    widths = '{1}; end
+      "MBIST":    begin command.op = OP_MBIST;    widths = '{1, 15}; end
       "T":        begin command.op = OP_TEST;     widths = '{1}; end
       "END":      begin command.op = OP_END;      widths.delete(); end
       "FIG": begin
@@ -823,20 +824,33 @@ module lyssa_lpd_tb;
         end
 
       OP_MBIST: begin
+        logic        result_fail;
+        logic [31:0] status;
+
         // mbist_en is asynchronous, so it changes away from the core edges.
         @(posedge core_clk);
         #(core_period_ns * 0.3);
         mbist_en = 1'b1;
         forever begin
           @(posedge core_clk);
-          data[0] = mbist_fail;
+          result_fail = mbist_fail;
           if (mbist_done)
             break;
         end
-        if (data[0] != command.arg[0][0])
-          fail($sformatf("mbist_fail is %0d, expected %0d", data[0], command.arg[0][0]));
+        if (result_fail != command.arg[0][0])
+          fail($sformatf("mbist_fail is %0d, expected %0d", result_fail, command.arg[0][0]));
         repeat (MBIST_RESULT_CYCLES)
           @(posedge core_clk);
+
+        // MBIST_STATUS while the result holds
+        status = {1'b0, command.arg[1][14:0], 14'd0, command.arg[0][0], 1'b1};
+        axi_read(MBIST_STATUS_ADDRESS, data, response);
+        if (response != 2'b00)
+          fail($sformatf("MBIST_STATUS read during BIST answered rresp %0d", response));
+        else if (data != status)
+          fail($sformatf("MBIST_STATUS reads %08h during BIST, expected %08h", data, status));
+
+        @(posedge core_clk);
         #(core_period_ns * 0.3);
         mbist_en = 1'b0;
         forever begin
