@@ -107,41 +107,6 @@ puts "clock fanout: $split buffers added"
 # a chain of buffers toward it, one every clock_repeat_step, the last at the group's centre (before its single load
 # when the group has one). A net driven by anything but a
 # clock_repeat_buffer gets one beside its driver first.
-proc clock_load_groups {loads span} {
-    set xs [lmap load $loads {lindex $load 0}]
-    set ys [lmap load $loads {lindex $load 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] == 1 || $width + $height <= $span} {
-        return [list $loads]
-    }
-    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [clock_load_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
-        [clock_load_groups [lrange $sorted $half end] $span]]
-}
-
-proc slow_clock_nets {limit} {
-    set slow {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]]} continue
-        set driver ""
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            if {[$iterm isOutputSignal]} {
-                set driver $pin
-            } elseif {[$iterm isInputSignal]} {
-                set worst [expr {max($worst, [get_property $pin slew_max])}]
-            }
-        }
-        if {$driver ne "" && $worst > $limit && [sta::is_clock $driver]} {
-            lappend slow $net
-        }
-    }
-    return $slow
-}
-
 set repeaters 0
 set repeat_master [[ord::get_db] findMaster $clock_repeat_buffer]
 for {set round 0} {$round < $clock_repeat_rounds} {incr round} {

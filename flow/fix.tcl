@@ -1,4 +1,4 @@
-# Hold, slew and capacitance repair of lyssa_lpd on the rerouted database, routing only the nets that it touches
+# Repair of lyssa_lpd on the rerouted database, routing only the nets that it touches
 
 source flow/settings.tcl
 source flow/fences.tcl
@@ -16,21 +16,26 @@ set_dont_use $repair_dont_use
 set repair_slew_margin 20
 set repair_cap_margin 20
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+define_process_corner -ext_model_index 0 X
 
 # Extracted parasitics
 # As in the ECO, placement estimates stand for the nets that the repair makes
-estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $out/9_fix_before.spef
-read_spef $out/9_fix_before.spef
+proc extract_routes {spef} {
+    estimate_parasitics -placement
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $spef
+    read_spef $spef
+}
 
-puts "timing before the fix"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+proc report_fix_timing {title} {
+    puts "timing $title"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
 
-# Cells and pins before the repair
+# Cells and pins before a repair
 # A net keeps its wire unless the repair changed its pins or a cell on it
 proc cell_state {inst} {
     list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
@@ -40,99 +45,257 @@ proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
 
-set cells {}
-foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [cell_state $inst]
-}
-set pins {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set pins [$net getName] [net_pins $net]
-    }
-}
-
-# Repair
-# The ECO's full reroute moves what its repair judged: after it, full-6's sign-off found hold at fast 0.111 ns short
-# on TR3's data pins and 38 pins over the slew limit. This repair works on the routes that stay, so it keeps the
-# plain margins. Setup is the ECO's, and hold buffers may not break it.
-set before [llength [$block getInsts]]
-global_route -start_incremental
-set fences [take_down_fences]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-put_up_fences $fences
-
-# Legalization of the new and resized cells
-# Every other cell is locked meanwhile, so that legalization moves none of them and their nets keep their wires
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-legalize
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-puts "fix: [expr {[llength [$block getInsts]] - $before}] cells added"
-
-# Nets to route again
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched $net 1
+# Electrical repair on the extraction
+# repair_design finds these pins but changes nothing, since it judges its own estimates of the nets (TR0's A_DIN[52]
+# at 0.67 ns behind a buf_2 in a trial). A pin over fix_electrical_share of its limit gets its driver a size or two up,
+# or where the driver has no larger size, a buffer beside the driver for a capacitance miss or beside the pin for a
+# slew miss. Sign-off's own extraction reads about a tenth higher on these nets.
+proc electrical_pins {count} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_count $count -digits 4
+    set text [sta::redirect_string_end]
+    set found {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((VIOLATED|MET)\)} $line -> name limit value]} {
+            if {$value > $::fix_electrical_share * $limit} {
+                lappend found $name
+            }
         }
     }
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
-        dict set touched $net 1
-    }
+    return [lsort -unique $found]
 }
 
-# Wires of the routed database
-# Extraction rewrites every wire in place as an ordered tree and drops the router's patches, and the router then
-# reads a path that ends in an extended point at an SRAM or tie pin as a diagonal wire (DRT-1010, runs/
-# eco_incremental.rst). Every net that the repair left alone gets its wire back from the database as the router
-# wrote it, and the touched nets lose theirs.
-set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $out/9_eco.odb
-set routed_block [[$routed_db getChip] getBlock]
-set restored 0
-foreach net [$block getNets] {
+proc larger_master {inst steps} {
+    if {![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> stem size]} {
+        return ""
+    }
+    set larger ""
+    foreach candidate {1 2 4 8 16} {
+        if {$candidate <= $size || "$stem$candidate" in $::repair_dont_use} continue
+        if {[[ord::get_db] findMaster $stem$candidate] eq "NULL"} continue
+        set larger $stem$candidate
+        if {[incr steps -1] == 0} break
+    }
+    return $larger
+}
+
+proc buffer_loads {net loads x y name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::fix_electrical_buffer] $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    if {[dict exists $touched $net]} continue
-    set routed [$routed_block findNet [$net getName]]
-    if {$routed ne "NULL" && [$routed getWire] ne "NULL"} {
-        [odb::dbWire_create $net] append [$routed getWire]
-        incr restored
-    }
 }
-odb::dbDatabase_destroy $routed_db
-puts "fix: wires of [dict size $touched] nets taken up, $restored restored"
 
-global_route -end_incremental -verbose -congestion_report_file $out/reports/fix_congestion.rpt
+proc repair_electrical {round} {
+    set block [ord::get_db_block]
+    set sized {}
+    set buffers 0
+    foreach name [electrical_pins 500] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || [$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set iterm [$inst findITerm [file tail $name]]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver ""
+        set loads {}
+        foreach member [$net getITerms] {
+            if {[$member isOutputSignal]} {
+                set driver $member
+            } elseif {[$member isInputSignal]} {
+                lappend loads $member
+            }
+        }
+        if {$driver eq "" || [dict exists $sized [$driver getInst]]} continue
+        set driver_inst [$driver getInst]
+        set larger [expr {[[$driver_inst getMaster] isBlock] ? "" : [larger_master $driver_inst 2]}]
+        if {$larger ne ""} {
+            $driver_inst swapMaster [[ord::get_db] findMaster $larger]
+            dict set sized $driver_inst 1
+        } elseif {[$iterm isOutputSignal]} {
+            lassign [$driver getAvgXY] found x y
+            buffer_loads $net $loads $x $y electrical_fix_${round}_$buffers
+            dict set sized $driver_inst 1
+            incr buffers
+        } else {
+            lassign [$iterm getAvgXY] found x y
+            buffer_loads $net [list $iterm] $x $y electrical_fix_${round}_$buffers
+            incr buffers
+        }
+    }
+    puts "fix round $round: [dict size $sized] drivers sized up or buffered, $buffers buffers added for slew and capacitance"
+}
 
-# Routing
-global_connect
-check_supply_pins
-set_routing_layers -signal $route_bottom_layer-$route_top_layer
-set route_args [list -output_drc $out/reports/fix_drc.rpt -droute_end_iter $route_iterations -verbose 1]
-detailed_route {*}$route_args
-repair_routed_antennas $route_args
+# Rounds
+# Each round judges the routes that the last one left, so that what the reroute of the touched nets moves is
+# repaired again (hold at fast was 0.09 ns short after one round with the clock buffers in a trial)
+set routed $out/9_eco.odb
+set before [llength [$block getInsts]]
+for {set round 1} {$round <= $fix_rounds} {incr round} {
+    extract_routes $out/9_fix_round$round.spef
+    report_fix_timing "before fix round $round"
+
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [cell_state $inst]
+    }
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set pins [$net getName] [net_pins $net]
+        }
+    }
+
+    # Slow clock nets
+    # Wires over the tree-store macros and their via stacks make some clock nets slower on the extraction than on
+    # the placement estimates that the clock tree was built on (DS4's write data leaf at 0.45 ns and TR0's leaves
+    # at 0.24 ns at slow in full-7b). Only sinks count, since a buffer in front of a slow buffer input changes
+    # nothing but the delay.
+    set clock_buffers 0
+    set clock_master [[ord::get_db] findMaster $clock_repeat_buffer]
+    foreach net [slow_clock_nets $fix_clock_slew 1] {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {[$iterm isOutputSignal]} {
+                set driver_x $x
+                set driver_y $y
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        foreach group [clock_load_groups $loads [expr {$fix_clock_span * $dbu}]] {
+            set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+            set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $fix_clock_span * $dbu} continue
+            set buffer [odb::dbInst_create $block $clock_master clock_fix_${round}_$clock_buffers]
+            set branch [odb::dbNet_create $block clock_fix_net_${round}_$clock_buffers]
+            $branch setSigType CLOCK
+            foreach load $group {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            $buffer setLocation $centre_x $centre_y
+            $buffer setPlacementStatus PLACED
+            incr clock_buffers
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "fix round $round: $clock_buffers clock buffers added"
+    if {$clock_buffers} {
+        extract_routes $out/9_fix_round$round.spef
+        report_fix_timing "after the clock buffers"
+    }
+
+    # Repair
+    # The ECO's full reroute moves what its repair judged, so this repair works on the routes that stay and keeps
+    # the plain margins. Setup repair only sizes cells up: buffer removal stops incremental global routing
+    # (GRT-0703), and with pin swaps and new buffers as well setup went from -0.56 to -1.05 ns in a trial.
+    set count [llength [$block getInsts]]
+    global_route -start_incremental
+    set fences [take_down_fences]
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
+        -sequence $fix_setup_moves
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    repair_electrical $round
+    put_up_fences $fences
+
+    # Legalization of the new and resized cells
+    # Every other cell is locked meanwhile, so that legalization moves none of them and their nets keep their wires
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    legalize
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    puts "fix round $round: [expr {[llength [$block getInsts]] - $count}] cells added"
+
+    # Nets to route again
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched $net 1
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+            dict set touched $net 1
+        }
+    }
+
+    # Wires of the routed database
+    # Extraction rewrites every wire in place as an ordered tree and drops the router's patches, and the router
+    # then reads a path that ends in an extended point at an SRAM or tie pin as a diagonal wire (DRT-1010,
+    # runs/eco_incremental.rst). Every net that the repair left alone gets its wire back from the database as the
+    # router wrote it, and the touched nets lose theirs.
+    set routed_db [odb::dbDatabase_create]
+    odb::read_db $routed_db $routed
+    set routed_block [[$routed_db getChip] getBlock]
+    set restored 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        if {[dict exists $touched $net]} continue
+        set routed_net [$routed_block findNet [$net getName]]
+        if {$routed_net ne "NULL" && [$routed_net getWire] ne "NULL"} {
+            [odb::dbWire_create $net] append [$routed_net getWire]
+            incr restored
+        }
+    }
+    odb::dbDatabase_destroy $routed_db
+    puts "fix round $round: wires of [dict size $touched] nets taken up, $restored restored"
+
+    global_route -end_incremental -verbose -congestion_report_file $out/reports/fix_congestion_$round.rpt
+
+    # Routing
+    global_connect
+    check_supply_pins
+    set_routing_layers -signal $route_bottom_layer-$route_top_layer
+    set route_args [list -output_drc $out/reports/fix_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1]
+    detailed_route {*}$route_args
+    repair_routed_antennas $route_args
+
+    set routed $out/9_fix_round$round.odb
+    write_db $routed
+}
+puts "fix: [expr {[llength [$block getInsts]] - $before}] cells added"
 check_antennas -report_file $out/reports/fix_antennas.rpt
-
 report_cell_count
 write_db $out/9_fix.odb
+
+# Timing after the fix
+# The extraction rewrites the wires, so it comes after the database is written
+extract_routes $out/9_fix.spef
+report_fix_timing "after the fix"

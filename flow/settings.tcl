@@ -196,6 +196,46 @@ set clock_repeat_span 200.0
 set clock_repeat_step 400.0
 set clock_repeat_buffer sg13g2_buf_16
 set clock_repeat_rounds 4
+
+# Clock nets with a load slower than limit, or with sinks set, a load other than a clock buffer
+proc slow_clock_nets {limit {sinks 0}} {
+    set slow {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]]} continue
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {[$iterm isOutputSignal]} {
+                set driver $pin
+            } elseif {[$iterm isInputSignal]} {
+                if {$sinks && [[[$iterm getInst] getMaster] getName] eq $::clock_repeat_buffer} continue
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$driver ne "" && $worst > $limit && [sta::is_clock $driver]} {
+            lappend slow $net
+        }
+    }
+    return $slow
+}
+
+# Loads of a clock net split by position, halving the longer side, into groups whose width and height add to at most
+# span
+proc clock_load_groups {loads span} {
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] == 1 || $width + $height <= $span} {
+        return [list $loads]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [clock_load_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [clock_load_groups [lrange $sorted $half end] $span]]
+}
+
 set macro_clock_offset 0.9
 set macro_clock_buffer sg13g2_buf_8
 set macro_tap_delay 0.15
@@ -262,6 +302,17 @@ set route_iterations 64
 # ECO on the routed database
 set eco_setup_margin 0.02
 set eco_hold_margin 0.05
+
+# Fix stage
+# Clock nets with a load slower than fix_clock_slew at slow on the routed extraction get a buffer at the centre of
+# each group of loads within fix_clock_span that is farther than that from the driver. Sign-off holds register
+# clock pins to 150 ps at typical, which is about 0.18 ns at slow on the same nets (full-7b).
+set fix_clock_slew 0.16
+set fix_clock_span 100.0
+set fix_setup_moves sizeup
+set fix_rounds 2
+set fix_electrical_share 0.85
+set fix_electrical_buffer sg13g2_buf_8
 
 # Finishing
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
