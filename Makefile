@@ -243,7 +243,7 @@ FORCE:
 # Own checks beside sign-off
 -include scripts/checks.mk
 
-# Equivalence proofs of the mutants that no bench case reaches, outside CI (about 35 minutes). UNDECIDED fails.
+# Equivalence proofs of the mutants that no bench case reaches, outside CI (about 4 minutes). UNDECIDED fails.
 .PHONY: mutant-proofs mutant-proofs-selftest
 mutant-proofs:
 	python3 tests/equiv/prove_mutants.py

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Equivalence proofs for the sign-off mutants that no bench case reaches."""
 
-# Each unit is built twice, as written and with the mutant's change, and ABC's dprove checks that no output ever
+# Each unit is built twice, as written and with the mutant's change, and ABC checks that no output ever
 # differs. The SRAMs are the stand-ins of tests/equiv/stand_ins.sv, gated flops become enable flops, resets act at
 # clock edges and every flop starts at zero, so a proof covers the modes that a mutant's conditions name. Only
 # PROVED passes; UNDECIDED is a failure.
@@ -33,6 +33,8 @@ class Mutant:
     compared: list = field(default_factory=list)
     # conditions on the unit's inputs that its parent guarantees, as SystemVerilog expressions
     assumed: list = field(default_factory=list)
+    # signal correspondence ahead of dprove, for invariants that dprove's retiming would lose
+    correspondence: bool = False
     seconds: int = 600
 
 
@@ -41,6 +43,14 @@ class Mutant:
 # is held in reset. The proofs of 95, 101 and 103 take these as given. The shift mode has no function in the
 # RTL, whose scan chains are stitched after placement.
 FUNCTIONAL = ["test_en == 1'b0", "!bist_en || !rst_n", "!bist_start || bist_en"]
+
+# An SRAM wrapper has no test enable. lpd_tree_lanes wires its own rst_n, bist_en and bist_start straight to
+# every TR wrapper, so the proof of 103 takes the same conditions at the wrapper's ports.
+WRAPPER = FUNCTIONAL[1:]
+
+# invariants in tests/equiv/labeler_state.sv and tests/equiv/ts_read_state.sv
+LABELER_STATE = ["u_merge.u_merge_state.state", "u_lookup.u_lookup_state.state", "u_labeler_idle.holds"]
+TS_READS = ["u_tracker.u_ts.u_capture.state", "u_tracker.u_match.state", "u_pair_builder.u_gate.state"]
 
 # Each change rewires one pin of one cell in the module of one instance (read_slang gives every instance a
 # module of its own), so that nothing else, and in particular no shared input, is touched.
@@ -51,14 +61,16 @@ MUTANTS = [
            sources=["tests/equiv/lane_outputs.sv", "tests/equiv/lane_state.sv"], macros=False,
            compared=["u_lane.u_state.state"]),
     Mutant(95, "the labeler's clock gate enable is stuck at 1", "lpd_labeler",
-           [("lpd_labeler", "u_clock_gate", "enable", "1'1")], assumed=FUNCTIONAL),
+           [("lpd_labeler", "u_clock_gate", "enable", "1'1")], sources=["tests/equiv/labeler_state.sv"],
+           compared=LABELER_STATE, assumed=FUNCTIONAL, correspondence=True),
     Mutant(101, "TS's read capture takes the macro's data in every cycle (bist_capture stuck at 1)", "lyssa_lpd",
            [("lpd_sram_1p$lyssa_lpd.u_tracker.u_ts", "$driver$rdata", "D", "dout")],
-           scope=["u_tracker", "u_pair_builder"],
+           scope=["u_tracker", "u_pair_builder"], sources=["tests/equiv/ts_read_state.sv"],
+           compared=TS_READS,
            assumed=[condition.replace("rst_n", "core_func_rst_n") for condition in FUNCTIONAL]),
-    Mutant(103, "TR2's read_done_q has no reset", "lpd_tree_lanes",
-           [("lpd_sram_1p$lpd_tree_lanes.g_macro[2].u_tr", "$driver$read_done_q", "ALOAD", "1'1")],
-           parameters={"LANES": 4}, assumed=FUNCTIONAL),
+    Mutant(103, "TR2's read_done_q has no reset", "lpd_sram_1p",
+           [("lpd_sram_1p", "$driver$read_done_q", "ALOAD", "1'1")],
+           parameters={"WORDS": 64, "BITS": 64}, assumed=WRAPPER),
 ]
 
 # Changes at the same pins that do alter an output, so that the flow is seen to find them
@@ -68,14 +80,16 @@ BROKEN = [
            sources=["tests/equiv/lane_outputs.sv", "tests/equiv/lane_state.sv"], macros=False,
            compared=["u_lane.u_state.state"], seconds=300),
     Mutant(1095, "the labeler's clock gate enable stuck at 0", "lpd_labeler",
-           [("lpd_labeler", "u_clock_gate", "enable", "1'0")], assumed=FUNCTIONAL, seconds=300),
+           [("lpd_labeler", "u_clock_gate", "enable", "1'0")], sources=["tests/equiv/labeler_state.sv"],
+           compared=LABELER_STATE, assumed=FUNCTIONAL, correspondence=True, seconds=300),
     Mutant(1101, "TS's read capture never takes the macro's data", "lyssa_lpd",
            [("lpd_sram_1p$lyssa_lpd.u_tracker.u_ts", "$driver$rdata", "D", "rdata")],
-           scope=["u_tracker", "u_pair_builder"],
+           scope=["u_tracker", "u_pair_builder"], sources=["tests/equiv/ts_read_state.sv"],
+           compared=TS_READS,
            assumed=[condition.replace("rst_n", "core_func_rst_n") for condition in FUNCTIONAL], seconds=300),
-    Mutant(1103, "TR2's reads are never captured", "lpd_tree_lanes",
-           [("lpd_sram_1p$lpd_tree_lanes.g_macro[2].u_tr", "$driver$read_done_q", "D", "1'0")],
-           parameters={"LANES": 4}, assumed=FUNCTIONAL, seconds=300),
+    Mutant(1103, "TR2's reads are never captured", "lpd_sram_1p",
+           [("lpd_sram_1p", "$driver$read_done_q", "D", "1'0")],
+           parameters={"WORDS": 64, "BITS": 64}, assumed=WRAPPER, seconds=300),
 ]
 
 
@@ -302,8 +316,13 @@ def prove(mutant, folder, verbose=False):
         if built.returncode != 0:
             return "UNDECIDED", f"the {step} step failed, see {folder}/{step}.full.log", time.time() - started
 
-    # dprove: BMC, register correspondence, induction, then PDR (interpolation is left out, it only took time)
+    # dprove: BMC, register correspondence, induction, then PDR (interpolation is left out, it only took time).
+    # Where asked, plain signal correspondence with a higher conflict limit goes first, because dprove retimes
+    # before its induction and then misses the compared invariants of mutant 95. With this step first, 101 was
+    # still open after six minutes, while dprove alone proves it, so 101 goes without.
     command = f"read_aiger {aiger}; print_stats; dprove -j -T {mutant.seconds} -v"
+    if mutant.correspondence:
+        command = f"read_aiger {aiger}; print_stats; scorr -C 20000 -v; print_stats; dprove -j -T {mutant.seconds} -v"
     log_path = os.path.join(folder, "abc.log")
     try:
         with open(log_path, "w") as log:
@@ -316,9 +335,11 @@ def prove(mutant, folder, verbose=False):
         text = log.read()
     if verbose:
         print(text)
-    if re.search(r"^Networks are equivalent", text, re.M):
+    # When scorr leaves no latches, dprove only checks the combinational miter that remains.
+    if re.search(r"^Networks are equivalent|^The network has no latches\. Running CEC\.\nUNSATISFIABLE\b", text, re.M):
         return "PROVED", "", time.time() - started
-    failure = re.search(r"^Networks are not equivalent.*$", text, re.M | re.I)
+    failure = re.search(r"^Networks are not equivalent.*$|^The network has no latches\. Running CEC\.\nSATISFIABLE.*$",
+                        text, re.M | re.I)
     if failure:
         return "NOT PROVED", failure.group(0).strip(), time.time() - started
     return "UNDECIDED", f"no verdict from ABC, see {log_path}", time.time() - started
