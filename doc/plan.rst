@@ -533,6 +533,16 @@ within 250 um first, and then at twice the distance, up to 4,000 um, until one
 lands within 0.1 ns of the target. Three passes correct the estimate with the
 delays measured after each.
 
+The placement estimates count 2 ohm a via, while the kit's layers and the
+extraction count 20 ohm a cut, so a clock net that climbs to Metal5 to cross a
+tree-store macro is much slower on the routed database than when its tree was
+built. DS4's write data leaf, for example, was estimated under the 0.18 ns
+threshold and came to 0.45 ns at slow after routing. The fix stage after the
+ECO therefore reads the extraction and gives every clock net with a register
+or clock-gate pin over 0.16 ns at slow a buffer at the centre of each group of
+its sinks within 100 um, for groups farther than that from the driver. The
+sign-off limit of 150 ps at typical is about 0.18 ns at slow on these nets.
+
 Memories
 --------
 
