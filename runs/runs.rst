@@ -66,6 +66,10 @@ full-7             b1bc6d8    4      groute  -0.93       -68.1   n/a         0  
 full-7             b1bc6d8    4      droute  -2.25 (7)   -41.0   -0.15 (7)   n/a   0        56,850
 full-7             b1bc6d8    4      final   -0.93 (3)   -29.7   met (3)     0     0 (10)   58,338
 full-7b            67be7c0    4      final   -0.73 (3)   -27.9   +0.07 (3)   0     n/a      58,394
+fix2               working    4      fix     -1.11 (13)  -68.4   +0.06 (13)  n/a   not run  58,467
+fix3               working    4      final   -0.45 (3)   -21.3   -0.08 (3)   n/a   not run  58,547
+fix4               working    4      fix     n/a (14)    n/a     n/a         n/a   not run  n/a
+fix5               f0cd5d5    4      final   -0.47 (3)   -22.9   +0.03 (3)   n/a   not run  58,492
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (1) After the clock tree and before repair; the repaired slack was not
@@ -103,6 +107,9 @@ signoff`` from an empty build folder in a clean clone, and full-7b the fix
 stage and the finishing stage on a copy of full-7's stages with a partial
 sign-off run (slack, clocks, electrical, antenna, routing); see
 ``full_pass_7.rst``; drc did not run on full-7b.
+fix2 to fix5 ran the fix stage alone on full-7's ECO database, and fix3 and
+fix5 a partial sign-off run after the finishing stage; see
+``closure_3.rst``. (14) Stopped in its second round.
 Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
 (6 lanes), 1.009 mm2 (ci-place). "working" means a working tree between
 commits, so the run cannot be repeated exactly.
@@ -112,6 +119,8 @@ Records: ``trial.rst`` (trial synthesis, LANES and the first placement),
 ``full_pass_1.rst`` (the first pass to GDS and sign-off),
 ``closure_1.rst`` (reset trees, clock gate clones, shift hold repair and row
 clearance), ``eco_incremental.rst`` (an ECO that routes only what it touches),
+``closure_2.rst`` (planned clock taps, shift hold and the fix stage),
+``closure_3.rst`` (the fix stage on the extraction, in rounds),
 ``full_pass_6.rst`` (the closing run of release 1.0) and
 ``full_pass_2.rst`` (fences round the tree-store column and wider channels,
 to global routing) and ``full_pass_3.rst`` (legalization that keeps the
