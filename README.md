@@ -157,9 +157,9 @@ and their self-tests (`make checks checks-selftest`): scan shift through all
 eight chains, the four-state reset simulation, BIST entered in mid-frame, the
 targets that sign-off does not measure (cell count, decap, spares, the SRAM
 clock offset), the floorplan check at placement and the views' read-back
-check. `make mutant-proofs` runs the mutant equivalence proofs outside CI
-(about 35 minutes). It takes hours. A stage runs again only when the
-content of its inputs changes. `LANES`, `THREADS`, `ROUTE_THREADS` and the
+check. It takes hours. A stage runs again only when the content of its
+inputs changes. `make mutant-proofs` runs the mutant equivalence proofs
+outside CI (about 4 minutes). `LANES`, `THREADS`, `ROUTE_THREADS` and the
 core size are make variables.
 
 There is one flat level, so the flat-timing script that a hierarchy needs
@@ -169,7 +169,7 @@ does not apply.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table (`doc/design_review.rst`), the RTL of every unit, frozen at the
-RTL of commit 5146dcd, the reference model and thirteen testbench cases in
+RTL of commit 5146dcd, the reference model and fourteen testbench cases in
 twelve runs, which all pass on the RTL and both netlists, mutants, coverage,
 the constraints of the three modes, the fixed outline, scan stitching,
 global and detailed routing without overflow or violations, decap and
@@ -201,9 +201,10 @@ Open, with every sign-off miss in `signoff/pending`:
 - The own checks pass on full-7 (reset, scan through all eight chains, BIST,
   the targets with the SRAM clock offset, the floorplan and the views). They
   did not run on full-7b's database.
-- Mutants 27 and 28 need a faulty macro, and the bench may not reach inside
-  the design, so they survive in sign-off's mutants check; `make check-bist`
-  plants a stuck-at cell in each of the 15 macros on the final netlist.
-  Mutants 18, 95, 101 and 103 change no output in any mode that a bench case
-  reaches: `make mutant-proofs` proves 18 equivalent and leaves 95, 101 and
-  103 undecided at 600 s each, so it fails.
+- Mutants 18, 95, 101 and 103 survive in sign-off's mutants check, which
+  does not prove them equivalent itself. `make mutant-proofs` proves all
+  four equivalent (run on commit f626afd: 18 in 5 s, 95 in 105 s, 101 in
+  137 s, 103 in 1 s), each under the conditions written beside it in
+  `tests/equiv/prove_mutants.py`, and its self-test fails on four changes at
+  the same pins that do alter an output. Mutants 27 and 28 in the BIST
+  collars are now caught by case `mbistfail`.
