@@ -70,6 +70,7 @@ fix2               working    4      fix     -1.11 (13)  -68.4   +0.06 (13)  n/a
 fix3               working    4      final   -0.45 (3)   -21.3   -0.08 (3)   n/a   not run  58,547
 fix4               working    4      fix     n/a (14)    n/a     n/a         n/a   not run  n/a
 fix5               f0cd5d5    4      final   -0.47 (3)   -22.9   +0.03 (3)   n/a   not run  58,492
+full-8             6e971dc    4      final   -0.47 (3)   -22.9   +0.03 (3)   0     0 (10)   58,492
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (1) After the clock tree and before repair; the repaired slack was not
@@ -109,7 +110,9 @@ sign-off run (slack, clocks, electrical, antenna, routing); see
 ``full_pass_7.rst``; drc did not run on full-7b.
 fix2 to fix5 ran the fix stage alone on full-7's ECO database, and fix3 and
 fix5 a partial sign-off run after the finishing stage; see
-``closure_3.rst``. (14) Stopped in its second round.
+``closure_3.rst``. (14) Stopped in its second round. full-8 is ``make
+signoff`` from an empty build folder in a clean clone, its stages from commit
+f0cd5d5; see ``full_pass_8.rst``.
 Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
 (6 lanes), 1.009 mm2 (ci-place). "working" means a working tree between
 commits, so the run cannot be repeated exactly.

@@ -9,32 +9,31 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Layout after global routing of the seventh pass, run full-7](runs/full_pass_7.png)
+![Finished layout of the eighth pass, run full-8](runs/full_pass_8.png)
 
-Status: not signed off. The closing run of this round is full-7
-(`runs/full_pass_7.rst`): `make signoff` in a clean clone of commit b1bc6d8
-from an empty build folder. Its verdict was SIGNOFF FAIL with 25 checks
-passed (failed: antenna and slack; open: clocks and electrical; recorded in
-`runs/signoff.csv`). The antenna check failed only on its pending row, which
-had nothing left under it, and slack on setup and on the three hold rows in
-the same way. Hold is now met in every mode at every corner, no antenna net
-is left, DRC is clean with fill, LVS passes 15 of 15, all 15 SRAMs are
-within 0.9 +- 0.2 ns, and 1 of 82 result registers is outside the port-skew
-window instead of 66. The own checks all pass on full-7's final netlist
-and database, the SRAM clock offset included, and each self-test fails on
-its broken input.
+Status: not signed off. The closing run of this round is full-8
+(`runs/full_pass_8.rst`): `make signoff` in a clean clone from an empty
+build folder, its stages from commit f0cd5d5 and its sign-off step at
+commit 6e971dc, which changes no input of a flow stage. Its verdict was
+SIGNOFF FAIL with 23 checks passed (failed: routing, lvs and parasitics;
+open: slack, clocks and electrical; recorded in `runs/signoff.csv`).
 
-The fix stage after the ECO (commit 67be7c0) was committed while full-7's
-flow was under way, so it ran as full-7b: the fix stage and the finishing
-stage on a copy of full-7's stages, then sign-off's slack, clocks,
-electrical, antenna and routing checks. full-7b gives the figures of the
-current flow: setup -0.73 ns on 107 endpoints, hold +0.074 ns, 0 antenna
-nets, clock slew 352 ps at typical, port skew 1.02 ns (axi_clk) and 0.64 ns
-(core_clk), and 14 slew and 14 capacitance pins at slow. `signoff/pending`
-lists every miss with its figure and cause. Its hold, antenna and targets rows are
-gone, since nothing fails under them. With these rows the partial run on
-full-7b's database gives open, not fail, for slack, clocks and electrical,
-and a pass for antennas. No `make signoff` has run on the current commit.
+The three failures are one open net that the new fix stage made: a clock
+buffer took over a group of loads with an antenna diode in it, and the
+reroute left the diode's pin apart from the net (`clock_fix_net_1_5`). The
+detailed router reported no violation. This defect is in the committed flow
+and is not fixed. Apart from it, full-8 improves on full-7 in every class:
+setup -0.47 ns on 96 endpoints (was -0.93 ns), hold met in every mode
+(+0.025 ns), clock slew passes (was 352 ps on 36 pins), 1 capacitance pin
+and no slew pin (were 52 and 22), DRC clean with fill, 0 antenna nets. Port
+skew is unchanged in kind (axi_clk 1.06 ns, core_clk 0.61 ns at slow).
+
+Own checks on full-8: reset, scan through all eight chains, BIST, cell
+count, decap, spares, the floorplan check and every self-test pass. The
+targets check fails on the SRAM clock offset of TR0 (0.612 ns) and TR2
+(0.513 ns) against 0.9 +- 0.2 ns, and the views' read-back check fails
+because the SPEF has no entry for the open net. `signoff/pending` lists the
+setup, port-skew and capacitance misses with their figures and causes.
 
 The RTL is frozen (the RTL of commit 5146dcd) and the outline is fixed at
 3,869.76 by 1,288.98 um of core for 52% utilization at placement, in a die
@@ -48,8 +47,9 @@ floorplan section).
 ## Release 1.0
 
 Release 1.0 is commit b076694's design as built by run full-6, handed over
-with every open item listed. It is not signed off. The later runs full-7
-and full-7b improve on it (hold met, no antenna net), and the release run
+with every open item listed. It is not signed off. The later runs full-7,
+full-7b and full-8 improve on it in timing (full-8 adds an open net), and
+the release run
 has not been repeated on them.
 
 - Verdict: `signoff run signoff/lyssa_lpd.toml --release` on full-6's final
@@ -64,7 +64,7 @@ has not been repeated on them.
   LVS, power and IR drop, the outline goal, the hand-off views and their
   read-back check.
 - Open: the misses of full-6 (`runs/full_pass_6.rst`). `signoff/pending`
-  now lists those that remain after full-7 and full-7b.
+  now lists those that remain after full-8.
 - Rebuild from a clean checkout: `make signoff` (flow, views, sign-off and
   own checks, about three and a half hours on 8 threads) and `make views` (the
   hand-off views alone, from the final database that it builds first).
@@ -80,36 +80,37 @@ chip team's notes are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures name their run in `runs/runs.rst`. `full-7` is the closing run
-above (commit b1bc6d8) and `full-7b` its fix-stage continuation (commit
-67be7c0), both in `runs/full_pass_7.rst`; `full-6` is the one before
-(`runs/full_pass_6.rst`), and `ci-place` the clean-clone CI run of commit
-38717a9. The earlier passes are in `runs/full_pass_1.rst` to
-`runs/full_pass_5.rst`.
+Figures name their run in `runs/runs.rst`. `full-8` is the closing run
+above (`runs/full_pass_8.rst`), `full-7` the one before (commit b1bc6d8,
+`runs/full_pass_7.rst`), and `ci-place` the clean-clone CI run of commit
+38717a9.
+The earlier passes are in `runs/full_pass_1.rst` to `runs/full_pass_6.rst`.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup -0.73 ns in func and mbist, 107 endpoints, TNS -27.91 ns (full-7b; full-7 -0.93 ns on 108); recovery met; shift setup +4.09 ns | full-7b | open |
-| Hold at the fast corner | +0.074 ns (shift at fast), +0.078 ns in func and mbist at fast, met at every corner in every mode; full-7 +0.011 ns; removal met | full-7b | closed |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup -0.469 ns in func and mbist, 96 endpoints, TNS -22.87 ns (full-7 -0.93 ns); recovery met; shift setup +4.07 ns | full-8 | open |
+| Hold at the fast corner | +0.025 ns (shift at fast), +0.078 ns in func and mbist at fast, met at every corner in every mode; removal met | full-8 | closed |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
-| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | sdc, constrained and exceptions pass | full-7 | closed for the constraints; the port paths' slack is part of the timing row |
-| Utilization 52%, outline fixed at RTL freeze | 51.7% at placement; 59.0% on the finished database (sign-off's placement figure, cells without fill plus macros over core); die 5,217,376 um2 against at most 5,217,400 um2 | full-7 | closed |
-| Planned size 45,130 placed cells at LANES = 4 (first estimate about 32,000) | 45,669 at placement, 58,338 on the finished database (58,394 in full-7b); sign-off's size check passes | full-7 | closed for the corrected plan (`doc/plan.rst`, planned size) |
-| Tail under 156,000 core cycles | 85,787 | full-7 (bench) | closed |
-| Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | full-7 (bench) | closed |
-| Decap at least 5% of standard-cell area | 5.10% when placed beside the SRAMs before detailed routing, 5.02% of the finished database's standard-cell area (`make check-targets`) | full-7 | closed |
-| Spare cells at least 1%, within 150 um | 1,384 cells in 173 complete groups, 2.37% of instances, farthest cell 140.8 um | full-7 | closed |
-| Static IR drop at most 2% at 1.25 times peak | 1.27% on VSS and 1.15% on VDD at the measured peak of 70.9 mW, against the block's share of 1.6% (the five taps per rail on the centreline) | full-7 | closed |
-| Zero antenna violations, DRC and LVS clean with fill | 0 antenna nets (full-7 and full-7b), DRC 0 markers (590 rules and density), LVS 15 of 15 | full-7 | closed |
-| Fill density | every density item of sign-off's drc passes | full-7 | closed |
-| SRAM clocks about 0.9 ns ahead of the registers | 15 of 15 within 0.9 +- 0.2 ns at slow with extracted parasitics, 0.705 to 0.993 ns, and 0.240 to 0.435 ns early at fast (`make check-targets`) | full-7 | closed |
-| Clock slew and port skew | clock slew 352.1 ps at typical on 36 pins (at most 150 ps); port skew axi_clk 1.02 ns (11 of 111 registers) and core_clk 0.64 ns (1 of 82) at slow (at most 0.5 ns) | full-7b | open |
-| Scan shift through all eight chains on the final netlist | 8 chains shifted at 25 MHz, 1,402 and 1,403 flops | full-7 | closed |
-| BIST on the final netlist | entered in mid-frame, 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-7 | closed |
-| Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-7 | closed |
-| Testbench passes on RTL and netlists | 12 of 12 runs, 17 of 17 items; gatesim 24 of 24 | full-7 | closed |
-| Mutants | 90% overall, 85% in control logic | full-7 | closed |
-| Coverage 90% lines and branches | 98.8% lines, 96.1% branches | full-7 | closed |
+| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | sdc, constrained and exceptions pass | full-8 | closed for the constraints; the port paths' slack is part of the timing row |
+| Utilization 52%, outline fixed at RTL freeze | 51.7% at placement; 59.1% on the finished database (sign-off's placement figure, cells without fill plus macros over core); die 5,217,376 um2 against at most 5,217,400 um2 | full-8 | closed |
+| Planned size 45,130 placed cells at LANES = 4 (first estimate about 32,000) | 45,669 at placement, 58,492 on the finished database; sign-off's size check passes | full-8 | closed for the corrected plan (`doc/plan.rst`, planned size) |
+| Tail under 156,000 core cycles | 85,787 | full-8 (bench) | closed |
+| Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | full-8 (bench) | closed |
+| Decap at least 5% of standard-cell area | 5.01% of the finished database's standard-cell area (`make check-targets`) | full-8 | closed |
+| Spare cells at least 1%, within 150 um | 1,384 cells in 173 complete groups, 2.37% of instances, farthest cell 140.8 um | full-8 | closed |
+| Static IR drop at most 2% at 1.25 times peak | 1.27% on VSS and 1.15% on VDD at the measured peak of 71.1 mW, against the block's share of 1.6% (the five taps per rail on the centreline) | full-8 | closed |
+| Zero antenna violations, DRC and LVS clean with fill | 0 antenna nets, DRC 0 markers (862 rules and density); LVS 14 of 15 and routing fail on one open net (`clock_fix_net_1_5`) | full-8 | open |
+| Fill density | every density item of sign-off's drc passes | full-8 | closed |
+| SRAM clocks about 0.9 ns ahead of the registers | 13 of 15 within 0.9 +- 0.2 ns at slow; TR0 0.612 ns and TR2 0.513 ns (`make check-targets`); full-7 15 of 15 | full-8 | open |
+| Clock slew and port skew | clock slew passes (at most 150 ps at typical); port skew axi_clk 1.06 ns (11 of 111 registers) and core_clk 0.61 ns (1 of 82) at slow (at most 0.5 ns) | full-8 | open for port skew |
+| Slew and capacitance | no slew pin; 1 capacitance pin, TR0's A_DOUT[50] at 90.1 fF against 64 fF | full-8 | open |
+| Scan shift through all eight chains on the final netlist | 8 chains shifted at 25 MHz, 1,402 and 1,403 flops | full-8 | closed |
+| BIST on the final netlist | entered in mid-frame, 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-8 | closed |
+| Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-8 | closed |
+| Testbench passes on RTL and netlists | 12 of 12 runs, 17 of 17 items; gatesim 24 of 24 | full-8 | closed |
+| Mutants | 96.7% overall (29 of 30), 85% in control logic | full-8 | closed |
+| Coverage 90% lines and branches | 98.9% lines, 96.2% branches | full-8 | closed |
+| Hand-off views read back | fails: the SPEF has no entry for the open net | full-8 | open |
 
 ## Layout of the repository
 
@@ -172,35 +173,32 @@ review table (`doc/design_review.rst`), the RTL of every unit, frozen at the
 RTL of commit 5146dcd, the reference model and fourteen testbench cases in
 twelve runs, which all pass on the RTL and both netlists, mutants, coverage,
 the constraints of the three modes, the fixed outline, scan stitching,
-global and detailed routing without overflow or violations, decap and
-spares, LVS, DRC with fill, static IR drop and fill density, hold in every
-mode, antennas, the hand-off views and their read-back check (full-7), and
-the integration notes, whose figures come from full-6.
+global routing without overflow, decap and spares, DRC with fill, static IR
+drop and fill density, hold in every mode, clock slew, antennas (full-8),
+and the integration notes, whose figures still come from full-6.
 
-Open, with every sign-off miss in `signoff/pending`:
+Open, with every sign-off miss in `signoff/pending` except the first:
 
-- Setup (full-7b): -0.73 ns on 107 endpoints. The worst paths now run
-  between the tree lanes and the register file's core-clock registers of
-  the tree-store load path (`u_tree_lanes.host_word` into `u_regs.tree_data`,
-  `u_regs.tree_req` into TR2's address), which cross the tree-store column,
-  then `u_front_end.active` into `u_regs.axil_rdata` (-0.42 ns) and the
-  event FIFO's read pointer into the labeler (-0.47 ns). These paths were
-  not read further in this round.
-- Clocks (full-7b): slew 352 ps at typical on 36 pins, on clock nets across
-  and along the tree-store column; port skew axi_clk 1.02 ns (11 of 111
-  registers, the AXI4-Lite read data) and core_clk 0.64 ns (1 of 82). A
-  lower repeater threshold for the clock slew was tried at the clock tree
-  and not kept (`runs/closure_2.rst`), as was cloning the clock gates
-  (`runs/closure_1.rst`).
-- Electrical (full-7b): 14 pins over slew and 14 over capacitance at slow,
-  the worst at the tree store's data input pins (slew) and at repair
-  buffers (capacitance).
+- One open net (full-8): the fix stage's clock buffer `clock_fix_1_5` took
+  an antenna diode into its branch, and the reroute left the diode's pin
+  apart, so routing, LVS (14 of 15), parasitics and the views' read-back
+  check fail. This is a defect of the committed fix stage, not a pending
+  item.
+- Setup (full-8): -0.47 ns on 96 endpoints, all of them the event FIFO's
+  read pointer into the labeler's lookup and merge registers or labeler
+  clock gates, about 35 gates deep, with the launch clock 1.2 ns after the
+  capture clock. The fix stage's sizing cleared the tree-load, tree-store
+  address and AXI4-Lite read paths (`runs/closure_3.rst`).
+- Port skew (full-8): axi_clk 1.06 ns (11 of 111 registers, the AXI4-Lite
+  read data west of the tree-store column) and core_clk 0.61 ns (1 of 82).
+  Cloning the clock gates (`runs/closure_1.rst`) and hanging them on taps
+  aimed at the mean (`runs/closure_2.rst`) were tried.
+- Electrical (full-8): TR0's A_DOUT[50] at 90.1 fF against 64 fF, the only
+  pin left of full-7's 52 slew and 22 capacitance pins.
+- SRAM clock offset (full-8): TR0 and TR2 are early by 0.61 and 0.51 ns
+  against 0.9 +- 0.2 ns, so the targets check fails. The cause was not read.
 - The floorplan corridor through the tree-store column and registers at the
-  SRAM pins are not done. The clock structure now has planned taps for the
-  SRAMs and the port registers' clock gates, on the tree builder's tree.
-- The own checks pass on full-7 (reset, scan through all eight chains, BIST,
-  the targets with the SRAM clock offset, the floorplan and the views). They
-  did not run on full-7b's database.
+  SRAM pins are not done.
 - Mutants 18, 95, 101 and 103 survive in sign-off's mutants check, which
   does not prove them equivalent itself. `make mutant-proofs` proves all
   four equivalent (run on commit f626afd: 18 in 5 s, 95 in 105 s, 101 in
