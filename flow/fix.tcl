@@ -41,6 +41,40 @@ proc cell_state {inst} {
     list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
 }
 
+# Antenna diodes belong to the routes that they protect, so they are no loads: a clock branch of diodes alone was
+# left open by the router (run full-8, clock_fix_net_1_5). The diodes of every net that is routed again are taken
+# out, and the antenna repair after routing puts in what the new routes need.
+proc is_diode {iterm} {
+    expr {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"}
+}
+
+# The SRAMs' clock taps are timed at the clock tree stage to the planned offset, and a buffer in front of one made TR0
+# and TR2 0.29 and 0.39 ns late in run full-8. Sign-off judges clock slew at the registers and SRAMs, not at the tap
+# buffers' inputs, so a buffer that leads to SRAM clock pins stays where the clock tree put it.
+proc feeds_macro_clock {inst {depth 0}} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return 1
+    }
+    if {$depth > 30 || ![string match sg13g2_buf_* [$master getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [feeds_macro_clock [$iterm getInst] [expr {$depth + 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc is_macro_tap {inst} {
+    expr {![[$inst getMaster] isBlock] && [feeds_macro_clock $inst]}
+}
+
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
@@ -106,13 +140,13 @@ proc repair_electrical {round} {
         set inst [sta::sta_to_db_inst [$pin instance]]
         set iterm [$inst findITerm [file tail $name]]
         set net [$iterm getNet]
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL" || [is_diode $iterm]} continue
         set driver ""
         set loads {}
         foreach member [$net getITerms] {
             if {[$member isOutputSignal]} {
                 set driver $member
-            } elseif {[$member isInputSignal]} {
+            } elseif {[$member isInputSignal] && ![is_diode $member]} {
                 lappend loads $member
             }
         }
@@ -136,6 +170,84 @@ proc repair_electrical {round} {
     puts "fix round $round: [dict size $sized] drivers sized up or buffered, $buffers buffers added for slew and capacitance"
 }
 
+# Useful skew at the event FIFO's read pointer
+# Every setup miss after the fix in run full-8 (96 endpoints, worst -0.47 ns at slow) starts at
+# u_front_end.u_event_fifo.read_pointer[0] and ends in the labeler's lookup and merge registers, whose clock arrives
+# 1.1 ns before the read pointer's: the clock tree balanced the event FIFO's leaf behind a chain of 20 delay buffers.
+# The pointer's clock gate takes its clock from that chain a given delay earlier. What this costs was read on full-8's
+# fix database: paths into the pointer have 6.0 ns of setup slack, its gate's enable 2.2 ns, and hold out of it is
+# 0.19 ns at fast on scan data pins only, which the hold repair below then mends.
+set fix_advance_registers {u_front_end.u_event_fifo.read_pointer*}
+set fix_clock_advance 0.7
+
+proc arrival {iterm} {
+    get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+proc advance_clock_gate {pattern advance} {
+    set registers [get_cells $pattern]
+    if {![llength $registers]} {
+        error "clock advance: no register matches $pattern"
+    }
+    set gates {}
+    foreach register $registers {
+        set inst [sta::sta_to_db_inst $register]
+        set net [[$inst findITerm CLK] getNet]
+        while 1 {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} {
+                error "clock advance: the clock of [$inst getName] has no gate"
+            }
+            set cell [$driver getInst]
+            if {[[$cell getMaster] getName] eq $::clock_gate_cell} {
+                dict set gates $cell 1
+                break
+            }
+            set net [[$cell findITerm A] getNet]
+        }
+    }
+    if {[dict size $gates] != 1} {
+        error "clock advance: $pattern is clocked by [dict size $gates] gates"
+    }
+    set gate [lindex [dict keys $gates] 0]
+    set clock [$gate findITerm CLK]
+    set target [expr {[arrival $clock] - $advance}]
+    set net [$clock getNet]
+    set chosen ""
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $::clock_repeat_buffer} break
+        set input [[$driver getInst] findITerm A]
+        set net [$input getNet]
+        set chosen $net
+        if {[arrival $input] <= $target} break
+    }
+    if {$chosen eq ""} {
+        error "clock advance: no clock buffer ahead of [$gate getName]"
+    }
+    set before [arrival $clock]
+    set old [$clock getNet]
+    $clock disconnect
+    $clock connect $chosen
+    foreach changed [list $old $chosen] {
+        if {[$changed getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed getWire]
+        }
+    }
+    puts [format "clock advance: %s (%s) moved to %s, clock %.3f ns before at slow, asked %.3f" [$gate getName] \
+        $pattern [$chosen getName] [expr {$before - [arrival $clock]}] $advance]
+}
+
 # Rounds
 # Each round judges the routes that the last one left, so that what the reroute of the touched nets moves is
 # repaired again (hold at fast was 0.09 ns short after one round with the clock buffers in a trial)
@@ -155,6 +267,9 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
             dict set pins [$net getName] [net_pins $net]
         }
     }
+    if {$round == 1} {
+        advance_clock_gate $fix_advance_registers $fix_clock_advance
+    }
 
     # Slow clock nets
     # Wires over the tree-store macros and their via stacks make some clock nets slower on the extraction than on
@@ -170,10 +285,11 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
             if {[$iterm isOutputSignal]} {
                 set driver_x $x
                 set driver_y $y
-            } elseif {[$iterm isInputSignal]} {
+            } elseif {[$iterm isInputSignal] && ![is_diode $iterm] && ![is_macro_tap [$iterm getInst]]} {
                 lappend loads [list $x $y $iterm]
             }
         }
+        if {![llength $loads]} continue
         foreach group [clock_load_groups $loads [expr {$fix_clock_span * $dbu}]] {
             set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
             set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
@@ -197,7 +313,7 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
         }
     }
     puts "fix round $round: $clock_buffers clock buffers added"
-    if {$clock_buffers} {
+    if {$clock_buffers || $round == 1} {
         extract_routes $out/9_fix_round$round.spef
         report_fix_timing "after the clock buffers"
     }
@@ -253,6 +369,19 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
             dict set touched $net 1
         }
     }
+
+    set diodes {}
+    dict for {net flag} $touched {
+        foreach iterm [$net getITerms] {
+            if {[is_diode $iterm]} {
+                lappend diodes [$iterm getInst]
+            }
+        }
+    }
+    foreach diode [lsort -unique $diodes] {
+        odb::dbInst_destroy $diode
+    }
+    puts "fix round $round: [llength [lsort -unique $diodes]] antenna diodes taken off the nets to route again"
 
     # Wires of the routed database
     # Extraction rewrites every wire in place as an ordered tree and drops the router's patches, and the router
