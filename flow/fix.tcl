@@ -248,6 +248,172 @@ proc advance_clock_gate {pattern advance} {
         $pattern [$chosen getName] [expr {$before - [arrival $clock]}] $advance]
 }
 
+# Port registers near their clock's mean arrival
+# Sign-off holds the registers on port paths within 0.5 ns of their clock's mean arrival. In run full-8 the AXI4-Lite
+# read data registers west of the tree-store column hung at the ends of repeater chains that run from the east side
+# through the channels (axi_clk 1.06 ns over the mean on 11 of 111 registers), while other branches of the same clock
+# gate end among them 0.5 to 1 ns earlier. A port register more than fix_port_window after its clock's mean takes its
+# clock from the latest branch of the same gate or port that ends within fix_port_reach of it and within fix_port_window
+# before the mean, and the buffers that are then left without loads go.
+set fix_port_prefixes {axil_* res_t* pix_t*}
+set fix_port_window 0.25
+set fix_port_reach 150.0
+set fix_port_fanout 10
+
+proc is_register {inst} {
+    set master [$inst getMaster]
+    expr {[$inst findITerm CLK] ne "NULL" && ![$master isBlock] && [$master getName] ne $::clock_gate_cell}
+}
+
+# Registers that a port reaches, or that reach a port, through logic alone
+proc port_registers {prefixes} {
+    set found {}
+    set seen {}
+    set todo {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {![llength [lmap prefix $prefixes {expr {[string match $prefix [$bterm getName]] ? 1 : [continue]}}]]} continue
+        lappend todo [list $net [$bterm getIoType]]
+    }
+    while {[llength $todo]} {
+        lassign [lindex $todo end] net direction
+        set todo [lrange $todo 0 end-1]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            if {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+                if {[is_register $inst]} {
+                    dict set found $inst 1
+                } elseif {[$inst findITerm CLK] eq "NULL"} {
+                    foreach input [$inst getITerms] {
+                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                            lappend todo [list [$input getNet] OUTPUT]
+                        }
+                    }
+                }
+            } elseif {$direction eq "INPUT" && [$iterm isInputSignal]} {
+                if {[is_register $inst]} {
+                    if {[[$iterm getMTerm] getName] ne "CLK"} {
+                        dict set found $inst 1
+                    }
+                } else {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend todo [list [$output getNet] INPUT]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The clock gate or port above a clock net, through buffers
+proc clock_root {net} {
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc rehang_port_registers {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set arrivals {}
+    foreach inst [port_registers $::fix_port_prefixes] {
+        set clock [$inst findITerm CLK]
+        if {[$clock getNet] eq "NULL"} continue
+        set clocks [sta::find_pin [$inst getName]/CLK]
+        set name [get_name [lindex [get_property $clocks clocks] 0]]
+        dict lappend arrivals $name [list $inst [arrival $clock]]
+    }
+    set moved 0
+    set emptied {}
+    dict for {name registers} $arrivals {
+        set mean [expr {[tcl::mathop::+ {*}[lmap entry $registers {lindex $entry 1}]] / [llength $registers]}]
+        set late [lmap entry $registers {expr {[lindex $entry 1] > $mean + $::fix_port_window ? $entry : [continue]}}]
+        puts [format "port registers of %s: %d, mean arrival %.3f ns, %d later than %.2f ns after it" $name \
+            [llength $registers] $mean [llength $late] $::fix_port_window]
+        foreach entry $late {
+            lassign $entry inst time
+            set clock [$inst findITerm CLK]
+            set root [clock_root [$clock getNet]]
+            lassign [$clock getAvgXY] found x y
+            set best ""
+            set best_time [expr {$mean - $::fix_port_window}]
+            foreach candidate [$block getInsts] {
+                set master [[$candidate getMaster] getName]
+                if {![string match sg13g2_buf_* $master]} continue
+                set output [$candidate findITerm X]
+                set net [$output getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || $net eq [$clock getNet]} continue
+                lassign [$output getAvgXY] found cx cy
+                if {abs($cx - $x) + abs($cy - $y) > $::fix_port_reach * $dbu} continue
+                if {[llength [$net getITerms]] > $::fix_port_fanout} continue
+                set end [arrival $output]
+                if {$end <= $best_time || $end > $mean || [clock_root $net] ne $root} continue
+                set best $net
+                set best_time $end
+            }
+            if {$best eq ""} {
+                puts [format "  %s at %.3f ns: no earlier branch within reach" [$inst getName] $time]
+                continue
+            }
+            set old [$clock getNet]
+            $clock disconnect
+            $clock connect $best
+            foreach changed [list $old $best] {
+                if {[$changed getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$changed getWire]
+                }
+            }
+            lappend emptied $old
+            puts [format "  %s at %.3f ns moved to %s (driver output at %.3f ns)" [$inst getName] $time [$best getName] $best_time]
+            incr moved
+        }
+    }
+    # Buffers left without loads, up their chains
+    set removed 0
+    while {[llength $emptied]} {
+        set net [lindex $emptied end]
+        set emptied [lrange $emptied 0 end-1]
+        if {[llength [$net getITerms]] != 1} continue
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        if {[$input getWire] ne "NULL"} {
+            odb::dbWire_destroy [$input getWire]
+        }
+        lappend emptied $input
+        incr removed
+    }
+    puts "port registers: $moved moved to earlier branches, $removed clock buffers left without loads removed"
+}
+
 # Rounds
 # Each round judges the routes that the last one left, so that what the reroute of the touched nets moves is
 # repaired again (hold at fast was 0.09 ns short after one round with the clock buffers in a trial)
@@ -269,6 +435,7 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     }
     if {$round == 1} {
         advance_clock_gate $fix_advance_registers $fix_clock_advance
+        rehang_port_registers
     }
 
     # Slow clock nets
