@@ -41,9 +41,10 @@ proc cell_state {inst} {
     list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
 }
 
-# Antenna diodes belong to the routes that they protect, so they are no loads: a clock branch of diodes alone was
-# left open by the router (run full-8, clock_fix_net_1_5). The diodes of every net that is routed again are taken
-# out, and the antenna repair after routing puts in what the new routes need.
+# Antenna diodes are no loads and stay on the net they protect: a clock branch of diodes alone was left open by the
+# router (run full-8, clock_fix_net_1_5). Taking the diodes off the nets to route again, once incremental global
+# routing had started, crashed the antenna repair after routing (a segmentation fault in RepairAntennas::setDiodeLoc,
+# in a trial), so they stay.
 proc is_diode {iterm} {
     expr {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"}
 }
@@ -130,6 +131,26 @@ proc buffer_loads {net loads x y name} {
     }
 }
 
+# A buffer for an SRAM output stands fix_macro_pin_offset outside the macro edge that the pin lies on. Placed at the
+# pin, it joined the zone under TR0 and was legalized 93 um from A_DOUT[50], below the macro, since the capture
+# register rows at the pin were full (run full-8: 90 fF against 64).
+set fix_macro_pin_offset 25.0
+
+proc outside_macro {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+        return [list $x $y]
+    }
+    set box [$inst getBBox]
+    set offset [expr {round($::fix_macro_pin_offset * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $offset}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $offset}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $offset}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $offset}]]]
+    return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
 proc repair_electrical {round} {
     set block [ord::get_db_block]
     set sized {}
@@ -157,7 +178,7 @@ proc repair_electrical {round} {
             $driver_inst swapMaster [[ord::get_db] findMaster $larger]
             dict set sized $driver_inst 1
         } elseif {[$iterm isOutputSignal]} {
-            lassign [$driver getAvgXY] found x y
+            lassign [outside_macro $driver] x y
             buffer_loads $net $loads $x $y electrical_fix_${round}_$buffers
             dict set sized $driver_inst 1
             incr buffers
@@ -254,8 +275,10 @@ proc advance_clock_gate {pattern advance} {
 # through the channels (axi_clk 1.06 ns over the mean on 11 of 111 registers), while other branches of the same clock
 # gate end among them 0.5 to 1 ns earlier. A port register more than fix_port_window after its clock's mean takes its
 # clock from the latest branch of the same gate or port that ends within fix_port_reach of it and within fix_port_window
-# before the mean, and the buffers that are then left without loads go.
-set fix_port_prefixes {axil_* res_t* pix_t*}
+# before the mean, and the buffers that are then left without loads go. The ports are those with budgets in func and
+# mbist, and the scan and BIST outputs, which count there too (82 core_clk port registers in full-8's report, against
+# 72 without them).
+set fix_port_prefixes {axil_* res_t* pix_t* scan_out* mbist_done mbist_fail}
 set fix_port_window 0.25
 set fix_port_reach 150.0
 set fix_port_fanout 10
@@ -343,8 +366,9 @@ proc rehang_port_registers {} {
     foreach inst [port_registers $::fix_port_prefixes] {
         set clock [$inst findITerm CLK]
         if {[$clock getNet] eq "NULL"} continue
-        set clocks [sta::find_pin [$inst getName]/CLK]
-        set name [get_name [lindex [get_property $clocks clocks] 0]]
+        set clocks [get_property [sta::find_pin [$inst getName]/CLK] clocks]
+        if {![llength $clocks]} continue
+        set name [get_name [lindex $clocks 0]]
         dict lappend arrivals $name [list $inst [arrival $clock]]
     }
     set moved 0
@@ -536,19 +560,6 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
             dict set touched $net 1
         }
     }
-
-    set diodes {}
-    dict for {net flag} $touched {
-        foreach iterm [$net getITerms] {
-            if {[is_diode $iterm]} {
-                lappend diodes [$iterm getInst]
-            }
-        }
-    }
-    foreach diode [lsort -unique $diodes] {
-        odb::dbInst_destroy $diode
-    }
-    puts "fix round $round: [llength [lsort -unique $diodes]] antenna diodes taken off the nets to route again"
 
     # Wires of the routed database
     # Extraction rewrites every wire in place as an ordered tree and drops the router's patches, and the router
