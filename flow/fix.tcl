@@ -41,8 +41,10 @@ proc cell_state {inst} {
     list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
 }
 
-# Antenna diodes are no loads and stay on the net they protect: a clock branch of diodes alone was left open by the
-# router (run full-8, clock_fix_net_1_5). Taking the diodes off the nets to route again, once incremental global
+# Antenna diodes are no loads of a clock buffer and stay on the net they protect: a clock branch of diodes alone was
+# left open by the router (run full-8, clock_fix_net_1_5). A buffer that takes every load of a net for a
+# capacitance miss takes its diodes too, or they hold the wire it was meant to take off (TR0's A_DOUT[50] at 111 fF
+# in run full-9, with the diode below the macro and the buffer above it). Taking the diodes off the nets to route again, once incremental global
 # routing had started, crashed the antenna repair after routing (a segmentation fault in RepairAntennas::setDiodeLoc,
 # in a trial), so they stay.
 proc is_diode {iterm} {
@@ -167,7 +169,7 @@ proc repair_electrical {round} {
         foreach member [$net getITerms] {
             if {[$member isOutputSignal]} {
                 set driver $member
-            } elseif {[$member isInputSignal] && ![is_diode $member]} {
+            } elseif {[$member isInputSignal]} {
                 lappend loads $member
             }
         }
