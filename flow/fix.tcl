@@ -464,6 +464,12 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
         rehang_port_registers
     }
 
+    # Incremental global routing follows the nets that change from here on. A clock buffer's branch made before it
+    # started got no guides and no wire in run full-9 (clock_fix_net_2_0, open at sign-off), so it starts before the
+    # clock buffers. The advance and the port registers above remove buffers, which the incremental update does not
+    # take (GRT-0703), so they come before it.
+    global_route -start_incremental
+
     # Slow clock nets
     # Wires over the tree-store macros and their via stacks make some clock nets slower on the extraction than on
     # the placement estimates that the clock tree was built on (DS4's write data leaf at 0.45 ns and TR0's leaves
@@ -516,7 +522,6 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     # the plain margins. Setup repair only sizes cells up: buffer removal stops incremental global routing
     # (GRT-0703), and with pin swaps and new buffers as well setup went from -0.56 to -1.05 ns in a trial.
     set count [llength [$block getInsts]]
-    global_route -start_incremental
     set fences [take_down_fences]
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
@@ -587,6 +592,15 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     puts "fix round $round: wires of [dict size $touched] nets taken up, $restored restored"
 
     global_route -end_incremental -verbose -congestion_report_file $out/reports/fix_congestion_$round.rpt
+    set unguided {}
+    dict for {net flag} $touched {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+            lappend unguided [$net getName]
+        }
+    }
+    if {[llength $unguided]} {
+        error "fix round $round: [llength $unguided] nets to route again have no global route: [lrange $unguided 0 9]"
+    }
 
     # Routing
     global_connect
