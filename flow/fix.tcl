@@ -277,13 +277,14 @@ proc advance_clock_gate {pattern advance} {
 # through the channels (axi_clk 1.06 ns over the mean on 11 of 111 registers), while other branches of the same clock
 # gate end among them 0.5 to 1 ns earlier. A port register more than fix_port_window after its clock's mean takes its
 # clock from the latest branch of the same gate or port that ends within fix_port_reach of it and within fix_port_window
-# before the mean, and the buffers that are then left without loads go. The ports are those with budgets in func and
+# before the mean, with at most fix_port_fanout loads on the branch after the move (sign-off's fanout limit of 8
+# holds on clock nets too; run full-9 left two branches at 10), and the buffers that are then left without loads go. The ports are those with budgets in func and
 # mbist, and the scan and BIST outputs, which count there too (82 core_clk port registers in full-8's report, against
 # 72 without them).
 set fix_port_prefixes {axil_* res_t* pix_t* scan_out* mbist_done mbist_fail}
 set fix_port_window 0.25
 set fix_port_reach 150.0
-set fix_port_fanout 10
+set fix_port_fanout 8
 
 proc is_register {inst} {
     set master [$inst getMaster]
@@ -395,7 +396,7 @@ proc rehang_port_registers {} {
                 if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || $net eq [$clock getNet]} continue
                 lassign [$output getAvgXY] found cx cy
                 if {abs($cx - $x) + abs($cy - $y) > $::fix_port_reach * $dbu} continue
-                if {[llength [$net getITerms]] > $::fix_port_fanout} continue
+                if {[llength [$net getITerms]] - 1 >= $::fix_port_fanout} continue
                 set end [arrival $output]
                 if {$end <= $best_time || $end > $mean || [clock_root $net] ne $root} continue
                 set best $net
