@@ -10,7 +10,8 @@ TopMetal2 is left to the chip, which brings the supply down on it.
 
 The block is not signed off yet. The figures on this page come from run
 full-6, the closing run of the sixth full pass (release 1.0), except where a
-figure names run full-5c, the sign-off run of the fifth pass.
+figure names run full-9, the closing run of the ninth pass, or run full-5c,
+the sign-off run of the fifth pass.
 
 Pins
 ----
@@ -64,15 +65,15 @@ axi_clk by its own clock-to-output time, which the chip's clock tree must
 balance on core_clk.
 
 The block's clock trees add the following mean latency from each pin to its
-registers. The Liberty models carry it, and the port budgets are counted from
+port registers (run full-9, sign-off's port-skew means). The Liberty models carry it, and the port budgets are counted from
 these mean arrivals, not from the pins.
 
 ========  ========  ========  ========
 Clock     Slow      Typical   Fast
 ========  ========  ========  ========
-pix_clk   1.14 ns   0.72 ns   0.48 ns
-core_clk  3.96 ns   2.53 ns   1.74 ns
-axi_clk   4.11 ns   2.66 ns   1.86 ns
+pix_clk   1.35 ns   0.85 ns   0.56 ns
+core_clk  3.91 ns   2.49 ns   1.70 ns
+axi_clk   4.01 ns   2.58 ns   1.79 ns
 ========  ========  ========  ========
 
 ============  ======================================================  =======  =======  ========
@@ -156,8 +157,8 @@ that feeds the block anywhere else must repeat the analysis.
 Peak power is measured on the testbench's sustained run (``workload``) over the
 frame's tail, which is mostly scoring with every lane busy, at the typical
 corner (1.2 V, 25 C) with extracted parasitics. The activity comes from a
-simulation without cell delays, so glitch power is left out. Of the 70.2 mW,
-the clock network takes 34.2 mW and the SRAMs 16.0 mW.
+simulation without cell delays, so glitch power is left out. In run full-9,
+of the 71.0 mW the clock network takes 35.1 mW and the SRAMs 16.0 mW.
 
 Static drop scales with current. The requirement of 2% at 1.25 times peak
 power holds from the chip's supply to every cell, and the drops of the block's
@@ -165,20 +166,19 @@ grid and of the chip's grid up to the taps add, so the chip's grid keeps what
 the block leaves. VSS is the tighter rail.
 
 ==================================================  ==========  ==========
-Figure (run full-6)                                 VDD         VSS
+Figure (run full-9)                                 VDD         VSS
 ==================================================  ==========  ==========
-Current at peak power (70.2 mW)                     58.5 mA     58.5 mA
-Current at 1.25 times peak                          73.1 mA     73.1 mA
+Current at peak power (71.0 mW)                     59.2 mA     59.2 mA
+Current at 1.25 times peak                          74.0 mA     74.0 mA
 Block's static drop at peak                         1.15%       1.27%
-                                                    (13.8 mV)   (15.2 mV)
+                                                    (13.8 mV)   (15.3 mV)
 Block's static drop at 1.25 times peak              1.44%       1.59%
 Left to the chip's grid at 1.25 times peak          0.56%       0.41%
-                                                    (6.8 mV)    (5.0 mV)
+                                                    (6.7 mV)    (4.9 mV)
 ==================================================  ==========  ==========
 
-For example, on VSS the chip's grid may drop 5.0 mV up to the taps while it
-carries the block's 73.1 mA, about 15 mA a tap. These figures will be renewed
-from the closing run.
+For example, on VSS the chip's grid may drop 4.9 mV up to the taps while it
+carries the block's 74.0 mA, about 15 mA a tap.
 
 Test
 ----
@@ -300,20 +300,23 @@ mbist  test_mode and scan_en low, mbist_en free            80, 120 and 60 MHz
 Open
 ----
 
-The misses of full-6, each of them in the sign-off's pending list, are:
+The misses of full-9, the closing run of this round, are:
 
 =================================  ============================================  ======================================
-Item                               Figure in full-6                              Effect at the chip
+Item                               Figure in full-9                              Effect at the chip
 =================================  ============================================  ======================================
-Setup at slow, func and mbist      -0.88 ns on 103 endpoints, event FIFO into    Inside the block, not in the
-                                   RL0's write data                              model's port arcs
-Hold at fast, func and mbist       -0.111 ns on 83 endpoints at TR3's SRAM pins  Inside the block
-Hold in shift                      -0.31 ns at slow on axi_rst_n into its        In scan test, axi_rst_n needs
-                                   synchronizer                                  0.31 ns more hold than its budget
-                                                                                 gives
-Port skew at slow                  axi_clk 1.48 ns, core_clk 0.99 ns against     Carried in the model's port arcs
-                                   0.5 ns
-Clock slew at typical              354 ps on 22 pins against 150 ps              Inside the block
-Slew and capacitance at slow       38 and 18 pins                                Inside the block
-Antenna                            1 net (ratio 262.87 against 200)              The GDS breaks one antenna rule
+One open net                       ``clock_fix_net_2_0``, a clock branch of the  The GDS and the netlist differ on one
+                                   fix stage without a wire: routing, LVS and    clock net; not fit for tape-out
+                                   parasitics fail
+Setup at slow, func and mbist      -0.26 ns on 6 endpoints, the tree lanes'      Inside the block, not in the
+                                   centre word into the compare registers        model's port arcs
+Port skew at slow, func and mbist  core_clk 0.61 ns (1 of 82) against 0.5 ns;    Carried in the model's port arcs
+                                   axi_clk and pix_clk pass
+Port skew in shift                 core_clk 2.06 ns (55 of 5,226 registers)      In scan shift only; carried in the
+                                   against 1.2 ns                                model's port arcs
+Capacitance and fanout             TR0's A_DOUT[50] at 84.2 fF against 64 fF;    Inside the block
+                                   two clock buffers at fanout 10 against 8
 =================================  ============================================  ======================================
+
+Hold is met in every mode (+0.032 ns in shift at fast), clock slew passes,
+and there are no antenna violations.

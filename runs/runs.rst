@@ -71,6 +71,8 @@ fix3               working    4      final   -0.45 (3)   -21.3   -0.08 (3)   n/a
 fix4               working    4      fix     n/a (14)    n/a     n/a         n/a   not run  n/a
 fix5               f0cd5d5    4      final   -0.47 (3)   -22.9   +0.03 (3)   n/a   not run  58,492
 full-8             6e971dc    4      final   -0.47 (3)   -22.9   +0.03 (3)   0     0 (10)   58,492
+full-9             45444a0    4      fix     +0.03 (13)  0.0     +0.05 (13)  n/a   0        n/a
+full-9             bffea30    4      final   -0.26 (3)   -0.8    +0.03 (3)   0     0 (10)   58,461
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (1) After the clock tree and before repair; the repaired slack was not
@@ -112,7 +114,10 @@ fix2 to fix5 ran the fix stage alone on full-7's ECO database, and fix3 and
 fix5 a partial sign-off run after the finishing stage; see
 ``closure_3.rst``. (14) Stopped in its second round. full-8 is ``make
 signoff`` from an empty build folder in a clean clone, its stages from commit
-f0cd5d5; see ``full_pass_8.rst``.
+f0cd5d5; see ``full_pass_8.rst``. full-9 is ``make signoff`` in full-8's
+clone at commit 45444a0, which ran the fix stage and the stages after it and
+took the earlier stages from full-8; see ``full_pass_9.rst`` and
+``closure_4.rst``.
 Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
 (6 lanes), 1.009 mm2 (ci-place). "working" means a working tree between
 commits, so the run cannot be repeated exactly.
@@ -124,6 +129,8 @@ Records: ``trial.rst`` (trial synthesis, LANES and the first placement),
 clearance), ``eco_incremental.rst`` (an ECO that routes only what it touches),
 ``closure_2.rst`` (planned clock taps, shift hold and the fix stage),
 ``closure_3.rst`` (the fix stage on the extraction, in rounds),
+``closure_4.rst`` (the causes of full-8's misses: useful skew, port
+registers, diodes, SRAM taps),
 ``full_pass_6.rst`` (the closing run of release 1.0) and
 ``full_pass_2.rst`` (fences round the tree-store column and wider channels,
 to global routing) and ``full_pass_3.rst`` (legalization that keeps the

@@ -9,31 +9,42 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Finished layout of the eighth pass, run full-8](runs/full_pass_8.png)
+![Finished layout of the ninth pass, run full-9](runs/full_pass_9.png)
 
-Status: not signed off. The closing run of this round is full-8
-(`runs/full_pass_8.rst`): `make signoff` in a clean clone from an empty
-build folder, its stages from commit f0cd5d5 and its sign-off step at
-commit 6e971dc, which changes no input of a flow stage. Its verdict was
-SIGNOFF FAIL with 23 checks passed (failed: routing, lvs and parasitics;
-open: slack, clocks and electrical; recorded in `runs/signoff.csv`).
+Status: not signed off. The closing run of this round is full-9
+(`runs/full_pass_9.rst`): `make signoff` in full-8's clean clone moved to
+commit 45444a0. Only the fix stage's script differed from full-8, so make
+ran the fix stage and everything after it, and took the stages up to the
+ECO from full-8's run from an empty build folder; full-9 is therefore not a
+run from an empty folder. Its sign-off step ran at commit bffea30, which
+changes only `signoff/pending`. Verdict: SIGNOFF FAIL with 23 checks passed (failed: routing, lvs, parasitics and
+slack; open: clocks and electrical) (recorded in
+`runs/signoff.csv`).
 
-The three failures are one open net that the new fix stage made: a clock
-buffer took over a group of loads with an antenna diode in it, and the
-reroute left the diode's pin apart from the net (`clock_fix_net_1_5`). The
-detailed router reported no violation. This defect is in the committed flow
-and is not fixed. Apart from it, full-8 improves on full-7 in every class:
-setup -0.47 ns on 96 endpoints (was -0.93 ns), hold met in every mode
-(+0.025 ns), clock slew passes (was 352 ps on 36 pins), 1 capacitance pin
-and no slew pin (were 52 and 22), DRC clean with fill, 0 antenna nets. Port
-skew is unchanged in kind (axi_clk 1.06 ns, core_clk 0.61 ns at slow).
+The fix stage (`runs/closure_4.rst`) now gives the event FIFO read
+pointer's clock gate its clock 0.78 ns earlier (useful skew), which removed
+all 96 of full-8's setup misses, and moves late port registers onto earlier
+branches of their own clock gate, which closed axi_clk's port skew (was
+1.06 ns). It also keeps antenna diodes out of clock branches (full-8's open
+net) and keeps the SRAM tap buffers where the clock tree put them (full-8's
+TR0 and TR2 offsets).
 
-Own checks on full-8: reset, scan through all eight chains, BIST, cell
-count, decap, spares, the floorplan check and every self-test pass. The
-targets check fails on the SRAM clock offset of TR0 (0.612 ns) and TR2
-(0.513 ns) against 0.9 +- 0.2 ns, and the views' read-back check fails
-because the SPEF has no entry for the open net. `signoff/pending` lists the
-setup, port-skew and capacitance misses with their figures and causes.
+full-9 still fails: one new open net (`clock_fix_net_2_0`, a round-2 clock
+branch made before incremental global routing started, so it got no global
+route) fails routing, LVS and parasitics; setup fails at -0.26 ns on 6
+endpoints of another path (`centre_word[30]` into the lanes' compare
+registers), which the flow's own extraction read as +0.03 ns, so its
+pending row had been taken out; open are core_clk's port skew (0.61 ns in
+func, 2.06 ns in shift), TR0's A_DOUT[50] (84.2 fF) and two clock branches
+at fanout 10 against 8. The flow was changed after full-9 for the open net,
+A_DOUT[50] and the fanout (commits df05bb2, 6373589 and 0af5bd5), and
+those changes have not run yet.
+
+Own checks on full-9: reset, scan through all eight chains, BIST, cell
+count, decap, spares and the floorplan check pass. The targets check fails
+on TR0's SRAM clock offset alone (0.693 ns against 0.9 +- 0.2 ns; TR2 is
+back in the band at 0.705 ns). The views' read-back check fails
+because the SPEF has no entry for the open net. Every self-test passes.
 
 The RTL is frozen (the RTL of commit 5146dcd) and the outline is fixed at
 3,869.76 by 1,288.98 um of core for 52% utilization at placement, in a die
@@ -48,7 +59,8 @@ floorplan section).
 
 Release 1.0 is commit b076694's design as built by run full-6, handed over
 with every open item listed. It is not signed off. The later runs full-7,
-full-7b and full-8 improve on it in timing (full-8 adds an open net), and
+full-7b, full-8 and full-9 improve on it in timing (full-8 and full-9 each
+add an open net), and
 the release run
 has not been repeated on them.
 
@@ -80,37 +92,37 @@ chip team's notes are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures name their run in `runs/runs.rst`. `full-8` is the closing run
-above (`runs/full_pass_8.rst`), `full-7` the one before (commit b1bc6d8,
-`runs/full_pass_7.rst`), and `ci-place` the clean-clone CI run of commit
-38717a9.
+Figures name their run in `runs/runs.rst`. `full-9` is the closing run
+above (`runs/full_pass_9.rst`), `full-8` the one before (`make signoff` from
+an empty build folder, stages of commit f0cd5d5, `runs/full_pass_8.rst`),
+and `ci-place` the clean-clone CI run of commit 38717a9.
 The earlier passes are in `runs/full_pass_1.rst` to `runs/full_pass_6.rst`.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup -0.469 ns in func and mbist, 96 endpoints, TNS -22.87 ns (full-7 -0.93 ns); recovery met; shift setup +4.07 ns | full-8 | open |
-| Hold at the fast corner | +0.025 ns (shift at fast), +0.078 ns in func and mbist at fast, met at every corner in every mode; removal met | full-8 | closed |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup -0.259 ns in func and mbist, 6 endpoints, TNS -0.78 ns (full-8 -0.469 ns on 96); recovery met; shift setup +4.05 ns | full-9 | open |
+| Hold at the fast corner | +0.032 ns (shift at fast), +0.078 ns in func and mbist at fast, met at every corner in every mode; removal met (sign-off's slack check fails on setup alone) | full-9 | closed |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
-| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | sdc, constrained and exceptions pass | full-8 | closed for the constraints; the port paths' slack is part of the timing row |
-| Utilization 52%, outline fixed at RTL freeze | 51.7% at placement; 59.1% on the finished database (sign-off's placement figure, cells without fill plus macros over core); die 5,217,376 um2 against at most 5,217,400 um2 | full-8 | closed |
-| Planned size 45,130 placed cells at LANES = 4 (first estimate about 32,000) | 45,669 at placement, 58,492 on the finished database; sign-off's size check passes | full-8 | closed for the corrected plan (`doc/plan.rst`, planned size) |
-| Tail under 156,000 core cycles | 85,787 | full-8 (bench) | closed |
-| Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | full-8 (bench) | closed |
-| Decap at least 5% of standard-cell area | 5.01% of the finished database's standard-cell area (`make check-targets`) | full-8 | closed |
-| Spare cells at least 1%, within 150 um | 1,384 cells in 173 complete groups, 2.37% of instances, farthest cell 140.8 um | full-8 | closed |
-| Static IR drop at most 2% at 1.25 times peak | 1.27% on VSS and 1.15% on VDD at the measured peak of 71.1 mW, against the block's share of 1.6% (the five taps per rail on the centreline) | full-8 | closed |
-| Zero antenna violations, DRC and LVS clean with fill | 0 antenna nets, DRC 0 markers (862 rules and density); LVS 14 of 15 and routing fail on one open net (`clock_fix_net_1_5`) | full-8 | open |
-| Fill density | every density item of sign-off's drc passes | full-8 | closed |
-| SRAM clocks about 0.9 ns ahead of the registers | 13 of 15 within 0.9 +- 0.2 ns at slow; TR0 0.612 ns and TR2 0.513 ns (`make check-targets`); full-7 15 of 15 | full-8 | open |
-| Clock slew and port skew | clock slew passes (at most 150 ps at typical); port skew axi_clk 1.06 ns (11 of 111 registers) and core_clk 0.61 ns (1 of 82) at slow (at most 0.5 ns) | full-8 | open for port skew |
-| Slew and capacitance | no slew pin; 1 capacitance pin, TR0's A_DOUT[50] at 90.1 fF against 64 fF | full-8 | open |
-| Scan shift through all eight chains on the final netlist | 8 chains shifted at 25 MHz, 1,402 and 1,403 flops | full-8 | closed |
-| BIST on the final netlist | entered in mid-frame, 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-8 | closed |
-| Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-8 | closed |
-| Testbench passes on RTL and netlists | 12 of 12 runs, 17 of 17 items; gatesim 24 of 24 | full-8 | closed |
-| Mutants | 96.7% overall (29 of 30), 85% in control logic | full-8 | closed |
-| Coverage 90% lines and branches | 98.9% lines, 96.2% branches | full-8 | closed |
-| Hand-off views read back | fails: the SPEF has no entry for the open net | full-8 | open |
+| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | sdc, constrained and exceptions pass | full-9 | closed for the constraints; the port paths' slack is part of the timing row |
+| Utilization 52%, outline fixed at RTL freeze | 51.7% at placement; 59.0% on the finished database (sign-off's placement figure, cells without fill plus macros over core); die 5,217,376 um2 against at most 5,217,400 um2 | full-9 | closed |
+| Planned size 45,130 placed cells at LANES = 4 (first estimate about 32,000) | 45,669 at placement, 58,461 on the finished database; sign-off's size check passes | full-9 | closed for the corrected plan (`doc/plan.rst`, planned size) |
+| Tail under 156,000 core cycles | 85,787 | full-9 (bench) | closed |
+| Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | full-9 (bench) | closed |
+| Decap at least 5% of standard-cell area | 5.02% of the finished database's standard-cell area (`make check-targets`) | full-9 | closed |
+| Spare cells at least 1%, within 150 um | 1,384 cells in 173 complete groups, 2.37% of instances, farthest cell 140.8 um | full-9 | closed |
+| Static IR drop at most 2% at 1.25 times peak | 1.27% on VSS and 1.15% on VDD at the measured peak of 71.0 mW, against the block's share of 1.6% (the five taps per rail on the centreline) | full-9 | closed |
+| Zero antenna violations, DRC and LVS clean with fill | 0 antenna nets, DRC 0 markers (862 rules and density); LVS 14 of 15 and routing fail on one open net (`clock_fix_net_2_0`) | full-9 | open |
+| Fill density | every density item of sign-off's drc passes | full-9 | closed |
+| SRAM clocks about 0.9 ns ahead of the registers | 14 of 15 within 0.9 +- 0.2 ns at slow; TR0 0.693 ns (`make check-targets`); full-8 13 of 15 | full-9 | open |
+| Clock slew and port skew | clock slew passes (at most 150 ps at typical); port skew at slow: axi_clk passes (full-8 1.06 ns), core_clk 0.609 ns (1 of 82, at most 0.5 ns); in shift core_clk 2.065 ns (55 of 5,226, at most 1.2 ns) | full-9 | open for port skew |
+| Slew, capacitance and fanout | no slew pin; 1 capacitance pin, TR0's A_DOUT[50] at 84.2 fF against 64 fF; 2 clock pins at fanout 10 against 8 | full-9 | open |
+| Scan shift through all eight chains on the final netlist | 8 chains shifted at 25 MHz, 1,402 and 1,403 flops | full-9 | closed |
+| BIST on the final netlist | entered in mid-frame, 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-9 | closed |
+| Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-9 | closed |
+| Testbench passes on RTL and netlists | 12 of 12 runs, 17 of 17 items; gatesim 24 of 24 | full-9 | closed |
+| Mutants | 96.7% overall (29 of 30), 85% in control logic | full-9 | closed |
+| Coverage 90% lines and branches | 98.9% lines, 96.2% branches | full-9 | closed |
+| Hand-off views read back | fails: the SPEF has no entry for the open net | full-9 | open |
 
 ## Layout of the repository
 
@@ -172,30 +184,40 @@ review table (`doc/design_review.rst`), the RTL of every unit, frozen at the
 RTL of commit 5146dcd, the reference model and fourteen testbench cases in
 twelve runs, which all pass on the RTL and both netlists, mutants, coverage,
 the constraints of the three modes, the fixed outline, scan stitching,
-global routing without overflow, decap and spares, DRC with fill, static IR
-drop and fill density, hold in every mode, clock slew, antennas (full-8),
-and the integration notes, whose figures still come from full-6.
+global routing without overflow, decap and spares, static IR drop and fill
+density, clock slew, axi_clk's and pix_clk's port skew, antennas, and the
+integration notes, whose figures come from full-9 where they name it and
+from full-6 and full-5c elsewhere.
 
-Open, with every sign-off miss in `signoff/pending` except the first:
+Open, with every sign-off miss in `signoff/pending` except the first two:
 
-- One open net (full-8): the fix stage's clock buffer `clock_fix_1_5` took
-  an antenna diode into its branch, and the reroute left the diode's pin
-  apart, so routing, LVS (14 of 15), parasitics and the views' read-back
-  check fail. This is a defect of the committed fix stage, not a pending
-  item.
-- Setup (full-8): -0.47 ns on 96 endpoints, all of them the event FIFO's
-  read pointer into the labeler's lookup and merge registers or labeler
-  clock gates, about 35 gates deep, with the launch clock 1.2 ns after the
-  capture clock. The fix stage's sizing cleared the tree-load, tree-store
-  address and AXI4-Lite read paths (`runs/closure_3.rst`).
-- Port skew (full-8): axi_clk 1.06 ns (11 of 111 registers, the AXI4-Lite
-  read data west of the tree-store column) and core_clk 0.61 ns (1 of 82).
-  Cloning the clock gates (`runs/closure_1.rst`) and hanging them on taps
-  aimed at the mean (`runs/closure_2.rst`) were tried.
-- Electrical (full-8): TR0's A_DOUT[50] at 90.1 fF against 64 fF, the only
-  pin left of full-7's 52 slew and 22 capacitance pins.
-- SRAM clock offset (full-8): TR0 and TR2 are early by 0.61 and 0.51 ns
-  against 0.9 +- 0.2 ns, so the targets check fails. The cause was not read.
+- One open net (full-9): the fix stage's round-2 clock buffer
+  `clock_fix_2_0` was made before incremental global routing started, and
+  its branch got no global route and no wire, so routing, LVS (14 of 15) and
+  parasitics fail. The flow now starts incremental global routing before the
+  clock buffers and stops when a net to route again has no global route
+  (commit 6373589, not yet run).
+- Setup (full-9): -0.26 ns on 6 endpoints, `u_tree_lanes.centre_word[30]`
+  into the lanes' compare registers through single-strength gates on long
+  wires. The flow's extraction read this path above zero, so the fix stage
+  did not size it and its pending row had been taken out before the
+  sign-off step; the row is back for the next run. full-8's 96 misses from
+  the event FIFO read pointer are gone with the useful skew
+  (`runs/closure_4.rst`).
+- Port skew (full-9): core_clk 0.61 ns in func and mbist (1 of 82,
+  `u_result_out.queue_entry[5][25]`) and 2.06 ns in shift (55 of 5,226,
+  TR3 and TR4's read data, write data and collars, under clock gates whose
+  subtrees are late as a whole). Tried: clock-gate clones
+  (`runs/closure_1.rst`), gates hung on taps aimed at the mean
+  (`runs/closure_2.rst`), port registers moved onto earlier branches of
+  their gate (`runs/closure_4.rst`, which closed axi_clk).
+- Electrical (full-9): TR0's A_DOUT[50] at 84.2 fF against 64 fF (the
+  buffer above the macro, the net's diode left below it) and two clock
+  branches at fanout 10 against 8 from the port-register step. Both are
+  changed in the flow (commits df05bb2 and 0af5bd5) and not yet run.
+- SRAM clock offset (full-9): TR0 is early by 0.693 ns against 0.9 +- 0.2
+  ns, so the targets check fails; the fix stage no longer buffers the taps,
+  and what moved TR0's by the remaining 0.2 ns was not read.
 - The floorplan corridor through the tree-store column and registers at the
   SRAM pins are not done.
 - Mutants 18, 95, 101 and 103 survive in sign-off's mutants check, which
