@@ -155,7 +155,7 @@ It runs the model's self-test and a fresh generation of the cases, then
 `signoff run signoff/lyssa_lpd.toml --only lock,design,bench,mutants,coverage`, the
 flow through detailed placement with a check of every mode's constraints,
 `signoff run --early` on the placed database, and the floorplan check with its
-self-test. It took 7.2 minutes on a clean clone of commit b2545c0.
+self-test. It took about 7 minutes on a clean clone of commit e5f4819.
 
 The full flow and sign-off:
 
