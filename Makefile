@@ -124,11 +124,11 @@ $(DETAIL_ROUTE): $(GLOBAL_ROUTE) FORCE
 	@grep -E '^detailed routing|ANT-0002' $(DETAIL_ROUTE).log
 
 $(ECO): $(DETAIL_ROUTE) FORCE
-	$(call run_stage,$@,$(DETAIL_ROUTE) flow/eco.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl)
+	$(call run_stage,$@,$(DETAIL_ROUTE) flow/eco.tcl flow/parasitics.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl)
 	@grep -E '^(eco|timing|worst slack|tns|placed cells)' $(ECO).log
 
 $(FIX): $(ECO) FORCE
-	$(call run_stage,$@,$(ECO) flow/fix.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix.tcl)
+	$(call run_stage,$@,$(ECO) flow/fix.tcl flow/parasitics.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix.tcl)
 	@grep -E '^(fix|timing|worst slack|tns|antenna|placed cells)' $(FIX).log
 
 $(FINAL): $(FIX) FORCE
@@ -139,11 +139,13 @@ $(FINAL): $(FIX) FORCE
 # does.
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_SPEF := $(VIEWS_DIR)/lyssa_lpd.spef
+# One SPEF for each RC corner, written in one session; the slow one stands for the three in the stage's checksum
+VIEW_SPEF := $(VIEWS_DIR)/lyssa_lpd_slow.spef
+VIEW_SPEFS := $(VIEW_SPEF) $(VIEWS_DIR)/lyssa_lpd_typical.spef $(VIEWS_DIR)/lyssa_lpd_fast.spef
 VIEW_MODEL_SDC := $(FLOW_DIR)/views_model.sdc
-VIEW_FILES := $(VIEWS_DIR)/lyssa_lpd.gds $(VIEWS_DIR)/lyssa_lpd.lef $(VIEWS_DIR)/lyssa_lpd.v $(VIEW_SPEF) \
+VIEW_FILES := $(VIEWS_DIR)/lyssa_lpd.gds $(VIEWS_DIR)/lyssa_lpd.lef $(VIEWS_DIR)/lyssa_lpd.v $(VIEW_SPEFS) \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lyssa_lpd_$(corner).lib) $(foreach mode,$(MODES),$(VIEWS_DIR)/lyssa_lpd_$(mode).sdc)
-VIEW_INPUTS := $(FINAL) flow/views.tcl $(SETTINGS)
+VIEW_INPUTS := $(FINAL) flow/views.tcl flow/parasitics.tcl $(SETTINGS)
 VIEW_RUN := env VIEWS_DIR=$(VIEWS_DIR) DATABASE=$(FINAL) $(OPENROAD) flow/views.tcl
 mode_sdc = $(shell python3 -c 'import sys, tomllib; print(" ".join(next(mode["sdc"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2])))' $(SIGNOFF_CONFIG) $(1))
 
@@ -164,6 +166,9 @@ $(VIEWS_DIR)/lyssa_lpd.v: FORCE
 
 $(VIEW_SPEF): FORCE
 	$(call run_stage,$@,$(VIEW_INPUTS) $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules,,env VIEW=spef $(VIEW_RUN))
+
+$(filter-out $(VIEW_SPEF),$(VIEW_SPEFS)): $(VIEW_SPEF)
+	@test -s $@ || { echo "FAIL: $@ was not written with $(VIEW_SPEF)"; exit 1; }
 
 # The timing models take the functional constraints without input drivers and output loads. The chip supplies both,
 # and a load left in was counted twice at the chip (20 fF, 47 ps on res_tdata[0] at slow).

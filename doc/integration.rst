@@ -267,7 +267,7 @@ GDS      The finished layout with metal fill
 LEF      Abstract with the outline, pins, supply straps and obstructions
 Liberty  One model per corner, slow, typical and fast
 Netlist  The final netlist, once with power pins and once without
-SPEF     One file per extraction corner
+SPEF     One file per RC corner: maximum (slow), nominal (typical), minimum (fast)
 SDC      One file per mode, func, shift and mbist
 =======  ====================================================================
 

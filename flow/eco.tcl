@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/fences.tcl
+source flow/parasitics.tcl
 set out $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 file mkdir $out/reports
@@ -19,16 +20,13 @@ set repair_cap_margin 20
 set block [ord::get_db_block]
 
 # Extracted parasitics
-# One extraction serves both corners, since the platform's rules hold a single model
+# Each corner has its own, as at sign-off (flow/parasitics.tcl)
 # Nets that the repair makes have no extracted parasitics. With no estimate behind them the resizer took them for
 # bare pins (EST-0027) and drove them with sg13g2_buf_1: in full-5, one such buffer drove 702 fF and TR1's A_DIN[2]
 # reached 2.37 ns of slew at slow. Placement estimates first give the new and changed nets a wire, and the extracted
 # parasitics then stand for every net that the repair leaves as it is.
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $out/9_eco_before.spef
-read_spef $out/9_eco_before.spef
+extract_corner_parasitics $out/9_eco_before
 
 puts "timing before the ECO"
 report_worst_slack -max

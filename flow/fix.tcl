@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/fences.tcl
+source flow/parasitics.tcl
 set out $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 file mkdir $out/reports
@@ -17,15 +18,12 @@ set repair_slew_margin 20
 set repair_cap_margin 20
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-define_process_corner -ext_model_index 0 X
 
-# Extracted parasitics
+# Extracted parasitics at each corner (flow/parasitics.tcl)
 # As in the ECO, placement estimates stand for the nets that the repair makes
-proc extract_routes {spef} {
+proc extract_routes {prefix} {
     estimate_parasitics -placement
-    extract_parasitics -ext_model_file $::extraction_rules
-    write_spef $spef
-    read_spef $spef
+    extract_corner_parasitics $prefix
 }
 
 proc report_fix_timing {title} {
@@ -278,10 +276,11 @@ proc advance_clock_gate {pattern advance} {
 # gate end among them 0.5 to 1 ns earlier. A port register more than fix_port_window after its clock's mean takes its
 # clock from the latest branch of the same gate or port that ends within fix_port_reach of it and within fix_port_window
 # before the mean, with at most fix_port_fanout loads on the branch after the move (sign-off's fanout limit of 8
-# holds on clock nets too; run full-9 left two branches at 10), and the buffers that are then left without loads go. The ports are those with budgets in func and
-# mbist, and the scan and BIST outputs, which count there too (82 core_clk port registers in full-8's report, against
-# 72 without them).
-set fix_port_prefixes {axil_* res_t* pix_t* scan_out* mbist_done mbist_fail}
+# holds on clock nets too; run full-9 left two branches at 10), and the buffers that are then left without loads go.
+# The ports are those with budgets in func and mbist, and the scan and BIST ports, which count there too (82 core_clk
+# port registers in full-8's report, against 72 without them). The scan inputs count as well: full-9's one core_clk
+# miss in func, u_result_out.queue_entry[5][25] at 0.61 ns after the mean, is the first register of scan chain 7.
+set fix_port_prefixes {axil_* res_t* pix_t* scan_in* scan_out* mbist_done mbist_fail}
 set fix_port_window 0.25
 set fix_port_reach 150.0
 set fix_port_fanout 8
@@ -305,8 +304,9 @@ proc port_registers {prefixes} {
     while {[llength $todo]} {
         lassign [lindex $todo end] net direction
         set todo [lrange $todo 0 end-1]
-        if {[dict exists $seen $net]} continue
-        dict set seen $net 1
+        # A net can lie in an input's fan-out and in an output's fan-in, and is followed once in each direction
+        if {[dict exists $seen [list $net $direction]]} continue
+        dict set seen [list $net $direction] 1
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[[$inst getMaster] isBlock]} continue
@@ -447,7 +447,7 @@ proc rehang_port_registers {} {
 set routed $out/9_eco.odb
 set before [llength [$block getInsts]]
 for {set round 1} {$round <= $fix_rounds} {incr round} {
-    extract_routes $out/9_fix_round$round.spef
+    extract_routes $out/9_fix_round$round
     report_fix_timing "before fix round $round"
 
     set cells {}
@@ -514,7 +514,7 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     }
     puts "fix round $round: $clock_buffers clock buffers added"
     if {$clock_buffers || $round == 1} {
-        extract_routes $out/9_fix_round$round.spef
+        extract_routes $out/9_fix_round$round
         report_fix_timing "after the clock buffers"
     }
 
@@ -621,5 +621,5 @@ write_db $out/9_fix.odb
 
 # Timing after the fix
 # The extraction rewrites the wires, so it comes after the database is written
-extract_routes $out/9_fix.spef
+extract_routes $out/9_fix
 report_fix_timing "after the fix"

@@ -1,6 +1,7 @@
 # Timing of one sign-off mode on the routed lyssa_lpd, with extracted parasitics at the slow and fast corners
 
 source flow/settings.tcl
+source flow/parasitics.tcl
 set out $::env(FLOW_DIR)
 set mode $::env(MODE)
 set_thread_count $::env(THREADS)
@@ -9,12 +10,8 @@ file mkdir $out/reports
 read_corner_views
 read_db $::env(DATABASE)
 
-# Parasitics
-# One extraction serves both corners, since the platform's rules hold a single model
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $out/final_$mode.spef
-read_spef $out/final_$mode.spef
+# Parasitics of each corner (flow/parasitics.tcl)
+extract_corner_parasitics $out/final_$mode
 
 # Constraints of the mode, with port budgets from the built tree
 set ::clock_tree_built 1

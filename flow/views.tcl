@@ -1,6 +1,7 @@
 # Hand-off views of lyssa_lpd, one kind (and corner or mode) per session
 
 source flow/settings.tcl
+source flow/parasitics.tcl
 set out $::env(VIEWS_DIR)
 set view $::env(VIEW)
 if {$view ni {spef lef netlist liberty sdc}} {
@@ -10,12 +11,11 @@ set_thread_count $::env(THREADS)
 file mkdir $out
 
 # Parasitics
-# The platform's extraction rules hold a single model, so one SPEF serves every corner
+# One SPEF for each RC corner: maximum RC for the slow corner, nominal for typical and minimum RC for fast
+# (flow/parasitics.tcl)
 if {$view eq "spef"} {
     read_db $::env(DATABASE)
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $out/lyssa_lpd.spef
+    write_corner_spefs $out/lyssa_lpd {slow typical fast}
 }
 
 # Abstract
@@ -72,7 +72,7 @@ if {$view eq "liberty"} {
         read_liberty $lib
     }
     read_db $::env(DATABASE)
-    read_spef $out/lyssa_lpd.spef
+    read_spef $out/lyssa_lpd_[rc_corner $corner].spef
     set ::clock_tree_built 1
     read_sdc $::env(MODEL_SDC)
     set_propagated_clock [all_clocks]
@@ -85,7 +85,7 @@ if {$view eq "sdc"} {
     read_corner_views
     read_db $::env(DATABASE)
     foreach corner [dict keys $repair_corners] {
-        read_spef -corner $corner $out/lyssa_lpd.spef
+        read_spef -corner $corner $out/lyssa_lpd_$corner.spef
     }
     set ::clock_tree_built 1
     foreach file [split $::env(MODE_SDC)] {

@@ -1,6 +1,7 @@
 # Cell count, utilization, decap, spare cells and the macros' clock offset of a lyssa_lpd database
 
 source flow/settings.tcl
+source flow/parasitics.tcl
 set failures 0
 
 proc result {ok what} {
@@ -227,13 +228,10 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set clock_net [[$block findBTerm core_clk] getNet]
 if {[$clock_net getWire] ne "NULL"} {
     # Extracted parasitics reach both corners only through a SPEF. Read straight from the extractor, the mean
-    # core_clk arrival on full-3's final database was 2.55 ns at slow, against 3.66 ns through the SPEF.
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $extraction_rules
-    set spef $::env(CHECKS_DIR)/targets.spef
-    write_spef $spef
-    read_spef $spef
-    puts "NOTE: clock arrivals from extracted parasitics"
+    # core_clk arrival on full-3's final database was 2.55 ns at slow, against 3.66 ns through the SPEF. Each corner
+    # reads its own RC corner, as at sign-off (flow/parasitics.tcl).
+    extract_corner_parasitics $::env(CHECKS_DIR)/targets
+    puts "NOTE: clock arrivals from extracted parasitics, maximum RC at slow and minimum RC at fast"
 } else {
     estimate_parasitics -placement
     puts "NOTE: clock arrivals from placement estimates"

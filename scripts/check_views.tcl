@@ -1,6 +1,7 @@
 # Hand-off views of lyssa_lpd read back, and the timing models held to the block's own timing
 
 source flow/settings.tcl
+source flow/parasitics.tcl
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 set modes {func shift mbist}
 # Largest difference of a model arc from the block's own path (ns)
@@ -130,7 +131,7 @@ if {$check eq "block"} {
         read_liberty $lib
     }
     read_db $::env(DATABASE)
-    read_spef $views/lyssa_lpd.spef
+    read_spef $views/lyssa_lpd_[rc_corner $corner].spef
     set_load $output_load [all_outputs]
     set ::clock_tree_built 1
     read_sdc $::env(MODEL_SDC)
@@ -238,8 +239,8 @@ if {$check ne "views"} {
 }
 
 # Files of the hand-off
-foreach name [concat lyssa_lpd.gds lyssa_lpd.lef lyssa_lpd.v lyssa_lpd_power.v lyssa_lpd.spef \
-    [lmap corner $corners {string cat lyssa_lpd_ $corner .lib}] [lmap mode $modes {string cat lyssa_lpd_ $mode .sdc}]] {
+foreach name [concat lyssa_lpd.gds lyssa_lpd.lef lyssa_lpd.v lyssa_lpd_power.v \
+    [lmap corner {slow typical fast} {string cat lyssa_lpd_ $corner .spef}] [lmap corner $corners {string cat lyssa_lpd_ $corner .lib}] [lmap mode $modes {string cat lyssa_lpd_ $mode .sdc}]] {
     verdict [expr {[file exists $views/$name] && [file size $views/$name] > 0}] "view $name is there"
 }
 
@@ -359,43 +360,45 @@ foreach box [$macro getObstructions] {
 set layers [lsort [dict keys $layers]]
 verdict [expr {$layers eq {Metal1 Metal2 Metal3 Metal4 Metal5}}] "LEF obstructions on $layers"
 
-# Parasitics against the netlist's nets
-set file [open $views/lyssa_lpd.spef]
-set names {}
-set extracted {}
-while {[gets $file line] >= 0} {
-    if {[regexp {^\*(\d+)\s+(\S+)$} $line -> index name]} {
-        dict set names *$index [regsub -all {\\(.)} $name {\1}]
-    } elseif {[regexp {^\*D_NET\s+(\S+)} $line -> net]} {
-        if {[dict exists $names $net]} {
-            set net [dict get $names $net]
+# Parasitics against the netlist's nets, in each RC corner's SPEF
+foreach spef_corner {slow typical fast} {
+    set file [open $views/lyssa_lpd_$spef_corner.spef]
+    set names {}
+    set extracted {}
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\*(\d+)\s+(\S+)$} $line -> index name]} {
+            dict set names *$index [regsub -all {\\(.)} $name {\1}]
+        } elseif {[regexp {^\*D_NET\s+(\S+)} $line -> net]} {
+            if {[dict exists $names $net]} {
+                set net [dict get $names $net]
+            }
+            dict set extracted [regsub -all {\\(.)} $net {\1}] 1
         }
-        dict set extracted [regsub -all {\\(.)} $net {\1}] 1
     }
+    close $file
+    set loaded 0
+    set absent {}
+    foreach net [$block getNets] {
+        set load 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load 1
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                set load 1
+            }
+        }
+        if {!$load} continue
+        incr loaded
+        set name [regsub -all {\\(.)} [$net getName] {\1}]
+        if {![dict exists $extracted $name]} {
+            lappend absent $name
+        }
+    }
+    verdict [expr {$loaded > 0 && ![llength $absent]}] \
+        "$spef_corner SPEF holds every one of the netlist's $loaded nets with a load ([dict size $extracted] D_NETs, absent [llength $absent]: [lrange $absent 0 4])"
 }
-close $file
-set loaded 0
-set absent {}
-foreach net [$block getNets] {
-    set load 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set load 1
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-            set load 1
-        }
-    }
-    if {!$load} continue
-    incr loaded
-    set name [regsub -all {\\(.)} [$net getName] {\1}]
-    if {![dict exists $extracted $name]} {
-        lappend absent $name
-    }
-}
-verdict [expr {$loaded > 0 && ![llength $absent]}] \
-    "SPEF holds every one of the netlist's $loaded nets with a load ([dict size $extracted] D_NETs, absent [llength $absent]: [lrange $absent 0 4])"
 
 finish

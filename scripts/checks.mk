@@ -133,7 +133,7 @@ STA ?= sta -no_init -no_splash -exit
 .PHONY: check-views check-views-selftest
 
 $(VIEWS_CHECK_DIR)/block_%.txt: $(VIEW_SPEF) $(VIEW_MODEL_SDC) FORCE
-	$(call run_stage,$@,$(FINAL_DB) $(VIEW_SPEF) $(VIEW_MODEL_SDC) scripts/check_views.tcl $(SETTINGS),CORNER=$*,env CHECK=block CORNER=$* VIEWS=$(VIEWS_DIR) DATABASE=$(FINAL_DB) MODEL_SDC=$(VIEW_MODEL_SDC) FIGURES=$@ $(OPENROAD) scripts/check_views.tcl)
+	$(call run_stage,$@,$(FINAL_DB) $(VIEW_SPEF) $(VIEW_MODEL_SDC) scripts/check_views.tcl flow/parasitics.tcl $(SETTINGS),CORNER=$*,env CHECK=block CORNER=$* VIEWS=$(VIEWS_DIR) DATABASE=$(FINAL_DB) MODEL_SDC=$(VIEW_MODEL_SDC) FIGURES=$@ $(OPENROAD) scripts/check_views.tcl)
 
 # Every session must end on its own verdict line, so that a crash or an unread view fails
 check-views: views $(VIEW_BLOCK_FIGURES)

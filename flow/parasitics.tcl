@@ -1,0 +1,46 @@
+# Extracted parasitics at the slow and fast corners
+# The platform's extraction rules hold one nominal model. Sign-off extracts the slow corner with maximum RC and the
+# fast corner with minimum RC, each about 11% from nominal (the sign-off command's timing help, on corners and
+# parasitics), so each corner gets the nominal extraction scaled in resistance and in ground and coupling capacitance.
+# One nominal extraction for both corners read the path from u_tree_lanes.centre_word[30] into the lanes' compare
+# registers at +0.03 ns after the fix stage, where sign-off read -0.26 ns at slow (run full-9), and the repair left
+# its single-strength gates on long wires as they were.
+set rc_corner_factors {slow 1.11 typical 1.0 fast 0.89}
+
+# Writes PREFIX_CORNER.spef for each of CORNERS, extracted afresh for each. adjust_rc keeps its factors: it scales
+# by the ratio to the last ones, and the next extraction applies the kept resistance factor but not the capacitance
+# ones (slow then fast gave 0.89 of nominal resistance but 0.80 of nominal capacitance on the routed database of a
+# trial), so the factors go back to 1 after each corner.
+proc write_corner_spefs {prefix corners} {
+    define_process_corner -ext_model_index 0 X
+    foreach corner $corners {
+        if {![dict exists $::rc_corner_factors $corner]} {
+            error "no RC factor for corner $corner"
+        }
+        set factor [dict get $::rc_corner_factors $corner]
+        extract_parasitics -ext_model_file $::extraction_rules
+        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+        write_spef ${prefix}_$corner.spef
+        adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
+    }
+}
+
+# Extracts the routed nets for the repair corners (slow and fast) and reads each SPEF into its corner. Nets without
+# wires keep what the caller estimated before.
+proc extract_corner_parasitics {prefix} {
+    set corners [dict keys $::repair_corners]
+    write_corner_spefs $prefix $corners
+    foreach corner $corners {
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}
+
+# The RC corner that goes with one of the kit's process corners (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C)
+proc rc_corner {kit_corner} {
+    foreach {prefix corner} {slow_ slow typ_ typical fast_ fast} {
+        if {[string match $prefix* $kit_corner]} {
+            return $corner
+        }
+    }
+    error "no RC corner for $kit_corner"
+}

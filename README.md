@@ -85,8 +85,10 @@ The hand-off views (`make views`, in `build/flow/views/`) are the filled
 GDS, an abstract LEF, a Liberty model for each of the slow, typical and fast
 corners (each written in its own session with one corner loaded, from the
 functional constraints without input drivers and output loads), the final
-netlist with and without supply pins, one SPEF (the platform's extraction
-rules hold a single model) and the SDC of each mode. `make check-views`
+netlist with and without supply pins, one SPEF for each RC corner (the
+platform's single nominal model scaled to maximum RC for slow and minimum RC
+for fast by 11%, as sign-off extracts them, `flow/parasitics.tcl`) and the
+SDC of each mode. `make check-views`
 reads them back, and its self-test breaks a LEF pin and a Liberty arc. The
 chip team's notes are in `doc/integration.rst`.
 
