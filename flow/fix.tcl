@@ -362,6 +362,29 @@ proc clock_root {net} {
     }
 }
 
+# Buffers left without loads after their nets lost loads, up their chains; returns how many went
+proc remove_unloaded_buffers {emptied} {
+    set removed 0
+    while {[llength $emptied]} {
+        set net [lindex $emptied end]
+        set emptied [lrange $emptied 0 end-1]
+        if {[llength [$net getITerms]] != 1} continue
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        if {[$input getWire] ne "NULL"} {
+            odb::dbWire_destroy [$input getWire]
+        }
+        lappend emptied $input
+        incr removed
+    }
+    return $removed
+}
+
 proc rehang_port_registers {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -419,26 +442,124 @@ proc rehang_port_registers {} {
             incr moved
         }
     }
-    # Buffers left without loads, up their chains
-    set removed 0
-    while {[llength $emptied]} {
-        set net [lindex $emptied end]
-        set emptied [lrange $emptied 0 end-1]
-        if {[llength [$net getITerms]] != 1} continue
-        set driver [net_driver $net]
-        if {$driver eq ""} continue
-        set inst [$driver getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-        set input [[$inst findITerm A] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        if {[$input getWire] ne "NULL"} {
-            odb::dbWire_destroy [$input getWire]
-        }
-        lappend emptied $input
-        incr removed
-    }
+    set removed [remove_unloaded_buffers $emptied]
     puts "port registers: $moved moved to earlier branches, $removed clock buffers left without loads removed"
+}
+
+# SRAM clock offset on the routes
+# The clock tree stage hangs each SRAM's clock buffer on a tap of the ungated tree aimed at macro_clock_offset before
+# the registers' mean arrival at slow, on placement estimates. Routed, some tap lines come out slower: on the routed
+# database of run full-10, TR0 was 0.659 ns and TR2 0.581 ns early at slow (maximum RC), against 0.933 and 0.884 ns at
+# the clock tree stage, because the last hop of each line (216 and 528 um, around the tree-store column) has 0.29 and
+# 0.30 ns of slew. An SRAM more than fix_macro_offset_tolerance off the offset moves one element of its tap line (its
+# clock buffer or a repeater) onto the clock net of the same root, within macro_tap_radius of that element and
+# with fewer than fix_port_fanout loads, whose arrival puts the SRAM nearest the offset, taking the delay below the
+# element as measured and the wire delay of its input in proportion to the hop's length. Repeaters left without loads go, which is why this
+# comes before incremental global routing (GRT-0703).
+# The clock tree stage's first search radius, macro_tap_radius, serves here too: at 150 um no tap brought TR2 into
+# the band on full-10's routed database (0.633 ns predicted), at 250 um one did (0.799 ns)
+set fix_macro_offset_tolerance 0.1
+
+proc clock_time {iterm corner} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times core_clk $corner]} {
+        return ""
+    }
+    sta::time_sta_ui [dict get $times core_clk $corner]
+}
+
+proc retap_macros {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set target [expr {[mean_clock_arrival core_clk slow] - $::macro_clock_offset}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        # The latest clock pin of the SRAM decides
+        set pin ""
+        set time ""
+        foreach iterm [$inst getITerms] {
+            if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            set pin_time [clock_time $iterm slow]
+            if {$pin_time ne "" && ($time eq "" || $pin_time > $time)} {
+                set pin $iterm
+                set time $pin_time
+            }
+        }
+        if {$pin eq "" || abs($target - $time) <= $::fix_macro_offset_tolerance} continue
+        # The line's elements, from the SRAM's clock buffer up through the line's repeaters. Each can take its clock
+        # from another net, keeping the line's delay below it and the wire delay of its own input's hop.
+        set elements {}
+        set net [$pin getNet]
+        while 1 {
+            set driver [net_driver $net]
+            if {$driver eq ""} break
+            set driver_inst [$driver getInst]
+            if {![string match macro_clock_* [$driver_inst getName]] && ![string match macro_tap_repeater_* [$driver_inst getName]]} break
+            lappend elements [$driver_inst findITerm A]
+            set net [[$driver_inst findITerm A] getNet]
+        }
+        set early [expr {$target + $::macro_clock_offset - $time}]
+        if {![llength $elements]} {
+            puts [format "macro tap: %s %.3f ns early at slow, no tap line found" [$inst getName] $early]
+            continue
+        }
+        set root [clock_root [[lindex $elements end] getNet]]
+        set best ""
+        set best_error [expr {abs($target - $time)}]
+        foreach element $elements {
+            set feed [$element getNet]
+            set feed_driver [net_driver $feed]
+            if {$feed_driver eq ""} continue
+            # Below the element's input, and the wire of its input per um of the hop from its driver
+            set below [expr {$time - [clock_time $element slow]}]
+            lassign [$element getAvgXY] found x y
+            lassign [$feed_driver getAvgXY] found fx fy
+            set hop [expr {max(1.0, abs($fx - $x) + abs($fy - $y))}]
+            set wire_rate [expr {([clock_time $element slow] - [clock_time $feed_driver slow]) / $hop}]
+            foreach candidate [$block getInsts] {
+                if {![string match sg13g2_buf_* [[$candidate getMaster] getName]]} continue
+                if {[string match macro_* [$candidate getName]]} continue
+                set output [$candidate findITerm X]
+                set branch [$output getNet]
+                if {$branch eq "NULL" || $branch eq $feed || [$branch getSigType] ne "CLOCK"} continue
+                if {[llength [$branch getITerms]] - 1 >= $::fix_port_fanout} continue
+                lassign [$output getAvgXY] found cx cy
+                if {abs($cx - $x) + abs($cy - $y) > $::macro_tap_radius * $dbu} continue
+                if {[clock_root $branch] ne $root} continue
+                set start [clock_time $output slow]
+                if {$start eq ""} continue
+                set predicted [expr {$start + $wire_rate * (abs($cx - $x) + abs($cy - $y)) + $below}]
+                set error [expr {abs($target - $predicted)}]
+                if {$error < $best_error - 0.05} {
+                    set best [list $element $branch]
+                    set best_error $error
+                    set best_time $predicted
+                }
+            }
+        }
+        if {$best eq ""} {
+            puts [format "macro tap: %s %.3f ns early at slow, no better tap within reach" [$inst getName] $early]
+            continue
+        }
+        lassign $best element branch
+        set feed [$element getNet]
+        set feed_name [$feed getName]
+        $element disconnect
+        $element connect $branch
+        foreach changed [list $feed $branch] {
+            if {[$changed getWire] ne "NULL"} {
+                odb::dbWire_destroy [$changed getWire]
+            }
+        }
+        set removed [remove_unloaded_buffers [list $feed]]
+        puts [format "macro tap: %s %.3f ns early at slow, %s moved from %s to %s (predicted %.3f ns early), %d line buffers removed" \
+            [$inst getName] $early [[$element getInst] getName] $feed_name [$branch getName] \
+            [expr {$target + $::macro_clock_offset - $best_time}] $removed]
+        incr moved
+    }
+    puts "macro taps: $moved SRAM tap lines moved"
 }
 
 # Rounds
@@ -463,6 +584,7 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     if {$round == 1} {
         advance_clock_gate $fix_advance_registers $fix_clock_advance
         rehang_port_registers
+        retap_macros
     }
 
     # Incremental global routing follows the nets that change from here on. A clock buffer's branch made before it
