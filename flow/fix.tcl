@@ -236,6 +236,14 @@ proc advance_clock_gate {pattern advance} {
         error "clock advance: $pattern is clocked by [dict size $gates] gates"
     }
     set gate [lindex [dict keys $gates] 0]
+    set moved [advance_gate $gate $advance]
+    puts [format "clock advance: %s (%s) moved to %s, clock %.3f ns before at slow, asked %.3f" [$gate getName] \
+        $pattern {*}$moved $advance]
+}
+
+# Moves a clock gate's clock input up its chain of clock buffers to the first net that arrives at least ADVANCE
+# earlier, or to the chain's top; returns the net's name and the advance reached
+proc advance_gate {gate advance} {
     set clock [$gate findITerm CLK]
     set target [expr {[arrival $clock] - $advance}]
     set net [$clock getNet]
@@ -265,8 +273,7 @@ proc advance_clock_gate {pattern advance} {
             odb::dbWire_destroy [$changed getWire]
         }
     }
-    puts [format "clock advance: %s (%s) moved to %s, clock %.3f ns before at slow, asked %.3f" [$gate getName] \
-        $pattern [$chosen getName] [expr {$before - [arrival $clock]}] $advance]
+    list [$chosen getName] [expr {$before - [arrival $clock]}]
 }
 
 # Port registers near their clock's mean arrival
@@ -274,15 +281,20 @@ proc advance_clock_gate {pattern advance} {
 # read data registers west of the tree-store column hung at the ends of repeater chains that run from the east side
 # through the channels (axi_clk 1.06 ns over the mean on 11 of 111 registers), while other branches of the same clock
 # gate end among them 0.5 to 1 ns earlier. A port register more than fix_port_window after its clock's mean takes its
-# clock from the latest branch of the same gate or port that ends within fix_port_reach of it and within fix_port_window
-# before the mean, with at most fix_port_fanout loads on the branch after the move (sign-off's fanout limit of 8
+# clock from the branch (a buffer's or the gate's own output) of the same gate or port that ends within
+# fix_port_reach of it and nearest the mean, from fix_port_window before it to fix_port_late after it and at least
+# 0.1 ns before the register's own clock (full-10's queue_entry[5][25], 0.73 ns late, had no branch of its gate
+# before the mean, and one 0.37 ns after it), with at most fix_port_fanout loads on the branch after the move (sign-off's fanout limit of 8
 # holds on clock nets too; run full-9 left two branches at 10), and the buffers that are then left without loads go.
 # The ports are those with budgets in func and mbist, and the scan and BIST ports, which count there too (82 core_clk
 # port registers in full-8's report, against 72 without them). The scan inputs count as well: full-9's one core_clk
 # miss in func, u_result_out.queue_entry[5][25] at 0.61 ns after the mean, is the first register of scan chain 7.
 set fix_port_prefixes {axil_* res_t* pix_t* scan_in* scan_out* mbist_done mbist_fail}
 set fix_port_window 0.25
-set fix_port_reach 150.0
+set fix_port_late 0.4
+# 250 um, the clock tree stage's macro_tap_radius: at 150 um full-10 left u_result_out.queue_entry[5][25] 0.88 ns and
+# u_regs.axil_rdata[19] 0.62 ns after their clock's mean with no earlier branch within reach
+set fix_port_reach 250.0
 set fix_port_fanout 8
 
 proc is_register {inst} {
@@ -385,6 +397,18 @@ proc remove_unloaded_buffers {emptied} {
     return $removed
 }
 
+# The clock output of a clock buffer or clock gate, or ""
+proc clock_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+        return [$inst findITerm X]
+    }
+    if {$master eq $::clock_gate_cell} {
+        return [$inst findITerm GCLK]
+    }
+    return ""
+}
+
 proc rehang_port_registers {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -410,18 +434,19 @@ proc rehang_port_registers {} {
             set root [clock_root [$clock getNet]]
             lassign [$clock getAvgXY] found x y
             set best ""
-            set best_time [expr {$mean - $::fix_port_window}]
+            set best_time ""
             foreach candidate [$block getInsts] {
-                set master [[$candidate getMaster] getName]
-                if {![string match sg13g2_buf_* $master]} continue
-                set output [$candidate findITerm X]
+                set output [clock_output $candidate]
+                if {$output eq ""} continue
                 set net [$output getNet]
                 if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || $net eq [$clock getNet]} continue
                 lassign [$output getAvgXY] found cx cy
                 if {abs($cx - $x) + abs($cy - $y) > $::fix_port_reach * $dbu} continue
                 if {[llength [$net getITerms]] - 1 >= $::fix_port_fanout} continue
                 set end [arrival $output]
-                if {$end <= $best_time || $end > $mean || [clock_root $net] ne $root} continue
+                if {$end < $mean - $::fix_port_window || $end > $mean + $::fix_port_late || $end > $time - 0.1} continue
+                if {[clock_root $net] ne $root} continue
+                if {$best_time ne "" && abs($end - $mean) >= abs($best_time - $mean)} continue
                 set best $net
                 set best_time $end
             }
@@ -444,6 +469,152 @@ proc rehang_port_registers {} {
     }
     set removed [remove_unloaded_buffers $emptied]
     puts "port registers: $moved moved to earlier branches, $removed clock buffers left without loads removed"
+}
+
+# Useful skew at launching registers
+# With maximum RC at slow, 66 of the 69 setup misses left after full-10's first fix round started at one register,
+# u_front_end.u_event_fifo.entry[145] (clock at 4.43 ns against the port registers' mean of 4.22 ns), into the
+# labeler's lookup registers and three clock gate enables, up to -0.32 ns; resizing alone had left them. A register
+# that starts setup misses, and whose own inputs have setup slack to spare, takes its clock from an earlier branch of
+# the same gate or port within fix_port_reach, with fewer than fix_port_fanout loads: the latest branch that starts
+# it at least the worst miss plus fix_launch_margin earlier, and no earlier than its input slack less
+# fix_launch_margin allows. Where its gate has no such branch, the gate itself takes its clock earlier by the worst
+# miss plus the margin, if every register below the gate and the gate's own enable have that much setup slack. Hold
+# paths out of these registers that get short are mended by the hold repair after it. Port registers are left to the
+# step above, which holds them near their clock's mean.
+set fix_launch_margin 0.05
+# At most as far as the read pointer's advance above; in a probe on full-10's ECO database the nearest earlier branches
+# lay up to 1.24 ns ahead, which hold repair at fast would have to buy back on the scan and functional paths out
+set fix_launch_limit 0.8
+set fix_launch_count 500
+
+proc setup_miss_starts {count} {
+    sta::redirect_string_begin
+    report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 -format summary -slack_max 0.0
+    set text [sta::redirect_string_end]
+    set starts {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)/Q\s+\(\S+\)\s+\S+\s+\(\S+\)\s+(-[0-9.]+)\s*$} $line -> register slack]} {
+            if {![dict exists $starts $register] || $slack < [dict get $starts $register]} {
+                dict set starts $register $slack
+            }
+        }
+    }
+    return $starts
+}
+
+proc input_setup_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getName] in {CLK RESET_B}} continue
+        set slack [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Registers below a clock gate, through buffers
+proc gate_registers {gate} {
+    set found {}
+    set todo [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $todo]} {
+        set net [lindex $todo end]
+        set todo [lrange $todo 0 end-1]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend todo [[$inst findITerm X] getNet]
+            } elseif {[is_register $inst]} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
+proc advance_launch_registers {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    set emptied {}
+    set gates {}
+    set ports [port_registers $::fix_port_prefixes]
+    dict for {name slack} [setup_miss_starts $::fix_launch_count] {
+        set pin [sta::find_pin $name/Q]
+        if {$pin eq ""} {
+            error "launch: no pin $name/Q"
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![is_register $inst] || $inst in $ports} continue
+        set clock [$inst findITerm CLK]
+        set clock_net [$clock getNet]
+        if {$clock_net eq "NULL"} continue
+        set need [expr {-$slack + $::fix_launch_margin}]
+        set room [expr {[input_setup_slack $inst] - $::fix_launch_margin}]
+        set time [arrival $clock]
+        if {$room < $need} {
+            puts [format "launch: %s starts misses to %.3f ns, its inputs allow %.3f ns" $name $slack $room]
+            continue
+        }
+        set root [clock_root $clock_net]
+        lassign [$clock getAvgXY] found x y
+        set best ""
+        set best_time [expr {$time - min($room, $::fix_launch_limit)}]
+        foreach candidate [$block getInsts] {
+            if {[string match macro_* [$candidate getName]]} continue
+            set output [clock_output $candidate]
+            if {$output eq ""} continue
+            set net [$output getNet]
+            if {$net eq "NULL" || $net eq $clock_net || [$net getSigType] ne "CLOCK"} continue
+            if {[llength [$net getITerms]] - 1 >= $::fix_port_fanout} continue
+            lassign [$output getAvgXY] found cx cy
+            if {abs($cx - $x) + abs($cy - $y) > $::fix_port_reach * $dbu} continue
+            set end [arrival $output]
+            if {$end > $time - $need || $end < $best_time || [clock_root $net] ne $root} continue
+            set best $net
+            set best_time $end
+        }
+        if {$best eq "" && ![catch {$root getMaster} master] && [$master getName] eq $::clock_gate_cell} {
+            # The whole gate then, where every register below it and the gate's own enable have the room
+            if {[dict exists $gates $root]} continue
+            set gate_room [expr {[get_property [sta::find_pin [$root getName]/GATE] slack_max] - $::fix_launch_margin}]
+            foreach register [gate_registers $root] {
+                set gate_room [expr {min($gate_room, [input_setup_slack $register] - $::fix_launch_margin)}]
+            }
+            if {$gate_room >= $need} {
+                dict set gates $root 1
+                lassign [advance_gate $root $need] net advanced
+                puts [format "launch: %s at %.3f ns starts misses to %.3f ns, its gate %s moved to %s, %.3f ns earlier" \
+                    $name $time $slack [$root getName] $net $advanced]
+                incr moved
+                continue
+            }
+            puts [format "launch: %s at %.3f ns starts misses to %.3f ns, no earlier branch within reach, its gate allows %.3f ns" \
+                $name $time $slack $gate_room]
+            continue
+        }
+        if {$best eq ""} {
+            puts [format "launch: %s at %.3f ns starts misses to %.3f ns, no earlier branch within reach" $name $time $slack]
+            continue
+        }
+        $clock disconnect
+        $clock connect $best
+        foreach changed [list $clock_net $best] {
+            if {[$changed getWire] ne "NULL"} {
+                odb::dbWire_destroy [$changed getWire]
+            }
+        }
+        lappend emptied $clock_net
+        puts [format "launch: %s at %.3f ns starts misses to %.3f ns, moved to %s (driver output at %.3f ns)" $name $time \
+            $slack [$best getName] $best_time]
+        incr moved
+    }
+    puts "launch registers: $moved moved to earlier branches, [remove_unloaded_buffers $emptied] clock buffers left without loads removed"
 }
 
 # SRAM clock offset on the routes
@@ -586,6 +757,9 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
         rehang_port_registers
         retap_macros
     }
+    # Each round, since the misses that the first round's reroute brings are others (full-10: entry[145]'s paths
+    # were at -0.08 ns before the first round and at -0.32 ns before the second)
+    advance_launch_registers
 
     # Incremental global routing follows the nets that change from here on. A clock buffer's branch made before it
     # started got no guides and no wire in run full-9 (clock_fix_net_2_0, open at sign-off), so it starts before the
@@ -635,10 +809,8 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
         }
     }
     puts "fix round $round: $clock_buffers clock buffers added"
-    if {$clock_buffers || $round == 1} {
-        extract_routes $out/9_fix_round$round
-        report_fix_timing "after the clock buffers"
-    }
+    extract_routes $out/9_fix_round$round
+    report_fix_timing "after the clock buffers"
 
     # Repair
     # The ECO's full reroute moves what its repair judged, so this repair works on the routes that stay and keeps
