@@ -205,6 +205,19 @@ proc arrival {iterm} {
     get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
 }
 
+# Moves a pin onto another net; both nets lose their wires, to be routed again. Returns the pin's old net.
+proc move_pin {iterm net} {
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    foreach changed [list $old $net] {
+        if {[$changed getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed getWire]
+        }
+    }
+    return $old
+}
+
 proc advance_clock_gate {pattern advance} {
     set registers [get_cells $pattern]
     if {![llength $registers]} {
@@ -265,14 +278,7 @@ proc advance_gate {gate advance} {
         error "clock advance: no clock buffer ahead of [$gate getName]"
     }
     set before [arrival $clock]
-    set old [$clock getNet]
-    $clock disconnect
-    $clock connect $chosen
-    foreach changed [list $old $chosen] {
-        if {[$changed getWire] ne "NULL"} {
-            odb::dbWire_destroy [$changed getWire]
-        }
-    }
+    move_pin $clock $chosen
     list [$chosen getName] [expr {$before - [arrival $clock]}]
 }
 
@@ -454,15 +460,7 @@ proc rehang_port_registers {} {
                 puts [format "  %s at %.3f ns: no earlier branch within reach" [$inst getName] $time]
                 continue
             }
-            set old [$clock getNet]
-            $clock disconnect
-            $clock connect $best
-            foreach changed [list $old $best] {
-                if {[$changed getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$changed getWire]
-                }
-            }
-            lappend emptied $old
+            lappend emptied [move_pin $clock $best]
             puts [format "  %s at %.3f ns moved to %s (driver output at %.3f ns)" [$inst getName] $time [$best getName] $best_time]
             incr moved
         }
@@ -602,14 +600,7 @@ proc advance_launch_registers {} {
             puts [format "launch: %s at %.3f ns starts misses to %.3f ns, no earlier branch within reach" $name $time $slack]
             continue
         }
-        $clock disconnect
-        $clock connect $best
-        foreach changed [list $clock_net $best] {
-            if {[$changed getWire] ne "NULL"} {
-                odb::dbWire_destroy [$changed getWire]
-            }
-        }
-        lappend emptied $clock_net
+        lappend emptied [move_pin $clock $best]
         puts [format "launch: %s at %.3f ns starts misses to %.3f ns, moved to %s (driver output at %.3f ns)" $name $time \
             $slack [$best getName] $best_time]
         incr moved
@@ -717,13 +708,7 @@ proc retap_macros {} {
         lassign $best element branch
         set feed [$element getNet]
         set feed_name [$feed getName]
-        $element disconnect
-        $element connect $branch
-        foreach changed [list $feed $branch] {
-            if {[$changed getWire] ne "NULL"} {
-                odb::dbWire_destroy [$changed getWire]
-            }
-        }
+        move_pin $element $branch
         set removed [remove_unloaded_buffers [list $feed]]
         puts [format "macro tap: %s %.3f ns early at slow, %s moved from %s to %s (predicted %.3f ns early), %d line buffers removed" \
             [$inst getName] $early [[$element getInst] getName] $feed_name [$branch getName] \
