@@ -10,7 +10,7 @@ TopMetal2 is left to the chip, which brings the supply down on it.
 
 The block is not signed off yet. The figures on this page come from run
 full-6, the closing run of the sixth full pass (release 1.0), except where a
-figure names run full-9, the closing run of the ninth pass, or run full-5c,
+figure names run full-10, the closing run of the tenth pass, or run full-5c,
 the sign-off run of the fifth pass.
 
 Pins
@@ -65,15 +65,15 @@ axi_clk by its own clock-to-output time, which the chip's clock tree must
 balance on core_clk.
 
 The block's clock trees add the following mean latency from each pin to its
-port registers (run full-9, sign-off's port-skew means). The Liberty models carry it, and the port budgets are counted from
+port registers (run full-10, sign-off's port-skew means). The Liberty models carry it, and the port budgets are counted from
 these mean arrivals, not from the pins.
 
 ========  ========  ========  ========
 Clock     Slow      Typical   Fast
 ========  ========  ========  ========
-pix_clk   1.35 ns   0.85 ns   0.56 ns
-core_clk  3.91 ns   2.49 ns   1.70 ns
-axi_clk   4.01 ns   2.58 ns   1.79 ns
+pix_clk   1.29 ns   0.81 ns   0.54 ns
+core_clk  3.93 ns   2.50 ns   1.71 ns
+axi_clk   4.00 ns   2.56 ns   1.77 ns
 ========  ========  ========  ========
 
 ============  ======================================================  =======  =======  ========
@@ -157,8 +157,8 @@ that feeds the block anywhere else must repeat the analysis.
 Peak power is measured on the testbench's sustained run (``workload``) over the
 frame's tail, which is mostly scoring with every lane busy, at the typical
 corner (1.2 V, 25 C) with extracted parasitics. The activity comes from a
-simulation without cell delays, so glitch power is left out. In run full-9,
-of the 71.0 mW the clock network takes 35.1 mW and the SRAMs 16.0 mW.
+simulation without cell delays, so glitch power is left out. In run full-10,
+of the 71.1 mW the clock network takes 35.2 mW and the SRAMs 16.0 mW.
 
 Static drop scales with current. The requirement of 2% at 1.25 times peak
 power holds from the chip's supply to every cell, and the drops of the block's
@@ -166,19 +166,19 @@ grid and of the chip's grid up to the taps add, so the chip's grid keeps what
 the block leaves. VSS is the tighter rail.
 
 ==================================================  ==========  ==========
-Figure (run full-9)                                 VDD         VSS
+Figure (run full-10)                                VDD         VSS
 ==================================================  ==========  ==========
-Current at peak power (71.0 mW)                     59.2 mA     59.2 mA
-Current at 1.25 times peak                          74.0 mA     74.0 mA
-Block's static drop at peak                         1.15%       1.27%
-                                                    (13.8 mV)   (15.3 mV)
-Block's static drop at 1.25 times peak              1.44%       1.59%
-Left to the chip's grid at 1.25 times peak          0.56%       0.41%
-                                                    (6.7 mV)    (4.9 mV)
+Current at peak power (71.1 mW)                     59.3 mA     59.3 mA
+Current at 1.25 times peak                          74.1 mA     74.1 mA
+Block's static drop at peak                         1.16%       1.28%
+                                                    (13.9 mV)   (15.3 mV)
+Block's static drop at 1.25 times peak              1.45%       1.59%
+Left to the chip's grid at 1.25 times peak          0.55%       0.41%
+                                                    (6.6 mV)    (4.9 mV)
 ==================================================  ==========  ==========
 
 For example, on VSS the chip's grid may drop 4.9 mV up to the taps while it
-carries the block's 74.0 mA, about 15 mA a tap.
+carries the block's 74.1 mA, about 15 mA a tap.
 
 Test
 ----
@@ -300,23 +300,21 @@ mbist  test_mode and scan_en low, mbist_en free            80, 120 and 60 MHz
 Open
 ----
 
-The misses of full-9, the closing run of this round, are:
+The misses of full-10, the closing run of this round, are:
 
 =================================  ============================================  ======================================
-Item                               Figure in full-9                              Effect at the chip
+Item                               Figure in full-10                             Effect at the chip
 =================================  ============================================  ======================================
-One open net                       ``clock_fix_net_2_0``, a clock branch of the  The GDS and the netlist differ on one
-                                   fix stage without a wire: routing, LVS and    clock net; not fit for tape-out
-                                   parasitics fail
-Setup at slow, func and mbist      -0.26 ns on 6 endpoints, the tree lanes'      Inside the block, not in the
-                                   centre word into the compare registers        model's port arcs
-Port skew at slow, func and mbist  core_clk 0.61 ns (1 of 82) against 0.5 ns;    Carried in the model's port arcs
-                                   axi_clk and pix_clk pass
-Port skew in shift                 core_clk 2.06 ns (55 of 5,226 registers)      In scan shift only; carried in the
+Setup at slow, func and mbist      -0.081 ns on 7 endpoints, one event FIFO      Inside the block, not in the
+                                   register into the labeler's lookup            model's port arcs
+Port skew at slow, func and mbist  core_clk 0.84 ns (1 of 82) and axi_clk        Carried in the model's port arcs
+                                   0.66 ns (1 of 111) against 0.5 ns; pix_clk
+                                   passes
+Port skew in shift                 core_clk 2.09 ns (59 of 5,226 registers)      In scan shift only; carried in the
                                    against 1.2 ns                                model's port arcs
-Capacitance and fanout             TR0's A_DOUT[50] at 84.2 fF against 64 fF;    Inside the block
-                                   two clock buffers at fanout 10 against 8
+Capacitance                        DS4's B_DOUT[31] at 69.8 fF against 64 fF     Inside the block
+                                   at slow
 =================================  ============================================  ======================================
 
-Hold is met in every mode (+0.032 ns in shift at fast), clock slew passes,
+Hold is met in every mode (+0.044 ns at fast), clock slew passes,
 and there are no antenna violations.

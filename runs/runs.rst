@@ -73,6 +73,8 @@ fix5               f0cd5d5    4      final   -0.47 (3)   -22.9   +0.03 (3)   n/a
 full-8             6e971dc    4      final   -0.47 (3)   -22.9   +0.03 (3)   0     0 (10)   58,492
 full-9             45444a0    4      fix     +0.03 (13)  0.0     +0.05 (13)  n/a   0        n/a
 full-9             bffea30    4      final   -0.26 (3)   -0.8    +0.03 (3)   0     0 (10)   58,461
+full-10            3fa3874    4      fix     -0.31 (15)  -8.1    +0.03 (15)  n/a   0        58,622
+full-10            3fa3874    4      final   -0.08 (3)   -0.2    +0.04 (3)   0     0 (10)   58,622
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (1) After the clock tree and before repair; the repaired slack was not
@@ -117,7 +119,11 @@ signoff`` from an empty build folder in a clean clone, its stages from commit
 f0cd5d5; see ``full_pass_8.rst``. full-9 is ``make signoff`` in full-8's
 clone at commit 45444a0, which ran the fix stage and the stages after it and
 took the earlier stages from full-8; see ``full_pass_9.rst`` and
-``closure_4.rst``.
+``closure_4.rst``. (15) The fix stage's own figures on its extraction, from
+full-10 on with maximum RC at slow and minimum RC at fast (before it, one
+nominal extraction for both). full-10 is ``make signoff`` from an empty
+build folder in a fresh clone, every stage run once with the scripts of
+commit 3fa3874; see ``full_pass_10.rst`` and ``closure_5.rst``.
 Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
 (6 lanes), 1.009 mm2 (ci-place). "working" means a working tree between
 commits, so the run cannot be repeated exactly.
@@ -131,6 +137,8 @@ clearance), ``eco_incremental.rst`` (an ECO that routes only what it touches),
 ``closure_3.rst`` (the fix stage on the extraction, in rounds),
 ``closure_4.rst`` (the causes of full-8's misses: useful skew, port
 registers, diodes, SRAM taps),
+``closure_5.rst`` (parasitics per RC corner, SRAM taps and useful skew on
+the routes),
 ``full_pass_6.rst`` (the closing run of release 1.0) and
 ``full_pass_2.rst`` (fences round the tree-store column and wider channels,
 to global routing) and ``full_pass_3.rst`` (legalization that keeps the

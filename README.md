@@ -9,42 +9,39 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Finished layout of the ninth pass, run full-9](runs/full_pass_9.png)
+![Finished layout of the tenth pass, run full-10](runs/full_pass_10.png)
 
-Status: not signed off. The closing run of this round is full-9
-(`runs/full_pass_9.rst`): `make signoff` in full-8's clean clone moved to
-commit 45444a0. Only the fix stage's script differed from full-8, so make
-ran the fix stage and everything after it, and took the stages up to the
-ECO from full-8's run from an empty build folder; full-9 is therefore not a
-run from an empty folder. Its sign-off step ran at commit bffea30, which
-changes only `signoff/pending`. Verdict: SIGNOFF FAIL with 23 checks passed (failed: routing, lvs, parasitics and
-slack; open: clocks and electrical) (recorded in
-`runs/signoff.csv`).
+Status: not signed off. The closing run of this round is full-10
+(`runs/full_pass_10.rst`): `make signoff` from an empty build folder in a
+fresh clone, every stage run once with the scripts of commit 3fa3874 (the
+clone moved from commit 588dbdb to 10bdf2b and 3fa3874 between stages; the
+two commits change no input of the stages run before them). Verdict:
+SIGNOFF OPEN with 26 checks passed; open: slack, clocks and electrical, each
+miss on its row in `signoff/pending` (recorded in `runs/signoff.csv`). No
+check failed outside its pending row.
 
-The fix stage (`runs/closure_4.rst`) now gives the event FIFO read
-pointer's clock gate its clock 0.78 ns earlier (useful skew), which removed
-all 96 of full-8's setup misses, and moves late port registers onto earlier
-branches of their own clock gate, which closed axi_clk's port skew (was
-1.06 ns). It also keeps antenna diodes out of clock branches (full-8's open
-net) and keeps the SRAM tap buffers where the clock tree put them (full-8's
-TR0 and TR2 offsets).
+What changed (`runs/closure_5.rst`): the ECO, the fix stage and the checks
+now extract the slow corner at maximum RC and the fast corner at minimum RC,
+as sign-off does (full-9's 0.29 ns between the flow and sign-off on one
+path), the hand-off views hold one SPEF per RC corner, and the fix stage
+moves the tap lines of SRAMs that routing left off their clock offset.
 
-full-9 still fails: one new open net (`clock_fix_net_2_0`, a round-2 clock
-branch made before incremental global routing started, so it got no global
-route) fails routing, LVS and parasitics; setup fails at -0.26 ns on 6
-endpoints of another path (`centre_word[30]` into the lanes' compare
-registers), which the flow's own extraction read as +0.03 ns, so its
-pending row had been taken out; open are core_clk's port skew (0.61 ns in
-func, 2.06 ns in shift), TR0's A_DOUT[50] (84.2 fF) and two clock branches
-at fanout 10 against 8. The flow was changed after full-9 for the open net,
-A_DOUT[50] and the fanout (commits df05bb2, 6373589 and 0af5bd5), and
-those changes have not run yet.
+Open in full-10: setup -0.081 ns at slow on 7 endpoints (TNS -0.198 ns),
+all from one event FIFO register, `entry[145]`; port skew at slow, core_clk
+0.84 ns (`queue_entry[5][25]`) and axi_clk 0.66 ns (`axil_rdata[19]`) in
+func and mbist, and core_clk 2.09 ns in shift; one capacitance pin, DS4's
+B_DOUT[31] at 69.8 fF against 64 fF. Hold is met in every mode at every
+corner (+0.044 ns), and routing, LVS, parasitics, DRC and antennas pass.
 
-Own checks on full-9: reset, scan through all eight chains, BIST, cell
-count, decap, spares and the floorplan check pass. The targets check fails
-on TR0's SRAM clock offset alone (0.693 ns against 0.9 +- 0.2 ns; TR2 is
-back in the band at 0.705 ns). The views' read-back check fails
-because the SPEF has no entry for the open net. Every self-test passes.
+Own checks on full-10: reset, scan through all eight chains, BIST on the
+final netlist, cell count, decap (5.00%), spares, the SRAM clock offset (all
+15 within 0.9 +- 0.2 ns), the floorplan check and the views' read-back all
+pass, and so does every self-test.
+
+The fix stage of commit 06ae87c adds useful skew at the registers that start
+setup misses (or at their clock gate) and lets port registers take the
+branch nearest their clock's mean. Its first run, full-11, reuses full-10's
+stages up to the ECO and had not finished when this was written.
 
 The RTL is frozen (the RTL of commit 5146dcd) and the outline is fixed at
 3,869.76 by 1,288.98 um of core for 52% utilization at placement, in a die
@@ -94,37 +91,37 @@ chip team's notes are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures name their run in `runs/runs.rst`. `full-9` is the closing run
-above (`runs/full_pass_9.rst`), `full-8` the one before (`make signoff` from
-an empty build folder, stages of commit f0cd5d5, `runs/full_pass_8.rst`),
-and `ci-place` the clean-clone CI run of commit 38717a9.
+Figures name their run in `runs/runs.rst`. `full-10` is the closing run
+above (`runs/full_pass_10.rst`), `full-9` the one before
+(`runs/full_pass_9.rst`), and `ci-place` the clean-clone CI run of commit
+38717a9.
 The earlier passes are in `runs/full_pass_1.rst` to `runs/full_pass_6.rst`.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup -0.259 ns in func and mbist, 6 endpoints, TNS -0.78 ns (full-8 -0.469 ns on 96); recovery met; shift setup +4.05 ns | full-9 | open |
-| Hold at the fast corner | +0.032 ns (shift at fast), +0.078 ns in func and mbist at fast, met at every corner in every mode; removal met (sign-off's slack check fails on setup alone) | full-9 | closed |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup -0.081 ns in func and mbist, 7 endpoints, TNS -0.198 ns (full-9 -0.259 ns on 6); recovery met; shift setup +4.34 ns | full-10 | open |
+| Hold at the fast corner | +0.044 ns at fast in func, shift and mbist, met at every corner in every mode; removal met (sign-off's slack check is open on setup alone) | full-10 | closed |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
-| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | sdc, constrained and exceptions pass | full-9 | closed for the constraints; the port paths' slack is part of the timing row |
-| Utilization 52%, outline fixed at RTL freeze | 51.7% at placement; 59.0% on the finished database (sign-off's placement figure, cells without fill plus macros over core); die 5,217,376 um2 against at most 5,217,400 um2 | full-9 | closed |
-| Planned size 45,130 placed cells at LANES = 4 (first estimate about 32,000) | 45,669 at placement, 58,461 on the finished database; sign-off's size check passes | full-9 | closed for the corrected plan (`doc/plan.rst`, planned size) |
-| Tail under 156,000 core cycles | 85,787 | full-9 (bench) | closed |
-| Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | full-9 (bench) | closed |
-| Decap at least 5% of standard-cell area | 5.02% of the finished database's standard-cell area (`make check-targets`) | full-9 | closed |
-| Spare cells at least 1%, within 150 um | 1,384 cells in 173 complete groups, 2.37% of instances, farthest cell 140.8 um | full-9 | closed |
-| Static IR drop at most 2% at 1.25 times peak | 1.27% on VSS and 1.15% on VDD at the measured peak of 71.0 mW, against the block's share of 1.6% (the five taps per rail on the centreline) | full-9 | closed |
-| Zero antenna violations, DRC and LVS clean with fill | 0 antenna nets, DRC 0 markers (862 rules and density); LVS 14 of 15 and routing fail on one open net (`clock_fix_net_2_0`) | full-9 | open |
-| Fill density | every density item of sign-off's drc passes | full-9 | closed |
-| SRAM clocks about 0.9 ns ahead of the registers | 14 of 15 within 0.9 +- 0.2 ns at slow; TR0 0.693 ns (`make check-targets`); full-8 13 of 15 | full-9 | open |
-| Clock slew and port skew | clock slew passes (at most 150 ps at typical); port skew at slow: axi_clk passes (full-8 1.06 ns), core_clk 0.609 ns (1 of 82, at most 0.5 ns); in shift core_clk 2.065 ns (55 of 5,226, at most 1.2 ns) | full-9 | open for port skew |
-| Slew, capacitance and fanout | no slew pin; 1 capacitance pin, TR0's A_DOUT[50] at 84.2 fF against 64 fF; 2 clock pins at fanout 10 against 8 | full-9 | open |
-| Scan shift through all eight chains on the final netlist | 8 chains shifted at 25 MHz, 1,402 and 1,403 flops | full-9 | closed |
-| BIST on the final netlist | entered in mid-frame, 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-9 | closed |
-| Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-9 | closed |
-| Testbench passes on RTL and netlists | 12 of 12 runs, 17 of 17 items; gatesim 24 of 24 | full-9 | closed |
-| Mutants | 96.7% overall (29 of 30), 85% in control logic | full-9 | closed |
-| Coverage 90% lines and branches | 98.9% lines, 96.2% branches | full-9 | closed |
-| Hand-off views read back | fails: the SPEF has no entry for the open net | full-9 | open |
+| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | sdc, constrained and exceptions pass | full-10 | closed for the constraints; the port paths' slack is part of the timing row |
+| Utilization 52%, outline fixed at RTL freeze | 51.7% at placement; 59.1% on the finished database (sign-off's placement figure, cells without fill plus macros over core); die 5,217,376 um2 against at most 5,217,400 um2 | full-10 | closed |
+| Planned size 45,130 placed cells at LANES = 4 (first estimate about 32,000) | 45,669 at placement, 58,622 on the finished database; sign-off's size check passes | full-10 | closed for the corrected plan (`doc/plan.rst`, planned size) |
+| Tail under 156,000 core cycles | 85,787 | full-10 (bench) | closed |
+| Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | full-10 (bench) | closed |
+| Decap at least 5% of standard-cell area | 5.00% of the finished database's standard-cell area (`make check-targets`), with no margin left | full-10 | closed |
+| Spare cells at least 1%, within 150 um | 1,384 cells in 173 complete groups, 2.36% of instances, farthest cell 140.8 um | full-10 | closed |
+| Static IR drop at most 2% at 1.25 times peak | 1.28% on VSS and 1.16% on VDD at the measured peak of 71.1 mW, against the block's share of 1.6% (the five taps per rail on the centreline) | full-10 | closed |
+| Zero antenna violations, DRC and LVS clean with fill | 0 antenna nets, DRC 0 markers (862 rules and density), LVS 15 of 15, routing with no open net | full-10 | closed |
+| Fill density | every density item of sign-off's drc passes | full-10 | closed |
+| SRAM clocks about 0.9 ns ahead of the registers | 15 of 15 within 0.9 +- 0.2 ns at slow on maximum RC, 0.847 to 0.987 ns, and early at fast (`make check-targets`); full-9 14 of 15 | full-10 | closed |
+| Clock slew and port skew | clock slew 105.4 ps at typical (at most 150 ps); port skew at slow in func and mbist: core_clk 0.844 ns (1 of 82, at most 0.5 ns), axi_clk 0.656 ns (1 of 111); in shift core_clk 2.093 ns (59 of 5,226, at most 1.2 ns) | full-10 | open for port skew |
+| Slew, capacitance and fanout | no slew or fanout pin; 1 capacitance pin at slow, DS4's B_DOUT[31] at 69.8 fF against 64 fF | full-10 | open |
+| Scan shift through all eight chains on the final netlist | 8 chains shifted at 25 MHz, 1,402 and 1,403 flops | full-10 | closed |
+| BIST on the final netlist | entered in mid-frame, 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-10 | closed |
+| Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-10 | closed |
+| Testbench passes on RTL and netlists | 12 of 12 runs, 17 of 17 items; gatesim 24 of 24 | full-10 | closed |
+| Mutants | 96.7% overall (29 of 30), 85% in control logic | full-10 | closed |
+| Coverage 90% lines and branches | 98.9% lines, 96.2% branches | full-10 | closed |
+| Hand-off views read back | passes: LEF, netlist and GDS agree, each RC corner's SPEF holds all 66,073 loaded nets, each corner's model within 0.002 ns of the block | full-10 | closed |
 
 ## Layout of the repository
 
@@ -187,39 +184,30 @@ RTL of commit 5146dcd, the reference model and fourteen testbench cases in
 twelve runs, which all pass on the RTL and both netlists, mutants, coverage,
 the constraints of the three modes, the fixed outline, scan stitching,
 global routing without overflow, decap and spares, static IR drop and fill
-density, clock slew, axi_clk's and pix_clk's port skew, antennas, and the
-integration notes, whose figures come from full-9 where they name it and
-from full-6 and full-5c elsewhere.
+density, clock slew, pix_clk's port skew, antennas, DRC, LVS, routing and
+parasitics, the SRAM clock offset, the hand-off views and their read-back
+check, and the integration notes, whose figures come from full-10 where
+they name it and from full-6 and full-5c elsewhere.
 
-Open, with every sign-off miss in `signoff/pending` except the first two:
+Open, with every sign-off miss on its row in `signoff/pending` (full-10):
 
-- One open net (full-9): the fix stage's round-2 clock buffer
-  `clock_fix_2_0` was made before incremental global routing started, and
-  its branch got no global route and no wire, so routing, LVS (14 of 15) and
-  parasitics fail. The flow now starts incremental global routing before the
-  clock buffers and stops when a net to route again has no global route
-  (commit 6373589, not yet run).
-- Setup (full-9): -0.26 ns on 6 endpoints, `u_tree_lanes.centre_word[30]`
-  into the lanes' compare registers through single-strength gates on long
-  wires. The flow's extraction read this path above zero, so the fix stage
-  did not size it and its pending row had been taken out before the
-  sign-off step; the row is back for the next run. full-8's 96 misses from
-  the event FIFO read pointer are gone with the useful skew
-  (`runs/closure_4.rst`).
-- Port skew (full-9): core_clk 0.61 ns in func and mbist (1 of 82,
-  `u_result_out.queue_entry[5][25]`) and 2.06 ns in shift (55 of 5,226,
-  TR3 and TR4's read data, write data and collars, under clock gates whose
+- Setup: -0.081 ns at slow in func and mbist on 7 endpoints, all from
+  `u_front_end.u_event_fifo.entry[145]` into the clock gate `_69208_`'s
+  enable and the labeler's lookup registers. The register's gate has no
+  earlier branch. The fix stage of commit 06ae87c moves such a register, or
+  its whole gate, earlier within its inputs' slack (full-11).
+- Port skew: core_clk 0.84 ns (`u_result_out.queue_entry[5][25]`, the first
+  register of scan chain 7) and axi_clk 0.66 ns (`u_regs.axil_rdata[19]`) at
+  slow in func and mbist, and core_clk 2.09 ns in shift (59 of 5,226, TR3
+  and TR4's read data, write data and collars, under clock gates whose
   subtrees are late as a whole). Tried: clock-gate clones
   (`runs/closure_1.rst`), gates hung on taps aimed at the mean
   (`runs/closure_2.rst`), port registers moved onto earlier branches of
-  their gate (`runs/closure_4.rst`, which closed axi_clk).
-- Electrical (full-9): TR0's A_DOUT[50] at 84.2 fF against 64 fF (the
-  buffer above the macro, the net's diode left below it) and two clock
-  branches at fanout 10 against 8 from the port-register step. Both are
-  changed in the flow (commits df05bb2 and 0af5bd5) and not yet run.
-- SRAM clock offset (full-9): TR0 is early by 0.693 ns against 0.9 +- 0.2
-  ns, so the targets check fails; the fix stage no longer buffers the taps,
-  and what moved TR0's by the remaining 0.2 ns was not read.
+  their gate (`runs/closure_4.rst`, which closed axi_clk in full-9), and
+  the branch nearest the mean (`runs/closure_5.rst`, full-11). The shift
+  miss is left open after these attempts.
+- Electrical: DS4's B_DOUT[31] at 69.8 fF against 64 fF at slow (62.9 fF
+  at typical); why the fix stage's electrical repair left it was not read.
 - The floorplan corridor through the tree-store column and registers at the
   SRAM pins are not done.
 - Mutants 18, 95, 101 and 103 survive in sign-off's mutants check, which
