@@ -94,3 +94,16 @@ failed outside its pending rows:
 * Port skew: core_clk 0.84 ns in func (``queue_entry[5][25]``, which the
   port step now counts but found no branch for) and axi_clk 0.66 ns
   (``axil_rdata[19]``, no branch within 150 um); shift 2.09 ns.
+
+Outcome in full-11
+------------------
+
+full-11 (``full_pass_11.rst``, the fix stage of commit 06ae87c on
+full-10's ECO database) meets setup at slow (+0.050 ns, sign-off) and hold
+(+0.073 ns), and closes axi_clk's port skew again: the useful skew moved
+seven launching registers over the two rounds, among them ``entry[145]``
+(0.13 ns) and ``entry[159]`` (0.30 ns). The fix stage's own figure after
+it was -0.17 ns at maximum RC, 0.22 ns below sign-off's; which paths
+differ was not read. ``queue_entry[5][25]`` still found no branch and
+stays 0.85 ns after core_clk's mean, and a new slew pin appeared, TR1's
+A_DIN[19] at 1.08 ns at slow, whose cause was not read.

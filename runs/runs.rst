@@ -75,6 +75,8 @@ full-9             45444a0    4      fix     +0.03 (13)  0.0     +0.05 (13)  n/a
 full-9             bffea30    4      final   -0.26 (3)   -0.8    +0.03 (3)   0     0 (10)   58,461
 full-10            3fa3874    4      fix     -0.31 (15)  -8.1    +0.03 (15)  n/a   0        58,622
 full-10            3fa3874    4      final   -0.08 (3)   -0.2    +0.04 (3)   0     0 (10)   58,622
+full-11            06ae87c    4      fix     -0.17 (15)  -2.4    +0.04 (15)  n/a   0        58,641
+full-11            06ae87c    4      final   +0.05 (3)   0.0     +0.07 (3)   0     0 (10)   58,641
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (1) After the clock tree and before repair; the repaired slack was not
@@ -123,7 +125,9 @@ took the earlier stages from full-8; see ``full_pass_9.rst`` and
 full-10 on with maximum RC at slow and minimum RC at fast (before it, one
 nominal extraction for both). full-10 is ``make signoff`` from an empty
 build folder in a fresh clone, every stage run once with the scripts of
-commit 3fa3874; see ``full_pass_10.rst`` and ``closure_5.rst``.
+commit 3fa3874; see ``full_pass_10.rst`` and ``closure_5.rst``. full-11 is ``make signoff`` at commit 06ae87c in a clone that took the
+stages up to the ECO from full-10, with its sign-off step run again under
+the pending rows of commit 7392b16; see ``full_pass_11.rst``.
 Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
 (6 lanes), 1.009 mm2 (ci-place). "working" means a working tree between
 commits, so the run cannot be repeated exactly.

@@ -9,39 +9,44 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Finished layout of the tenth pass, run full-10](runs/full_pass_10.png)
+![Finished layout of the eleventh pass, run full-11](runs/full_pass_11.png)
 
-Status: not signed off. The closing run of this round is full-10
-(`runs/full_pass_10.rst`): `make signoff` from an empty build folder in a
-fresh clone, every stage run once with the scripts of commit 3fa3874 (the
-clone moved from commit 588dbdb to 10bdf2b and 3fa3874 between stages; the
-two commits change no input of the stages run before them). Verdict:
-SIGNOFF OPEN with 26 checks passed; open: slack, clocks and electrical, each
-miss on its row in `signoff/pending` (recorded in `runs/signoff.csv`). No
-check failed outside its pending row.
+Status: not signed off. The best run of this round is full-11
+(`runs/full_pass_11.rst`): the design of the fix stage of commit 06ae87c,
+built by `make signoff` in a fresh clone that took the stages up to the ECO
+from full-10 (their inputs unchanged), so it is not a run from an empty
+build folder. The fix stage on main is commit 06ae87c's with one change
+of form (commit 2344780, a shared proc; a probe of the first round printed
+the same moves before and after it). Its own sign-off step failed only on a
+pending row left
+stale by its met setup; run again on the same database with the pending
+rows of commit 7392b16, sign-off gave SIGNOFF OPEN with 27 checks passed (open: clocks and electrical, each miss on its pending row; slack, routing, LVS, DRC and parasitics pass; DRC in 3,672 s) (recorded in
+`runs/signoff.csv`).
 
-What changed (`runs/closure_5.rst`): the ECO, the fix stage and the checks
-now extract the slow corner at maximum RC and the fast corner at minimum RC,
-as sign-off does (full-9's 0.29 ns between the flow and sign-off on one
-path), the hand-off views hold one SPEF per RC corner, and the fix stage
-moves the tap lines of SRAMs that routing left off their clock offset.
+Open in full-11, each on its row in `signoff/pending`: core_clk's port skew
+at slow, 0.85 ns against 0.5 ns on one register (`queue_entry[5][25]`) in
+func and mbist and 2.09 ns against 1.2 ns in shift (55 of 5,226); TR1's
+A_DIN[19] at 1.08 ns of slew against 0.595 ns at slow; DS4's B_DOUT[31] at
+69.8 fF against 64 fF at slow. Setup is met at slow (+0.050 ns) and hold in
+every mode (+0.073 ns); axi_clk's port skew, routing, LVS, parasitics, DRC
+and antennas pass. Every own check (reset, scan through all eight chains,
+BIST on the final netlist, cell count, decap at 5.00%, spares, the SRAM
+clock offset of all 15 macros, the floorplan check and the views'
+read-back) and every self-test passes.
 
-Open in full-10: setup -0.081 ns at slow on 7 endpoints (TNS -0.198 ns),
-all from one event FIFO register, `entry[145]`; port skew at slow, core_clk
-0.84 ns (`queue_entry[5][25]`) and axi_clk 0.66 ns (`axil_rdata[19]`) in
-func and mbist, and core_clk 2.09 ns in shift; one capacitance pin, DS4's
-B_DOUT[31] at 69.8 fF against 64 fF. Hold is met in every mode at every
-corner (+0.044 ns), and routing, LVS, parasitics, DRC and antennas pass.
+The last run from an empty build folder is full-10
+(`runs/full_pass_10.rst`, scripts of commit 3fa3874): SIGNOFF OPEN with 26
+checks passed, setup -0.081 ns on 7 endpoints, port skew core_clk 0.84 ns
+and axi_clk 0.66 ns, one capacitance pin, every own check passing.
 
-Own checks on full-10: reset, scan through all eight chains, BIST on the
-final netlist, cell count, decap (5.00%), spares, the SRAM clock offset (all
-15 within 0.9 +- 0.2 ns), the floorplan check and the views' read-back all
-pass, and so does every self-test.
-
-The fix stage of commit 06ae87c adds useful skew at the registers that start
-setup misses (or at their clock gate) and lets port registers take the
-branch nearest their clock's mean. Its first run, full-11, reuses full-10's
-stages up to the ECO and had not finished when this was written.
+What changed in this round (`runs/closure_5.rst`): the ECO, the fix stage
+and the checks extract the slow corner at maximum RC and the fast corner at
+minimum RC, as sign-off does (full-9's 0.29 ns between the flow and
+sign-off on one path); the hand-off views hold one SPEF per RC corner; the
+fix stage moves the tap lines of SRAMs that routing left off their clock
+offset, moves registers that start setup misses onto earlier branches of
+their gate (useful skew), and hangs late port registers on the branch
+nearest their clock's mean.
 
 The RTL is frozen (the RTL of commit 5146dcd) and the outline is fixed at
 3,869.76 by 1,288.98 um of core for 52% utilization at placement, in a die
@@ -55,11 +60,12 @@ floorplan section).
 ## Release 1.0
 
 Release 1.0 is commit b076694's design as built by run full-6, handed over
-with every open item listed. It is not signed off. The later runs full-7,
-full-7b, full-8 and full-9 improve on it in timing (full-8 and full-9 each
-add an open net), and
-the release run
-has not been repeated on them.
+with every open item listed. It is not signed off. The later runs full-7
+to full-11 improve on it (full-8 and full-9 each add an open net; full-10
+and full-11 leave no check failed outside its pending row), and the release
+run has not been repeated on them: a `--release` run on full-10's final
+database was stopped after about ten minutes to give the cores to
+full-11's sign-off run.
 
 - Verdict: `signoff run signoff/lyssa_lpd.toml --release` on full-6's final
   database gave SIGNOFF FAIL with 24 checks passed (antenna, drc, slack,
@@ -73,7 +79,7 @@ has not been repeated on them.
   LVS, power and IR drop, the outline goal, the hand-off views and their
   read-back check.
 - Open: the misses of full-6 (`runs/full_pass_6.rst`). `signoff/pending`
-  now lists those that remain after full-8.
+  now lists those that remain after full-11.
 - Rebuild from a clean checkout: `make signoff` (flow, views, sign-off and
   own checks, about three and a half hours on 8 threads) and `make views` (the
   hand-off views alone, from the final database that it builds first).
@@ -91,16 +97,18 @@ chip team's notes are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures name their run in `runs/runs.rst`. `full-10` is the closing run
-above (`runs/full_pass_10.rst`), `full-9` the one before
-(`runs/full_pass_9.rst`), and `ci-place` the clean-clone CI run of commit
-38717a9.
+Figures name their run in `runs/runs.rst`. `full-11` is the best run of
+this round (`runs/full_pass_11.rst`), `full-10` the last run from an empty
+build folder (`runs/full_pass_10.rst`); both share every stage up to the
+ECO, so the figures of rows marked full-10 are those of the same placement
+and routing, and full-11 repeats them within the figures of its own record.
+`ci-place` is the clean-clone CI run of commit 38717a9.
 The earlier passes are in `runs/full_pass_1.rst` to `runs/full_pass_6.rst`.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup -0.081 ns in func and mbist, 7 endpoints, TNS -0.198 ns (full-9 -0.259 ns on 6); recovery met; shift setup +4.34 ns | full-10 | open |
-| Hold at the fast corner | +0.044 ns at fast in func, shift and mbist, met at every corner in every mode; removal met (sign-off's slack check is open on setup alone) | full-10 | closed |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup +0.050 ns in func and mbist, met (full-10 -0.081 ns on 7 endpoints); recovery met | full-11 | closed |
+| Hold at the fast corner | +0.073 ns at fast, met at every corner in every mode; removal met; sign-off's slack check passes | full-11 | closed |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
 | Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | sdc, constrained and exceptions pass | full-10 | closed for the constraints; the port paths' slack is part of the timing row |
 | Utilization 52%, outline fixed at RTL freeze | 51.7% at placement; 59.1% on the finished database (sign-off's placement figure, cells without fill plus macros over core); die 5,217,376 um2 against at most 5,217,400 um2 | full-10 | closed |
@@ -113,8 +121,8 @@ The earlier passes are in `runs/full_pass_1.rst` to `runs/full_pass_6.rst`.
 | Zero antenna violations, DRC and LVS clean with fill | 0 antenna nets, DRC 0 markers (862 rules and density), LVS 15 of 15, routing with no open net | full-10 | closed |
 | Fill density | every density item of sign-off's drc passes | full-10 | closed |
 | SRAM clocks about 0.9 ns ahead of the registers | 15 of 15 within 0.9 +- 0.2 ns at slow on maximum RC, 0.847 to 0.987 ns, and early at fast (`make check-targets`); full-9 14 of 15 | full-10 | closed |
-| Clock slew and port skew | clock slew 105.4 ps at typical (at most 150 ps); port skew at slow in func and mbist: core_clk 0.844 ns (1 of 82, at most 0.5 ns), axi_clk 0.656 ns (1 of 111); in shift core_clk 2.093 ns (59 of 5,226, at most 1.2 ns) | full-10 | open for port skew |
-| Slew, capacitance and fanout | no slew or fanout pin; 1 capacitance pin at slow, DS4's B_DOUT[31] at 69.8 fF against 64 fF | full-10 | open |
+| Clock slew and port skew | clock slew 115.9 ps at typical (at most 150 ps); port skew at slow in func and mbist: core_clk 0.852 ns (1 of 82, at most 0.5 ns), axi_clk and pix_clk pass; in shift core_clk 2.091 ns (55 of 5,226, at most 1.2 ns) | full-11 | open for core_clk's port skew |
+| Slew, capacitance and fanout | 1 slew pin, TR1's A_DIN[19] at 1.08 ns against 0.595 ns at slow; 1 capacitance pin, DS4's B_DOUT[31] at 69.8 fF against 64 fF at slow; no fanout pin (full-10: the capacitance pin alone) | full-11 | open |
 | Scan shift through all eight chains on the final netlist | 8 chains shifted at 25 MHz, 1,402 and 1,403 flops | full-10 | closed |
 | BIST on the final netlist | entered in mid-frame, 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-10 | closed |
 | Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-10 | closed |
@@ -184,30 +192,33 @@ RTL of commit 5146dcd, the reference model and fourteen testbench cases in
 twelve runs, which all pass on the RTL and both netlists, mutants, coverage,
 the constraints of the three modes, the fixed outline, scan stitching,
 global routing without overflow, decap and spares, static IR drop and fill
-density, clock slew, pix_clk's port skew, antennas, DRC, LVS, routing and
+density, clock slew, axi_clk's and pix_clk's port skew, setup and hold
+(full-11), antennas, DRC, LVS, routing and
 parasitics, the SRAM clock offset, the hand-off views and their read-back
 check, and the integration notes, whose figures come from full-10 where
 they name it and from full-6 and full-5c elsewhere.
 
-Open, with every sign-off miss on its row in `signoff/pending` (full-10):
+Open, with every sign-off miss on its row in `signoff/pending` (full-11):
 
-- Setup: -0.081 ns at slow in func and mbist on 7 endpoints, all from
-  `u_front_end.u_event_fifo.entry[145]` into the clock gate `_69208_`'s
-  enable and the labeler's lookup registers. The register's gate has no
-  earlier branch. The fix stage of commit 06ae87c moves such a register, or
-  its whole gate, earlier within its inputs' slack (full-11).
-- Port skew: core_clk 0.84 ns (`u_result_out.queue_entry[5][25]`, the first
-  register of scan chain 7) and axi_clk 0.66 ns (`u_regs.axil_rdata[19]`) at
-  slow in func and mbist, and core_clk 2.09 ns in shift (59 of 5,226, TR3
-  and TR4's read data, write data and collars, under clock gates whose
-  subtrees are late as a whole). Tried: clock-gate clones
-  (`runs/closure_1.rst`), gates hung on taps aimed at the mean
-  (`runs/closure_2.rst`), port registers moved onto earlier branches of
-  their gate (`runs/closure_4.rst`, which closed axi_clk in full-9), and
-  the branch nearest the mean (`runs/closure_5.rst`, full-11). The shift
-  miss is left open after these attempts.
-- Electrical: DS4's B_DOUT[31] at 69.8 fF against 64 fF at slow (62.9 fF
-  at typical); why the fix stage's electrical repair left it was not read.
+- Port skew: core_clk 0.85 ns at slow in func and mbist on one register,
+  `u_result_out.queue_entry[5][25]` (the first register of scan chain 7,
+  whose gate has no branch within 250 um that ends near the mean), and
+  2.09 ns in shift (55 of 5,226, TR3 and TR4's read data, write data and
+  collars, under clock gates whose subtrees are late as a whole). Tried:
+  clock-gate clones (`runs/closure_1.rst`), gates hung on taps aimed at the
+  mean (`runs/closure_2.rst`), port registers moved onto earlier branches
+  of their gate (`runs/closure_4.rst`) and onto the branch nearest the mean
+  (`runs/closure_5.rst`); axi_clk passes. The shift miss is left open after
+  these attempts.
+- Electrical: TR1's A_DIN[19] at 1.08 ns of slew against 0.595 ns at slow
+  (new in full-11) and DS4's B_DOUT[31] at 69.8 fF against 64 fF at slow;
+  why the fix stage's electrical repair left them was not read.
+- Setup is met in full-11 (+0.050 ns) but by a fix stage that has not yet
+  run from an empty build folder; full-10, the last such run, missed by
+  0.081 ns on 7 endpoints.
+- Release: `signoff run --release` was started on full-10's final database
+  and stopped after about ten minutes to give the cores to full-11's
+  sign-off run; release 1.0 is still full-6's.
 - The floorplan corridor through the tree-store column and registers at the
   SRAM pins are not done.
 - Mutants 18, 95, 101 and 103 survive in sign-off's mutants check, which
