@@ -16,7 +16,7 @@ Status: not signed off. The best run of this round is full-11
 built by `make signoff` in a fresh clone that took the stages up to the ECO
 from full-10 (their inputs unchanged), so it is not a run from an empty
 build folder. The fix stage on main is commit 06ae87c's with one change
-of form (commit 2344780, a shared proc; a probe of the first round printed
+of form (commit 2344780, one proc for a repeated step; a probe of the first round printed
 the same moves before and after it). Its own sign-off step failed only on a
 pending row left
 stale by its met setup; run again on the same database with the pending
@@ -162,7 +162,7 @@ It runs the model's self-test and a fresh generation of the cases, then
 `signoff run signoff/lyssa_lpd.toml --only lock,design,bench,mutants,coverage`, the
 flow through detailed placement with a check of every mode's constraints,
 `signoff run --early` on the placed database, and the floorplan check with its
-self-test. It took about 7 minutes on a clean clone of commit e5f4819.
+self-test. It took about 8 minutes (499 s) on a clean clone of commit d17dca1.
 
 The full flow and sign-off:
 
