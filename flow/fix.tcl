@@ -84,7 +84,9 @@ proc net_pins {net} {
 # repair_design finds these pins but changes nothing, since it judges its own estimates of the nets (TR0's A_DIN[52]
 # at 0.67 ns behind a buf_2 in a trial). A pin over fix_electrical_share of its limit gets its driver a size or two up,
 # or where the driver has no larger size, a buffer beside the driver for a capacitance miss or beside the pin for a
-# slew miss. Sign-off's own extraction reads about a tenth higher on these nets.
+# slew miss. Sign-off's own extraction reads about a tenth higher on these nets. Each driver pin counts once: keyed
+# by the driver's cell, one SRAM output per macro and round was buffered, and DS4's B_DOUT[30] and B_DOUT[31] waited
+# behind B_DOUT[20] in the last round of run full-11 (B_DOUT[31] at 69.8 fF against 64 fF at sign-off).
 proc electrical_pins {count} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -max_count $count -digits 4
@@ -171,16 +173,16 @@ proc repair_electrical {round} {
                 lappend loads $member
             }
         }
-        if {$driver eq "" || [dict exists $sized [$driver getInst]]} continue
+        if {$driver eq "" || [dict exists $sized $driver]} continue
         set driver_inst [$driver getInst]
         set larger [expr {[[$driver_inst getMaster] isBlock] ? "" : [larger_master $driver_inst 2]}]
         if {$larger ne ""} {
             $driver_inst swapMaster [[ord::get_db] findMaster $larger]
-            dict set sized $driver_inst 1
+            dict set sized $driver 1
         } elseif {[$iterm isOutputSignal]} {
             lassign [outside_macro $driver] x y
             buffer_loads $net $loads $x $y electrical_fix_${round}_$buffers
-            dict set sized $driver_inst 1
+            dict set sized $driver 1
             incr buffers
         } else {
             lassign [$iterm getAvgXY] found x y
@@ -416,6 +418,7 @@ proc clock_output {inst} {
 }
 
 proc rehang_port_registers {} {
+    set ::port_gate_hangs {}
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set arrivals {}
@@ -458,6 +461,7 @@ proc rehang_port_registers {} {
             }
             if {$best eq ""} {
                 puts [format "  %s at %.3f ns: no earlier branch within reach" [$inst getName] $time]
+                lappend ::port_gate_hangs [list $inst $time $mean]
                 continue
             }
             lappend emptied [move_pin $clock $best]
@@ -467,6 +471,56 @@ proc rehang_port_registers {} {
     }
     set removed [remove_unloaded_buffers $emptied]
     puts "port registers: $moved moved to earlier branches, $removed clock buffers left without loads removed"
+}
+
+# Port registers without a branch in reach
+# A late port register that found no branch above gets a buffer of its own on its clock gate's output, beside the
+# gate, when that brings it within fix_port_late of the mean (full-11's queue_entry[5][25], 0.85 ns after the mean at
+# sign-off, hangs 0.68 ns below its gate's output and 330 um from it). The buffer and its net are made after
+# incremental global routing has started, or they get no guides, and a register moves only when its old branch keeps
+# other loads, since a buffer left without loads would have to go and removal stops the incremental update (GRT-0703).
+# fix_port_buffer_delay covers the buffer and its wire.
+set fix_port_buffer_delay 0.1
+
+proc hang_port_registers_on_gates {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::clock_repeat_buffer]
+    set hung 0
+    foreach entry $::port_gate_hangs {
+        lassign $entry inst time mean
+        set clock [$inst findITerm CLK]
+        set gate [clock_root [$clock getNet]]
+        if {![string match *dbInst $gate] || [[$gate getMaster] getName] ne $::clock_gate_cell} {
+            puts "  [$inst getName]: no clock gate above"
+            continue
+        }
+        set output [$gate findITerm GCLK]
+        set end [expr {[arrival $output] + $::fix_port_buffer_delay}]
+        if {$end > $mean + $::fix_port_late || $end > $time - 0.1} {
+            puts [format "  %s: gate %s ends at %.3f ns with the buffer, too late" [$inst getName] [$gate getName] $end]
+            continue
+        }
+        if {[llength [[$clock getNet] getITerms]] < 3} {
+            puts "  [$inst getName]: the only load of its branch"
+            continue
+        }
+        lassign [$output getAvgXY] found x y
+        set buffer [odb::dbInst_create $block $master clock_port_$hung]
+        set branch [odb::dbNet_create $block clock_port_net_$hung]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect [$output getNet]
+        [$buffer findITerm X] connect $branch
+        move_pin $clock $branch
+        if {[[$output getNet] getWire] ne "NULL"} {
+            odb::dbWire_destroy [[$output getNet] getWire]
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "  %s at %.3f ns hung on %s beside gate %s (predicted %.3f ns)" [$inst getName] $time \
+            [$branch getName] [$gate getName] $end]
+        incr hung
+    }
+    puts "port registers: $hung hung on their clock gate's output"
 }
 
 # Useful skew at launching registers
@@ -721,11 +775,21 @@ proc retap_macros {} {
 # Rounds
 # Each round judges the routes that the last one left, so that what the reroute of the touched nets moves is
 # repaired again (hold at fast was 0.09 ns short after one round with the clock buffers in a trial)
+# The last round repairs only slew and capacitance, and only when a pin is over its share of the limit on the routes
+# that the timing rounds left. Those rounds judge the nets that their own repair makes on placement estimates, and
+# the router then lays them: in the second round of run full-11 repair_design put two sg13g2_buf_1 in front of TR1's
+# A_DIN[19], one of which reached 129 fF and 1.08 ns of slew at slow on its route, and the other 292 fF against
+# 300 fF, where the estimates had kept both under the limits.
+set electrical_round [expr {$fix_rounds + 1}]
 set routed $out/9_eco.odb
 set before [llength [$block getInsts]]
-for {set round 1} {$round <= $fix_rounds} {incr round} {
+for {set round 1} {$round <= $electrical_round} {incr round} {
     extract_routes $out/9_fix_round$round
     report_fix_timing "before fix round $round"
+    if {$round == $electrical_round && ![llength [electrical_pins 500]]} {
+        puts "fix round $round: no pin over $fix_electrical_share of its slew or capacitance limit on the routes"
+        break
+    }
 
     set cells {}
     foreach inst [$block getInsts] {
@@ -737,79 +801,90 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
             dict set pins [$net getName] [net_pins $net]
         }
     }
-    if {$round == 1} {
-        advance_clock_gate $fix_advance_registers $fix_clock_advance
-        rehang_port_registers
-        retap_macros
+    if {$round < $electrical_round} {
+        if {$round == 1} {
+            advance_clock_gate $fix_advance_registers $fix_clock_advance
+            rehang_port_registers
+            retap_macros
+        }
+        # Each round, since the misses that the first round's reroute brings are others (full-10: entry[145]'s paths
+        # were at -0.08 ns before the first round and at -0.32 ns before the second)
+        advance_launch_registers
     }
-    # Each round, since the misses that the first round's reroute brings are others (full-10: entry[145]'s paths
-    # were at -0.08 ns before the first round and at -0.32 ns before the second)
-    advance_launch_registers
 
     # Incremental global routing follows the nets that change from here on. A clock buffer's branch made before it
     # started got no guides and no wire in run full-9 (clock_fix_net_2_0, open at sign-off), so it starts before the
     # clock buffers. The advance and the port registers above remove buffers, which the incremental update does not
     # take (GRT-0703), so they come before it.
     global_route -start_incremental
-
-    # Slow clock nets
-    # Wires over the tree-store macros and their via stacks make some clock nets slower on the extraction than on
-    # the placement estimates that the clock tree was built on (DS4's write data leaf at 0.45 ns and TR0's leaves
-    # at 0.24 ns at slow in full-7b). Only sinks count, since a buffer in front of a slow buffer input changes
-    # nothing but the delay.
-    set clock_buffers 0
-    set clock_master [[ord::get_db] findMaster $clock_repeat_buffer]
-    foreach net [slow_clock_nets $fix_clock_slew 1] {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found x y
-            if {[$iterm isOutputSignal]} {
-                set driver_x $x
-                set driver_y $y
-            } elseif {[$iterm isInputSignal] && ![is_diode $iterm] && ![is_macro_tap [$iterm getInst]]} {
-                lappend loads [list $x $y $iterm]
-            }
-        }
-        if {![llength $loads]} continue
-        foreach group [clock_load_groups $loads [expr {$fix_clock_span * $dbu}]] {
-            set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
-            set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-            if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $fix_clock_span * $dbu} continue
-            set buffer [odb::dbInst_create $block $clock_master clock_fix_${round}_$clock_buffers]
-            set branch [odb::dbNet_create $block clock_fix_net_${round}_$clock_buffers]
-            $branch setSigType CLOCK
-            foreach load $group {
-                set iterm [lindex $load 2]
-                $iterm disconnect
-                $iterm connect $branch
-            }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $branch
-            $buffer setLocation $centre_x $centre_y
-            $buffer setPlacementStatus PLACED
-            incr clock_buffers
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+    if {$round == 1} {
+        hang_port_registers_on_gates
     }
-    puts "fix round $round: $clock_buffers clock buffers added"
-    extract_routes $out/9_fix_round$round
-    report_fix_timing "after the clock buffers"
 
-    # Repair
-    # The ECO's full reroute moves what its repair judged, so this repair works on the routes that stay and keeps
-    # the plain margins. Setup repair only sizes cells up: buffer removal stops incremental global routing
-    # (GRT-0703), and with pin swaps and new buffers as well setup went from -0.56 to -1.05 ns in a trial.
     set count [llength [$block getInsts]]
-    set fences [take_down_fences]
-    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
-        -sequence $fix_setup_moves
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-    repair_electrical $round
-    put_up_fences $fences
+    if {$round < $electrical_round} {
+        # Slow clock nets
+        # Wires over the tree-store macros and their via stacks make some clock nets slower on the extraction than on
+        # the placement estimates that the clock tree was built on (DS4's write data leaf at 0.45 ns and TR0's leaves
+        # at 0.24 ns at slow in full-7b). Only sinks count, since a buffer in front of a slow buffer input changes
+        # nothing but the delay.
+        set clock_buffers 0
+        set clock_master [[ord::get_db] findMaster $clock_repeat_buffer]
+        foreach net [slow_clock_nets $fix_clock_slew 1] {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                lassign [$iterm getAvgXY] found x y
+                if {[$iterm isOutputSignal]} {
+                    set driver_x $x
+                    set driver_y $y
+                } elseif {[$iterm isInputSignal] && ![is_diode $iterm] && ![is_macro_tap [$iterm getInst]]} {
+                    lappend loads [list $x $y $iterm]
+                }
+            }
+            if {![llength $loads]} continue
+            foreach group [clock_load_groups $loads [expr {$fix_clock_span * $dbu}]] {
+                set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+                set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+                if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $fix_clock_span * $dbu} continue
+                set buffer [odb::dbInst_create $block $clock_master clock_fix_${round}_$clock_buffers]
+                set branch [odb::dbNet_create $block clock_fix_net_${round}_$clock_buffers]
+                $branch setSigType CLOCK
+                foreach load $group {
+                    set iterm [lindex $load 2]
+                    $iterm disconnect
+                    $iterm connect $branch
+                }
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $branch
+                $buffer setLocation $centre_x $centre_y
+                $buffer setPlacementStatus PLACED
+                incr clock_buffers
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "fix round $round: $clock_buffers clock buffers added"
+        extract_routes $out/9_fix_round$round
+        report_fix_timing "after the clock buffers"
+
+        # Repair
+        # The ECO's full reroute moves what its repair judged, so this repair works on the routes that stay and keeps
+        # the plain margins. Setup repair only sizes cells up: buffer removal stops incremental global routing
+        # (GRT-0703), and with pin swaps and new buffers as well setup went from -0.56 to -1.05 ns in a trial.
+        set fences [take_down_fences]
+        repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
+            -sequence $fix_setup_moves
+        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+        repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+        repair_electrical $round
+        put_up_fences $fences
+    } else {
+        set fences [take_down_fences]
+        repair_electrical $round
+        put_up_fences $fences
+    }
 
     # Legalization of the new and resized cells
     # Every other cell is locked meanwhile, so that legalization moves none of them and their nets keep their wires
