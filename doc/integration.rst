@@ -9,9 +9,9 @@ signals on Metal1 to Metal5 and its supply grid on Metal5 and TopMetal1.
 TopMetal2 is left to the chip, which brings the supply down on it.
 
 The block is not signed off yet. The figures on this page come from run
-full-6, the closing run of the sixth full pass (release 1.0), except where a
-figure names run full-10, the closing run of the tenth pass, or run full-5c,
-the sign-off run of the fifth pass.
+full-6, the closing run of the sixth full pass, except where a figure names
+run full-12, the closing run of the twelfth pass and of release 1.0, run
+full-10, or run full-5c, the sign-off run of the fifth pass.
 
 Pins
 ----
@@ -65,7 +65,7 @@ axi_clk by its own clock-to-output time, which the chip's clock tree must
 balance on core_clk.
 
 The block's clock trees add the following mean latency from each pin to its
-port registers (run full-10, sign-off's port-skew means). The Liberty models carry it, and the port budgets are counted from
+port registers (run full-12, sign-off's port-skew means). The Liberty models carry it, and the port budgets are counted from
 these mean arrivals, not from the pins.
 
 ========  ========  ========  ========
@@ -73,7 +73,7 @@ Clock     Slow      Typical   Fast
 ========  ========  ========  ========
 pix_clk   1.29 ns   0.81 ns   0.54 ns
 core_clk  3.93 ns   2.50 ns   1.71 ns
-axi_clk   4.00 ns   2.56 ns   1.77 ns
+axi_clk   3.99 ns   2.56 ns   1.77 ns
 ========  ========  ========  ========
 
 ============  ======================================================  =======  =======  ========
@@ -157,8 +157,9 @@ that feeds the block anywhere else must repeat the analysis.
 Peak power is measured on the testbench's sustained run (``workload``) over the
 frame's tail, which is mostly scoring with every lane busy, at the typical
 corner (1.2 V, 25 C) with extracted parasitics. The activity comes from a
-simulation without cell delays, so glitch power is left out. In run full-10,
-of the 71.1 mW the clock network takes 35.2 mW and the SRAMs 16.0 mW.
+simulation without cell delays, so glitch power is left out. In run full-12,
+of the 71.1 mW the SRAMs take 16.0 mW; in run full-10, whose total was the
+same, the clock network took 35.2 mW.
 
 Static drop scales with current. The requirement of 2% at 1.25 times peak
 power holds from the chip's supply to every cell, and the drops of the block's
@@ -166,7 +167,7 @@ grid and of the chip's grid up to the taps add, so the chip's grid keeps what
 the block leaves. VSS is the tighter rail.
 
 ==================================================  ==========  ==========
-Figure (run full-10)                                VDD         VSS
+Figure (run full-12)                                VDD         VSS
 ==================================================  ==========  ==========
 Current at peak power (71.1 mW)                     59.3 mA     59.3 mA
 Current at 1.25 times peak                          74.1 mA     74.1 mA
@@ -300,21 +301,17 @@ mbist  test_mode and scan_en low, mbist_en free            80, 120 and 60 MHz
 Open
 ----
 
-The misses of full-10, the closing run of this round, are:
+The misses of full-12, the closing run of this round, are:
 
 =================================  ============================================  ======================================
-Item                               Figure in full-10                             Effect at the chip
+Item                               Figure in full-12                             Effect at the chip
 =================================  ============================================  ======================================
-Setup at slow, func and mbist      -0.081 ns on 7 endpoints, one event FIFO      Inside the block, not in the
-                                   register into the labeler's lookup            model's port arcs
-Port skew at slow, func and mbist  core_clk 0.84 ns (1 of 82) and axi_clk        Carried in the model's port arcs
-                                   0.66 ns (1 of 111) against 0.5 ns; pix_clk
-                                   passes
-Port skew in shift                 core_clk 2.09 ns (59 of 5,226 registers)      In scan shift only; carried in the
+Port skew at slow, func and mbist  core_clk 0.65 ns (1 of 82) against 0.5 ns;    Carried in the model's port arcs
+                                   axi_clk and pix_clk pass
+Port skew in shift                 core_clk 2.09 ns (55 of 5,226 registers)      In scan shift only; carried in the
                                    against 1.2 ns                                model's port arcs
-Capacitance                        DS4's B_DOUT[31] at 69.8 fF against 64 fF     Inside the block
-                                   at slow
 =================================  ============================================  ======================================
 
-Hold is met in every mode (+0.044 ns at fast), clock slew passes,
-and there are no antenna violations.
+Setup is met at slow (+0.051 ns) and hold in every mode (+0.068 ns at
+fast), no pin is over its slew, capacitance or fanout limit, clock slew
+passes, and there are no antenna violations.

@@ -77,6 +77,8 @@ full-10            3fa3874    4      fix     -0.31 (15)  -8.1    +0.03 (15)  n/a
 full-10            3fa3874    4      final   -0.08 (3)   -0.2    +0.04 (3)   0     0 (10)   58,622
 full-11            06ae87c    4      fix     -0.17 (15)  -2.4    +0.04 (15)  n/a   0        58,641
 full-11            06ae87c    4      final   +0.05 (3)   0.0     +0.07 (3)   0     0 (10)   58,641
+full-12            0d51d49    4      fix     -0.17 (15)  -2.2    +0.03 (15)  n/a   0        58,677
+full-12            0d51d49    4      final   +0.05 (3)   0.0     +0.07 (3)   0     0 (10)   58,677
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (1) After the clock tree and before repair; the repaired slack was not
@@ -127,7 +129,10 @@ nominal extraction for both). full-10 is ``make signoff`` from an empty
 build folder in a fresh clone, every stage run once with the scripts of
 commit 3fa3874; see ``full_pass_10.rst`` and ``closure_5.rst``. full-11 is ``make signoff`` at commit 06ae87c in a clone that took the
 stages up to the ECO from full-10, with its sign-off step run again under
-the pending rows of commit 7392b16; see ``full_pass_11.rst``.
+the pending rows of commit 7392b16; see ``full_pass_11.rst``. full-12 is
+``make signoff`` from an empty build folder in a fresh clone, every stage
+run once with the scripts of commit 0d51d49; see ``full_pass_12.rst`` and
+``closure_6.rst``.
 Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
 (6 lanes), 1.009 mm2 (ci-place). "working" means a working tree between
 commits, so the run cannot be repeated exactly.
@@ -142,8 +147,10 @@ clearance), ``eco_incremental.rst`` (an ECO that routes only what it touches),
 ``closure_4.rst`` (the causes of full-8's misses: useful skew, port
 registers, diodes, SRAM taps),
 ``closure_5.rst`` (parasitics per RC corner, SRAM taps and useful skew on
-the routes),
-``full_pass_6.rst`` (the closing run of release 1.0) and
+the routes), ``closure_6.rst`` (electrical pins on the routes and a port
+register on its gate's output),
+``full_pass_6.rst`` (the first release run), ``full_pass_12.rst`` (the
+closing run of release 1.0, with its release run) and
 ``full_pass_2.rst`` (fences round the tree-store column and wider channels,
 to global routing) and ``full_pass_3.rst`` (legalization that keeps the
 fences' cells spread, clean global and detailed routing, the GDS and the

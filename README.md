@@ -9,44 +9,33 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Finished layout of the eleventh pass, run full-11](runs/full_pass_11.png)
+![Finished layout of the twelfth pass, run full-12](runs/full_pass_12.png)
 
-Status: not signed off. The best run of this round is full-11
-(`runs/full_pass_11.rst`): the design of the fix stage of commit 06ae87c,
-built by `make signoff` in a fresh clone that took the stages up to the ECO
-from full-10 (their inputs unchanged), so it is not a run from an empty
-build folder. The fix stage on main is commit 06ae87c's with one change
-of form (commit 2344780, one proc for a repeated step; a probe of the first round printed
-the same moves before and after it). Its own sign-off step failed only on a
-pending row left
-stale by its met setup; run again on the same database with the pending
-rows of commit 7392b16, sign-off gave SIGNOFF OPEN with 27 checks passed (open: clocks and electrical, each miss on its pending row; slack, routing, LVS, DRC and parasitics pass; DRC in 3,672 s) (recorded in
-`runs/signoff.csv`).
+Status: not signed off. The closing run of this round is full-12
+(`runs/full_pass_12.rst`): `make signoff` from an empty build folder in a
+fresh clone, every stage run once with the scripts of commit 0d51d49 and
+the sign-off step with the pending rows of commit 929edad. Sign-off gave
+SIGNOFF OPEN with 28 checks passed (open: clocks, on its pending row; slack,
+electrical, routing, LVS, DRC and parasitics pass; DRC in 4,107 s), recorded
+in `runs/signoff.csv`.
 
-Open in full-11, each on its row in `signoff/pending`: core_clk's port skew
-at slow, 0.85 ns against 0.5 ns on one register (`queue_entry[5][25]`) in
-func and mbist and 2.09 ns against 1.2 ns in shift (55 of 5,226); TR1's
-A_DIN[19] at 1.08 ns of slew against 0.595 ns at slow; DS4's B_DOUT[31] at
-69.8 fF against 64 fF at slow. Setup is met at slow (+0.050 ns) and hold in
-every mode (+0.073 ns); axi_clk's port skew, routing, LVS, parasitics, DRC
-and antennas pass. Every own check (reset, scan through all eight chains,
-BIST on the final netlist, cell count, decap at 5.00%, spares, the SRAM
-clock offset of all 15 macros, the floorplan check and the views'
-read-back) and every self-test passes.
+Open in full-12, on its row in `signoff/pending`: core_clk's port skew at
+slow, 0.65 ns against 0.5 ns on one register (`queue_entry[5][25]`) in func
+and mbist (passing at typical), and 2.09 ns against 1.2 ns in shift (55 of
+5,226). Setup is met at slow (+0.051 ns) and hold in every mode
+(+0.068 ns); no pin is over its slew, capacitance or fanout limit; axi_clk's
+and pix_clk's port skew, routing, LVS, parasitics, DRC and antennas pass.
+Every own check (reset, scan through all eight chains, BIST on the final
+netlist, cell count, decap, spares, the SRAM clock offset of all 15 macros,
+the floorplan check and the views' read-back) and every self-test passes.
 
-The last run from an empty build folder is full-10
-(`runs/full_pass_10.rst`, scripts of commit 3fa3874): SIGNOFF OPEN with 26
-checks passed, setup -0.081 ns on 7 endpoints, port skew core_clk 0.84 ns
-and axi_clk 0.66 ns, one capacitance pin, every own check passing.
-
-What changed in this round (`runs/closure_5.rst`): the ECO, the fix stage
-and the checks extract the slow corner at maximum RC and the fast corner at
-minimum RC, as sign-off does (full-9's 0.29 ns between the flow and
-sign-off on one path); the hand-off views hold one SPEF per RC corner; the
-fix stage moves the tap lines of SRAMs that routing left off their clock
-offset, moves registers that start setup misses onto earlier branches of
-their gate (useful skew), and hangs late port registers on the branch
-nearest their clock's mean.
+What changed in this round (`runs/closure_6.rst`): the fix stage's
+electrical repair buffers every SRAM output over its share in one round
+(one per macro before), and a last round judges the routes of the nets that
+the timing rounds made on placement estimates, which closed full-11's two
+electrical pins; a late port register with no branch in reach gets a buffer
+of its own beside its clock gate, which took `queue_entry[5][25]` from 0.85
+to 0.65 ns.
 
 The RTL is frozen (the RTL of commit 5146dcd) and the outline is fixed at
 3,869.76 by 1,288.98 um of core for 52% utilization at placement, in a die
@@ -59,30 +48,28 @@ floorplan section).
 
 ## Release 1.0
 
-Release 1.0 is commit b076694's design as built by run full-6, handed over
-with every open item listed. It is not signed off. The later runs full-7
-to full-11 improve on it (full-8 and full-9 each add an open net; full-10
-and full-11 leave no check failed outside its pending row), and the release
-run has not been repeated on them: a `--release` run on full-10's final
-database was stopped after about ten minutes to give the cores to
-full-11's sign-off run.
+Release 1.0 is the design of commit 929edad (flow scripts of commit
+0d51d49) as built by run full-12, handed over with every open item listed.
+It is not signed off. Release 1.0 was first cut from full-6
+(`runs/full_pass_6.rst`); full-12 replaces it.
 
-- Verdict: `signoff run signoff/lyssa_lpd.toml --release` on full-6's final
-  database gave SIGNOFF FAIL with 24 checks passed (antenna, drc, slack,
-  clocks, electrical and record failed; drc only because its pending row
-  had nothing left under it, and record because it compared full-6's
-  figures with full-5c's, before `make signoff` recorded them). The release
-  run leaves out the kit's extra DRC rules for a block of this size;
-  `make signoff`'s run of the same database ran them and found no marker.
+- Verdict: `signoff run signoff/lyssa_lpd.toml --release` on full-12's
+  final database gave SIGNOFF FAIL with 29 checks passed, failed: clocks
+  alone (core_clk's port skew, the one open item), since a release allows
+  nothing open; drc and the record check pass (`runs/full_pass_12.rst`,
+  release run). The release run leaves out the kit's extra DRC rules for a
+  block of this size; `make signoff`'s run of the same database ran them
+  (862 rules and density) and found no marker.
 - Closed: function (bench, gate-level simulation, coverage, mutants),
-  equivalence, crossings, structure, constraints, placement, routing, DRC,
-  LVS, power and IR drop, the outline goal, the hand-off views and their
-  read-back check.
-- Open: the misses of full-6 (`runs/full_pass_6.rst`). `signoff/pending`
-  now lists those that remain after full-11.
+  equivalence, crossings, structure, constraints, placement, setup and hold
+  in every mode, slew, capacitance and fanout, routing, antennas, DRC, LVS,
+  power and IR drop, the outline goal, the hand-off views and their
+  read-back check, and every own check.
+- Open: core_clk's port skew (`signoff/pending`, `runs/full_pass_12.rst`).
 - Rebuild from a clean checkout: `make signoff` (flow, views, sign-off and
-  own checks, about three and a half hours on 8 threads) and `make views` (the
-  hand-off views alone, from the final database that it builds first).
+  own checks, about four and a half hours with 8 routing threads) and
+  `make views` (the hand-off views alone, from the final database that it
+  builds first).
 
 The hand-off views (`make views`, in `build/flow/views/`) are the filled
 GDS, an abstract LEF, a Liberty model for each of the slow, typical and fast
@@ -97,39 +84,37 @@ chip team's notes are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures name their run in `runs/runs.rst`. `full-11` is the best run of
-this round (`runs/full_pass_11.rst`), `full-10` the last run from an empty
-build folder (`runs/full_pass_10.rst`); both share every stage up to the
-ECO, so the figures of rows marked full-10 are those of the same placement
-and routing, and full-11 repeats them within the figures of its own record.
+Figures name their run in `runs/runs.rst`. `full-12` is the closing run
+of this round (`runs/full_pass_12.rst`), `make signoff` from an empty build
+folder at the scripts of commit 0d51d49.
 `ci-place` is the clean-clone CI run of commit 38717a9.
 The earlier passes are in `runs/full_pass_1.rst` to `runs/full_pass_6.rst`.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup +0.050 ns in func and mbist, met (full-10 -0.081 ns on 7 endpoints); recovery met | full-11 | closed |
-| Hold at the fast corner | +0.073 ns at fast, met at every corner in every mode; removal met; sign-off's slack check passes | full-11 | closed |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup +0.051 ns in func and mbist, met; recovery met | full-12 | closed |
+| Hold at the fast corner | +0.068 ns at fast, met at every corner in every mode; removal met; sign-off's slack check passes | full-12 | closed |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
-| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | sdc, constrained and exceptions pass | full-10 | closed for the constraints; the port paths' slack is part of the timing row |
-| Utilization 52%, outline fixed at RTL freeze | 51.7% at placement; 59.1% on the finished database (sign-off's placement figure, cells without fill plus macros over core); die 5,217,376 um2 against at most 5,217,400 um2 | full-10 | closed |
-| Planned size 45,130 placed cells at LANES = 4 (first estimate about 32,000) | 45,669 at placement, 58,622 on the finished database; sign-off's size check passes | full-10 | closed for the corrected plan (`doc/plan.rst`, planned size) |
-| Tail under 156,000 core cycles | 85,787 | full-10 (bench) | closed |
-| Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | full-10 (bench) | closed |
-| Decap at least 5% of standard-cell area | 5.00% of the finished database's standard-cell area (`make check-targets`), with no margin left | full-10 | closed |
-| Spare cells at least 1%, within 150 um | 1,384 cells in 173 complete groups, 2.36% of instances, farthest cell 140.8 um | full-10 | closed |
-| Static IR drop at most 2% at 1.25 times peak | 1.28% on VSS and 1.16% on VDD at the measured peak of 71.1 mW, against the block's share of 1.6% (the five taps per rail on the centreline) | full-10 | closed |
-| Zero antenna violations, DRC and LVS clean with fill | 0 antenna nets, DRC 0 markers (862 rules and density), LVS 15 of 15, routing with no open net | full-10 | closed |
-| Fill density | every density item of sign-off's drc passes | full-10 | closed |
-| SRAM clocks about 0.9 ns ahead of the registers | 15 of 15 within 0.9 +- 0.2 ns at slow on maximum RC, 0.847 to 0.987 ns, and early at fast (`make check-targets`); full-9 14 of 15 | full-10 | closed |
-| Clock slew and port skew | clock slew 115.9 ps at typical (at most 150 ps); port skew at slow in func and mbist: core_clk 0.852 ns (1 of 82, at most 0.5 ns), axi_clk and pix_clk pass; in shift core_clk 2.091 ns (55 of 5,226, at most 1.2 ns) | full-11 | open for core_clk's port skew |
-| Slew, capacitance and fanout | 1 slew pin, TR1's A_DIN[19] at 1.08 ns against 0.595 ns at slow; 1 capacitance pin, DS4's B_DOUT[31] at 69.8 fF against 64 fF at slow; no fanout pin (full-10: the capacitance pin alone) | full-11 | open |
-| Scan shift through all eight chains on the final netlist | 8 chains shifted at 25 MHz, 1,402 and 1,403 flops | full-10 | closed |
-| BIST on the final netlist | entered in mid-frame, 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-10 | closed |
-| Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-10 | closed |
-| Testbench passes on RTL and netlists | 12 of 12 runs, 17 of 17 items; gatesim 24 of 24 | full-10 | closed |
-| Mutants | 96.7% overall (29 of 30), 85% in control logic | full-10 | closed |
-| Coverage 90% lines and branches | 98.9% lines, 96.2% branches | full-10 | closed |
-| Hand-off views read back | passes: LEF, netlist and GDS agree, each RC corner's SPEF holds all 66,073 loaded nets, each corner's model within 0.002 ns of the block | full-10 | closed |
+| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | sdc, constrained and exceptions pass | full-12 | closed for the constraints; the port paths' slack is part of the timing row |
+| Utilization 52%, outline fixed at RTL freeze | 51.7% at placement; 59.1% on the finished database (sign-off's cell area without fill plus macros over core); die 5,217,376 um2 against at most 5,217,400 um2 | full-12 | closed |
+| Planned size 45,130 placed cells at LANES = 4 (first estimate about 32,000) | 45,669 at placement, 58,677 on the finished database; sign-off's size check passes | full-12 | closed for the corrected plan (`doc/plan.rst`, planned size) |
+| Tail under 156,000 core cycles | 85,787 | full-12 (bench) | closed |
+| Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | full-12 (bench) | closed |
+| Decap at least 5% of standard-cell area | 5.00% of the finished database's standard-cell area (`make check-targets`; 5.0015% before finishing, about 435 um2 of margin) | full-12 | closed |
+| Spare cells at least 1%, within 150 um | 1,384 cells in 173 complete groups, 2.36% of instances, farthest cell 140.8 um | full-12 | closed |
+| Static IR drop at most 2% at 1.25 times peak | 1.28% on VSS and 1.16% on VDD at the measured peak of 71.1 mW, against the block's share of 1.6% (the five taps per rail on the centreline) | full-12 | closed |
+| Zero antenna violations, DRC and LVS clean with fill | 0 antenna nets, DRC 0 markers (862 rules and density), LVS 15 of 15, routing with no open net | full-12 | closed |
+| Fill density | every density item of sign-off's drc passes | full-12 | closed |
+| SRAM clocks about 0.9 ns ahead of the registers | 15 of 15 within 0.9 +- 0.2 ns at slow on maximum RC, 0.848 to 0.989 ns, and early at fast (`make check-targets`) | full-12 | closed |
+| Clock slew and port skew | clock slew 114.4 ps at typical (at most 150 ps); port skew at slow in func and mbist: core_clk 0.649 ns (1 of 82, at most 0.5 ns; 0.459 ns at typical), axi_clk and pix_clk pass; in shift core_clk 2.092 ns (55 of 5,226, at most 1.2 ns) | full-12 | open for core_clk's port skew |
+| Slew, capacitance and fanout | no pin over at any corner; worst slew 0.489 ns against 0.595 ns and worst capacitance 54.5 fF against 64 fF at slow (full-11: one slew and one capacitance pin) | full-12 | closed |
+| Scan shift through all eight chains on the final netlist | 8 chains shifted at 25 MHz, 1,402 and 1,403 flops | full-12 | closed |
+| BIST on the final netlist | entered in mid-frame, 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-12 | closed |
+| Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-12 | closed |
+| Testbench passes on RTL and netlists | 12 of 12 runs, 17 of 17 items; gatesim 24 of 24 | full-12 | closed |
+| Mutants | 96.7% overall (29 of 30), 85% in control logic | full-12 | closed |
+| Coverage 90% lines and branches | 98.9% lines, 96.2% branches | full-12 | closed |
+| Hand-off views read back | passes: LEF, netlist and GDS agree, each RC corner's SPEF holds all 66,121 loaded nets, each corner's model within 0.001 ns of the block | full-12 | closed |
 
 ## Layout of the repository
 
@@ -162,7 +147,7 @@ It runs the model's self-test and a fresh generation of the cases, then
 `signoff run signoff/lyssa_lpd.toml --only lock,design,bench,mutants,coverage`, the
 flow through detailed placement with a check of every mode's constraints,
 `signoff run --early` on the placed database, and the floorplan check with its
-self-test. It took about 8 minutes (499 s) on a clean clone of commit d17dca1.
+self-test. It took about 10 minutes (590 s) on a clean clone of commit 929edad.
 
 The full flow and sign-off:
 
@@ -192,33 +177,31 @@ RTL of commit 5146dcd, the reference model and fourteen testbench cases in
 twelve runs, which all pass on the RTL and both netlists, mutants, coverage,
 the constraints of the three modes, the fixed outline, scan stitching,
 global routing without overflow, decap and spares, static IR drop and fill
-density, clock slew, axi_clk's and pix_clk's port skew, setup and hold
-(full-11), antennas, DRC, LVS, routing and
-parasitics, the SRAM clock offset, the hand-off views and their read-back
-check, and the integration notes, whose figures come from full-10 where
-they name it and from full-6 and full-5c elsewhere.
+density, clock slew, axi_clk's and pix_clk's port skew, setup and hold,
+slew, capacitance and fanout, antennas, DRC, LVS, routing and parasitics,
+the SRAM clock offset, the hand-off views and their read-back check (all
+in full-12), and the integration notes, whose figures come from full-12
+where they name it and from full-6 and full-5c elsewhere.
 
-Open, with every sign-off miss on its row in `signoff/pending` (full-11):
+Open, with the one sign-off miss on its row in `signoff/pending` (full-12):
 
-- Port skew: core_clk 0.85 ns at slow in func and mbist on one register,
-  `u_result_out.queue_entry[5][25]` (the first register of scan chain 7,
-  whose gate has no branch within 250 um that ends near the mean), and
-  2.09 ns in shift (55 of 5,226, TR3 and TR4's read data, write data and
-  collars, under clock gates whose subtrees are late as a whole). Tried:
-  clock-gate clones (`runs/closure_1.rst`), gates hung on taps aimed at the
-  mean (`runs/closure_2.rst`), port registers moved onto earlier branches
-  of their gate (`runs/closure_4.rst`) and onto the branch nearest the mean
-  (`runs/closure_5.rst`); axi_clk passes. The shift miss is left open after
-  these attempts.
-- Electrical: TR1's A_DIN[19] at 1.08 ns of slew against 0.595 ns at slow
-  (new in full-11) and DS4's B_DOUT[31] at 69.8 fF against 64 fF at slow;
-  why the fix stage's electrical repair left them was not read.
-- Setup is met in full-11 (+0.050 ns) but by a fix stage that has not yet
-  run from an empty build folder; full-10, the last such run, missed by
-  0.081 ns on 7 endpoints.
-- Release: `signoff run --release` was started on full-10's final database
-  and stopped after about ten minutes to give the cores to full-11's
-  sign-off run; release 1.0 is still full-6's.
+- Port skew: core_clk 0.65 ns at slow in func and mbist on one register,
+  `u_result_out.queue_entry[5][25]` (the first register of scan chain 7),
+  passing at typical, and 2.09 ns in shift (55 of 5,226, TR3 and TR4's
+  read data, write data and collars, under clock gates whose subtrees are
+  late as a whole). Tried: clock-gate clones (`runs/closure_1.rst`), gates
+  hung on taps aimed at the mean (`runs/closure_2.rst`), port registers
+  moved onto earlier branches of their gate (`runs/closure_4.rst`), onto
+  the branch nearest the mean (`runs/closure_5.rst`) and onto a buffer of
+  their own beside their gate (`runs/closure_6.rst`, 0.85 to 0.65 ns; the
+  sg13g2_buf_16 loads the gate's weak output, and a smaller buffer was not
+  tried). The shift miss is left open after these attempts.
+- The fix stage's own setup figure at maximum RC (-0.17 ns in full-12)
+  reads about 0.2 ns below sign-off's (+0.051 ns); the cause was not read.
+  Sign-off notes that it scales only capacitance (by 1.12 and 0.88), where
+  the flow scales resistance and capacitance by 1.11 and 0.89.
+- Decap is 5.00% of the standard-cell area with about 435 um2 of cells to
+  spare before it falls under.
 - The floorplan corridor through the tree-store column and registers at the
   SRAM pins are not done.
 - Mutants 18, 95, 101 and 103 survive in sign-off's mutants check, which
