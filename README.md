@@ -147,7 +147,7 @@ It runs the model's self-test and a fresh generation of the cases, then
 `signoff run signoff/lyssa_lpd.toml --only lock,design,bench,mutants,coverage`, the
 flow through detailed placement with a check of every mode's constraints,
 `signoff run --early` on the placed database, and the floorplan check with its
-self-test. It took about 10 minutes (590 s) on a clean clone of commit 929edad.
+self-test. It took about 8 minutes (489 s) on a clean clone of commit e1655b1.
 
 The full flow and sign-off:
 
