@@ -479,12 +479,25 @@ proc rehang_port_registers {} {
 # sign-off, hangs 0.68 ns below its gate's output and 330 um from it). The buffer and its net are made after
 # incremental global routing has started, or they get no guides, and a register moves only when its old branch keeps
 # other loads, since a buffer left without loads would have to go and removal stops the incremental update (GRT-0703).
-# fix_port_buffer_delay covers the buffer and its wire.
-set fix_port_buffer_delay 0.1
+# fix_port_buffer_delay covers the buffer and its wire. The buffer is a sg13g2_buf_4: full-12's sg13g2_buf_16 (15.9 fF
+# at its input against 3.5 fF) loaded the gate's sg13g2_slgcp_1 output to 0.41 ns of slew and put the register 0.37 ns
+# later than predicted at sign-off (runs/closure_6.rst), while a buf_4 drives the register's 330 um branch well within
+# its slew limit.
+# In a trial on full-12's ECO database the buf_4 and its 330 um wire took 0.32 ns at slow (fix_port_buffer_delay).
+set fix_port_buffer_delay 0.3
+set fix_port_buffer sg13g2_buf_4
+# A gate whose own output comes more than fix_port_gate_after after the mean first takes its clock that much earlier,
+# up its chain of clock buffers, when its enable has that much setup slack and fix_port_gate_slack more. In the same
+# trial queue_entry[5][25] came 0.575 ns after the mean at sign-off: its gate _69144_'s output was at 4.49 ns against
+# the fix stage's mean of 4.21 ns, behind three of the clock tree's delay buffers (delaybuf_190 to 192), and its
+# enable had 2.88 ns of setup slack. The 65 registers below the gate then launch earlier, and the hold repair after
+# this step mends what that costs at fast.
+set fix_port_gate_after 0.1
+set fix_port_gate_slack 0.5
 
 proc hang_port_registers_on_gates {} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::clock_repeat_buffer]
+    set master [[ord::get_db] findMaster $::fix_port_buffer]
     set hung 0
     foreach entry $::port_gate_hangs {
         lassign $entry inst time mean
@@ -495,6 +508,18 @@ proc hang_port_registers_on_gates {} {
             continue
         }
         set output [$gate findITerm GCLK]
+        set after [expr {[arrival $output] - $mean}]
+        if {$after > $::fix_port_gate_after} {
+            set slack [get_property [sta::find_pin [$gate getName]/GATE] slack_max]
+            if {$slack < $after + $::fix_port_gate_slack} {
+                puts [format "  gate %s: output %.3f ns after the mean, enable slack %.3f ns" [$gate getName] $after $slack]
+            } elseif {[catch {advance_gate $gate $after} moved]} {
+                puts "  gate [$gate getName]: $moved"
+            } else {
+                puts [format "  gate %s: output %.3f ns after the mean, clock moved to %s, %.3f ns earlier" \
+                    [$gate getName] $after {*}$moved]
+            }
+        }
         set end [expr {[arrival $output] + $::fix_port_buffer_delay}]
         if {$end > $mean + $::fix_port_late || $end > $time - 0.1} {
             puts [format "  %s: gate %s ends at %.3f ns with the buffer, too late" [$inst getName] [$gate getName] $end]
@@ -521,6 +546,185 @@ proc hang_port_registers_on_gates {} {
         incr hung
     }
     puts "port registers: $hung hung on their clock gate's output"
+}
+
+# Registers reset from the ports, near their clock's mean in shift
+# In shift, test_mode bypasses the reset synchronizers, so the reset ports reach every register that they reset, and
+# sign-off holds those registers within 1.2 ns (3% of the 40 ns shift period) of their clock's mean arrival: 5,226
+# registers of core_clk in full-12, 55 of them over, up to 2.09 ns after the mean (TR3's rdata[0]). Their clock gates
+# stand in the channels of the tree-store column, and the subtrees below them reach the registers at the channels' west
+# ends through chains of repeaters round the macros from the column's east side: in full-12, gate _69120_'s output is
+# at 4.46 ns and rdata[0] at 6.42 ns at slow on the fix stage's extraction, 13 buffers below it, three of them stacked
+# at each macro edge. The last buffer above each register reset from a port and more than fix_shift_late after its
+# clock's mean takes its clock from a new buffer beside its anchor instead: the first output up its chain that arrives
+# early enough for the new buffer (fix_shift_trunk_delay) and the last one (fix_shift_leaf_delay) to end within
+# fix_shift_late of the mean, or else the clock gate. This holds only where its input now comes more than
+# fix_shift_trunk_delay after the anchor's output, and a new buffer drives at most fix_port_fanout of them. The
+# ungated registers of TR4's read control (read_done_q at 5.58 ns) take the same step. The chains left without loads
+# go at once, before incremental global routing starts, since removal stops that update (GRT-0703). Removed at the
+# start of the second round instead, after the first round's repair, they stopped repair_design with a segmentation
+# fault in a trial on full-12's ECO database.
+set fix_shift_late 0.9
+set fix_shift_trunk_delay 0.4
+set fix_shift_leaf_delay 0.2
+set fix_shift_reset_ports {core_rst_n axi_rst_n pix_rst_n}
+
+# Registers whose reset or set pins the given ports reach through logic
+proc port_reset_registers {ports} {
+    set block [ord::get_db_block]
+    set front {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "reset ports: no port $port"
+        }
+        lappend front [$bterm getNet]
+    }
+    set seen {}
+    set registers {}
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock]} continue
+                if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} {
+                    if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+                        dict set registers $inst 1
+                    }
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict keys $registers]
+}
+
+# The point above a clock buffer from which a new buffer can feed it: up its chain of buffers, the first output that
+# arrives by TARGET with room for another load, or the clock gate; "" at the clock's port
+proc clock_anchor {leaf target} {
+    set net [[$leaf findITerm A] getNet]
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return $driver
+        }
+        if {[arrival $driver] <= $target && [llength [$net getITerms]] - 1 < $::fix_port_fanout} {
+            return $driver
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc shorten_port_reset_subtrees {} {
+    set ::new_branches {}
+    set emptied {}
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::clock_repeat_buffer]
+    set arrivals {}
+    foreach inst [port_reset_registers $::fix_shift_reset_ports] {
+        set clock [$inst findITerm CLK]
+        if {[$clock getNet] eq "NULL"} continue
+        set clocks [get_property [sta::find_pin [$inst getName]/CLK] clocks]
+        if {![llength $clocks]} continue
+        dict lappend arrivals [get_name [lindex $clocks 0]] [list $inst [arrival $clock]]
+    }
+    set trunks 0
+    set moved 0
+    dict for {name registers} $arrivals {
+        set mean [mean_clock_arrival $name slow]
+        set target [expr {$mean + $::fix_shift_late - $::fix_shift_trunk_delay - $::fix_shift_leaf_delay}]
+        set leaves {}
+        set late 0
+        foreach entry $registers {
+            lassign $entry inst time
+            if {$time <= $mean + $::fix_shift_late} continue
+            incr late
+            set driver [net_driver [[$inst findITerm CLK] getNet]]
+            if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+            set leaf [$driver getInst]
+            set anchor [clock_anchor $leaf $target]
+            if {$anchor eq ""} {
+                puts [format "  %s at %.3f ns: no buffer or gate above it by %.3f ns" [$inst getName] $time $target]
+                continue
+            }
+            dict set leaves $anchor $leaf 1
+        }
+        puts [format "registers reset from the ports, %s: %d, mean arrival %.3f ns, %d later than %.2f ns after it" \
+            $name [llength $registers] $mean $late $::fix_shift_late]
+        dict for {output found} $leaves {
+            set start [arrival $output]
+            set chosen {}
+            foreach leaf [dict keys $found] {
+                set input [$leaf findITerm A]
+                if {[$input getNet] eq [$output getNet] || [arrival $input] <= $start + $::fix_shift_trunk_delay} continue
+                lassign [$input getAvgXY] found_xy x y
+                lappend chosen [list $x $leaf]
+            }
+            if {![llength $chosen]} continue
+            set anchor [[$output getInst] getName]
+            set count [expr {([llength $chosen] + $::fix_port_fanout - 1) / $::fix_port_fanout}]
+            if {[llength [[$output getNet] getITerms]] - 1 + $count > $::fix_port_fanout} {
+                puts "  $anchor: no room for $count more loads on its output"
+                continue
+            }
+            set chosen [lsort -integer -index 0 $chosen]
+            lassign [$output getAvgXY] found_xy x y
+            for {set first 0} {$first < [llength $chosen]} {incr first $::fix_port_fanout} {
+                set group [lrange $chosen $first [expr {$first + $::fix_port_fanout - 1}]]
+                set buffer [odb::dbInst_create $block $master clock_shift_$trunks]
+                set branch [odb::dbNet_create $block clock_shift_net_$trunks]
+                $branch setSigType CLOCK
+                [$buffer findITerm A] connect [$output getNet]
+                [$buffer findITerm X] connect $branch
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                lappend ::new_branches $buffer
+                set latest 0.0
+                foreach entry $group {
+                    set input [[lindex $entry 1] findITerm A]
+                    set latest [expr {max($latest, [arrival $input])}]
+                    lappend emptied [move_pin $input $branch]
+                    incr moved
+                }
+                puts [format "  %s (output at %.3f ns): %d buffers, inputs up to %.3f ns, hung on %s beside it" \
+                    $anchor $start [llength $group] $latest [$branch getName]]
+                incr trunks
+            }
+            if {[[$output getNet] getWire] ne "NULL"} {
+                odb::dbWire_destroy [[$output getNet] getWire]
+            }
+        }
+    }
+    set removed [remove_unloaded_buffers $emptied]
+    puts "registers reset from the ports: $moved buffers hung on $trunks new buffers, $removed clock buffers left without loads removed"
+}
+
+# New buffers made before incremental global routing started get no guides (run full-9's clock_fix_net_2_0), so once
+# it has started, each pin of theirs is taken off its net and put back, which marks the net for the incremental update
+proc route_new_branches {} {
+    foreach buffer $::new_branches {
+        foreach iterm [$buffer getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    puts "[llength $::new_branches] new clock buffers marked for global routing"
 }
 
 # Useful skew at launching registers
@@ -806,6 +1010,7 @@ for {set round 1} {$round <= $electrical_round} {incr round} {
             advance_clock_gate $fix_advance_registers $fix_clock_advance
             rehang_port_registers
             retap_macros
+            shorten_port_reset_subtrees
         }
         # Each round, since the misses that the first round's reroute brings are others (full-10: entry[145]'s paths
         # were at -0.08 ns before the first round and at -0.32 ns before the second)
@@ -819,6 +1024,7 @@ for {set round 1} {$round <= $electrical_round} {incr round} {
     global_route -start_incremental
     if {$round == 1} {
         hang_port_registers_on_gates
+        route_new_branches
     }
 
     set count [llength [$block getInsts]]
