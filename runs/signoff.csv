@@ -4,17 +4,17 @@ lyssa_lpd,bench_score_cycles,65557
 lyssa_lpd,bench_tail_cycles,85787
 lyssa_lpd,bench_tail_end_ns,969581
 lyssa_lpd,bench_tail_start_ns,254640
-lyssa_lpd,cell_area_um2,1.41933e+06
+lyssa_lpd,cell_area_um2,1.4133e+06
 lyssa_lpd,core_area_um2,4.98804e+06
 lyssa_lpd,die_area_um2,5.21738e+06
 lyssa_lpd,excepted_endpoints,267
 lyssa_lpd,exceptions,18
-lyssa_lpd,hold_slack_ns,0.068411
+lyssa_lpd,hold_slack_ns,0.042505
 lyssa_lpd,max_delays_ns,37.499
 lyssa_lpd,period_ns,8.333
-lyssa_lpd,power_mw,71.1027
+lyssa_lpd,power_mw,68.8729
 lyssa_lpd,score_cycles_over_ideal,1.00032
-lyssa_lpd,setup_slack_ns,0.050543
+lyssa_lpd,setup_slack_ns,0.021086
 lyssa_lpd,synth_cells,46602
 lyssa_lpd,timed_endpoints,91437
-lyssa_lpd,wire_length_um,5.13172e+06
+lyssa_lpd,wire_length_um,5.08594e+06

@@ -9,33 +9,30 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Finished layout of the twelfth pass, run full-12](runs/full_pass_12.png)
+![Finished layout of the thirteenth pass, run full-13](runs/full_pass_13.png)
 
-Status: not signed off. The closing run of this round is full-12
-(`runs/full_pass_12.rst`): `make signoff` from an empty build folder in a
-fresh clone, every stage run once with the scripts of commit 0d51d49 and
-the sign-off step with the pending rows of commit 929edad. Sign-off gave
-SIGNOFF OPEN with 28 checks passed (open: clocks, on its pending row; slack,
-electrical, routing, LVS, DRC and parasitics pass; DRC in 4,107 s), recorded
-in `runs/signoff.csv`.
+Status: signed off. Run full-13 (`runs/full_pass_13.rst`): `make signoff`
+from an empty build folder in a fresh clone, every stage run once with the
+scripts of commit b1b6bc4 and the sign-off step at commit 1064412, gave
+SIGNOFF PASS with 29 checks passed (not applicable: frozen, rebuilt, levels,
+faults, record), recorded in `runs/signoff.csv`, and every own check and
+self-test passed. `signoff/pending` is empty. Setup +0.021 ns at slow, hold
++0.043 ns at fast, core_clk's port skew 0.459 ns in func and mbist and
+1.110 ns in shift, DRC and LVS clean.
 
-Open in full-12, on its row in `signoff/pending`: core_clk's port skew at
-slow, 0.65 ns against 0.5 ns on one register (`queue_entry[5][25]`) in func
-and mbist (passing at typical), and 2.09 ns against 1.2 ns in shift (55 of
-5,226). Setup is met at slow (+0.051 ns) and hold in every mode
-(+0.068 ns); no pin is over its slew, capacitance or fanout limit; axi_clk's
-and pix_clk's port skew, routing, LVS, parasitics, DRC and antennas pass.
-Every own check (reset, scan through all eight chains, BIST on the final
-netlist, cell count, decap, spares, the SRAM clock offset of all 15 macros,
-the floorplan check and the views' read-back) and every self-test passes.
+What changed in this round (`runs/closure_7.rst`): in the fix stage, a late
+port register's clock gate takes its clock earlier past the clock tree's
+delay buffers and the register's own buffer is a buf_4 (0.65 to 0.46 ns for
+`queue_entry[5][25]`), and the registers that the reset ports reach in
+shift, which were up to 2.09 ns late under subtrees that run round the
+tree-store macros, get their last buffer fed from a new buffer beside their
+clock gate, with the old repeater chains removed.
 
-What changed in this round (`runs/closure_6.rst`): the fix stage's
-electrical repair buffers every SRAM output over its share in one round
-(one per macro before), and a last round judges the routes of the nets that
-the timing rounds made on placement estimates, which closed full-11's two
-electrical pins; a late port register with no branch in reach gets a buffer
-of its own beside its clock gate, which took `queue_entry[5][25]` from 0.85
-to 0.65 ns.
+Not updated in this round: the integration notes (`doc/integration.rst`)
+and release 1.0 below still give full-12's figures, and no `--release` run
+has been made after full-13's record was committed (the one made during
+full-13 failed the record check alone, since the record then held
+full-12's figures).
 
 The RTL is frozen (the RTL of commit 5146dcd) and the outline is fixed at
 3,869.76 by 1,288.98 um of core for 52% utilization at placement, in a die
@@ -84,30 +81,31 @@ chip team's notes are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures name their run in `runs/runs.rst`. `full-12` is the closing run
-of this round (`runs/full_pass_12.rst`), `make signoff` from an empty build
-folder at the scripts of commit 0d51d49.
+Figures name their run in `runs/runs.rst`. `full-13` is the closing run
+of this round (`runs/full_pass_13.rst`), `make signoff` from an empty build
+folder at the scripts of commit b1b6bc4; rows still naming full-12 were not
+measured again in this README (full-13's own checks and sign-off passed them).
 `ci-place` is the clean-clone CI run of commit 38717a9.
 The earlier passes are in `runs/full_pass_1.rst` to `runs/full_pass_6.rst`.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup +0.051 ns in func and mbist, met; recovery met | full-12 | closed |
-| Hold at the fast corner | +0.068 ns at fast, met at every corner in every mode; removal met; sign-off's slack check passes | full-12 | closed |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup +0.021 ns in func and mbist, met; recovery met | full-13 | closed |
+| Hold at the fast corner | +0.043 ns at fast, met at every corner in every mode; removal met; sign-off's slack check passes | full-13 | closed |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
 | Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | sdc, constrained and exceptions pass | full-12 | closed for the constraints; the port paths' slack is part of the timing row |
 | Utilization 52%, outline fixed at RTL freeze | 51.7% at placement; 59.1% on the finished database (sign-off's cell area without fill plus macros over core); die 5,217,376 um2 against at most 5,217,400 um2 | full-12 | closed |
 | Planned size 45,130 placed cells at LANES = 4 (first estimate about 32,000) | 45,669 at placement, 58,677 on the finished database; sign-off's size check passes | full-12 | closed for the corrected plan (`doc/plan.rst`, planned size) |
 | Tail under 156,000 core cycles | 85,787 | full-12 (bench) | closed |
 | Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | full-12 (bench) | closed |
-| Decap at least 5% of standard-cell area | 5.00% of the finished database's standard-cell area (`make check-targets`; 5.0015% before finishing, about 435 um2 of margin) | full-12 | closed |
+| Decap at least 5% of standard-cell area | 5.02% (`make check-targets`) | full-13 | closed |
 | Spare cells at least 1%, within 150 um | 1,384 cells in 173 complete groups, 2.36% of instances, farthest cell 140.8 um | full-12 | closed |
-| Static IR drop at most 2% at 1.25 times peak | 1.28% on VSS and 1.16% on VDD at the measured peak of 71.1 mW, against the block's share of 1.6% (the five taps per rail on the centreline) | full-12 | closed |
-| Zero antenna violations, DRC and LVS clean with fill | 0 antenna nets, DRC 0 markers (862 rules and density), LVS 15 of 15, routing with no open net | full-12 | closed |
+| Static IR drop at most 2% at 1.25 times peak | 1.20% on VSS and 1.06% on VDD at the measured peak of 68.9 mW, against the block's share of 1.6% | full-13 | closed |
+| Zero antenna violations, DRC and LVS clean with fill | antenna, DRC (3,318 s), LVS and routing pass | full-13 | closed |
 | Fill density | every density item of sign-off's drc passes | full-12 | closed |
 | SRAM clocks about 0.9 ns ahead of the registers | 15 of 15 within 0.9 +- 0.2 ns at slow on maximum RC, 0.848 to 0.989 ns, and early at fast (`make check-targets`) | full-12 | closed |
-| Clock slew and port skew | clock slew 114.4 ps at typical (at most 150 ps); port skew at slow in func and mbist: core_clk 0.649 ns (1 of 82, at most 0.5 ns; 0.459 ns at typical), axi_clk and pix_clk pass; in shift core_clk 2.092 ns (55 of 5,226, at most 1.2 ns) | full-12 | open for core_clk's port skew |
-| Slew, capacitance and fanout | no pin over at any corner; worst slew 0.489 ns against 0.595 ns and worst capacitance 54.5 fF against 64 fF at slow (full-11: one slew and one capacitance pin) | full-12 | closed |
+| Clock slew and port skew | sign-off's clocks check passes at every corner in every mode; port skew of core_clk at slow 0.459 ns in func and mbist (at most 0.5 ns) and 1.110 ns in shift (at most 1.2 ns, 0 of 5,226 over) | full-13 | closed |
+| Slew, capacitance and fanout | no pin over at any corner; worst slew 0.503 ns against 0.595 ns and worst capacitance 54.6 fF against 64 fF at slow | full-13 | closed |
 | Scan shift through all eight chains on the final netlist | 8 chains shifted at 25 MHz, 1,402 and 1,403 flops | full-12 | closed |
 | BIST on the final netlist | entered in mid-frame, 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-12 | closed |
 | Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-12 | closed |
@@ -183,25 +181,20 @@ the SRAM clock offset, the hand-off views and their read-back check (all
 in full-12), and the integration notes, whose figures come from full-12
 where they name it and from full-6 and full-5c elsewhere.
 
-Open, with the one sign-off miss on its row in `signoff/pending` (full-12):
+Open (none of them a sign-off miss; `signoff/pending` is empty since full-13):
 
-- Port skew: core_clk 0.65 ns at slow in func and mbist on one register,
-  `u_result_out.queue_entry[5][25]` (the first register of scan chain 7),
-  passing at typical, and 2.09 ns in shift (55 of 5,226, TR3 and TR4's
-  read data, write data and collars, under clock gates whose subtrees are
-  late as a whole). Tried: clock-gate clones (`runs/closure_1.rst`), gates
-  hung on taps aimed at the mean (`runs/closure_2.rst`), port registers
-  moved onto earlier branches of their gate (`runs/closure_4.rst`), onto
-  the branch nearest the mean (`runs/closure_5.rst`) and onto a buffer of
-  their own beside their gate (`runs/closure_6.rst`, 0.85 to 0.65 ns; the
-  sg13g2_buf_16 loads the gate's weak output, and a smaller buffer was not
-  tried). The shift miss is left open after these attempts.
-- The fix stage's own setup figure at maximum RC (-0.17 ns in full-12)
-  reads about 0.2 ns below sign-off's (+0.051 ns); the cause was not read.
+- Port skew, closed in full-13 (`runs/closure_7.rst`). It had stayed open
+  through clock-gate clones (`runs/closure_1.rst`), gates hung on taps aimed
+  at the mean (`runs/closure_2.rst`), port registers moved onto earlier
+  branches of their gate (`runs/closure_4.rst`, `runs/closure_5.rst`) and
+  onto a buffer of their own (`runs/closure_6.rst`). Its margin is small:
+  0.041 ns in func and mbist, 0.090 ns in shift.
+- The fix stage's own setup figure at maximum RC (-0.20 ns in full-13)
+  reads about 0.2 ns below sign-off's (+0.021 ns); the cause was not read.
   Sign-off notes that it scales only capacitance (by 1.12 and 0.88), where
   the flow scales resistance and capacitance by 1.11 and 0.89.
-- Decap is 5.00% of the standard-cell area with about 435 um2 of cells to
-  spare before it falls under.
+- Decap is 5.02% of the standard-cell area in full-13 (5.00% in full-12),
+  a thin margin over the 5% target.
 - The floorplan corridor through the tree-store column and registers at the
   SRAM pins are not done.
 - Mutants 18, 95, 101 and 103 survive in sign-off's mutants check, which
