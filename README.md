@@ -145,7 +145,7 @@ It runs the model's self-test and a fresh generation of the cases, then
 `signoff run signoff/lyssa_lpd.toml --only lock,design,bench,mutants,coverage`, the
 flow through detailed placement with a check of every mode's constraints,
 `signoff run --early` on the placed database, and the floorplan check with its
-self-test. It took about 8 minutes (489 s) on a clean clone of commit e1655b1.
+self-test. It took about 9 minutes on a clean clone of commit 467248f.
 
 The full flow and sign-off:
 
