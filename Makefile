@@ -191,6 +191,21 @@ timing-report: $(FINAL)
 	    grep -E '^(timing|tns|worst slack)' $(FLOW_DIR)/timing_$$mode.log; \
 	done
 
+# Floorplan picture
+# Outline, macros, cells by unit, supply straps and taps, and pins, drawn from a database without fill. It reads the
+# database as it stands and builds nothing. PICTURE_DATABASE names another stage's database.
+PICTURE_DATABASE ?= $(FINAL)
+PICTURE ?= $(FLOW_DIR)/floorplan.png
+PICTURE_GEOMETRY := $(basename $(PICTURE))_geometry.txt
+
+.PHONY: floorplan-png
+floorplan-png:
+	@mkdir -p $(dir $(PICTURE))
+	@if ! DATABASE=$(PICTURE_DATABASE) GEOMETRY=$(PICTURE_GEOMETRY) $(OPENROAD) scripts/floorplan_dump.tcl > $(basename $(PICTURE)).log 2>&1; then \
+	    grep '^FAIL' $(basename $(PICTURE)).log || tail -n 5 $(basename $(PICTURE)).log; exit 1; fi
+	klayout -zz -r scripts/floorplan_png.py -rd geometry=$(PICTURE_GEOMETRY) -rd database=$(PICTURE_DATABASE) \
+	    -rd config=$(SIGNOFF_CONFIG) -rd out=$(PICTURE)
+
 # Full sign-off
 # Rebuilds every stage to the filled GDS, runs the sign-off command in every mode and then the own checks. A failing
 # sign-off run still lets the own checks run, and the target fails if either failed.

@@ -124,7 +124,7 @@ The earlier passes are in `runs/full_pass_1.rst` to `runs/full_pass_6.rst`.
 | `tests/cases/` | Test cases written by the model (generated, do not edit) |
 | `constraints/` | SDC by clock and interface, one file per mode |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage, settings by stage |
-| `scripts/` | The floorplan check, own sign-off checks, the layout picture |
+| `scripts/` | The floorplan check, own sign-off checks, the layout pictures |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Design plan, interface, design review, integration notes |
 | `runs/` | Run table, run records and layout pictures |
@@ -163,6 +163,17 @@ check. It takes hours. A stage runs again only when the content of its
 inputs changes. `make mutant-proofs` runs the mutant equivalence proofs
 outside CI (about 4 minutes). `LANES`, `THREADS`, `ROUTE_THREADS` and the
 core size are make variables.
+
+`make floorplan-png` draws the floorplan picture, `build/flow/floorplan.png`,
+from the final database without fill: the die and core outline, each SRAM
+macro with its instance name, the standard cells shaded by unit (the top's
+`u_` instance that names a cell or most of its nets), the Metal5 and
+TopMetal1 straps, sign-off's five supply taps per rail and the pin groups on
+each edge. `PICTURE_DATABASE` names another stage's database. The PNG's text
+chunk (`Software`) names the scripts that made it, `scripts/floorplan_dump.tcl`
+and `scripts/floorplan_png.py`. It fails on a database that it cannot read, on
+one without macros, placed cells, straps or pins of a group, and on a tap of
+`signoff/lyssa_lpd.toml` that lies on no strap of its rail.
 
 There is one flat level, so the flat-timing script that a hierarchy needs
 does not apply.
