@@ -8,10 +8,14 @@ resets and the test pins use the east edge. Inside its outline the block routes
 signals on Metal1 to Metal5 and its supply grid on Metal5 and TopMetal1.
 TopMetal2 is left to the chip, which brings the supply down on it.
 
-The block is not signed off yet. The figures on this page come from run
-full-6, the closing run of the sixth full pass, except where a figure names
-run full-12, the closing run of the twelfth pass and of release 1.0, run
-full-10, or run full-5c, the sign-off run of the fifth pass.
+Release 1.0 is signed off by run full-13, in which ``make signoff`` from an
+empty build folder gave SIGNOFF PASS with 29 checks passed and every own check
+passing. The release run of the sign-off command (``--release``) on a rebuilt
+database of the same commit has not been made yet, and until it passes the
+release is open. Each figure on this page names its run: full-13, the signed-off
+run, where it measured the figure, and otherwise full-12 (the same design
+before the last fix-stage change), full-10 or full-5c, the sign-off run of the
+fifth pass.
 
 Pins
 ----
@@ -157,9 +161,9 @@ that feeds the block anywhere else must repeat the analysis.
 Peak power is measured on the testbench's sustained run (``workload``) over the
 frame's tail, which is mostly scoring with every lane busy, at the typical
 corner (1.2 V, 25 C) with extracted parasitics. The activity comes from a
-simulation without cell delays, so glitch power is left out. In run full-12,
-of the 71.1 mW the SRAMs take 16.0 mW; in run full-10, whose total was the
-same, the clock network took 35.2 mW.
+simulation without cell delays, so glitch power is left out. Run full-13
+measured 68.9 mW. In run full-12 (71.1 mW) the SRAMs took 16.0 mW, and in
+run full-10, whose total was the same, the clock network took 35.2 mW.
 
 Static drop scales with current. The requirement of 2% at 1.25 times peak
 power holds from the chip's supply to every cell, and the drops of the block's
@@ -167,19 +171,20 @@ grid and of the chip's grid up to the taps add, so the chip's grid keeps what
 the block leaves. VSS is the tighter rail.
 
 ==================================================  ==========  ==========
-Figure (run full-12)                                VDD         VSS
+Figure (run full-13)                                VDD         VSS
 ==================================================  ==========  ==========
-Current at peak power (71.1 mW)                     59.3 mA     59.3 mA
-Current at 1.25 times peak                          74.1 mA     74.1 mA
-Block's static drop at peak                         1.16%       1.28%
-                                                    (13.9 mV)   (15.3 mV)
-Block's static drop at 1.25 times peak              1.45%       1.59%
-Left to the chip's grid at 1.25 times peak          0.55%       0.41%
-                                                    (6.6 mV)    (4.9 mV)
+Current at peak power (68.9 mW)                     57.4 mA     57.4 mA
+Current at 1.25 times peak                          71.7 mA     71.7 mA
+Block's static drop at peak                         1.06%       1.20%
+                                                    (12.7 mV)   (14.4 mV)
+Block's static drop at 1.25 times peak              1.33%       1.50%
+Left to the chip's grid at 1.25 times peak          0.67%       0.50%
+                                                    (8.1 mV)    (6.0 mV)
 ==================================================  ==========  ==========
 
-For example, on VSS the chip's grid may drop 4.9 mV up to the taps while it
-carries the block's 74.1 mA, about 15 mA a tap.
+The drops at 1.25 times peak are the drops at peak scaled by 1.25. For
+example, on VSS the chip's grid may drop 6.0 mV up to the taps while it
+carries the block's 71.7 mA, about 14 mA a tap.
 
 Test
 ----
@@ -207,7 +212,8 @@ Chain    Flops   Clock domains, from scan_in               Lockups
 Where a chain changes domain, a lockup latch (sg13g2_dllrq_1), open while the
 launching clock is low, holds the bit for half a shift cycle, so that skew
 between the two trees cannot cause a hold miss. Our scan check shifts
-every chain at 25 MHz through full-5c's final netlist and passes. The 173
+every chain at 25 MHz through the final netlist and passed in full-13 (the
+chain lengths above are full-12's, from the same scan stage). The 173
 flops of the spare-cell groups are on no chain.
 
 Memory BIST
@@ -217,7 +223,7 @@ With core_clk running at 120 MHz, core_rst_n high and test_mode and scan_en
 low, the tester raises mbist_en, which is synchronized into core_clk. The
 controller holds the functional core logic in reset, enables the macros' BIST
 ports after an idle cycle and runs March C- on all 15 SRAMs at once. In the
-gate-level run on full-5c's final netlist mbist_done rose 5,133 core cycles
+gate-level run on full-12's final netlist mbist_done rose 5,133 core cycles
 (42.8 us) after mbist_en, and a stuck-at cell in each of the 15 macros was
 found. mbist_fail is valid with mbist_done, and MBIST_STATUS names the failing
 macros. Both outputs hold until mbist_en falls, and the controller then leaves
@@ -301,17 +307,29 @@ mbist  test_mode and scan_en low, mbist_en free            80, 120 and 60 MHz
 Open
 ----
 
-The misses of full-12, the closing run of this round, are:
+Nothing is open at sign-off. Three margins of full-13 are thin, and each has
+an effect that the chip team can see:
 
-=================================  ============================================  ======================================
-Item                               Figure in full-12                             Effect at the chip
-=================================  ============================================  ======================================
-Port skew at slow, func and mbist  core_clk 0.65 ns (1 of 82) against 0.5 ns;    Carried in the model's port arcs
-                                   axi_clk and pix_clk pass
-Port skew in shift                 core_clk 2.09 ns (55 of 5,226 registers)      In scan shift only; carried in the
-                                   against 1.2 ns                                model's port arcs
-=================================  ============================================  ======================================
+=================================  ======================  ==================================================
+Item                               Figure in full-13       Effect at the chip
+=================================  ======================  ==================================================
+Setup at slow, func and mbist      +0.021 ns               Any added clock skew between core_clk's and
+                                                           axi_clk's pins comes out of the cross-domain slack
+                                                           (section Clocks)
+core_clk port skew, func, mbist    0.459 ns (bound 0.5)    The port arcs of the Liberty models carry it
+core_clk port skew, shift          1.110 ns (bound 1.2)    Scan shift only, at 25 MHz
+Decap                              5.02% (at least 5%)     None at the block's own IR drop, which passes
+=================================  ======================  ==================================================
 
-Setup is met at slow (+0.051 ns) and hold in every mode (+0.068 ns at
-fast), no pin is over its slew, capacitance or fanout limit, clock slew
-passes, and there are no antenna violations.
+Hold is met in every mode (+0.043 ns at fast), no pin is over its slew,
+capacitance or fanout limit (worst slew 0.503 ns against 0.595 ns, worst
+capacitance 54.6 fF against 64 fF at slow), clock slew passes, and there are
+no antenna violations.
+
+Sign-off times the standard cells with revision 0.1.3 of the kit's Liberty,
+as the OpenROAD flow's platform folder holds it, while the kit itself holds
+revision 0.1.4. On the same database the newer revision reads setup on the
+worst endpoints 0.11 ns worse on average and up to 0.27 ns, so a chip team
+that times the block's netlist and SPEF against revision 0.1.4 will find
+setup at slow missed by about 0.2 ns inside the block. The figures on this
+page are sign-off's, with revision 0.1.3.

@@ -81,6 +81,9 @@ full-12            0d51d49    4      fix     -0.17 (15)  -2.2    +0.03 (15)  n/a
 full-12            0d51d49    4      final   +0.05 (3)   0.0     +0.07 (3)   0     0 (10)   58,677
 full-13            b1b6bc4    4      fix     -0.20 (15)  -2.8    +0.03 (15)  n/a   0        58,552
 full-13            b1b6bc4    4      final   +0.02 (3)   0.0     +0.04 (3)   0     0 (10)   58,552
+full-14            6f1bef8    4      groute  -0.93       -68.1   n/a         0     n/a      56,850
+full-14            6f1bef8    4      droute  -3.06 (7)   -67.5   -0.14 (7)   n/a   0        56,850
+full-14            6f1bef8    4      eco     -0.84 (15)  -65.6   -0.07 (15)  n/a   n/a      58,550
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (1) After the clock tree and before repair; the repaired slack was not
@@ -138,6 +141,11 @@ run once with the scripts of commit 0d51d49; see ``full_pass_12.rst`` and
 full-13 is ``make signoff`` from an empty build folder in a fresh clone,
 every stage run once with the scripts of commit b1b6bc4, and the first run
 with SIGNOFF PASS; see ``full_pass_13.rst`` and ``closure_7.rst``.
+full-14 is ``make signoff`` from an empty build folder in a fresh clone of
+commit 6f1bef8, the rebuild of release 1.0, stopped in its fix stage at the
+end of the round; its eco row gives the fix stage's figures before its first
+round, which equal full-10's to full-13's. See ``full_pass_14.rst`` and
+``timing_gap.rst``.
 Cell area at placement: 1.008 mm2 (trial-place, 4 lanes), 1.086 mm2
 (6 lanes), 1.009 mm2 (ci-place). "working" means a working tree between
 commits, so the run cannot be repeated exactly.
@@ -154,7 +162,9 @@ registers, diodes, SRAM taps),
 ``closure_5.rst`` (parasitics per RC corner, SRAM taps and useful skew on
 the routes), ``closure_6.rst`` (electrical pins on the routes and a port
 register on its gate's output),
-``full_pass_6.rst`` (the first release run), ``full_pass_13.rst`` (SIGNOFF PASS), ``closure_7.rst``, ``full_pass_12.rst`` (the
+``full_pass_6.rst`` (the first release run), ``full_pass_13.rst`` (SIGNOFF PASS),
+``full_pass_14.rst`` (the rebuild of release 1.0, to the fix stage),
+``timing_gap.rst`` (the flow's setup figure against sign-off's), ``closure_7.rst``, ``full_pass_12.rst`` (the
 closing run of release 1.0, with its release run) and
 ``full_pass_2.rst`` (fences round the tree-store column and wider channels,
 to global routing) and ``full_pass_3.rst`` (legalization that keeps the

@@ -120,7 +120,8 @@ proc simple_table {title header rows} {
 }
 
 set text {}
-lappend text ".. Written by scripts/pin_table.tcl from $database, not to be edited by hand."
+set source [expr {[info exists ::env(RUN)] ? "$database of run $::env(RUN)" : $database}]
+lappend text ".. Written by scripts/pin_table.tcl from $source, not to be edited by hand."
 lappend text ""
 if {[dict size $sizes] != 1} {
     error "signal pins come in [dict size $sizes] sizes: [dict keys $sizes]"

@@ -9,30 +9,27 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Finished layout of the thirteenth pass, run full-13](runs/full_pass_13.png)
+![Floorplan of lyssa_lpd without fill, drawn by make floorplan-png from run full-14's ECO database](runs/floorplan_14.png)
 
-Status: signed off. Run full-13 (`runs/full_pass_13.rst`): `make signoff`
-from an empty build folder in a fresh clone, every stage run once with the
-scripts of commit b1b6bc4 and the sign-off step at commit 1064412, gave
-SIGNOFF PASS with 29 checks passed (not applicable: frozen, rebuilt, levels,
-faults, record), recorded in `runs/signoff.csv`, and every own check and
-self-test passed. `signoff/pending` is empty. Setup +0.021 ns at slow, hold
-+0.043 ns at fast, core_clk's port skew 0.459 ns in func and mbist and
-1.110 ns in shift, DRC and LVS clean.
+Status: signed off, release run open. Run full-13 (`runs/full_pass_13.rst`):
+`make signoff` from an empty build folder in a fresh clone, every stage run
+once with the scripts of commit b1b6bc4 and the sign-off step at commit
+1064412, gave SIGNOFF PASS with 29 checks passed (not applicable: frozen,
+rebuilt, levels, faults, record), recorded in `runs/signoff.csv`, and every
+own check and self-test passed. `signoff/pending` is empty. Setup +0.021 ns
+at slow, hold +0.043 ns at fast, core_clk's port skew 0.459 ns in func and
+mbist and 1.110 ns in shift, DRC and LVS clean. The release run
+(`signoff run ... --release`) on a database rebuilt at the release commit has
+not been made yet: run full-14 (`runs/full_pass_14.rst`), `make signoff` from
+an empty build folder at commit 6f1bef8, repeated full-13's figures exactly
+through the timing ECO and was stopped in its fix stage at the end of this
+round.
 
-What changed in this round (`runs/closure_7.rst`): in the fix stage, a late
-port register's clock gate takes its clock earlier past the clock tree's
-delay buffers and the register's own buffer is a buf_4 (0.65 to 0.46 ns for
-`queue_entry[5][25]`), and the registers that the reset ports reach in
-shift, which were up to 2.09 ns late under subtrees that run round the
-tree-store macros, get their last buffer fed from a new buffer beside their
-clock gate, with the old repeater chains removed.
-
-Not updated in this round: the integration notes (`doc/integration.rst`)
-and release 1.0 below still give full-12's figures, and no `--release` run
-has been made after full-13's record was committed (the one made during
-full-13 failed the record check alone, since the record then held
-full-12's figures).
+What changed in this round: the floorplan picture above and its generator
+(`make floorplan-png`), the cause of the gap between the flow's setup figure
+and sign-off's (`runs/timing_gap.rst`), release 1.1's functional change as a
+patch with its testbench and sign-off configuration (section Release 1.1),
+and the integration notes' status, power and IR figures (full-13).
 
 The RTL is frozen (the RTL of commit 5146dcd) and the outline is fixed at
 3,869.76 by 1,288.98 um of core for 52% utilization at placement, in a die
@@ -45,48 +42,57 @@ floorplan section).
 
 ## Release 1.0
 
-Release 1.0 is the design of commit 929edad (flow scripts of commit
-0d51d49) as built by run full-12, handed over with every open item listed.
-It is not signed off. Release 1.0 was first cut from full-6
-(`runs/full_pass_6.rst`); full-12 replaces it.
+Release 1.0 is the design of commit 6f1bef8: RTL of commit 5146dcd, stage
+scripts of commit b1b6bc4 and the sign-off configuration with an empty
+`signoff/pending`. Every later commit on main leaves the inputs of its
+stages unchanged, so `make signoff` rebuilds the same database. Run full-13
+built it once (`runs/full_pass_13.rst`), and run full-14 rebuilt it on
+another machine with the same figures at every stage that it reached
+(`runs/full_pass_14.rst`). It replaces the release 1.0 first cut from
+full-6 and then from full-12.
 
-- Verdict: `signoff run signoff/lyssa_lpd.toml --release` on full-12's
-  final database gave SIGNOFF FAIL with 29 checks passed, failed: clocks
-  alone (core_clk's port skew, the one open item), since a release allows
-  nothing open; drc and the record check pass (`runs/full_pass_12.rst`,
-  release run). The release run leaves out the kit's extra DRC rules for a
-  block of this size; `make signoff`'s run of the same database ran them
-  (862 rules and density) and found no marker.
+- `make signoff` (run full-13): SIGNOFF PASS with 29 checks passed (not
+  applicable: frozen, rebuilt, levels, faults, record), make exited 0, and
+  every own check passed.
+- `signoff run signoff/lyssa_lpd.toml --release`: not yet made on a database
+  whose record matches. The one made on full-13's database while its
+  `make signoff` ran gave SIGNOFF FAIL on the record check alone, since the
+  record then held full-12's figures. The release stays open until a
+  `--release` run passes.
 - Closed: function (bench, gate-level simulation, coverage, mutants),
   equivalence, crossings, structure, constraints, placement, setup and hold
-  in every mode, slew, capacitance and fanout, routing, antennas, DRC, LVS,
-  power and IR drop, the outline goal, the hand-off views and their
-  read-back check, and every own check.
-- Open: core_clk's port skew (`signoff/pending`, `runs/full_pass_12.rst`).
+  in every mode, clock slew and port skew, slew, capacitance and fanout,
+  routing, antennas, DRC, LVS, power and IR drop, the outline goal, the hand-off
+  views and their read-back check, and every own check (full-13).
+- Open: the release run, and the thin margins under "Closed and open".
 - Rebuild from a clean checkout: `make signoff` (flow, views, sign-off and
-  own checks, about four and a half hours with 8 routing threads) and
-  `make views` (the hand-off views alone, from the final database that it
-  builds first).
+  own checks). Earlier full runs took 4.5 to 5 hours with `THREADS=4` and
+  `ROUTE_THREADS=8`. full-14, on a slower or busier machine with the same
+  thread counts, took 2.1 hours to the end of detailed routing and 2.4 more
+  for the timing ECO. `make views` writes the hand-off views alone, from the
+  final database that it builds first.
 
 The hand-off views (`make views`, in `build/flow/views/`) are the filled
 GDS, an abstract LEF, a Liberty model for each of the slow, typical and fast
 corners (each written in its own session with one corner loaded, from the
 functional constraints without input drivers and output loads), the final
 netlist with and without supply pins, one SPEF for each RC corner (the
-platform's single nominal model scaled to maximum RC for slow and minimum RC
-for fast by 11%, as sign-off extracts them, `flow/parasitics.tcl`) and the
+platform's single nominal model scaled in resistance and capacitance by 1.11
+for slow and 0.89 for fast, `flow/parasitics.tcl`; sign-off scales
+capacitance alone, by 1.12 and 0.88, `runs/timing_gap.rst`) and the
 SDC of each mode. `make check-views`
 reads them back, and its self-test breaks a LEF pin and a Liberty arc. The
 chip team's notes are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures name their run in `runs/runs.rst`. `full-13` is the closing run
-of this round (`runs/full_pass_13.rst`), `make signoff` from an empty build
-folder at the scripts of commit b1b6bc4; rows still naming full-12 were not
-measured again in this README (full-13's own checks and sign-off passed them).
-`ci-place` is the clean-clone CI run of commit 38717a9.
-The earlier passes are in `runs/full_pass_1.rst` to `runs/full_pass_6.rst`.
+Figures name their run in `runs/runs.rst`. `full-13` is the signed-off run
+(`runs/full_pass_13.rst`), `make signoff` from an empty build folder at the
+scripts of commit b1b6bc4. Rows naming full-12 were not measured again in
+full-13's records, although full-13's sign-off and own checks passed them,
+and full-14 did not reach them. `ci-place` is the clean-clone CI run of
+commit 38717a9. The earlier passes are in `runs/full_pass_1.rst` to
+`runs/full_pass_6.rst`.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -180,32 +186,44 @@ does not apply.
 
 ## Closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review table (`doc/design_review.rst`), the RTL of every unit, frozen at the
-RTL of commit 5146dcd, the reference model and fourteen testbench cases in
-twelve runs, which all pass on the RTL and both netlists, mutants, coverage,
-the constraints of the three modes, the fixed outline, scan stitching,
-global routing without overflow, decap and spares, static IR drop and fill
-density, clock slew, axi_clk's and pix_clk's port skew, setup and hold,
-slew, capacitance and fanout, antennas, DRC, LVS, routing and parasitics,
-the SRAM clock offset, the hand-off views and their read-back check (all
-in full-12), and the integration notes, whose figures come from full-12
-where they name it and from full-6 and full-5c elsewhere.
+Closed (run full-13 unless named): the specification (`doc/plan.rst`,
+`doc/interface.rst`), the design review table (`doc/design_review.rst`), the
+RTL of every unit, frozen at the RTL of commit 5146dcd, the reference model
+and fourteen testbench cases in twelve runs, which all pass on the RTL and
+both netlists, mutants, coverage, the constraints of the three modes, the
+fixed outline, scan stitching, global routing without overflow, decap and
+spares, static IR drop and fill density, clock slew and the port skew of all
+three clocks, setup and hold, slew, capacitance and fanout, antennas, DRC,
+LVS, routing and parasitics, the SRAM clock offset, the hand-off views and
+their read-back check.
 
-Open (none of them a sign-off miss; `signoff/pending` is empty since full-13):
+Open:
 
-- Port skew, closed in full-13 (`runs/closure_7.rst`). It had stayed open
-  through clock-gate clones (`runs/closure_1.rst`), gates hung on taps aimed
-  at the mean (`runs/closure_2.rst`), port registers moved onto earlier
-  branches of their gate (`runs/closure_4.rst`, `runs/closure_5.rst`) and
-  onto a buffer of their own (`runs/closure_6.rst`). Its margin is small:
-  0.041 ns in func and mbist, 0.090 ns in shift.
-- The fix stage's own setup figure at maximum RC (-0.20 ns in full-13)
-  reads about 0.2 ns below sign-off's (+0.021 ns); the cause was not read.
-  Sign-off notes that it scales only capacitance (by 1.12 and 0.88), where
-  the flow scales resistance and capacitance by 1.11 and 0.89.
-- Decap is 5.02% of the standard-cell area in full-13 (5.00% in full-12),
-  a thin margin over the 5% target.
+- The release run. `signoff run signoff/lyssa_lpd.toml --release` has not
+  passed on a database whose record matches (section Release 1.0). full-14,
+  the rebuild that it needs, was stopped in its fix stage.
+- Thin margins of full-13: setup +0.021 ns at slow; core_clk's port skew
+  0.459 ns, 0.041 ns under its 0.5 ns bound, in func and mbist and
+  1.110 ns, 0.090 ns under 1.2 ns, in shift; decap 5.02% against 5%.
+- The Liberty revision (`runs/timing_gap.rst`). Sign-off times the standard
+  cells with revision 0.1.3 of the kit's Liberty, from the OpenROAD flow's
+  platform folder, and the flow with the kit's own revision 0.1.4, which
+  reads setup on the worst endpoints 0.11 ns worse on average and up to
+  0.27 ns. That is the gap between the fix stage's setup figure (-0.20 ns
+  in full-13) and sign-off's (+0.021 ns). Under the kit's current revision
+  the release database would miss setup at slow by about 0.2 ns. The
+  extraction's scaling (resistance and capacitance by 1.11 in the flow,
+  capacitance alone by 1.12 in sign-off) accounts for 0.015 ns, and the
+  next flow run is to follow sign-off's. It is not changed yet, because that
+  would change the database that `make signoff` rebuilds for release 1.0.
+- The integration notes (`doc/integration.rst`) give full-13's status,
+  power, IR and margins, but their latency, cross-domain and scan figures
+  are still from full-12, full-10 and full-5c, and the comparison of the
+  Liberty models' port arcs with sign-off's port paths is not made. Both
+  wait for the release run's database.
+- The floorplan picture comes from full-14's ECO database, since the final
+  database was not reached. The finished layout with fill is full-13's
+  (`runs/full_pass_13.png`).
 - The floorplan corridor through the tree-store column and registers at the
   SRAM pins are not done.
 - Mutants 18, 95, 101 and 103 survive in sign-off's mutants check, which
