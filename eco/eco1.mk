@@ -1,7 +1,6 @@
-# Release 1.1
-# Release 1.0's RTL, testbench, model and cases with the patches of eco/ applied to a copy in ECO1_DIR. The copy is
-# synthesized with release 1.0's own rule and script, and judged with its own sign-off configuration.
+# Release 1.1, from release 1.0's sources and the patches of eco/
 
+# Fixed, since the patched testbench reads its cases from the copy in build/eco1/src
 ECO1_DIR := build/eco1
 ECO1_SOURCES := $(ECO1_DIR)/src
 ECO1_DESIGN := $(ECO1_DIR)/design.json
