@@ -23,3 +23,31 @@ eco1-synth: $(ECO1_DESIGN)
 
 eco1-bench: $(ECO1_DESIGN)
 	signoff run $(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS) --only $(ECO1_CHECKS) --out build/signoff/eco1_bench
+
+# Layout
+# Release 1.0's final database and GDS with the change on spare cells and metal alone (eco/eco1.tcl). ECO1_START names
+# another release database, with its final.gds and final.lyt beside it.
+ECO1_FLOW_DIR := $(ECO1_DIR)/flow
+ECO1_FINAL := $(ECO1_FLOW_DIR)/final.odb
+ECO1_START ?= $(FINAL)
+ECO1_START_DIR = $(patsubst %/,%,$(dir $(ECO1_START)))
+ECO1_LAYOUT_INPUTS = $(ECO1_START) $(ECO1_START_DIR)/final.gds $(ECO1_START_DIR)/final.lyt eco/eco1.tcl eco/eco1_fill.py \
+    eco/eco1_gds.py $(SETTINGS)
+
+.PHONY: eco1-layout eco1-timing
+
+eco1-layout: $(ECO1_FINAL)
+
+$(ECO1_FINAL): $(ECO1_START) FORCE
+	$(call run_stage,$@,$(ECO1_LAYOUT_INPUTS),,env ECO1_START=$(ECO1_START) ECO1_FLOW_DIR=$(ECO1_FLOW_DIR) $(OPENROAD) eco/eco1.tcl)
+	@grep -E '^eco1:' $@.log
+
+# Every mode at the slow and fast corners on the ECO's database, with extracted parasitics
+eco1-timing: $(ECO1_FINAL)
+	@for mode in $(MODES); do \
+	    echo "timing: $$mode"; \
+	    if ! MODE=$$mode DATABASE=$(ECO1_FINAL) FLOW_DIR=$(ECO1_FLOW_DIR) $(OPENROAD) flow/report_timing.tcl \
+	        > $(ECO1_FLOW_DIR)/timing_$$mode.log 2>&1; then \
+	        tail -n 20 $(ECO1_FLOW_DIR)/timing_$$mode.log; echo "FAIL: timing of $$mode"; exit 1; fi; \
+	    grep -E '^(timing|tns|worst slack)' $(ECO1_FLOW_DIR)/timing_$$mode.log; \
+	done
