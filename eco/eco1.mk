@@ -34,13 +34,26 @@ ECO1_START_DIR = $(patsubst %/,%,$(dir $(ECO1_START)))
 ECO1_LAYOUT_INPUTS = $(ECO1_START) $(ECO1_START_DIR)/final.gds $(ECO1_START_DIR)/final.lyt eco/eco1.tcl eco/eco1_fill.py \
     eco/eco1_gds.py $(SETTINGS)
 
-.PHONY: eco1-layout eco1-timing
+.PHONY: eco1-layout eco1-compare eco1-compare-selftest eco1-timing
 
 eco1-layout: $(ECO1_FINAL)
 
 $(ECO1_FINAL): $(ECO1_START) FORCE
 	$(call run_stage,$@,$(ECO1_LAYOUT_INPUTS),,env ECO1_START=$(ECO1_START) ECO1_FLOW_DIR=$(ECO1_FLOW_DIR) $(OPENROAD) eco/eco1.tcl)
 	@grep -E '^eco1:' $@.log
+
+# Every layer of the two GDS files: only metal and via masks may differ, and new metal keeps 0.42 um from fill
+eco1-compare: $(ECO1_FINAL)
+	klayout -zz -r eco/eco1_compare.py -rd release=$(ECO1_START_DIR)/final.gds -rd eco=$(ECO1_FLOW_DIR)/final.gds \
+	    -rd report=$(ECO1_FLOW_DIR)/reports/eco1_compare.txt
+
+# The comparison must fail on a GDS with one Activ shape added beside release 1.0's
+eco1-compare-selftest: $(ECO1_FINAL)
+	klayout -zz -r eco/eco1_break.py -rd in=$(ECO1_FLOW_DIR)/final.gds -rd out=$(ECO1_FLOW_DIR)/selftest_broken.gds
+	@if klayout -zz -r eco/eco1_compare.py -rd release=$(ECO1_START_DIR)/final.gds -rd eco=$(ECO1_FLOW_DIR)/selftest_broken.gds \
+	    -rd report=$(ECO1_FLOW_DIR)/reports/eco1_compare_selftest.txt; then \
+	    echo "FAIL: eco1_compare passed a GDS with an added Activ shape"; exit 1; fi
+	@echo "PASS: eco1_compare rejects an added Activ shape"
 
 # Every mode at the slow and fast corners on the ECO's database, with extracted parasitics
 eco1-timing: $(ECO1_FINAL)
