@@ -135,11 +135,6 @@ what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
 reason = "registers are 32-bit words, so the byte address bits 1:0 are ignored, as the interface specifies"
 
-[[allow]]
-what = "constant_output"
-names = ["axil_bresp[0]", "axil_rresp[0]"]
-reason = "release 1.1 answers only OKAY (00) and SLVERR (10), so bit 0 of axil_bresp and axil_rresp is always zero"
-
 # Scan ports stand in the RTL, tied off until the chains are stitched after placement
 
 [[inserted]]
