@@ -81,9 +81,10 @@ full-12            0d51d49    4      fix     -0.17 (15)  -2.2    +0.03 (15)  n/a
 full-12            0d51d49    4      final   +0.05 (3)   0.0     +0.07 (3)   0     0 (10)   58,677
 full-13            b1b6bc4    4      fix     -0.20 (15)  -2.8    +0.03 (15)  n/a   0        58,552
 full-13            b1b6bc4    4      final   +0.02 (3)   0.0     +0.04 (3)   0     0 (10)   58,552
+eco1-trial         d240b39    4      eco1    -3.06       -67.5   -0.14       n/a   0        unchanged
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
-(1) After the clock tree and before repair; the repaired slack was not
+eco1-trial is release 1.1's layout stage on full-14's routed database taken through the finishing stage, timed in func mode by ``flow/report_timing.tcl`` (``eco1.rst``). (1) After the clock tree and before repair; the repaired slack was not
 recorded. (2) Working trees of commits d94a813 to dcde819 with the frozen RTL;
 ``full_pass_1.rst`` says which stage ran with which script. (3) Sign-off's
 figures with extracted parasitics, func mode; the earlier rows of full-1 are
