@@ -103,7 +103,10 @@ Every other layer is equal, fill (datatype 22) included, and no new metal
 overlaps fill or comes within 0.42 um of it. The masks that change are
 Metal1 to Metal5 and Via1 to Via4. The Metal1 figure is large for ten
 shapes: it is the two long Metal1 routes below. The comparison's self-test
-(``make eco1-compare-selftest``) was not run.
+(``make eco1-compare-selftest``, 13 minutes) adds one 2 by 2 um Activ shape
+to the ECO GDS, and the comparison then failed as it should::
+
+    FAIL: 1/0 differs: 1 shapes added (4.00 um2), 0 removed (0.00 um2)
 
 Timing
 ------
@@ -148,4 +151,3 @@ Open
 - The stage on release 1.0's final database, with its GDS, and a full
   sign-off run of ``signoff/lyssa_lpd_eco1.toml`` on it.
 - The two antenna violations and the six moved nets above.
-- The comparison's self-test.
