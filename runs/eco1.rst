@@ -37,12 +37,12 @@ check passed, 6 of 6 items.
 Gates and routes
 ----------------
 
-==========  ==============  ==================  ==================  =====================================
-Response    Spare cell      To bit 1's register To bit 0's register Drivers of S and A0
-==========  ==============  ==================  ==================  =====================================
-axil_bresp  spare_87_mux    50.4 um             36.2 um             ``_68977_`` 72.7 um, ``_68409_`` 85.1 um
-axil_rresp  spare_86_mux    83.8 um             67.7 um             ``_42785_`` 51.9 um, ``place22194`` 922.9 um
-==========  ==============  ==================  ==================  =====================================
+==========  ============  ===================  ===================  ============================================
+Response    Spare cell    To bit 1's register  To bit 0's register  Drivers of S and A0
+==========  ============  ===================  ===================  ============================================
+axil_bresp  spare_87_mux  50.4 um              36.2 um              ``_68977_`` 72.7 um, ``_68409_`` 85.1 um
+axil_rresp  spare_86_mux  83.8 um              67.7 um              ``_42785_`` 51.9 um, ``place22194`` 922.9 um
+==========  ============  ===================  ===================  ============================================
 
 Eight nets lost their wires and were routed again: the four D nets
 (``_02400_``, ``_02520_``, ``net22194``, ``_01576_``), the two muxes' tie nets

@@ -84,6 +84,49 @@ SDC of each mode. `make check-views`
 reads them back, and its self-test breaks a LEF pin and a Liberty arc. The
 chip team's notes are in `doc/integration.rst`.
 
+## Release 1.1
+
+Release 1.1 is a functional change carried on spare cells and metal masks
+alone: every AXI4-Lite access that release 1.0 answers with DECERR (a word in
+no row of the register map, and words 10 to 15 of a tree) is answered with
+OKAY, a read returns zero and a write changes nothing (`doc/interface.rst`,
+register map, tree store and releases). An unmapped tree word still starts no
+tree store access. Release 1.0's sources are not edited. Release 1.1's RTL,
+model and testbench are release 1.0's with the patches in `eco/`, which
+`make eco1-sources` applies to a copy in `build/eco1/src` and from which it
+generates the cases again.
+
+- `make eco1-synth` synthesizes the patched RTL with release 1.0's synthesis
+  script into `build/eco1/1_synth.v`, release 1.1's `files.synth`.
+- `make eco1-bench` runs `signoff run signoff/lyssa_lpd_eco1.toml --only
+  lock,design,bench,mutants,coverage`. On the patched copy it gave PASS for
+  all five (bench 17 of 17 items, coverage 98.9% of lines and 96.2% of
+  branches, mutants 29 of 30 and 17 of 20 in control logic). The new case
+  `unmapped` writes and reads unmapped words and words 10 to 15 of three
+  trees while idle, in mid-frame while pairs are scored and first after each
+  of the three resets, and reads back every setting, counter and tree word.
+  Run against release 1.0's RTL it fails (bresp 3 where 0 is expected), and
+  it also fails on a patch that answers OKAY by letting the access through
+  (an unmapped tree word then starts a tree access in mid-frame).
+- The layout change (`make eco1-layout`, `eco/eco1.tcl`) works on release
+  1.0's final database with metal alone. Each response takes one spare
+  sg13g2_mux2_1 (`spare_87_mux` for bresp, `spare_86_mux` for rresp): bit 1
+  takes D1 and not D0, and bit 0's register is moved onto the mux's tie, so
+  it holds 0. No cell is added, removed, moved or resized. Only the changed
+  nets lose their wires, release 1.0's fill is kept as router blockages and
+  put back in the GDS as it was, and `make eco1-compare` holds the ECO GDS to
+  changes on metal and via masks (its self-test fails on one added Activ
+  shape).
+- State: open. The stage has run only on a trial database (full-14's routed
+  database taken through the finishing stage, `runs/eco1.rst`), not on
+  release 1.0's final database, so there is no release 1.1 database, sign-off
+  run or views yet. On the trial, routing was clean, only Metal1 to Metal5
+  and Via1 to Via4 changed, and sign-off's equiv and frozen checks passed.
+  Two faults are open there: the router moved six neighbouring nets, and two
+  nets are over the antenna ratio (the rresp D net on the mux's input, 727
+  against 200 on Metal3, and one of the moved nets), which a metal-only
+  change cannot mend with diodes.
+
 ## Targets and results
 
 Figures name their run in `runs/runs.rst`. `full-13` is the signed-off run
@@ -131,6 +174,7 @@ commit 38717a9. The earlier passes are in `runs/full_pass_1.rst` to
 | `constraints/` | SDC by clock and interface, one file per mode |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage, settings by stage |
 | `scripts/` | The floorplan check, own sign-off checks, the layout pictures |
+| `eco/` | Release 1.1: patches to release 1.0's sources, the layout ECO stage, the GDS comparison |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Design plan, interface, design review, integration notes |
 | `runs/` | Run table, run records and layout pictures |
@@ -224,6 +268,9 @@ Open:
 - The floorplan picture comes from full-14's ECO database, since the final
   database was not reached. The finished layout with fill is full-13's
   (`runs/full_pass_13.png`).
+- Release 1.1 (section Release 1.1): the layout stage has not run on
+  release 1.0's final database, and on its trial six neighbouring nets moved
+  and two nets are over the antenna ratio.
 - The floorplan corridor through the tree-store column and registers at the
   SRAM pins are not done.
 - Mutants 18, 95, 101 and 103 survive in sign-off's mutants check, which
