@@ -84,7 +84,7 @@ full-13            b1b6bc4    4      final   +0.02 (3)   0.0     +0.04 (3)   0  
 full-14            6f1bef8    4      groute  -0.93       -68.1   n/a         0     n/a      56,850
 full-14            6f1bef8    4      droute  -3.06 (7)   -67.5   -0.14 (7)   n/a   0        56,850
 full-14            6f1bef8    4      eco     -0.84 (15)  -65.6   -0.07 (15)  n/a   n/a      58,550
-eco1-trial         d240b39    4      eco1    -3.06       -67.5   -0.14       n/a   0        unchanged
+eco1-trial         2bb6345    4      eco1    -3.06       -67.5   -0.14       n/a   0        unchanged
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 eco1-trial is release 1.1's layout stage on full-14's routed database taken

@@ -195,7 +195,7 @@ It runs the model's self-test and a fresh generation of the cases, then
 `signoff run signoff/lyssa_lpd.toml --only lock,design,bench,mutants,coverage`, the
 flow through detailed placement with a check of every mode's constraints,
 `signoff run --early` on the placed database, and the floorplan check with its
-self-test. It took about 12 minutes on a clean clone of commit aa6c96a, with a
+self-test. It took about 12 minutes on a clean clone of commit 78c7a00, with a
 flow run beside it.
 
 The full flow and sign-off:
