@@ -114,6 +114,7 @@ module lpd_front_end #(
   logic [9:0]  red_margin_copy;
   logic [9:0]  white_tol_copy;
   logic        room_for_frame;
+  logic        frame_room;
 
   logic        take_pixel;
   logic        inject_abort;
@@ -137,8 +138,11 @@ module lpd_front_end #(
   assign fifo_pop = take_pixel;
 
   assign enabled = cfg_enable && cfg_trees_valid;
-  assign accept = in_user && enabled && bank_free && room_for_frame;
-  assign discard = in_user && enabled && !(bank_free && room_for_frame);
+  // A frame that cuts an accepted frame short is discarded, so that the labeler
+  // can close the short frame before any new events arrive.
+  assign frame_room = bank_free && room_for_frame && !active;
+  assign accept = in_user && enabled && frame_room;
+  assign discard = in_user && enabled && !frame_room;
   assign short_end = in_user && active;
   assign pixel_in_frame = in_user ? accept : active;
   assign pixel_x = in_user ? 11'd0 : x_count;

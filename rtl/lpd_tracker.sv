@@ -91,7 +91,10 @@ module lpd_tracker (
 
   assign head_bank = pending_bank[0];
   assign pending_pop = (lab_frame_end || lab_frame_abort) && pending_count != 2'd0;
-  assign bank_free = !bank_busy[!newest_bank];
+  // An acceptance reaches newest_bank and bank_busy one cycle after
+  // fe_frame_accept, so a first pixel in that cycle is judged on the bank that
+  // the acceptance leaves for the next frame.
+  assign bank_free = fe_frame_accept ? !bank_busy[newest_bank] : !bank_busy[!newest_bank];
 
   // accepted frames that the labeler has not closed yet, oldest first
   always_ff @(posedge clk or negedge rst_n) begin
