@@ -80,7 +80,7 @@
       "+case=corereset,mbistfail +sram_stuck_at=1",
       "+case=axireset",
       "+case=mbist",
-      "+case=axi"
+      "+case=axi,unmapped"
     ]
   },
   "spec": "doc/plan.rst",

@@ -718,10 +718,10 @@ def trees(case):
         for word in range(TREE_WORDS):
             case.read(TREE_BASE + 64 * tree + 4 * word)
 
-    case.comment("words 10 to 15 of a tree do not exist")
+    case.comment("words 10 to 15 of a tree do not exist, so they answer OKAY and read zero")
     for tree, word in ((0, 10), (17, 12), (63, 15)):
         case.write(TREE_BASE + 64 * tree + 4 * word, 0x12345678)
-        case.read(TREE_BASE + 64 * tree + 4 * word, mask=0)
+        case.read(TREE_BASE + 64 * tree + 4 * word)
     case.write(REG_CTRL, CTRL_TREES_VALID)
 
     case.comment("frame 0 scored with random stalls, so that pairs start at different trees")
@@ -1103,10 +1103,10 @@ def axi(case):
     case.write(REG_MATCH_DIST + 3, 0x00000123, 0x0)
     case.read(REG_MATCH_DIST + 1)
 
-    case.comment("addresses that decode to nothing")
+    case.comment("addresses that decode to nothing answer OKAY and read zero")
     for address in (0x000C, 0x0030, 0x003C, 0x0070, 0x0FFC, 0x2000, 0x8000, 0xFFFC, 0x1028, 0x1FFC):
         case.write(address, 0xFFFFFFFF)
-        case.read(address, mask=0)
+        case.read(address)
 
     case.comment("settings and trees")
     case.start({
@@ -1145,8 +1145,112 @@ def axi(case):
     case.end()
 
 
+# Words in no row of the register map, some of which a decode that drops an upper address bit would take for CTRL,
+# FRAME_SIZE, PAIR_GATE or a tree word, and words 10 to 15 of the first, a middle and the last tree
+UNMAPPED_WORDS = [0x000C, 0x0030, 0x003C, 0x0070, 0x0FFC, 0x2000, 0x2004, 0x3000, 0x4010, 0x8028, 0xFFFC] + [
+    TREE_BASE + 64 * tree + 4 * word for tree in (0, 37, 63) for word in range(TREE_WORDS, 16)]
+
+
+def unmapped_accesses(case, data):
+    for address in UNMAPPED_WORDS:
+        case.write(address, data)
+        case.read(address)
+
+
+def read_settings(case):
+    for address in SETTING_DEFAULTS:
+        case.read(address)
+
+
+def read_trees(case):
+    for tree in range(TREES):
+        for word in range(TREE_WORDS):
+            case.read(TREE_BASE + 64 * tree + 4 * word)
+
+
+def unmapped(case):
+    """Unmapped words answer OKAY and change no register or tree word, idle, in mid-traffic and first after each
+    reset."""
+    settings = dict(SMALL_SETTINGS)
+    settings[REG_LEVEL01] = 0x09000700
+    settings[REG_CHROMA] = 0x00500064
+    settings[REG_PAIR_GATE] = pair_gate(200, 100)
+    settings[REG_SCORE_THRESHOLD] = case.threshold("small")
+    case.comment("settings and trees")
+    case.start(settings)
+
+    case.comment("idle")
+    unmapped_accesses(case, 0xFFFFFFFF)
+    read_settings(case)
+
+    case.comment("frame 0 with unmapped accesses between two of its lines and while its pairs are scored")
+    case.enable()
+    image = small_scene(0, 0x0D, count=30)
+    case.send_lines(image.rows[:12])
+    unmapped_accesses(case, 0x00000000)
+    case.send_lines(image.rows[12:], start=False)
+    unmapped_accesses(case, 0xFFFFFFFF)
+    case.wait_records()
+    case.settle()
+    read_settings(case)
+    read_trees(case)
+
+    case.comment("frame 1 stopped by a pixel reset, with unmapped accesses first after it")
+    case.enable()
+    image = small_scene(1, 0x0D, count=30)
+    case.send_lines(image.rows[:12])
+    case.reset(0, 8)
+    unmapped_accesses(case, 0xFFFFFFFF)
+    case.send_lines(image.rows[12:], start=False)
+    case.gap(FRAME_BLANK)
+
+    case.comment("frame 2 is scored with the same settings and trees")
+    case.send_frame(small_scene(2, 0x0D, count=30), tag="small")
+    case.wait_records()
+    case.settle()
+    read_settings(case)
+    read_trees(case)
+
+    case.comment("an AXI reset in the middle of frame 3, with unmapped accesses first after it")
+    case.enable()
+    image = small_scene(3, 0x0D, count=30)
+    case.send_lines(image.rows[:10])
+    case.reset(2, 8)
+    unmapped_accesses(case, 0xFFFFFFFF)
+    case.send_lines(image.rows[10:], start=False)
+    case.wait_records()
+    case.wait_idle()
+    read_settings(case)
+    read_trees(case)
+
+    case.comment("a core reset while frame 4's pairs are scored, with unmapped accesses first after it, the first "
+                 "of them while core registers still answer SLVERR")
+    case.settings(settings)
+    case.enable()
+    case.send_frame(small_scene(4, 0x0D, count=40))
+    case.wait_core(0x400)
+    case.flush()
+    case.reset(1, 16)
+    unmapped_accesses(case, 0xFFFFFFFF)
+    read_settings(case)
+    case.counters()
+
+    case.comment("the trees are reloaded after the core reset, then frame 5")
+    case.write(REG_CTRL, 0)
+    case.wait_idle()
+    case.load_trees(STANDARD_TREES)
+    unmapped_accesses(case, 0x00000000)
+    case.enable()
+    case.send_frame(small_scene(5, 0x0D, count=30))
+    case.settle()
+    read_settings(case)
+    read_trees(case)
+    case.end()
+    return {"small": share(0.4)}
+
+
 CASES = [workload, basic, comb, shapes, limits, trees, stalls, pixreset, corereset, axireset, mbist, axi, window,
-         mbistfail]
+         mbistfail, unmapped]
 
 
 def write_cases(directory, names=None):

@@ -40,7 +40,6 @@ CTRL_CLEAR_COUNTERS = 0x100
 
 RESP_OKAY = 0
 RESP_SLVERR = 2
-RESP_DECERR = 3
 
 SETTING_DEFAULTS = {
     REG_CTRL: 0x00000000,
@@ -631,8 +630,9 @@ class Device:
         return self.write_target(target, refused, data, strobe), old
 
     def write_target(self, target, refused, data, strobe):
+        # An unmapped word answers OKAY and changes nothing, even while the core is in reset
         if target is None:
-            return RESP_DECERR
+            return RESP_OKAY
         if target[0] == "tree":
             if refused or not self.lanes_idle():
                 return RESP_SLVERR
@@ -654,7 +654,7 @@ class Device:
 
     def read_target(self, target, refused):
         if target is None:
-            return 0, 0, RESP_DECERR
+            return 0, 0xFFFFFFFF, RESP_OKAY
         if target[0] == "tree":
             if refused or not self.lanes_idle():
                 return 0, 0xFFFFFFFF, RESP_SLVERR
@@ -1010,6 +1010,15 @@ def selftest():
     check("write and read", device.axi_write_read(REG_SCORE_THRESHOLD, 0x12345),
           (RESP_OKAY, (0, 0xFFFFFFFF, RESP_OKAY)))
     check("read after", device.axi_read(REG_SCORE_THRESHOLD)[0], 0x12345)
+
+    # Unmapped words and tree words 10 to 15 answer OKAY, read zero and change nothing
+    device = Device()
+    for address in (0x000C, 0x2000, TREE_BASE + 4 * 10):
+        check(f"unmapped write {address:#x}", device.axi_write(address, 0xFFFFFFFF), RESP_OKAY)
+        check(f"unmapped read {address:#x}", device.axi_read(address), (0, 0xFFFFFFFF, RESP_OKAY))
+    check("unmapped writes change no setting", device.regs, SETTING_DEFAULTS)
+    device.reset(1)
+    check("unmapped write in the core window", device.axi_write(TREE_BASE + 4 * 15, 0), RESP_OKAY)
 
     if failures:
         for line in failures:

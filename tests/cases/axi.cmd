@@ -92,27 +92,27 @@ R 0020 00000abc ffffffff 0
 W 0027 00000123 0 0
 R 0025 00000123 ffffffff 0
 
-# addresses that decode to nothing
-W 000c ffffffff f 3
-R 000c 00000000 00000000 3
-W 0030 ffffffff f 3
-R 0030 00000000 00000000 3
-W 003c ffffffff f 3
-R 003c 00000000 00000000 3
-W 0070 ffffffff f 3
-R 0070 00000000 00000000 3
-W 0ffc ffffffff f 3
-R 0ffc 00000000 00000000 3
-W 2000 ffffffff f 3
-R 2000 00000000 00000000 3
-W 8000 ffffffff f 3
-R 8000 00000000 00000000 3
-W fffc ffffffff f 3
-R fffc 00000000 00000000 3
-W 1028 ffffffff f 3
-R 1028 00000000 00000000 3
-W 1ffc ffffffff f 3
-R 1ffc 00000000 00000000 3
+# addresses that decode to nothing answer OKAY and read zero
+W 000c ffffffff f 0
+R 000c 00000000 ffffffff 0
+W 0030 ffffffff f 0
+R 0030 00000000 ffffffff 0
+W 003c ffffffff f 0
+R 003c 00000000 ffffffff 0
+W 0070 ffffffff f 0
+R 0070 00000000 ffffffff 0
+W 0ffc ffffffff f 0
+R 0ffc 00000000 ffffffff 0
+W 2000 ffffffff f 0
+R 2000 00000000 ffffffff 0
+W 8000 ffffffff f 0
+R 8000 00000000 ffffffff 0
+W fffc ffffffff f 0
+R fffc 00000000 ffffffff 0
+W 1028 ffffffff f 0
+R 1028 00000000 ffffffff 0
+W 1ffc ffffffff f 0
+R 1ffc 00000000 ffffffff 0
 
 # settings and trees
 READY 0 0

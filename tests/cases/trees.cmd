@@ -2291,13 +2291,13 @@ R 1fdc e037e032 ffffffff 0
 R 1fe0 e041e03c ffffffff 0
 R 1fe4 e04be046 ffffffff 0
 
-# words 10 to 15 of a tree do not exist
-W 1028 12345678 f 3
-R 1028 00000000 00000000 3
-W 1470 12345678 f 3
-R 1470 00000000 00000000 3
-W 1ffc 12345678 f 3
-R 1ffc 00000000 00000000 3
+# words 10 to 15 of a tree do not exist, so they answer OKAY and read zero
+W 1028 12345678 f 0
+R 1028 00000000 ffffffff 0
+W 1470 12345678 f 0
+R 1470 00000000 ffffffff 0
+W 1ffc 12345678 f 0
+R 1ffc 00000000 ffffffff 0
 W 0004 00000002 f 0
 
 # frame 0 scored with random stalls, so that pairs start at different trees
