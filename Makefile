@@ -270,4 +270,3 @@ mutant-proofs:
 
 mutant-proofs-selftest:
 	python3 tests/equiv/prove_mutants.py --selftest
-include eco/eco1.mk
