@@ -1,11 +1,8 @@
 # Extracted parasitics at the slow and fast corners
-# The platform's extraction rules hold one nominal model. Sign-off extracts the slow corner with maximum RC and the
-# fast corner with minimum RC, each about 11% from nominal (the sign-off command's timing help, on corners and
-# parasitics), so each corner gets the nominal extraction scaled in resistance and in ground and coupling capacitance.
-# One nominal extraction for both corners read the path from u_tree_lanes.centre_word[30] into the lanes' compare
-# registers at +0.03 ns after the fix stage, where sign-off read -0.26 ns at slow (run full-9), and the repair left
-# its single-strength gates on long wires as they were.
-set rc_corner_factors {slow 1.11 typical 1.0 fast 0.89}
+# The platform's extraction rules hold one nominal model. Sign-off extracts with the same rules and scales the
+# ground and coupling capacitance by 1.12 at slow and 0.88 at fast, leaving resistance nominal, so we scale the
+# same way. Scaling resistance too made the flow's setup figure differ from sign-off's by about 0.015 ns.
+set rc_corner_factors {slow 1.12 typical 1.0 fast 0.88}
 
 # Writes PREFIX_CORNER.spef for each of CORNERS, extracted afresh for each. adjust_rc keeps its factors: it scales
 # by the ratio to the last ones, and the next extraction applies the kept resistance factor but not the capacitance
@@ -19,7 +16,7 @@ proc write_corner_spefs {prefix corners} {
         }
         set factor [dict get $::rc_corner_factors $corner]
         extract_parasitics -ext_model_file $::extraction_rules
-        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+        adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
         write_spef ${prefix}_$corner.spef
         adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
     }
