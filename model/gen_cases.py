@@ -618,7 +618,7 @@ def limits(case):
         REG_SCORE_THRESHOLD: case.threshold("limits"),
     })
 
-    case.comment("short frame ended by a new first pixel halfway through line 12")
+    case.comment("short frame ended halfway through line 12 by a new first pixel, whose frame is discarded")
     case.enable()
     short = Image(256, 13)
     short.lamp(20, 3, 6, 4, WHITE)
@@ -631,6 +631,8 @@ def limits(case):
             case.pixel(tdata, int(x == 0 and y == 0), last)
         if y < 12:
             case.gap(LINE_BLANK)
+    case.pixel(lamp_pixel(WHITE, 4), 1, 0)
+    case.gap(0x200)
 
     case.comment("the largest exact blob, one beyond it, saturation, 140 lamps and over 4,096 candidates")
     case.write(REG_FRAME_SIZE, frame_size(256, 96))
@@ -1122,11 +1124,13 @@ def axi(case):
     for tree, word in ((0, 0), (31, 5), (63, 9)):
         case.read(TREE_BASE + 64 * tree + 4 * word)
 
-    case.comment("a short frame, a line of 257 runs, 256 blobs and a pixel reset")
+    case.comment("a short frame with its discarded successor, a line of 257 runs, 256 blobs and a pixel reset")
     case.enable()
     short = Image(520, 2)
     short.draw(0, 0, ["#..#"], WHITE)
     case.send_lines(short.rows)
+    case.pixel(lamp_pixel(WHITE, 4), 1, 0)
+    case.gap(0x200)
     dots = Image(520, 4)
     dots.draw(0, 1, ["#." * 257], WHITE)
     case.send_frame(dots)

@@ -477,7 +477,8 @@ class Device:
     """Lyssa-LPD as seen at its ports, without timing.
 
     The caller states the timing that the model cannot know: when a frame's
-    tail is over (wait_idle), and whether a frame finds its bank busy.
+    tail is over (wait_idle), and whether a frame finds its bank busy. A frame
+    whose first pixel cuts a processed frame short is discarded in any case.
     """
 
     def __init__(self):
@@ -708,11 +709,12 @@ class Device:
 
     def pixel(self, tdata, user, last, bank_busy=False):
         if user:
+            cut = self.frame_in_progress()
             if self.capture is not None and not self.capture.ended:
                 self.end_line()
                 self.end_frame(short=True)
             processed = self.enabled()
-            if processed and bank_busy:
+            if processed and (bank_busy or cut):
                 self.count("frames_discarded")
                 processed = False
             self.capture = Capture(Settings.from_regs(self.regs), processed)
@@ -990,6 +992,22 @@ def selftest():
             failures.append(f"{name}: a pixel reset with an undecided count was accepted")
         except ValueError:
             pass
+
+    # A short frame that is the first after a core reset: its successor is discarded all the same
+    device = Device()
+    device.axi_write(REG_FRAME_SIZE, (4 << 16) | 8)
+    for tree in range(TREES):
+        for index in range(TREE_WORDS):
+            device.axi_write(TREE_BASE + 64 * tree + 4 * index, 0)
+    device.axi_write(REG_CTRL, CTRL_ENABLE | CTRL_TREES_VALID)
+    lit = frame_from_rows(["#......#"])[0]
+    for frame in range(2):
+        for x, tdata in enumerate(lit):
+            device.pixel(tdata, int(x == 0), int(x == 7 and frame == 1))
+    check("cut frame short", device.counters["short_frames"], 1)
+    check("cut frame done", device.counters["frames_done"], 1)
+    check("successor discarded", device.counters["frames_discarded"], 1)
+    check("successor has no capture", device.frame_in_progress(), False)
 
     # After a core reset: the first access is refused, a second core access is undecided, the third is taken
     device = Device()

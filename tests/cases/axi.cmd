@@ -771,7 +771,7 @@ R 1000 900a8065 ffffffff 0
 R 17d4 02defde8 ffffffff 0
 R 1fe4 02020108 ffffffff 0
 
-# a short frame, a line of 257 runs, 256 blobs and a pixel reset
+# a short frame with its discarded successor, a line of 257 runs, 256 blobs and a pixel reset
 W 0004 00000003 f 0
 P 80200e80 1 0
 P 0 0 0
@@ -1815,6 +1815,8 @@ P 0 0 0
 P 0 0 0
 P 0 0 1
 G 52
+P 80200e80 1 0
+G 200
 P 0 1 0
 P 0 0 0
 P 0 0 0
@@ -4951,7 +4953,7 @@ R 0040 00000002 ffffffff 0
 R 0044 00000000 ffffffff 0
 R 0048 00000080 ffffffff 0
 R 004c 00000000 ffffffff 0
-R 0050 00000001 ffffffff 0
+R 0050 00000002 ffffffff 0
 R 0054 00000001 ffffffff 0
 R 0058 00000002 ffffffff 0
 R 005c 00000080 ffffffff 0

@@ -652,7 +652,7 @@ W 1fe0 fd72fcad f 0
 W 1fe4 02020108 f 0
 W 0004 00000002 f 0
 
-# short frame ended by a new first pixel halfway through line 12
+# short frame ended halfway through line 12 by a new first pixel, whose frame is discarded
 W 0004 00000003 f 0
 P 0 1 0
 P 0 0 0
@@ -3866,6 +3866,8 @@ P 871e0c80 0 0
 P 871e0e80 0 0
 P 871e0e80 0 0
 P 871e0e80 0 0
+P 80200e80 1 0
+G 200
 
 # the largest exact blob, one beyond it, saturation, 140 lamps and over 4,096 candidates
 W 0010 00600100 f 0
@@ -28548,7 +28550,7 @@ R 0040 00000000 ffffffff 0
 R 0044 00000000 ffffffff 0
 R 0048 00000010 ffffffff 0
 R 004c 00000fc0 ffffffff 0
-R 0050 00000000 ffffffff 0
+R 0050 00000001 ffffffff 0
 R 0054 00000001 ffffffff 0
 R 0058 00000002 ffffffff 0
 R 005c 00000080 ffffffff 0
@@ -46249,7 +46251,7 @@ R 0040 00000000 ffffffff 0
 R 0044 00000000 ffffffff 0
 R 0048 00000010 ffffffff 0
 R 004c 00000fc0 ffffffff 0
-R 0050 00000000 ffffffff 0
+R 0050 00000001 ffffffff 0
 R 0054 00000001 ffffffff 0
 R 0058 00000003 ffffffff 0
 R 005c 00000003 ffffffff 0
