@@ -71,11 +71,11 @@
     "plusargs": [
       "+case=workload",
       "+case=basic",
-      "+case=comb",
-      "+case=shapes",
-      "+case=limits",
+      "+case=comb,noise",
+      "+case=shapes,lattice",
+      "+case=limits,shortend",
       "+case=trees",
-      "+case=stalls,window",
+      "+case=stalls,window,bankrace",
       "+case=pixreset",
       "+case=corereset,mbistfail +sram_stuck_at=1",
       "+case=axireset",

@@ -873,6 +873,167 @@ def window(case):
     return {"tracks": share(0.5)}
 
 
+def noise_frame(seed, width=1920, height=12):
+    """Foreground at random in 30% of the pixels, in every colour and level, over background of every kind."""
+    rng = random.Random(seed)
+    image = Image(width, height)
+    for y in range(height):
+        for x in range(width):
+            if rng.random() < 0.3:
+                image.put(x, y, lamp_pixel(rng.choice([WHITE, WARM, RED, DIM_RED]), rng.randint(1, 4)))
+            else:
+                image.put(x, y, rng.choice([0, lamp_pixel(WHITE, 0), lamp_pixel(BLUE, 4), lamp_pixel(GREEN, 3)]))
+    return image
+
+
+def noise(case):
+    """Full-width lines of random foreground, so that the labeler meets a run start or end every few pixels."""
+    case.comment("settings and trees")
+    case.start({
+        REG_FRAME_SIZE: frame_size(1920, 12),
+        REG_MIN_AREA: 0,
+        REG_SCORE_THRESHOLD: LOWEST_SCORE & 0xFFFFF,
+    })
+    for frame in range(4):
+        case.comment(f"frame {frame}, noise pattern {frame}")
+        case.enable()
+        case.send_frame(noise_frame(0x7A0 + frame))
+        case.wait_records()
+        case.settle()
+    case.end()
+
+
+def lattice(case):
+    """100 lamps of 2 by 2 pixels on four staggered rows that touch only at corners."""
+    image = Image(1920, 12)
+    colours = [WHITE, WARM, RED, DIM_RED]
+    for row in range(4):
+        for index in range(25):
+            x = 300 + 4 * index + 2 * (row % 2)
+            image.rect(x, 1 + 2 * row, 2, 2, colours[(row + index) % 4], level=1 + (3 * index + row) % 4)
+
+    case.comment("settings and trees")
+    case.start({REG_FRAME_SIZE: frame_size(1920, 12)})
+    case.comment("the lattice, with 4,950 candidates of which 4,096 are scored")
+    case.enable()
+    case.send_frame(image)
+    case.wait_records()
+    case.settle()
+    case.end()
+
+
+def shortend(case):
+    """Frames cut short in their last line by a frame that starts at once, each the first after a core reset."""
+    width = 256
+    case.comment("settings and trees")
+    case.start({
+        REG_FRAME_SIZE: frame_size(width, 8),
+        REG_MIN_AREA: 4095,
+    })
+    for pitch in (2, 4, 5, 8):
+        case.comment(f"core reset and tree load, then single pixels every {pitch} columns")
+        case.reset(1, 16)
+        case.wait_core(0x20)
+        case.write(REG_CTRL, 0)
+        case.wait_idle()
+        case.load_trees(STANDARD_TREES)
+        case.enable()
+        short = Image(width, 3)
+        for y, offset in ((0, 0), (1, pitch // 2), (2, 0)):
+            for x in range(offset, width, pitch):
+                short.put(x, y, lamp_pixel(WHITE, 4))
+        short.rows[2] = short.rows[2][:252]
+        for y, row in enumerate(short.rows):
+            for x, tdata in enumerate(row):
+                case.pixel(tdata, int(x == 0 and y == 0), int(x == width - 1))
+            if y < 2:
+                case.gap(LINE_BLANK)
+
+        case.comment("the next frame starts right after pixel 251 of line 2, so it is discarded")
+        successor = Image(width, 8)
+        for x in range(1, width, pitch):
+            successor.put(x, 0, lamp_pixel(WHITE, 4))
+        case.send_frame(successor)
+        case.settle()
+    case.end()
+
+
+def few_lamps(seed, count, height=12):
+    image = Image(32, height)
+    rng = random.Random(seed)
+    cells = [(column, row) for row in range(max(height // 6, 1)) for column in range(4)]
+    for column, row in sorted(rng.sample(cells, count), key=lambda cell: (cell[1], cell[0])):
+        image.lamp(8 * column + 1 + rng.randint(0, 2), 6 * row + rng.randint(0, 2), rng.randint(1, 3),
+                   rng.randint(1, min(3, height)), rng.choice([WHITE, RED, WARM]), rng.randint(2, 4))
+    return image
+
+
+def bankrace(case):
+    """A frame that starts on the pix_clk cycle after a one-pixel frame, while the bank it needs is still busy."""
+    width = 32
+    case.comment("settings and trees")
+    case.start({
+        REG_FRAME_SIZE: frame_size(width, 12),
+        REG_MIN_AREA: 1,
+        REG_PAIR_GATE: pair_gate(0x7FF, 0x7FF),
+        REG_SCORE_THRESHOLD: LOWEST_SCORE & 0xFFFFF,
+    })
+
+    case.comment("frames 0 and 1 with a few lamps")
+    case.enable()
+    for frame in range(2):
+        case.send_frame(few_lamps(0xBA0 + frame, 4))
+        case.wait_records()
+        case.gap(FRAME_BLANK)
+
+    grid = Image(width, 12)
+    for y in range(0, 12, 2):
+        for x in range(0, width, 3):
+            grid.put(x, y, lamp_pixel(WHITE, 4))
+
+    case.comment("frame P with 66 single pixels and 2,145 candidates, then frame S of one pixel while P is scored, "
+                 "cut short by frame N on the next cycle")
+    case.send_frame(grid)
+    # S needs the bank of frame 1, which stays busy until P has been matched against frame 1, so S comes 2,048
+    # cycles after P and still early in P's 34,000 cycles of scoring
+    case.gap(0x800)
+    case.pixel(lamp_pixel(RED, 4), 1, 0)
+    case.send_frame(few_lamps(0xBA2, 5), bank_busy=True)
+    case.wait_records()
+    case.settle()
+
+    case.comment("frame P again, then S as a whole frame of one line and one pixel, and N of one line on the next "
+                 "cycle, which finds P's bank busy")
+    case.enable()
+    case.send_frame(grid)
+    case.write(REG_FRAME_SIZE, frame_size(width, 1))
+    case.gap(0x800)
+    case.pixel(lamp_pixel(RED, 4), 1, 1)
+    case.send_frame(few_lamps(0xBA3, 3, height=1), bank_busy=True)
+    case.wait_records()
+    case.settle()
+
+    case.comment("the same after P's last record, since P's bank stays busy until S has been matched against it")
+    case.write(REG_FRAME_SIZE, frame_size(width, 12))
+    case.enable()
+    case.send_frame(grid)
+    case.wait_records()
+    case.write(REG_FRAME_SIZE, frame_size(width, 1))
+    case.gap(0x40)
+    case.pixel(lamp_pixel(RED, 4), 1, 1)
+    case.send_frame(few_lamps(0xBA4, 3, height=1), bank_busy=True)
+    case.wait_records()
+    case.settle()
+
+    case.comment("a normal frame afterwards")
+    case.write(REG_FRAME_SIZE, frame_size(width, 12))
+    case.enable()
+    case.send_frame(few_lamps(0xBA5, 5))
+    case.wait_records()
+    case.settle()
+    case.end()
+
+
 def small_scene(frame, seed, count=10):
     image = Image(96, 24)
     rng = random.Random(seed)
@@ -1150,7 +1311,7 @@ def axi(case):
 
 
 CASES = [workload, basic, comb, shapes, limits, trees, stalls, pixreset, corereset, axireset, mbist, axi, window,
-         mbistfail]
+         mbistfail, noise, lattice, shortend, bankrace]
 
 
 def write_cases(directory, names=None):
