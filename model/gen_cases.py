@@ -334,7 +334,7 @@ def workload(case):
         REG_SCORE_THRESHOLD: case.threshold("dense"),
     })
 
-    rng = random.Random(0x4B1)
+    rng = random.Random(0x4B8)
     layout_seed = rng.randrange(1 << 30)
     case.comment("frame 0, the dense scene with narrow pair gates")
     case.enable()
@@ -345,12 +345,17 @@ def workload(case):
     case.write(REG_PAIR_GATE, pair_gate(0x7FF, 0x7FF))
     case.send_frame(night_scene(random.Random(layout_seed), width, height, 120, shift=(1, 0)),
                     tag="dense", line_blank=16)
+    # The record before the frame's last leaves as the last scored pair is accepted, and so marks the end of
+    # scoring in the power window. The scene's seed is chosen for that pair to be accepted.
+    if case.frame_scores["dense"][-1] < case.thresholds.get("dense", LOWEST_SCORE):
+        raise ValueError("the last scored pair of the dense frame is not accepted")
     case.gap(FRAME_BLANK)
     case.wait_records()
     case.settle()
     case.read(REG_SCORE_CYCLES)
     case.figure("lanes")
     case.figure("score_cycles")
+    case.figure("score_window")
     case.figure("tail_cycles")
     case.end()
     return {"dense": share(0.25)}

@@ -271,6 +271,7 @@ module lyssa_lpd_tb;
           "lanes":        command.arg[0] = 0;
           "score_cycles": command.arg[0] = 1;
           "tail_cycles":  command.arg[0] = 2;
+          "score_window": command.arg[0] = 3;
           default:        return 1'b0;
         endcase
         return 1'b1;
@@ -387,6 +388,11 @@ module lyssa_lpd_tb;
   longint  last_pixel_cycle = -1;
   realtime last_record_ns = 0.0;
   realtime last_pixel_ns = 0.0;
+  realtime previous_record_ns = 0.0;
+  realtime before_last_record_ns = -1.0;
+  longint  score_cycles_read = -1;
+  realtime core_edge_ns = 0.0;
+  realtime core_period_seen_ns = 0.0;
   bit      packet_open = 1'b0;
   logic [15:0] packet_frame = '0;
 
@@ -408,7 +414,9 @@ module lyssa_lpd_tb;
     if (last) begin
       last_record_cycle = core_cycles;
       last_record_ns = $realtime;
+      before_last_record_ns = packet_open ? previous_record_ns : -1.0;
     end
+    previous_record_ns = $realtime;
 
     // Packet rules, also for records that a flush leaves unchecked
     if (data[47:41] >= data[40:34])
@@ -458,6 +466,8 @@ module lyssa_lpd_tb;
 
   always @(posedge core_clk) begin
     core_cycles++;
+    core_period_seen_ns = $realtime - core_edge_ns;
+    core_edge_ns = $realtime;
     core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
     mbist_high_edges = mbist_en ? mbist_high_edges + 1 : 0;
     mbist_low_edges = mbist_en ? 0 : mbist_low_edges + 1;
@@ -882,15 +892,27 @@ module lyssa_lpd_tb;
             axi_read(SCORE_CYCLES_ADDRESS, data, response);
             if (response != 2'b00)
               fail($sformatf("SCORE_CYCLES read answered rresp %0d", response));
-            else
+            else begin
+              score_cycles_read = data[19:0];
               $display("FIGURE score_cycles %0d", data[19:0]);
+            end
           end
+          // Window of the sign-off power run, with every lane busy. It ends at the record before the frame's last,
+          // which leaves as the last scored pair is accepted (the case checks that it is), 3 core cycles after the
+          // last score through the accept test, queue and stream register. So the start is 3 cycles late as well.
+          // The period is taken from the clock, since half of 8.333 ns is rounded to the picosecond.
+          3:
+            if (score_cycles_read <= 0 || before_last_record_ns < 0.0)
+              fail("the busy window needs SCORE_CYCLES and a packet of at least two records");
+            else begin
+              $display("FIGURE score_start_ns %0d", $rtoi(before_last_record_ns - score_cycles_read * core_period_seen_ns));
+              $display("FIGURE score_end_ns %0d", $rtoi(before_last_record_ns));
+            end
           default:
             if (last_pixel_cycle < 0 || last_record_cycle <= last_pixel_cycle)
               fail("no last record has arrived since the last pixel of a line, so the tail cannot be measured");
             else begin
               $display("FIGURE tail_cycles %0d", last_record_cycle - last_pixel_cycle);
-              // Window of the sign-off power run, the tail, most of which is scoring with every lane busy
               $display("FIGURE tail_start_ns %0d", $rtoi(last_pixel_ns));
               $display("FIGURE tail_end_ns %0d", $rtoi(last_record_ns));
             end
