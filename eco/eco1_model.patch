@@ -8,7 +8,7 @@
  
  SETTING_DEFAULTS = {
      REG_CTRL: 0x00000000,
-@@ -631,8 +630,9 @@
+@@ -632,8 +631,9 @@
          return self.write_target(target, refused, data, strobe), old
  
      def write_target(self, target, refused, data, strobe):
@@ -19,7 +19,7 @@
          if target[0] == "tree":
              if refused or not self.lanes_idle():
                  return RESP_SLVERR
-@@ -654,7 +654,7 @@
+@@ -655,7 +655,7 @@
  
      def read_target(self, target, refused):
          if target is None:
@@ -28,7 +28,7 @@
          if target[0] == "tree":
              if refused or not self.lanes_idle():
                  return 0, 0xFFFFFFFF, RESP_SLVERR
-@@ -1011,6 +1011,15 @@
+@@ -1029,6 +1029,15 @@
            (RESP_OKAY, (0, 0xFFFFFFFF, RESP_OKAY)))
      check("read after", device.axi_read(REG_SCORE_THRESHOLD)[0], 0x12345)
  
@@ -46,7 +46,7 @@
              print("SELFTEST FAIL", line)
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -718,10 +718,10 @@
+@@ -725,10 +725,10 @@
          for word in range(TREE_WORDS):
              case.read(TREE_BASE + 64 * tree + 4 * word)
  
@@ -59,7 +59,7 @@
      case.write(REG_CTRL, CTRL_TREES_VALID)
  
      case.comment("frame 0 scored with random stalls, so that pairs start at different trees")
-@@ -1103,10 +1103,10 @@
+@@ -1271,10 +1271,10 @@
      case.write(REG_MATCH_DIST + 3, 0x00000123, 0x0)
      case.read(REG_MATCH_DIST + 1)
  
@@ -72,7 +72,7 @@
  
      case.comment("settings and trees")
      case.start({
-@@ -1145,8 +1145,112 @@
+@@ -1315,8 +1315,112 @@
      case.end()
  
  
@@ -181,8 +181,8 @@
 +
 +
  CASES = [workload, basic, comb, shapes, limits, trees, stalls, pixreset, corereset, axireset, mbist, axi, window,
--         mbistfail]
-+         mbistfail, unmapped]
+-         mbistfail, noise, lattice, shortend, bankrace]
++         mbistfail, noise, lattice, shortend, bankrace, unmapped]
  
  
  def write_cases(directory, names=None):

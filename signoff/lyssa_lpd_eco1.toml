@@ -37,12 +37,12 @@ max = 0
 # Power
 # The chip's TopMetal2 straps feed each rail at five taps on the strip's centreline, at a tenth, three tenths, half,
 # seven tenths and nine tenths of its length, each on the rail's TopMetal1 strap nearest that point (flow/finish.tcl
-# writes the same points from the layout). Peak power is taken over the sustained run's tail, which is mostly
-# scoring with every lane busy.
+# writes the same points from the layout). Peak power is taken while the sustained run's dense frame keeps every lane
+# busy, over the SCORE_CYCLES interval from its first pair entering a lane to its last score.
 [power]
 workload = "case=workload"
-from_ns = "tail_start_ns"
-to_ns = "tail_end_ns"
+from_ns = "score_start_ns"
+to_ns = "score_end_ns"
 sources.VDD = [["TopMetal1", 398.160, 667.170], ["TopMetal1", 1154.160, 667.170], ["TopMetal1", 1985.760, 667.170], ["TopMetal1", 2741.760, 667.170], ["TopMetal1", 3497.760, 667.170]]
 sources.VSS = [["TopMetal1", 360.360, 667.170], ["TopMetal1", 1191.960, 667.170], ["TopMetal1", 1947.960, 667.170], ["TopMetal1", 2703.960, 667.170], ["TopMetal1", 3535.560, 667.170]]
 
