@@ -408,7 +408,9 @@ set port_outputs [get_ports {res_tdata* res_tvalid res_tlast axil_awready axil_w
     axil_arready axil_rdata* axil_rresp* axil_rvalid}]
 foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells -flat] \
     [get_fanin -to $port_outputs -startpoints_only -only_cells -flat]] {
+    # A port driven by a tie cell has no startpoint but the port itself, which maps to no instance
     set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL"} continue
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $clock_gate_cell} continue
     dict set port_registers [$inst getName] $clock_pin
