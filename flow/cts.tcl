@@ -249,7 +249,7 @@ proc arrival {pin corner {clock core_clk}} {
 
 # The clock port that reaches the net through buffers alone, or ""
 proc ungated {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
+    for {set depth 0} {$depth < 128} {incr depth} {
         if {[llength [$net getBTerms]]} {
             return [[lindex [$net getBTerms] 0] getName]
         }
@@ -379,7 +379,7 @@ proc clock_driver {iterm} {
 proc port_gate {clock_pin} {
     set gate ""
     set iterm $clock_pin
-    for {set depth 0} {$depth < 48} {incr depth} {
+    for {set depth 0} {$depth < 128} {incr depth} {
         if {[ungated [$iterm getNet]] ne ""} {
             return $gate
         }
