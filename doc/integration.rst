@@ -2,11 +2,11 @@ Lyssa-LPD integration notes
 ===========================
 
 Lyssa-LPD is delivered as one hard block, ``lyssa_lpd``, a strip of 3,910.08 by
-1,334.34 um placed between the ISP and the video encoder. The pixel stream and
-pix_clk come in on the west edge. Results, AXI4-Lite, the other clocks, the
-resets and the test pins use the east edge. Inside its outline the block routes
-signals on Metal1 to Metal5 and its supply grid on Metal5 and TopMetal1.
-TopMetal2 is left to the chip, which brings the supply down on it.
+1,334.34 um placed between the ISP and the video encoder. Pixels, pix_clk and
+pix_rst_n enter on the west edge, and every other pin is on the east edge.
+Inside its outline the block routes signals on Metal1 to Metal5 and its supply
+grid on Metal5 and TopMetal1. TopMetal2 is left to the chip, which brings the
+supply down on it.
 
 Release 1.0 is signed off by run full-13, in which ``make signoff`` from an
 empty build folder gave SIGNOFF PASS with 29 checks passed and every own check

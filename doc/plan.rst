@@ -610,9 +610,9 @@ about 500 nets out of its ends (the two macros' read, write and mask words and
 their control), nothing below Metal5 can leave it across the macros, and at
 60 um global routing overflowed in the channels and then over the macros
 (second full pass). At 120 um the band still leaves about 118 um for the zone
-between TH and TR0 and as much for the one between TR4 and DS4. Pixels
-and pix_clk enter on the west edge, and every other pin is on the east edge
-within the centre band's height.
+between TH and TR0 and as much for the one between TR4 and DS4. Pixels,
+pix_clk and pix_rst_n enter on the west edge, and every other pin is on the
+east edge, all within the centre band's height.
 
 Each macro keeps a 20 um halo at its sides and back. The channels may hold the
 capture and driver registers, the BIST collars, delay cells, decap and spare
