@@ -58,8 +58,8 @@ Pixel stream
 
 The ISP sends one pixel in each pix_clk cycle in which pix_tvalid is high and
 never waits. There is no pix_tready. Pixels before the first pix_tuser after a
-reset are ignored. A frame is accepted only when detection is enabled and a
-TS bank is free at its first pixel (see the design plan). A frame whose
+reset are ignored. Which frames are accepted, discarded or ignored is set out
+in the design plan (Frames, banks and settings). A frame whose
 pix_tuser arrives within 16 pix_clk cycles after pix_rst_n rises, or within 16
 core_clk cycles after core_rst_n rises, may be ignored whole. From then on the
 first pix_tuser starts a frame.

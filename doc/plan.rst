@@ -416,20 +416,29 @@ distance, pair gates and score threshold are copied from the frame copy into
 a tail copy, which stays until the frame's last pair is scored. All of a
 frame's records are thus judged with the settings of its first pixel.
 
-A frame is processed only when detection is enabled (CTRL.ENABLE and
-CTRL.TREES_VALID both set) at its first pixel. A disabled frame is ignored
-and not counted.
+A frame is accepted only when all of the following hold at its first pixel:
+
+* detection is enabled (CTRL.ENABLE and CTRL.TREES_VALID both set)
+* no accepted frame is still in progress
+* a TS bank is free
+* the front end's event FIFO holds at most 8 of its 16 events, and no line or
+  frame marker is waiting to enter it
+
+A disabled frame is ignored and not counted. An enabled frame that fails any
+other condition is discarded whole and counted in FRAMES_DISCARDED, so that
+records of two frames never mix. An acceptance counts for the next first pixel
+even when that pixel follows on the next core cycle.
 
 A frame's TS bank is free again when its own pairs have all been scored and
 the next frame's matching against it is complete. The next frame's matching
 waits until the previous frame's pair builder has finished, because its TH
-writes would overwrite the history that those pairs use. A frame whose first
-pixel arrives while its bank is not free is discarded whole and counted in
-FRAMES_DISCARDED, so that records of two frames never mix. Note that a short
-frame ends only at its successor's first pixel, before its own matching has
-run. The successor needs the bank of the frame before the short one, which is
-still waiting for that matching, so it is discarded. Only when the short frame
-is the first after a core reset is that bank free and the successor processed.
+writes would overwrite the history that those pairs use.
+
+A short frame (see Pixel classification) completes, and the frame whose first
+pixel cut it short is never accepted, because the short frame was still in
+progress. A short frame is judged with the settings of its own first pixel,
+and the separation rule below does not apply between a short frame and its
+successor.
 
 Frames must be separated by at least 512 pix_clk cycles of vertical blanking,
 so that the labeler has started each frame's tail, and taken its settings,
