@@ -110,8 +110,9 @@ Reset       Domain    What it does alone
 ==========  ========  =======================================================================
 pix_rst_n   pix_clk   Stops the pixel side and clears both FIFO pointers and their
                       synchronizers. The core discards the frame whose pixels are still
-                      arriving and counts it in FRAMES_DISCARDED. A frame already in its
-                      tail completes.
+                      arriving and counts it in FRAMES_DISCARDED. A frame that has ended
+                      completes, unless it ended just before the reset (design plan,
+                      Clocks, resets and modes).
 core_rst_n  core_clk  Clears every core register, counters and CTRL.TREES_VALID included.
                       The pixel side stops writing the FIFO and res_tvalid is low. AXI4-Lite
                       accesses to core registers and the tree store return SLVERR. The

@@ -477,8 +477,9 @@ directly. The effect of each reset alone is:
   synchronizer chains clear, each in its own domain, and the core discards
   the frame whose pixels are still arriving (counted in FRAMES_DISCARDED). Such
   a frame takes no frame number, is never matched against, and its bank is
-  free again at once. A frame already in its tail completes. The core's FIFO reads
-  stop before its pointer is cleared.
+  free again at once. A frame whose last pixel was sampled less than one
+  pix_clk cycle before pix_rst_n fell may be discarded, and one that ended
+  earlier completes. The core's FIFO reads stop before its pointer is cleared.
 * core_rst_n: every core register clears, including counters and
   CTRL.TREES_VALID. The pixel side stops writing the FIFO. ``res_tvalid`` is
   low. AXI4-Lite accesses to core resources (the tree store and every
@@ -515,9 +516,19 @@ raises BIST_EN, waits one more idle cycle and then runs March C-
 (``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``) on all 15
 macros at once, each from a small collar beside the macro. When every collar
 is done, mbist_done rises and mbist_fail shows whether any read differed.
-Both hold until mbist_en falls. Leaving BIST takes the same steps in reverse.
-The core stays in reset until then, and software must reload the trees
-afterwards, since the March test overwrites every macro.
+Both hold until the synchronized mbist_en falls. Leaving BIST takes the same
+steps in reverse, and the core stays in reset until then. Software must reload
+the trees afterwards, since the March test overwrites every macro.
+
+The register unit keeps running while the rest of the core is held. BIST
+clears TREES_VALID, LAST_BLOBS, LAST_PAIRS, LAST_ACCEPTED, SCORE_CYCLES and
+the tracks, so the next processed frame is F = 0 with no previous frame. A
+frame in progress and any queued records are lost without a count, and the
+pixel side restarts afterwards as it does after a core reset. The seven
+counters and the settings are kept. During BIST the registers answer as
+usual, CLEAR_COUNTERS included, but TREES_VALID stays clear whatever is
+written to it and the tree store answers SLVERR. MBIST_STATUS shows DONE and
+FAIL as the pins do, and all its fields clear with them.
 
 Clock tree
 ~~~~~~~~~~
