@@ -59,10 +59,11 @@ Pixel stream
 The ISP sends one pixel in each pix_clk cycle in which pix_tvalid is high and
 never waits. There is no pix_tready. Pixels before the first pix_tuser after a
 reset are ignored. Which frames are accepted, discarded or ignored is set out
-in the design plan (Frames, banks and settings). A frame whose
-pix_tuser arrives within 16 pix_clk cycles after pix_rst_n rises, or within 16
-core_clk cycles after core_rst_n rises, may be ignored whole. From then on the
-first pix_tuser starts a frame.
+in the design plan (Frames, banks and settings). A frame whose pix_tuser
+arrives within 16 pix_clk cycles after pix_rst_n rises, or within 10 core_clk
+cycles plus 4 pix_clk cycles after core_rst_n rises (16 core_clk cycles at
+80 MHz), may be ignored whole. From then on the first pix_tuser starts a
+frame.
 
 Result stream
 -------------
@@ -108,7 +109,7 @@ synchronized reset has released, at most three axi_clk edges later.
 The core domain's reset reaches the AXI4-Lite side through the core's reset
 synchronizer. An access to a core register or the tree store that is taken on
 one of the first two axi_clk rising edges after core_rst_n rises returns
-SLVERR. From the fifth such edge on, the core is out of reset. In between,
+SLVERR. From the fourth such edge on, the core is out of reset. On the third,
 either answer is correct.
 
 Register map
@@ -117,21 +118,27 @@ Register map
 Registers are 32 bits at word addresses. Unused bits read as zero and ignore
 writes. Writes ignore axil_wstrb except in the tree store. Core registers
 return SLVERR, and data zero, while the core domain is in reset, and so do
-writes to them. In release 1.0, addresses in no row return DECERR. In release
-1.1 they return OKAY, a read returns zero and a write changes nothing. This
-holds in both releases while the core domain is in reset, since such an
-address is no core register.
+writes to them. Otherwise a write to an RO register answers OKAY and changes
+nothing. In release 1.0, addresses in no row return DECERR. In release 1.1
+they return OKAY, a read returns zero and a write changes nothing. This holds
+in both releases while the core domain is in reset, since such an address is
+no core register.
 
 =======  ================  ======  ====  ==============================================================
 Address  Name              Access  Core  Fields (bits, reset value)
 =======  ================  ======  ====  ==============================================================
 0x000    ID                RO            0x4C504431
-0x004    CTRL              RW            ENABLE [0] 0; TREES_VALID [1] 0 (core: cleared by core reset
-                                         and BIST, kept through an AXI reset); CLEAR_COUNTERS [8] write 1
-                                         clears the seven 16-bit counters, reads 0
-0x008    STATUS            RO      yes   LANES_IDLE [0]; FRAME_ACTIVE [1]; TAIL_ACTIVE [2]; BIST_HOLD [3];
-                                         LANES [11:8]
-0x010    FRAME_SIZE        RW            WIDTH [10:0] 1920; HEIGHT [26:16] 1280
+0x004    CTRL              RW            ENABLE [0] 0; TREES_VALID [1] 0 (core: cleared by core reset,
+                                         held clear during BIST, kept through an AXI reset);
+                                         CLEAR_COUNTERS [8] write 1 clears the seven 16-bit counters,
+                                         reads 0. TREES_VALID and CLEAR_COUNTERS ignore writes taken during
+                                         a core reset or on the first two axi_clk edges after it, and may
+                                         ignore one taken on the third
+0x008    STATUS            RO      yes   LANES_IDLE [0] (see Tree store); FRAME_ACTIVE [1] from an accepted
+                                         frame's first pixel until it ends or is discarded; TAIL_ACTIVE [2]
+                                         from the labeler's end of a frame until the frame is finished;
+                                         BIST_HOLD [3] while BIST holds the core; LANES [11:8]
+0x010    FRAME_SIZE        RW            WIDTH [10:0] 1920; HEIGHT [26:16] 1280, must be at least 1
 0x014    LEVEL01           RW            L0 [11:0] 0x800; L1 [27:16] 0xA00
 0x018    LEVEL23           RW            L2 [11:0] 0xC00; L3 [27:16] 0xE00
 0x01C    CHROMA            RW            RED_MARGIN [9:0] 64; WHITE_TOL [25:16] 48
@@ -145,28 +152,35 @@ Address  Name              Access  Core  Fields (bits, reset value)
 0x04C    PAIRS_DROPPED     RO      yes   Count [15:0]
 0x050    FRAMES_DISCARDED  RO      yes   Count [15:0]
 0x054    SHORT_FRAMES      RO      yes   Count [15:0]
-0x058    FRAMES_DONE       RO      yes   Count [15:0]
+0x058    FRAMES_DONE       RO      yes   Count of finished frames [15:0]
 0x05C    LAST_BLOBS        RO      yes   Records of the last finished frame [7:0]
 0x060    LAST_PAIRS        RO      yes   Candidates scored in the last finished frame [12:0]
-0x064    LAST_ACCEPTED     RO      yes   Records sent for the last finished frame [12:0]
-0x068    SCORE_CYCLES      RO      yes   Core cycles from the last frame's first pair entering a lane to
-                                         its last score [19:0]
+0x064    LAST_ACCEPTED     RO      yes   Pairs accepted in the last finished frame [12:0]
+0x068    SCORE_CYCLES      RO      yes   Core cycles from the last finished frame's first pair entering a
+                                         lane to its last score, 0 after a frame without pairs [19:0]
 0x06C    MBIST_STATUS      RO      yes   DONE [0]; FAIL [1]; FAILED_MACROS [30:16], bit 16 + m for macro m
 0x1000-  TREES             RW      yes   Tree t, word w at 0x1000 + 64 t + 4 w, w = 0 to 9
 0x1FFC
 =======  ================  ======  ====  ==============================================================
 
-Counters are 16 bits and saturate. They count events of accepted frames,
-including those of a frame that a pixel reset later discards, so a disabled
-frame changes none of them. A counter that is cleared and incremented
-in the same cycle reads zero. Counters count from the core reset.
+Counters are 16 bits and saturate, and count from the core reset. A disabled
+frame changes none of them. The events of an accepted frame count even when a
+pixel reset later discards it, and each frame counts at most once in
+FRAMES_DISCARDED. A counter that is cleared and incremented in the same cycle
+reads zero. A frame is finished when its last pair has been scored, even if
+its records still wait for res_tready.
 
 Macro numbers in FAILED_MACROS are RL0 0, RL1 1, MT 2, DS0 to DS4 3 to 7, TS 8,
-TH 9, TR0 to TR4 10 to 14.
+TH 9, TR0 to TR4 10 to 14. The registers that BIST clears and keeps are listed
+in the design plan (Memory BIST).
 
 Settings are copied at each accepted pix_tuser (see the design plan), so a
-write in the middle of a frame takes effect at the next frame. A write in the
-same cycle as the copy is either taken whole or not at all.
+write in the middle of a frame takes effect at the next frame. The copy is
+made at most one pix_clk cycle plus five core_clk cycles (seven core_clk
+cycles at 80 MHz) after the pix_clk edge that samples pix_tuser, when the
+pixel FIFO is empty as it is between frames. A setting that changes in that
+time may or may not reach the frame, and a write in the same cycle as the
+copy is either taken whole or not at all.
 
 Tree store
 ~~~~~~~~~~
@@ -180,12 +194,14 @@ release 1.0. In release 1.1 they return OKAY, as other addresses in no row
 do. In neither release do they start a tree store access, so they never
 return SLVERR and never change a tree.
 
-A tree store access is taken only while the core reports the lanes idle:
-CTRL.ENABLE is 0, no frame whose copy has detection enabled is in progress,
-and no pair is queued or in flight. The core must also be out of reset and out
-of BIST. Otherwise the access returns SLVERR, a write changes nothing and a
-read returns zero. Software clears CTRL.ENABLE, waits for STATUS.LANES_IDLE,
-loads the trees, sets CTRL.TREES_VALID and then sets CTRL.ENABLE.
+A tree store access is taken only while the core reports the lanes idle
+(STATUS.LANES_IDLE): CTRL.ENABLE is 0 and every accepted frame has been
+finished or discarded, so that no pair is queued or in flight. Records still
+waiting in the result queue do not count. The core must also be out of reset
+and out of BIST. Otherwise the access returns SLVERR, a write changes nothing
+and a read returns zero. Software clears CTRL.ENABLE, waits for
+STATUS.LANES_IDLE, loads the trees, sets CTRL.TREES_VALID and then sets
+CTRL.ENABLE.
 
 Releases
 --------
@@ -199,5 +215,5 @@ Test pins
 ---------
 
 scan_out is low while test_mode is low. mbist_done and mbist_fail are low
-while mbist_en is low, and hold their result from the end of the test until
-mbist_en falls.
+until the test ends, hold their result until mbist_en falls, and fall on the
+third or fourth core_clk edge after it.

@@ -526,8 +526,8 @@ the tracks, so the next processed frame is F = 0 with no previous frame. A
 frame in progress and any queued records are lost without a count, and the
 pixel side restarts afterwards as it does after a core reset. The seven
 counters and the settings are kept. During BIST the registers answer as
-usual, CLEAR_COUNTERS included, but TREES_VALID stays clear whatever is
-written to it and the tree store answers SLVERR. MBIST_STATUS shows DONE and
+usual, CLEAR_COUNTERS included, but TREES_VALID stays clear and the tree
+store answers SLVERR. MBIST_STATUS shows DONE and
 FAIL as the pins do, and all its fields clear with them.
 
 Clock tree
