@@ -5,7 +5,7 @@ Lyssa-LPD has three clock domains and four interfaces: the pixel stream in,
 the result stream out, an AXI4-Lite slave for settings, status and the tree
 store, and the test pins. This page gives what is seen at each port and in
 each register, and is written so that the block can be verified from it. The
-processing itself is in the design plan (``doc/plan.rst``).
+processing itself is in the design plan.
 
 Ports
 -----

@@ -11,8 +11,8 @@ at a 120 MHz core clock, with 15 SRAM macros and about 45,000 standard cells
 at placement (see Planned size).
 
 This page is the specification. Ports, registers and record formats are in
-the interface specification (``doc/interface.rst``). Every rule below is
-bit-exact, and the reference model in ``model/`` follows it line by line.
+the interface specification. Every rule below is bit-exact, and the reference
+model in ``model/`` follows it line by line.
 
 Data flow
 ---------
