@@ -2,11 +2,11 @@ Lyssa-LPD integration notes
 ===========================
 
 Lyssa-LPD is delivered as one hard block, ``lyssa_lpd``, a strip of 3,910.08 by
-1,334.34 um placed between the ISP and the video encoder. The pixel stream and
-pix_clk come in on the west edge. Results, AXI4-Lite, the other clocks, the
-resets and the test pins use the east edge. Inside its outline the block routes
-signals on Metal1 to Metal5 and its supply grid on Metal5 and TopMetal1.
-TopMetal2 is left to the chip, which brings the supply down on it.
+1,334.34 um placed between the ISP and the video encoder. Pixels, pix_clk and
+pix_rst_n enter on the west edge, and every other pin is on the east edge.
+Inside its outline the block routes signals on Metal1 to Metal5 and its supply
+grid on Metal5 and TopMetal1. TopMetal2 is left to the chip, which brings the
+supply down on it.
 
 Release 1.0 is signed off by run full-13, in which ``make signoff`` from an
 empty build folder gave SIGNOFF PASS with 29 checks passed and every own check
@@ -110,8 +110,9 @@ Reset       Domain    What it does alone
 ==========  ========  =======================================================================
 pix_rst_n   pix_clk   Stops the pixel side and clears both FIFO pointers and their
                       synchronizers. The core discards the frame whose pixels are still
-                      arriving and counts it in FRAMES_DISCARDED. A frame already in its
-                      tail completes.
+                      arriving and counts it in FRAMES_DISCARDED. A frame that has ended
+                      completes, unless it ended just before the reset (design plan,
+                      Clocks, resets and modes).
 core_rst_n  core_clk  Clears every core register, counters and CTRL.TREES_VALID included.
                       The pixel side stops writing the FIFO and res_tvalid is low. AXI4-Lite
                       accesses to core registers and the tree store return SLVERR. The

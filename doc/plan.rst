@@ -11,8 +11,8 @@ at a 120 MHz core clock, with 15 SRAM macros and about 45,000 standard cells
 at placement (see Planned size).
 
 This page is the specification. Ports, registers and record formats are in
-the interface specification (``doc/interface.rst``). Every rule below is
-bit-exact, and the reference model in ``model/`` follows it line by line.
+the interface specification. Every rule below is bit-exact, and the reference
+model in ``model/`` follows it line by line.
 
 Data flow
 ---------
@@ -416,20 +416,29 @@ distance, pair gates and score threshold are copied from the frame copy into
 a tail copy, which stays until the frame's last pair is scored. All of a
 frame's records are thus judged with the settings of its first pixel.
 
-A frame is processed only when detection is enabled (CTRL.ENABLE and
-CTRL.TREES_VALID both set) at its first pixel. A disabled frame is ignored
-and not counted.
+A frame is accepted only when all of the following hold at its first pixel:
+
+* detection is enabled (CTRL.ENABLE and CTRL.TREES_VALID both set)
+* no accepted frame is still in progress
+* a TS bank is free
+* the front end's event FIFO holds at most 8 of its 16 events, and no line or
+  frame marker is waiting to enter it
+
+A disabled frame is ignored and not counted. An enabled frame that fails any
+other condition is discarded whole and counted in FRAMES_DISCARDED, so that
+records of two frames never mix. An acceptance counts for the next first pixel
+even when that pixel follows on the next core cycle.
 
 A frame's TS bank is free again when its own pairs have all been scored and
 the next frame's matching against it is complete. The next frame's matching
 waits until the previous frame's pair builder has finished, because its TH
-writes would overwrite the history that those pairs use. A frame whose first
-pixel arrives while its bank is not free is discarded whole and counted in
-FRAMES_DISCARDED, so that records of two frames never mix. Note that a short
-frame ends only at its successor's first pixel, before its own matching has
-run. The successor needs the bank of the frame before the short one, which is
-still waiting for that matching, so it is discarded. Only when the short frame
-is the first after a core reset is that bank free and the successor processed.
+writes would overwrite the history that those pairs use.
+
+A short frame (see Pixel classification) completes, and the frame whose first
+pixel cut it short is never accepted, because the short frame was still in
+progress. A short frame is judged with the settings of its own first pixel,
+and the separation rule below does not apply between a short frame and its
+successor.
 
 Frames must be separated by at least 512 pix_clk cycles of vertical blanking,
 so that the labeler has started each frame's tail, and taken its settings,
@@ -468,8 +477,9 @@ directly. The effect of each reset alone is:
   synchronizer chains clear, each in its own domain, and the core discards
   the frame whose pixels are still arriving (counted in FRAMES_DISCARDED). Such
   a frame takes no frame number, is never matched against, and its bank is
-  free again at once. A frame already in its tail completes. The core's FIFO reads
-  stop before its pointer is cleared.
+  free again at once. A frame whose last pixel was sampled less than one
+  pix_clk cycle before pix_rst_n fell may be discarded, and one that ended
+  earlier completes. The core's FIFO reads stop before its pointer is cleared.
 * core_rst_n: every core register clears, including counters and
   CTRL.TREES_VALID. The pixel side stops writing the FIFO. ``res_tvalid`` is
   low. AXI4-Lite accesses to core resources (the tree store and every
@@ -506,9 +516,19 @@ raises BIST_EN, waits one more idle cycle and then runs March C-
 (``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``) on all 15
 macros at once, each from a small collar beside the macro. When every collar
 is done, mbist_done rises and mbist_fail shows whether any read differed.
-Both hold until mbist_en falls. Leaving BIST takes the same steps in reverse.
-The core stays in reset until then, and software must reload the trees
-afterwards, since the March test overwrites every macro.
+Both hold until the synchronized mbist_en falls. Leaving BIST takes the same
+steps in reverse, and the core stays in reset until then. Software must reload
+the trees afterwards, since the March test overwrites every macro.
+
+The register unit keeps running while the rest of the core is held. BIST
+clears TREES_VALID, LAST_BLOBS, LAST_PAIRS, LAST_ACCEPTED, SCORE_CYCLES and
+the tracks, so the next processed frame is F = 0 with no previous frame. A
+frame in progress and any queued records are lost without a count, and the
+pixel side restarts afterwards as it does after a core reset. The seven
+counters and the settings are kept. During BIST the registers answer as
+usual, CLEAR_COUNTERS included, but TREES_VALID stays clear and the tree
+store answers SLVERR. MBIST_STATUS shows DONE and
+FAIL as the pins do, and all its fields clear with them.
 
 Clock tree
 ~~~~~~~~~~
@@ -610,9 +630,9 @@ about 500 nets out of its ends (the two macros' read, write and mask words and
 their control), nothing below Metal5 can leave it across the macros, and at
 60 um global routing overflowed in the channels and then over the macros
 (second full pass). At 120 um the band still leaves about 118 um for the zone
-between TH and TR0 and as much for the one between TR4 and DS4. Pixels
-and pix_clk enter on the west edge, and every other pin is on the east edge
-within the centre band's height.
+between TH and TR0 and as much for the one between TR4 and DS4. Pixels,
+pix_clk and pix_rst_n enter on the west edge, and every other pin is on the
+east edge, all within the centre band's height.
 
 Each macro keeps a 20 um halo at its sides and back. The channels may hold the
 capture and driver registers, the BIST collars, delay cells, decap and spare
