@@ -34,7 +34,7 @@ axil_wdata          in   32     axi_clk
 axil_wstrb          in   4      axi_clk    Byte strobes, used by the tree store only
 axil_wvalid         in   1      axi_clk
 axil_wready         out  1      axi_clk
-axil_bresp          out  2      axi_clk    00 OKAY, 10 SLVERR, 11 DECERR (release 1.0)
+axil_bresp          out  2      axi_clk    00 OKAY, 10 SLVERR
 axil_bvalid         out  1      axi_clk
 axil_bready         in   1      axi_clk
 axil_araddr         in   16     axi_clk    Read address
@@ -119,10 +119,9 @@ Registers are 32 bits at word addresses. Unused bits read as zero and ignore
 writes. Writes ignore axil_wstrb except in the tree store. Core registers
 return SLVERR, and data zero, while the core domain is in reset, and so do
 writes to them. Otherwise a write to an RO register answers OKAY and changes
-nothing. In release 1.0, addresses in no row return DECERR. In release 1.1
-they return OKAY, a read returns zero and a write changes nothing. This holds
-in both releases while the core domain is in reset, since such an address is
-no core register.
+nothing. An address in no row answers OKAY, a read returns zero and a write
+changes nothing, also while the core domain is in reset, since such an
+address is no core register.
 
 =======  ================  ======  ====  ==============================================================
 Address  Name              Access  Core  Fields (bits, reset value)
@@ -189,10 +188,9 @@ Word w of tree t holds bits ``32w + 31`` to ``32w`` of the tree's 320-bit
 word, so words 0 and 1 are in TR0 and words 8 and 9 in TR4. Each write becomes
 one masked write of the macro, with the bit mask selecting the 32-bit half and
 honouring axil_wstrb, so the order of writes is free and a partial write
-changes only its strobed bytes. Words 10 to 15 of a tree return DECERR in
-release 1.0. In release 1.1 they return OKAY, as other addresses in no row
-do. In neither release do they start a tree store access, so they never
-return SLVERR and never change a tree.
+changes only its strobed bytes. Words 10 to 15 of a tree answer OKAY, as
+other addresses in no row do. They never start a tree store access, so they
+never return SLVERR and never change a tree.
 
 A tree store access is taken only while the core reports the lanes idle
 (STATUS.LANES_IDLE): CTRL.ENABLE is 0 and every accepted frame has been
@@ -202,14 +200,6 @@ and out of BIST. Otherwise the access returns SLVERR, a write changes nothing
 and a read returns zero. Software clears CTRL.ENABLE, waits for
 STATUS.LANES_IDLE, loads the trees, sets CTRL.TREES_VALID and then sets
 CTRL.ENABLE.
-
-Releases
---------
-
-Release 1.1 is release 1.0 changed on metal masks alone. It answers every
-access that release 1.0 answers with DECERR with OKAY instead, as the register
-map and the tree store describe. Every other response, value and timing is the
-same in both releases.
 
 Test pins
 ---------

@@ -485,7 +485,7 @@ directly. The effect of each reset alone is:
   low. AXI4-Lite accesses to core resources (the tree store and every
   register marked core in the register map) return SLVERR. An address in
   no row of the map, tree words 10 to 15 included, is no core resource and
-  keeps its usual answer, DECERR in release 1.0 and OKAY in release 1.1.
+  keeps its usual answer, OKAY.
 * axi_rst_n: the AXI4-Lite port accepts nothing and the settings return to
   their defaults. A frame in progress keeps its frame copy.
 
