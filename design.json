@@ -7,7 +7,7 @@
     "rtl/lpd_mbist_collar.sv",
     "rtl/lpd_sram_2p.sv",
     "rtl/lpd_sram_1p.sv",
-    "rtl/lpd_divider.sv",
+    "rtl/lpd_divide_steps.sv",
     "rtl/lpd_front_end_fifo.sv",
     "rtl/lpd_labeler_lookup.sv",
     "rtl/lpd_labeler_merge.sv",

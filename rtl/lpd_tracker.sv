@@ -1,7 +1,7 @@
 // Blob records, frame banks and track matching
 //
 // Each finished blob that passes MIN_AREA becomes a 64-bit record, computed
-// with three serial dividers and written into its frame's TS bank. After the
+// in two stages and written into its frame's TS bank. After the
 // frame's last blob, and once the previous frame's pair builder has finished
 // its reads, we match the records greedily against the previous frame's,
 // write the track numbers back into TS and the history entries into TH, and
@@ -165,10 +165,7 @@ module lpd_tracker (
   logic        blob_take;
   logic        blob_large;
   logic        blob_keep;
-  logic        record_busy;
-  logic        record_write;
 
-  assign blob_ready = !record_busy;
   assign blob_take = blob_valid && blob_ready && labeling;
   assign blob_large = blob_desc[11:0] >= label_min_area;
   assign blob_keep = blob_take && blob_large && !record_count[7];
@@ -261,6 +258,29 @@ module lpd_tracker (
   end
 
   // record computation
+  //
+  // A kept blob's record is written six cycles after the blob was taken. The
+  // dividers take one restoring step in the cycle that takes the blob and two
+  // in each later cycle, in two stages that hold a blob for three cycles
+  // each: the early stage takes it from the labeler, and the late stage takes
+  // it from the early one and writes it in its third cycle. We thus take a
+  // blob every third cycle, as fast as the labeler can hand them over: each
+  // of its two finished-blob slots takes six cycles from one descriptor read
+  // to the next. Records still in flight when the frame is aborted are not
+  // written.
+
+  typedef struct packed {
+    logic        bank;
+    logic [6:0]  index;
+    logic        divide;
+    logic [10:0] mid_x;
+    logic [10:0] mid_y;
+    logic [10:0] area;
+    logic [5:0]  height;
+    logic [9:0]  peak10;
+    logic [2:0]  levels;
+    logic        white;
+  } record_fields_t;
 
   logic [11:0] blob_a1;
   // verilator lint_off UNUSEDSIGNAL
@@ -272,31 +292,47 @@ module lpd_tracker (
   logic [12:0] blob_twice_a3;
   logic [12:0] blob_twice_a4;
   logic [12:0] blob_twice_white;
+  record_fields_t blob_fields;
 
-  logic        record_bank;
-  logic [6:0]  record_index;
-  logic        record_divide;
-  logic        record_red_full;
-  logic [10:0] record_mid_x;
-  logic [10:0] record_mid_y;
-  logic [10:0] record_area;
-  logic [5:0]  record_height;
-  logic [9:0]  record_peak10;
-  logic [2:0]  record_levels;
-  logic        record_white;
+  // states of the x, y and red dividers: remainder, dividend and quotient bits
+  logic [20:0] first_x;
+  logic [20:0] first_y;
+  logic [15:0] first_red;
+  logic [20:0] early_next_x;
+  logic [20:0] early_next_y;
+  logic [15:0] early_next_red;
+  // the remainders are not needed once the quotients are found
+  // verilator lint_off UNUSEDSIGNAL
+  logic [20:0] late_next_x;
+  logic [20:0] late_next_y;
+  // verilator lint_on UNUSEDSIGNAL
+
+  logic           early_valid;
+  logic [1:0]     early_cycle;
+  logic           early_last;
+  logic [20:0]    early_state_x;
+  logic [20:0]    early_state_y;
+  logic [15:0]    early_state_red;
+  logic [11:0]    early_divisor;
+  logic           early_red_full;
+  record_fields_t early_fields;
+
+  logic           late_load;
+  logic           late_valid;
+  logic [1:0]     late_cycle;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [20:0]    late_state_x;
+  logic [20:0]    late_state_y;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [9:0]     late_divisor;
+  logic [3:0]     late_red4;
+  record_fields_t late_fields;
+
+  logic        record_write;
   logic [7:0]  record_addr;
   logic [63:0] record_word;
-
-  logic        divide_x_busy;
-  logic        divide_y_busy;
-  logic        divide_red_busy;
-  logic [10:0] quotient_x;
-  logic [10:0] quotient_y;
-  logic [3:0]  quotient_red;
-  logic        divide_done;
   logic [10:0] final_cx;
   logic [10:0] final_cy;
-  logic [3:0]  final_red4;
 
   assign blob_a1 = blob_desc[11:0];
   assign blob_mid_x_sum = {1'b0, blob_desc[52:42]} + {1'b0, blob_desc[63:53]};
@@ -307,108 +343,186 @@ module lpd_tracker (
   assign blob_twice_a4 = {2'b00, blob_desc[41:32], 1'b0};
   assign blob_twice_white = {2'b00, blob_desc[159:150], 1'b0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      record_bank <= 1'b0;
-      record_index <= 7'd0;
-      record_divide <= 1'b0;
-      record_red_full <= 1'b0;
-      record_mid_x <= 11'd0;
-      record_mid_y <= 11'd0;
-      record_area <= 11'd0;
-      record_height <= 6'd0;
-      record_peak10 <= 10'd0;
-      record_levels <= 3'd0;
-      record_white <= 1'b0;
-    end else if (blob_keep) begin
-      record_bank <= label_bank;
-      record_index <= record_count[6:0];
-      record_divide <= blob_a1[11:10] == 2'b00;
-      record_red_full <= {2'b00, blob_desc[149:140]} >= blob_a1;
-      record_mid_x <= blob_mid_x_sum[11:1];
-      record_mid_y <= blob_mid_y_sum[11:1];
-      record_area <= blob_a1[11] ? 11'h7ff : blob_a1[10:0];
-      record_height <= (blob_span_y >= 11'd62) ? 6'd63 : blob_span_y[5:0] + 6'd1;
-      record_peak10 <= blob_desc[139:130];
-      record_levels <= {blob_twice_a4 >= {1'b0, blob_a1},
-                        blob_twice_a3 >= {1'b0, blob_a1},
-                        blob_twice_a2 >= {1'b0, blob_a1}};
-      record_white <= blob_twice_white >= {1'b0, blob_a1};
-    end
-  end
+  assign blob_fields.bank = label_bank;
+  assign blob_fields.index = record_count[6:0];
+  assign blob_fields.divide = blob_a1[11:10] == 2'b00;
+  assign blob_fields.mid_x = blob_mid_x_sum[11:1];
+  assign blob_fields.mid_y = blob_mid_y_sum[11:1];
+  assign blob_fields.area = blob_a1[11] ? 11'h7ff : blob_a1[10:0];
+  assign blob_fields.height = (blob_span_y >= 11'd62) ? 6'd63 : blob_span_y[5:0] + 6'd1;
+  assign blob_fields.peak10 = blob_desc[139:130];
+  assign blob_fields.levels = {blob_twice_a4 >= {1'b0, blob_a1},
+                               blob_twice_a3 >= {1'b0, blob_a1},
+                               blob_twice_a2 >= {1'b0, blob_a1}};
+  assign blob_fields.white = blob_twice_white >= {1'b0, blob_a1};
 
-  // centroids, valid while a1 <= 1023
-  lpd_divider #(
-    .DIVIDEND_BITS (21),
+  // centroids, valid while a1 <= 1023: one step as the blob is taken, six in
+  // the early stage and four in the late one. A sum's upper ten bits are the
+  // starting remainder, so the sum is its own starting state.
+  lpd_divide_steps #(
     .DIVISOR_BITS  (10),
-    .QUOTIENT_BITS (11)
-  ) u_divide_x (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start    (blob_keep),
-    .dividend (blob_desc[106:86]),
-    .divisor  (blob_a1[9:0]),
-    .busy     (divide_x_busy),
-    .quotient (quotient_x)
+    .QUOTIENT_BITS (11),
+    .STEPS         (1)
+  ) u_first_x (
+    .state      (blob_desc[106:86]),
+    .divisor    (blob_a1[9:0]),
+    .next_state (first_x)
   );
 
-  lpd_divider #(
-    .DIVIDEND_BITS (21),
+  lpd_divide_steps #(
     .DIVISOR_BITS  (10),
-    .QUOTIENT_BITS (11)
-  ) u_divide_y (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start    (blob_keep),
-    .dividend (blob_desc[127:107]),
-    .divisor  (blob_a1[9:0]),
-    .busy     (divide_y_busy),
-    .quotient (quotient_y)
+    .QUOTIENT_BITS (11),
+    .STEPS         (1)
+  ) u_first_y (
+    .state      (blob_desc[127:107]),
+    .divisor    (blob_a1[9:0]),
+    .next_state (first_y)
   );
 
-  // 16 * n_red / a1, valid while n_red < a1
-  lpd_divider #(
-    .DIVIDEND_BITS (14),
+  lpd_divide_steps #(
+    .DIVISOR_BITS  (10),
+    .QUOTIENT_BITS (11),
+    .STEPS         (2)
+  ) u_early_x (
+    .state      (early_state_x),
+    .divisor    (early_divisor[9:0]),
+    .next_state (early_next_x)
+  );
+
+  lpd_divide_steps #(
+    .DIVISOR_BITS  (10),
+    .QUOTIENT_BITS (11),
+    .STEPS         (2)
+  ) u_early_y (
+    .state      (early_state_y),
+    .divisor    (early_divisor[9:0]),
+    .next_state (early_next_y)
+  );
+
+  lpd_divide_steps #(
+    .DIVISOR_BITS  (10),
+    .QUOTIENT_BITS (11),
+    .STEPS         (2)
+  ) u_late_x (
+    .state      (late_state_x),
+    .divisor    (late_divisor),
+    .next_state (late_next_x)
+  );
+
+  lpd_divide_steps #(
+    .DIVISOR_BITS  (10),
+    .QUOTIENT_BITS (11),
+    .STEPS         (2)
+  ) u_late_y (
+    .state      (late_state_y),
+    .divisor    (late_divisor),
+    .next_state (late_next_y)
+  );
+
+  // 16 * n_red / a1, valid while n_red < a1: one step as the blob is taken
+  // and three in the early stage, starting from n_red as the remainder
+  lpd_divide_steps #(
     .DIVISOR_BITS  (12),
-    .QUOTIENT_BITS (4)
-  ) u_divide_red (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start    (blob_keep),
-    .dividend ({blob_desc[149:140], 4'd0}),
-    .divisor  (blob_a1),
-    .busy     (divide_red_busy),
-    .quotient (quotient_red)
+    .QUOTIENT_BITS (4),
+    .STEPS         (1)
+  ) u_first_red (
+    .state      ({2'b00, blob_desc[149:140], 4'd0}),
+    .divisor    (blob_a1),
+    .next_state (first_red)
   );
 
-  assign divide_done = record_busy && !divide_x_busy && !divide_y_busy && !divide_red_busy;
-  assign final_cx = record_divide ? quotient_x : record_mid_x;
-  assign final_cy = record_divide ? quotient_y : record_mid_y;
-  assign final_red4 = record_red_full ? 4'd15 : quotient_red;
+  lpd_divide_steps #(
+    .DIVISOR_BITS  (12),
+    .QUOTIENT_BITS (4),
+    .STEPS         (1)
+  ) u_early_red (
+    .state      (early_state_red),
+    .divisor    (early_divisor),
+    .next_state (early_next_red)
+  );
+
+  // early stage: the blob's first three cycles after it is taken
+  assign early_last = early_valid && early_cycle == 2'd2;
+  assign blob_ready = !early_valid || early_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_busy <= 1'b0;
-      record_write <= 1'b0;
-    end else begin
-      record_write <= divide_done && !lab_frame_abort;
-      if (blob_keep)
-        record_busy <= 1'b1;
-      else if (divide_done || lab_frame_abort)
-        record_busy <= 1'b0;
+      early_valid <= 1'b0;
+      early_cycle <= 2'd0;
+    end else if (blob_keep) begin
+      early_valid <= 1'b1;
+      early_cycle <= 2'd0;
+    end else if (early_valid) begin
+      early_cycle <= early_cycle + 2'd1;
+      if (early_last || lab_frame_abort)
+        early_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_addr <= 8'd0;
-      record_word <= 64'd0;
-    end else if (divide_done) begin
-      record_addr <= {record_bank, record_index};
-      record_word <= {final_cx, final_cy, record_area, record_height, record_peak10,
-                      final_red4, record_levels, record_white, 7'd0};
+      early_state_x <= 21'd0;
+      early_state_y <= 21'd0;
+      early_state_red <= 16'd0;
+      early_divisor <= 12'd0;
+      early_red_full <= 1'b0;
+      early_fields <= '0;
+    end else if (blob_keep) begin
+      early_state_x <= first_x;
+      early_state_y <= first_y;
+      early_state_red <= first_red;
+      early_divisor <= blob_a1;
+      early_red_full <= {2'b00, blob_desc[149:140]} >= blob_a1;
+      early_fields <= blob_fields;
+    end else if (early_valid) begin
+      early_state_x <= early_next_x;
+      early_state_y <= early_next_y;
+      early_state_red <= early_next_red;
     end
   end
+
+  // late stage: the next three cycles, the last of which writes the record
+  assign late_load = early_last && !lab_frame_abort;
+  assign record_write = late_valid && late_cycle == 2'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_valid <= 1'b0;
+      late_cycle <= 2'd0;
+    end else if (late_load) begin
+      late_valid <= 1'b1;
+      late_cycle <= 2'd0;
+    end else if (late_valid) begin
+      late_cycle <= late_cycle + 2'd1;
+      if (record_write || lab_frame_abort)
+        late_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_state_x <= 21'd0;
+      late_state_y <= 21'd0;
+      late_divisor <= 10'd0;
+      late_red4 <= 4'd0;
+      late_fields <= '0;
+    end else if (late_load) begin
+      late_state_x <= early_next_x;
+      late_state_y <= early_next_y;
+      late_divisor <= early_divisor[9:0];
+      late_red4 <= early_red_full ? 4'd15 : early_next_red[3:0];
+      late_fields <= early_fields;
+    end else if (late_valid) begin
+      late_state_x <= late_next_x;
+      late_state_y <= late_next_y;
+    end
+  end
+
+  assign final_cx = late_fields.divide ? late_state_x[10:0] : late_fields.mid_x;
+  assign final_cy = late_fields.divide ? late_state_y[10:0] : late_fields.mid_y;
+  assign record_addr = {late_fields.bank, late_fields.index};
+  assign record_word = {final_cx, final_cy, late_fields.area, late_fields.height, late_fields.peak10,
+                        late_red4, late_fields.levels, late_fields.white, 7'd0};
 
   // tail slot and matching
 
@@ -493,10 +607,10 @@ module lpd_tracker (
   logic [10:0] diff_x;
   logic [10:0] diff_y;
 
-  // the oldest ended frame may still have its last record in the dividers
+  // the oldest ended frame may still have records in the record stages
   assign tail_take = match_state == M_IDLE && tail_count != 2'd0
-                     && !(record_busy && record_bank == tail_bank[0])
-                     && !(record_write && record_addr[7] == tail_bank[0]);
+                     && !(early_valid && early_fields.bank == tail_bank[0])
+                     && !(late_valid && late_fields.bank == tail_bank[0]);
   assign cur_bank = tail_bank[0];
   assign cur_count = tail_records[0];
   assign match_finish = match_state == M_FREE_NEXT && match_index == cur_count;
