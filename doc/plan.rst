@@ -227,10 +227,17 @@ A longer chain forms only when U-shaped blobs nest inside one another within
 one line, one read for each level of nesting. Each such read costs four core
 cycles (issue, three cycles of macro latency, next issue). The labeler looks
 four previous runs ahead and snoops merge-table writes for them, so most of
-this is hidden, and the rest is absorbed by the event FIFO. Nothing is lost
-silently: an event that finds the FIFO full is dropped and counted in
-EVENTS_DROPPED. Only deeply nested shapes in narrow frames without horizontal
-blanking have been seen to drop events.
+this is hidden, and the rest is absorbed by the event FIFO. An event that
+finds the FIFO full is dropped and counted in EVENTS_DROPPED.
+
+No event is lost when every line is followed by at least 8 idle pix_clk
+cycles, whatever the lines hold: any pattern of runs up to the 256-run limit,
+any depth of nesting and finished blobs at any rate. The ISP's stream leaves
+82 idle cycles a line. The hardest line is 256 one-pixel runs at every second
+column, on which the labeler spends about three core cycles a run, as many
+as the stream takes to deliver it, so after such a line it needs 6 to 8 idle
+cycles to catch up. The noise and lattice cases of the testbench check the
+rule at the ISP's timing, with blobs finishing as fast as the stream allows.
 
 Finished blobs
 ~~~~~~~~~~~~~~
@@ -274,7 +281,10 @@ Blob records and the track state
 --------------------------------
 
 When a blob finishes, the tracker turns its descriptor into a 64-bit record
-and writes it at once into the current frame's bank of TS. A blob with
+and writes it into the current frame's bank of TS six core cycles after the
+labeler hands the blob over. The tracker takes a finished blob every third
+core cycle, which is as fast as the labeler's two finished-blob slots can
+deliver them, so the record path never holds the labeler back. A blob with
 ``a1 < MIN_AREA`` is dropped without a record and without a count. A bank
 holds 128 records. Later blobs of the frame are dropped and counted in
 BLOBS_DROPPED. Records are numbered from 0 in the order in which their blobs

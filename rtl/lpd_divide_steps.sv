@@ -1,13 +1,8 @@
 // Steps of a restoring divider, without registers
 //
-// A state holds the remainder above and, below it, the dividend bits still to
-// be brought down followed by the quotient bits found so far. Each step
-// brings down one dividend bit and finds one quotient bit, so after
-// QUOTIENT_BITS steps from the dividend the low bits hold the quotient. The
-// caller guarantees that the quotient fits QUOTIENT_BITS, that is dividend <
-// divisor * 2^QUOTIENT_BITS. The upper dividend bits then start out as a
-// remainder below the divisor, and each subtractor is as wide as the divisor
-// and not the dividend.
+// The caller guarantees dividend < divisor * 2^QUOTIENT_BITS, so the upper
+// dividend bits start out as a remainder below the divisor and each
+// subtractor is only as wide as the divisor.
 
 module lpd_divide_steps #(
   parameter int DIVISOR_BITS  = 10,

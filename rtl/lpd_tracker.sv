@@ -261,16 +261,10 @@ module lpd_tracker (
   end
 
   // record computation
-  //
-  // A kept blob's record is written six cycles after the blob was taken. The
-  // dividers take one restoring step in the cycle that takes the blob and two
-  // in each later cycle, in two stages that hold a blob for three cycles
-  // each: the early stage takes it from the labeler, and the late stage takes
-  // it from the early one and writes it in its third cycle. We thus take a
-  // blob every third cycle, as fast as the labeler can hand them over: each
-  // of its two finished-blob slots takes six cycles from one descriptor read
-  // to the next. Records still in flight when the frame is aborted are not
-  // written.
+  // One division step runs as the blob is taken and two in each later cycle,
+  // in an early and a late stage of three cycles each, and the late stage
+  // writes the record in its third cycle. A blob is taken every third cycle,
+  // as fast as the labeler's two finished-blob slots can hand them over.
 
   typedef struct packed {
     logic        bank;
