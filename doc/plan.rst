@@ -42,8 +42,8 @@ Planned size
 ~~~~~~~~~~~~
 
 The estimate of about 32,000 cells was made before synthesis and is too low.
-At LANES = 4 the synthesized netlist holds 37,829 cells besides its buffers,
-which the floorplan removes, and 11,222 of them are flops. Design repair at
+At LANES = 4 the synthesized netlist holds 38,311 cells besides its buffers,
+which the floorplan removes, and 11,266 of them are flops. Design repair at
 placement adds 7,301 buffers, so the planned size is 45,130 placed cells,
 counted as the flow counts them: placed standard cells without tie, fill and
 decap cells. From placement on the flops are scan flops, and they take 712,642
@@ -60,48 +60,49 @@ The table gives each unit's cells and flops in the synthesized netlist, as
 ``scripts/unit_size.py`` counts them. A flop counts for the unit that names
 it. A gate counts for the unit of the nearest register or macro that it feeds,
 so a FIFO's read multiplexer counts for the unit that registers its output
-(1,073 gates feed more than one unit).
+(1,087 gates feed more than one unit).
 
 =====================================  ======  ======  ===============================================================
 Unit                                    Cells   Flops  Flops hold
 =====================================  ======  ======  ===============================================================
-u_pixel_in                                816     387  The 8-entry FIFO of 34-bit pixels (272), the input register and
+u_pixel_in                                811     387  The 8-entry FIFO of 34-bit pixels (272), the input register and
                                                        the Gray pointers with their synchronizers
-u_front_end                             3,366   1,861  The run statistics FIFO of 8 runs by 137 bits (1,096), the
+u_front_end                             3,375   1,861  The run statistics FIFO of 8 runs by 137 bits (1,096), the
                                                        event FIFO of 16 by 14 bits (224), the classification pipeline,
                                                        the run accumulators and the frame copy of the settings
-u_labeler                              11,227   2,850  The merge pipeline (1,688) with four 160-bit writes kept for
+u_labeler                              11,128   2,850  The merge pipeline (1,688) with four 160-bit writes kept for
                                                        forwarding (640), two finished blobs (316) and the accumulated,
                                                        travelling and written descriptors, and the lookup's window of
                                                        previous runs (304)
-  of which SRAM wrappers (RL0 to DS4)     929     558  Driver and capture registers beside the pins of 8 macros
-  of which BIST collars (8)             1,353     252  March C- address, element and compare state
-u_tracker                               5,560   1,399  Three 128-bit masks of claimed records, matched tracks and used
+  of which SRAM wrappers (RL0 to DS4)     999     558  Driver and capture registers beside the pins of 8 macros
+  of which BIST collars (8)             1,355     252  March C- address, element and compare state
+u_tracker                               6,380   1,445  Three 128-bit masks of claimed records, matched tracks and used
                                                        track numbers (384), the record being matched, the tail copy of
-                                                       the settings and the dividers for centroids and red share (81)
-  of which SRAM wrappers (TS, TH)         498     259  Driver and capture registers
-  of which BIST collars (2)               403      62  March C- state
-u_pair_builder                          3,355   1,113  A queue of four 72-bit candidate records (288), the 156 feature
+                                                       the settings and the two stages of the record path
+  of which SRAM wrappers (TS, TH)         528     259  Driver and capture registers
+  of which BIST collars (2)               404      62  March C- state
+u_pair_builder                          3,333   1,113  A queue of four 72-bit candidate records (288), the 156 feature
                                                        bits being formed and the row, gate and history records (192)
-u_tree_lanes                           10,147   2,478  The tree word registered at the tree store's west face and
+u_tree_lanes                           10,109   2,478  The tree word registered at the tree store's west face and
                                                        again at the centre of the lanes (288 bits each, the leaves'
                                                        unused bits left out)
-  of which lanes (4)                    7,496   1,052  Per lane 263: the pair's 156 feature bits, its identifiers, the
+  of which lanes (4)                    7,456   1,052  Per lane 263: the pair's 156 feature bits, its identifiers, the
                                                        leaf under way and the 20-bit score
-  of which SRAM wrappers (TR0 to TR4)     710     575  Capture of the 320-bit word and the load path's write data and
+  of which SRAM wrappers (TR0 to TR4)     711     575  Capture of the 320-bit word and the load path's write data and
                                                        masks
-  of which BIST collars (5)               888     130  March C- state
-u_result_out                            1,276     627  A queue of six 65-bit records (LANES + 2, 390) and the held,
+  of which BIST collars (5)               890     130  March C- state
+u_result_out                            1,199     627  A queue of six 65-bit records (LANES + 2, 390) and the held,
                                                        checked and output records (192)
-u_regs                                  1,980     475  The settings (158), seven 16-bit counters (112), the AXI4-Lite
+u_regs                                  1,871     473  The settings (158), seven 16-bit counters (112), the AXI4-Lite
                                                        address and data registers and the tree store's load path
-u_mbist                                    96      26  Step counter, failed-macro flags and outputs
+u_mbist                                    99      26  Step counter, failed-macro flags and outputs
 Reset synchronizers                         6       6  Two stages for each of the three domains
-All units                              37,829  11,222
+All units                              38,311  11,266
 =====================================  ======  ======  ===============================================================
 
-A synthesis of the same RTL with the hierarchy kept (the flow's synthesis
-commands with ``read_slang --keep-hierarchy``, and ``stat`` per module) gives 43,012 cells and
+A synthesis with the hierarchy kept (the flow's synthesis commands with
+``read_slang --keep-hierarchy``, and ``stat`` per module), last made on the RTL
+before the tracker's record path took its two stages, gave 43,012 cells and
 12,140 flops, because only the flat run sees constants and equal values across
 unit boundaries. Of the 192 feature bits, 36 are always zero, and the flat run
 drops them from each lane's feature register and comparisons (2,652 cells a
@@ -690,7 +691,9 @@ centreline, at a tenth, three tenths, half, seven tenths and nine tenths of its
 length, and the IR analysis uses these ten points as its only sources. Static
 drop must stay under 2% per rail at 1.25 times peak power, which is 1.6% at the
 measured peak, since drop scales with current. Peak power comes from the
-testbench's sustained run on a small, dense night frame with every lane busy.
+testbench's sustained run on a small, dense night frame, taken over the
+interval in which every lane is busy: from the frame's first pair entering a
+lane to its last score, the interval that SCORE_CYCLES counts.
 Decap of at least 5% of standard-cell area is placed beside the SRAMs first.
 
 Timing budget

@@ -40,12 +40,12 @@ class Mutant:
 
 # In the func and mbist modes test_mode and scan_en are low, so every test enable is low, the core resets
 # come from synchronizers and change only at clock edges, and BIST_EN is high only while the functional core
-# is held in reset. The proofs of 95, 101 and 103 take these as given. The shift mode has no function in the
+# is held in reset. The proofs of 96, 102 and 104 take these as given. The shift mode has no function in the
 # RTL, whose scan chains are stitched after placement.
 FUNCTIONAL = ["test_en == 1'b0", "!bist_en || !rst_n", "!bist_start || bist_en"]
 
 # An SRAM wrapper has no test enable. lpd_tree_lanes wires its own rst_n, bist_en and bist_start straight to
-# every TR wrapper, so the proof of 103 takes the same conditions at the wrapper's ports.
+# every TR wrapper, so the proof of 104 takes the same conditions at the wrapper's ports.
 WRAPPER = FUNCTIONAL[1:]
 
 # invariants in tests/equiv/labeler_state.sv and tests/equiv/ts_read_state.sv
@@ -55,39 +55,39 @@ TS_READS = ["u_tracker.u_ts.u_capture.state", "u_tracker.u_match.state", "u_pair
 # Each change rewires one pin of one cell in the module of one instance (read_slang gives every instance a
 # module of its own), so that nothing else, and in particular no shared input, is touched.
 MUTANTS = [
-    Mutant(18, "lane 0's clock gate ignores scan_en: its test enable is tied low while test_en stays free, "
+    Mutant(17, "lane 0's clock gate ignores scan_en: its test enable is tied low while test_en stays free, "
                "which covers the mutant in every mode", "lane_outputs",
            [("lpd_clock_gate$lane_outputs.u_lane.u_lane_gate", "u_cell", "SCE", "1'0")],
            sources=["tests/equiv/lane_outputs.sv", "tests/equiv/lane_state.sv"], macros=False,
            compared=["u_lane.u_state.state"]),
-    Mutant(95, "the labeler's clock gate enable is stuck at 1", "lpd_labeler",
+    Mutant(96, "the labeler's clock gate enable is stuck at 1", "lpd_labeler",
            [("lpd_labeler", "u_clock_gate", "enable", "1'1")], sources=["tests/equiv/labeler_state.sv"],
            compared=LABELER_STATE, assumed=FUNCTIONAL, correspondence=True),
-    Mutant(101, "TS's read capture takes the macro's data in every cycle (bist_capture stuck at 1)", "lyssa_lpd",
+    Mutant(102, "TS's read capture takes the macro's data in every cycle (bist_capture stuck at 1)", "lyssa_lpd",
            [("lpd_sram_1p$lyssa_lpd.u_tracker.u_ts", "$driver$rdata", "D", "dout")],
            scope=["u_tracker", "u_pair_builder"], sources=["tests/equiv/ts_read_state.sv"],
            compared=TS_READS,
            assumed=[condition.replace("rst_n", "core_func_rst_n") for condition in FUNCTIONAL]),
-    Mutant(103, "TR2's read_done_q has no reset", "lpd_sram_1p",
+    Mutant(104, "TR2's read_done_q has no reset", "lpd_sram_1p",
            [("lpd_sram_1p", "$driver$read_done_q", "ALOAD", "1'1")],
            parameters={"WORDS": 64, "BITS": 64}, assumed=WRAPPER),
 ]
 
 # Changes at the same pins that do alter an output, so that the flow is seen to find them
 BROKEN = [
-    Mutant(1018, "the lane's clock gate enable tied low", "lane_outputs",
+    Mutant(1017, "the lane's clock gate enable tied low", "lane_outputs",
            [("lpd_clock_gate$lane_outputs.u_lane.u_lane_gate", "u_cell", "GATE", "1'0")],
            sources=["tests/equiv/lane_outputs.sv", "tests/equiv/lane_state.sv"], macros=False,
            compared=["u_lane.u_state.state"], seconds=300),
-    Mutant(1095, "the labeler's clock gate enable stuck at 0", "lpd_labeler",
+    Mutant(1096, "the labeler's clock gate enable stuck at 0", "lpd_labeler",
            [("lpd_labeler", "u_clock_gate", "enable", "1'0")], sources=["tests/equiv/labeler_state.sv"],
            compared=LABELER_STATE, assumed=FUNCTIONAL, correspondence=True, seconds=300),
-    Mutant(1101, "TS's read capture never takes the macro's data", "lyssa_lpd",
+    Mutant(1102, "TS's read capture never takes the macro's data", "lyssa_lpd",
            [("lpd_sram_1p$lyssa_lpd.u_tracker.u_ts", "$driver$rdata", "D", "rdata")],
            scope=["u_tracker", "u_pair_builder"], sources=["tests/equiv/ts_read_state.sv"],
            compared=TS_READS,
            assumed=[condition.replace("rst_n", "core_func_rst_n") for condition in FUNCTIONAL], seconds=300),
-    Mutant(1103, "TR2's reads are never captured", "lpd_sram_1p",
+    Mutant(1104, "TR2's reads are never captured", "lpd_sram_1p",
            [("lpd_sram_1p", "$driver$read_done_q", "D", "1'0")],
            parameters={"WORDS": 64, "BITS": 64}, assumed=WRAPPER, seconds=300),
 ]
@@ -318,8 +318,8 @@ def prove(mutant, folder, verbose=False):
 
     # dprove: BMC, register correspondence, induction, then PDR (interpolation is left out, it only took time).
     # Where asked, plain signal correspondence with a higher conflict limit goes first, because dprove retimes
-    # before its induction and then misses the compared invariants of mutant 95. With this step first, 101 was
-    # still open after six minutes, while dprove alone proves it, so 101 goes without.
+    # before its induction and then misses the compared invariants of mutant 96. With this step first, 102 was
+    # still open after six minutes, while dprove alone proves it, so 102 goes without.
     command = f"read_aiger {aiger}; print_stats; dprove -j -T {mutant.seconds} -v"
     if mutant.correspondence:
         command = f"read_aiger {aiger}; print_stats; scorr -C 20000 -v; print_stats; dprove -j -T {mutant.seconds} -v"
