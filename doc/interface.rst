@@ -89,6 +89,13 @@ While res_tready stays low the lanes stop taking new pairs once the result
 queue is full, so a long stall can hold a frame's tail past the start of the
 next frames, and a frame that finds its bank busy is discarded and counted.
 
+A core reset or BIST entry clears the result output at once, without a
+handshake and even while res_tready is low. res_tvalid, res_tlast and
+res_tdata fall to zero on the second or third core_clk edge after core_rst_n
+falls, or on the third or fourth after mbist_en rises. The record on the bus
+and every queued record are lost, and an open packet ends without res_tlast,
+so the receiver must drop it. The next packet belongs to frame 0.
+
 AXI4-Lite
 ---------
 
@@ -107,8 +114,19 @@ presented in the first cycle after axi_rst_n rises, and it is taken once the
 synchronized reset has released, at most three axi_clk edges later.
 
 The core domain's reset reaches the AXI4-Lite side through the core's reset
-synchronizer. An access to a core register or the tree store that is taken on
-one of the first two axi_clk rising edges after core_rst_n rises returns
+synchronizer, on both of its edges. When core_rst_n falls, an access to a
+core register or the tree store that is taken on the second axi_clk rising
+edge after the fall, or on any later edge while the reset lasts, returns
+SLVERR. One taken on the first edge may return either answer. An access taken
+earlier is answered as usual, except a tree store access that is still in
+flight when the synchronized reset asserts, which returns SLVERR. That can
+happen to an access taken up to four axi_clk edges before core_rst_n falls,
+and such a write may or may not have changed its tree word. A tree write
+that returns OKAY has always landed. Every core reset clears TREES_VALID in
+any case.
+
+When core_rst_n rises, an access to a core register or the tree store that is
+taken on one of the first two axi_clk rising edges after the rise returns
 SLVERR. From the fourth such edge on, the core is out of reset. On the third,
 either answer is correct.
 
@@ -169,6 +187,21 @@ FRAMES_DISCARDED. A counter that is cleared and incremented in the same cycle
 reads zero. A frame is finished when its last pair has been scored, even if
 its records still wait for res_tready.
 
+The write and read channels act on different addresses in a fixed order when
+both are taken on the same axi_clk edge:
+
+* a register read returns the value from before the write, so a counter read
+  taken with a CTRL write that sets CLEAR_COUNTERS returns the count from
+  before the clear;
+* a tree store access is judged after the write, so a tree read taken with a
+  CTRL write that sets ENABLE returns SLVERR, and one taken with a write that
+  clears ENABLE is served if the lanes are otherwise idle.
+
+A STATUS read taken on any edge after a CTRL write was taken shows
+LANES_IDLE for the written ENABLE. Setting ENABLE clears LANES_IDLE at once.
+Clearing it sets LANES_IDLE once every accepted frame has been finished or
+discarded.
+
 Macro numbers in FAILED_MACROS are RL0 0, RL1 1, MT 2, DS0 to DS4 3 to 7, TS 8,
 TH 9, TR0 to TR4 10 to 14. The registers that BIST clears and keeps are listed
 in the design plan (Memory BIST).
@@ -200,6 +233,12 @@ and out of BIST. Otherwise the access returns SLVERR, a write changes nothing
 and a read returns zero. Software clears CTRL.ENABLE, waits for
 STATUS.LANES_IDLE, loads the trees, sets CTRL.TREES_VALID and then sets
 CTRL.ENABLE.
+
+After BIST the core leaves its hold (STATUS.BIST_HOLD clears) on the seventh
+or eighth core_clk edge after mbist_en falls. A tree store access taken on
+the first axi_clk rising edge after mbist_en falls returns SLVERR, one taken
+on the second may return either answer, and from the third edge on the
+access is served.
 
 Test pins
 ---------

@@ -206,6 +206,12 @@ A merge of kind B leaves P unresolved, so P can also join the next current
 run at its own resolution point. Merges therefore follow every pair of
 touching runs, which keeps ``A: 0-2, B: 4-10`` over ``C: 1-5`` in one blob.
 
+A previous run is resolved as soon as the stream has passed its end. While
+the event FIFO is empty the front end tells the labeler how far the current
+line has been classified, so this holds on a line without runs too. The sets
+of line y-1 therefore finish spread over line y as the stream passes their
+last runs, and never all at line y's end.
+
 Joining sets
 ~~~~~~~~~~~~
 
@@ -232,13 +238,24 @@ this is hidden, and the rest is absorbed by the event FIFO. An event that
 finds the FIFO full is dropped and counted in EVENTS_DROPPED.
 
 No event is lost when every line is followed by at least 8 idle pix_clk
-cycles, whatever the lines hold: any pattern of runs up to the 256-run limit,
-any depth of nesting and finished blobs at any rate. The ISP's stream leaves
-82 idle cycles a line. The hardest line is 256 one-pixel runs at every second
-column, on which the labeler spends about three core cycles a run, as many
-as the stream takes to deliver it, so after such a line it needs 6 to 8 idle
-cycles to catch up. The noise and lattice cases of the testbench check the
-rule at the ISP's timing, with blobs finishing as fast as the stream allows.
+cycles, frames are separated as required (see Frames, banks and settings) and
+U-shaped blobs nest at most five deep. Within those bounds the lines may hold
+any pattern of runs up to the 256-run limit, and blobs may finish at any rate.
+The ISP's stream leaves 82 idle cycles a line. The hardest line is 256
+one-pixel runs at every second column, on which the labeler spends about
+three core cycles a run, as many as the stream takes to deliver it, so after
+such a line it needs 6 to 8 idle cycles to catch up.
+
+Nesting is the one case that the line's idle cycles do not cover. Take five
+arches nested inside one another whose feet reach line y-1, with line y
+bridging each foot to the next one outward by a merge of kind B. Every bridge
+makes one more current set point to its neighbour, so a lookup in line y+1
+walks up to five merge-table reads. When line y+1 holds 256 one-pixel runs
+from column 0, the events wait behind these lookups, and the event FIFO
+still has room at five levels but overflows at six. Deeper nesting can
+therefore lose events, and they are counted in EVENTS_DROPPED. The noise and
+lattice cases of the testbench check the rule at the ISP's timing, with
+blobs finishing as fast as the stream allows.
 
 Finished blobs
 ~~~~~~~~~~~~~~
@@ -318,7 +335,10 @@ track      6:0
 =========  =======
 
 TS holds two banks of 128 records (bank 0 at addresses 0 to 127). Frames use
-the banks in turn.
+the banks in turn. TS has a single port. A record write takes it first, and
+the matcher's and the pair builder's reads wait (the matcher ahead of the
+pair builder). A frame's matching starts only once its last record has been
+written.
 
 Tracking
 --------
@@ -420,12 +440,17 @@ whether to set ``res_tlast``. A frame without accepted pairs sends nothing.
 Frames, banks and settings
 --------------------------
 
-All settings that the core uses are copied into a frame copy at each accepted
-``pix_tuser``. The labeler, min area and the frame size use the frame copy.
-When the frame's tail starts (its last blob has been passed on), the match
-distance, pair gates and score threshold are copied from the frame copy into
-a tail copy, which stays until the frame's last pair is scored. All of a
-frame's records are thus judged with the settings of its first pixel.
+At each accepted ``pix_tuser`` the front end copies every setting that the
+core uses into its frame copy, and it classifies the frame with the frame
+size, levels and chroma settings of that copy. When the labeler starts the
+frame (on the frame's start event), the tracker takes min area, match
+distance, pair gates and score threshold from the frame copy. When the
+labeler ends the frame (its last blob has been passed on), the tracker keeps
+match distance, pair gates and threshold as the frame's tail copy, which
+stays until the frame's last pair is scored. All of a frame's records are
+thus judged with the settings of its first pixel, as long as the labeler
+starts the frame before the next accepted first pixel replaces the frame
+copy. The separation rule below ensures this.
 
 A frame is accepted only when all of the following hold at its first pixel:
 
@@ -445,16 +470,27 @@ the next frame's matching against it is complete. The next frame's matching
 waits until the previous frame's pair builder has finished, because its TH
 writes would overwrite the history that those pairs use.
 
-A short frame (see Pixel classification) completes, and the frame whose first
-pixel cut it short is never accepted, because the short frame was still in
-progress. A short frame is judged with the settings of its own first pixel,
-and the separation rule below does not apply between a short frame and its
-successor.
+An accepted frame is in progress from its first pixel until its last pixel,
+or until a ``pix_tuser`` or a pixel reset cuts it short. A short frame (see
+Pixel classification) completes with the settings of its own first pixel, and
+the frame whose first pixel cut it short is discarded, because the short
+frame was still in progress. A discarded frame is never in progress, so the
+next ``pix_tuser`` does not cut it short, and it never counts in
+SHORT_FRAMES. For example, frame A (the first after a core reset) is cut
+short by frame B, and frame C starts 10 pix_clk cycles after B. A counts in
+SHORT_FRAMES, B is discarded and counts in FRAMES_DISCARDED, and C is judged
+by the usual conditions, so here it is accepted.
 
-Frames must be separated by at least 512 pix_clk cycles of vertical blanking,
-so that the labeler has started each frame's tail, and taken its settings,
-before the next frame's first pixel replaces the frame copy. The ISP's 1.3 ms
-is far above this.
+Frames must be separated by at least 512 pix_clk cycles, counted from a
+frame's last pixel, or from the ``pix_tuser`` that cut it short, to the next
+accepted frame's first pixel. The labeler needs this time to close the frame.
+The sets of its last line finish only after the last pixel and are handed
+over one every third core cycle, which is 768 core cycles (512 pix_clk
+cycles) for 256 sets. Only then does it start the next frame, which is when
+the tracker takes that frame's settings. A frame that follows sooner is
+still accepted, but its events wait for the labeler and can be lost (counted
+in EVENTS_DROPPED). In the example above, C needs its 512 cycles from B's
+first pixel. The ISP's 1.3 ms is far above this.
 
 Tail
 ~~~~
@@ -530,6 +566,15 @@ is done, mbist_done rises and mbist_fail shows whether any read differed.
 Both hold until the synchronized mbist_en falls. Leaving BIST takes the same
 steps in reverse, and the core stays in reset until then. Software must reload
 the trees afterwards, since the March test overwrites every macro.
+
+A core reset while mbist_en stays high clears the controller with the rest
+of the core, whether the March is still running or its result is shown.
+BIST stops where it is, and mbist_done, mbist_fail and MBIST_STATUS clear
+once the synchronized reset asserts. Each macro's BIST_EN is held for one
+cycle after its collar's last access, so no access falls next to its change.
+When the reset releases with mbist_en still high, the controller sees
+mbist_en again through its synchronizer and repeats the whole entry and
+March C- from the start, and mbist_done rises when that run ends.
 
 The register unit keeps running while the rest of the core is held. BIST
 clears TREES_VALID, LAST_BLOBS, LAST_PAIRS, LAST_ACCEPTED, SCORE_CYCLES and
