@@ -4,8 +4,11 @@ Lyssa-LPD design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each worked concrete
 cases through it and reported only faults with a failing case. A second review
-of the plan and the requirements added cases 15 to 20. Every fix below is in
-the design plan, and no requirement was eased. The last column names the test
+of the plan and the requirements added cases 15 to 20. A third review covered
+the changed parts of the plan (frame acceptance, the labeler's event rule and
+record path, the OKAY answers, BIST and reset windows, and the power window)
+and added cases 21 to 31. Every fix below is in
+the design plan or the interface specification, and no requirement was eased. The last column names the test
 or run that shows the fix. Testbench cases are the ``+case=`` runs of
 ``tb/lyssa_lpd_tb.sv``, and "open" marks a test that is planned but has not yet
 run on the design.
@@ -181,3 +184,95 @@ run on the design.
        accepted pairs sends nothing.
      - Case ``stalls`` (one accepted pair that is not the last candidate, and a
        frame with none).
+   * - 21
+     - Lines of 1920 pixels and 82 idle cycles. Line y-1 holds 128 runs of 4
+       pixels at x = 0, 5, ..., 635, line y is empty and line y+1 holds 256
+       one-pixel runs at x = 0, 2, ..., 510. If all 128 sets of line y-1
+       finish at line y's end, their handover runs into line y+1's events and
+       about 150 events are lost.
+     - High
+     - None needed. The RTL resolves previous runs as the stream passes their
+       end, also on a line without runs, so the sets finish spread over line
+       y. The plan now says so.
+     - Not covered by a committed test.
+   * - 22
+     - Nested arches whose feet reach line y-1, bridged pairwise from the
+       innermost outward by merges of kind B, cost about four cycles a level
+       in one lookup, so "any depth of nesting" cannot hold.
+     - High
+     - The rule now holds for nesting up to five levels. Deeper nesting can
+       lose events, which are counted in EVENTS_DROPPED.
+     - Not covered by a committed test.
+   * - 23
+     - A frame's last line holds 256 one-pixel runs whose sets all finish after
+       the last pixel, and the next frame's first line, 512 pix_clk cycles
+       later with a free bank, holds one-pixel runs at every second column.
+     - Medium
+     - None needed for the 512-cycle rule, which covers this flush. The rule
+       for lost events now requires frames to be separated as stated.
+     - Not covered by a committed test.
+   * - 24
+     - The plan took the tail copy of the settings from the frame copy when the
+       tail starts.
+     - Medium
+     - The plan now says that the tracker takes its copy from the frame copy
+       when the labeler starts the frame, and keeps the tail copy from it at
+       the frame's end. The separation rule gives that as its reason.
+     - Case ``stalls`` (settings written during a stalled tail).
+   * - 25
+     - "Still in progress" was undefined. Frame A, the first after a core
+       reset, is cut short by B, and B by C 10 pix_clk cycles later.
+     - Medium
+     - A frame is in progress from its first pixel until its last, a pix_tuser
+       or a pixel reset. B is discarded and never counts in SHORT_FRAMES, and
+       C is judged as usual. C can lose events while A is closed, so the
+       separation rule now counts from the pix_tuser that cut a frame short.
+     - Case ``shortend`` (the discarded successor). C's lost events are not
+       covered by a committed test.
+   * - 26
+     - BIST entry or core_rst_n while records are queued drops res_tvalid
+       without a handshake, and the open packet gets no res_tlast.
+     - Medium
+     - The interface now says that the output clears at once and that the
+       receiver must drop the open packet.
+     - Not covered by a committed test.
+   * - 27
+     - A core reset while mbist_en stays high, after BIST has finished or in
+       mid-March, had no stated outcome.
+     - Medium
+     - The plan now says that BIST stops, its result clears, and BIST runs
+       again from the start when the reset releases.
+     - Not covered by a committed test.
+   * - 28
+     - An AXI4-Lite access taken just after core_rst_n falls, before the
+       synchronized reset asserts, had no stated answer, nor had a tree access
+       in flight or one just after BIST.
+     - Medium
+     - The interface now gives the edges on which core accesses start to return
+       SLVERR, says that a tree write in flight may or may not land, and gives
+       the edges after mbist_en falls from which the tree store is served.
+     - Case ``corereset`` (the release side). The assertion window and the
+       window after BIST are not covered by a committed test.
+   * - 29
+     - Record writes and the matcher's and pair builder's reads share the single
+       TS port in no stated order.
+     - Low
+     - The plan now says that record writes go first and that matching starts
+       once the frame's last record is written.
+     - Not covered by a committed test.
+   * - 30
+     - A CTRL write taken on the same edge as an access to another address that
+       it affects (ENABLE with a tree read, CLEAR_COUNTERS with a counter
+       read), and the delay from an ENABLE write to LANES_IDLE.
+     - Low
+     - The interface now gives the order for each, and the STATUS reads that
+       show LANES_IDLE for the written ENABLE.
+     - Not covered by a committed test.
+   * - 31
+     - The sign-off power window is the lanes' busy interval, during which the
+       front end, the labeler and the top row's eight macros are idle, so the
+       static IR check never loads those rails at their own peak.
+     - Medium
+     - None. The requirement defines peak power as the dense scene with every
+       lane busy.
+     - Not covered. The pixel phase's power is not measured.
