@@ -85,7 +85,20 @@ full-14            6f1bef8    4      groute  -0.93       -68.1   n/a         0  
 full-14            6f1bef8    4      droute  -3.06 (7)   -67.5   -0.14 (7)   n/a   0        56,850
 full-14            6f1bef8    4      eco     -0.84 (15)  -65.6   -0.07 (15)  n/a   n/a      58,550
 eco1-trial         2bb6345    4      eco1    -3.06       -67.5   -0.14       n/a   0        unchanged
+pre-15             (16)       4      place   -0.02       -0.1    not run     n/a   not run  45,424
+pre-15             (16)       4      cts     -1.09       -49.6   -0.01       n/a   not run  54,072
+pre-15             (16)       4      groute  -1.42       -148.6  -0.30       0     n/a      56,664
+full-15            2c3aa97    4      place   -0.16       -0.2    not run     n/a   not run  46,023
+full-15            2c3aa97    4      cts     -0.99       -6.4    +0.05       n/a   not run  54,588
+full-15            2c3aa97    4      groute  -0.63       -38.5   -0.18       0     n/a      57,220
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
+
+(16) Commit a00a66d with the two clock-tree fixes of commit faf61cd in its
+working tree: the repaired RTL without the tracker's new record path, run to
+global routing to try the flow on a new machine; see ``full_pass_15.rst``.
+full-15 is ``make signoff`` from an empty build folder in a fresh clone of
+commit 2c3aa97, the first layout of the repaired RTL; see
+``full_pass_15.rst``.
 
 eco1-trial is release 1.1's layout stage on full-14's routed database taken
 through the finishing stage, timed in func mode by ``flow/report_timing.tcl``

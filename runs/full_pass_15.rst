@@ -1,0 +1,64 @@
+Full pass 15: the first layout of the repaired RTL
+=================================================
+
+Run full-15 is ``make signoff THREADS=4 ROUTE_THREADS=8`` from an empty
+build folder in a fresh clone of commit 2c3aa97. It lays out the RTL after
+three repairs and one function change, all on the RTL of release 1.0
+(commit 5146dcd):
+
+- The tracker's record path takes a finished blob every third core cycle
+  (two three-cycle stages of restoring division steps) instead of holding
+  the labeler for 13 cycles a record, so the labeler no longer stalls and
+  the event FIFO no longer overflows on noise and tight lattices of lamps
+  (cases ``noise`` and ``lattice``).
+- A frame whose first pixel cuts an accepted frame short is discarded
+  (case ``shortend``), and a first pixel on the core cycle after an
+  acceptance is judged on the bank that the acceptance leaves (case
+  ``bankrace``).
+- Addresses in no row of the register map answer OKAY, the function that
+  release 1.1 carried on metal.
+
+The flow's extraction now scales capacitance by 1.12 at slow and 0.88 at
+fast with resistance nominal, as sign-off does (``timing_gap.rst``).
+
+Trial to global routing (pre-15)
+--------------------------------
+
+Before full-15 the flow ran to global routing on commit a00a66d (the
+repairs without the new record path) on this machine, which holds no
+earlier build. The clock-tree stage failed twice. First::
+
+    Error: cts.tcl, 415 invalid command name "NULL"
+
+axil_bresp[0] and axil_rresp[0] are now tied low, since no answer sets
+bit 0, and the startpoint of their paths is the output port itself, which
+maps to no instance. The collection of port registers skips such a
+startpoint. Then::
+
+    port registers: 181, under 5 clock gates, 19 ungated
+    Error: cts.tcl, 446 no  arrival at u_regs.read_addr[0]$_DFF_PN0_/CLK
+
+The walk from a clock gate up to its clock port stopped after 32 cells,
+and the 16 axi_clk delay buffers that this tree needed, with the tree's
+levels and repeaters, made the path from two port clock gates longer. Both
+walks now go up to 128 cells (commit faf61cd). With both fixes the trial
+reached global routing at -1.42 ns and TNS -148.6 ns after repair, worse
+than release 1.0's -0.93 ns, with the labeler's lookup behind the event
+FIFO's read pointer on the worst paths.
+
+Stages
+------
+
+==============================  ===========  ==================================================================
+Stage                           Finished     Figures
+==============================  ===========  ==================================================================
+Synthesis                       10:23        38,311 cells besides buffers, 11,266 flops, 870,892 um2
+Placement                       10:29        46,023 placed cells, 51.7% utilization, setup -0.16 ns (estimated)
+Scan and clock tree             10:44        54,588 cells, setup -0.99 ns, TNS -6.4 ns, hold +0.05 ns
+Global routing                  10:59        no overflow, setup -0.63 ns, TNS -38.5 ns, hold -0.18 ns at fast
+==============================  ===========  ==================================================================
+
+The run started at 10:22. Global routing's repair took setup from -1.85 ns
+to -0.59 ns on the worst endpoint (``u_labeler.finish_set[2]`` before,
+``u_labeler.u_lookup.entry_state[5]`` after), against -0.93 ns for release
+1.0 at the same stage.
