@@ -9,159 +9,103 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Floorplan of lyssa_lpd without fill, drawn by make floorplan-png from run full-14's ECO database](runs/floorplan_14.png)
+![Floorplan of lyssa_lpd without fill, drawn by make floorplan-png from run full-14's ECO database of release 1.0](runs/floorplan_14.png)
 
-Status: signed off, release run open. Run full-13 (`runs/full_pass_13.rst`):
-`make signoff` from an empty build folder in a fresh clone, every stage run
-once with the scripts of commit b1b6bc4 and the sign-off step at commit
-1064412, gave SIGNOFF PASS with 29 checks passed (not applicable: frozen,
-rebuilt, levels, faults, record), recorded in `runs/signoff.csv`, and every
-own check and self-test passed. `signoff/pending` is empty. Setup +0.021 ns
-at slow, hold +0.043 ns at fast, core_clk's port skew 0.459 ns in func and
-mbist and 1.110 ns in shift, DRC and LVS clean. The release run
-(`signoff run ... --release`) on a database rebuilt at the release commit has
-not been made yet: run full-14 (`runs/full_pass_14.rst`), `make signoff` from
-an empty build folder at commit 6f1bef8, repeated full-13's figures exactly
-through the timing ECO and was stopped in its fix stage at the end of this
-round.
+Status: not signed off. The RTL was repaired after release 1.0 (section
+Current design), and its first layout, run full-15 (`runs/full_pass_15.rst`),
+`make signoff` from an empty build folder at commit 2c3aa97, has reached
+global routing without overflow at -0.63 ns of setup before its detailed
+routing, timing ECO, fix stage and sign-off. The picture above is release
+1.0's layout. The function checks of the current RTL pass (bench 17 of 17
+items in 12 runs, coverage and mutants, at commit 574d8c1).
 
-What changed in this round: the floorplan picture above and its generator
-(`make floorplan-png`), the cause of the gap between the flow's setup figure
-and sign-off's (`runs/timing_gap.rst`), release 1.1's functional change as a
-patch with its testbench and sign-off configuration (section Release 1.1),
-and the integration notes' status, power and IR figures (full-13).
+What changed in this round: the labeler no longer loses events when blobs
+finish quickly, a frame that cuts an accepted frame short is discarded, a
+frame's first pixel right after an acceptance no longer takes a busy bank,
+the OKAY answer of release 1.1 is in the RTL, sign-off's power window is
+the interval in which every lane is busy, and the interface and plan state
+fifteen more rules that verification needs, with a third review of the
+changed parts (`doc/design_review.rst`, cases 21 to 31).
 
-The RTL is frozen (the RTL of commit 5146dcd) and the outline is fixed at
-3,869.76 by 1,288.98 um of core for 52% utilization at placement, in a die
-of 3,910.08 by 1,334.34 um (5,217,376 um2, within the specification's
-5,217,400 um2): at detailed placement the frozen design's cells took
-1,063,707 um2 and the macros 1,529,994 um2, so 52% needs 2,593,701 / 0.52 =
-4,987,887 um2, about 3,868 by 1,289 um at 3:1, set as 3,870 by 1,290 um and
-made 3,869.76 by 1,288.98 um by the row and site grid (`doc/plan.rst`,
-floorplan section).
+The outline is fixed at 3,869.76 by 1,288.98 um of core for 52% utilization
+at placement, in a die of 3,910.08 by 1,334.34 um (5,217,376 um2, within the
+specification's 5,217,400 um2), from the measured area of release 1.0
+(`doc/plan.rst`, floorplan section). The repaired RTL places at 51.7%.
 
-## Release 1.0
+## Current design
 
-Release 1.0 is the design of commit 6f1bef8: RTL of commit 5146dcd, stage
-scripts of commit b1b6bc4 and the sign-off configuration with an empty
-`signoff/pending`. Every later commit on main leaves the inputs of its
-stages unchanged, so `make signoff` rebuilds the same database. Run full-13
-built it once (`runs/full_pass_13.rst`), and run full-14 rebuilt it on
-another machine with the same figures at every stage that it reached
-(`runs/full_pass_14.rst`). It replaces the release 1.0 first cut from
-full-6 and then from full-12.
+The RTL of commit 2c3aa97 is release 1.0's RTL (commit 5146dcd) with these
+changes:
 
-- `make signoff` (run full-13): SIGNOFF PASS with 29 checks passed (not
-  applicable: frozen, rebuilt, levels, faults, record), make exited 0, and
-  every own check passed.
-- `signoff run signoff/lyssa_lpd.toml --release`: not yet made on a database
-  whose record matches. The one made on full-13's database while its
-  `make signoff` ran gave SIGNOFF FAIL on the record check alone, since the
-  record then held full-12's figures. The release stays open until a
-  `--release` run passes.
-- Closed: function (bench, gate-level simulation, coverage, mutants),
-  equivalence, crossings, structure, constraints, placement, setup and hold
-  in every mode, clock slew and port skew, slew, capacitance and fanout,
-  routing, antennas, DRC, LVS, power and IR drop, the outline goal, the hand-off
-  views and their read-back check, and every own check (full-13).
-- Open: the release run, and the thin margins under "Closed and open".
-- Rebuild from a clean checkout: `make signoff` (flow, views, sign-off and
-  own checks). Earlier full runs took 4.5 to 5 hours with `THREADS=4` and
-  `ROUTE_THREADS=8`. full-14, on a slower or busier machine with the same
-  thread counts, took 2.1 hours to the end of detailed routing and 2.4 more
-  for the timing ECO. `make views` writes the hand-off views alone, from the
-  final database that it builds first.
+- The tracker turns finished blobs into records in two three-cycle stages
+  of restoring division steps and takes a blob every third core cycle, as
+  fast as the labeler hands them over. Release 1.0 held the labeler for 13
+  cycles a record, so blobs that finished faster filled the event FIFO and
+  events were dropped (about 14 to 600 on a frame of noise or a tight
+  lattice of lamps at the ISP's timing). No event is lost now when every
+  line has at least 8 idle pix_clk cycles, frames are 512 pix_clk apart and
+  U-shaped blobs nest at most five deep (`doc/plan.rst`, Labeling).
+- A frame whose first pixel cuts an accepted frame short is discarded and
+  counted in FRAMES_DISCARDED. Release 1.0 processed it after a core reset
+  and lost its events while the labeler closed the short frame.
+- A first pixel on the core cycle after an acceptance is judged on the bank
+  that the acceptance leaves. Release 1.0 judged it on the state from before
+  and could write a new frame's records into the bank of a frame still
+  being scored.
+- Addresses in no row of the register map, and tree words 10 to 15, answer
+  OKAY instead of DECERR, which release 1.1 was to carry on metal. axil_bresp[0]
+  and axil_rresp[0] are therefore tied low.
 
-The hand-off views (`make views`, in `build/flow/views/`) are the filled
-GDS, an abstract LEF, a Liberty model for each of the slow, typical and fast
-corners (each written in its own session with one corner loaded, from the
-functional constraints without input drivers and output loads), the final
-netlist with and without supply pins, one SPEF for each RC corner (the
-platform's single nominal model scaled in resistance and capacitance by 1.11
-for slow and 0.89 for fast, `flow/parasitics.tcl`; sign-off scales
-capacitance alone, by 1.12 and 0.88, `runs/timing_gap.rst`) and the
-SDC of each mode. `make check-views`
-reads them back, and its self-test breaks a LEF pin and a Liberty arc. The
-chip team's notes are in `doc/integration.rst`.
+Cases `noise`, `lattice`, `shortend`, `bankrace` and `unmapped` cover the
+changes. Each of the first four fails on release 1.0's RTL.
 
-## Release 1.1
+## Releases 1.0 and 1.1
 
-Release 1.1 is a functional change carried on spare cells and metal masks
-alone: every AXI4-Lite access that release 1.0 answers with DECERR (a word in
-no row of the register map, and words 10 to 15 of a tree) is answered with
-OKAY, a read returns zero and a write changes nothing (`doc/interface.rst`,
-register map, tree store and releases). An unmapped tree word still starts no
-tree store access. Release 1.0's sources are not edited. Release 1.1's RTL,
-model and testbench are release 1.0's with the patches in `eco/`, which
-`make eco1-sources` applies to a copy in `build/eco1/src` and from which it
-generates the cases again.
+Release 1.0 is the design of commit 6f1bef8 (RTL of commit 5146dcd). Run
+full-13 gave it SIGNOFF PASS with `make signoff` (`runs/full_pass_13.rst`);
+its `--release` run was never made. The current design replaces it.
 
-- `make eco1-synth` synthesizes the patched RTL with release 1.0's synthesis
-  script into `build/eco1/1_synth.v`, release 1.1's `files.synth`.
-- `make eco1-bench` runs `signoff run signoff/lyssa_lpd_eco1.toml --only
-  lock,design,bench,mutants,coverage`. On the patched copy it gave PASS for
-  all five (bench 17 of 17 items, coverage 98.9% of lines and 96.2% of
-  branches, mutants 29 of 30 and 17 of 20 in control logic). The new case
-  `unmapped` writes and reads unmapped words and words 10 to 15 of three
-  trees while idle, in mid-frame while pairs are scored and first after each
-  of the three resets, and reads back every setting, counter and tree word.
-  Run against release 1.0's RTL it fails (bresp 3 where 0 is expected), and
-  it also fails on a patch that answers OKAY by letting the access through
-  (an unmapped tree word then starts a tree access in mid-frame).
-- The layout change (`make eco1-layout`, `eco/eco1.tcl`) works on release
-  1.0's final database with metal alone. Each response takes one spare
-  sg13g2_mux2_1 (`spare_87_mux` for bresp, `spare_86_mux` for rresp): bit 1
-  takes D1 and not D0, and bit 0's register is moved onto the mux's tie, so
-  it holds 0. No cell is added, removed, moved or resized. Only the changed
-  nets lose their wires, release 1.0's fill is kept as router blockages and
-  put back in the GDS as it was, and `make eco1-compare` holds the ECO GDS to
-  changes on metal and via masks (its self-test fails on one added Activ
-  shape).
-- State: open. The stage has run only on a trial database (full-14's routed
-  database taken through the finishing stage, `runs/eco1.rst`), not on
-  release 1.0's final database, so there is no release 1.1 database, sign-off
-  run or views yet. On the trial, routing was clean, only Metal1 to Metal5
-  and Via1 to Via4 changed, and sign-off's equiv and frozen checks passed.
-  Two faults are open there: the router moved six neighbouring nets, and two
-  nets are over the antenna ratio (the rresp D net on the mux's input, 727
-  against 200 on Metal3, and one of the moved nets), which a metal-only
-  change cannot mend with diodes.
+Release 1.1 was release 1.0 with unmapped addresses answering OKAY, changed
+on spare cells and metal alone. Its function is now in the RTL, so the new
+layout needs none of its ECO. Its patches, layout stage and GDS comparison
+(`eco/`, with `signoff/lyssa_lpd_eco1.toml`) apply only to release 1.0's
+sources and database. They stay in the tree outside the build and CI and
+run at commit 919711b, where the Makefile includes `eco/eco1.mk` (`make
+eco1-sources eco1-bench eco1-layout eco1-compare`). Their state there is in
+`runs/eco1.rst`: the layout stage ran only on a trial database.
 
 ## Targets and results
 
-Figures name their run in `runs/runs.rst`. `full-13` is the signed-off run
-(`runs/full_pass_13.rst`), `make signoff` from an empty build folder at the
-scripts of commit b1b6bc4. Rows naming full-12 were not measured again in
-full-13's records, although full-13's sign-off and own checks passed them,
-and full-14 did not reach them. `ci-place` is the clean-clone CI run of
-commit 38717a9. The earlier passes are in `runs/full_pass_1.rst` to
-`runs/full_pass_6.rst`.
+Figures name their run in `runs/runs.rst`. Rows that name full-12 or
+full-13 are release 1.0's figures, not yet measured on the current design,
+and are closed for release 1.0 only. `bench` is the sign-off bench, coverage
+and mutants run on commit 574d8c1, the current RTL.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup +0.021 ns in func and mbist, met; recovery met | full-13 | closed |
-| Hold at the fast corner | +0.043 ns at fast, met at every corner in every mode; removal met; sign-off's slack check passes | full-13 | closed |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | release 1.0: setup +0.021 ns; current design: -0.63 ns after global routing (flow's estimate) | full-13; full-15 | open |
+| Hold at the fast corner | release 1.0: +0.043 ns at fast | full-13 | open for the current design |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
-| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | sdc, constrained and exceptions pass | full-12 | closed for the constraints; the port paths' slack is part of the timing row |
-| Utilization 52%, outline fixed at RTL freeze | 51.7% at placement; 59.1% on the finished database (sign-off's cell area without fill plus macros over core); die 5,217,376 um2 against at most 5,217,400 um2 | full-12 | closed |
-| Planned size 45,130 placed cells at LANES = 4 (first estimate about 32,000) | 45,669 at placement, 58,677 on the finished database; sign-off's size check passes | full-12 | closed for the corrected plan (`doc/plan.rst`, planned size) |
-| Tail under 156,000 core cycles | 85,787 | full-12 (bench) | closed |
-| Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | full-12 (bench) | closed |
-| Decap at least 5% of standard-cell area | 5.02% (`make check-targets`) | full-13 | closed |
-| Spare cells at least 1%, within 150 um | 1,384 cells in 173 complete groups, 2.36% of instances, farthest cell 140.8 um | full-12 | closed |
-| Static IR drop at most 2% at 1.25 times peak | 1.20% on VSS and 1.06% on VDD at the measured peak of 68.9 mW, against the block's share of 1.6% | full-13 | closed |
-| Zero antenna violations, DRC and LVS clean with fill | antenna, DRC (3,318 s), LVS and routing pass | full-13 | closed |
-| Fill density | every density item of sign-off's drc passes | full-12 | closed |
-| SRAM clocks about 0.9 ns ahead of the registers | 15 of 15 within 0.9 +- 0.2 ns at slow on maximum RC, 0.848 to 0.989 ns, and early at fast (`make check-targets`) | full-12 | closed |
-| Clock slew and port skew | sign-off's clocks check passes at every corner in every mode; port skew of core_clk at slow 0.459 ns in func and mbist (at most 0.5 ns) and 1.110 ns in shift (at most 1.2 ns, 0 of 5,226 over) | full-13 | closed |
-| Slew, capacitance and fanout | no pin over at any corner; worst slew 0.503 ns against 0.595 ns and worst capacitance 54.6 fF against 64 fF at slow | full-13 | closed |
-| Scan shift through all eight chains on the final netlist | 8 chains shifted at 25 MHz, 1,402 and 1,403 flops | full-12 | closed |
-| BIST on the final netlist | entered in mid-frame, 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-12 | closed |
-| Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-12 | closed |
-| Testbench passes on RTL and netlists | 12 of 12 runs, 17 of 17 items; gatesim 24 of 24 | full-12 | closed |
-| Mutants | 96.7% overall (29 of 30), 85% in control logic | full-12 | closed |
-| Coverage 90% lines and branches | 98.9% lines, 96.2% branches | full-12 | closed |
-| Hand-off views read back | passes: LEF, netlist and GDS agree, each RC corner's SPEF holds all 66,121 loaded nets, each corner's model within 0.001 ns of the block | full-12 | closed |
+| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | in the constraints; sdc, constrained and exceptions passed for release 1.0 | full-12 | closed for the constraints |
+| Utilization 52%, outline fixed at RTL freeze | 51.7% at placement; die 5,217,376 um2 against at most 5,217,400 um2 | full-15 | closed |
+| Planned size (first estimate about 32,000 placed cells) | 46,023 at placement, 57,220 after global routing | full-15 | open until the finished database |
+| Tail under 156,000 core cycles | 85,785 | bench | closed |
+| Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | bench | closed |
+| Decap at least 5% of standard-cell area | release 1.0: 5.02% | full-13 | open for the current design |
+| Spare cells at least 1%, within 150 um | release 1.0: 1,384 cells in 173 groups, 2.36%, farthest 140.8 um | full-12 | open for the current design |
+| Static IR drop at most 2% at 1.25 times peak | release 1.0: 1.20% on VSS at 68.9 mW, which was the mean over the whole tail, not over the lanes' busy interval | full-13 | open: not yet measured over the new window |
+| Zero antenna violations, DRC and LVS clean with fill | release 1.0: pass | full-13 | open for the current design |
+| Fill density | release 1.0: pass | full-12 | open for the current design |
+| SRAM clocks about 0.9 ns ahead of the registers | release 1.0: 15 of 15 within 0.9 +- 0.2 ns | full-12 | open for the current design |
+| Clock slew and port skew | release 1.0: pass, core_clk 0.459 ns in func | full-13 | open for the current design |
+| Slew, capacitance and fanout | release 1.0: no pin over | full-13 | open for the current design |
+| Scan shift through all eight chains on the final netlist | release 1.0: 8 chains, 1,402 and 1,403 flops | full-12 | open for the current design (8 chains of 1,408 and 1,409 flops stitched in full-15) |
+| BIST on the final netlist | release 1.0: 5,133 core cycles to mbist_done, a stuck-at cell found in each macro | full-12 | open for the current design |
+| Four-state reset simulation | release 1.0: 21 control bits known 233 core cycles after reset | full-12 | open for the current design |
+| Testbench passes on RTL and netlists | RTL: 12 of 12 runs, 17 of 17 items; netlists not yet run | bench | open for the netlists |
+| Mutants | 29 of 30 overall, 17 of 20 in control logic; the four survivors proved equivalent by `make mutant-proofs` | bench | closed |
+| Coverage 90% lines and branches | 98.9% of lines, 96.4% of branches | bench | closed |
+| Hand-off views read back | release 1.0: pass | full-12 | open for the current design |
 
 ## Layout of the repository
 
@@ -174,7 +118,7 @@ commit 38717a9. The earlier passes are in `runs/full_pass_1.rst` to
 | `constraints/` | SDC by clock and interface, one file per mode |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage, settings by stage |
 | `scripts/` | The floorplan check, own sign-off checks, the layout pictures |
-| `eco/` | Release 1.1: patches to release 1.0's sources, the layout ECO stage, the GDS comparison |
+| `eco/` | Release 1.1's metal ECO on release 1.0 (patches, layout stage, GDS comparison), outside the build; it runs at commit 919711b |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Design plan, interface, design review, integration notes |
 | `runs/` | Run table, run records and layout pictures |
@@ -231,53 +175,45 @@ does not apply.
 
 ## Closed and open
 
-Closed (run full-13 unless named): the specification (`doc/plan.rst`,
-`doc/interface.rst`), the design review table (`doc/design_review.rst`), the
-RTL of every unit, frozen at the RTL of commit 5146dcd, the reference model
-and fourteen testbench cases in twelve runs, which all pass on the RTL and
-both netlists, mutants, coverage, the constraints of the three modes, the
-fixed outline, scan stitching, global routing without overflow, decap and
-spares, static IR drop and fill density, clock slew and the port skew of all
-three clocks, setup and hold, slew, capacitance and fanout, antennas, DRC,
-LVS, routing and parasitics, the SRAM clock offset, the hand-off views and
-their read-back check.
+Closed for the current design: the specification (`doc/plan.rst`,
+`doc/interface.rst`), the design review table (`doc/design_review.rst`,
+three reviews), the RTL of every unit at commit 2c3aa97, the reference model
+and nineteen testbench cases in twelve runs, which pass on the RTL,
+mutants, coverage, the constraints of the three modes and the fixed
+outline.
 
 Open:
 
-- The release run. `signoff run signoff/lyssa_lpd.toml --release` has not
-  passed on a database whose record matches (section Release 1.0). full-14,
-  the rebuild that it needs, was stopped in its fix stage.
-- Thin margins of full-13: setup +0.021 ns at slow; core_clk's port skew
-  0.459 ns, 0.041 ns under its 0.5 ns bound, in func and mbist and
-  1.110 ns, 0.090 ns under 1.2 ns, in shift; decap 5.02% against 5%.
+- The layout of the current design. full-15 has not yet given a sign-off
+  verdict (`runs/full_pass_15.rst`). Every layout, timing, power and
+  physical figure in the table above that names full-12 or full-13 is
+  release 1.0's and must be measured again on full-15's database, with
+  the gate-level bench, scan, BIST and reset simulations on its netlist.
+- Peak power and IR drop over the new window. Sign-off now takes power over
+  the workload's lanes-busy interval (`bench_score_start_ns` to
+  `bench_score_end_ns`, 391,118 to 937,470 ns). Release 1.0's 68.9 mW was the
+  mean over the whole tail, of which 23.6% has the lanes idle, so its current
+  figures for the chip's grid (`doc/integration.rst`, Power) are low. They
+  are restated from the new layout's sign-off run.
+- Rules of the plan that rest on simulations outside the committed
+  testbench: the nesting bound of five levels and the 512 pix_clk frame
+  separation of the event rule, and a frame accepted soon after a short
+  frame's end, which loses events when it comes less than 512 pix_clk after
+  the cut (`doc/design_review.rst`, cases 22, 23 and 25). The power of the
+  pixel phase is not measured (case 31).
 - The Liberty revision (`runs/timing_gap.rst`). Sign-off times the standard
   cells with revision 0.1.3 of the kit's Liberty, from the OpenROAD flow's
   platform folder, and the flow with the kit's own revision 0.1.4, which
   reads setup on the worst endpoints 0.11 ns worse on average and up to
-  0.27 ns. That is the gap between the fix stage's setup figure (-0.20 ns
-  in full-13) and sign-off's (+0.021 ns). Under the kit's current revision
-  the release database would miss setup at slow by about 0.2 ns. The
-  extraction's scaling (resistance and capacitance by 1.11 in the flow,
-  capacitance alone by 1.12 in sign-off) accounts for 0.015 ns, and the
-  next flow run is to follow sign-off's. It is not changed yet, because that
-  would change the database that `make signoff` rebuilds for release 1.0.
-- The integration notes (`doc/integration.rst`) give full-13's status,
-  power, IR and margins, but their latency, cross-domain and scan figures
-  are still from full-12, full-10 and full-5c, and the comparison of the
-  Liberty models' port arcs with sign-off's port paths is not made. Both
-  wait for the release run's database.
-- The floorplan picture comes from full-14's ECO database, since the final
-  database was not reached. The finished layout with fill is full-13's
-  (`runs/full_pass_13.png`).
-- Release 1.1 (section Release 1.1): the layout stage has not run on
-  release 1.0's final database, and on its trial six neighbouring nets moved
-  and two nets are over the antenna ratio.
+  0.27 ns. The flow's extraction now scales capacitance as sign-off does
+  (1.12 at slow, 0.88 at fast, resistance nominal).
+- The integration notes' latency, cross-domain and scan figures are
+  release 1.0's (full-12, full-10 and full-5c).
 - The floorplan corridor through the tree-store column and registers at the
   SRAM pins are not done.
-- Mutants 18, 95, 101 and 103 survive in sign-off's mutants check, which
+- Mutants 17, 96, 102 and 104 survive in sign-off's mutants check, which
   does not prove them equivalent itself. `make mutant-proofs` proves all
-  four equivalent (run on commit f626afd: 18 in 5 s, 95 in 105 s, 101 in
-  137 s, 103 in 1 s), each under the conditions written beside it in
+  four equivalent (run on commit 02f6af8: 17 in 5 s, 96 in 171 s, 102 in
+  265 s, 104 in 2 s), each under the conditions written beside it in
   `tests/equiv/prove_mutants.py`, and its self-test fails on four changes at
-  the same pins that do alter an output. Mutants 27 and 28 in the BIST
-  collars are now caught by case `mbistfail`.
+  the same pins that do alter an output.
