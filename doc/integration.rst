@@ -8,14 +8,14 @@ Inside its outline the block routes signals on Metal1 to Metal5 and its supply
 grid on Metal5 and TopMetal1. TopMetal2 is left to the chip, which brings the
 supply down on it.
 
-Release 1.0 is signed off by run full-13, in which ``make signoff`` from an
-empty build folder gave SIGNOFF PASS with 29 checks passed and every own check
-passing. The release run of the sign-off command (``--release``) on a rebuilt
-database of the same commit has not been made yet, and until it passes the
-release is open. Each figure on this page names its run: full-13, the signed-off
-run, where it measured the figure, and otherwise full-12 (the same design
-before the last fix-stage change), full-10 or full-5c, the sign-off run of the
-fifth pass.
+The block delivered now is the repaired design of commit 2c3aa97, whose
+layout, run full-15, has not yet given a sign-off verdict. Its ports, pin
+sides, clocks, modes and power taps are those of release 1.0, which run
+full-13 signed off, and the figures on this page are release 1.0's unless
+they name full-15. Each names its run: full-13, where it measured the figure,
+and otherwise full-12 (the same design before the last fix-stage change),
+full-10 or full-5c, the sign-off run of the fifth pass. They are restated
+from full-15's database once it is signed off.
 
 Pins
 ----
@@ -160,10 +160,14 @@ The block's IR analysis takes these ten points as its only sources, so a chip
 that feeds the block anywhere else must repeat the analysis.
 
 Peak power is measured on the testbench's sustained run (``workload``) over the
-frame's tail, which is mostly scoring with every lane busy, at the typical
-corner (1.2 V, 25 C) with extracted parasitics. The activity comes from a
-simulation without cell delays, so glitch power is left out. Run full-13
-measured 68.9 mW. In run full-12 (71.1 mW) the SRAMs took 16.0 mW, and in
+interval in which every lane is busy, from the frame's first pair entering a
+lane to its last score, at the typical corner (1.2 V, 25 C) with extracted
+parasitics. The activity comes from a simulation without cell delays, so
+glitch power is left out. Run full-13 measured 68.9 mW over release 1.0's
+wider window, the whole tail from the last pixel to the last record, in
+which the lanes are idle for 23.6% of the time. That figure is therefore
+below the lanes-busy peak, and so are the currents and drops below, which
+are full-13's. If the idle part drew nothing, the peak would be 90.2 mW. In run full-12 (71.1 mW) the SRAMs took 16.0 mW, and in
 run full-10, whose total was the same, the clock network took 35.2 mW.
 
 Static drop scales with current. The requirement of 2% at 1.25 times peak
