@@ -312,8 +312,9 @@ mbist  test_mode and scan_en low, mbist_en free            80, 120 and 60 MHz
 Open
 ----
 
-Nothing is open at sign-off. Three margins of full-13 are thin, and each has
-an effect that the chip team can see:
+The current design's sign-off is open (run full-15). Release 1.0 had nothing
+open at sign-off, and three of its margins in full-13 are thin, each with an
+effect that the chip team can see:
 
 =================================  ======================  ==================================================
 Item                               Figure in full-13       Effect at the chip
