@@ -71,9 +71,9 @@
     "plusargs": [
       "+case=workload",
       "+case=basic",
-      "+case=comb,noise",
+      "+case=comb,noise,nesting",
       "+case=shapes,lattice",
-      "+case=limits,shortend",
+      "+case=limits,shortend,separation",
       "+case=trees",
       "+case=stalls,window,bankrace",
       "+case=pixreset",

@@ -963,6 +963,114 @@ def shortend(case):
     case.end()
 
 
+# The labeler's deepest lookup chain at which no event is lost, and the least frame separation
+NEST_DEPTH = 5
+FRAME_SEPARATION = 512
+
+COMB_TEETH = "#." * 256
+
+
+def nested_arches(depth, width):
+    """Arches nested depth deep, a line of bridges below their feet, then 256 single pixels.
+
+    The left feet go on into the bridge line, so that every arch takes its own current slot there, the outermost
+    first. Each bridge ends on the next right foot outward while that foot still goes on (a merge of kind B), so
+    every bridge makes one more current set point to its neighbour.
+    """
+    feet = 2 * depth - 1
+    image = Image(width, feet + 3)
+    right = 2 * depth
+    for arch in range(depth):
+        left = 2 * arch
+        foot = right + 4 * (depth - 1 - arch)
+        image.rect(left, 2 * arch, foot + 3 - left, 1, WHITE)
+        image.rect(left, 2 * arch + 1, 1, feet - 2 * arch, WHITE)
+        image.rect(foot, 2 * arch + 1, 3, feet - 2 * arch, WHITE)
+    for arch in range(depth):
+        image.put(2 * arch, feet + 1, lamp_pixel(WHITE, 4))
+    for bridge in range(depth - 1):
+        image.rect(right + 4 * bridge + 2, feet + 1, 3, 1, WHITE)
+    image.draw(0, feet + 2, [COMB_TEETH], WHITE, level=2)
+    image.lamp(100, 1, 4, 2, RED)
+    image.lamp(140, 1, 4, 2, RED)
+    image.lamp(300, 3, 3, 3, WARM, peak=3)
+    return image
+
+
+def nesting(case):
+    """Nested arches that chain the merge table to its deepest allowed lookup, under a line of 256 runs."""
+    width = 512
+    image = nested_arches(NEST_DEPTH, width)
+    case.comment("settings and trees")
+    case.start({
+        REG_FRAME_SIZE: frame_size(width, len(image.rows)),
+        REG_MIN_AREA: 2,
+        REG_PAIR_GATE: pair_gate(0x7FF, 0x7FF),
+        REG_SCORE_THRESHOLD: LOWEST_SCORE & 0xFFFFF,
+    })
+    case.comment(f"{NEST_DEPTH} nested arches bridged in the line below their feet, then 256 single pixels")
+    case.enable()
+    case.send_frame(image)
+    case.wait_records()
+    case.settle()
+    case.end()
+
+
+def separation_frame(width, comb_line, lamp_line):
+    image = Image(width, 4)
+    image.draw(0, comb_line, [COMB_TEETH], WHITE)
+    image.lamp(60, lamp_line, 4, 1, WHITE)
+    image.lamp(90, lamp_line, 4, 1, WHITE)
+    image.lamp(400, lamp_line, 3, 1, RED, peak=3)
+    return image
+
+
+def separation(case):
+    """Frames at the least separation behind a last line whose 256 sets all finish after the frame has ended."""
+    width = 512
+    case.comment("settings and trees")
+    case.start({
+        REG_FRAME_SIZE: frame_size(width, 4),
+        REG_MIN_AREA: 2,
+        REG_PAIR_GATE: pair_gate(0x7FF, 0x7FF),
+        REG_SCORE_THRESHOLD: LOWEST_SCORE & 0xFFFFF,
+    })
+
+    case.comment(f"frame 0 ends on 256 single pixels, and frame 1 starts {FRAME_SEPARATION} pix_clk cycles after "
+                 "its last pixel with 256 more")
+    case.enable()
+    first = separation_frame(width, 3, 0)
+    case.send_lines(first.rows[:3])
+    case.send_lines(first.rows[3:], start=False, line_blank=0)
+    case.gap(FRAME_SEPARATION - 1)
+    case.send_frame(separation_frame(width, 0, 2))
+    case.wait_records()
+    case.settle()
+
+    case.comment("core reset and tree load")
+    case.reset(1, 16)
+    case.wait_core(0x20)
+    case.write(REG_CTRL, 0)
+    case.wait_idle()
+    case.load_trees(STANDARD_TREES)
+    case.enable()
+
+    case.comment(f"frame A is cut after 256 single pixels by frame B, which is discarded, and frame C starts "
+                 f"{FRAME_SEPARATION} pix_clk cycles after B's first pixel")
+    cut = separation_frame(width, 2, 0)
+    case.send_lines(cut.rows[:2])
+    for tdata in cut.rows[2][:2 * 255 + 1]:
+        case.pixel(tdata, 0, 0)
+    # B's one line and its blanking fill the separation
+    discarded = Image(FRAME_SEPARATION - LINE_BLANK, 1)
+    discarded.draw(0, 0, [COMB_TEETH], WHITE)
+    case.send_lines(discarded.rows)
+    case.send_frame(separation_frame(width, 0, 2))
+    case.wait_records()
+    case.settle()
+    case.end()
+
+
 def few_lamps(seed, count, height=12):
     image = Image(32, height)
     rng = random.Random(seed)
@@ -1420,7 +1528,7 @@ def unmapped(case):
 
 
 CASES = [workload, basic, comb, shapes, limits, trees, stalls, pixreset, corereset, axireset, mbist, axi, window,
-         mbistfail, unmapped, noise, lattice, shortend, bankrace]
+         mbistfail, unmapped, noise, lattice, shortend, bankrace, nesting, separation]
 
 
 def write_cases(directory, names=None):
