@@ -202,7 +202,10 @@ run on the design.
      - High
      - The rule now holds for nesting up to five levels. Deeper nesting can
        lose events, which are counted in EVENTS_DROPPED.
-     - Not covered by a committed test.
+     - Case ``nesting`` (five arches bridged this way, then 256 one-pixel
+       runs from column 0 with 82 idle cycles a line, EVENTS_DROPPED read as
+       zero). Events lost and counted at six levels are not covered by a
+       committed test.
    * - 23
      - A frame's last line holds 256 one-pixel runs whose sets all finish after
        the last pixel, and the next frame's first line, 512 pix_clk cycles
@@ -210,7 +213,8 @@ run on the design.
      - Medium
      - None needed for the 512-cycle rule, which covers this flush. The rule
        for lost events now requires frames to be separated as stated.
-     - Not covered by a committed test.
+     - Case ``separation`` (these two frames as the first after a core reset,
+       EVENTS_DROPPED read as zero).
    * - 24
      - The plan took the tail copy of the settings from the frame copy when the
        tail starts.
@@ -227,8 +231,11 @@ run on the design.
        or a pixel reset. B is discarded and never counts in SHORT_FRAMES, and
        C is judged as usual. C can lose events while A is closed, so the
        separation rule now counts from the pix_tuser that cut a frame short.
-     - Case ``shortend`` (the discarded successor). C's lost events are not
-       covered by a committed test.
+     - Case ``shortend`` (the discarded successor). Case ``separation`` (A
+       cut in a line of 256 one-pixel runs, and C, whose first line holds
+       one-pixel runs at every second column, 512 pix_clk cycles after B's
+       first pixel, EVENTS_DROPPED read as zero). Events lost by a C that comes
+       sooner are not covered by a committed test.
    * - 26
      - BIST entry or core_rst_n while records are queued drops res_tvalid
        without a handshake, and the open packet gets no res_tlast.
