@@ -255,7 +255,8 @@ from column 0, the events wait behind these lookups, and the event FIFO
 still has room at five levels but overflows at six. Deeper nesting can
 therefore lose events, and they are counted in EVENTS_DROPPED. The noise and
 lattice cases of the testbench check the rule at the ISP's timing, with
-blobs finishing as fast as the stream allows.
+blobs finishing as fast as the stream allows, the nesting case at five levels
+and the separation case at frames exactly 512 pix_clk cycles apart.
 
 Finished blobs
 ~~~~~~~~~~~~~~
@@ -783,14 +784,15 @@ Verification
 
 The reference model (``model/lpd_model.py``) follows this page bit for bit and
 writes every testbench case into ``tests/cases/`` with its generator
-(``model/gen_cases.py``). The top-level testbench runs fourteen cases in
+(``model/gen_cases.py``). The top-level testbench runs twenty-one cases in
 twelve runs, listed in the design review with the findings they cover. Since
-sign-off allows twelve runs, two runs take two cases in turn with every reset
-in between (``+case=stalls,window`` and ``+case=corereset,mbistfail
-+sram_stuck_at=1``). The sustained case
+sign-off allows twelve runs, several runs take two or three cases in turn
+with every reset in between (``design.json`` lists them). The sustained case
 (``workload``) streams a small dense night frame with more than 4,096
 candidate pairs and prints ``FIGURE lanes``, ``FIGURE score_cycles`` and
-``FIGURE tail_cycles``.
+``FIGURE tail_cycles``, and ``FIGURE score_start_ns`` and ``FIGURE
+score_end_ns``, the interval in which every lane is busy, which sign-off takes
+as the window of its power run.
 
 Every BIST run in the testbench also reads MBIST_STATUS while the result
 holds. Case ``mbistfail`` runs BIST with a faulty cell in every macro and

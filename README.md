@@ -56,8 +56,8 @@ changes:
   OKAY instead of DECERR, which release 1.1 was to carry on metal. axil_bresp[0]
   and axil_rresp[0] are therefore tied low.
 
-Cases `noise`, `lattice`, `shortend`, `bankrace` and `unmapped` cover the
-changes. Each of the first four fails on release 1.0's RTL.
+Cases `noise`, `lattice`, `nesting`, `separation`, `shortend`, `bankrace`
+and `unmapped` cover the changes. Each of the first four fails on release 1.0's RTL.
 
 ## Releases 1.0 and 1.1
 
@@ -178,7 +178,7 @@ does not apply.
 Closed for the current design: the specification (`doc/plan.rst`,
 `doc/interface.rst`), the design review table (`doc/design_review.rst`,
 three reviews), the RTL of every unit at commit 2c3aa97, the reference model
-and nineteen testbench cases in twelve runs, which pass on the RTL,
+and twenty-one testbench cases in twelve runs, which pass on the RTL,
 mutants, coverage, the constraints of the three modes and the fixed
 outline.
 
@@ -195,11 +195,11 @@ Open:
   mean over the whole tail, of which 23.6% has the lanes idle, so its current
   figures for the chip's grid (`doc/integration.rst`, Power) are low. They
   are restated from the new layout's sign-off run.
-- Rules of the plan that rest on simulations outside the committed
-  testbench: the nesting bound of five levels and the 512 pix_clk frame
-  separation of the event rule, and a frame accepted soon after a short
-  frame's end, which loses events when it comes less than 512 pix_clk after
-  the cut (`doc/design_review.rst`, cases 22, 23 and 25). The power of the
+- The event rule's bounds have little margin. Cases `nesting` and
+  `separation` pass at five levels of nesting and frames 512 pix_clk apart,
+  but six levels lose one event, and frames 508 pix_clk apart lose one.
+  Events lost beyond the bounds are counted, and no committed case checks
+  them (`doc/design_review.rst`, cases 22, 23 and 25). The power of the
   pixel phase is not measured (case 31).
 - The Liberty revision (`runs/timing_gap.rst`). Sign-off times the standard
   cells with revision 0.1.3 of the kit's Liberty, from the OpenROAD flow's
