@@ -57,7 +57,9 @@ changes:
   and axil_rresp[0] are therefore tied low.
 
 Cases `noise`, `lattice`, `nesting`, `separation`, `shortend`, `bankrace`
-and `unmapped` cover the changes. Each of the first four fails on release 1.0's RTL.
+and `unmapped` cover the changes. `noise`, `lattice`, `shortend`, `bankrace`
+and `unmapped` each fail on release 1.0's RTL; `nesting` and `separation`
+were not run on it.
 
 ## Releases 1.0 and 1.1
 
