@@ -57,6 +57,7 @@ Placement                       10:29        46,023 placed cells, 51.7% utilizat
 Scan and clock tree             10:44        54,588 cells, setup -0.99 ns, TNS -6.4 ns, hold +0.05 ns
 Global routing                  10:59        no overflow, setup -0.63 ns, TNS -38.5 ns, hold -0.18 ns at fast
 Detailed routing                12:05        0 violations, 5,064,886 um of wire; extracted: -1.28 ns, TNS -22.9 ns, hold -0.17 ns
+Timing ECO                      13:28        59,203 cells, 1,771 added, three antenna rounds; extracted: -1.01 ns, TNS -21.3 ns, hold -0.02 ns
 ==============================  ===========  ==================================================================
 
 The run started at 10:22. Global routing's repair took setup from -1.85 ns

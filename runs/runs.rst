@@ -92,6 +92,7 @@ full-15            2c3aa97    4      place   -0.16       -0.2    not run     n/a
 full-15            2c3aa97    4      cts     -0.99       -6.4    +0.05       n/a   not run  54,588
 full-15            2c3aa97    4      groute  -0.63       -38.5   -0.18       0     n/a      57,220
 full-15            2c3aa97    4      droute  -1.28 (7)   -22.9   -0.17 (7)   n/a   0        57,220
+full-15            2c3aa97    4      eco     -1.01 (15)  -21.3   -0.02 (15)  n/a   n/a      59,203
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (16) Commit a00a66d with the two clock-tree fixes of commit faf61cd in its
