@@ -987,17 +987,6 @@ proc retap_macros {} {
 set electrical_round [expr {$fix_rounds + 1}]
 set routed $out/9_eco.odb
 set before [llength [$block getInsts]]
-# Nets among the touched ones with two pins or more and no guides
-proc unguided_nets {touched} {
-    set nets {}
-    dict for {net flag} $touched {
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-            lappend nets [$net getName]
-        }
-    }
-    return $nets
-}
-
 for {set round 1} {$round <= $electrical_round} {incr round} {
     extract_routes $out/9_fix_round$round
     report_fix_timing "before fix round $round"
@@ -1164,16 +1153,11 @@ for {set round 1} {$round <= $electrical_round} {incr round} {
     puts "fix round $round: wires of [dict size $touched] nets taken up, $restored restored"
 
     global_route -end_incremental -verbose -congestion_report_file $out/reports/fix_congestion_$round.rpt
-
-    # The incremental update can leave a clock branch made before it started without guides, although
-    # route_new_branches reconnects its pins (full-15's clock_shift_net_24, whose buffer legalization left where it
-    # stood). A plain global route then routes the nets that have no guides: on a copy of full-15's first fix round it
-    # routed 102 nets, clock_shift_net_24 among them, and not the 64,000 with guides.
-    set unguided [unguided_nets $touched]
-    if {[llength $unguided]} {
-        puts "fix round $round: [llength $unguided] nets without guides routed on their own: [lrange $unguided 0 9]"
-        global_route -verbose
-        set unguided [unguided_nets $touched]
+    set unguided {}
+    dict for {net flag} $touched {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+            lappend unguided [$net getName]
+        }
     }
     if {[llength $unguided]} {
         error "fix round $round: [llength $unguided] nets to route again have no global route: [lrange $unguided 0 9]"
