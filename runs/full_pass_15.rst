@@ -64,3 +64,31 @@ The run started at 10:22. Global routing's repair took setup from -1.85 ns
 to -0.59 ns on the worst endpoint (``u_labeler.finish_set[2]`` before,
 ``u_labeler.u_lookup.entry_state[5]`` after), against -0.93 ns for release
 1.0 at the same stage.
+
+Fix stage
+---------
+
+The fix stage stopped in its first round, before routing::
+
+    fix round 1: wires of 595 nets taken up, 66035 restored
+    [INFO GRT-0014] Routed nets: 384
+    Error: fix.tcl, 1176 fix round 1: 1 nets to route again have no global route: clock_shift_net_24
+
+The round hangs late registers reset from the ports on new clock buffers
+(25 of them here, ``clock_shift_0`` to ``clock_shift_24``) before
+incremental global routing starts, and ``route_new_branches`` then takes
+each of their pins off its net and puts it back so that the update routes
+their nets. The update routed 24 of the 25 branches. The 25th buffer is the
+one that legalization left where it was placed, and on a copy of the
+database taken just before the update started, neither putting its pins
+back nor swapping its master made a standalone update route anything, so
+which change the update follows in this version was not found.
+
+A first repair ran a plain global route after the update for the nets
+still without guides. It did not route that net alone but every net, with
+overflow iterations and missing routes to pins, and the run was stopped and
+the change taken out (commit 0941ee3). The second repair (commit f01fe43)
+sets each new branch buffer half a site off the grid once the update has
+started, so that legalization moves every one of them. The clone moved to
+that commit and ``make signoff`` started again at the fix stage, with every
+earlier stage taken as it was.
