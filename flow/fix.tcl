@@ -714,12 +714,8 @@ proc shorten_port_reset_subtrees {} {
 }
 
 # New buffers made before incremental global routing started get no guides (run full-9's clock_fix_net_2_0), so once
-# it has started, each pin of theirs is taken off its net and put back. That alone no longer marked a net in full-15
-# (clock_shift_net_24, whose buffer legalization left where it stood), so each buffer is also set half a site off
-# its grid, and legalization moves it back.
+# it has started, each pin of theirs is taken off its net and put back, which marks the net for the incremental update
 proc route_new_branches {} {
-    set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
-    set half [expr {[$site getWidth] / 2}]
     foreach buffer $::new_branches {
         foreach iterm [$buffer getITerms] {
             set net [$iterm getNet]
@@ -727,8 +723,6 @@ proc route_new_branches {} {
             $iterm disconnect
             $iterm connect $net
         }
-        lassign [$buffer getLocation] x y
-        $buffer setLocation [expr {$x + $half}] $y
     }
     puts "[llength $::new_branches] new clock buffers marked for global routing"
 }
