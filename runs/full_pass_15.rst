@@ -88,7 +88,29 @@ A first repair ran a plain global route after the update for the nets
 still without guides. It did not route that net alone but every net, with
 overflow iterations and missing routes to pins, and the run was stopped and
 the change taken out (commit 0941ee3). The second repair (commit f01fe43)
-sets each new branch buffer half a site off the grid once the update has
-started, so that legalization moves every one of them. The clone moved to
-that commit and ``make signoff`` started again at the fix stage, with every
-earlier stage taken as it was.
+set each new branch buffer half a site off the grid once the update had
+started, so that legalization would move every one of them. Legalization
+ran (``legalize: 89 zone cells, 144 others``), but the update again
+rerouted 384 nets and stopped on the same net, so that change was taken out
+too (commit 7ebb149). ``flow/fix.tcl`` is again the script of commit
+2c3aa97.
+
+State at the end of the round
+-----------------------------
+
+full-15 stands at its ECO database (``9_eco.odb``: 59,203 cells, -1.01 ns,
+TNS -21.3 ns and -0.02 ns of hold on the fix stage's extraction) in its
+build folder. The fix stage, the finishing stage, the views, the sign-off
+step and the own checks have not run, so there is no sign-off verdict,
+power or IR figure for the repaired design. The next step is a fix stage
+that gives every branch it makes before the incremental update a global
+route, for example by making the branches after the update has started and
+taking out the emptied buffers only afterwards, or by routing the remaining
+nets in a second incremental session started after a global route.
+
+Not checked
+-----------
+
+Release 1.0's margins at sign-off came with the platform's Liberty
+revision 0.1.3 (``timing_gap.rst``). The fix stage's figures on full-15 will
+be the flow's, with the kit's revision 0.1.4.

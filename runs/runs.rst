@@ -93,6 +93,7 @@ full-15            2c3aa97    4      cts     -0.99       -6.4    +0.05       n/a
 full-15            2c3aa97    4      groute  -0.63       -38.5   -0.18       0     n/a      57,220
 full-15            2c3aa97    4      droute  -1.28 (7)   -22.9   -0.17 (7)   n/a   0        57,220
 full-15            2c3aa97    4      eco     -1.01 (15)  -21.3   -0.02 (15)  n/a   n/a      59,203
+full-15            2c3aa97    4      fix     n/a (17)    n/a     n/a         n/a   n/a      n/a
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (16) Commit a00a66d with the two clock-tree fixes of commit faf61cd in its
@@ -100,7 +101,8 @@ working tree: the repaired RTL without the tracker's new record path, run to
 global routing to try the flow on a new machine; see ``full_pass_15.rst``.
 full-15 is ``make signoff`` from an empty build folder in a fresh clone of
 commit 2c3aa97, the first layout of the repaired RTL; see
-``full_pass_15.rst``.
+``full_pass_15.rst``. (17) Stopped in its first round before routing: one
+new clock branch (clock_shift_net_24) got no global route.
 
 eco1-trial is release 1.1's layout stage on full-14's routed database taken
 through the finishing stage, timed in func mode by ``flow/report_timing.tcl``
