@@ -92,8 +92,12 @@ set each new branch buffer half a site off the grid once the update had
 started, so that legalization would move every one of them. Legalization
 ran (``legalize: 89 zone cells, 144 others``), but the update again
 rerouted 384 nets and stopped on the same net, so that change was taken out
-too (commit 7ebb149). ``flow/fix.tcl`` is again the script of commit
-2c3aa97.
+too (commit 7ebb149). A third try, tried in the clone and not kept, handed
+each net of the new buffers to the update with ``grt::add_net_to_route``:
+the update again rerouted 384 nets and stopped on the same net. The net is
+routable, since a plain global route on the copy gave it ten guides, so the
+update leaves it out for a reason that these changes do not reach.
+``flow/fix.tcl`` is again the script of commit 2c3aa97.
 
 State at the end of the round
 -----------------------------
