@@ -9,15 +9,20 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Floorplan of lyssa_lpd without fill, drawn by make floorplan-png from run full-14's ECO database of release 1.0](runs/floorplan_14.png)
+![Floorplan of lyssa_lpd without fill, drawn by make floorplan-png from run full-15's ECO database, the repaired design](runs/floorplan_15.png)
 
 Status: not signed off. The RTL was repaired after release 1.0 (section
 Current design), and its first layout, run full-15 (`runs/full_pass_15.rst`),
-`make signoff` from an empty build folder at commit 2c3aa97, has reached
-global routing without overflow at -0.63 ns of setup before its detailed
-routing, timing ECO, fix stage and sign-off. The picture above is release
-1.0's layout. The function checks of the current RTL pass (bench 17 of 17
-items in 12 runs, coverage and mutants, at commit 574d8c1).
+`make signoff` from an empty build folder at commit 2c3aa97, stopped in its
+fix stage. It reached the timing ECO's database (59,203 cells, no routing
+violations, setup -1.01 ns, TNS -21.3 ns and hold -0.02 ns on the fix
+stage's extraction, the flow's estimate), from which the picture above is
+drawn. The fix stage's first round made a new clock branch that the
+incremental global route left without guides (`clock_shift_net_24`), and
+three repairs tried on it did not mend it, so the fix stage, the finishing
+stage, the views and the sign-off run are still to come. The function checks
+of the current RTL pass (bench 17 of 17 items in 12 runs, coverage and
+mutants, at commit 574d8c1; CI on a clean clone of commit c77db22).
 
 What changed in this round: the labeler no longer loses events when blobs
 finish quickly, a frame that cuts an accepted frame short is discarded, a
