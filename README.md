@@ -90,12 +90,12 @@ and mutants run on commit 574d8c1, the current RTL.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | release 1.0: setup +0.021 ns; current design: -0.63 ns after global routing (flow's estimate) | full-13; full-15 | open |
-| Hold at the fast corner | release 1.0: +0.043 ns at fast | full-13 | open for the current design |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | release 1.0: setup +0.021 ns; current design: -1.01 ns, TNS -21.3 ns on the ECO database before the fix stage (flow's estimate) | full-13; full-15 | open |
+| Hold at the fast corner | release 1.0: +0.043 ns at fast; current design: -0.02 ns on the ECO database (flow's estimate) | full-13; full-15 | open |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
 | Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | in the constraints; sdc, constrained and exceptions passed for release 1.0 | full-12 | closed for the constraints |
 | Utilization 52%, outline fixed at RTL freeze | 51.7% at placement; die 5,217,376 um2 against at most 5,217,400 um2 | full-15 | closed |
-| Planned size (first estimate about 32,000 placed cells) | 46,023 at placement, 57,220 after global routing | full-15 | open until the finished database |
+| Planned size (first estimate about 32,000 placed cells) | 46,023 at placement, 59,203 on the ECO database, under the ceiling of 64,000 | full-15 | open until the finished database |
 | Tail under 156,000 core cycles | 85,785 | bench | closed |
 | Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | bench | closed |
 | Decap at least 5% of standard-cell area | release 1.0: 5.02% | full-13 | open for the current design |
@@ -146,7 +146,7 @@ It runs the model's self-test and a fresh generation of the cases, then
 `signoff run signoff/lyssa_lpd.toml --only lock,design,bench,mutants,coverage`, the
 flow through detailed placement with a check of every mode's constraints,
 `signoff run --early` on the placed database, and the floorplan check with its
-self-test. It took about 12 minutes on a clean clone of commit 78c7a00, with a
+self-test. It took about 11 minutes on a clean clone of commit c77db22, with a
 flow run beside it.
 
 The full flow and sign-off:
@@ -191,8 +191,10 @@ outline.
 
 Open:
 
-- The layout of the current design. full-15 has not yet given a sign-off
-  verdict (`runs/full_pass_15.rst`). Every layout, timing, power and
+- The layout of the current design. full-15 stopped in its fix stage on a
+  new clock branch without a global route (`clock_shift_net_24`), which
+  three tries did not mend (`runs/full_pass_15.rst`), so it has no sign-off
+  verdict. Every layout, timing, power and
   physical figure in the table above that names full-12 or full-13 is
   release 1.0's and must be measured again on full-15's database, with
   the gate-level bench, scan, BIST and reset simulations on its netlist.
