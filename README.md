@@ -22,7 +22,7 @@ incremental global route left without guides (`clock_shift_net_24`), and
 three repairs tried on it did not mend it, so the fix stage, the finishing
 stage, the views and the sign-off run are still to come. The function checks
 of the current RTL pass (bench 17 of 17 items in 12 runs, coverage and
-mutants, at commit 574d8c1; CI on a clean clone of commit c77db22).
+mutants, in CI on a clean clone of commit 4c05161).
 
 What changed in this round: the labeler no longer loses events when blobs
 finish quickly, a frame that cuts an accepted frame short is discarded, a
@@ -86,7 +86,7 @@ eco1-sources eco1-bench eco1-layout eco1-compare`). Their state there is in
 Figures name their run in `runs/runs.rst`. Rows that name full-12 or
 full-13 are release 1.0's figures, not yet measured on the current design,
 and are closed for release 1.0 only. `bench` is the sign-off bench, coverage
-and mutants run on commit 574d8c1, the current RTL.
+and mutants run of CI on a clean clone of commit 4c05161, the current RTL.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
