@@ -686,7 +686,7 @@ proc shorten_port_reset_subtrees {} {
             for {set first 0} {$first < [llength $chosen]} {incr first $::fix_port_fanout} {
                 set group [lrange $chosen $first [expr {$first + $::fix_port_fanout - 1}]]
                 set buffer [odb::dbInst_create $block $master clock_shift_$trunks]
-                set branch [odb::dbNet_create $block clock_shift_net_$trunks]
+                set branch [odb::dbNet_create $block clock_shift_wait_$trunks]
                 $branch setSigType CLOCK
                 [$buffer findITerm A] connect [$output getNet]
                 [$buffer findITerm X] connect $branch
@@ -701,7 +701,7 @@ proc shorten_port_reset_subtrees {} {
                     incr moved
                 }
                 puts [format "  %s (output at %.3f ns): %d buffers, inputs up to %.3f ns, hung on %s beside it" \
-                    $anchor $start [llength $group] $latest [$branch getName]]
+                    $anchor $start [llength $group] $latest [$buffer getName]]
                 incr trunks
             }
             if {[[$output getNet] getWire] ne "NULL"} {
@@ -714,17 +714,39 @@ proc shorten_port_reset_subtrees {} {
 }
 
 # New buffers made before incremental global routing started get no guides (run full-9's clock_fix_net_2_0), so once
-# it has started, each pin of theirs is taken off its net and put back, which marks the net for the incremental update
+# it has started, each pin of theirs is taken off its net and put back, which marks the net for the incremental update.
+# A net that the update knew from its start is routed again only where its pins have moved to other routing cells: in
+# run full-15, clock_shift_wait_24's buffer stayed in its cell at legalization and its net got no route at all. So each
+# new buffer's output and loads move to a net made here, which the update routes as new, and the net made before is
+# left without pins and removed after the update (remove_waiting_branches).
 proc route_new_branches {} {
+    set block [ord::get_db_block]
+    set ::waiting_branches {}
     foreach buffer $::new_branches {
-        foreach iterm [$buffer getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set input [$buffer findITerm A]
+        set net [$input getNet]
+        $input disconnect
+        $input connect $net
+        set waiting [[$buffer findITerm X] getNet]
+        set branch [odb::dbNet_create $block [string map {clock_shift_wait_ clock_shift_net_} [$waiting getName]]]
+        $branch setSigType CLOCK
+        foreach iterm [$waiting getITerms] {
             $iterm disconnect
-            $iterm connect $net
+            $iterm connect $branch
         }
+        lappend ::waiting_branches $waiting
     }
     puts "[llength $::new_branches] new clock buffers marked for global routing"
+}
+
+proc remove_waiting_branches {} {
+    foreach net $::waiting_branches {
+        if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+            error "[$net getName] still has pins after the global route"
+        }
+        odb::dbNet_destroy $net
+    }
+    set ::waiting_branches {}
 }
 
 # Useful skew at launching registers
@@ -1161,6 +1183,9 @@ for {set round 1} {$round <= $electrical_round} {incr round} {
     }
     if {[llength $unguided]} {
         error "fix round $round: [llength $unguided] nets to route again have no global route: [lrange $unguided 0 9]"
+    }
+    if {$round == 1} {
+        remove_waiting_branches
     }
 
     # Routing
