@@ -93,10 +93,11 @@ GLOBAL_ROUTE := $(FLOW_DIR)/7_global_route.odb
 DETAIL_ROUTE := $(FLOW_DIR)/8_detail_route.odb
 ECO := $(FLOW_DIR)/9_eco.odb
 FIX := $(FLOW_DIR)/9_fix.odb
+FIX_AGAIN := $(FLOW_DIR)/9_fix_again.odb
 FINAL := $(FLOW_DIR)/final.odb
 LIBERTY := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
 
-.PHONY: scan cts global-route detail-route eco fix final timing-report
+.PHONY: scan cts global-route detail-route eco fix fix-again final timing-report
 
 scan: $(SCAN)
 cts: $(CTS)
@@ -104,6 +105,7 @@ global-route: $(GLOBAL_ROUTE)
 detail-route: $(DETAIL_ROUTE)
 eco: $(ECO)
 fix: $(FIX)
+fix-again: $(FIX_AGAIN)
 final: $(FINAL)
 
 $(SCAN): $(DETAIL_PLACE) FORCE
@@ -131,8 +133,13 @@ $(FIX): $(ECO) FORCE
 	$(call run_stage,$@,$(ECO) flow/fix.tcl flow/parasitics.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix.tcl)
 	@grep -E '^(fix|timing|worst slack|tns|antenna|placed cells)' $(FIX).log
 
-$(FINAL): $(FIX) FORCE
-	$(call run_stage,$@,$(FIX) flow/finish.tcl flow/metal_fill.json flow/fill_front.py flow/fill_metal.py $(SETTINGS),,$(OPENROAD) flow/finish.tcl)
+# The fix stage again on its own result: one timing round on the routes and the electrical round (flow/fix.tcl)
+$(FIX_AGAIN): $(FIX) FORCE
+	$(call run_stage,$@,$(FIX) flow/fix.tcl flow/parasitics.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) FIX_INPUT=9_fix FIX_OUTPUT=9_fix_again FIX_FIRST_ROUND=4 FIX_ROUNDS=1 openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix.tcl)
+	@grep -E '^(fix|timing|worst slack|tns|antenna|placed cells)' $(FIX_AGAIN).log
+
+$(FINAL): $(FIX_AGAIN) FORCE
+	$(call run_stage,$@,$(FIX_AGAIN) flow/finish.tcl flow/metal_fill.json flow/fill_front.py flow/fill_metal.py $(SETTINGS),,$(OPENROAD) flow/finish.tcl)
 
 # Hand-off views
 # Cut from the final database, which they build first. Each view runs again only when its inputs change, as a stage

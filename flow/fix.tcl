@@ -7,8 +7,20 @@ set out $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 file mkdir $out/reports
 
+# The stage runs twice (Makefile). The first run starts from the ECO's database with round 1's clock changes, its
+# timing rounds and the electrical round. The second starts from the first's result with one timing round and the
+# electrical round, numbered on from the first's so that the names of new cells stay unique: the first run's last
+# timing round judges the nets that its own repair makes on placement estimates, and in run full-15 two fanout
+# buffers that it put on the core reset's tree (sg13g2_buf_1, 180 and 242 fF on their routes) left recovery at the
+# tree store's registers 0.89 ns short at slow, which only a round on the routes can see.
+set fix_input [expr {[info exists ::env(FIX_INPUT)] ? $::env(FIX_INPUT) : "9_eco"}]
+set fix_output [expr {[info exists ::env(FIX_OUTPUT)] ? $::env(FIX_OUTPUT) : "9_fix"}]
+set first_round [expr {[info exists ::env(FIX_FIRST_ROUND)] ? $::env(FIX_FIRST_ROUND) : 1}]
+set timing_rounds [expr {[info exists ::env(FIX_ROUNDS)] ? $::env(FIX_ROUNDS) : $fix_rounds}]
+set report_name [string range $fix_output 2 end]
+
 read_corner_views
-read_db $out/9_eco.odb
+read_db $out/$fix_input.odb
 set ::clock_tree_built 1
 read_repair_constraints
 set_propagated_clock [all_clocks]
@@ -1006,11 +1018,11 @@ proc retap_macros {} {
 # the router then lays them: in the second round of run full-11 repair_design put two sg13g2_buf_1 in front of TR1's
 # A_DIN[19], one of which reached 129 fF and 1.08 ns of slew at slow on its route, and the other 292 fF against
 # 300 fF, where the estimates had kept both under the limits.
-set electrical_round [expr {$fix_rounds + 1}]
-set routed $out/9_eco.odb
+set electrical_round [expr {$first_round + $timing_rounds}]
+set routed $out/$fix_input.odb
 set before [llength [$block getInsts]]
-for {set round 1} {$round <= $electrical_round} {incr round} {
-    extract_routes $out/9_fix_round$round
+for {set round $first_round} {$round <= $electrical_round} {incr round} {
+    extract_routes $out/${fix_output}_round$round
     report_fix_timing "before fix round $round"
     if {$round == $electrical_round && ![llength [electrical_pins 500]]} {
         puts "fix round $round: no pin over $fix_electrical_share of its slew or capacitance limit on the routes"
@@ -1093,7 +1105,7 @@ for {set round 1} {$round <= $electrical_round} {incr round} {
             }
         }
         puts "fix round $round: $clock_buffers clock buffers added"
-        extract_routes $out/9_fix_round$round
+        extract_routes $out/${fix_output}_round$round
         report_fix_timing "after the clock buffers"
 
         # Repair
@@ -1174,7 +1186,7 @@ for {set round 1} {$round <= $electrical_round} {incr round} {
     odb::dbDatabase_destroy $routed_db
     puts "fix round $round: wires of [dict size $touched] nets taken up, $restored restored"
 
-    global_route -end_incremental -verbose -congestion_report_file $out/reports/fix_congestion_$round.rpt
+    global_route -end_incremental -verbose -congestion_report_file $out/reports/${report_name}_congestion_$round.rpt
     set unguided {}
     dict for {net flag} $touched {
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
@@ -1192,19 +1204,19 @@ for {set round 1} {$round <= $electrical_round} {incr round} {
     global_connect
     check_supply_pins
     set_routing_layers -signal $route_bottom_layer-$route_top_layer
-    set route_args [list -output_drc $out/reports/fix_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1]
+    set route_args [list -output_drc $out/reports/${report_name}_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1]
     detailed_route {*}$route_args
     repair_routed_antennas $route_args
 
-    set routed $out/9_fix_round$round.odb
+    set routed $out/${fix_output}_round$round.odb
     write_db $routed
 }
 puts "fix: [expr {[llength [$block getInsts]] - $before}] cells added"
-check_antennas -report_file $out/reports/fix_antennas.rpt
+check_antennas -report_file $out/reports/${report_name}_antennas.rpt
 report_cell_count
-write_db $out/9_fix.odb
+write_db $out/$fix_output.odb
 
 # Timing after the fix
 # The extraction rewrites the wires, so it comes after the database is written
-extract_routes $out/9_fix
+extract_routes $out/$fix_output
 report_fix_timing "after the fix"
