@@ -115,6 +115,11 @@ what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
 reason = "registers are 32-bit words, so the byte address bits 1:0 are ignored, as the interface specifies"
 
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "every access answers OKAY (00) or SLVERR (10), never EXOKAY or DECERR, so bit 0 of both responses is always 0, as the interface specifies"
+
 # Scan ports stand in the RTL, tied off until the chains are stitched after placement
 
 [[inserted]]
