@@ -8,21 +8,22 @@ Inside its outline the block routes signals on Metal1 to Metal5 and its supply
 grid on Metal5 and TopMetal1. TopMetal2 is left to the chip, which brings the
 supply down on it.
 
-The block delivered now is the repaired design of commit 2c3aa97, whose
-layout, run full-15, has not yet given a sign-off verdict. Its ports, pin
-sides, clocks, modes and power taps are those of release 1.0, which run
-full-13 signed off, and the figures on this page are release 1.0's unless
-they name full-15. Each names its run: full-13, where it measured the figure,
-and otherwise full-12 (the same design before the last fix-stage change),
-full-10 or full-5c, the sign-off run of the fifth pass. They are restated
-from full-15's database once it is signed off.
+The block delivered now is the repaired design of commit 2c3aa97 (RTL), laid
+out by run full-15 and, with a second pass of the fix stage, by run full-15b.
+Neither has SIGNOFF PASS yet (section Open). Its ports, pin sides, clocks,
+modes and power taps are those of release 1.0, which run full-13 signed off;
+the pins' positions along the edges are new. Every figure names its run.
+Power, current, IR drop, pins and scan chains are full-15's, and the scan
+and BIST runs are full-15b's. The cross-domain slacks (full-5c) and the
+clock latencies (full-12) are still release 1.0's, not yet measured again on
+the current design.
 
 Pins
 ----
 
 The signal pins are on Metal3 at a pitch of 0.84 um, within the height of the
-centre band between the two macro rows: y = 651.84 to 682.08 um on the west
-edge and 262.92 to 753.48 um on the east edge. The placer put each pin next to
+centre band between the two macro rows: y = 651.84 to 679.56 um on the west
+edge and 262.92 to 751.80 um on the east edge. The placer put each pin next to
 the logic behind it, so the bits of a bus are not in order along the edge. The
 tables below are written from the final database by ``scripts/pin_table.tcl``
 and are written again for every new database.
@@ -161,14 +162,13 @@ that feeds the block anywhere else must repeat the analysis.
 
 Peak power is measured on the testbench's sustained run (``workload``) over the
 interval in which every lane is busy, from the frame's first pair entering a
-lane to its last score, at the typical corner (1.2 V, 25 C) with extracted
-parasitics. The activity comes from a simulation without cell delays, so
-glitch power is left out. Run full-13 measured 68.9 mW over release 1.0's
-wider window, the whole tail from the last pixel to the last record, in
-which the lanes are idle for 23.6% of the time. That figure is therefore
-below the lanes-busy peak, and so are the currents and drops below, which
-are full-13's. If the idle part drew nothing, the peak would be 90.2 mW. In run full-12 (71.1 mW) the SRAMs took 16.0 mW, and in
-run full-10, whose total was the same, the clock network took 35.2 mW.
+lane to its last score (391,118 to 937,470 ns of the run), at the typical
+corner (1.2 V, 25 C) with extracted parasitics. The activity comes from a
+simulation without cell delays, so glitch power is left out. Run full-15
+measured 83.2 mW on the fix stage's database, of which the 15 SRAMs take
+23.9 mW. Release 1.0's 68.9 mW (run full-13) was the mean over the whole tail,
+in which the lanes are idle for 23.6% of the time, and is replaced by this
+figure.
 
 Static drop scales with current. The requirement of 2% at 1.25 times peak
 power holds from the chip's supply to every cell, and the drops of the block's
@@ -176,20 +176,21 @@ grid and of the chip's grid up to the taps add, so the chip's grid keeps what
 the block leaves. VSS is the tighter rail.
 
 ==================================================  ==========  ==========
-Figure (run full-13)                                VDD         VSS
+Figure (run full-15)                                VDD         VSS
 ==================================================  ==========  ==========
-Current at peak power (68.9 mW)                     57.4 mA     57.4 mA
-Current at 1.25 times peak                          71.7 mA     71.7 mA
-Block's static drop at peak                         1.06%       1.20%
-                                                    (12.7 mV)   (14.4 mV)
-Block's static drop at 1.25 times peak              1.33%       1.50%
-Left to the chip's grid at 1.25 times peak          0.67%       0.50%
-                                                    (8.1 mV)    (6.0 mV)
+Current at peak power (83.2 mW)                     69.3 mA     69.3 mA
+Current at 1.25 times peak                          86.7 mA     86.7 mA
+Block's static drop at peak                         1.31%       1.43%
+                                                    (15.7 mV)   (17.2 mV)
+Block's static drop at 1.25 times peak              1.64%       1.79%
+Left to the chip's grid at 1.25 times peak          0.36%       0.21%
+                                                    (4.4 mV)    (2.5 mV)
 ==================================================  ==========  ==========
 
 The drops at 1.25 times peak are the drops at peak scaled by 1.25. For
-example, on VSS the chip's grid may drop 6.0 mV up to the taps while it
-carries the block's 71.7 mA, about 14 mA a tap.
+example, on VSS the chip's grid may drop 2.5 mV up to the taps while it
+carries the block's 86.7 mA, about 17 mA a tap. The block's own limit is
+1.6% at peak, so VSS passes with 0.17% to spare.
 
 Test
 ----
@@ -207,19 +208,19 @@ ports at 25 MHz from one source, in phase.
 =======  ======  ========================================  =======
 Chain    Flops   Clock domains, from scan_in               Lockups
 =======  ======  ========================================  =======
-0        1,402   core_clk 534, pix_clk 333, core_clk 535   2
-1 to 3   1,403   core_clk                                  0
-4        1,402   core_clk                                  0
-5, 6     1,403   core_clk                                  0
-7        1,403   core_clk 539, axi_clk 324, core_clk 540   2
+0        1,408   core_clk 537, pix_clk 333, core_clk 538   2
+1, 2     1,408   core_clk                                  0
+3        1,409   core_clk                                  0
+4 to 6   1,408   core_clk                                  0
+7        1,409   core_clk 543, axi_clk 322, core_clk 544   2
 =======  ======  ========================================  =======
 
 Where a chain changes domain, a lockup latch (sg13g2_dllrq_1), open while the
 launching clock is low, holds the bit for half a shift cycle, so that skew
-between the two trees cannot cause a hold miss. Our scan check shifts
-every chain at 25 MHz through the final netlist and passed in full-13 (the
-chain lengths above are full-12's, from the same scan stage). The 173
-flops of the spare-cell groups are on no chain.
+between the two trees cannot cause a hold miss. The chain lengths above
+are full-15's scan stage's. Our scan check shifts every chain at 25 MHz
+through the final netlist and passed on full-15b's netlist. The flops of the spare-cell groups
+are on no chain.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -228,7 +229,7 @@ With core_clk running at 120 MHz, core_rst_n high and test_mode and scan_en
 low, the tester raises mbist_en, which is synchronized into core_clk. The
 controller holds the functional core logic in reset, enables the macros' BIST
 ports after an idle cycle and runs March C- on all 15 SRAMs at once. In the
-gate-level run on full-12's final netlist mbist_done rose 5,133 core cycles
+gate-level run on full-15b's final netlist mbist_done rose 5,133 core cycles
 (42.8 us) after mbist_en, and a stuck-at cell in each of the 15 macros was
 found. mbist_fail is valid with mbist_done, and MBIST_STATUS names the failing
 macros. Both outputs hold until mbist_en falls, and the controller then leaves
@@ -312,25 +313,22 @@ mbist  test_mode and scan_en low, mbist_en free            80, 120 and 60 MHz
 Open
 ----
 
-The current design's sign-off is open (run full-15). Release 1.0 had nothing
-open at sign-off, and three of its margins in full-13 are thin, each with an
-effect that the chip team can see:
+The current design is not signed off. Run full-15b's sign-off run fails on
+four items, each small, which the next layout pass must mend:
 
 =================================  ======================  ==================================================
-Item                               Figure in full-13       Effect at the chip
+Item                               Figure in full-15b      Effect at the chip
 =================================  ======================  ==================================================
-Setup at slow, func and mbist      +0.021 ns               Any added clock skew between core_clk's and
-                                                           axi_clk's pins comes out of the cross-domain slack
-                                                           (section Clocks)
-core_clk port skew, func, mbist    0.459 ns (bound 0.5)    The port arcs of the Liberty models carry it
-core_clk port skew, shift          1.110 ns (bound 1.2)    Scan shift only, at 25 MHz
-Decap                              5.02% (at least 5%)     None at the block's own IR drop, which passes
+Recovery at slow, func and mbist   -0.047 ns, one          None once mended; until then the core reset's
+                                   register                release may reach TR2's wrapper late
+Hold at fast, all modes            -0.006 ns, one path     None once mended (the tree store's load path)
+axi_clk port skew, func, mbist     0.611 ns (bound 0.5)    The port arcs of the Liberty models carry it
+Clock slew at typical              152 ps (bound 150)      None at the chip
 =================================  ======================  ==================================================
 
-Hold is met in every mode (+0.043 ns at fast), no pin is over its slew,
-capacitance or fanout limit (worst slew 0.503 ns against 0.595 ns, worst
-capacitance 54.6 fF against 64 fF at slow), clock slew passes, and there are
-no antenna violations.
+Setup is met in every mode, no pin is over its slew, capacitance or fanout
+limit, and power and IR drop pass (section Power, run full-15). Release 1.0
+(run full-13) had nothing open at sign-off.
 
 Sign-off times the standard cells with revision 0.1.3 of the kit's Liberty,
 as the OpenROAD flow's platform folder holds it, while the kit itself holds

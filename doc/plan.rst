@@ -44,10 +44,10 @@ Planned size
 The estimate of about 32,000 cells was made before synthesis and is too low.
 At LANES = 4 the synthesized netlist holds 38,311 cells besides its buffers,
 which the floorplan removes, and 11,266 of them are flops. Design repair at
-placement adds 7,301 buffers, so the planned size is 45,130 placed cells,
-counted as the flow counts them: placed standard cells without tie, fill and
-decap cells. From placement on the flops are scan flops, and they take 712,642
-of the 1,012,306 um2 that these cells cover (70%). The outline was fixed from
+placement adds 7,712 buffers, so the planned size is 46,023 placed cells
+(run full-15), counted as the flow counts them: placed standard cells without
+tie, fill and decap cells. From placement on the flops are scan flops; in run
+full-5c they took 712,642 of the 1,012,306 um2 that these cells covered (70%). The outline was fixed from
 the measured area at placement, so the corrected count changes nothing in the
 floorplan.
 

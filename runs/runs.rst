@@ -93,7 +93,10 @@ full-15            2c3aa97    4      cts     -0.99       -6.4    +0.05       n/a
 full-15            2c3aa97    4      groute  -0.63       -38.5   -0.18       0     n/a      57,220
 full-15            2c3aa97    4      droute  -1.28 (7)   -22.9   -0.17 (7)   n/a   0        57,220
 full-15            2c3aa97    4      eco     -1.01 (15)  -21.3   -0.02 (15)  n/a   n/a      59,203
-full-15            2c3aa97    4      fix     n/a (17)    n/a     n/a         n/a   n/a      n/a
+full-15            93a7d72    4      fix     -0.89 (15)  -5.8    -0.04 (15)  n/a   0        59,295
+full-15            93a7d72    4      final   +0.18 (3)   0.0     +0.01 (3)   0     n/a (17)  59,295
+full-15b           7a345ec    4      fix2    -0.16 (15)  -0.5    -0.06 (15)  n/a   0        59,308
+full-15b           b1cde30    4      final   +0.05 (3)   0.0     -0.01 (3)   0     n/a (17)  59,308
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (16) Commit a00a66d with the two clock-tree fixes of commit faf61cd in its
@@ -101,8 +104,15 @@ working tree: the repaired RTL without the tracker's new record path, run to
 global routing to try the flow on a new machine; see ``full_pass_15.rst``.
 full-15 is ``make signoff`` from an empty build folder in a fresh clone of
 commit 2c3aa97, the first layout of the repaired RTL; see
-``full_pass_15.rst``. (17) Stopped in its first round before routing: one
-new clock branch (clock_shift_net_24) got no global route.
+``full_pass_15.rst``. Its first fix-stage start (scripts of commit 2c3aa97)
+stopped in its first round before routing, with one new clock branch
+(clock_shift_net_24) without a global route; the fix and final rows are the
+second start, with the mend of commit 93a7d72. full-15b runs the fix stage
+again on full-15's fix database (``make fix-again``, row fix2) and then the
+finishing stage and sign-off, in a second folder at commit b1cde30. (17) Recovery at slow, which the setup column leaves out,
+was -0.78 ns at 8 endpoints in full-15 and -0.05 ns at one in full-15b; the
+DRC check of either sign-off run had not finished when the runs were
+stopped.
 
 eco1-trial is release 1.1's layout stage on full-14's routed database taken
 through the finishing stage, timed in func mode by ``flow/report_timing.tcl``

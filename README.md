@@ -9,20 +9,24 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Floorplan of lyssa_lpd without fill, drawn by make floorplan-png from run full-15's ECO database, the repaired design](runs/floorplan_15.png)
+![Floorplan of lyssa_lpd without fill, drawn by make floorplan-png from run full-15b's final database, the repaired design](runs/floorplan_15.png)
 
 Status: not signed off. The RTL was repaired after release 1.0 (section
-Current design), and its first layout, run full-15 (`runs/full_pass_15.rst`),
-`make signoff` from an empty build folder at commit 2c3aa97, stopped in its
-fix stage. It reached the timing ECO's database (59,203 cells, no routing
-violations, setup -1.01 ns, TNS -21.3 ns and hold -0.02 ns on the fix
-stage's extraction, the flow's estimate), from which the picture above is
-drawn. The fix stage's first round made a new clock branch that the
-incremental global route left without guides (`clock_shift_net_24`), and
-three repairs tried on it did not mend it, so the fix stage, the finishing
-stage, the views and the sign-off run are still to come. The function checks
-of the current RTL pass (bench 17 of 17 items in 12 runs, coverage and
-mutants, in CI on a clean clone of commit 4c05161).
+Current design) and laid out by run full-15 (`runs/full_pass_15.rst`),
+`make signoff` from an empty build folder at commit 2c3aa97 with the fix
+stage of commit 93a7d72. Its sign-off run failed on recovery at slow
+(-0.777 ns at 8 registers of the tree store's wrappers, behind two small
+fanout buffers on the core reset's tree), axi_clk port skew, clock slew at
+one pin and the two constant response bits, which the configuration now
+allows. Run full-15b (commit b1cde30) takes full-15's fix database through
+a second pass of the fix stage and then through sign-off: recovery is then
+0.047 ns short at one register, hold 0.006 ns short on one path, and the
+port skew and clock slew misses remain (section Closed and open). Every
+other sign-off check of full-15b passes, LVS, IR drop at the lanes-busy
+peak power and the gate-level simulations among them, except DRC, which
+had not finished in either run when the runs were stopped. The
+function checks of the current RTL pass (bench 17 of 17 items in 12 runs,
+coverage and mutants).
 
 What changed in this round: the labeler no longer loses events when blobs
 finish quickly, a frame that cuts an accepted frame short is discarded, a
@@ -83,36 +87,36 @@ eco1-sources eco1-bench eco1-layout eco1-compare`). Their state there is in
 
 ## Targets and results
 
-Figures name their run in `runs/runs.rst`. Rows that name full-12 or
-full-13 are release 1.0's figures, not yet measured on the current design,
-and are closed for release 1.0 only. `bench` is the sign-off bench, coverage
-and mutants run of CI on a clean clone of commit 4c05161, the current RTL.
+Figures name their run in `runs/runs.rst`. full-15 is the current design's
+layout through the fix stage and its sign-off run; full-15b is that layout
+after a second pass of the fix stage, with its own sign-off run. `bench` is sign-off's bench, coverage and mutants checks in
+the sign-off runs of full-15 and full-15b (the current RTL).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | release 1.0: setup +0.021 ns; current design: -1.01 ns, TNS -21.3 ns on the ECO database before the fix stage (flow's estimate) | full-13; full-15 | open |
-| Hold at the fast corner | release 1.0: +0.043 ns at fast; current design: -0.02 ns on the ECO database (flow's estimate) | full-13; full-15 | open |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup met in every mode; recovery -0.047 ns at one register (full-15: -0.777 ns at 8 registers) | full-15b | open |
+| Hold at the fast corner | -0.006 ns at one register, func, shift and mbist | full-15b | open |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
-| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | in the constraints; sdc, constrained and exceptions passed for release 1.0 | full-12 | closed for the constraints |
+| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | in the constraints; sdc, constrained and exceptions checks pass | full-15 | closed |
 | Utilization 52%, outline fixed at RTL freeze | 51.7% at placement; die 5,217,376 um2 against at most 5,217,400 um2 | full-15 | closed |
-| Planned size (first estimate about 32,000 placed cells) | 46,023 at placement, 59,203 on the ECO database, under the ceiling of 64,000 | full-15 | open until the finished database |
+| Planned size (first estimate about 32,000 placed cells) | 46,023 at placement, 59,308 on the final database, under the plan's ceiling of 64,000 (`doc/plan.rst`, Planned size) | full-15b | closed against the corrected plan |
 | Tail under 156,000 core cycles | 85,785 | bench | closed |
 | Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | bench | closed |
-| Decap at least 5% of standard-cell area | release 1.0: 5.02% | full-13 | open for the current design |
-| Spare cells at least 1%, within 150 um | release 1.0: 1,384 cells in 173 groups, 2.36%, farthest 140.8 um | full-12 | open for the current design |
-| Static IR drop at most 2% at 1.25 times peak | release 1.0: 1.20% on VSS at 68.9 mW, which was the mean over the whole tail, not over the lanes' busy interval | full-13 | open: not yet measured over the new window |
-| Zero antenna violations, DRC and LVS clean with fill | release 1.0: pass | full-13 | open for the current design |
-| Fill density | release 1.0: pass | full-12 | open for the current design |
-| SRAM clocks about 0.9 ns ahead of the registers | release 1.0: 15 of 15 within 0.9 +- 0.2 ns | full-12 | open for the current design |
-| Clock slew and port skew | release 1.0: pass, core_clk 0.459 ns in func | full-13 | open for the current design |
-| Slew, capacitance and fanout | release 1.0: no pin over | full-13 | open for the current design |
-| Scan shift through all eight chains on the final netlist | release 1.0: 8 chains, 1,402 and 1,403 flops | full-12 | open for the current design (8 chains of 1,408 and 1,409 flops stitched in full-15) |
-| BIST on the final netlist | release 1.0: 5,133 core cycles to mbist_done, a stuck-at cell found in each macro | full-12 | open for the current design |
-| Four-state reset simulation | release 1.0: 21 control bits known 233 core cycles after reset | full-12 | open for the current design |
-| Testbench passes on RTL and netlists | RTL: 12 of 12 runs, 17 of 17 items; netlists not yet run | bench | open for the netlists |
+| Decap at least 5% of standard-cell area | 71,300 um2, which rounds to 5.00% but is below 5% (our targets check fails) | full-15b | open |
+| Spare cells at least 1%, within 150 um | 1,368 cells in 171 complete groups, 2.31%, farthest 140.3 um | full-15b | closed |
+| Static IR drop at most 2% at 1.25 times peak | 1.43% on VSS and 1.31% on VDD at 83.2 mW, the lanes-busy peak (at most 1.6% at peak) | full-15 | closed for full-15's database |
+| Zero antenna violations, DRC and LVS clean with fill | antennas and LVS pass; DRC not finished when the runs were stopped | full-15, full-15b | open: DRC |
+| Fill density | not measured yet (part of sign-off's DRC) | full-15, full-15b | open |
+| SRAM clocks about 0.9 ns ahead of the registers | 14 of 15 within 0.9 +- 0.2 ns at slow; TR1 1.164 ns early (our targets check fails); all early at fast | full-15b | open |
+| Clock slew and port skew | axi_clk port skew 0.601 ns against 0.5 ns in func and mbist (8 of 109 port registers over); clock slew 152 ps against 150 ps at typical at one pin | full-15 | open |
+| Slew, capacitance and fanout | no pin over | full-15, full-15b | closed |
+| Scan shift through all eight chains on the final netlist | 8 chains of 1,408 and 1,409 flops shifted at 25 MHz through the final netlist | full-15b | closed |
+| BIST on the final netlist | 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-15b | closed |
+| Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-15b | closed |
+| Testbench passes on RTL and netlists | RTL: 17 of 17 items; gate-level simulations in sign-off (gatesim) pass | full-15 | closed for full-15's netlist |
 | Mutants | 29 of 30 overall, 17 of 20 in control logic; the four survivors proved equivalent by `make mutant-proofs` | bench | closed |
 | Coverage 90% lines and branches | 98.9% of lines, 96.4% of branches | bench | closed |
-| Hand-off views read back | release 1.0: pass | full-12 | open for the current design |
+| Hand-off views read back | pass: netlist, LEF, GDS, SPEF of every loaded net (66,680) and the Liberty models against the block at each corner | full-15b | closed |
 
 ## Layout of the repository
 
@@ -154,7 +158,7 @@ The full flow and sign-off:
     make signoff
 
 It builds every stage from synthesis to the filled GDS (`make synth floorplan
-pdn global-place place scan cts global-route detail-route eco fix final`,
+pdn global-place place scan cts global-route detail-route eco fix fix-again final`,
 outputs in `build/flow/`) and the hand-off views (`make views`), runs
 `signoff run signoff/lyssa_lpd.toml` with `--record`, and then the own checks
 and their self-tests (`make checks checks-selftest`): scan shift through all
@@ -187,23 +191,28 @@ Closed for the current design: the specification (`doc/plan.rst`,
 three reviews), the RTL of every unit at commit 2c3aa97, the reference model
 and twenty-one testbench cases in twelve runs, which pass on the RTL,
 mutants, coverage, the constraints of the three modes and the fixed
-outline.
+outline. On the current layout (full-15 and full-15b): peak power over the
+lanes-busy window (83.2 mW) and static IR drop (1.43% on VSS at peak, within
+1.6%), LVS, antennas, slew, capacitance and fanout, the gate-level
+simulations, scan, BIST, the reset simulation, spares, the cell count and
+the views' read-back.
 
 Open:
 
-- The layout of the current design. full-15 stopped in its fix stage on a
-  new clock branch without a global route (`clock_shift_net_24`), which
-  three tries did not mend (`runs/full_pass_15.rst`), so it has no sign-off
-  verdict. Every layout, timing, power and
-  physical figure in the table above that names full-12 or full-13 is
-  release 1.0's and must be measured again on full-15's database, with
-  the gate-level bench, scan, BIST and reset simulations on its netlist.
-- Peak power and IR drop over the new window. Sign-off now takes power over
-  the workload's lanes-busy interval (`bench_score_start_ns` to
-  `bench_score_end_ns`, 391,118 to 937,470 ns). Release 1.0's 68.9 mW was the
-  mean over the whole tail, of which 23.6% has the lanes idle, so its current
-  figures for the chip's grid (`doc/integration.rst`, Power) are low. They
-  are restated from the new layout's sign-off run.
+- Sign-off of the current layout. full-15b's sign-off run fails on four
+  items, all of them small, and each needs a change of the layout:
+  recovery at slow, -0.047 ns from the core reset synchronizer to one
+  register of TR2's wrapper; hold at fast, -0.006 ns on one path of the
+  tree store's load path into TR1's wrapper; axi_clk port skew at slow,
+  0.611 ns against at most 0.5 ns (9 of 109 port registers over, the
+  latest `u_regs.axil_rdata[29]` at 4.457 ns against a mean of 3.846 ns,
+  where the fix stage's own estimate of the mean was 4.186 ns); and clock
+  slew at typical, 152 ps against 150 ps at `u_front_end.u_event_fifo.entry[8]`.
+  Our targets check fails on decap (5.00% shown, below 5%) and on TR1's
+  SRAM clock offset (1.164 ns early against 0.9 +- 0.2 ns).
+- DRC with fill and the fill density on the current layout: sign-off's
+  DRC check was still running in both runs when the runs were
+  stopped, so neither has a verdict.
 - The event rule's bounds have little margin. Cases `nesting` and
   `separation` pass at five levels of nesting and frames 512 pix_clk apart,
   but six levels lose one event, and frames 508 pix_clk apart lose one.
@@ -216,8 +225,9 @@ Open:
   reads setup on the worst endpoints 0.11 ns worse on average and up to
   0.27 ns. The flow's extraction now scales capacitance as sign-off does
   (1.12 at slow, 0.88 at fast, resistance nominal).
-- The integration notes' latency, cross-domain and scan figures are
-  release 1.0's (full-12, full-10 and full-5c).
+- The integration notes' clock latencies and cross-domain slacks are
+  release 1.0's (full-12 and full-5c), not measured again on the current
+  design.
 - The floorplan corridor through the tree-store column and registers at the
   SRAM pins are not done.
 - Mutants 17, 96, 102 and 104 survive in sign-off's mutants check, which
