@@ -226,8 +226,8 @@ the 15 SRAM clock offsets pass. Two targets fail:
 
 The views read back: netlist, LEF and GDS agree, each SPEF holds every
 one of the 66,680 loaded nets, and the Liberty models match the block at
-each corner. The self-tests of our checks were still running when the runs
-were stopped.
+each corner. The self-tests of our checks passed (each of the five fails on its
+bad input); the make ended with exit 2 from the targets check alone.
 
 Layout picture: ``floorplan_15.png`` (from full-15b's final database,
 without fill).
