@@ -94,10 +94,11 @@ DETAIL_ROUTE := $(FLOW_DIR)/8_detail_route.odb
 ECO := $(FLOW_DIR)/9_eco.odb
 FIX := $(FLOW_DIR)/9_fix.odb
 FIX_AGAIN := $(FLOW_DIR)/9_fix_again.odb
+FIX_LAST := $(FLOW_DIR)/9_fix_last.odb
 FINAL := $(FLOW_DIR)/final.odb
 LIBERTY := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
 
-.PHONY: scan cts global-route detail-route eco fix fix-again final timing-report
+.PHONY: scan cts global-route detail-route eco fix fix-again fix-last final timing-report
 
 scan: $(SCAN)
 cts: $(CTS)
@@ -106,6 +107,7 @@ detail-route: $(DETAIL_ROUTE)
 eco: $(ECO)
 fix: $(FIX)
 fix-again: $(FIX_AGAIN)
+fix-last: $(FIX_LAST)
 final: $(FINAL)
 
 $(SCAN): $(DETAIL_PLACE) FORCE
@@ -138,8 +140,13 @@ $(FIX_AGAIN): $(FIX) FORCE
 	$(call run_stage,$@,$(FIX) flow/fix.tcl flow/parasitics.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) FIX_INPUT=9_fix FIX_OUTPUT=9_fix_again FIX_FIRST_ROUND=4 FIX_ROUNDS=1 openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix.tcl)
 	@grep -E '^(fix|timing|worst slack|tns|antenna|placed cells)' $(FIX_AGAIN).log
 
-$(FINAL): $(FIX_AGAIN) FORCE
-	$(call run_stage,$@,$(FIX_AGAIN) flow/finish.tcl flow/metal_fill.json flow/fill_front.py flow/fill_metal.py $(SETTINGS),,$(OPENROAD) flow/finish.tcl)
+# The fix stage a third time, with the port registers' and SRAM taps' clock steps in its timing round (flow/fix.tcl)
+$(FIX_LAST): $(FIX_AGAIN) FORCE
+	$(call run_stage,$@,$(FIX_AGAIN) flow/fix.tcl flow/parasitics.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) FIX_INPUT=9_fix_again FIX_OUTPUT=9_fix_last FIX_FIRST_ROUND=6 FIX_ROUNDS=1 FIX_CLOCK_STEPS=1 openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix.tcl)
+	@grep -E '^(fix|timing|worst slack|tns|antenna|decap|port registers|macro tap|clock gates|placed cells)' $(FIX_LAST).log
+
+$(FINAL): $(FIX_LAST) FORCE
+	$(call run_stage,$@,$(FIX_LAST) flow/finish.tcl flow/metal_fill.json flow/fill_front.py flow/fill_metal.py $(SETTINGS),,$(OPENROAD) flow/finish.tcl)
 
 # Hand-off views
 # Cut from the final database, which they build first. Each view runs again only when its inputs change, as a stage

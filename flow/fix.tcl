@@ -7,16 +7,20 @@ set out $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 file mkdir $out/reports
 
-# The stage runs twice (Makefile). The first run starts from the ECO's database with round 1's clock changes, its
-# timing rounds and the electrical round. The second starts from the first's result with one timing round and the
-# electrical round, numbered on from the first's so that the names of new cells stay unique: the first run's last
-# timing round judges the nets that its own repair makes on placement estimates, and in run full-15 two fanout
-# buffers that it put on the core reset's tree (sg13g2_buf_1, 180 and 242 fF on their routes) left recovery at the
-# tree store's registers 0.89 ns short at slow, which only a round on the routes can see.
+# The stage runs three times (Makefile). The first run starts from the ECO's database with round 1's clock changes,
+# its timing rounds and the electrical round. The second and third start from the result before them with one timing
+# round and the electrical round, numbered on from the rounds before so that the names of new cells stay unique: the
+# first run's last timing round judges the nets that its own repair makes on placement estimates, and in run full-15
+# two fanout buffers that it put on the core reset's tree (sg13g2_buf_1, 180 and 242 fF on their routes) left
+# recovery at the tree store's registers 0.89 ns short at slow, which only a round on the routes can see. The third
+# run (FIX_CLOCK_STEPS) takes the port registers and SRAM taps again in its timing round, on the routes that the
+# second left (run full-15b: axi_clk port registers 0.61 ns after their clock's mean and TR1 1.16 ns early at
+# sign-off).
 set fix_input [expr {[info exists ::env(FIX_INPUT)] ? $::env(FIX_INPUT) : "9_eco"}]
 set fix_output [expr {[info exists ::env(FIX_OUTPUT)] ? $::env(FIX_OUTPUT) : "9_fix"}]
 set first_round [expr {[info exists ::env(FIX_FIRST_ROUND)] ? $::env(FIX_FIRST_ROUND) : 1}]
 set timing_rounds [expr {[info exists ::env(FIX_ROUNDS)] ? $::env(FIX_ROUNDS) : $fix_rounds}]
+set clock_round [expr {[info exists ::env(FIX_CLOCK_STEPS)] ? $first_round : 1}]
 set report_name [string range $fix_output 2 end]
 
 read_corner_views
@@ -25,7 +29,11 @@ set ::clock_tree_built 1
 read_repair_constraints
 set_propagated_clock [all_clocks]
 set_parasitics_model
-set_dont_use $repair_dont_use
+# No buffer smaller than sg13g2_buf_4: a timing round judges the nets of its new buffers on placement estimates, and
+# the sg13g2_buf_1 and sg13g2_buf_2 that round 2 of run full-15 put on the core reset's tree drove 185 and 241 fF on
+# their routes at 1.17 and 0.77 ns of slew (recovery -0.16 ns at slow after the second run)
+set fix_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+set_dont_use [concat $repair_dont_use $fix_dont_use]
 set repair_slew_margin 20
 set repair_cap_margin 20
 set block [ord::get_db_block]
@@ -301,8 +309,8 @@ proc advance_gate {gate advance} {
 # read data registers west of the tree-store column hung at the ends of repeater chains that run from the east side
 # through the channels (axi_clk 1.06 ns over the mean on 11 of 111 registers), while other branches of the same clock
 # gate end among them 0.5 to 1 ns earlier. A port register more than fix_port_window after its clock's mean takes its
-# clock from the branch (a buffer's or the gate's own output) of the same gate or port that ends within
-# fix_port_reach of it and nearest the mean, from fix_port_window before it to fix_port_late after it and at least
+# clock from the branch (a buffer's output) of the same gate or port that ends within fix_port_reach of it and nearest
+# the mean, from fix_port_window before it to fix_port_late after it and at least
 # 0.1 ns before the register's own clock (full-10's queue_entry[5][25], 0.73 ns late, had no branch of its gate
 # before the mean, and one 0.37 ns after it), with at most fix_port_fanout loads on the branch after the move (sign-off's fanout limit of 8
 # holds on clock nets too; run full-9 left two branches at 10), and the buffers that are then left without loads go.
@@ -310,12 +318,18 @@ proc advance_gate {gate advance} {
 # port registers in full-8's report, against 72 without them). The scan inputs count as well: full-9's one core_clk
 # miss in func, u_result_out.queue_entry[5][25] at 0.61 ns after the mean, is the first register of scan chain 7.
 set fix_port_prefixes {axil_* res_t* pix_t* scan_in* scan_out* mbist_done mbist_fail}
-set fix_port_window 0.25
+# A port register is late more than fix_port_window after its clock's mean at slow. At 0.25 ns, against the mean of
+# all the clock's registers, 77 of core_clk's 91 port registers were late on full-15b's fix database, where sign-off
+# had found every one of them within its 0.5 ns.
+set fix_port_window 0.4
 set fix_port_late 0.4
 # 250 um, the clock tree stage's macro_tap_radius: at 150 um full-10 left u_result_out.queue_entry[5][25] 0.88 ns and
 # u_regs.axil_rdata[19] 0.62 ns after their clock's mean with no earlier branch within reach
 set fix_port_reach 250.0
 set fix_port_fanout 8
+# A clock gate's own output takes no register here nor in the launch step below: the gate's sg13g2_slgcp_1, which also
+# drives the sg13g2_buf_16 at the top of its tree, reached 0.25 ns of slew at slow at u_front_end.u_event_fifo.entry[8]
+# after full-15's launch step had moved the register onto it (152 ps at typical at sign-off, against 150).
 
 proc is_register {inst} {
     set master [$inst getMaster]
@@ -443,20 +457,40 @@ proc rehang_port_registers {} {
         dict lappend arrivals $name [list $inst [arrival $clock]]
     }
     set moved 0
+    set lines 0
     set emptied {}
+    set ::port_register_set {}
     dict for {name registers} $arrivals {
-        set mean [expr {[tcl::mathop::+ {*}[lmap entry $registers {lindex $entry 1}]] / [llength $registers]}]
+        # The mean of all the clock's registers, as sign-off takes it: the mean of the port registers alone was 4.186 ns
+        # for axi_clk in full-15's first round, against 3.845 ns for all 323 of its registers
+        set mean [mean_clock_arrival $name slow]
+        foreach entry $registers {
+            dict set ::port_register_set [lindex $entry 0] $name
+        }
         set late [lmap entry $registers {expr {[lindex $entry 1] > $mean + $::fix_port_window ? $entry : [continue]}}]
         puts [format "port registers of %s: %d, mean arrival %.3f ns, %d later than %.2f ns after it" $name \
             [llength $registers] $mean [llength $late] $::fix_port_window]
-        foreach entry $late {
+        # The latest first, since a move of a clock line takes the registers below it along
+        foreach entry [lsort -real -decreasing -index 1 $late] {
             lassign $entry inst time
             set clock [$inst findITerm CLK]
+            set time [arrival $clock]
+            if {$time <= $mean + $::fix_port_window} {
+                puts [format "  %s now at %.3f ns, moved along with another" [$inst getName] $time]
+                continue
+            }
+            set feed [move_port_line $inst $time $mean $name]
+            if {$feed ne ""} {
+                lappend emptied $feed
+                incr lines
+                continue
+            }
             set root [clock_root [$clock getNet]]
             lassign [$clock getAvgXY] found x y
             set best ""
             set best_time ""
             foreach candidate [$block getInsts] {
+                if {[[$candidate getMaster] getName] eq $::clock_gate_cell} continue
                 set output [clock_output $candidate]
                 if {$output eq ""} continue
                 set net [$output getNet]
@@ -482,7 +516,7 @@ proc rehang_port_registers {} {
         }
     }
     set removed [remove_unloaded_buffers $emptied]
-    puts "port registers: $moved moved to earlier branches, $removed clock buffers left without loads removed"
+    puts "port registers: $lines clock line buffers and $moved registers moved to earlier branches, $removed clock buffers left without loads removed"
 }
 
 # Port registers without a branch in reach
@@ -542,8 +576,8 @@ proc hang_port_registers_on_gates {} {
             continue
         }
         lassign [$output getAvgXY] found x y
-        set buffer [odb::dbInst_create $block $master clock_port_$hung]
-        set branch [odb::dbNet_create $block clock_port_net_$hung]
+        set buffer [odb::dbInst_create $block $master clock_port_${::round}_$hung]
+        set branch [odb::dbNet_create $block clock_port_net_${::round}_$hung]
         $branch setSigType CLOCK
         [$buffer findITerm A] connect [$output getNet]
         [$buffer findITerm X] connect $branch
@@ -731,6 +765,8 @@ proc shorten_port_reset_subtrees {} {
 # run full-15, clock_shift_wait_24's buffer stayed in its cell at legalization and its net got no route at all. So each
 # new buffer's output and loads move to a net made here, which the update routes as new, and the net made before is
 # left without pins and removed after the update (remove_waiting_branches).
+set new_branches {}
+set waiting_branches {}
 proc route_new_branches {} {
     set block [ord::get_db_block]
     set ::waiting_branches {}
@@ -808,12 +844,19 @@ proc input_setup_slack {inst} {
 
 # Registers below a clock gate, through buffers
 proc gate_registers {gate} {
+    lindex [clock_subtree [[$gate findITerm GCLK] getNet]] 1
+}
+
+# The clock nets and the registers below a clock net, through buffers
+proc clock_subtree {top} {
+    set nets {}
     set found {}
-    set todo [list [[$gate findITerm GCLK] getNet]]
+    set todo [list $top]
     while {[llength $todo]} {
         set net [lindex $todo end]
         set todo [lrange $todo 0 end-1]
         if {$net eq "NULL"} continue
+        lappend nets $net
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
@@ -824,7 +867,7 @@ proc gate_registers {gate} {
             }
         }
     }
-    return $found
+    list $nets $found
 }
 
 proc advance_launch_registers {} {
@@ -856,7 +899,7 @@ proc advance_launch_registers {} {
         set best ""
         set best_time [expr {$time - min($room, $::fix_launch_limit)}]
         foreach candidate [$block getInsts] {
-            if {[string match macro_* [$candidate getName]]} continue
+            if {[string match macro_* [$candidate getName]] || [[$candidate getMaster] getName] eq $::clock_gate_cell} continue
             set output [clock_output $candidate]
             if {$output eq ""} continue
             set net [$output getNet]
@@ -914,18 +957,61 @@ proc advance_launch_registers {} {
 # the band on full-10's routed database (0.633 ns predicted), at 250 um one did (0.799 ns)
 set fix_macro_offset_tolerance 0.1
 
-proc clock_time {iterm corner} {
+proc clock_time {iterm corner {clock core_clk}} {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $times core_clk $corner]} {
+    if {![dict exists $times $clock $corner]} {
         return ""
     }
-    sta::time_sta_ui [dict get $times core_clk $corner]
+    sta::time_sta_ui [dict get $times $clock $corner]
+}
+
+# The move of one element of a clock line (a clock pin's chain of buffers, ELEMENTS by their inputs) that brings the
+# sink at the line's end, now at TIME at slow, nearest TARGET, better by 0.05 ns than now. Each element can take its
+# clock from a buffer's output of the same ROOT within macro_tap_radius of it, with fewer than fix_port_fanout loads,
+# keeping the line's delay below it and the wire delay of its own input's hop in proportion to the hop's length.
+# ACCEPT, where given, is called with the element, the branch and the predicted change at the sink, and can refuse a
+# move. Returns the element, the branch and the predicted time, or "".
+proc best_tap {elements time target root clock {accept ""}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set best ""
+    set best_error [expr {abs($target - $time)}]
+    foreach element $elements {
+        set feed [$element getNet]
+        set feed_driver [net_driver $feed]
+        if {$feed_driver eq ""} continue
+        # Below the element's input, and the wire of its input per um of the hop from its driver
+        set below [expr {$time - [clock_time $element slow $clock]}]
+        lassign [$element getAvgXY] found x y
+        lassign [$feed_driver getAvgXY] found fx fy
+        set hop [expr {max(1.0, abs($fx - $x) + abs($fy - $y))}]
+        set wire_rate [expr {([clock_time $element slow $clock] - [clock_time $feed_driver slow $clock]) / $hop}]
+        foreach candidate [$block getInsts] {
+            if {![string match sg13g2_buf_* [[$candidate getMaster] getName]]} continue
+            if {[string match macro_* [$candidate getName]]} continue
+            set output [$candidate findITerm X]
+            set branch [$output getNet]
+            if {$branch eq "NULL" || $branch eq $feed || [$branch getSigType] ne "CLOCK"} continue
+            if {[llength [$branch getITerms]] - 1 >= $::fix_port_fanout} continue
+            lassign [$output getAvgXY] found cx cy
+            if {abs($cx - $x) + abs($cy - $y) > $::macro_tap_radius * $dbu} continue
+            if {[clock_root $branch] ne $root} continue
+            set start [clock_time $output slow $clock]
+            if {$start eq ""} continue
+            set predicted [expr {$start + $wire_rate * (abs($cx - $x) + abs($cy - $y)) + $below}]
+            set error [expr {abs($target - $predicted)}]
+            if {$error >= $best_error - 0.05} continue
+            if {$accept ne "" && ![{*}$accept $element $branch [expr {$predicted - $time}]]} continue
+            set best [list $element $branch $predicted]
+            set best_error $error
+        }
+    }
+    return $best
 }
 
 proc retap_macros {} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set target [expr {[mean_clock_arrival core_clk slow] - $::macro_clock_offset}]
     set moved 0
     foreach inst [$block getInsts] {
@@ -942,8 +1028,7 @@ proc retap_macros {} {
             }
         }
         if {$pin eq "" || abs($target - $time) <= $::fix_macro_offset_tolerance} continue
-        # The line's elements, from the SRAM's clock buffer up through the line's repeaters. Each can take its clock
-        # from another net, keeping the line's delay below it and the wire delay of its own input's hop.
+        # The line's elements, from the SRAM's clock buffer up through the line's repeaters
         set elements {}
         set net [$pin getNet]
         while 1 {
@@ -959,45 +1044,12 @@ proc retap_macros {} {
             puts [format "macro tap: %s %.3f ns early at slow, no tap line found" [$inst getName] $early]
             continue
         }
-        set root [clock_root [[lindex $elements end] getNet]]
-        set best ""
-        set best_error [expr {abs($target - $time)}]
-        foreach element $elements {
-            set feed [$element getNet]
-            set feed_driver [net_driver $feed]
-            if {$feed_driver eq ""} continue
-            # Below the element's input, and the wire of its input per um of the hop from its driver
-            set below [expr {$time - [clock_time $element slow]}]
-            lassign [$element getAvgXY] found x y
-            lassign [$feed_driver getAvgXY] found fx fy
-            set hop [expr {max(1.0, abs($fx - $x) + abs($fy - $y))}]
-            set wire_rate [expr {([clock_time $element slow] - [clock_time $feed_driver slow]) / $hop}]
-            foreach candidate [$block getInsts] {
-                if {![string match sg13g2_buf_* [[$candidate getMaster] getName]]} continue
-                if {[string match macro_* [$candidate getName]]} continue
-                set output [$candidate findITerm X]
-                set branch [$output getNet]
-                if {$branch eq "NULL" || $branch eq $feed || [$branch getSigType] ne "CLOCK"} continue
-                if {[llength [$branch getITerms]] - 1 >= $::fix_port_fanout} continue
-                lassign [$output getAvgXY] found cx cy
-                if {abs($cx - $x) + abs($cy - $y) > $::macro_tap_radius * $dbu} continue
-                if {[clock_root $branch] ne $root} continue
-                set start [clock_time $output slow]
-                if {$start eq ""} continue
-                set predicted [expr {$start + $wire_rate * (abs($cx - $x) + abs($cy - $y)) + $below}]
-                set error [expr {abs($target - $predicted)}]
-                if {$error < $best_error - 0.05} {
-                    set best [list $element $branch]
-                    set best_error $error
-                    set best_time $predicted
-                }
-            }
-        }
+        set best [best_tap $elements $time $target [clock_root [[lindex $elements end] getNet]] core_clk]
         if {$best eq ""} {
             puts [format "macro tap: %s %.3f ns early at slow, no better tap within reach" [$inst getName] $early]
             continue
         }
-        lassign $best element branch
+        lassign $best element branch best_time
         set feed [$element getNet]
         set feed_name [$feed getName]
         move_pin $element $branch
@@ -1008,6 +1060,180 @@ proc retap_macros {} {
         incr moved
     }
     puts "macro taps: $moved SRAM tap lines moved"
+}
+
+# Port registers along their own clock line
+# A late port register first moves one buffer of its own clock line onto an earlier branch, as the SRAM taps below
+# do, aimed at its clock's mean, and only where no buffer of its line can move does it take a branch of its own (the
+# step above). In full-15b the AXI4-Lite read data registers hung 0.6 ns after axi_clk's mean at sign-off behind a
+# chain of four repeaters from a subtree 900 um east of them, and the control registers at the east edge behind one
+# 1.5 mm hop from a subtree at the west. Moved one by one onto branches near the port, the control registers left
+# read_state[1], which reaches no port, on their old branch, and hold from write_state[3] to it went to -0.30 ns at
+# fast in a trial; a line's buffer takes its neighbours along. A move shifts every register below the moved buffer:
+# it stands only where each of them keeps its inputs' setup slack less fix_launch_margin (when it comes earlier) and
+# each port register among them stays from fix_port_window before its clock's mean to fix_port_late after it, and
+# not onto a net below the moved buffer itself. Hold paths that get short are mended by the hold repair after it.
+proc accept_port_tap {clock mean element branch delta} {
+    lassign [clock_subtree [[[$element getInst] findITerm X] getNet]] nets registers
+    if {$branch in $nets} {
+        return 0
+    }
+    foreach register $registers {
+        set time [expr {[arrival [$register findITerm CLK]] + $delta}]
+        if {[dict exists $::port_register_set $register] && ($time < $mean - $::fix_port_window || $time > $mean + $::fix_port_late)} {
+            return 0
+        }
+        if {$delta < 0 && [input_setup_slack $register] - $::fix_launch_margin < -$delta} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Moves one buffer of a port register's clock line onto an earlier branch (best_tap, accept_port_tap); returns the
+# net that the buffer left, or ""
+proc move_port_line {inst time mean clock} {
+    set pin [$inst findITerm CLK]
+    set elements {}
+    set net [$pin getNet]
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        lappend elements [[$driver getInst] findITerm A]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {![llength $elements]} {
+        return ""
+    }
+    set best [best_tap $elements $time $mean [clock_root [$pin getNet]] $clock [list accept_port_tap $clock $mean]]
+    if {$best eq ""} {
+        return ""
+    }
+    lassign $best element branch predicted
+    set feed [$element getNet]
+    puts [format "  %s at %.3f ns: its clock line's %s moved from %s to %s (predicted %.3f ns)" [$inst getName] $time \
+        [[$element getInst] getName] [$feed getName] [$branch getName] $predicted]
+    move_pin $element $branch
+    return $feed
+}
+
+# Clock gates slow at a register
+# A clock gate whose output reaches a register pin at more than fix_clock_slew at slow, where the gate also drives
+# clock buffers, has each of those buffers take the next size down, which halves the gate's load of buffer inputs
+# (15.9 fF at a sg13g2_buf_16, 8.0 fF at a sg13g2_buf_8): u_front_end.u_event_fifo.entry[8] beside gate _70212_ and
+# its sg13g2_buf_16 in full-15b (0.25 ns at slow on the fix stage's extraction).
+proc lighten_gate_outputs {} {
+    set sized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::clock_gate_cell} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set slow 0
+        set buffers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                lappend buffers $load
+            } elseif {[is_register $load]} {
+                set pin [sta::find_pin [$load getName]/[[$iterm getMTerm] getName]]
+                if {[get_property $pin slew_max] > $::fix_clock_slew} {
+                    set slow 1
+                }
+            }
+        }
+        if {!$slow} continue
+        foreach buffer $buffers {
+            set smaller [dict get {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4} \
+                [[$buffer getMaster] getName]]
+            if {$smaller ne [[$buffer getMaster] getName]} {
+                $buffer swapMaster [[ord::get_db] findMaster $smaller]
+                incr sized
+            }
+        }
+    }
+    puts "clock gates: $sized clock buffers on outputs slow at a register sized down"
+}
+
+# Decap
+# The global routing stage places decap to decap_share of the standard-cell area, and the repair after it adds cells:
+# full-15b ended with 71,300 um2 of decap, under 5% of its cells. Each timing round tops decap up to decap_share of
+# the cells that it leaves, in the widest free gaps of the rows first, clear of the placement blockages, so that the
+# new decap stands apart from the cells whose pins the router reaches.
+proc top_up_decap {round} {
+    set block [ord::get_db_block]
+    set cell_area 0.0
+    set decap_area 0.0
+    set rows [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
+    set height [[[lindex $rows 0 1] getBBox] dy]
+    set bottom [lindex $rows 0 0]
+    set taken {}
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set box [$inst getBBox]
+        set area [expr {[$master getWidth] * double([$master getHeight])}]
+        if {[string match *decap* [$master getName]]} {
+            set decap_area [expr {$decap_area + $area}]
+        } elseif {![$master isBlock] && ![string match *fill* [$master getName]]} {
+            set cell_area [expr {$cell_area + $area}]
+        }
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set need [expr {$::decap_share * $cell_area - $decap_area}]
+    if {$need <= 0} {
+        return
+    }
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        for {set row [expr {max(0, ($y0 - $bottom) / $height)}]} {$bottom + $row * $height < $y1} {incr row} {
+            dict lappend taken $row [list $x0 $x1]
+        }
+    }
+    set gaps {}
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+        set row [lindex $rows $index 1]
+        set box [$row getBBox]
+        set x [$box xMin]
+        set used [expr {[dict exists $taken $index] ? [dict get $taken $index] : {}}]
+        foreach span [concat [lsort -integer -index 0 $used] [list [list [$box xMax] [$box xMax]]]] {
+            lassign $span start end
+            if {$start - $x > 0} {
+                lappend gaps [list [expr {$start - $x}] $x $row]
+            }
+            set x [expr {max($x, $end)}]
+        }
+    }
+    set masters [lmap name $::decap_cells {[ord::get_db] findMaster $name}]
+    set added 0
+    set area 0.0
+    foreach gap [lsort -integer -decreasing -index 0 $gaps] {
+        lassign $gap width left row
+        set site [[$row getSite] getWidth]
+        set origin [[$row getBBox] xMin]
+        set right [expr {$left + $width}]
+        set left [expr {$origin + $site * int(ceil(($left - $origin) / double($site)))}]
+        foreach master $masters {
+            while {$area < $need && $left + [$master getWidth] <= $right} {
+                set inst [odb::dbInst_create $block $master decap_fix_${round}_$added]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $left [[$row getBBox] yMin]
+                $inst setPlacementStatus FIRM
+                set left [expr {$left + [$master getWidth]}]
+                set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+                incr added
+            }
+        }
+        if {$area >= $need} break
+    }
+    set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+    puts [format "decap: %d cells, %.0f um2 added, %.0f um2 in all, %.2f%% of the standard-cell area %.0f um2" $added \
+        [expr {$area / $dbu2}] [expr {($decap_area + $area) / $dbu2}] [expr {100 * ($decap_area + $area) / $cell_area}] \
+        [expr {$cell_area / $dbu2}]]
 }
 
 # Rounds
@@ -1042,8 +1268,13 @@ for {set round $first_round} {$round <= $electrical_round} {incr round} {
     if {$round < $electrical_round} {
         if {$round == 1} {
             advance_clock_gate $fix_advance_registers $fix_clock_advance
+        }
+        if {$round == $clock_round} {
             rehang_port_registers
             retap_macros
+            lighten_gate_outputs
+        }
+        if {$round == 1} {
             shorten_port_reset_subtrees
         }
         # Each round, since the misses that the first round's reroute brings are others (full-10: entry[145]'s paths
@@ -1056,10 +1287,10 @@ for {set round $first_round} {$round <= $electrical_round} {incr round} {
     # clock buffers. The advance and the port registers above remove buffers, which the incremental update does not
     # take (GRT-0703), so they come before it.
     global_route -start_incremental
-    if {$round == 1} {
+    if {$round == $clock_round} {
         hang_port_registers_on_gates
-        route_new_branches
     }
+    route_new_branches
 
     set count [llength [$block getInsts]]
     if {$round < $electrical_round} {
@@ -1140,6 +1371,9 @@ for {set round $first_round} {$round <= $electrical_round} {incr round} {
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
+    if {$round < $electrical_round} {
+        top_up_decap $round
+    }
     check_placement -verbose
     puts "fix round $round: [expr {[llength [$block getInsts]] - $count}] cells added"
 
@@ -1196,9 +1430,8 @@ for {set round $first_round} {$round <= $electrical_round} {incr round} {
     if {[llength $unguided]} {
         error "fix round $round: [llength $unguided] nets to route again have no global route: [lrange $unguided 0 9]"
     }
-    if {$round == 1} {
-        remove_waiting_branches
-    }
+    remove_waiting_branches
+    set new_branches {}
 
     # Routing
     global_connect
