@@ -205,6 +205,13 @@ timing-report: $(FINAL)
 	    grep -E '^(timing|tns|worst slack)' $(FLOW_DIR)/timing_$$mode.log; \
 	done
 
+# Worst slack between core_clk and axi_clk at slow and fast on the final database, for the integration notes
+.PHONY: crossing-slack
+crossing-slack: views
+	@if ! DATABASE=$(FINAL) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) scripts/crossing_slack.tcl > $(FLOW_DIR)/crossing_slack.log 2>&1; then \
+	    tail -n 5 $(FLOW_DIR)/crossing_slack.log; echo "FAIL: crossing slack"; exit 1; fi
+	@grep '^crossing' $(FLOW_DIR)/crossing_slack.log
+
 # Floorplan picture
 # Outline, macros, cells by unit, supply straps and taps, and pins, drawn from a database without fill. It reads the
 # database as it stands and builds nothing. PICTURE_DATABASE names another stage's database.

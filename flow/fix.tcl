@@ -240,6 +240,30 @@ proc move_pin {iterm net} {
     return $old
 }
 
+# A new clock branch from one point to another that would pass an SRAM
+# Over the SRAMs only Metal5 is free, between the macros' supply stripes, so a branch across one can be routed only
+# round it. In a trial of the third fix run the branch from clock_repeat_451, north of TR0, to clock_repeat_83 south of
+# it was laid straight across the macro on Metal5 and left three shorts with its stripes. Moves that would need such
+# a branch are left out.
+proc crosses_macro {x0 y0 x1 y1} {
+    if {![info exists ::fix_macro_boxes]} {
+        set ::fix_macro_boxes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend ::fix_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box $::fix_macro_boxes {
+        lassign $box mx0 my0 mx1 my1
+        if {min($x0, $x1) < $mx1 && max($x0, $x1) > $mx0 && min($y0, $y1) < $my1 && max($y0, $y1) > $my0} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc advance_clock_gate {pattern advance} {
     set registers [get_cells $pattern]
     if {![llength $registers]} {
@@ -496,7 +520,7 @@ proc rehang_port_registers {} {
                 set net [$output getNet]
                 if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || $net eq [$clock getNet]} continue
                 lassign [$output getAvgXY] found cx cy
-                if {abs($cx - $x) + abs($cy - $y) > $::fix_port_reach * $dbu} continue
+                if {abs($cx - $x) + abs($cy - $y) > $::fix_port_reach * $dbu || [crosses_macro $cx $cy $x $y]} continue
                 if {[llength [$net getITerms]] - 1 >= $::fix_port_fanout} continue
                 set end [arrival $output]
                 if {$end < $mean - $::fix_port_window || $end > $mean + $::fix_port_late || $end > $time - 0.1} continue
@@ -906,7 +930,7 @@ proc advance_launch_registers {} {
             if {$net eq "NULL" || $net eq $clock_net || [$net getSigType] ne "CLOCK"} continue
             if {[llength [$net getITerms]] - 1 >= $::fix_port_fanout} continue
             lassign [$output getAvgXY] found cx cy
-            if {abs($cx - $x) + abs($cy - $y) > $::fix_port_reach * $dbu} continue
+            if {abs($cx - $x) + abs($cy - $y) > $::fix_port_reach * $dbu || [crosses_macro $cx $cy $x $y]} continue
             set end [arrival $output]
             if {$end > $time - $need || $end < $best_time || [clock_root $net] ne $root} continue
             set best $net
@@ -995,7 +1019,7 @@ proc best_tap {elements time target root clock {accept ""}} {
             if {$branch eq "NULL" || $branch eq $feed || [$branch getSigType] ne "CLOCK"} continue
             if {[llength [$branch getITerms]] - 1 >= $::fix_port_fanout} continue
             lassign [$output getAvgXY] found cx cy
-            if {abs($cx - $x) + abs($cy - $y) > $::macro_tap_radius * $dbu} continue
+            if {abs($cx - $x) + abs($cy - $y) > $::macro_tap_radius * $dbu || [crosses_macro $cx $cy $x $y]} continue
             if {[clock_root $branch] ne $root} continue
             set start [clock_time $output slow $clock]
             if {$start eq ""} continue
