@@ -296,32 +296,38 @@ proc advance_clock_gate {pattern advance} {
     }
     set gate [lindex [dict keys $gates] 0]
     set moved [advance_gate $gate $advance]
+    if {![llength $moved]} {
+        error "clock advance: no clock buffer ahead of [$gate getName] within reach"
+    }
     puts [format "clock advance: %s (%s) moved to %s, clock %.3f ns before at slow, asked %.3f" [$gate getName] \
         $pattern {*}$moved $advance]
 }
 
 # Moves a clock gate's clock input up its chain of clock buffers to the first net that arrives at least ADVANCE
-# earlier, or to the chain's top; returns the net's name and the advance reached
+# earlier, or to the chain's top; returns the net's name and the advance reached, or nothing where no net ahead can
+# be reached. The walk stops below a net whose driver lies across an SRAM from the gate: full-16's first fix round
+# moved gate _70261_, between TR2 and TR3, onto clknet_3_4_0_core_clk, driven from west of TR2, and the router left
+# nine Metal5 shorts with TR2's supply stripes.
 proc advance_gate {gate advance} {
     set clock [$gate findITerm CLK]
+    lassign [$clock getAvgXY] found gx gy
     set target [expr {[arrival $clock] - $advance}]
     set net [$clock getNet]
     set chosen ""
     while 1 {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $::clock_repeat_buffer} break
         set input [[$driver getInst] findITerm A]
+        set up [net_driver [$input getNet]]
+        if {$up eq ""} break
+        lassign [$up getAvgXY] found ux uy
+        if {[crosses_macro $ux $uy $gx $gy]} break
         set net [$input getNet]
         set chosen $net
         if {[arrival $input] <= $target} break
     }
     if {$chosen eq ""} {
-        error "clock advance: no clock buffer ahead of [$gate getName]"
+        return {}
     }
     set before [arrival $clock]
     move_pin $clock $chosen
@@ -585,6 +591,8 @@ proc hang_port_registers_on_gates {} {
                 puts [format "  gate %s: output %.3f ns after the mean, enable slack %.3f ns" [$gate getName] $after $slack]
             } elseif {[catch {advance_gate $gate $after} moved]} {
                 puts "  gate [$gate getName]: $moved"
+            } elseif {![llength $moved]} {
+                puts "  gate [$gate getName]: no clock buffer ahead within reach"
             } else {
                 puts [format "  gate %s: output %.3f ns after the mean, clock moved to %s, %.3f ns earlier" \
                     [$gate getName] $after {*}$moved]
@@ -945,7 +953,13 @@ proc advance_launch_registers {} {
             }
             if {$gate_room >= $need} {
                 dict set gates $root 1
-                lassign [advance_gate $root $need] net advanced
+                set advanced_to [advance_gate $root $need]
+                if {![llength $advanced_to]} {
+                    puts [format "launch: %s at %.3f ns starts misses to %.3f ns, no earlier branch of its gate %s within reach" \
+                        $name $time $slack [$root getName]]
+                    continue
+                }
+                lassign $advanced_to net advanced
                 puts [format "launch: %s at %.3f ns starts misses to %.3f ns, its gate %s moved to %s, %.3f ns earlier" \
                     $name $time $slack [$root getName] $net $advanced]
                 incr moved
@@ -1461,9 +1475,23 @@ for {set round $first_round} {$round <= $electrical_round} {incr round} {
     global_connect
     check_supply_pins
     set_routing_layers -signal $route_bottom_layer-$route_top_layer
-    set route_args [list -output_drc $out/reports/${report_name}_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1]
+    set drc_report $out/reports/${report_name}_drc_$round.rpt
+    file delete -force $drc_report
+    set route_args [list -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1]
     detailed_route {*}$route_args
     repair_routed_antennas $route_args
+    # A round whose routes keep violations stops the stage: full-16's first fix round went on to its second with nine
+    # shorts left, which no later round routes again
+    if {![file exists $drc_report]} {
+        error "fix round $round: the router wrote no violation report $drc_report"
+    }
+    set report [open $drc_report]
+    set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
+    close $report
+    puts "fix round $round: detailed routing left $markers violations"
+    if {$markers} {
+        error "fix round $round: detailed routing left $markers violations ($drc_report)"
+    }
 
     set routed $out/${fix_output}_round$round.odb
     write_db $routed
