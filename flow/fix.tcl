@@ -1232,18 +1232,24 @@ proc top_up_decap {round} {
             dict lappend taken $row [list $x0 $x1]
         }
     }
+    # Rows are cut at the SRAMs, so one height can hold several row segments: a segment's spans are those of its
+    # height, and its gaps end at its own right edge (full-16's second fix round keyed the spans by the segment's
+    # place in the list and put seven decap cells on the first round's)
     set gaps {}
-    for {set index 0} {$index < [llength $rows]} {incr index} {
-        set row [lindex $rows $index 1]
+    foreach entry $rows {
+        lassign $entry y row
         set box [$row getBBox]
+        set index [expr {($y - $bottom) / $height}]
         set x [$box xMin]
         set used [expr {[dict exists $taken $index] ? [dict get $taken $index] : {}}]
         foreach span [concat [lsort -integer -index 0 $used] [list [list [$box xMax] [$box xMax]]]] {
             lassign $span start end
+            set start [expr {min($start, [$box xMax])}]
             if {$start - $x > 0} {
                 lappend gaps [list [expr {$start - $x}] $x $row]
             }
             set x [expr {max($x, $end)}]
+            if {$x >= [$box xMax]} break
         }
     }
     set masters [lmap name $::decap_cells {[ord::get_db] findMaster $name}]
