@@ -32,8 +32,12 @@ set_parasitics_model
 # No buffer smaller than sg13g2_buf_4: a timing round judges the nets of its new buffers on placement estimates, and
 # the sg13g2_buf_1 and sg13g2_buf_2 that round 2 of run full-15 put on the core reset's tree drove 185 and 241 fF on
 # their routes at 1.17 and 0.77 ns of slew (recovery -0.16 ns at slow after the second run)
+# Nor a delay cell, except in hold repair: with the small buffers kept out, repair_design took sg13g2_dlygate4sd3_1
+# as its fanout buffer, 19 of them in full-16's fix stage, two in a row on the core reset's tree to TR1's wrapper
+# (1.7 and 1.9 ns each at slow, recovery -1.35 ns)
 set fix_dont_use {sg13g2_buf_1 sg13g2_buf_2}
-set_dont_use [concat $repair_dont_use $fix_dont_use]
+set fix_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use [concat $repair_dont_use $fix_dont_use $fix_delay_cells]
 set repair_slew_margin 20
 set repair_cap_margin 20
 set block [ord::get_db_block]
@@ -1391,7 +1395,9 @@ for {set round $first_round} {$round <= $electrical_round} {incr round} {
         repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
             -sequence $fix_setup_moves
+        unset_dont_use $fix_delay_cells
         repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+        set_dont_use $fix_delay_cells
         repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
         repair_electrical $round
         put_up_fences $fences
