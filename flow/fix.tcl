@@ -1292,6 +1292,28 @@ proc top_up_decap {round} {
 # the router then lays them: in the second round of run full-11 repair_design put two sg13g2_buf_1 in front of TR1's
 # A_DIN[19], one of which reached 129 fF and 1.08 ns of slew at slow on its route, and the other 292 fF against
 # 300 fF, where the estimates had kept both under the limits.
+# Every net that is not in touched gets its wire back from the routed database, and every other net loses its wire
+proc restore_routed_wires {routed touched} {
+    set block [ord::get_db_block]
+    set routed_db [odb::dbDatabase_create]
+    odb::read_db $routed_db $routed
+    set routed_block [[$routed_db getChip] getBlock]
+    set restored 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        if {[dict exists $touched $net]} continue
+        set routed_net [$routed_block findNet [$net getName]]
+        if {$routed_net ne "NULL" && [$routed_net getWire] ne "NULL"} {
+            [odb::dbWire_create $net] append [$routed_net getWire]
+            incr restored
+        }
+    }
+    odb::dbDatabase_destroy $routed_db
+    return $restored
+}
+
 set electrical_round [expr {$first_round + $timing_rounds}]
 set routed $out/$fix_input.odb
 set before [llength [$block getInsts]]
@@ -1300,6 +1322,10 @@ for {set round $first_round} {$round <= $electrical_round} {incr round} {
     report_fix_timing "before fix round $round"
     if {$round == $electrical_round && ![llength [electrical_pins 500]]} {
         puts "fix round $round: no pin over $fix_electrical_share of its slew or capacitance limit on the routes"
+        # The extraction rewrote the wires, and a later stage that routes again reads paths of wire type NONE in
+        # them (DRT-0310 in full-16's fix-last stage, whose input had ended on such a round): the stage writes the
+        # router's wires
+        puts "fix round $round: [restore_routed_wires $routed {}] wires restored from $routed"
         break
     }
 
@@ -1452,22 +1478,7 @@ for {set round $first_round} {$round <= $electrical_round} {incr round} {
     # then reads a path that ends in an extended point at an SRAM or tie pin as a diagonal wire (DRT-1010,
     # runs/eco_incremental.rst). Every net that the repair left alone gets its wire back from the database as the
     # router wrote it, and the touched nets lose theirs.
-    set routed_db [odb::dbDatabase_create]
-    odb::read_db $routed_db $routed
-    set routed_block [[$routed_db getChip] getBlock]
-    set restored 0
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        if {[dict exists $touched $net]} continue
-        set routed_net [$routed_block findNet [$net getName]]
-        if {$routed_net ne "NULL" && [$routed_net getWire] ne "NULL"} {
-            [odb::dbWire_create $net] append [$routed_net getWire]
-            incr restored
-        }
-    }
-    odb::dbDatabase_destroy $routed_db
+    set restored [restore_routed_wires $routed $touched]
     puts "fix round $round: wires of [dict size $touched] nets taken up, $restored restored"
 
     global_route -end_incremental -verbose -congestion_report_file $out/reports/${report_name}_congestion_$round.rpt
