@@ -311,8 +311,8 @@ proc advance_clock_gate {pattern advance} {
 # earlier, or to the chain's top; returns the net's name and the advance reached, or nothing where no net ahead can
 # be reached. The walk stops below a net whose driver lies across an SRAM from the gate: full-16's first fix round
 # moved gate _70261_, between TR2 and TR3, onto clknet_3_4_0_core_clk, driven from west of TR2, and the router left
-# nine Metal5 shorts with TR2's supply stripes.
-proc advance_gate {gate advance} {
+# nine Metal5 shorts with TR2's supply stripes. It stops as well below a net that arrives before FLOOR.
+proc advance_gate {gate advance {floor -1e9}} {
     set clock [$gate findITerm CLK]
     lassign [$clock getAvgXY] found gx gy
     set target [expr {[arrival $clock] - $advance}]
@@ -325,7 +325,7 @@ proc advance_gate {gate advance} {
         set up [net_driver [$input getNet]]
         if {$up eq ""} break
         lassign [$up getAvgXY] found ux uy
-        if {[crosses_macro $ux $uy $gx $gy]} break
+        if {[crosses_macro $ux $uy $gx $gy] || [arrival $input] < $floor} break
         set net [$input getNet]
         set chosen $net
         if {[arrival $input] <= $target} break
@@ -848,6 +848,10 @@ set fix_launch_margin 0.05
 # At most as far as the read pointer's advance above; in a probe on full-10's ECO database the nearest earlier branches
 # lay up to 1.24 ns ahead, which hold repair at fast would have to buy back on the scan and functional paths out
 set fix_launch_limit 0.8
+# Nor earlier than fix_launch_early before the mean arrival of all the clock's registers: sign-off holds the registers
+# on port paths in shift within 1.2 ns of that mean, 5,273 of core_clk's, and full-16's third fix pass moved
+# u_mbist.bist_start to 1.499 ns before it
+set fix_launch_early 0.9
 set fix_launch_count 500
 
 proc setup_miss_starts {count} {
@@ -912,6 +916,7 @@ proc advance_launch_registers {} {
     set moved 0
     set emptied {}
     set gates {}
+    set floors {}
     set ports [port_registers $::fix_port_prefixes]
     dict for {name slack} [setup_miss_starts $::fix_launch_count] {
         set pin [sta::find_pin $name/Q]
@@ -932,8 +937,15 @@ proc advance_launch_registers {} {
         }
         set root [clock_root $clock_net]
         lassign [$clock getAvgXY] found x y
+        set clocks [get_property [sta::find_pin $name/CLK] clocks]
+        if {![llength $clocks]} continue
+        set clock_name [get_name [lindex $clocks 0]]
+        if {![dict exists $floors $clock_name]} {
+            dict set floors $clock_name [expr {[mean_clock_arrival $clock_name slow] - $::fix_launch_early}]
+        }
+        set floor [dict get $floors $clock_name]
         set best ""
-        set best_time [expr {$time - min($room, $::fix_launch_limit)}]
+        set best_time [expr {max($time - min($room, $::fix_launch_limit), $floor)}]
         foreach candidate [$block getInsts] {
             if {[string match macro_* [$candidate getName]] || [[$candidate getMaster] getName] eq $::clock_gate_cell} continue
             set output [clock_output $candidate]
@@ -957,7 +969,7 @@ proc advance_launch_registers {} {
             }
             if {$gate_room >= $need} {
                 dict set gates $root 1
-                set advanced_to [advance_gate $root $need]
+                set advanced_to [advance_gate $root $need $floor]
                 if {![llength $advanced_to]} {
                     puts [format "launch: %s at %.3f ns starts misses to %.3f ns, no earlier branch of its gate %s within reach" \
                         $name $time $slack [$root getName]]
