@@ -9,14 +9,12 @@ grid on Metal5 and TopMetal1. TopMetal2 is left to the chip, which brings the
 supply down on it.
 
 The block delivered now is the repaired design of commit 2c3aa97 (RTL), laid
-out by run full-15 and, with a second pass of the fix stage, by run full-15b.
-Neither has SIGNOFF PASS yet (section Open). Its ports, pin sides, clocks,
-modes and power taps are those of release 1.0, which run full-13 signed off;
-the pins' positions along the edges are new. Every figure names its run.
-Power, current, IR drop, pins and scan chains are full-15's, and the scan
-and BIST runs are full-15b's. The cross-domain slacks (full-5c) and the
-clock latencies (full-12) are still release 1.0's, not yet measured again on
-the current design.
+out by run full-16. It has no SIGNOFF PASS yet (section Open). Its ports,
+pin sides, clocks, modes and power taps are those of release 1.0, which run
+full-13 signed off; the pins' positions along the edges are new. Every
+figure names its run. Power, current, IR drop, pins, the clock latencies,
+the cross-domain slacks and the scan and BIST runs are full-16's; the scan
+chains' make-up is full-15's scan stage's, which full-16's repeats.
 
 Pins
 ----
@@ -51,34 +49,40 @@ create both clocks at their pins with the same phase and no skew, and the clock
 uncertainty of 250 ps for setup and 50 ps for hold stands for jitter. Any skew
 that the chip leaves between the two pins comes out of the slack of the paths
 between the two domains (register reads of core status, the settings and the
-tree store's load path). We timed those paths on full-5c's sign-off database and
-parasitics, with the uncertainty applied:
+tree store's load path). ``make crossing-slack`` timed those paths on run
+full-16's final database and its views' SPEF, with the uncertainty applied
+and the kit's Liberty revision 0.1.4, which the flow uses:
 
 ===========================  =====  ======  ======  =========================
 Paths                        Check  Corner  Slack   Lost when axi_clk comes
 ===========================  =====  ======  ======  =========================
-core_clk to axi_clk          setup  slow    0.20    early
-axi_clk to core_clk          hold   fast    0.22    early
-core_clk to axi_clk          hold   fast    0.29    late
-axi_clk to core_clk          setup  slow    0.96    late
+core_clk to axi_clk          setup  slow    0.40    early
+axi_clk to core_clk          hold   fast    -0.05   early
+core_clk to axi_clk          hold   fast    0.14    late
+axi_clk to core_clk          setup  slow    1.15    late
 ===========================  =====  ======  ======  =========================
 
-At the block's pins, a rising edge of axi_clk must therefore come at most
-0.20 ns before and at most 0.29 ns after the rising edge of core_clk that it
-coincides with, at every corner. Note that the chip's divider flop delays
-axi_clk by its own clock-to-output time, which the chip's clock tree must
-balance on core_clk.
+The axi_clk to core_clk hold path (into
+``u_tree_lanes.g_macro[4].u_tr.wmask_q[55]``) is 0.05 ns short with that
+revision; sign-off's hold check, which times the standard cells with
+revision 0.1.3, passes on the same database. At the block's pins a rising
+edge of axi_clk must therefore not come before the rising edge of core_clk
+that it coincides with, and at most 0.14 ns after it, at every corner.
+Note that the chip's divider flop delays axi_clk by its own clock-to-output
+time, which the chip's clock tree must balance on core_clk.
 
 The block's clock trees add the following mean latency from each pin to its
-port registers (run full-12, sign-off's port-skew means). The Liberty models carry it, and the port budgets are counted from
-these mean arrivals, not from the pins.
+clock pins (run full-16: the mean arrival over every register and SRAM clock
+pin of the clock in sign-off's timing of func mode, the mean against which
+sign-off judges port skew). The Liberty models carry it, and the port
+budgets are counted from these mean arrivals, not from the pins.
 
 ========  ========  ========  ========
 Clock     Slow      Typical   Fast
 ========  ========  ========  ========
-pix_clk   1.29 ns   0.81 ns   0.54 ns
-core_clk  3.93 ns   2.50 ns   1.71 ns
-axi_clk   3.99 ns   2.56 ns   1.77 ns
+pix_clk   1.31 ns   0.82 ns   0.54 ns
+core_clk  3.76 ns   2.40 ns   1.65 ns
+axi_clk   3.75 ns   2.42 ns   1.69 ns
 ========  ========  ========  ========
 
 ============  ======================================================  =======  =======  ========
@@ -164,9 +168,9 @@ Peak power is measured on the testbench's sustained run (``workload``) over the
 interval in which every lane is busy, from the frame's first pair entering a
 lane to its last score (391,118 to 937,470 ns of the run), at the typical
 corner (1.2 V, 25 C) with extracted parasitics. The activity comes from a
-simulation without cell delays, so glitch power is left out. Run full-15
-measured 83.2 mW on the fix stage's database, of which the 15 SRAMs take
-23.9 mW. Release 1.0's 68.9 mW (run full-13) was the mean over the whole tail,
+simulation without cell delays, so glitch power is left out. Run full-16
+measured 83.1 mW on its final database (the sum of sign-off's per-instance
+table), of which the 15 SRAMs take 23.9 mW. Release 1.0's 68.9 mW (run full-13) was the mean over the whole tail,
 in which the lanes are idle for 23.6% of the time, and is replaced by this
 figure.
 
@@ -176,10 +180,10 @@ grid and of the chip's grid up to the taps add, so the chip's grid keeps what
 the block leaves. VSS is the tighter rail.
 
 ==================================================  ==========  ==========
-Figure (run full-15)                                VDD         VSS
+Figure (run full-16)                                VDD         VSS
 ==================================================  ==========  ==========
-Current at peak power (83.2 mW)                     69.3 mA     69.3 mA
-Current at 1.25 times peak                          86.7 mA     86.7 mA
+Current at peak power (83.1 mW)                     69.3 mA     69.3 mA
+Current at 1.25 times peak                          86.6 mA     86.6 mA
 Block's static drop at peak                         1.31%       1.43%
                                                     (15.7 mV)   (17.2 mV)
 Block's static drop at 1.25 times peak              1.64%       1.79%
@@ -189,7 +193,7 @@ Left to the chip's grid at 1.25 times peak          0.36%       0.21%
 
 The drops at 1.25 times peak are the drops at peak scaled by 1.25. For
 example, on VSS the chip's grid may drop 2.5 mV up to the taps while it
-carries the block's 86.7 mA, about 17 mA a tap. The block's own limit is
+carries the block's 86.6 mA, about 17 mA a tap. The block's own limit is
 1.6% at peak, so VSS passes with 0.17% to spare.
 
 Test
@@ -218,8 +222,9 @@ Chain    Flops   Clock domains, from scan_in               Lockups
 Where a chain changes domain, a lockup latch (sg13g2_dllrq_1), open while the
 launching clock is low, holds the bit for half a shift cycle, so that skew
 between the two trees cannot cause a hold miss. The chain lengths above
-are full-15's scan stage's. Our scan check shifts every chain at 25 MHz
-through the final netlist and passed on full-15b's netlist. The flops of the spare-cell groups
+are full-15's scan stage's, and full-16's chains have the same lengths. Our
+scan check shifts every chain at 25 MHz through the final netlist and
+passed on full-16's netlist. The flops of the spare-cell groups
 are on no chain.
 
 Memory BIST
@@ -229,7 +234,7 @@ With core_clk running at 120 MHz, core_rst_n high and test_mode and scan_en
 low, the tester raises mbist_en, which is synchronized into core_clk. The
 controller holds the functional core logic in reset, enables the macros' BIST
 ports after an idle cycle and runs March C- on all 15 SRAMs at once. In the
-gate-level run on full-15b's final netlist mbist_done rose 5,133 core cycles
+gate-level run on full-16's final netlist mbist_done rose 5,133 core cycles
 (42.8 us) after mbist_en, and a stuck-at cell in each of the 15 macros was
 found. mbist_fail is valid with mbist_done, and MBIST_STATUS names the failing
 macros. Both outputs hold until mbist_en falls, and the controller then leaves
@@ -313,22 +318,21 @@ mbist  test_mode and scan_en low, mbist_en free            80, 120 and 60 MHz
 Open
 ----
 
-The current design is not signed off. Run full-15b's sign-off run fails on
-four items, each small, which the next layout pass must mend:
+The current design is not signed off. Run full-16's sign-off run fails on
+one item, which the next layout pass must mend:
 
 =================================  ======================  ==================================================
-Item                               Figure in full-15b      Effect at the chip
+Item                               Figure in full-16       Effect at the chip
 =================================  ======================  ==================================================
-Recovery at slow, func and mbist   -0.047 ns, one          None once mended; until then the core reset's
-                                   register                release may reach TR2's wrapper late
-Hold at fast, all modes            -0.006 ns, one path     None once mended (the tree store's load path)
-axi_clk port skew, func, mbist     0.611 ns (bound 0.5)    The port arcs of the Liberty models carry it
-Clock slew at typical              152 ps (bound 150)      None at the chip
+core_clk port skew in shift, slow  1.499 ns (bound 1.2),   None at the chip's functional clocks; in scan
+                                   one register            shift the register ``u_mbist.bist_start`` takes
+                                                           its clock 1.5 ns before core_clk's mean
 =================================  ======================  ==================================================
 
-Setup is met in every mode, no pin is over its slew, capacitance or fanout
-limit, and power and IR drop pass (section Power, run full-15). Release 1.0
-(run full-13) had nothing open at sign-off.
+Setup, recovery and hold are met in every mode, no pin is over its slew,
+capacitance or fanout limit, DRC with fill and LVS pass, and power and IR
+drop pass (section Power, run full-16). Release 1.0 (run full-13) had
+nothing open at sign-off.
 
 Sign-off times the standard cells with revision 0.1.3 of the kit's Liberty,
 as the OpenROAD flow's platform folder holds it, while the kit itself holds

@@ -97,6 +97,15 @@ full-15            93a7d72    4      fix     -0.89 (15)  -5.8    -0.04 (15)  n/a
 full-15            93a7d72    4      final   +0.18 (3)   0.0     +0.01 (3)   0     n/a (17)  59,295
 full-15b           7a345ec    4      fix2    -0.16 (15)  -0.5    -0.06 (15)  n/a   0        59,308
 full-15b           b1cde30    4      final   +0.05 (3)   0.0     -0.01 (3)   0     n/a (17)  59,308
+full-16            36e309a    4      place   -0.16       -0.2    not run     n/a   not run  46,023
+full-16            36e309a    4      cts     -0.99       -6.4    +0.05       n/a   not run  54,588
+full-16            36e309a    4      groute  -0.63       -38.5   -0.18       0     n/a      57,220
+full-16            36e309a    4      droute  -1.28 (7)   -22.9   -0.17 (7)   n/a   0        57,220
+full-16            36e309a    4      eco     -1.01 (15)  -21.3   -0.02 (15)  n/a   n/a      59,203
+full-16            d204b9d    4      fix     -0.15 (15)  -0.2    -0.01 (15)  n/a   0        n/a (18)
+full-16            c221b43    4      fix2    -0.06 (15)  -0.1    -0.07 (15)  n/a   0        59,501
+full-16            c221b43    4      fix3    -0.05 (15)  -0.1    -0.05 (15)  n/a   0        59,507
+full-16            c221b43    4      final   +0.18 (3)   0.0     +0.00 (3)   0     0        59,507
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (16) Commit a00a66d with the two clock-tree fixes of commit faf61cd in its
@@ -113,6 +122,13 @@ finishing stage and sign-off, in a second folder at commit b1cde30. (17) Recover
 was -0.78 ns at 8 endpoints in full-15 and -0.05 ns at one in full-15b; the
 DRC check of either sign-off run had not finished when the runs were
 stopped.
+
+full-16 is ``make signoff THREADS=8 ROUTE_THREADS=14`` from an empty build
+folder in a fresh clone of commit 36e309a, the layout of the current RTL
+with a third pass of the fix stage (``make fix-last``, row fix3). Its fix
+stage ran again with the mends of commits 5a9b6ca and d204b9d, and its two
+later fix passes with that of commit c221b43; see ``full_pass_16.rst``.
+(18) The fix stage's log was overwritten before its cell count was read.
 
 eco1-trial is release 1.1's layout stage on full-14's routed database taken
 through the finishing stage, timed in func mode by ``flow/report_timing.tcl``
@@ -196,6 +212,8 @@ the routes), ``closure_6.rst`` (electrical pins on the routes and a port
 register on its gate's output),
 ``full_pass_6.rst`` (the first release run), ``full_pass_13.rst`` (SIGNOFF PASS),
 ``full_pass_14.rst`` (the rebuild of release 1.0, to the fix stage),
+``full_pass_15.rst`` (the first layout of the repaired RTL, with a second
+fix pass), ``full_pass_16.rst`` (a third fix pass and the layout rebuilt),
 ``timing_gap.rst`` (the flow's setup figure against sign-off's), ``closure_7.rst``, ``full_pass_12.rst`` (the
 closing run of release 1.0, with its release run) and
 ``full_pass_2.rst`` (fences round the tree-store column and wider channels,

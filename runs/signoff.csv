@@ -1,20 +1,22 @@
 name,figure,value
 lyssa_lpd,bench_lanes,4
 lyssa_lpd,bench_score_cycles,65557
-lyssa_lpd,bench_tail_cycles,85787
-lyssa_lpd,bench_tail_end_ns,969581
+lyssa_lpd,bench_score_end_ns,937470
+lyssa_lpd,bench_score_start_ns,391118
+lyssa_lpd,bench_tail_cycles,85785
+lyssa_lpd,bench_tail_end_ns,969565
 lyssa_lpd,bench_tail_start_ns,254640
-lyssa_lpd,cell_area_um2,1.4133e+06
+lyssa_lpd,cell_area_um2,1.42976e+06
 lyssa_lpd,core_area_um2,4.98804e+06
 lyssa_lpd,die_area_um2,5.21738e+06
-lyssa_lpd,excepted_endpoints,267
+lyssa_lpd,excepted_endpoints,263
 lyssa_lpd,exceptions,18
-lyssa_lpd,hold_slack_ns,0.042505
+lyssa_lpd,hold_slack_ns,0.002395
 lyssa_lpd,max_delays_ns,37.499
 lyssa_lpd,period_ns,8.333
-lyssa_lpd,power_mw,68.8729
+lyssa_lpd,power_mw,83.0659
 lyssa_lpd,score_cycles_over_ideal,1.00032
-lyssa_lpd,setup_slack_ns,0.021086
-lyssa_lpd,synth_cells,46602
-lyssa_lpd,timed_endpoints,91437
-lyssa_lpd,wire_length_um,5.08594e+06
+lyssa_lpd,setup_slack_ns,0.176282
+lyssa_lpd,synth_cells,47216
+lyssa_lpd,timed_endpoints,91816
+lyssa_lpd,wire_length_um,5.114e+06

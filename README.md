@@ -9,24 +9,24 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Floorplan of lyssa_lpd without fill, drawn by make floorplan-png from run full-15b's final database, the repaired design](runs/floorplan_15.png)
+![Floorplan of lyssa_lpd without fill, drawn by make floorplan-png from run full-16's final database, the current design](runs/floorplan_16.png)
 
 Status: not signed off. The RTL was repaired after release 1.0 (section
-Current design) and laid out by run full-15 (`runs/full_pass_15.rst`),
-`make signoff` from an empty build folder at commit 2c3aa97 with the fix
-stage of commit 93a7d72. Its sign-off run failed on recovery at slow
-(-0.777 ns at 8 registers of the tree store's wrappers, behind two small
-fanout buffers on the core reset's tree), axi_clk port skew, clock slew at
-one pin and the two constant response bits, which the configuration now
-allows. Run full-15b (commit b1cde30) takes full-15's fix database through
-a second pass of the fix stage and then through sign-off: recovery is then
-0.047 ns short at one register, hold 0.006 ns short on one path, and the
-port skew and clock slew misses remain (section Closed and open). Every
-other sign-off check of full-15b passes, LVS, IR drop at the lanes-busy
-peak power and the gate-level simulations among them, except DRC, which
-had not finished in either run when the runs were stopped. The
-function checks of the current RTL pass (bench 17 of 17 items in 12 runs,
-coverage and mutants).
+Current design) and laid out by run full-16 (`runs/full_pass_16.rst`),
+`make signoff` from an empty build folder at commit 36e309a, whose three
+fix passes ran with the scripts of commits d204b9d and c221b43. Its
+sign-off run fails on one item: core_clk's port skew in scan shift at slow,
+1.499 ns against at most 1.2 ns, at `u_mbist.bist_start`, which the fix
+stage's launch step had moved to an earlier clock branch twice. Every other check that applies passes, DRC with fill (3,883 s) and
+LVS, setup, recovery and hold in every mode, power, IR drop and the
+gate-level simulations among them. Our own checks pass on its final database and netlist: scan, BIST, the reset
+simulation, the targets (cell count, decap 5.10%, spares, every SRAM clock
+within 0.9 +- 0.2 ns) and the views' read-back. Commit 0073689 keeps the
+launch step within 0.9 ns of the clock's mean. Run full-16b takes full-16's second fix pass through the third again with
+that commit and then through the finishing stage and sign-off
+(`runs/full_pass_16.rst`): at this commit its sign-off run, started at
+08:52, had passed the clocks and slack checks and was still running DRC. The function checks of the
+current RTL pass (bench 17 of 17 items in 12 runs, coverage and mutants).
 
 What changed in this round: the labeler no longer loses events when blobs
 finish quickly, a frame that cuts an accepted frame short is discarded, a
@@ -87,36 +87,37 @@ eco1-sources eco1-bench eco1-layout eco1-compare`). Their state there is in
 
 ## Targets and results
 
-Figures name their run in `runs/runs.rst`. full-15 is the current design's
-layout through the fix stage and its sign-off run; full-15b is that layout
-after a second pass of the fix stage, with its own sign-off run. `bench` is sign-off's bench, coverage and mutants checks in
-the sign-off runs of full-15 and full-15b (the current RTL).
+Figures name their run in `runs/runs.rst`. full-16 is the current design's
+layout from an empty build folder through three fix passes, with its
+sign-off run and our own checks on its final database. `bench` is
+sign-off's bench, coverage and mutants checks in the sign-off runs of
+full-15, full-15b and full-16 (the current RTL).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup met in every mode; recovery -0.047 ns at one register (full-15: -0.777 ns at 8 registers) | full-15b | open |
-| Hold at the fast corner | -0.006 ns at one register, func, shift and mbist | full-15b | open |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup and recovery met in every mode (sign-off's slack check, 63 of 63 items) | full-16 | closed |
+| Hold at the fast corner | met in func, shift and mbist (slack check) | full-16 | closed |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
-| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | in the constraints; sdc, constrained and exceptions checks pass | full-15 | closed |
-| Utilization 52%, outline fixed at RTL freeze | 51.7% at placement; die 5,217,376 um2 against at most 5,217,400 um2 | full-15 | closed |
-| Planned size (first estimate about 32,000 placed cells) | 46,023 at placement, 59,308 on the final database, under the plan's ceiling of 64,000 (`doc/plan.rst`, Planned size) | full-15b | closed against the corrected plan |
+| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | in the constraints; sdc, constrained and exceptions checks pass | full-16 | closed |
+| Utilization 52%, outline fixed at RTL freeze | 51.7% at placement; die 5,217,376 um2 against at most 5,217,400 um2 | full-16 | closed |
+| Planned size (first estimate about 32,000 placed cells) | 46,023 at placement, 59,507 on the final database, under the plan's ceiling of 64,000 (`doc/plan.rst`, Planned size) | full-16 | closed against the corrected plan |
 | Tail under 156,000 core cycles | 85,785 | bench | closed |
 | Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | bench | closed |
-| Decap at least 5% of standard-cell area | 71,300 um2, which rounds to 5.00% but is below 5% (our targets check fails) | full-15b | open |
-| Spare cells at least 1%, within 150 um | 1,368 cells in 171 complete groups, 2.31%, farthest 140.3 um | full-15b | closed |
-| Static IR drop at most 2% at 1.25 times peak | 1.43% on VSS and 1.31% on VDD at 83.2 mW, the lanes-busy peak (at most 1.6% at peak) | full-15 | closed for full-15's database |
-| Zero antenna violations, DRC and LVS clean with fill | antennas and LVS pass; DRC not finished when the runs were stopped | full-15, full-15b | open: DRC |
-| Fill density | not measured yet (part of sign-off's DRC) | full-15, full-15b | open |
-| SRAM clocks about 0.9 ns ahead of the registers | 14 of 15 within 0.9 +- 0.2 ns at slow; TR1 1.164 ns early (our targets check fails); all early at fast | full-15b | open |
-| Clock slew and port skew | axi_clk port skew 0.601 ns against 0.5 ns in func and mbist (8 of 109 port registers over); clock slew 152 ps against 150 ps at typical at one pin | full-15 | open |
-| Slew, capacitance and fanout | no pin over | full-15, full-15b | closed |
-| Scan shift through all eight chains on the final netlist | 8 chains of 1,408 and 1,409 flops shifted at 25 MHz through the final netlist | full-15b | closed |
-| BIST on the final netlist | 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-15b | closed |
-| Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-15b | closed |
-| Testbench passes on RTL and netlists | RTL: 17 of 17 items; gate-level simulations in sign-off (gatesim) pass | full-15 | closed for full-15's netlist |
+| Decap at least 5% of standard-cell area | 72,926 um2, 5.10% | full-16 | closed |
+| Spare cells at least 1%, within 150 um | 1,368 cells in 171 complete groups, 2.30%, farthest 140.3 um | full-16 | closed |
+| Static IR drop at most 2% at 1.25 times peak | 1.43% on VSS and 1.31% on VDD at 83.1 mW, the lanes-busy peak (at most 1.6% at peak) | full-16 | closed |
+| Zero antenna violations, DRC and LVS clean with fill | antennas, DRC with fill (3 of 3 items) and LVS (15 of 15) pass | full-16 | closed |
+| Fill density | within the kit's density rules (sign-off's DRC, which runs the kit's density deck) | full-16 | closed |
+| SRAM clocks about 0.9 ns ahead of the registers | all 15 within 0.9 +- 0.2 ns at slow (0.783 to 0.973 ns early) and early at fast (0.328 to 0.434 ns) | full-16 | closed |
+| Clock slew and port skew | clock slew and port skew in func and mbist pass; core_clk port skew in shift 1.499 ns against 1.2 ns, at `u_mbist.bist_start` (1 of 5,273 port registers) | full-16 | open |
+| Slew, capacitance and fanout | no pin over (electrical, 28 of 28 items) | full-16 | closed |
+| Scan shift through all eight chains on the final netlist | 8 chains of 1,408 and 1,409 flops shifted at 25 MHz through the final netlist | full-16 | closed |
+| BIST on the final netlist | 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-16 | closed |
+| Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-16 | closed |
+| Testbench passes on RTL and netlists | RTL: 17 of 17 items; gate-level simulations in sign-off (gatesim, 24 of 24) pass | full-16 | closed |
 | Mutants | 29 of 30 overall, 17 of 20 in control logic; the four survivors proved equivalent by `make mutant-proofs` | bench | closed |
 | Coverage 90% lines and branches | 98.9% of lines, 96.4% of branches | bench | closed |
-| Hand-off views read back | pass: netlist, LEF, GDS, SPEF of every loaded net (66,680) and the Liberty models against the block at each corner | full-15b | closed |
+| Hand-off views read back | pass: netlist, LEF, GDS, the three SPEF files and the Liberty models against the block at each corner | full-16 | closed |
 
 ## Layout of the repository
 
@@ -158,7 +159,8 @@ The full flow and sign-off:
     make signoff
 
 It builds every stage from synthesis to the filled GDS (`make synth floorplan
-pdn global-place place scan cts global-route detail-route eco fix fix-again final`,
+pdn global-place place scan cts global-route detail-route eco fix fix-again
+fix-last final`,
 outputs in `build/flow/`) and the hand-off views (`make views`), runs
 `signoff run signoff/lyssa_lpd.toml` with `--record`, and then the own checks
 and their self-tests (`make checks checks-selftest`): scan shift through all
@@ -167,7 +169,9 @@ targets that sign-off does not measure (cell count, decap, spares, the SRAM
 clock offset), the floorplan check at placement and the views' read-back
 check. It takes hours. A stage runs again only when the content of its
 inputs changes. `make mutant-proofs` runs the mutant equivalence proofs
-outside CI (about 4 minutes). `LANES`, `THREADS`, `ROUTE_THREADS` and the
+outside CI (about 4 minutes). `make crossing-slack` reports the worst setup
+and hold slack between core_clk and axi_clk at slow and fast on the final
+database with the views' parasitics, for the integration notes. `LANES`, `THREADS`, `ROUTE_THREADS` and the
 core size are make variables.
 
 `make floorplan-png` draws the floorplan picture, `build/flow/floorplan.png`,
@@ -191,28 +195,24 @@ Closed for the current design: the specification (`doc/plan.rst`,
 three reviews), the RTL of every unit at commit 2c3aa97, the reference model
 and twenty-one testbench cases in twelve runs, which pass on the RTL,
 mutants, coverage, the constraints of the three modes and the fixed
-outline. On the current layout (full-15 and full-15b): peak power over the
-lanes-busy window (83.2 mW) and static IR drop (1.43% on VSS at peak, within
-1.6%), LVS, antennas, slew, capacitance and fanout, the gate-level
-simulations, scan, BIST, the reset simulation, spares, the cell count and
-the views' read-back.
+outline. On full-16's layout: setup, recovery and hold in every mode, peak
+power over the lanes-busy window (83.1 mW) and static IR drop (1.43% on VSS
+at peak, within 1.6%), LVS, antennas, slew, capacitance and fanout, clock
+slew, the gate-level simulations, scan, BIST, the reset simulation, spares,
+decap, the SRAM clock offsets, the cell count and the views' read-back.
 
 Open:
 
-- Sign-off of the current layout. full-15b's sign-off run fails on four
-  items, all of them small, and each needs a change of the layout:
-  recovery at slow, -0.047 ns from the core reset synchronizer to one
-  register of TR2's wrapper; hold at fast, -0.006 ns on one path of the
-  tree store's load path into TR1's wrapper; axi_clk port skew at slow,
-  0.611 ns against at most 0.5 ns (9 of 109 port registers over, the
-  latest `u_regs.axil_rdata[29]` at 4.457 ns against a mean of 3.846 ns,
-  where the fix stage's own estimate of the mean was 4.186 ns); and clock
-  slew at typical, 152 ps against 150 ps at `u_front_end.u_event_fifo.entry[8]`.
-  Our targets check fails on decap (5.00% shown, below 5%) and on TR1's
-  SRAM clock offset (1.164 ns early against 0.9 +- 0.2 ns).
-- DRC with fill and the fill density on the current layout: sign-off's
-  DRC check was still running in both runs when the runs were
-  stopped, so neither has a verdict.
+- Sign-off of the current layout. full-16's sign-off run fails on one
+  item: core_clk's port skew in scan shift at slow, 1.499 ns against at
+  most 1.2 ns, at `u_mbist.bist_start` (2.265 ns against a mean of
+  3.764 ns, 1 of 5,273 port registers). The fix stage's launch step had
+  moved that register to an earlier clock branch in its second round and
+  again in the third fix pass; it held registers on func-mode port paths
+  out of its moves, but not those that only shift mode reaches. Commit
+  0073689 keeps the step within 0.9 ns of the clock's mean. Run full-16b, with that commit on full-16's
+  second fix pass, had passed the clocks and slack checks at this commit;
+  its sign-off run had not ended.
 - The event rule's bounds have little margin. Cases `nesting` and
   `separation` pass at five levels of nesting and frames 512 pix_clk apart,
   but six levels lose one event, and frames 508 pix_clk apart lose one.
@@ -225,9 +225,11 @@ Open:
   reads setup on the worst endpoints 0.11 ns worse on average and up to
   0.27 ns. The flow's extraction now scales capacitance as sign-off does
   (1.12 at slow, 0.88 at fast, resistance nominal).
-- The integration notes' clock latencies and cross-domain slacks are
-  release 1.0's (full-12 and full-5c), not measured again on the current
-  design.
+- The integration notes give full-16's clock latencies and cross-domain
+  slacks. The axi_clk to core_clk hold path is 0.05 ns short there with
+  the flow's Liberty revision, which sign-off's revision passes, so the
+  notes ask the chip to bring axi_clk no earlier than core_clk at the
+  block's pins.
 - The floorplan corridor through the tree-store column and registers at the
   SRAM pins are not done.
 - Mutants 17, 96, 102 and 104 survive in sign-off's mutants check, which
