@@ -273,13 +273,20 @@ no register. The stage ended at 08:32 with setup at 0.00 ns (TNS 0.00) and
 hold at -0.05 ns on its extraction, 59,506 placed cells. The finishing
 stage and the views ended at 08:52, and the sign-off step started then.
 
-At 09:13 its sign-off step had passed 22 checks: lock, design, size, bench,
-structure, crossings, placement, equiv, grid, coverage, antenna,
+By 09:25 its sign-off step had passed 26 checks: lock, design, size,
+bench, structure, crossings, placement, equiv, grid, coverage, antenna,
 parasitics, electrical, slack (63 of 63), corners, exceptions, constrained,
 clocks (33 of 33, core_clk's port skew in shift among them), gatesim,
-power, sdc and routing; DRC, LVS, IR drop, macros, mutants and rtl were
-running. Our own checks, started beside it, had passed the reset
-simulation.
+power, sdc, routing, lvs, ir, macros and rtl. DRC, mutants and goals were
+still running when the run was stopped at 09:25, so it has no verdict and
+wrote no record.
+
+``make -k checks checks-selftest`` ran beside it from 09:12 on full-16b's
+final database and netlist and passed, each self-test failing its broken
+input: the reset simulation, scan (8 chains), BIST (5,133 core cycles, a
+fault found in each macro), targets (59,506 placed cells, decap 5.10%,
+1,368 spare cells, farthest 140.3 um, every SRAM clock within 0.9 +- 0.2 ns
+at slow), the floorplan check and the views' read-back.
 
 Not done
 --------
@@ -290,5 +297,5 @@ Not done
   pace on this machine it takes about five hours with the fix stage run
   once.
 - The ``--release`` run of sign-off.
-- full-16b's sign-off verdict and the rest of its own checks: the session
-  ended before they did.
+- full-16b's sign-off verdict: DRC, mutants and goals had not ended when
+  the run was stopped.

@@ -106,6 +106,7 @@ full-16            d204b9d    4      fix     -0.15 (15)  -0.2    -0.01 (15)  n/a
 full-16            c221b43    4      fix2    -0.06 (15)  -0.1    -0.07 (15)  n/a   0        59,501
 full-16            c221b43    4      fix3    -0.05 (15)  -0.1    -0.05 (15)  n/a   0        59,507
 full-16            c221b43    4      final   +0.18 (3)   0.0     +0.00 (3)   0     0        59,507
+full-16b           0073689    4      fix3    0.00 (15)   0.0     -0.05 (15)  n/a   0        59,506
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (16) Commit a00a66d with the two clock-tree fixes of commit faf61cd in its
@@ -129,6 +130,9 @@ with a third pass of the fix stage (``make fix-last``, row fix3). Its fix
 stage ran again with the mends of commits 5a9b6ca and d204b9d, and its two
 later fix passes with that of commit c221b43; see ``full_pass_16.rst``.
 (18) The fix stage's log was overwritten before its cell count was read.
+full-16b runs the third fix pass again with commit 0073689 on full-16's
+second fix pass, and then the finishing stage and sign-off, in a second
+folder; it was stopped before its sign-off step ended.
 
 eco1-trial is release 1.1's layout stage on full-14's routed database taken
 through the finishing stage, timed in func mode by ``flow/report_timing.tcl``

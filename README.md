@@ -24,8 +24,9 @@ simulation, the targets (cell count, decap 5.10%, spares, every SRAM clock
 within 0.9 +- 0.2 ns) and the views' read-back. Commit 0073689 keeps the
 launch step within 0.9 ns of the clock's mean. Run full-16b takes full-16's second fix pass through the third again with
 that commit and then through the finishing stage and sign-off
-(`runs/full_pass_16.rst`): at this commit its sign-off run, started at
-08:52, had passed the clocks and slack checks and was still running DRC. The function checks of the
+(`runs/full_pass_16.rst`): its sign-off run passed 26 checks, clocks and
+slack among them, and our own checks passed, but the run was stopped before
+DRC, mutants and goals ended, so it has no verdict. The function checks of the
 current RTL pass (bench 17 of 17 items in 12 runs, coverage and mutants).
 
 What changed in this round: the labeler no longer loses events when blobs
@@ -211,8 +212,10 @@ Open:
   again in the third fix pass; it held registers on func-mode port paths
   out of its moves, but not those that only shift mode reaches. Commit
   0073689 keeps the step within 0.9 ns of the clock's mean. Run full-16b, with that commit on full-16's
-  second fix pass, had passed the clocks and slack checks at this commit;
-  its sign-off run had not ended.
+  second fix pass, passed the clocks check and 25 others and our own
+  checks, and was stopped before DRC, mutants and goals ended. A `make
+  signoff` from an empty build folder at commit 0073689 or later has not
+  been run; it would also run the fix stage again under the new bound.
 - The event rule's bounds have little margin. Cases `nesting` and
   `separation` pass at five levels of nesting and frames 512 pix_clk apart,
   but six levels lose one event, and frames 508 pix_clk apart lose one.
