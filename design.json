@@ -72,15 +72,15 @@
       "+case=workload",
       "+case=basic",
       "+case=comb,noise,nesting",
-      "+case=shapes,lattice",
+      "+case=shapes,lattice,teeth",
       "+case=limits,shortend,separation",
       "+case=trees",
       "+case=stalls,window,bankrace",
       "+case=pixreset",
       "+case=corereset,mbistfail +sram_stuck_at=1",
-      "+case=axireset",
+      "+case=axireset,axi,unmapped",
       "+case=mbist",
-      "+case=axi,unmapped"
+      "+case=teeth,noise,lattice,nesting,separation +pix_period_ps=12550"
     ]
   },
   "spec": "doc/plan.rst",

@@ -232,10 +232,17 @@ staircase of falling labels from left to right behaves the same way, since
 every join keeps the leftmost set and nothing points at a set that later loses.
 A longer chain forms only when U-shaped blobs nest inside one another within
 one line, one read for each level of nesting. Each such read costs four core
-cycles (issue, three cycles of macro latency, next issue). The labeler looks
-four previous runs ahead and snoops merge-table writes for them, so most of
-this is hidden, and the rest is absorbed by the event FIFO. An event that
-finds the FIFO full is dropped and counted in EVENTS_DROPPED.
+cycles (issue, three cycles of macro latency, next issue), after a run-list
+read of three cycles. The labeler looks eight previous runs ahead and snoops
+merge-table writes for them. The stream delivers previous runs no faster than
+one every two pixels, which is three core cycles at an 80 MHz pix_clk, so a
+run is fetched at least 24 core cycles before the labeler reaches it: enough
+for the run-list read and five merge-table reads (3 + 5 x 4 = 23 cycles).
+This bound holds at every phase and drift of pix_clk against core_clk and
+for any slower pix_clk, since it counts only core cycles per pixel, never
+where the pixel edges fall. Lookups that need more reads are absorbed by the
+event FIFO. An event that finds the FIFO full is dropped and counted in
+EVENTS_DROPPED.
 
 No event is lost when every line is followed by at least 8 idle pix_clk
 cycles, frames are separated as required (see Frames, banks and settings) and
@@ -256,7 +263,10 @@ still has room at five levels but overflows at six. Deeper nesting can
 therefore lose events, and they are counted in EVENTS_DROPPED. The noise and
 lattice cases of the testbench check the rule at the ISP's timing, with
 blobs finishing as fast as the stream allows, the nesting case at five levels
-and the separation case at frames exactly 512 pix_clk cycles apart.
+and the separation case at frames exactly 512 pix_clk cycles apart. The teeth
+case holds lines of up to 256 one-pixel runs that all join one set, so that
+every lookup takes two reads. The testbench runs these five cases with a
+pix_clk of 12.5 ns and again of 12.55 ns, which drifts against core_clk.
 
 Finished blobs
 ~~~~~~~~~~~~~~

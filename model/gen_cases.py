@@ -1071,6 +1071,40 @@ def separation(case):
     case.end()
 
 
+def teeth_frame(width, height, teeth, x):
+    """A run of 2 * teeth pixels at x on line 0, then one-pixel runs at every second column under it on every line
+    but the last, so that every previous run of a tooth line has already been mapped to the current line's set."""
+    image = Image(width, height)
+    image.rect(x, 0, 2 * teeth, 1, WHITE)
+    for y in range(1, height - 1):
+        for tooth in range(teeth):
+            image.put(x + 2 * tooth, y, lamp_pixel(WHITE, 4))
+    return image
+
+
+def teeth(case):
+    """Lines of one-pixel runs that all join one set, each previous run's lookup taking two merge-table reads."""
+    case.comment("settings and trees")
+    case.start({
+        REG_FRAME_SIZE: frame_size(1920, 6),
+        REG_MIN_AREA: 1,
+    })
+    for count in (128, 256):
+        case.comment(f"one blob: a run of {2 * count} pixels at column 700, then four lines of {count} teeth")
+        case.enable()
+        case.send_frame(teeth_frame(1920, 6, count, 700))
+        case.wait_records()
+        case.settle()
+
+    case.comment("one blob: a run of 512 pixels, three lines of 256 teeth, 8 idle cycles a line")
+    case.write(REG_FRAME_SIZE, frame_size(514, 5))
+    case.enable()
+    case.send_frame(teeth_frame(514, 5, 256, 0), line_blank=8)
+    case.wait_records()
+    case.settle()
+    case.end()
+
+
 def few_lamps(seed, count, height=12):
     image = Image(32, height)
     rng = random.Random(seed)
@@ -1528,7 +1562,7 @@ def unmapped(case):
 
 
 CASES = [workload, basic, comb, shapes, limits, trees, stalls, pixreset, corereset, axireset, mbist, axi, window,
-         mbistfail, unmapped, noise, lattice, shortend, bankrace, nesting, separation]
+         mbistfail, unmapped, noise, lattice, shortend, bankrace, nesting, separation, teeth]
 
 
 def write_cases(directory, names=None):

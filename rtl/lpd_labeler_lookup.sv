@@ -1,7 +1,7 @@
 // Previous-line runs ahead of the labeler and their merge-table lookups
 //
 // We read the previous line's runs from its run list in order and keep up to
-// four of them here. For each we walk the merge table from the run's slot to
+// eight of them here. For each we walk the merge table from the run's slot to
 // the set it now belongs to: either an unjoined root of the previous line or
 // a root of the current line. Every merge-table write is compared with the
 // entries' addresses, so a lookup in flight or already finished always shows
@@ -48,7 +48,9 @@ module lpd_labeler_lookup (
   output logic        busy
 );
 
-  localparam int ENTRIES = 4;
+  localparam int ENTRIES = 8;
+  localparam int PTR = $clog2(ENTRIES);
+  localparam logic [PTR:0] FULL = ENTRIES;
 
   localparam logic [1:0] KIND_ROOT   = 2'd0;
   localparam logic [1:0] KIND_LINK   = 2'd1;
@@ -69,36 +71,36 @@ module lpd_labeler_lookup (
   logic        entry_override  [ENTRIES];
   logic [9:0]  entry_override_word [ENTRIES];
 
-  logic [1:0]  head;
-  logic [1:0]  tail;
-  logic [2:0]  used;
+  logic [PTR-1:0] head;
+  logic [PTR-1:0] tail;
+  logic [PTR:0]   used;
   logic [8:0]  line_total;
   logic [8:0]  fetched;
   logic [8:0]  resolved;
 
   // read tags, one per cycle of read latency
   logic [2:0]  rl_tag_valid;
-  logic [1:0]  rl_tag_entry [3];
+  logic [PTR-1:0] rl_tag_entry [3];
   logic [2:0]  mt_tag_valid;
-  logic [1:0]  mt_tag_entry [3];
+  logic [PTR-1:0] mt_tag_entry [3];
 
   // run list reads
   logic fetch;
-  assign fetch = !clear && !line_start && fetched != line_total && (used != 3'd4 || pop);
+  assign fetch = !clear && !line_start && fetched != line_total && (used != FULL || pop);
   assign rl_rd_en = fetch;
   assign rl_rd_addr = fetched[7:0];
 
   // merge-table read of the oldest entry that needs one
   logic       issue;
-  logic [1:0] issue_entry;
+  logic [PTR-1:0] issue_entry;
   logic       issue_short;
 
   always_comb begin
     issue = 1'b0;
     issue_entry = head;
     for (int age = ENTRIES - 1; age >= 0; age--) begin
-      logic [1:0] candidate;
-      candidate = head + 2'(age);
+      logic [PTR-1:0] candidate;
+      candidate = head + PTR'(age);
       if (entry_valid[candidate] && entry_state[candidate] == STATE_NEED) begin
         issue = 1'b1;
         issue_entry = candidate;
@@ -169,17 +171,17 @@ module lpd_labeler_lookup (
       resolved <= '0;
     end else begin
       if (fetch) begin
-        tail <= tail + 2'd1;
+        tail <= tail + 1'b1;
         fetched <= fetched + 9'd1;
       end
       if (pop) begin
-        head <= head + 2'd1;
+        head <= head + 1'b1;
         resolved <= resolved + 9'd1;
       end
       if (fetch && !pop)
-        used <= used + 3'd1;
+        used <= used + 1'b1;
       else if (pop && !fetch)
-        used <= used - 3'd1;
+        used <= used - 1'b1;
     end
   end
 
@@ -194,13 +196,13 @@ module lpd_labeler_lookup (
 
     assign write_hit = mt_wr_en && entry_valid[e] && entry_state[e] != STATE_LOAD
                        && mt_wr_addr == entry_addr[e];
-    assign returning = mt_tag_valid[2] && mt_tag_entry[2] == 2'(e);
+    assign returning = mt_tag_valid[2] && mt_tag_entry[2] == PTR'(e);
 
     // word that the entry holds after this cycle, if it settles now
     always_comb begin
       settle = 1'b0;
       word_in = entry_word[e];
-      if (issue_short && issue_entry == 2'(e)) begin
+      if (issue_short && issue_entry == PTR'(e)) begin
         settle = 1'b1;
         word_in = write_hit ? mt_wr_data : {KIND_ROOT, open_slot};
       end else if (returning) begin
@@ -239,16 +241,16 @@ module lpd_labeler_lookup (
         entry_state[e] <= STATE_LOAD;
         entry_override[e] <= 1'b0;
       end else begin
-        if (fetch && tail == 2'(e)) begin
+        if (fetch && tail == PTR'(e)) begin
           entry_valid[e] <= 1'b1;
           entry_state[e] <= STATE_LOAD;
           entry_index[e] <= fetched[7:0];
-        end else if (pop && head == 2'(e)) begin
+        end else if (pop && head == PTR'(e)) begin
           entry_valid[e] <= 1'b0;
           entry_state[e] <= STATE_LOAD;
         end else begin
           // run arrives from the run list
-          if (rl_tag_valid[2] && rl_tag_entry[2] == 2'(e)) begin
+          if (rl_tag_valid[2] && rl_tag_entry[2] == PTR'(e)) begin
             entry_start[e] <= rl_rd_data[10:0];
             entry_end[e] <= rl_rd_data[21:11];
             entry_addr[e] <= {!current_half, rl_rd_data[29:22]};
@@ -259,7 +261,7 @@ module lpd_labeler_lookup (
           // cycle t+3. Writes issued in cycles t to t+3 land at edges t+2 to
           // t+5, so the forwarding depth (write edge minus read edge) is 3.
           // They are kept here, and the last one is taken on return.
-          if (mt_rd_en && issue_entry == 2'(e)) begin
+          if (mt_rd_en && issue_entry == PTR'(e)) begin
             entry_state[e] <= STATE_WAIT;
             entry_override[e] <= write_hit;
             entry_override_word[e] <= mt_wr_data;

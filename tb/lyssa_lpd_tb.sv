@@ -109,14 +109,23 @@ module lyssa_lpd_tb;
     end
   end
 
-  // The pixel clock starts at an odd offset, and 12.5 ns drifts against 1.5 core periods.
+  // The pixel clock starts at an odd offset, and 12.5 ns drifts against 1.5 core periods. +pix_period_ps=P runs it
+  // at another period, for pixel rates that are not locked to two thirds of the core clock.
   initial begin
+    int pix_period_ps;
+    real pix_half_ns;
+    pix_half_ns = 6.25;
+    if ($value$plusargs("pix_period_ps=%d", pix_period_ps)) begin
+      if (pix_period_ps < 12500)
+        fail($sformatf("pix_period_ps=%0d is shorter than the 12500 ps of an 80 MHz pixel clock", pix_period_ps));
+      pix_half_ns = pix_period_ps / 2000.0;
+    end
     #3.1;
     forever begin
       pix_clk = 1'b1;
-      #6.25;
+      #(pix_half_ns);
       pix_clk = 1'b0;
-      #6.25;
+      #(pix_half_ns);
     end
   end
 

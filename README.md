@@ -44,7 +44,7 @@ specification's 5,217,400 um2), from the measured area of release 1.0
 
 ## Current design
 
-The RTL of commit 2c3aa97 is release 1.0's RTL (commit 5146dcd) with these
+The RTL of this commit is release 1.0's RTL (commit 5146dcd) with these
 changes:
 
 - The tracker turns finished blobs into records in two three-cycle stages
@@ -55,6 +55,12 @@ changes:
   lattice of lamps at the ISP's timing). No event is lost now when every
   line has at least 8 idle pix_clk cycles, frames are 512 pix_clk apart and
   U-shaped blobs nest at most five deep (`doc/plan.rst`, Labeling).
+- The labeler looks eight previous runs ahead instead of four, so a lookup
+  that takes two merge-table reads (a previous set already mapped to the
+  current line) is done before the labeler reaches it at any phase of
+  pix_clk against core_clk. With four, lines of one-pixel runs under one
+  run lost events when pix_clk drifted against core_clk (case `teeth` at
+  12.55 ns).
 - A frame whose first pixel cuts an accepted frame short is discarded and
   counted in FRAMES_DISCARDED. Release 1.0 processed it after a core reset
   and lost its events while the labeler closed the short frame.
@@ -66,8 +72,10 @@ changes:
   OKAY instead of DECERR, which release 1.1 was to carry on metal. axil_bresp[0]
   and axil_rresp[0] are therefore tied low.
 
-Cases `noise`, `lattice`, `nesting`, `separation`, `shortend`, `bankrace`
-and `unmapped` cover the changes. `noise`, `lattice`, `shortend`, `bankrace`
+Cases `noise`, `lattice`, `nesting`, `separation`, `shortend`, `bankrace`,
+`teeth` and `unmapped` cover the changes, and the first four and `teeth` run
+at a pix_clk of 12.5 ns and again of 12.55 ns. `teeth` fails at 12.55 ns on
+the RTL with four entries. `noise`, `lattice`, `shortend`, `bankrace`
 and `unmapped` each fail on release 1.0's RTL; `nesting` and `separation`
 were not run on it.
 
