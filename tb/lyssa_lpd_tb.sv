@@ -110,22 +110,26 @@ module lyssa_lpd_tb;
   end
 
   // The pixel clock starts at an odd offset, and 12.5 ns drifts against 1.5 core periods. +pix_period_ps=P runs it
-  // at another period, for pixel rates that are not locked to two thirds of the core clock.
+  // at another period, for pixel rates that are not locked to two thirds of the core clock, and +pix_jitter_ps=J
+  // lengthens each half period by a random 0 to J/2 ps, never shortening it.
   initial begin
     int pix_period_ps;
+    int pix_jitter_ps;
     real pix_half_ns;
     pix_half_ns = 6.25;
+    pix_jitter_ps = 0;
     if ($value$plusargs("pix_period_ps=%d", pix_period_ps)) begin
       if (pix_period_ps < 12500)
         fail($sformatf("pix_period_ps=%0d is shorter than the 12500 ps of an 80 MHz pixel clock", pix_period_ps));
       pix_half_ns = pix_period_ps / 2000.0;
     end
+    void'($value$plusargs("pix_jitter_ps=%d", pix_jitter_ps));
     #3.1;
     forever begin
       pix_clk = 1'b1;
-      #(pix_half_ns);
+      #(pix_half_ns + (pix_jitter_ps > 0 ? $urandom_range(pix_jitter_ps / 2) / 1000.0 : 0.0));
       pix_clk = 1'b0;
-      #(pix_half_ns);
+      #(pix_half_ns + (pix_jitter_ps > 0 ? $urandom_range(pix_jitter_ps / 2) / 1000.0 : 0.0));
     end
   end
 

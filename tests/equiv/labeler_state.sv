@@ -61,53 +61,60 @@ module merge_state (
 
 endmodule
 
-module lookup_state (
-  input  logic        entry_valid [4],
-  input  logic [1:0]  entry_state [4],
-  input  logic [1:0]  head,
-  input  logic [1:0]  tail,
-  input  logic [2:0]  used,
-  input  logic [8:0]  line_total,
-  input  logic [8:0]  fetched,
-  input  logic [8:0]  resolved,
-  input  logic [2:0]  rl_tag_valid,
-  input  logic [1:0]  rl_tag_entry [3],
-  input  logic [2:0]  mt_tag_valid,
-  input  logic [1:0]  mt_tag_entry [3],
-  output logic [37:0] state
+module lookup_state #(
+  parameter int ENTRIES = 8,
+  parameter int PTR = $clog2(ENTRIES)
+) (
+  input  logic           entry_valid [ENTRIES],
+  input  logic [1:0]     entry_state [ENTRIES],
+  input  logic [PTR-1:0] head,
+  input  logic [PTR-1:0] tail,
+  input  logic [PTR:0]   used,
+  input  logic [8:0]     line_total,
+  input  logic [8:0]     fetched,
+  input  logic [8:0]     resolved,
+  input  logic [2:0]     rl_tag_valid,
+  input  logic [PTR-1:0] rl_tag_entry [3],
+  input  logic [2:0]     mt_tag_valid,
+  input  logic [PTR-1:0] mt_tag_entry [3],
+  output logic [ENTRIES+6*PTR+21:0] state
 );
 
-  logic [5:0]  rl_tags;
-  logic [5:0]  mt_tags;
-  logic [19:0] holds;
+  localparam logic [PTR:0] FULL = ENTRIES;
+
+  logic [3*PTR-1:0]      rl_tags;
+  logic [3*PTR-1:0]      mt_tags;
+  logic [ENTRIES+15:0]   holds;
 
   for (genvar i = 0; i < 3; i++) begin : g_tag
-    assign rl_tags[2*i +: 2] = rl_tag_valid[i] ? rl_tag_entry[i] : 2'd0;
-    assign mt_tags[2*i +: 2] = mt_tag_valid[i] ? mt_tag_entry[i] : 2'd0;
+    assign rl_tags[PTR*i +: PTR] = rl_tag_valid[i] ? rl_tag_entry[i] : PTR'(0);
+    assign mt_tags[PTR*i +: PTR] = mt_tag_valid[i] ? mt_tag_entry[i] : PTR'(0);
   end
 
   // Counts and pointers agree, so a drained line leaves no entry and no read behind.
   assign holds[0] = resolved <= fetched && fetched <= line_total;
   assign holds[1] = 9'(fetched - resolved) == 9'(used);
-  assign holds[2] = used <= 3'd4;
-  assign holds[3] = tail == 2'(head + used[1:0]);
+  assign holds[2] = used <= FULL;
+  assign holds[3] = tail == PTR'(head + used[PTR-1:0]);
 
-  for (genvar e = 0; e < 4; e++) begin : g_entry
-    assign holds[4+e] = entry_valid[e] == (3'(2'(2'(e) - head)) < used);
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    assign holds[4+e] = entry_valid[e] == ((PTR+1)'(PTR'(PTR'(e) - head)) < used);
   end
 
   // Every run-list read in flight belongs to its own loading entry, every merge-table read to its own waiting one.
   for (genvar i = 0; i < 3; i++) begin : g_flight
-    assign holds[8+i] = !rl_tag_valid[i] || entry_valid[rl_tag_entry[i]] && entry_state[rl_tag_entry[i]] == 2'd0;
-    assign holds[11+i] = !mt_tag_valid[i] || entry_valid[mt_tag_entry[i]] && entry_state[mt_tag_entry[i]] == 2'd2;
+    assign holds[ENTRIES+4+i] = !rl_tag_valid[i]
+                                || entry_valid[rl_tag_entry[i]] && entry_state[rl_tag_entry[i]] == 2'd0;
+    assign holds[ENTRIES+7+i] = !mt_tag_valid[i]
+                                || entry_valid[mt_tag_entry[i]] && entry_state[mt_tag_entry[i]] == 2'd2;
   end
 
-  assign holds[14] = !(rl_tag_valid[0] && rl_tag_valid[1]) || rl_tag_entry[0] != rl_tag_entry[1];
-  assign holds[15] = !(rl_tag_valid[0] && rl_tag_valid[2]) || rl_tag_entry[0] != rl_tag_entry[2];
-  assign holds[16] = !(rl_tag_valid[1] && rl_tag_valid[2]) || rl_tag_entry[1] != rl_tag_entry[2];
-  assign holds[17] = !(mt_tag_valid[0] && mt_tag_valid[1]) || mt_tag_entry[0] != mt_tag_entry[1];
-  assign holds[18] = !(mt_tag_valid[0] && mt_tag_valid[2]) || mt_tag_entry[0] != mt_tag_entry[2];
-  assign holds[19] = !(mt_tag_valid[1] && mt_tag_valid[2]) || mt_tag_entry[1] != mt_tag_entry[2];
+  assign holds[ENTRIES+10] = !(rl_tag_valid[0] && rl_tag_valid[1]) || rl_tag_entry[0] != rl_tag_entry[1];
+  assign holds[ENTRIES+11] = !(rl_tag_valid[0] && rl_tag_valid[2]) || rl_tag_entry[0] != rl_tag_entry[2];
+  assign holds[ENTRIES+12] = !(rl_tag_valid[1] && rl_tag_valid[2]) || rl_tag_entry[1] != rl_tag_entry[2];
+  assign holds[ENTRIES+13] = !(mt_tag_valid[0] && mt_tag_valid[1]) || mt_tag_entry[0] != mt_tag_entry[1];
+  assign holds[ENTRIES+14] = !(mt_tag_valid[0] && mt_tag_valid[2]) || mt_tag_entry[0] != mt_tag_entry[2];
+  assign holds[ENTRIES+15] = !(mt_tag_valid[1] && mt_tag_valid[2]) || mt_tag_entry[1] != mt_tag_entry[2];
 
   assign state = {holds, rl_tag_valid, rl_tags, mt_tag_valid, mt_tags};
 
