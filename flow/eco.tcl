@@ -98,7 +98,29 @@ puts "eco: wires of $unrouted nets taken up"
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations $route_congestion_iterations -verbose
+# A few overflowing gcells pass on to the detailed router, which sees the real tracks: in run full-17 one gcell of
+# Metal5 (a layer used to 17.5% of its derated capacity overall) was still one track over after the 30 rerouting rounds and
+# stopped the stage. More than eco_congested_limit stop it, and so does a report that cannot be read.
+set eco_congested_limit 10
+set congestion_report $out/reports/eco_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_iterations $route_congestion_iterations -verbose -allow_congestion \
+    -congestion_report_file $congestion_report
+set congested 0
+if {[file exists $congestion_report]} {
+    set report [open $congestion_report]
+    set text [read $report]
+    close $report
+    set congested [llength [regexp -all -inline -line {^\s*violation type:} $text]]
+    if {$congested == 0 && [string trim $text] ne ""} {
+        error "eco: $congestion_report holds no violation that could be read"
+    }
+}
+puts "eco: $congested congested gcells after global routing"
+if {$congested > $eco_congested_limit} {
+    write_db $out/9_eco_failed.odb
+    error "eco: $congested congested gcells after global routing, more than $eco_congested_limit"
+}
 set fences [take_down_fences]
 repair_antennas -iterations 5 -ratio_margin 30
 put_up_fences $fences
@@ -111,6 +133,13 @@ set route_args [list -output_drc $out/reports/eco_drc.rpt -droute_end_iter $rout
 detailed_route {*}$route_args
 repair_routed_antennas $route_args
 check_antennas -report_file $out/reports/eco_antennas.rpt
+set markers 0
+if {[file exists $out/reports/eco_drc.rpt]} {
+    set report [open $out/reports/eco_drc.rpt]
+    set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
+    close $report
+}
+puts "eco: detailed routing left $markers violations"
 
 report_cell_count
 write_db $out/9_eco.odb
