@@ -98,28 +98,27 @@ puts "eco: wires of $unrouted nets taken up"
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# A few overflowing gcells pass on to the detailed router, which sees the real tracks: in run full-17 one gcell of
-# Metal5 (a layer used to 17.5% of its derated capacity overall) was still one track over after the 30 rerouting rounds and
-# stopped the stage. More than eco_congested_limit stop it, and so does a report that cannot be read.
-set eco_congested_limit 10
+# The rerouting rounds stop at their limit or as soon as no gcell is over. In run full-17 the ECO's global routing
+# ended its 30 rounds with one Metal5 gcell one track over, where TR3's data nets and three clock nets cross (Metal5
+# used to 17.5% overall), and the detailed router refuses congested guides (DRT-0352). The ECO therefore routes with
+# up to eco_congestion_iterations rounds and, should a gcell still be over, once more with Metal5's reserve
+# (route_layer_adjustments) halved. Overflow after that stops the stage, with the congestion report and the failed
+# database kept.
+set eco_congestion_iterations 100
 set congestion_report $out/reports/eco_congestion.rpt
 file delete -force $congestion_report
-global_route -congestion_iterations $route_congestion_iterations -verbose -allow_congestion \
-    -congestion_report_file $congestion_report
-set congested 0
-if {[file exists $congestion_report]} {
-    set report [open $congestion_report]
-    set text [read $report]
-    close $report
-    set congested [llength [regexp -all -inline -line {^\s*violation type:} $text]]
-    if {$congested == 0 && [string trim $text] ne ""} {
-        error "eco: $congestion_report holds no violation that could be read"
+if {[catch {global_route -congestion_iterations $eco_congestion_iterations -verbose \
+    -congestion_report_file $congestion_report} message]} {
+    puts "eco: global routing left overflow ($message), routing again with Metal5's reserve halved"
+    if {[file exists $congestion_report]} {
+        file rename -force $congestion_report $out/reports/eco_congestion_first.rpt
     }
-}
-puts "eco: $congested congested gcells after global routing"
-if {$congested > $eco_congested_limit} {
-    write_db $out/9_eco_failed.odb
-    error "eco: $congested congested gcells after global routing, more than $eco_congested_limit"
+    set_global_routing_layer_adjustment Metal5 [expr {[dict get $route_layer_adjustments Metal5] / 2.0}]
+    if {[catch {global_route -congestion_iterations $eco_congestion_iterations -verbose \
+        -congestion_report_file $congestion_report} message]} {
+        write_db $out/9_eco_failed.odb
+        error $message
+    }
 }
 set fences [take_down_fences]
 repair_antennas -iterations 5 -ratio_margin 30
