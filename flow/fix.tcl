@@ -312,7 +312,11 @@ proc advance_clock_gate {pattern advance} {
 # be reached. The walk stops below a net whose driver lies across an SRAM from the gate: full-16's first fix round
 # moved gate _70261_, between TR2 and TR3, onto clknet_3_4_0_core_clk, driven from west of TR2, and the router left
 # nine Metal5 shorts with TR2's supply stripes. It stops as well below a net that arrives before FLOOR.
-proc advance_gate {gate advance {floor -1e9}} {
+# The buffers that the move leaves without loads go: in full-17's first fix round the launch step moved gate _73861_
+# off delaynet_9_axi_clk, its only load, and the router stopped on the buffer left driving nothing (DRT-0222, "Pin
+# delaybuf_9_axi_clk/X is not visited by any guide"). Inside the incremental global routing update, which takes no
+# removed buffer (GRT-0703), IN_UPDATE is set and a gate that is its branch's only load is not moved.
+proc advance_gate {gate advance {floor -1e9} {in_update 0}} {
     set clock [$gate findITerm CLK]
     lassign [$clock getAvgXY] found gx gy
     set target [expr {[arrival $clock] - $advance}]
@@ -333,8 +337,15 @@ proc advance_gate {gate advance {floor -1e9}} {
     if {$chosen eq ""} {
         return {}
     }
+    set old [$clock getNet]
+    if {$in_update && [llength [$old getITerms]] <= 2} {
+        return {}
+    }
     set before [arrival $clock]
     move_pin $clock $chosen
+    if {!$in_update} {
+        remove_unloaded_buffers [list $old]
+    }
     list [$chosen getName] [expr {$before - [arrival $clock]}]
 }
 
@@ -593,7 +604,7 @@ proc hang_port_registers_on_gates {} {
             set slack [get_property [sta::find_pin [$gate getName]/GATE] slack_max]
             if {$slack < $after + $::fix_port_gate_slack} {
                 puts [format "  gate %s: output %.3f ns after the mean, enable slack %.3f ns" [$gate getName] $after $slack]
-            } elseif {[catch {advance_gate $gate $after} moved]} {
+            } elseif {[catch {advance_gate $gate $after -1e9 1} moved]} {
                 puts "  gate [$gate getName]: $moved"
             } elseif {![llength $moved]} {
                 puts "  gate [$gate getName]: no clock buffer ahead within reach"
