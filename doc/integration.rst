@@ -8,13 +8,13 @@ Inside its outline the block routes signals on Metal1 to Metal5 and its supply
 grid on Metal5 and TopMetal1. TopMetal2 is left to the chip, which brings the
 supply down on it.
 
-The block delivered now is the repaired design of commit 2c3aa97 (RTL), laid
-out by run full-16. It has no SIGNOFF PASS yet (section Open). Its ports,
-pin sides, clocks, modes and power taps are those of release 1.0, which run
+The block delivered now is the repaired design of commit 47024ba (RTL), laid
+out by run full-17. It has no SIGNOFF PASS (section Open). Its ports, pin
+sides, clocks, modes and power taps are those of release 1.0, which run
 full-13 signed off; the pins' positions along the edges are new. Every
 figure names its run. Power, current, IR drop, pins, the clock latencies,
-the cross-domain slacks and the scan and BIST runs are full-16's; the scan
-chains' make-up is full-15's scan stage's, which full-16's repeats.
+the cross-domain slacks, the scan chains and the scan and BIST runs are
+full-17's.
 
 Pins
 ----
@@ -50,29 +50,29 @@ uncertainty of 250 ps for setup and 50 ps for hold stands for jitter. Any skew
 that the chip leaves between the two pins comes out of the slack of the paths
 between the two domains (register reads of core status, the settings and the
 tree store's load path). ``make crossing-slack`` timed those paths on run
-full-16's final database and its views' SPEF, with the uncertainty applied
+full-17's final database and its views' SPEF, with the uncertainty applied
 and the kit's Liberty revision 0.1.4, which the flow uses:
 
 ===========================  =====  ======  ======  =========================
 Paths                        Check  Corner  Slack   Lost when axi_clk comes
 ===========================  =====  ======  ======  =========================
-core_clk to axi_clk          setup  slow    0.40    early
-axi_clk to core_clk          hold   fast    -0.05   early
-core_clk to axi_clk          hold   fast    0.14    late
-axi_clk to core_clk          setup  slow    1.15    late
+core_clk to axi_clk          setup  slow    0.11    early
+axi_clk to core_clk          hold   fast    0.05    early
+core_clk to axi_clk          hold   fast    0.09    late
+axi_clk to core_clk          setup  slow    2.05    late
 ===========================  =====  ======  ======  =========================
 
-The axi_clk to core_clk hold path (into
-``u_tree_lanes.g_macro[4].u_tr.wmask_q[55]``) is 0.05 ns short with that
-revision; sign-off's hold check, which times the standard cells with
-revision 0.1.3, passes on the same database. At the block's pins a rising
-edge of axi_clk must therefore not come before the rising edge of core_clk
-that it coincides with, and at most 0.14 ns after it, at every corner.
+The tightest of them are the core_clk to axi_clk setup path into clock gate
+``_73857_`` and the axi_clk to core_clk hold path into
+``u_tree_lanes.g_macro[0].u_tr.wdata_q[62]``. At the block's pins a rising
+edge of axi_clk may therefore come at most 0.05 ns before the rising edge of
+core_clk that it coincides with, and at most 0.09 ns after it, at every
+corner.
 Note that the chip's divider flop delays axi_clk by its own clock-to-output
 time, which the chip's clock tree must balance on core_clk.
 
 The block's clock trees add the following mean latency from each pin to its
-clock pins (run full-16: the mean arrival over every register and SRAM clock
+clock pins (run full-17: the mean arrival over every register and SRAM clock
 pin of the clock in sign-off's timing of func mode, the mean against which
 sign-off judges port skew). The Liberty models carry it, and the port
 budgets are counted from these mean arrivals, not from the pins.
@@ -80,9 +80,9 @@ budgets are counted from these mean arrivals, not from the pins.
 ========  ========  ========  ========
 Clock     Slow      Typical   Fast
 ========  ========  ========  ========
-pix_clk   1.31 ns   0.82 ns   0.54 ns
-core_clk  3.76 ns   2.40 ns   1.65 ns
-axi_clk   3.75 ns   2.42 ns   1.69 ns
+pix_clk   1.23 ns   0.77 ns   0.51 ns
+core_clk  3.86 ns   2.46 ns   1.69 ns
+axi_clk   3.83 ns   2.48 ns   1.73 ns
 ========  ========  ========  ========
 
 ============  ======================================================  =======  =======  ========
@@ -168,8 +168,8 @@ Peak power is measured on the testbench's sustained run (``workload``) over the
 interval in which every lane is busy, from the frame's first pair entering a
 lane to its last score (391,118 to 937,470 ns of the run), at the typical
 corner (1.2 V, 25 C) with extracted parasitics. The activity comes from a
-simulation without cell delays, so glitch power is left out. Run full-16
-measured 83.1 mW on its final database (the sum of sign-off's per-instance
+simulation without cell delays, so glitch power is left out. Run full-17
+measured 80.5 mW on its final database (the sum of sign-off's per-instance
 table), of which the 15 SRAMs take 23.9 mW. Release 1.0's 68.9 mW (run full-13) was the mean over the whole tail,
 in which the lanes are idle for 23.6% of the time, and is replaced by this
 figure.
@@ -180,21 +180,21 @@ grid and of the chip's grid up to the taps add, so the chip's grid keeps what
 the block leaves. VSS is the tighter rail.
 
 ==================================================  ==========  ==========
-Figure (run full-16)                                VDD         VSS
+Figure (run full-17)                                VDD         VSS
 ==================================================  ==========  ==========
-Current at peak power (83.1 mW)                     69.3 mA     69.3 mA
-Current at 1.25 times peak                          86.6 mA     86.6 mA
-Block's static drop at peak                         1.31%       1.43%
-                                                    (15.7 mV)   (17.2 mV)
-Block's static drop at 1.25 times peak              1.64%       1.79%
-Left to the chip's grid at 1.25 times peak          0.36%       0.21%
-                                                    (4.4 mV)    (2.5 mV)
+Current at peak power (80.5 mW)                     67.1 mA     67.1 mA
+Current at 1.25 times peak                          83.8 mA     83.8 mA
+Block's static drop at peak                         1.26%       1.42%
+                                                    (15.1 mV)   (17.0 mV)
+Block's static drop at 1.25 times peak              1.57%       1.77%
+Left to the chip's grid at 1.25 times peak          0.43%       0.23%
+                                                    (5.1 mV)    (2.8 mV)
 ==================================================  ==========  ==========
 
 The drops at 1.25 times peak are the drops at peak scaled by 1.25. For
-example, on VSS the chip's grid may drop 2.5 mV up to the taps while it
-carries the block's 86.6 mA, about 17 mA a tap. The block's own limit is
-1.6% at peak, so VSS passes with 0.17% to spare.
+example, on VSS the chip's grid may drop 2.8 mV up to the taps while it
+carries the block's 83.8 mA, about 17 mA a tap. The block's own limit is
+1.6% at peak, so VSS passes with 0.18% to spare.
 
 Test
 ----
@@ -212,19 +212,16 @@ ports at 25 MHz from one source, in phase.
 =======  ======  ========================================  =======
 Chain    Flops   Clock domains, from scan_in               Lockups
 =======  ======  ========================================  =======
-0        1,408   core_clk 537, pix_clk 333, core_clk 538   2
-1, 2     1,408   core_clk                                  0
-3        1,409   core_clk                                  0
-4 to 6   1,408   core_clk                                  0
-7        1,409   core_clk 543, axi_clk 322, core_clk 544   2
+0        1,440   core_clk 553, pix_clk 333, core_clk 554   2
+1 to 6   1,441   core_clk                                  0
+7        1,441   core_clk 559, axi_clk 322, core_clk 560   2
 =======  ======  ========================================  =======
 
 Where a chain changes domain, a lockup latch (sg13g2_dllrq_1), open while the
 launching clock is low, holds the bit for half a shift cycle, so that skew
-between the two trees cannot cause a hold miss. The chain lengths above
-are full-15's scan stage's, and full-16's chains have the same lengths. Our
-scan check shifts every chain at 25 MHz through the final netlist and
-passed on full-16's netlist. The flops of the spare-cell groups
+between the two trees cannot cause a hold miss. The chains above are
+full-17's scan stage's. Our scan check shifts every chain at 25 MHz through
+the final netlist and passed on full-17's netlist. The flops of the spare-cell groups
 are on no chain.
 
 Memory BIST
@@ -234,7 +231,7 @@ With core_clk running at 120 MHz, core_rst_n high and test_mode and scan_en
 low, the tester raises mbist_en, which is synchronized into core_clk. The
 controller holds the functional core logic in reset, enables the macros' BIST
 ports after an idle cycle and runs March C- on all 15 SRAMs at once. In the
-gate-level run on full-16's final netlist mbist_done rose 5,133 core cycles
+gate-level run on full-17's final netlist mbist_done rose 5,133 core cycles
 (42.8 us) after mbist_en, and a stuck-at cell in each of the 15 macros was
 found. mbist_fail is valid with mbist_done, and MBIST_STATUS names the failing
 macros. Both outputs hold until mbist_en falls, and the controller then leaves
@@ -318,21 +315,28 @@ mbist  test_mode and scan_en low, mbist_en free            80, 120 and 60 MHz
 Open
 ----
 
-The current design is not signed off. Run full-16's sign-off run fails on
-one item, which the next layout pass must mend:
+The current design is not signed off. Run full-17's sign-off run fails on
+these items, which the next layout pass must mend:
 
-=================================  ======================  ==================================================
-Item                               Figure in full-16       Effect at the chip
-=================================  ======================  ==================================================
-core_clk port skew in shift, slow  1.499 ns (bound 1.2),   None at the chip's functional clocks; in scan
-                                   one register            shift the register ``u_mbist.bist_start`` takes
-                                                           its clock 1.5 ns before core_clk's mean
-=================================  ======================  ==================================================
+=================================  ==========================  ==============================================
+Item                               Figure in full-17           Effect at the chip
+=================================  ==========================  ==============================================
+core_clk port skew, func and       1.638 ns at slow (bound     The result and test ports' registers take
+mbist                              0.5 ns), 66 of 82 port      their clock up to 1.6 ns after core_clk's
+                                   registers                   mean, so the port budgets do not hold
+core_clk port skew in shift        1.638 ns (bound 1.2 ns),    The same registers in scan shift
+                                   3 registers
+Clock slew at typical              229.7 ps (bound 150 ps),    One register of DS4's write data
+                                   one pin
+Fanout                             11 and 9 (bound 8),         Two clock buffer outputs
+                                   two pins
+Hold at fast                       -0.012 ns, 2 endpoints      Scan input of two tree-store write registers
+Removal in shift at fast           -0.088 ns, 5 endpoints      axi_rst_n to tree-store write registers
+=================================  ==========================  ==============================================
 
-Setup, recovery and hold are met in every mode, no pin is over its slew,
-capacitance or fanout limit, DRC with fill and LVS pass, and power and IR
-drop pass (section Power, run full-16). Release 1.0 (run full-13) had
-nothing open at sign-off.
+Setup and recovery are met in every mode, LVS passes, and power and IR drop
+pass (section Power, run full-17). DRC with fill had not ended when these
+notes were written. Release 1.0 (run full-13) had nothing open at sign-off.
 
 Sign-off times the standard cells with revision 0.1.3 of the kit's Liberty,
 as the OpenROAD flow's platform folder holds it, while the kit itself holds

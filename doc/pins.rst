@@ -1,4 +1,4 @@
-.. Written by scripts/pin_table.tcl from build/flow/final.odb of run full-16, not to be edited by hand.
+.. Written by scripts/pin_table.tcl from build/flow/final.odb of run full-17, not to be edited by hand.
 
 Every signal pin is a 0.72 by 0.20 um shape at the die's edge, and its position is the centre of that
 shape, in um from the die's lower left corner.

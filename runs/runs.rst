@@ -107,6 +107,14 @@ full-16            c221b43    4      fix2    -0.06 (15)  -0.1    -0.07 (15)  n/a
 full-16            c221b43    4      fix3    -0.05 (15)  -0.1    -0.05 (15)  n/a   0        59,507
 full-16            c221b43    4      final   +0.18 (3)   0.0     +0.00 (3)   0     0        59,507
 full-16b           0073689    4      fix3    0.00 (15)   0.0     -0.05 (15)  n/a   0        59,506
+full-17            47024ba    4      place   -0.55       -1.8    not run     n/a   not run  48,607
+full-17            47024ba    4      cts     -0.89       -60.4   +0.05       n/a   not run  57,782
+full-17            47024ba    4      groute  -0.93       -129.4  -0.43       0     n/a      60,083
+full-17            47024ba    4      droute  -1.23 (7)   -118.5  -0.20 (7)   n/a   0        60,083
+full-17            0059302    4      eco     -3.32 (15)  -138.4  -1.35 (15)  0     0        62,361
+full-17            5eb207c    4      fix     -0.27 (15)  -3.4    -0.60 (15)  n/a   0        63,025
+full-17            5eb207c    4      fix2    -0.20 (15)  -1.4    -0.04 (15)  n/a   0        63,209
+full-17            5eb207c    4      fix3    -0.13 (15)  -0.7    -0.06 (15)  n/a   0        n/a
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (16) Commit a00a66d with the two clock-tree fixes of commit faf61cd in its
@@ -133,6 +141,13 @@ later fix passes with that of commit c221b43; see ``full_pass_16.rst``.
 full-16b runs the third fix pass again with commit 0073689 on full-16's
 second fix pass, and then the finishing stage and sign-off, in a second
 folder; it was stopped before its sign-off step ended.
+
+full-17 is ``make signoff THREADS=8 ROUTE_THREADS=14`` from an empty build
+folder in a fresh clone of commit 47024ba, the layout of the eight-entry
+lookup. Its ECO stage ran again with commit 0059302 (100 rerouting rounds;
+one gcell was still over after 30) and its fix passes with commit 5eb207c;
+see ``full_pass_17.rst``. Its eco row is the ECO's database as the fix
+stage's first extraction reads it.
 
 eco1-trial is release 1.1's layout stage on full-14's routed database taken
 through the finishing stage, timed in func mode by ``flow/report_timing.tcl``

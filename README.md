@@ -9,42 +9,45 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Floorplan of lyssa_lpd without fill, drawn by make floorplan-png from run full-16's final database, the current design](runs/floorplan_16.png)
+![Floorplan of lyssa_lpd without fill, drawn by make floorplan-png from run full-17's final database, the current design](runs/floorplan_17.png)
 
-Status: not signed off. The RTL was repaired after release 1.0 (section
-Current design) and laid out by run full-16 (`runs/full_pass_16.rst`),
-`make signoff` from an empty build folder at commit 36e309a, whose three
-fix passes ran with the scripts of commits d204b9d and c221b43. Its
-sign-off run fails on one item: core_clk's port skew in scan shift at slow,
-1.499 ns against at most 1.2 ns, at `u_mbist.bist_start`, which the fix
-stage's launch step had moved to an earlier clock branch twice. Every other check that applies passes, DRC with fill (3,883 s) and
-LVS, setup, recovery and hold in every mode, power, IR drop and the
-gate-level simulations among them. Our own checks pass on its final database and netlist: scan, BIST, the reset
-simulation, the targets (cell count, decap 5.10%, spares, every SRAM clock
-within 0.9 +- 0.2 ns) and the views' read-back. Commit 0073689 keeps the
-launch step within 0.9 ns of the clock's mean. Run full-16b takes full-16's second fix pass through the third again with
-that commit and then through the finishing stage and sign-off
-(`runs/full_pass_16.rst`): its sign-off run passed 26 checks, clocks and
-slack among them, and our own checks passed, but the run was stopped before
-DRC, mutants and goals ended, so it has no verdict. The function checks of the
-current RTL pass (bench 17 of 17 items in 12 runs, coverage and mutants).
+Status: not signed off. The current RTL (commit 47024ba, section Current
+design) was laid out by run full-17 (`runs/full_pass_17.rst`), `make
+signoff` from an empty build folder at commit 47024ba, whose ECO stage ran
+with commit 0059302 and whose three fix passes ran with commit 5eb207c.
+Its sign-off run fails (section Closed and open): core_clk's port skew
+(1.638 ns against at most 0.5 ns in func and mbist, 66 of 82 port
+registers over, and 1.2 ns in shift), one clock pin at 229.7 ps of slew at
+typical (at most 150 ps), two clock pins over the fanout limit, hold at
+fast (-0.012 ns, 2 endpoints) and removal in shift at fast (-0.088 ns,
+axi_rst_n). Setup and recovery pass in every mode. Our own targets check
+fails on TR2's and TR3's SRAM clocks (0.352 and 0.506 ns early, against
+0.9 +- 0.2 ns) and on one incomplete spare group; scan, BIST and the reset
+simulation pass on its final netlist. The function checks of the current
+RTL pass (bench 17 of 17 items in 12 runs, coverage and mutants).
+
+The last layout of the RTL before the eight-entry lookup is run full-16
+(`runs/full_pass_16.rst`, commit 36e309a), which failed sign-off on one
+item, core_clk's port skew in shift (1.499 ns at `u_mbist.bist_start`).
 
 What changed in this round: the labeler no longer loses events when blobs
-finish quickly, a frame that cuts an accepted frame short is discarded, a
-frame's first pixel right after an acceptance no longer takes a busy bank,
-the OKAY answer of release 1.1 is in the RTL, sign-off's power window is
-the interval in which every lane is busy, and the interface and plan state
-fifteen more rules that verification needs, with a third review of the
-changed parts (`doc/design_review.rst`, cases 21 to 31).
+finish quickly or when pix_clk drifts against core_clk, a frame that cuts
+an accepted frame short is discarded, a frame's first pixel right after an
+acceptance no longer takes a busy bank, the OKAY answer of release 1.1 is
+in the RTL, sign-off's power window is the interval in which every lane is
+busy, and the interface and plan state fifteen more rules that
+verification needs, with a third review of the changed parts
+(`doc/design_review.rst`, cases 21 to 31).
 
 The outline is fixed at 3,869.76 by 1,288.98 um of core for 52% utilization
 at placement, in a die of 3,910.08 by 1,334.34 um (5,217,376 um2, within the
 specification's 5,217,400 um2), from the measured area of release 1.0
-(`doc/plan.rst`, floorplan section). The repaired RTL places at 51.7%.
+(`doc/plan.rst`, floorplan section). The current RTL places at 52.6%
+(run full-17).
 
 ## Current design
 
-The RTL of this commit is release 1.0's RTL (commit 5146dcd) with these
+The RTL of commit 47024ba is release 1.0's RTL (commit 5146dcd) with these
 changes:
 
 - The tracker turns finished blobs into records in two three-cycle stages
@@ -96,37 +99,37 @@ eco1-sources eco1-bench eco1-layout eco1-compare`). Their state there is in
 
 ## Targets and results
 
-Figures name their run in `runs/runs.rst`. full-16 is the current design's
+Figures name their run in `runs/runs.rst`. full-17 is the current design's
 layout from an empty build folder through three fix passes, with its
 sign-off run and our own checks on its final database. `bench` is
-sign-off's bench, coverage and mutants checks in the sign-off runs of
-full-15, full-15b and full-16 (the current RTL).
+sign-off's bench, coverage and mutants checks in sign-off's run of full-17
+and in the separate run of those checks on commit 47024ba (the current RTL).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup and recovery met in every mode (sign-off's slack check, 63 of 63 items) | full-16 | closed |
-| Hold at the fast corner | met in func, shift and mbist (slack check) | full-16 | closed |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup and recovery met in every mode and corner (sign-off's slack check) | full-17 | closed |
+| Hold at the fast corner | missed by 0.012 ns at 2 endpoints in func, shift and mbist; removal in shift missed by 0.088 ns at 5 (slack check, 59 of 63 items) | full-17 | open |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
-| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | in the constraints; sdc, constrained and exceptions checks pass | full-16 | closed |
-| Utilization 52%, outline fixed at RTL freeze | 51.7% at placement; die 5,217,376 um2 against at most 5,217,400 um2 | full-16 | closed |
-| Planned size (first estimate about 32,000 placed cells) | 46,023 at placement, 59,507 on the final database, under the plan's ceiling of 64,000 (`doc/plan.rst`, Planned size) | full-16 | closed against the corrected plan |
+| Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | in the constraints; sdc, constrained and exceptions checks pass | full-17 | closed for the constraints |
+| Utilization 52%, outline fixed at RTL freeze | 52.6% at placement; die 5,217,376 um2 against at most 5,217,400 um2 | full-17 | closed |
+| Planned size (first estimate about 32,000 placed cells) | 48,607 at placement, 63,252 on the final database, under the plan's ceiling of 64,000 (`doc/plan.rst`, Planned size) | full-17 | closed against the corrected plan |
 | Tail under 156,000 core cycles | 85,785 | bench | closed |
 | Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | bench | closed |
-| Decap at least 5% of standard-cell area | 72,926 um2, 5.10% | full-16 | closed |
-| Spare cells at least 1%, within 150 um | 1,368 cells in 171 complete groups, 2.30%, farthest 140.3 um | full-16 | closed |
-| Static IR drop at most 2% at 1.25 times peak | 1.43% on VSS and 1.31% on VDD at 83.1 mW, the lanes-busy peak (at most 1.6% at peak) | full-16 | closed |
-| Zero antenna violations, DRC and LVS clean with fill | antennas, DRC with fill (3 of 3 items) and LVS (15 of 15) pass | full-16 | closed |
-| Fill density | within the kit's density rules (sign-off's DRC, which runs the kit's density deck) | full-16 | closed |
-| SRAM clocks about 0.9 ns ahead of the registers | all 15 within 0.9 +- 0.2 ns at slow (0.783 to 0.973 ns early) and early at fast (0.328 to 0.434 ns) | full-16 | closed |
-| Clock slew and port skew | clock slew and port skew in func and mbist pass; core_clk port skew in shift 1.499 ns against 1.2 ns, at `u_mbist.bist_start` (1 of 5,273 port registers) | full-16 | open |
-| Slew, capacitance and fanout | no pin over (electrical, 28 of 28 items) | full-16 | closed |
-| Scan shift through all eight chains on the final netlist | 8 chains of 1,408 and 1,409 flops shifted at 25 MHz through the final netlist | full-16 | closed |
-| BIST on the final netlist | 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-16 | closed |
-| Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-16 | closed |
-| Testbench passes on RTL and netlists | RTL: 17 of 17 items; gate-level simulations in sign-off (gatesim, 24 of 24) pass | full-16 | closed |
+| Decap at least 5% of standard-cell area | 76,092 um2, 5.10% | full-17 | closed |
+| Spare cells at least 1%, within 150 um | 1,385 cells, 2.19%, farthest 141.5 um; 173 complete groups and one incomplete one | full-17 | open |
+| Static IR drop at most 2% at 1.25 times peak | 1.42% on VSS and 1.26% on VDD at 80.5 mW, the lanes-busy peak (at most 1.6% at peak) | full-17 | closed |
+| Zero antenna violations, DRC and LVS clean with fill | antennas and LVS (15 of 15) pass; DRC with fill had not ended when this was written | full-17 | open |
+| Fill density | judged by sign-off's DRC, which runs the kit's density deck and had not ended when this was written | full-17 | open |
+| SRAM clocks about 0.9 ns ahead of the registers | 13 of 15 within 0.9 +- 0.2 ns at slow (0.859 to 0.975 ns early); TR2 0.352 and TR3 0.506 ns early | full-17 | open |
+| Clock slew and port skew | core_clk port skew 1.638 ns (at most 0.5 ns in func and mbist, 1.2 ns in shift); clock slew 229.7 ps at typical at one pin (at most 150 ps); pix_clk and axi_clk pass (clocks check, 22 of 33 items) | full-17 | open |
+| Slew, capacitance and fanout | slew and capacitance pass; fanout 11 and 9 at two clock buffer outputs (at most 8) (electrical, 19 of 28 items) | full-17 | open |
+| Scan shift through all eight chains on the final netlist | 8 chains of 1,440 and 1,441 flops shifted at 25 MHz through the final netlist | full-17 | closed |
+| BIST on the final netlist | 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-17 | closed |
+| Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-17 | closed |
+| Testbench passes on RTL and netlists | RTL: 17 of 17 items; gate-level simulations in sign-off (gatesim, 24 of 24) pass | full-17 | closed |
 | Mutants | 29 of 30 overall, 17 of 20 in control logic; the four survivors proved equivalent by `make mutant-proofs` | bench | closed |
-| Coverage 90% lines and branches | 98.9% of lines, 96.4% of branches | bench | closed |
-| Hand-off views read back | pass: netlist, LEF, GDS, the three SPEF files and the Liberty models against the block at each corner | full-16 | closed |
+| Coverage 90% lines and branches | coverage check passes (3 of 3 items) | bench | closed |
+| Hand-off views read back | pass: netlist, LEF, GDS, the three SPEF files and the Liberty models against the block at each corner | full-17 | closed |
 
 ## Layout of the repository
 
@@ -160,7 +163,7 @@ It runs the model's self-test and a fresh generation of the cases, then
 `signoff run signoff/lyssa_lpd.toml --only lock,design,bench,mutants,coverage`, the
 flow through detailed placement with a check of every mode's constraints,
 `signoff run --early` on the placed database, and the floorplan check with its
-self-test. It took about 11 minutes on a clean clone of commit c77db22, with a
+self-test. It took 9 min 55 s on a clean clone of commit 0059302, with a
 flow run beside it.
 
 The full flow and sign-off:
@@ -201,51 +204,72 @@ does not apply.
 
 Closed for the current design: the specification (`doc/plan.rst`,
 `doc/interface.rst`), the design review table (`doc/design_review.rst`,
-three reviews), the RTL of every unit at commit 2c3aa97, the reference model
-and twenty-one testbench cases in twelve runs, which pass on the RTL,
+three reviews), the RTL of every unit at commit 47024ba, the reference model
+and twenty-two testbench cases in twelve runs, which pass on the RTL,
 mutants, coverage, the constraints of the three modes and the fixed
-outline. On full-16's layout: setup, recovery and hold in every mode, peak
-power over the lanes-busy window (83.1 mW) and static IR drop (1.43% on VSS
-at peak, within 1.6%), LVS, antennas, slew, capacitance and fanout, clock
-slew, the gate-level simulations, scan, BIST, the reset simulation, spares,
-decap, the SRAM clock offsets, the cell count and the views' read-back.
+outline. On full-17's layout: setup and recovery in every mode, the
+gate-level simulations, scan, BIST, the reset simulation, decap, spare
+reach, the cell count and 13 of the 15 SRAM clock offsets (section Targets
+and results for the rest of its sign-off run).
 
 Open:
 
-- Sign-off of the current layout. full-16's sign-off run fails on one
-  item: core_clk's port skew in scan shift at slow, 1.499 ns against at
-  most 1.2 ns, at `u_mbist.bist_start` (2.265 ns against a mean of
-  3.764 ns, 1 of 5,273 port registers). The fix stage's launch step had
-  moved that register to an earlier clock branch in its second round and
-  again in the third fix pass; it held registers on func-mode port paths
-  out of its moves, but not those that only shift mode reaches. Commit
-  0073689 keeps the step within 0.9 ns of the clock's mean. Run full-16b, with that commit on full-16's
-  second fix pass, passed the clocks check and 25 others and our own
-  checks, and was stopped before DRC, mutants and goals ended. A `make
-  signoff` from an empty build folder at commit 0073689 or later has not
-  been run; it would also run the fix stage again under the new bound.
+- Sign-off of the current layout. full-17's sign-off run fails on the
+  clocks, electrical and slack checks:
+  - core_clk's port skew: 1.638 ns at slow against at most 0.5 ns in func
+    and mbist (66 of 82 port registers over), and against at most 1.2 ns in
+    shift, at `u_result_out.queue_entry[0][56]` (5.498 ns against a mean of
+    3.86 ns). The fix stage found 72 of core_clk's 90 port registers more
+    than 0.4 ns after the mean before its first round (full-16: none at
+    its third pass). Its first round hung 17 late result registers each
+    on a buffer of its own on the output of their clock gate `_74034_`
+    (predicted 4.18 to 4.28 ns); at the third pass they stood at 5.2 to
+    5.3 ns. Why these branches came out about 1 ns later than predicted is
+    not yet analysed.
+  - Fanout: `_73860_/GCLK` at 11 and `clock_fix_2_6/X` at 9 (at most 8),
+    from the same step (seven buffers hung on `_73860_` in round 1) and
+    from the slow-clock-net buffers of round 2.
+  - Clock slew at typical: 229.7 ps at `u_labeler.g_ds[4].u_ds.write_data_q[10]`
+    (at most 150 ps).
+  - Hold at fast: -0.012 ns into `u_tree_lanes.g_macro[0].u_tr.wdata_q[33]`'s
+    scan input (2 endpoints), and removal in shift at fast: -0.088 ns from
+    axi_rst_n to `u_regs.tree_wdata[16]` (5 endpoints).
+  - Our targets check: TR2's and TR3's clocks 0.352 and 0.506 ns early at
+    slow (0.9 +- 0.2 ns); the fix stage found "no better tap within reach"
+    for both from its first round, after the ECO's full reroute. Besides
+    173 complete spare groups the check finds one incomplete group (1,385
+    spare cells against 173 times 8), which has not been looked at.
+  The next step is the fix stage again from the ECO's database with these
+  mends, which takes about 1 h 45 min to the final database and 1 h more
+  for sign-off on this machine.
+- Setup margin of the eight-entry lookup. Sign-off's setup check passes,
+  but the flow, with Liberty revision 0.1.4, ends its third fix pass at
+  -0.13 ns on paths of about 33 cells from the event FIFO through the
+  labeler's event decision and the merge-table write to the lookup's entry
+  clock gates and registers (`runs/full_pass_17.rst`).
 - The event rule's bounds have little margin. Cases `nesting` and
   `separation` pass at five levels of nesting and frames 512 pix_clk apart,
   but six levels lose one event, and frames 508 pix_clk apart lose one.
   Events lost beyond the bounds are counted, and no committed case checks
   them (`doc/design_review.rst`, cases 22, 23 and 25). The power of the
-  pixel phase is not measured (case 31).
+  pixel phase is not measured (case 31). The bench's `+pix_jitter_ps` runs
+  (teeth, noise, lattice, nesting and separation with 300 and 600 ps of
+  jitter, passing) were made by hand and are not among its twelve runs.
 - The Liberty revision (`runs/timing_gap.rst`). Sign-off times the standard
   cells with revision 0.1.3 of the kit's Liberty, from the OpenROAD flow's
   platform folder, and the flow with the kit's own revision 0.1.4, which
   reads setup on the worst endpoints 0.11 ns worse on average and up to
   0.27 ns. The flow's extraction now scales capacitance as sign-off does
   (1.12 at slow, 0.88 at fast, resistance nominal).
-- The integration notes give full-16's clock latencies and cross-domain
-  slacks. The axi_clk to core_clk hold path is 0.05 ns short there with
-  the flow's Liberty revision, which sign-off's revision passes, so the
-  notes ask the chip to bring axi_clk no earlier than core_clk at the
-  block's pins.
+- The integration notes give full-17's clock latencies and cross-domain
+  slacks: axi_clk may come at most 0.05 ns before and 0.09 ns after
+  core_clk at the block's pins.
 - The floorplan corridor through the tree-store column and registers at the
   SRAM pins are not done.
 - Mutants 17, 96, 102 and 104 survive in sign-off's mutants check, which
   does not prove them equivalent itself. `make mutant-proofs` proves all
-  four equivalent (run on commit 02f6af8: 17 in 5 s, 96 in 171 s, 102 in
-  265 s, 104 in 2 s), each under the conditions written beside it in
-  `tests/equiv/prove_mutants.py`, and its self-test fails on four changes at
-  the same pins that do alter an output.
+  four equivalent on the current RTL (17 in 4 s, 102 in 191 s and 104 in
+  1 s at commit 47024ba; 96 at commit 6f277fc, whose proof state follows the
+  lookup's eight entries, in 2 min 36 s), each under the conditions written
+  beside it in `tests/equiv/prove_mutants.py`, and its self-test fails on
+  four changes at the same pins that do alter an output.
