@@ -334,9 +334,8 @@ Hold at fast                       -0.012 ns, 2 endpoints      Scan input of two
 Removal in shift at fast           -0.088 ns, 5 endpoints      axi_rst_n to tree-store write registers
 =================================  ==========================  ==============================================
 
-Setup and recovery are met in every mode, LVS passes, and power and IR drop
-pass (section Power, run full-17). DRC with fill had not ended when these
-notes were written. Release 1.0 (run full-13) had nothing open at sign-off.
+Setup and recovery are met in every mode, DRC with fill and LVS pass, and
+power and IR drop pass (section Power, run full-17). Release 1.0 (run full-13) had nothing open at sign-off.
 
 Sign-off times the standard cells with revision 0.1.3 of the kit's Liberty,
 as the OpenROAD flow's platform folder holds it, while the kit itself holds

@@ -118,7 +118,11 @@ Sign-off of full-17
 
 The finishing stage and the views ended at 14:44, and the sign-off step
 (``signoff run`` with ``--record``, configuration of commit 5eb207c) ran
-from 14:44. Failed:
+from 14:44 to 15:49. Verdict: SIGNOFF FAIL, 26 checks passed and three
+failed; frozen, rebuilt, levels, faults and record did not apply (record
+wrote the figures to ``signoff.csv``, among them setup slack +0.096 ns,
+hold slack -0.088 ns and 80.48 mW). DRC with fill passed in 3,925 s.
+Failed:
 
 - clocks (22 of 33 items): core_clk's port skew at slow, 1.638 ns against
   at most 0.5 ns in func and mbist (66 of 82 port registers over) and
@@ -143,7 +147,7 @@ placement, crossings, equiv, grid, parasitics, corners, coverage,
 constrained, exceptions, sdc, gatesim (24 of 24), power (80.5 mW in the
 lanes-busy window, 23.9 mW of it in the SRAMs, summed from sign-off's
 per-instance table), routing, macros, ir (worst static drop 15.1 mV, 1.26%,
-on VDD and 17.0 mV, 1.42%, on VSS), mutants, rtl and lvs (15 of 15).
+on VDD and 17.0 mV, 1.42%, on VSS), mutants, rtl, lvs (15 of 15), drc (3 of 3, with fill) and goals.
 
 Crossings of full-17
 --------------------

@@ -114,7 +114,8 @@ full-17            47024ba    4      droute  -1.23 (7)   -118.5  -0.20 (7)   n/a
 full-17            0059302    4      eco     -3.32 (15)  -138.4  -1.35 (15)  0     0        62,361
 full-17            5eb207c    4      fix     -0.27 (15)  -3.4    -0.60 (15)  n/a   0        63,025
 full-17            5eb207c    4      fix2    -0.20 (15)  -1.4    -0.04 (15)  n/a   0        63,209
-full-17            5eb207c    4      fix3    -0.13 (15)  -0.7    -0.06 (15)  n/a   0        n/a
+full-17            5eb207c    4      fix3    -0.13 (15)  -0.7    -0.06 (15)  n/a   0        63,252
+full-17            5eb207c    4      final   +0.10 (3)   0.0     -0.09 (3)   0     0        63,252
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (16) Commit a00a66d with the two clock-tree fixes of commit faf61cd in its

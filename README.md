@@ -15,12 +15,15 @@ Status: not signed off. The current RTL (commit 47024ba, section Current
 design) was laid out by run full-17 (`runs/full_pass_17.rst`), `make
 signoff` from an empty build folder at commit 47024ba, whose ECO stage ran
 with commit 0059302 and whose three fix passes ran with commit 5eb207c.
-Its sign-off run fails (section Closed and open): core_clk's port skew
+Its sign-off run gives SIGNOFF FAIL, 26 checks passed and three failed
+(section Closed and open): core_clk's port skew
 (1.638 ns against at most 0.5 ns in func and mbist, 66 of 82 port
 registers over, and 1.2 ns in shift), one clock pin at 229.7 ps of slew at
 typical (at most 150 ps), two clock pins over the fanout limit, hold at
 fast (-0.012 ns, 2 endpoints) and removal in shift at fast (-0.088 ns,
-axi_rst_n). Setup and recovery pass in every mode. Our own targets check
+axi_rst_n). Setup and recovery pass in every mode (setup slack +0.096 ns),
+and so do DRC with fill, LVS, power (80.5 mW) and IR drop (1.42%). Our own
+targets check
 fails on TR2's and TR3's SRAM clocks (0.352 and 0.506 ns early, against
 0.9 +- 0.2 ns) and on one incomplete spare group; scan, BIST and the reset
 simulation pass on its final netlist. The function checks of the current
@@ -107,7 +110,7 @@ and in the separate run of those checks on commit 47024ba (the current RTL).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup and recovery met in every mode and corner (sign-off's slack check) | full-17 | closed |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup and recovery met in every mode and corner (sign-off's slack check; setup slack +0.096 ns) | full-17 | closed |
 | Hold at the fast corner | missed by 0.012 ns at 2 endpoints in func, shift and mbist; removal in shift missed by 0.088 ns at 5 (slack check, 59 of 63 items) | full-17 | open |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
 | Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | in the constraints; sdc, constrained and exceptions checks pass | full-17 | closed for the constraints |
@@ -118,8 +121,8 @@ and in the separate run of those checks on commit 47024ba (the current RTL).
 | Decap at least 5% of standard-cell area | 76,092 um2, 5.10% | full-17 | closed |
 | Spare cells at least 1%, within 150 um | 1,385 cells, 2.19%, farthest 141.5 um; 173 complete groups and one incomplete one | full-17 | open |
 | Static IR drop at most 2% at 1.25 times peak | 1.42% on VSS and 1.26% on VDD at 80.5 mW, the lanes-busy peak (at most 1.6% at peak) | full-17 | closed |
-| Zero antenna violations, DRC and LVS clean with fill | antennas and LVS (15 of 15) pass; DRC with fill had not ended when this was written | full-17 | open |
-| Fill density | judged by sign-off's DRC, which runs the kit's density deck and had not ended when this was written | full-17 | open |
+| Zero antenna violations, DRC and LVS clean with fill | antennas, DRC with fill (3 of 3 items, 3,925 s) and LVS (15 of 15) pass | full-17 | closed |
+| Fill density | within the kit's density rules (sign-off's DRC, which runs the kit's density deck) | full-17 | closed |
 | SRAM clocks about 0.9 ns ahead of the registers | 13 of 15 within 0.9 +- 0.2 ns at slow (0.859 to 0.975 ns early); TR2 0.352 and TR3 0.506 ns early | full-17 | open |
 | Clock slew and port skew | core_clk port skew 1.638 ns (at most 0.5 ns in func and mbist, 1.2 ns in shift); clock slew 229.7 ps at typical at one pin (at most 150 ps); pix_clk and axi_clk pass (clocks check, 22 of 33 items) | full-17 | open |
 | Slew, capacitance and fanout | slew and capacitance pass; fanout 11 and 9 at two clock buffer outputs (at most 8) (electrical, 19 of 28 items) | full-17 | open |
@@ -163,8 +166,8 @@ It runs the model's self-test and a fresh generation of the cases, then
 `signoff run signoff/lyssa_lpd.toml --only lock,design,bench,mutants,coverage`, the
 flow through detailed placement with a check of every mode's constraints,
 `signoff run --early` on the placed database, and the floorplan check with its
-self-test. It took 9 min 55 s on a clean clone of commit 0059302, with a
-flow run beside it.
+self-test. It took 10 min 17 s on a clean clone of commit 70fbf6b, with
+sign-off's DRC running beside it.
 
 The full flow and sign-off:
 
@@ -207,8 +210,8 @@ Closed for the current design: the specification (`doc/plan.rst`,
 three reviews), the RTL of every unit at commit 47024ba, the reference model
 and twenty-two testbench cases in twelve runs, which pass on the RTL,
 mutants, coverage, the constraints of the three modes and the fixed
-outline. On full-17's layout: setup and recovery in every mode, the
-gate-level simulations, scan, BIST, the reset simulation, decap, spare
+outline. On full-17's layout: setup and recovery in every mode, DRC with
+fill, LVS, antennas, power and IR drop, the gate-level simulations, scan, BIST, the reset simulation, decap, spare
 reach, the cell count and 13 of the 15 SRAM clock offsets (section Targets
 and results for the rest of its sign-off run).
 
