@@ -230,43 +230,69 @@ comb (256 one-pixel runs at x = 0, 2, ..., 510 under one run 0 to 511) every
 previous set maps straight to current slot 0, so no lookup needs more. A
 staircase of falling labels from left to right behaves the same way, since
 every join keeps the leftmost set and nothing points at a set that later loses.
-A longer chain forms only when U-shaped blobs nest inside one another within
-one line, one read for each level of nesting. Each such read costs four core
-cycles (issue, three cycles of macro latency, next issue), after a run-list
-read of three cycles. The labeler looks eight previous runs ahead and snoops
-merge-table writes for them. The stream delivers previous runs no faster than
-one every two pixels, which is three core cycles at an 80 MHz pix_clk, so a
-run is fetched at least 24 core cycles before the labeler reaches it: enough
-for the run-list read and five merge-table reads (3 + 5 x 4 = 23 cycles).
-This bound holds at every phase and drift of pix_clk against core_clk and
-for any slower pix_clk, since it counts only core cycles per pixel, never
-where the pixel edges fall. Lookups that need more reads are absorbed by the
-event FIFO. An event that finds the FIFO full is dropped and counted in
-EVENTS_DROPPED.
+A longer chain forms when U-shaped blobs nest inside one another within one
+line: every merge of kind B that joins a set to the arch around it adds one
+link, so the runs of a set inside several bridged arches walk one read for
+each arch. Each read costs four core cycles (issue, three cycles of macro
+latency, next issue), after a run-list read of three cycles. The labeler looks
+eight previous runs ahead and snoops merge-table writes for them. The stream
+delivers previous runs no faster than one every two pixels, which is three
+core cycles at an 80 MHz pix_clk, so a run is fetched at least 24 core cycles
+before the labeler reaches it: enough for the run-list read and five
+merge-table reads (3 + 5 x 4 = 23 cycles). This bound holds at every phase
+and drift of pix_clk against core_clk and for any slower pix_clk, since it
+counts only core cycles per pixel, never where the pixel edges fall.
+
+The merge table has one read port, so at one previous run every three core
+cycles the lookups have three reads a run between them, however their reads
+overlap. A walk passes only words that no later write of the same line
+changes: links, and previous sets already mapped into line y. When a lookup
+has taken two such steps from its run's slot, the slot and the root that the
+walk reached become a shortcut. The lookup keeps four shortcuts, replaces the
+oldest first (a newer walk of the same slot replaces that slot's own) and
+forgets them at each line's end. A run whose slot has a shortcut starts its
+walk at that root, and so takes one read, or two when that root has since
+been mapped into line y, plus one for each link that line y itself has added
+above it. Only the lookups of a slot that start before its first walk ends,
+at most the eight in flight, walk the whole chain. A line of runs under
+bridged arches therefore costs at most two reads a run once its first eight
+runs are resolved. At five levels those eight whole walks take six reads
+each, and the event FIFO holds the events that wait behind them while the
+later runs, at two reads, make up the backlog. Lookups that need more
+reads than the stream leaves time for are absorbed by the event FIFO. An
+event that finds the FIFO full is dropped and counted in EVENTS_DROPPED.
 
 No event is lost when every line is followed by at least 8 idle pix_clk
 cycles, frames are separated as required (see Frames, banks and settings) and
 U-shaped blobs nest at most five deep. Within those bounds the lines may hold
 any pattern of runs up to the 256-run limit, and blobs may finish at any rate.
-The ISP's stream leaves 82 idle cycles a line. The hardest line is 256
-one-pixel runs at every second column, on which the labeler spends about
-three core cycles a run, as many as the stream takes to deliver it, so after
-such a line it needs 6 to 8 idle cycles to catch up.
+The ISP's stream leaves 82 idle cycles a line. The hardest line for the
+labeler is 256 one-pixel runs at every second column, on which it spends
+about three core cycles a run, as many as the stream takes to deliver it, so
+after such a line it needs 6 to 8 idle cycles to catch up. The lookups keep
+ahead of it on such a line as long as each run takes at most three reads on
+average, which the shortcuts give for runs under any number of arches.
 
 Nesting is the one case that the line's idle cycles do not cover. Take five
 arches nested inside one another whose feet reach line y-1, with line y
 bridging each foot to the next one outward by a merge of kind B. Every bridge
-makes one more current set point to its neighbour, so a lookup in line y+1
-walks up to five merge-table reads. When line y+1 holds 256 one-pixel runs
-from column 0, the events wait behind these lookups, and the event FIFO
-still has room at five levels but overflows at six. Deeper nesting can
-therefore lose events, and they are counted in EVENTS_DROPPED. The noise and
-lattice cases of the testbench check the rule at the ISP's timing, with
-blobs finishing as fast as the stream allows, the nesting case at five levels
-and the separation case at frames exactly 512 pix_clk cycles apart. The teeth
-case holds lines of up to 256 one-pixel runs that all join one set, so that
-every lookup takes two reads. The testbench runs these five cases with a
-pix_clk of 12.5 ns and again of 12.55 ns, which drifts against core_clk.
+makes one more current set point to its neighbour, so the lookups of the
+feet in line y+1, each of its own slot, walk up to five merge-table reads,
+and no shortcut helps them. When line y+1 holds 256 one-pixel runs from
+column 0, the events wait behind these lookups, and the event FIFO still has
+room at five levels but overflows at six. Deeper nesting can therefore lose
+events, and they are counted in EVENTS_DROPPED. The noise and lattice cases
+of the testbench check the rule at the ISP's timing, with blobs finishing as
+fast as the stream allows, the nesting case at five levels and the
+separation case at frames exactly 512 pix_clk cycles apart. The teeth case
+holds lines of up to 256 one-pixel runs that all join one set, so that every
+lookup takes two reads. The arches case holds lines of one-pixel runs under
+one to four bridged arches around a comb, up to five levels, so that every
+run's slot links through each arch in turn, also with a separate blob between
+each two teeth so that lookups of the comb's slot alternate with others, and
+at four arches from column 0 with 8 idle cycles a line. The
+testbench runs these six cases with a pix_clk of 12.5 ns and again of
+12.55 ns, which drifts against core_clk.
 
 Finished blobs
 ~~~~~~~~~~~~~~

@@ -1105,6 +1105,72 @@ def teeth(case):
     case.end()
 
 
+ARCH_LEFT = 692
+ARCH_COMB_END = 1202
+
+
+def arches_frame(depth, blobs=False, left=ARCH_LEFT):
+    """depth arches around a comb, whose set the line below the feet bridges outward arch by arch (kinds B).
+
+    With left at 692, arch k (0 the outer) has its bar on line 2k from column 692 + 4k, its left foot under it down to
+    the bridge line and its right foot of three columns at 1206 + 6 (depth - 1 - k) down to the line above the bridge
+    line. The comb's bar is on line 2 depth from 692 + 4 depth to 1202, and its teeth are one pixel wide, at every
+    second column on the line under the bar (256 runs with the feet) and, without the last, on the bridge line and the
+    two lines after it. On the bridge line, bridge j runs from 1202 + 6j to 1206 + 6j, from the comb (j = 0) or a right
+    foot to the next right foot outward. Another left moves it all. Every tooth of the bridge line then holds the comb's slot, which links through each arch's
+    set in turn, so each lookup on the next line walks one link per arch. With blobs, the teeth below the bar stand at
+    every fourth column (and at 1202), and a separate blob of one by three pixels stands between each two teeth from
+    the bridge line on, so that lookups of the comb's slot alternate with lookups of other sets.
+    """
+    comb = left + 4 * depth
+    comb_end = left + ARCH_COMB_END - ARCH_LEFT
+    bridge_line = 2 * depth + 2
+    image = Image(1920, bridge_line + 4)
+    step = 4 if blobs else 2
+    for arch in range(depth):
+        start = left + 4 * arch
+        foot = comb_end + 4 + 6 * (depth - 1 - arch)
+        image.rect(start, 2 * arch, foot + 3 - start, 1, WHITE)
+        image.rect(start, 2 * arch + 1, 1, bridge_line - 2 * arch, WHITE)
+        image.rect(foot, 2 * arch + 1, 3, bridge_line - 1 - 2 * arch, WHITE)
+    image.rect(comb, 2 * depth, comb_end + 1 - comb, 1, WHITE)
+    teeth = list(range(comb, comb_end - 1, step))
+    for x in teeth + [comb_end]:
+        image.put(x, 2 * depth + 1, lamp_pixel(WHITE, 4))
+    for y in range(bridge_line, bridge_line + 3):
+        for x in teeth:
+            image.put(x, y, lamp_pixel(WHITE, 4))
+        if blobs:
+            for x in teeth[:-1]:
+                image.put(x + 2, y, lamp_pixel(WHITE, 4))
+    for bridge in range(depth):
+        image.rect(comb_end + 6 * bridge, bridge_line, 5, 1, WHITE)
+    return image
+
+
+def arches(case):
+    """Lookups that walk one link for each arch around a comb, at every previous run of a line."""
+    case.comment("settings and trees")
+    case.start({
+        REG_FRAME_SIZE: frame_size(1920, 10),
+        REG_MIN_AREA: 1,
+    })
+    frames = [(depth, False, ARCH_LEFT, LINE_BLANK) for depth in (1, 2, 3, 4)]
+    frames += [(depth, True, ARCH_LEFT, LINE_BLANK) for depth in (2, 3, 4)]
+    frames += [(4, False, 0, 8), (4, True, 0, 8)]
+    for depth, blobs, left, line_blank in frames:
+        image = arches_frame(depth, blobs, left)
+        between = ", a blob between each two teeth" if blobs else ""
+        case.comment(f"one blob: {depth} arches around a comb from column {left}{between}, "
+                     f"{line_blank} idle cycles a line")
+        case.write(REG_FRAME_SIZE, frame_size(1920, len(image.rows)))
+        case.enable()
+        case.send_frame(image, line_blank=line_blank)
+        case.wait_records()
+        case.settle()
+    case.end()
+
+
 def few_lamps(seed, count, height=12):
     image = Image(32, height)
     rng = random.Random(seed)
@@ -1562,7 +1628,7 @@ def unmapped(case):
 
 
 CASES = [workload, basic, comb, shapes, limits, trees, stalls, pixreset, corereset, axireset, mbist, axi, window,
-         mbistfail, unmapped, noise, lattice, shortend, bankrace, nesting, separation, teeth]
+         mbistfail, unmapped, noise, lattice, shortend, bankrace, nesting, separation, teeth, arches]
 
 
 def write_cases(directory, names=None):

@@ -6,6 +6,12 @@
 // a root of the current line. Every merge-table write is compared with the
 // entries' addresses, so a lookup in flight or already finished always shows
 // the table as it stands after that write.
+//
+// A walk passes only words that no later write of the line changes: links,
+// and previous sets already mapped. So when the labeler takes a lookup that
+// has walked two links or mappings from its run's slot, the slot and the root
+// it reached go into a table of shortcuts, and a later run of that slot
+// starts at that root.
 
 module lpd_labeler_lookup (
   input  logic        clk,
@@ -51,6 +57,8 @@ module lpd_labeler_lookup (
   localparam int ENTRIES = 8;
   localparam int PTR = $clog2(ENTRIES);
   localparam logic [PTR:0] FULL = ENTRIES;
+  localparam int SHORTCUTS = 4;
+  localparam int SC_PTR = $clog2(SHORTCUTS);
 
   localparam logic [1:0] KIND_ROOT   = 2'd0;
   localparam logic [1:0] KIND_LINK   = 2'd1;
@@ -70,6 +78,14 @@ module lpd_labeler_lookup (
   logic [9:0]  entry_word      [ENTRIES];
   logic        entry_override  [ENTRIES];
   logic [9:0]  entry_override_word [ENTRIES];
+  logic [7:0]  entry_slot      [ENTRIES];
+  logic [1:0]  entry_hops      [ENTRIES];
+
+  // shortcuts: a previous run's slot and a root that its walk has reached
+  logic        sc_valid  [SHORTCUTS];
+  logic [7:0]  sc_slot   [SHORTCUTS];
+  logic [8:0]  sc_root   [SHORTCUTS];
+  logic [SC_PTR-1:0] sc_next;
 
   logic [PTR-1:0] head;
   logic [PTR-1:0] tail;
@@ -114,6 +130,66 @@ module lpd_labeler_lookup (
                        && entry_addr[issue_entry] == {current_half, open_slot};
   assign mt_rd_en = issue && !issue_short && !clear;
   assign mt_rd_addr = entry_addr[issue_entry];
+
+  // A run arriving from the run list starts at its slot's shortcut, if any.
+  logic [7:0] load_slot;
+  logic       load_hit;
+  logic [8:0] load_addr;
+
+  assign load_slot = rl_rd_data[29:22];
+
+  always_comb begin
+    load_hit = 1'b0;
+    load_addr = {!current_half, load_slot};
+    for (int k = SHORTCUTS - 1; k >= 0; k--) begin
+      if (sc_valid[k] && sc_slot[k] == load_slot) begin
+        load_hit = 1'b1;
+        load_addr = sc_root[k];
+      end
+    end
+  end
+
+  // A head taken after two steps or more gives a shortcut, in place of its
+  // slot's older one or else in the next place in turn.
+  logic           record;
+  logic [7:0]     record_slot;
+  logic           record_found;
+  logic [SC_PTR-1:0] record_place;
+
+  assign record = pop && entry_hops[head] == 2'd2;
+  assign record_slot = entry_slot[head];
+
+  always_comb begin
+    record_found = 1'b0;
+    record_place = sc_next;
+    for (int k = SHORTCUTS - 1; k >= 0; k--) begin
+      if (sc_valid[k] && sc_slot[k] == record_slot) begin
+        record_found = 1'b1;
+        record_place = SC_PTR'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sc_next <= '0;
+      for (int k = 0; k < SHORTCUTS; k++) begin
+        sc_valid[k] <= 1'b0;
+        sc_slot[k] <= '0;
+        sc_root[k] <= '0;
+      end
+    end else if (clear || line_start) begin
+      sc_next <= '0;
+      for (int k = 0; k < SHORTCUTS; k++)
+        sc_valid[k] <= 1'b0;
+    end else if (record) begin
+      sc_valid[record_place] <= 1'b1;
+      sc_slot[record_place] <= record_slot;
+      sc_root[record_place] <= entry_addr[head];
+      if (!record_found)
+        sc_next <= sc_next + 1'b1;
+    end
+  end
 
   // head
   assign remaining = resolved != line_total;
@@ -236,6 +312,8 @@ module lpd_labeler_lookup (
         entry_word[e] <= '0;
         entry_override[e] <= 1'b0;
         entry_override_word[e] <= '0;
+        entry_slot[e] <= '0;
+        entry_hops[e] <= '0;
       end else if (clear) begin
         entry_valid[e] <= 1'b0;
         entry_state[e] <= STATE_LOAD;
@@ -253,7 +331,9 @@ module lpd_labeler_lookup (
           if (rl_tag_valid[2] && rl_tag_entry[2] == PTR'(e)) begin
             entry_start[e] <= rl_rd_data[10:0];
             entry_end[e] <= rl_rd_data[21:11];
-            entry_addr[e] <= {!current_half, rl_rd_data[29:22]};
+            entry_addr[e] <= load_addr;
+            entry_slot[e] <= load_slot;
+            entry_hops[e] <= '0;
             entry_state[e] <= STATE_NEED;
           end
 
@@ -275,6 +355,8 @@ module lpd_labeler_lookup (
             entry_addr[e] <= addr_in;
             entry_override[e] <= 1'b0;
             entry_state[e] <= kind_in == KIND_LINK || kind_in == KIND_MAPPED ? STATE_NEED : STATE_DONE;
+            if ((kind_in == KIND_LINK || kind_in == KIND_MAPPED) && entry_hops[e] != 2'd2)
+              entry_hops[e] <= entry_hops[e] + 2'd1;
           end
         end
       end
