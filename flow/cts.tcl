@@ -127,7 +127,9 @@ for {set round 0} {$round < $clock_repeat_rounds} {incr round} {
             }
         }
         # A clock gate or a smaller buffer first gets a repeater beside it that takes over its whole net, since the
-        # gates' sg13g2_slgcp_1 drove root buffers 850 um away across the tree-store column with 0.9 ns of slew
+        # gates' sg13g2_slgcp_1 drove root buffers 850 um away across the tree-store column with 0.9 ns of slew. Its
+        # loads are grouped in the same round: in full-17, 20 repeaters that took over a net in the last round were
+        # left 790 to 880 um from their single loads.
         if {[[[$driver getInst] getMaster] getName] ne $clock_repeat_buffer} {
             set buffer [odb::dbInst_create $block $repeat_master clock_repeat_$repeaters]
             set branch [odb::dbNet_create $block clock_repeat_net_$repeaters]
@@ -142,7 +144,7 @@ for {set round 0} {$round < $clock_repeat_rounds} {incr round} {
             $buffer setLocation $driver_x $driver_y
             $buffer setPlacementStatus PLACED
             incr repeaters
-            continue
+            set net $branch
         }
         foreach group [clock_load_groups $loads [expr {$clock_repeat_span * $dbu}]] {
             set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
@@ -294,7 +296,10 @@ proc clock_tap_points {} {
 # In full-6 TR3's buffer hung on a 575 fF net 1.3 mm long, whose wire delay fell less than the cells' from slow to
 # fast, so the SRAM was 0.35 ns early at slow but 0.04 ns late at fast, and its input pins missed hold after routing.
 # The first pick estimates the buffer and repeater delays. Each later one uses the buffer's measured delay and
-# corrects the estimate by what the previous pick missed at the SRAM's clock pin.
+# corrects the estimate by what the previous pick missed at the SRAM's clock pin. Taps whose line to the SRAM's buffer
+# would pass a macro (crosses_macro) are taken only where no other lies within macro_tap_reach: in full-17, TR2's
+# and TR3's lines ran round the end of the macro row between their two ends, 1.2 to 1.6 mm for 190 to 520 um, and
+# their SRAMs' clocks came 0.35 and 0.51 ns ahead of the registers instead of 0.9 ns.
 proc tap_repeater_count {distance} {
     expr {$distance > $::macro_tap_step ? int(ceil($distance / $::macro_tap_step)) : 0}
 }
@@ -314,20 +319,25 @@ proc hang {key input taps target delay bias x y} {
     set best ""
     set best_error inf
     set best_time 0.0
-    for {set radius $::macro_tap_radius} {$best eq "" || ($best_error > $::macro_tap_tolerance && $radius <= $::macro_tap_reach)} \
-        {set radius [expr {2 * $radius}]} {
-        foreach tap $taps {
-            lassign $tap net tap_x tap_y time
-            set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-            if {$distance > $radius} continue
-            set predicted [expr {$time + $delay + [tap_repeater_count $distance] * $::macro_tap_repeater_delay}]
-            set error [expr {abs($predicted + $bias - $target)}]
-            if {$error < $best_error} {
-                set best [list $net $tap_x $tap_y $distance]
-                set best_error $error
-                set best_time $predicted
+    foreach across {0 1} {
+        for {set radius $::macro_tap_radius} \
+            {($best eq "" && ($across || $radius <= $::macro_tap_reach)) \
+                || ($best_error > $::macro_tap_tolerance && $radius <= $::macro_tap_reach)} \
+            {set radius [expr {2 * $radius}]} {
+            foreach tap $taps {
+                lassign $tap net tap_x tap_y time
+                set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+                if {$distance > $radius || (!$across && [crosses_macro $tap_x $tap_y $x $y])} continue
+                set predicted [expr {$time + $delay + [tap_repeater_count $distance] * $::macro_tap_repeater_delay}]
+                set error [expr {abs($predicted + $bias - $target)}]
+                if {$error < $best_error} {
+                    set best [list $net $tap_x $tap_y $distance]
+                    set best_error $error
+                    set best_time $predicted
+                }
             }
         }
+        if {$best ne ""} break
     }
 
     remove_tap_line $key

@@ -19,6 +19,23 @@ set repair_slew_margin 20
 set repair_cap_margin 20
 set block [ord::get_db_block]
 
+# Clock nets as routed
+# The repair leaves the clock tree alone, so each clock net whose pins and cells stay as they are keeps the route
+# that the routing stages gave it (flow/parasitics.tcl, restore_routed_wires), and the routes of its cells' pins
+# stay where the legalization below leaves them. In full-17 the ECO's global routing of every net took three leaf
+# nets of the result registers' gate, routed along the east edge at the detailed routing stage, 1 mm west round the
+# tree store (3.2 to 4.3 mm of wire for 540 to 570 um apart), and those registers' clocks came 1.3 to 1.6 ns late.
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [cell_state $inst]
+}
+set clock_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        dict set clock_pins [$net getName] [net_pins $net]
+    }
+}
+
 # Extracted parasitics
 # Each corner has its own, as at sign-off (flow/parasitics.tcl)
 # Nets that the repair makes have no extracted parasitics. With no estimate behind them the resizer took them for
@@ -74,9 +91,44 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterat
 repair_timing -hold -hold_margin $reroute_hold_margin -setup_margin $eco_setup_margin
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 put_up_fences $fences
+
+# Clock nets that keep their routes
+proc kept_clock_nets {cells clock_pins} {
+    set kept {}
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {![dict exists $clock_pins $name] || [dict get $clock_pins $name] ne [net_pins $net]} continue
+        set same 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![dict exists $cells [$inst getName]] || [dict get $cells [$inst getName]] ne [cell_state $inst]} {
+                set same 0
+                break
+            }
+        }
+        if {$same} {
+            lappend kept $net
+        }
+    }
+    return $kept
+}
+
 # Repair buffers that land over the tree-store macros find their nearest legal site outside the fences beyond
-# the legalizer's default reach of 500 sites
+# the legalizer's default reach of 500 sites. The cells of the clock nets that keep their routes stay put.
+set held {}
+foreach net [kept_clock_nets $cells $clock_pins] {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+}
 legalize
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
@@ -84,17 +136,22 @@ puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
 # Routing
 # The router misread its own wires on the routed database: it stopped on non-orthogonal wires at SRAM and port pins
 # (DRT-1010, 43 nets in full-3), and with those nets' wires taken up, its first iteration found 589,785 violations,
-# against 19,300 on the first route from global routes. Every signal and clock wire is therefore taken up after the
-# repair, and the design is routed again as in the routing stages: global routing, diodes on the global routes, and
-# detailed routing.
-set unrouted 0
+# against 19,300 on the first route from global routes. Every signal wire, and the wire of every clock net that the
+# repair or the legalization changed, is therefore taken up after the repair, and those nets are routed again as in
+# the routing stages: global routing, diodes on the global routes, and detailed routing. The other clock nets get
+# their wires back from the routed database, which global routing takes as given.
+set kept {}
+foreach net [kept_clock_nets $cells $clock_pins] {
+    dict set kept $net 1
+}
+set touched {}
 foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr unrouted
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![dict exists $kept $net]} {
+        dict set touched $net 1
     }
 }
-puts "eco: wires of $unrouted nets taken up"
+set restored [restore_routed_wires $out/8_detail_route.odb $touched]
+puts "eco: wires of [dict size $touched] nets taken up, [dict size $kept] clock nets kept, $restored wires restored"
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

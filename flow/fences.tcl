@@ -396,3 +396,27 @@ proc repair_routed_antennas {route_args {rounds 5}} {
     }
     puts "antenna rounds: [check_antennas] nets over the ratio after $rounds rounds"
 }
+
+# Whether the box between two points overlaps an SRAM, so that a clock branch between them must go round it
+# Over the SRAMs only Metal5 is free, between the macros' supply stripes, so a branch across one can be routed only
+# round it. In a trial of the third fix run the branch from clock_repeat_451, north of TR0, to clock_repeat_83 south of
+# it was laid straight across the macro on Metal5 and left three shorts with its stripes. In full-17 the router took
+# SRAM tap lines whose ends lay on two sides of a macro row round its end, 1.2 to 1.4 mm for 190 to 520 um apart.
+proc crosses_macro {x0 y0 x1 y1} {
+    if {![info exists ::macro_boxes]} {
+        set ::macro_boxes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box $::macro_boxes {
+        lassign $box mx0 my0 mx1 my1
+        if {min($x0, $x1) < $mx1 && max($x0, $x1) > $mx0 && min($y0, $y1) < $my1 && max($y0, $y1) > $my0} {
+            return 1
+        }
+    }
+    return 0
+}

@@ -57,11 +57,6 @@ proc report_fix_timing {title} {
     report_tns
 }
 
-# Cells and pins before a repair
-# A net keeps its wire unless the repair changed its pins or a cell on it
-proc cell_state {inst} {
-    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
-}
 
 # Antenna diodes are no loads of a clock buffer and stay on the net they protect: a clock branch of diodes alone was
 # left open by the router (run full-8, clock_fix_net_1_5). A buffer that takes every load of a net for a
@@ -100,9 +95,6 @@ proc is_macro_tap {inst} {
     expr {![[$inst getMaster] isBlock] && [feeds_macro_clock $inst]}
 }
 
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-}
 
 # Electrical repair on the extraction
 # repair_design finds these pins but changes nothing, since it judges its own estimates of the nets (TR0's A_DIN[52]
@@ -244,29 +236,7 @@ proc move_pin {iterm net} {
     return $old
 }
 
-# A new clock branch from one point to another that would pass an SRAM
-# Over the SRAMs only Metal5 is free, between the macros' supply stripes, so a branch across one can be routed only
-# round it. In a trial of the third fix run the branch from clock_repeat_451, north of TR0, to clock_repeat_83 south of
-# it was laid straight across the macro on Metal5 and left three shorts with its stripes. Moves that would need such
-# a branch are left out.
-proc crosses_macro {x0 y0 x1 y1} {
-    if {![info exists ::fix_macro_boxes]} {
-        set ::fix_macro_boxes {}
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[[$inst getMaster] isBlock]} {
-                set box [$inst getBBox]
-                lappend ::fix_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    foreach box $::fix_macro_boxes {
-        lassign $box mx0 my0 mx1 my1
-        if {min($x0, $x1) < $mx1 && max($x0, $x1) > $mx0 && min($y0, $y1) < $my1 && max($y0, $y1) > $my0} {
-            return 1
-        }
-    }
-    return 0
-}
+# A new clock branch that would pass an SRAM (crosses_macro, flow/fences.tcl) is left out.
 
 proc advance_clock_gate {pattern advance} {
     set registers [get_cells $pattern]
@@ -1315,28 +1285,6 @@ proc top_up_decap {round} {
 # the router then lays them: in the second round of run full-11 repair_design put two sg13g2_buf_1 in front of TR1's
 # A_DIN[19], one of which reached 129 fF and 1.08 ns of slew at slow on its route, and the other 292 fF against
 # 300 fF, where the estimates had kept both under the limits.
-# Every net that is not in touched gets its wire back from the routed database, and every other net loses its wire
-proc restore_routed_wires {routed touched} {
-    set block [ord::get_db_block]
-    set routed_db [odb::dbDatabase_create]
-    odb::read_db $routed_db $routed
-    set routed_block [[$routed_db getChip] getBlock]
-    set restored 0
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        if {[dict exists $touched $net]} continue
-        set routed_net [$routed_block findNet [$net getName]]
-        if {$routed_net ne "NULL" && [$routed_net getWire] ne "NULL"} {
-            [odb::dbWire_create $net] append [$routed_net getWire]
-            incr restored
-        }
-    }
-    odb::dbDatabase_destroy $routed_db
-    return $restored
-}
-
 set electrical_round [expr {$first_round + $timing_rounds}]
 set routed $out/$fix_input.odb
 set before [llength [$block getInsts]]

@@ -41,3 +41,39 @@ proc rc_corner {kit_corner} {
     }
     error "no RC corner for $kit_corner"
 }
+
+# Cells and pins before a repair
+# A net keeps its wire unless the repair changed its pins or a cell on it
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+
+# Wires of a routed database
+# Extraction rewrites every wire in place as an ordered tree and drops the router's patches, and the router then
+# reads a path that ends in an extended point at an SRAM or tie pin as a diagonal wire (DRT-1010,
+# runs/eco_incremental.rst), so a net that keeps its route gets its wire back from the database as the router wrote it.
+# Every net that is not in touched gets its wire back from the routed database, and every other net loses its wire
+proc restore_routed_wires {routed touched} {
+    set block [ord::get_db_block]
+    set routed_db [odb::dbDatabase_create]
+    odb::read_db $routed_db $routed
+    set routed_block [[$routed_db getChip] getBlock]
+    set restored 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        if {[dict exists $touched $net]} continue
+        set routed_net [$routed_block findNet [$net getName]]
+        if {$routed_net ne "NULL" && [$routed_net getWire] ne "NULL"} {
+            [odb::dbWire_create $net] append [$routed_net getWire]
+            incr restored
+        }
+    }
+    odb::dbDatabase_destroy $routed_db
+    return $restored
+}
