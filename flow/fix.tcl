@@ -236,8 +236,6 @@ proc move_pin {iterm net} {
     return $old
 }
 
-# A new clock branch that would pass an SRAM (crosses_macro, flow/fences.tcl) is left out.
-
 proc advance_clock_gate {pattern advance} {
     set registers [get_cells $pattern]
     if {![llength $registers]} {
@@ -555,11 +553,16 @@ set fix_port_buffer sg13g2_buf_4
 # this step mends what that costs at fast.
 set fix_port_gate_after 0.1
 set fix_port_gate_slack 0.5
+# A gate's output keeps at most fix_port_fanout loads (sign-off's fanout limit), so the registers hung on one gate
+# share its new buffers, up to fix_port_fanout each: in full-17, seven registers hung on buffers of their own at gate
+# _73860_'s output and one more in the third pass left it with 11 loads.
 
 proc hang_port_registers_on_gates {} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::fix_port_buffer]
     set hung 0
+    set buffers 0
+    set shared {}
     foreach entry $::port_gate_hangs {
         lassign $entry inst time mean
         set clock [$inst findITerm CLK]
@@ -592,23 +595,33 @@ proc hang_port_registers_on_gates {} {
             puts "  [$inst getName]: the only load of its branch"
             continue
         }
-        lassign [$output getAvgXY] found x y
-        set buffer [odb::dbInst_create $block $master clock_port_${::round}_$hung]
-        set branch [odb::dbNet_create $block clock_port_net_${::round}_$hung]
-        $branch setSigType CLOCK
-        [$buffer findITerm A] connect [$output getNet]
-        [$buffer findITerm X] connect $branch
-        move_pin $clock $branch
-        if {[[$output getNet] getWire] ne "NULL"} {
-            odb::dbWire_destroy [[$output getNet] getWire]
+        set key [$gate getName]
+        if {[dict exists $shared $key] && [llength [[dict get $shared $key] getITerms]] - 1 < $::fix_port_fanout} {
+            set branch [dict get $shared $key]
+        } elseif {[llength [[$output getNet] getITerms]] - 1 >= $::fix_port_fanout} {
+            puts "  [$inst getName]: gate [$gate getName] already drives $::fix_port_fanout loads or more"
+            continue
+        } else {
+            lassign [$output getAvgXY] found x y
+            set buffer [odb::dbInst_create $block $master clock_port_${::round}_$buffers]
+            set branch [odb::dbNet_create $block clock_port_net_${::round}_$buffers]
+            $branch setSigType CLOCK
+            [$buffer findITerm A] connect [$output getNet]
+            [$buffer findITerm X] connect $branch
+            if {[[$output getNet] getWire] ne "NULL"} {
+                odb::dbWire_destroy [[$output getNet] getWire]
+            }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            dict set shared $key $branch
+            incr buffers
         }
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        move_pin $clock $branch
         puts [format "  %s at %.3f ns hung on %s beside gate %s (predicted %.3f ns)" [$inst getName] $time \
             [$branch getName] [$gate getName] $end]
         incr hung
     }
-    puts "port registers: $hung hung on their clock gate's output"
+    puts "port registers: $hung hung on $buffers new buffers at their clock gate's output"
 }
 
 # Registers reset from the ports, near their clock's mean in shift
@@ -1358,7 +1371,15 @@ for {set round $first_round} {$round <= $electrical_round} {incr round} {
                 }
             }
             if {![llength $loads]} continue
+            # A group holds at most clock_fanout_limit loads (clock_fix_2_6 took nine in full-17's second round)
+            set groups {}
             foreach group [clock_load_groups $loads [expr {$fix_clock_span * $dbu}]] {
+                set group [lsort -integer -index 0 $group]
+                for {set first 0} {$first < [llength $group]} {incr first $clock_fanout_limit} {
+                    lappend groups [lrange $group $first [expr {$first + $clock_fanout_limit - 1}]]
+                }
+            }
+            foreach group $groups {
                 set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
                 set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
                 if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $fix_clock_span * $dbu} continue
