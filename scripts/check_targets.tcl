@@ -110,7 +110,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [area $master]}]
     if {[regexp {tiehi|tielo|tap} $name]} continue
     incr all_instances
-    if {[is_spare $inst]} {
+    # An antenna diode on a spare cell's tie net drives nothing and has its one input tied, but is no spare (full-17's
+    # ANTENNA_12 made one incomplete group)
+    if {[$master getType] ne "CORE_ANTENNACELL" && [is_spare $inst]} {
         lappend spares $inst
     } else {
         lappend cells $inst
