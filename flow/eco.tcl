@@ -20,11 +20,11 @@ set repair_cap_margin 20
 set block [ord::get_db_block]
 
 # Clock nets as routed
-# The repair leaves the clock tree alone, so each clock net whose pins and cells stay as they are keeps the route
-# that the routing stages gave it (flow/parasitics.tcl, restore_routed_wires), and the routes of its cells' pins
-# stay where the legalization below leaves them. In full-17 the ECO's global routing of every net took three leaf
-# nets of the result registers' gate, routed along the east edge at the detailed routing stage, 1 mm west round the
-# tree store (3.2 to 4.3 mm of wire for 540 to 570 um apart), and those registers' clocks came 1.3 to 1.6 ns late.
+# The repair leaves the clock tree alone, so each clock net whose pins and cells stay as they are keeps its global
+# route from the routing stage, and its cells stay where they are through legalization. In full-17 the ECO's global
+# routing of every net took three leaf nets of the result registers' gate, routed along the east edge at the
+# detailed routing stage, 1 mm west round the tree store (3.2 to 4.3 mm of wire for 540 to 570 um apart), and those
+# registers' clocks came 1.3 to 1.6 ns late.
 set cells {}
 foreach inst [$block getInsts] {
     dict set cells [$inst getName] [cell_state $inst]
@@ -60,11 +60,21 @@ set reroute_hold_margin [expr {2 * $eco_hold_margin}]
 # count, which then missed setup by 0.84 ns on global routes (full-5) with 0.44 ns of hold slack at that cell. Hold
 # buffers whose output misses setup are taken out before the repair, and hold repair puts back what the short paths
 # need, where setup allows. On full-5's global-routing database this gave WNS -0.48 ns instead of -0.84 ns after setup
-# repair, and hold repair then met hold with six buffers.
+# repair, and hold repair then met hold with six buffers. The same goes for the chains of single-load sg13g2_buf_1
+# that the repair at the clock tree stage leaves under rebuffer names: in full-18, 31 of them in a row within 20 um
+# stood on the path from the event FIFO's read pointer to RL0's write data, 3.2 ns of that -1.33 ns path.
+proc chain_buffer {inst} {
+    if {![string match rebuffer* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_1"} {
+        return 0
+    }
+    set net [[$inst findITerm X] getNet]
+    expr {$net ne "NULL" && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]}
+}
+
 proc remove_setup_critical_hold_buffers {} {
     set critical {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match hold* [$inst getName]] || [$inst isDoNotTouch]} continue
+        if {!([string match hold* [$inst getName]] || [chain_buffer $inst]) || [$inst isDoNotTouch]} continue
         set output [get_pins -quiet [$inst getName]/X]
         if {[llength $output] && [get_property $output slack_max] < 0} {
             lappend critical [$inst getName]
@@ -73,7 +83,7 @@ proc remove_setup_critical_hold_buffers {} {
     if {[llength $critical]} {
         remove_buffers {*}$critical
     }
-    puts "eco: [llength $critical] hold buffers on failing setup paths removed"
+    puts "eco: [llength $critical] hold and chain buffers on failing setup paths removed"
 }
 
 # Repair
@@ -139,9 +149,13 @@ puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
 # against 19,300 on the first route from global routes. Every signal wire, and the wire of every clock net that the
 # repair or the legalization changed, is therefore taken up after the repair, and those nets are routed again as in
 # the routing stages: global routing, diodes on the global routes, and detailed routing. The other clock nets get
-# their wires back from the routed database, which global routing takes as given.
+# their wires back from the routed database for global routing, which takes them as given and keeps their guides
+# from the routing stage. Their wires go again before detailed routing, which lays them along those guides: with the
+# wires kept, the router found no access point on 189 scan inputs of registers beside them (DRT-1231, in a trial on
+# full-17's routed database).
 set kept {}
-foreach net [kept_clock_nets $cells $clock_pins] {
+set kept_nets [kept_clock_nets $cells $clock_pins]
+foreach net $kept_nets {
     dict set kept $net 1
 }
 set touched {}
@@ -175,6 +189,11 @@ if {[catch {global_route -congestion_iterations $eco_congestion_iterations -verb
         -congestion_report_file $congestion_report} message]} {
         write_db $out/9_eco_failed.odb
         error $message
+    }
+}
+foreach net $kept_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
 set fences [take_down_fences]
