@@ -116,6 +116,10 @@ full-17            5eb207c    4      fix     -0.27 (15)  -3.4    -0.60 (15)  n/a
 full-17            5eb207c    4      fix2    -0.20 (15)  -1.4    -0.04 (15)  n/a   0        63,209
 full-17            5eb207c    4      fix3    -0.13 (15)  -0.7    -0.06 (15)  n/a   0        63,252
 full-17            5eb207c    4      final   +0.10 (3)   0.0     -0.09 (3)   0     0        63,252
+full-18            683c61e    4      place   -0.61       -12.1   not run     n/a   not run  50,059
+full-18            683c61e    4      cts     -1.33       -139.4  +0.05       n/a   not run  58,525
+full-18            683c61e    4      groute  -1.75       -260.7  -0.43       0     n/a      61,208
+full-18            683c61e    4      droute  -2.03 (7)   -241.7  -0.23 (7)   n/a   0        61,208
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (16) Commit a00a66d with the two clock-tree fixes of commit faf61cd in its
@@ -149,6 +153,12 @@ lookup. Its ECO stage ran again with commit 0059302 (100 rerouting rounds;
 one gcell was still over after 30) and its fix passes with commit 5eb207c;
 see ``full_pass_17.rst``. Its eco row is the ECO's database as the fix
 stage's first extraction reads it.
+
+full-18 is ``make eco`` and then ``make signoff``, both with THREADS=8
+ROUTE_THREADS=14, from an empty build folder in a fresh clone, the layout of
+the lookup's shortcuts (RTL of commit 588e5c1); every stage ran with the
+scripts of commit 683c61e, and its first ECO start, with commit 9758bb8, was
+stopped in antenna repair (``full_pass_18.rst``).
 
 eco1-trial is release 1.1's layout stage on full-14's routed database taken
 through the finishing stage, timed in func mode by ``flow/report_timing.tcl``

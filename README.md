@@ -9,32 +9,34 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Floorplan of lyssa_lpd without fill, drawn by make floorplan-png from run full-17's final database, the current design](runs/floorplan_17.png)
+![Floorplan of lyssa_lpd, drawn by make floorplan-png from run full-18's routed database before the ECO stage, the current RTL](runs/floorplan_18.png)
 
-Status: not signed off. The current RTL (commit 47024ba, section Current
-design) was laid out by run full-17 (`runs/full_pass_17.rst`), `make
-signoff` from an empty build folder at commit 47024ba, whose ECO stage ran
-with commit 0059302 and whose three fix passes ran with commit 5eb207c.
-Its sign-off run gives SIGNOFF FAIL, 26 checks passed and three failed
-(section Closed and open): core_clk's port skew
-(1.638 ns against at most 0.5 ns in func and mbist, 66 of 82 port
-registers over, and 1.2 ns in shift), one clock pin at 229.7 ps of slew at
-typical (at most 150 ps), two clock pins over the fanout limit, hold at
-fast (-0.012 ns, 2 endpoints) and removal in shift at fast (-0.088 ns,
-axi_rst_n). Setup and recovery pass in every mode (setup slack +0.096 ns),
-and so do DRC with fill, LVS, power (80.5 mW) and IR drop (1.42%). Our own
-targets check
-fails on TR2's and TR3's SRAM clocks (0.352 and 0.506 ns early, against
-0.9 +- 0.2 ns) and on one incomplete spare group; scan, BIST and the reset
-simulation pass on its final netlist. The function checks of the current
-RTL pass (bench 17 of 17 items in 12 runs, coverage and mutants).
+Status: not signed off. The current RTL (commit 588e5c1, section Current
+design) adds shortcuts to the labeler's lookup. Its layout, run full-18
+(`runs/full_pass_18.rst`, `make eco` from an empty build folder with the
+scripts of commit 683c61e), is routed without violations and was in its ECO stage's antenna repair
+at 21:45 on 26 December, when this was written. It has been through no fix pass and no sign-off run.
+
+The last sign-off run is run full-17's (`runs/full_pass_17.rst`), on the
+RTL of commit 47024ba, before the shortcuts: SIGNOFF FAIL, 26 checks passed
+and three failed, on core_clk's port skew (1.638 ns against at most 0.5 ns),
+one clock pin at 229.7 ps of slew at typical, two clock pins over the
+fanout limit, hold at fast (-0.012 ns) and removal in shift (-0.088 ns).
+Setup and recovery passed (+0.096 ns), and so did DRC with fill, LVS, power
+(80.5 mW) and IR drop (1.42%). Most of those misses came from clock nets
+routed far round, which the flow now guards against at the clock tree and
+ECO stages; no finished layout shows the result yet (section Closed and
+open). The
+function checks of the current RTL pass (bench 17 of 17 items in 12 runs,
+coverage and mutants).
 
 The last layout of the RTL before the eight-entry lookup is run full-16
 (`runs/full_pass_16.rst`, commit 36e309a), which failed sign-off on one
 item, core_clk's port skew in shift (1.499 ns at `u_mbist.bist_start`).
 
 What changed in this round: the labeler no longer loses events when blobs
-finish quickly or when pix_clk drifts against core_clk, a frame that cuts
+finish quickly, when pix_clk drifts against core_clk or when runs lie under
+bridged arches, a frame that cuts
 an accepted frame short is discarded, a frame's first pixel right after an
 acceptance no longer takes a busy bank, the OKAY answer of release 1.1 is
 in the RTL, sign-off's power window is the interval in which every lane is
@@ -45,12 +47,12 @@ verification needs, with a third review of the changed parts
 The outline is fixed at 3,869.76 by 1,288.98 um of core for 52% utilization
 at placement, in a die of 3,910.08 by 1,334.34 um (5,217,376 um2, within the
 specification's 5,217,400 um2), from the measured area of release 1.0
-(`doc/plan.rst`, floorplan section). The current RTL places at 52.6%
-(run full-17).
+(`doc/plan.rst`, floorplan section). The current RTL places at 52.9%
+(run full-18).
 
 ## Current design
 
-The RTL of commit 47024ba is release 1.0's RTL (commit 5146dcd) with these
+The RTL of commit 588e5c1 is release 1.0's RTL (commit 5146dcd) with these
 changes:
 
 - The tracker turns finished blobs into records in two three-cycle stages
@@ -67,6 +69,12 @@ changes:
   pix_clk against core_clk. With four, lines of one-pixel runs under one
   run lost events when pix_clk drifted against core_clk (case `teeth` at
   12.55 ns).
+- The lookup keeps four shortcuts, each from a previous run's slot to the
+  root that a walk of two or more steps from it reached, so a later run of
+  that slot starts at that root. Runs under bridged arches then take one
+  or two merge-table reads each instead of one for each arch. Without them,
+  one-pixel teeth under two arches lost 163 events at a pix_clk of 12.5 ns
+  (case `arches`).
 - A frame whose first pixel cuts an accepted frame short is discarded and
   counted in FRAMES_DISCARDED. Release 1.0 processed it after a core reset
   and lost its events while the labeler closed the short frame.
@@ -79,9 +87,10 @@ changes:
   and axil_rresp[0] are therefore tied low.
 
 Cases `noise`, `lattice`, `nesting`, `separation`, `shortend`, `bankrace`,
-`teeth` and `unmapped` cover the changes, and the first four and `teeth` run
-at a pix_clk of 12.5 ns and again of 12.55 ns. `teeth` fails at 12.55 ns on
-the RTL with four entries. `noise`, `lattice`, `shortend`, `bankrace`
+`teeth`, `arches` and `unmapped` cover the changes, and the first four,
+`teeth` and `arches` run at a pix_clk of 12.5 ns and again of 12.55 ns.
+`teeth` fails at 12.55 ns on the RTL with four entries, and `arches` at
+both periods on the RTL without shortcuts. `noise`, `lattice`, `shortend`, `bankrace`
 and `unmapped` each fail on release 1.0's RTL; `nesting` and `separation`
 were not run on it.
 
@@ -102,11 +111,14 @@ eco1-sources eco1-bench eco1-layout eco1-compare`). Their state there is in
 
 ## Targets and results
 
-Figures name their run in `runs/runs.rst`. full-17 is the current design's
-layout from an empty build folder through three fix passes, with its
-sign-off run and our own checks on its final database. `bench` is
-sign-off's bench, coverage and mutants checks in sign-off's run of full-17
-and in the separate run of those checks on commit 47024ba (the current RTL).
+Figures name their run in `runs/runs.rst`. full-17 is the layout of the RTL
+before the shortcuts (commit 47024ba) from an empty build folder through
+three fix passes, with its sign-off run and our own checks on its final
+database. Its rows are closed or open for that layout only, since no
+layout of the current RTL has reached sign-off yet. full-18 is the current
+RTL's layout, not yet through its fix passes.
+`bench` is sign-off's bench, coverage and mutants checks on commit 588e5c1
+(the current RTL).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -114,12 +126,12 @@ and in the separate run of those checks on commit 47024ba (the current RTL).
 | Hold at the fast corner | missed by 0.012 ns at 2 endpoints in func, shift and mbist; removal in shift missed by 0.088 ns at 5 (slack check, 59 of 63 items) | full-17 | open |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
 | Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | in the constraints; sdc, constrained and exceptions checks pass | full-17 | closed for the constraints |
-| Utilization 52%, outline fixed at RTL freeze | 52.6% at placement; die 5,217,376 um2 against at most 5,217,400 um2 | full-17 | closed |
-| Planned size (first estimate about 32,000 placed cells) | 48,607 at placement, 63,252 on the final database, under the plan's ceiling of 64,000 (`doc/plan.rst`, Planned size) | full-17 | closed against the corrected plan |
+| Utilization 52%, outline fixed at RTL freeze | 52.9% at placement; die 5,217,376 um2 against at most 5,217,400 um2 | full-18 | closed |
+| Planned size (first estimate about 32,000 placed cells) | current RTL: 50,059 at placement, 61,208 after global routing (full-18); before the shortcuts 63,252 on the final database (full-17). Our targets check holds the final count to 64,000, twice the first estimate; sign-off's size check counts 39,957 logic cells against at most 96,000 (full-17) | full-18, full-17 | open for the current RTL's final database |
 | Tail under 156,000 core cycles | 85,785 | bench | closed |
 | Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | bench | closed |
 | Decap at least 5% of standard-cell area | 76,092 um2, 5.10% | full-17 | closed |
-| Spare cells at least 1%, within 150 um | 1,385 cells, 2.19%, farthest 141.5 um; 173 complete groups and one incomplete one | full-17 | open |
+| Spare cells at least 1%, within 150 um | 1,384 cells, 2.19%, farthest 141.5 um, 173 complete groups (the targets check of commit cdf33cc on full-17's final database) | full-17 | closed |
 | Static IR drop at most 2% at 1.25 times peak | 1.42% on VSS and 1.26% on VDD at 80.5 mW, the lanes-busy peak (at most 1.6% at peak) | full-17 | closed |
 | Zero antenna violations, DRC and LVS clean with fill | antennas, DRC with fill (3 of 3 items, 3,925 s) and LVS (15 of 15) pass | full-17 | closed |
 | Fill density | within the kit's density rules (sign-off's DRC, which runs the kit's density deck) | full-17 | closed |
@@ -129,9 +141,9 @@ and in the separate run of those checks on commit 47024ba (the current RTL).
 | Scan shift through all eight chains on the final netlist | 8 chains of 1,440 and 1,441 flops shifted at 25 MHz through the final netlist | full-17 | closed |
 | BIST on the final netlist | 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-17 | closed |
 | Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-17 | closed |
-| Testbench passes on RTL and netlists | RTL: 17 of 17 items; gate-level simulations in sign-off (gatesim, 24 of 24) pass | full-17 | closed |
-| Mutants | 29 of 30 overall, 17 of 20 in control logic; the four survivors proved equivalent by `make mutant-proofs` | bench | closed |
-| Coverage 90% lines and branches | coverage check passes (3 of 3 items) | bench | closed |
+| Testbench passes on RTL and netlists | RTL: 17 of 17 items on commit 588e5c1; gate-level simulations in sign-off (gatesim, 24 of 24) pass on full-17's netlist, not yet run on the current RTL's | bench, full-17 | open for the current netlist |
+| Mutants | 28 of 30 overall, 17 of 20 in control logic; survivors 17, 96, 102 and 104 proved equivalent by `make mutant-proofs`, survivor 26 (the shortcut's place) neither caught nor proved | bench | open |
+| Coverage 90% lines and branches | 98.9% of lines and 96.5% of branches (coverage check, 3 of 3 items) | bench | closed |
 | Hand-off views read back | pass: netlist, LEF, GDS, the three SPEF files and the Liberty models against the block at each corner | full-17 | closed |
 
 ## Layout of the repository
@@ -166,8 +178,8 @@ It runs the model's self-test and a fresh generation of the cases, then
 `signoff run signoff/lyssa_lpd.toml --only lock,design,bench,mutants,coverage`, the
 flow through detailed placement with a check of every mode's constraints,
 `signoff run --early` on the placed database, and the floorplan check with its
-self-test. It took 10 min 17 s on a clean clone of commit 70fbf6b, with
-sign-off's DRC running beside it.
+self-test. It took 11 min 1 s on a clean clone of commit 9758bb8, with
+full-18's ECO stage running beside it.
 
 The full flow and sign-off:
 
@@ -207,72 +219,81 @@ does not apply.
 
 Closed for the current design: the specification (`doc/plan.rst`,
 `doc/interface.rst`), the design review table (`doc/design_review.rst`,
-three reviews), the RTL of every unit at commit 47024ba, the reference model
-and twenty-two testbench cases in twelve runs, which pass on the RTL,
-mutants, coverage, the constraints of the three modes and the fixed
-outline. On full-17's layout: setup and recovery in every mode, DRC with
-fill, LVS, antennas, power and IR drop, the gate-level simulations, scan, BIST, the reset simulation, decap, spare
-reach, the cell count and 13 of the 15 SRAM clock offsets (section Targets
-and results for the rest of its sign-off run).
+three reviews), the RTL of every unit at commit 588e5c1, the reference
+model and twenty-three testbench cases in twelve runs, which pass on the
+RTL, coverage, the constraints of the three modes and the fixed outline. On
+full-17's layout of the RTL before the shortcuts: setup and recovery in
+every mode, DRC with fill, LVS, antennas, power and IR drop, the gate-level
+simulations, scan, BIST, the reset simulation, decap, spares, the cell
+count and 13 of the 15 SRAM clock offsets.
 
 Open:
 
-- Sign-off of the current layout. full-17's sign-off run fails on the
-  clocks, electrical and slack checks:
-  - core_clk's port skew: 1.638 ns at slow against at most 0.5 ns in func
-    and mbist (66 of 82 port registers over), and against at most 1.2 ns in
-    shift, at `u_result_out.queue_entry[0][56]` (5.498 ns against a mean of
-    3.86 ns). The fix stage found 72 of core_clk's 90 port registers more
-    than 0.4 ns after the mean before its first round (full-16: none at
-    its third pass). Its first round hung 17 late result registers each
-    on a buffer of its own on the output of their clock gate `_74034_`
-    (predicted 4.18 to 4.28 ns); at the third pass they stood at 5.2 to
-    5.3 ns. Why these branches came out about 1 ns later than predicted is
-    not yet analysed.
-  - Fanout: `_73860_/GCLK` at 11 and `clock_fix_2_6/X` at 9 (at most 8),
-    from the same step (seven buffers hung on `_73860_` in round 1) and
-    from the slow-clock-net buffers of round 2.
-  - Clock slew at typical: 229.7 ps at `u_labeler.g_ds[4].u_ds.write_data_q[10]`
-    (at most 150 ps).
-  - Hold at fast: -0.012 ns into `u_tree_lanes.g_macro[0].u_tr.wdata_q[33]`'s
-    scan input (2 endpoints), and removal in shift at fast: -0.088 ns from
-    axi_rst_n to `u_regs.tree_wdata[16]` (5 endpoints).
-  - Our targets check: TR2's and TR3's clocks 0.352 and 0.506 ns early at
-    slow (0.9 +- 0.2 ns); the fix stage found "no better tap within reach"
-    for both from its first round, after the ECO's full reroute. Besides
-    173 complete spare groups the check finds one incomplete group (1,385
-    spare cells against 173 times 8), which has not been looked at.
-  The next step is the fix stage again from the ECO's database with these
-  mends, which takes about 1 h 45 min to the final database and 1 h more
-  for sign-off on this machine.
-- Setup margin of the eight-entry lookup. Sign-off's setup check passes,
-  but the flow, with Liberty revision 0.1.4, ends its third fix pass at
-  -0.13 ns on paths of about 33 cells from the event FIFO through the
-  labeler's event decision and the merge-table write to the lookup's entry
-  clock gates and registers (`runs/full_pass_17.rst`).
+- Sign-off of the current RTL's layout. full-18 ends at the routing stage
+  (8_detail_route, 0 violations); its ECO stage was in antenna repair when
+  this was written. `make signoff` in its build folder goes on from the
+  ECO (about 1 h 40 min on this machine, most of it global routing and
+  antenna repair with the clock routes kept), then the three fix passes
+  and the finishing stage (about 2 h 20 min in full-17) and sign-off
+  (65 min).
+- Causes of full-17's sign-off misses, and the mends that full-18 carries
+  (`runs/full_pass_18.rst`):
+  - core_clk's port skew (1.638 ns) and the clock slew at typical (229.7
+    ps): three leaf nets of the result registers' clock gate along the east
+    edge were routed 3.2 to 4.3 mm for 540 to 570 um apart by the ECO's
+    global routing of every net. The ECO now keeps the global routes of the
+    clock nets that its repair leaves alone.
+  - TR2's and TR3's SRAM clocks (0.352 and 0.506 ns early at slow, against
+    0.9 +- 0.2 ns): their tap lines ran round the end of a macro row. The
+    clock tree stage now takes taps whose line passes no macro, where there
+    are such within reach. In full-18 that left RL0's clock 0.58 ns, DS4's
+    0.65 ns and DS1's 0.74 ns ahead at the clock tree stage, so RL0's is
+    outside 0.9 +- 0.2 ns unless the fix stage's tap step moves it.
+  - Fanout 11 and 9 at two clock outputs, from the fix stage's port
+    register and slow-clock buffers: both now hold at most 8 loads.
+  - Hold at fast (-0.012 ns into a TR0 scan input) and removal in shift at
+    fast (-0.088 ns from axi_rst_n to `u_regs.tree_wdata[16]`): no mend
+    yet. The flow times func mode only, so it does not see the removal
+    check of shift, where test_mode takes the reset ports past their
+    synchronizers.
+- Setup margin. The flow, with Liberty revision 0.1.4, reads the paths of
+  about 33 to 46 cells from the event FIFO's read pointer through the
+  labeler's event decision and the merge-table write to the lookup's
+  entries at -1.75 ns after global routing in full-18 (full-17: -0.93 ns;
+  full-17's fix passes ended at -0.13 ns and its sign-off at +0.096 ns).
+  A register at the event FIFO's output would take the FIFO's read
+  multiplexer off these paths; it is not done.
+- Mutant 26 (bit 0 of the shortcut's place inverted) survives: it writes a
+  slot recorded again beside its own place and so loses another slot's
+  shortcut. In probes it held more events in the event FIFO (5 against 2)
+  but lost none, so no case catches it, and it is not equivalent
+  (`runs/full_pass_18.rst`). Mutants 17, 96, 102 and
+  104 survive too, and `make mutant-proofs` proves all four equivalent on
+  the current RTL (17 in 3 s, 96 in 155 s, 102 in 189 s, 104 in 1 s), each
+  under the conditions written beside it in `tests/equiv/prove_mutants.py`;
+  its self-test, also run on the current RTL, fails on four changes at the
+  same pins that do alter an output.
+- The cell count. full-18 has 1,452 more cells at placement than full-17,
+  whose final database had 63,252, so the current RTL's final count may
+  pass our targets check's 64,000 (sign-off's own size check counts logic
+  cells against 96,000). The clock tree's 758 dummy loads and 6,842 delay
+  cells for hold are the largest groups besides the logic.
 - The event rule's bounds have little margin. Cases `nesting` and
   `separation` pass at five levels of nesting and frames 512 pix_clk apart,
-  but six levels lose one event, and frames 508 pix_clk apart lose one.
+  but six levels lose events, and frames 508 pix_clk apart lose one.
   Events lost beyond the bounds are counted, and no committed case checks
   them (`doc/design_review.rst`, cases 22, 23 and 25). The power of the
   pixel phase is not measured (case 31). The bench's `+pix_jitter_ps` runs
-  (teeth, noise, lattice, nesting and separation with 300 and 600 ps of
-  jitter, passing) were made by hand and are not among its twelve runs.
+  (teeth, noise, lattice, nesting, separation and arches with 300 or 600 ps
+  of jitter, passing) were made by hand and are not among its twelve runs.
 - The Liberty revision (`runs/timing_gap.rst`). Sign-off times the standard
   cells with revision 0.1.3 of the kit's Liberty, from the OpenROAD flow's
   platform folder, and the flow with the kit's own revision 0.1.4, which
   reads setup on the worst endpoints 0.11 ns worse on average and up to
-  0.27 ns. The flow's extraction now scales capacitance as sign-off does
-  (1.12 at slow, 0.88 at fast, resistance nominal).
-- The integration notes give full-17's clock latencies and cross-domain
-  slacks: axi_clk may come at most 0.05 ns before and 0.09 ns after
-  core_clk at the block's pins.
+  0.27 ns. The flow's extraction scales capacitance as sign-off does (1.12
+  at slow, 0.88 at fast, resistance nominal).
+- The integration notes give full-17's clock latencies, cross-domain slacks
+  and power, which belong to the RTL before the shortcuts: axi_clk may come
+  at most 0.05 ns before and 0.09 ns after core_clk at the block's pins.
 - The floorplan corridor through the tree-store column and registers at the
   SRAM pins are not done.
-- Mutants 17, 96, 102 and 104 survive in sign-off's mutants check, which
-  does not prove them equivalent itself. `make mutant-proofs` proves all
-  four equivalent on the current RTL (17 in 4 s, 102 in 191 s and 104 in
-  1 s at commit 47024ba; 96 at commit 6f277fc, whose proof state follows the
-  lookup's eight entries, in 2 min 36 s), each under the conditions written
-  beside it in `tests/equiv/prove_mutants.py`, and its self-test fails on
-  four changes at the same pins that do alter an output.
