@@ -196,11 +196,11 @@ foreach net $kept_nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-# Diodes on the global routes, in two rounds: with the clock routes kept and Metal5's reserve halved, full-18's third
-# round stayed in incremental global routing for over an hour (24 passes for 685 nets). What they leave goes to the
-# repair on the detailed routes below.
+# Diodes on the global routes, in one round: with the clock routes kept and Metal5's reserve halved, the later rounds
+# stayed in incremental global routing for over an hour in full-18 (the third round of its first start, 24 passes for
+# 685 nets, and the second round of its second). What the first leaves goes to the repair on the detailed routes below.
 set fences [take_down_fences]
-repair_antennas -iterations 2 -ratio_margin 30
+repair_antennas -iterations 1 -ratio_margin 30
 put_up_fences $fences
 adopt_fenced_cells
 check_placement -verbose
