@@ -95,10 +95,12 @@ ECO := $(FLOW_DIR)/9_eco.odb
 FIX := $(FLOW_DIR)/9_fix.odb
 FIX_AGAIN := $(FLOW_DIR)/9_fix_again.odb
 FIX_LAST := $(FLOW_DIR)/9_fix_last.odb
+SHIFT_PINS := $(FLOW_DIR)/9_shift_pins.txt
+FIX_HOLD := $(FLOW_DIR)/9_fix_hold.odb
 FINAL := $(FLOW_DIR)/final.odb
 LIBERTY := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
 
-.PHONY: scan cts global-route detail-route eco fix fix-again fix-last final timing-report
+.PHONY: scan cts global-route detail-route eco fix fix-again fix-last fix-hold final timing-report
 
 scan: $(SCAN)
 cts: $(CTS)
@@ -108,6 +110,7 @@ eco: $(ECO)
 fix: $(FIX)
 fix-again: $(FIX_AGAIN)
 fix-last: $(FIX_LAST)
+fix-hold: $(FIX_HOLD)
 final: $(FINAL)
 
 $(SCAN): $(DETAIL_PLACE) FORCE
@@ -145,8 +148,17 @@ $(FIX_LAST): $(FIX_AGAIN) FORCE
 	$(call run_stage,$@,$(FIX_AGAIN) flow/fix.tcl flow/parasitics.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) FIX_INPUT=9_fix_again FIX_OUTPUT=9_fix_last FIX_FIRST_ROUND=6 FIX_ROUNDS=1 FIX_CLOCK_STEPS=1 openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix.tcl)
 	@grep -E '^(fix|timing|worst slack|tns|antenna|decap|port registers|macro tap|clock gates|placed cells)' $(FIX_LAST).log
 
-$(FINAL): $(FIX_LAST) FORCE
-	$(call run_stage,$@,$(FIX_LAST) flow/finish.tcl flow/metal_fill.json flow/fill_front.py flow/fill_metal.py $(SETTINGS),,$(OPENROAD) flow/finish.tcl)
+# Pins short of hold or removal in shift mode on the third run's routes, and the fix stage a fourth time for hold alone
+$(SHIFT_PINS): $(FIX_LAST) FORCE
+	$(call run_stage,$@,$(FIX_LAST) flow/shift_hold.tcl $(SETTINGS) constraints/shift.sdc constraints/clocks.sdc constraints/ports.sdc $(LIBERTY),,env SHIFT_INPUT=9_fix_last SHIFT_PINS=$@ $(OPENROAD) flow/shift_hold.tcl)
+	@grep -E '^shift hold' $(SHIFT_PINS).log
+
+$(FIX_HOLD): $(SHIFT_PINS) FORCE
+	$(call run_stage,$@,$(FIX_LAST) $(SHIFT_PINS) flow/fix.tcl flow/parasitics.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) FIX_INPUT=9_fix_last FIX_OUTPUT=9_fix_hold FIX_FIRST_ROUND=8 FIX_ROUNDS=1 FIX_SHIFT_PINS=$(SHIFT_PINS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix.tcl)
+	@grep -E '^(fix|timing|worst slack|tns|antenna|placed cells)' $(FIX_HOLD).log
+
+$(FINAL): $(FIX_HOLD) FORCE
+	$(call run_stage,$@,$(FIX_HOLD) flow/finish.tcl flow/metal_fill.json flow/fill_front.py flow/fill_metal.py $(SETTINGS),,$(OPENROAD) flow/finish.tcl)
 
 # Hand-off views
 # Cut from the final database, which they build first. Each view runs again only when its inputs change, as a stage

@@ -6,7 +6,7 @@ set_thread_count $::env(THREADS)
 file mkdir $out/reports
 
 read_design_views
-read_db $out/9_fix_last.odb
+read_db $out/9_fix_hold.odb
 set block [ord::get_db_block]
 
 # Filler cells

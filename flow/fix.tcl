@@ -15,12 +15,14 @@ file mkdir $out/reports
 # recovery at the tree store's registers 0.89 ns short at slow, which only a round on the routes can see. The third
 # run (FIX_CLOCK_STEPS) takes the port registers and SRAM taps again in its timing round, on the routes that the
 # second left (run full-15b: axi_clk port registers 0.61 ns after their clock's mean and TR1 1.16 ns early at
-# sign-off).
+# sign-off). A fourth run (FIX_SHIFT_PINS) repairs hold alone, in func and at the pins that a timer run in shift
+# found short, on the routes that the third left.
 set fix_input [expr {[info exists ::env(FIX_INPUT)] ? $::env(FIX_INPUT) : "9_eco"}]
 set fix_output [expr {[info exists ::env(FIX_OUTPUT)] ? $::env(FIX_OUTPUT) : "9_fix"}]
 set first_round [expr {[info exists ::env(FIX_FIRST_ROUND)] ? $::env(FIX_FIRST_ROUND) : 1}]
 set timing_rounds [expr {[info exists ::env(FIX_ROUNDS)] ? $::env(FIX_ROUNDS) : $fix_rounds}]
 set clock_round [expr {[info exists ::env(FIX_CLOCK_STEPS)] ? $first_round : 1}]
+set hold_only [info exists ::env(FIX_SHIFT_PINS)]
 set report_name [string range $fix_output 2 end]
 
 read_corner_views
@@ -1290,6 +1292,57 @@ proc top_up_decap {round} {
         [expr {$cell_area / $dbu2}]]
 }
 
+# Hold and removal in shift
+# The repair times func mode, in which the reset ports reach their registers through synchronizers. In shift,
+# test_mode hands them straight to the registers, and in full-17 sign-off found removal at fast 0.088 ns short at five
+# of axi_rst_n's registers, which no repair of the flow had seen. flow/shift_hold.tcl lists the pins whose hold or
+# removal slack in shift is under the hold margin on the routes before the hold pass, and each of them gets a delay
+# cell of its own: the smallest whose delay at fast (first figure) covers the miss, where setup or recovery in func
+# has room for its delay at slow (second figure).
+set fix_shift_delays {sg13g2_dlygate4sd1_1 0.10 0.50 sg13g2_dlygate4sd2_1 0.14 0.60 sg13g2_dlygate4sd3_1 0.27 0.90}
+
+proc delay_shift_pins {file} {
+    set block [ord::get_db_block]
+    set channel [open $file]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    set added 0
+    set short {}
+    foreach line $lines {
+        if {$line eq ""} continue
+        if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> pin slack]} {
+            error "delay_shift_pins: line not read: $line"
+        }
+        set need [expr {$::eco_hold_margin - $slack}]
+        foreach {cell fast slow} $::fix_shift_delays {
+            if {$fast >= $need} break
+        }
+        set inst [$block findInst [file dirname $pin]]
+        if {[string first / $pin] < 0 || $inst eq "NULL"} {
+            lappend short "$pin (a port)"
+            continue
+        }
+        set iterm [$inst findITerm [file tail $pin]]
+        set room [get_property [sta::find_pin $pin] slack_max]
+        if {$room ne "" && $room - $slow < $::eco_setup_margin} {
+            lappend short "$pin (setup slack $room ns)"
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set net [$iterm getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] shift_hold_$added]
+        set branch [odb::dbNet_create $block shift_hold_net_$added]
+        $iterm disconnect
+        $iterm connect $branch
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    puts "fix: $added delay cells for hold or removal in shift, [llength $short] pins left short: [lrange $short 0 9]"
+}
+
 # Rounds
 # Each round judges the routes that the last one left, so that what the reroute of the touched nets moves is
 # repaired again (hold at fast was 0.09 ns short after one round with the clock buffers in a trial)
@@ -1337,7 +1390,9 @@ for {set round $first_round} {$round <= $electrical_round} {incr round} {
         }
         # Each round, since the misses that the first round's reroute brings are others (full-10: entry[145]'s paths
         # were at -0.08 ns before the first round and at -0.32 ns before the second)
-        advance_launch_registers
+        if {!$hold_only} {
+            advance_launch_registers
+        }
     }
 
     # Incremental global routing follows the nets that change from here on. A clock buffer's branch made before it
@@ -1411,8 +1466,12 @@ for {set round $first_round} {$round <= $electrical_round} {incr round} {
         # (GRT-0703), and with pin swaps and new buffers as well setup went from -0.56 to -1.05 ns in a trial.
         set fences [take_down_fences]
         repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
-            -sequence $fix_setup_moves
+        if {$hold_only} {
+            delay_shift_pins $::env(FIX_SHIFT_PINS)
+        } else {
+            repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
+                -sequence $fix_setup_moves
+        }
         unset_dont_use $fix_delay_cells
         repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
         set_dont_use $fix_delay_cells
