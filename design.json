@@ -72,7 +72,7 @@
       "+case=workload",
       "+case=basic",
       "+case=comb,noise,nesting",
-      "+case=shapes,lattice,teeth,arches",
+      "+case=shapes,lattice,teeth,arches,combs",
       "+case=limits,shortend,separation",
       "+case=trees",
       "+case=stalls,window,bankrace",
@@ -80,7 +80,7 @@
       "+case=corereset,mbistfail +sram_stuck_at=1",
       "+case=axireset,axi,unmapped",
       "+case=mbist",
-      "+case=teeth,noise,lattice,nesting,separation,arches +pix_period_ps=12550"
+      "+case=teeth,noise,lattice,nesting,separation,arches,combs +pix_period_ps=12550"
     ]
   },
   "spec": "doc/plan.rst",

@@ -290,8 +290,13 @@ lookup takes two reads. The arches case holds lines of one-pixel runs under
 one to four bridged arches around a comb, up to five levels, so that every
 run's slot links through each arch in turn, also with a separate blob between
 each two teeth so that lookups of the comb's slot alternate with others, and
-at four arches from column 0 with 8 idle cycles a line. The
-testbench runs these six cases with a pix_clk of 12.5 ns and again of
+at four arches from column 0 with 8 idle cycles a line. The combs case
+puts a comb inside one to three bridged arches, with a bar in each gap
+between its teeth and one-pixel legs under the bar, and fills its lines
+with as many gaps as 256 runs allow. The legs of each gap carry a set of
+their own that joins the comb's set, so a new slot every few runs walks
+through each arch in turn. The
+testbench runs these seven cases with a pix_clk of 12.5 ns and again of
 12.55 ns, which drifts against core_clk.
 
 Finished blobs

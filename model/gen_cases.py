@@ -1171,6 +1171,92 @@ def arches(case):
     case.end()
 
 
+COMB_LEFT = 700
+RUN_LIMIT = 256
+
+
+def runs_of(row):
+    return sum(1 for x, tdata in enumerate(row) if tdata and (x == 0 or not row[x - 1]))
+
+
+def combs_frame(depth, spacing):
+    """A comb with legs between its teeth inside depth bridged arches, with as many gaps as 256 runs a line allow.
+
+    The comb's bar is on line 2 depth from column 700 to its last tooth, and its teeth stand every spacing columns on
+    the two lines below. Arch k (0 the outer) has its bar on line 2k from column 700 - 4 (depth - k), its left foot
+    under it down to the bridge line (2 depth + 3) and its right foot of three columns at 4 + 6 (depth - 1 - k) past
+    the last tooth, down to the line above the bridge line. Each gap from a tooth at x holds a bar from x + 2 to
+    x + spacing - 2 on the second line of teeth, then one-pixel legs at every second column from x + 2 to
+    x + spacing - 4 on the bridge line and the two lines below it. On the bridge line a run from x + spacing - 2 joins
+    each gap to the next tooth, the last one going on to the inner right foot, and bridges of five pixels join each
+    right foot to the next one outward, so every leg's slot links through each arch in turn. The two lines below the
+    bridge line keep every tooth but the last.
+    """
+    legs = range(2, spacing - 2, 2)
+    gaps = (RUN_LIMIT - 2 * depth) // (len(legs) + 1)
+    comb_end = COMB_LEFT + spacing * gaps
+    teeth = list(range(COMB_LEFT, comb_end + 1, spacing))
+    bridge_line = 2 * depth + 3
+    image = Image(1920, bridge_line + 4)
+
+    # Arches
+    for arch in range(depth):
+        left = COMB_LEFT - 4 * (depth - arch)
+        foot = comb_end + 4 + 6 * (depth - 1 - arch)
+        image.rect(left, 2 * arch, foot + 3 - left, 1, WHITE)
+        image.rect(left, 2 * arch + 1, 1, bridge_line - 2 * arch, WHITE)
+        image.rect(foot, 2 * arch + 1, 3, bridge_line - 1 - 2 * arch, WHITE)
+
+    # Comb
+    image.rect(COMB_LEFT, 2 * depth, comb_end + 1 - COMB_LEFT, 1, WHITE)
+    for y in (2 * depth + 1, 2 * depth + 2):
+        for x in teeth:
+            image.put(x, y, lamp_pixel(WHITE, 4))
+    for x in teeth[:-1]:
+        image.rect(x + 2, 2 * depth + 2, spacing - 3, 1, WHITE)
+
+    # Legs and teeth under the gaps
+    for y in range(bridge_line, bridge_line + 3):
+        for x in teeth[:-1]:
+            for column in [x] + [x + leg for leg in legs]:
+                image.put(column, y, lamp_pixel(WHITE, 4))
+
+    # Bridges
+    for x in teeth[:-1]:
+        image.rect(x + spacing - 2, bridge_line, 3, 1, WHITE)
+    for bridge in range(depth):
+        image.rect(comb_end + 6 * bridge, bridge_line, 5, 1, WHITE)
+
+    if max(runs_of(row) for row in image.rows) > RUN_LIMIT:
+        raise ValueError(f"a line of the comb frame at {depth} arches and spacing {spacing} has over {RUN_LIMIT} runs")
+    return image
+
+
+def combs(case):
+    """Lines of one-pixel legs up to the 256-run limit, whose slots link through one to three bridged arches."""
+    if [runs_of(row) for row in combs_frame(2, 12).rows[5:9]] != [55, 105, 254, 250]:
+        raise ValueError("the comb frame at two arches and spacing 12 has moved")
+
+    # Blobs split off by a lost event form no pairs under a zero pair gate, so the counters show the loss.
+    case.comment("settings and trees")
+    case.start({
+        REG_FRAME_SIZE: frame_size(1920, 9),
+        REG_MIN_AREA: 1,
+        REG_PAIR_GATE: pair_gate(0, 0),
+    })
+    for depth in (1, 2, 3):
+        for spacing in (8, 12, 16):
+            image = combs_frame(depth, spacing)
+            nest = "one arch" if depth == 1 else f"{depth} arches"
+            case.comment(f"one blob: {nest} around a comb with teeth every {spacing} columns from column {COMB_LEFT}")
+            case.write(REG_FRAME_SIZE, frame_size(1920, len(image.rows)))
+            case.enable()
+            case.send_frame(image)
+            case.wait_records()
+            case.settle()
+    case.end()
+
+
 def few_lamps(seed, count, height=12):
     image = Image(32, height)
     rng = random.Random(seed)
@@ -1628,7 +1714,7 @@ def unmapped(case):
 
 
 CASES = [workload, basic, comb, shapes, limits, trees, stalls, pixreset, corereset, axireset, mbist, axi, window,
-         mbistfail, unmapped, noise, lattice, shortend, bankrace, nesting, separation, teeth, arches]
+         mbistfail, unmapped, noise, lattice, shortend, bankrace, nesting, separation, teeth, arches, combs]
 
 
 def write_cases(directory, names=None):
