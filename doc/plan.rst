@@ -246,21 +246,28 @@ counts only core cycles per pixel, never where the pixel edges fall.
 The merge table has one read port, so at one previous run every three core
 cycles the lookups have three reads a run between them, however their reads
 overlap. A walk passes only words that no later write of the same line
-changes: links, and previous sets already mapped into line y. When a lookup
-has taken two such steps from its run's slot, the slot and the root that the
-walk reached become a shortcut. The lookup keeps four shortcuts, replaces the
-oldest first (a newer walk of the same slot replaces that slot's own) and
-forgets them at each line's end. A run whose slot has a shortcut starts its
-walk at that root, and so takes one read, or two when that root has since
-been mapped into line y, plus one for each link that line y itself has added
-above it. Only the lookups of a slot that start before its first walk ends,
-at most the eight in flight, walk the whole chain. A line of runs under
-bridged arches therefore costs at most two reads a run once its first eight
-runs are resolved. At five levels those eight whole walks take six reads
-each, and the event FIFO holds the events that wait behind them while the
-later runs, at two reads, make up the backlog. Lookups that need more
-reads than the stream leaves time for are absorbed by the event FIFO. An
-event that finds the FIFO full is dropped and counted in EVENTS_DROPPED.
+changes: links, and previous sets already mapped into line y. So when a walk
+of two steps or more ends on a root, the first word that it stepped to from
+the run's slot and that root become a shortcut. The lookup keeps four
+shortcuts, replaces the oldest first (a newer walk through the same word
+replaces that word's own) and forgets them at each line's end. A run whose
+slot is a shortcut's word starts at its root, and a read that steps to a
+shortcut's word goes on from its root in the same cycle. Each run then costs
+one read for its slot, when that slot has no shortcut, one for the root, one
+more when the root has since been mapped into line y, and one for each link
+that line y has added above it.
+
+Take a comb inside bridged arches (kinds B). The sets of line y-1 under the
+comb link to the comb's set, which links through each arch in turn, so the
+first word after every such slot is the comb's. When each gap of the comb
+brings a set of its own (legs under a bar in the gap, joined to the next
+tooth), all of its runs still step to the comb's word, so once one walk
+through it has ended they take two reads each, at any depth. Only the walks
+that start before the first of them ends, at most the eight in flight, go
+the whole chain, and deeper structure inside a gap adds one read for each
+level of its own. Lookups that need more reads than the stream leaves time
+for are absorbed by the event FIFO. An event that finds the FIFO full is
+dropped and counted in EVENTS_DROPPED.
 
 No event is lost when every line is followed by at least 8 idle pix_clk
 cycles, frames are separated as required (see Frames, banks and settings) and

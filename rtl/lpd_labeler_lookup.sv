@@ -8,10 +8,10 @@
 // the table as it stands after that write.
 //
 // A walk passes only words that no later write of the line changes: links,
-// and previous sets already mapped. So when the labeler takes a lookup that
-// has walked two links or mappings from its run's slot, the slot and the root
-// it reached go into a table of shortcuts, and a later run of that slot
-// starts at that root.
+// and previous sets already mapped. So when a walk of two steps or more ends,
+// the first word it reached after the run's slot and the root it ended at
+// go into a table of shortcuts. A run that arrives at such a word, from the
+// run list or by a read, goes on from that root.
 
 module lpd_labeler_lookup (
   input  logic        clk,
@@ -78,12 +78,12 @@ module lpd_labeler_lookup (
   logic [9:0]  entry_word      [ENTRIES];
   logic        entry_override  [ENTRIES];
   logic [9:0]  entry_override_word [ENTRIES];
-  logic [7:0]  entry_slot      [ENTRIES];
+  logic [8:0]  entry_via       [ENTRIES];
   logic [1:0]  entry_hops      [ENTRIES];
 
-  // shortcuts: a previous run's slot and a root that its walk has reached
+  // shortcuts: a word that a walk passed and the root that the walk reached
   logic        sc_valid  [SHORTCUTS];
-  logic [7:0]  sc_slot   [SHORTCUTS];
+  logic [8:0]  sc_word   [SHORTCUTS];
   logic [8:0]  sc_root   [SHORTCUTS];
   logic [SC_PTR-1:0] sc_next;
 
@@ -131,39 +131,59 @@ module lpd_labeler_lookup (
   assign mt_rd_en = issue && !issue_short && !clear;
   assign mt_rd_addr = entry_addr[issue_entry];
 
-  // A run arriving from the run list starts at its slot's shortcut, if any.
-  logic [7:0] load_slot;
-  logic       load_hit;
+  // Shortcuts are looked up for the word that a run arrives at from the run
+  // list and for the word that a read has just stepped to.
   logic [8:0] load_addr;
+  logic       load_hit;
+  logic [8:0] load_root;
+  logic [8:0] entry_addr_in [ENTRIES];
+  logic [8:0] return_addr;
+  logic       return_hit;
+  logic [8:0] return_root;
 
-  assign load_slot = rl_rd_data[29:22];
+  assign load_addr = {!current_half, rl_rd_data[29:22]};
+  assign return_addr = entry_addr_in[mt_tag_entry[2]];
 
   always_comb begin
     load_hit = 1'b0;
-    load_addr = {!current_half, load_slot};
+    load_root = sc_root[0];
+    return_hit = 1'b0;
+    return_root = sc_root[0];
     for (int k = SHORTCUTS - 1; k >= 0; k--) begin
-      if (sc_valid[k] && sc_slot[k] == load_slot) begin
+      if (sc_valid[k] && sc_word[k] == load_addr) begin
         load_hit = 1'b1;
-        load_addr = sc_root[k];
+        load_root = sc_root[k];
+      end
+      if (sc_valid[k] && sc_word[k] == return_addr) begin
+        return_hit = 1'b1;
+        return_root = sc_root[k];
       end
     end
   end
 
-  // A head taken after two steps or more gives a shortcut, in place of its
-  // slot's older one or else in the next place in turn.
+  // A walk of two steps or more that ends on a read gives a shortcut, in
+  // place of its word's older one or else in the next place in turn.
+  logic           entry_record [ENTRIES];
   logic           record;
-  logic [7:0]     record_slot;
+  logic [8:0]     record_word;
+  logic [8:0]     record_root;
   logic           record_found;
   logic [SC_PTR-1:0] record_place;
 
-  assign record = pop && entry_hops[head] == 2'd2;
-  assign record_slot = entry_slot[head];
+  always_comb begin
+    record = 1'b0;
+    for (int e = 0; e < ENTRIES; e++)
+      record |= entry_record[e];
+  end
+
+  assign record_word = entry_via[mt_tag_entry[2]];
+  assign record_root = entry_addr[mt_tag_entry[2]];
 
   always_comb begin
     record_found = 1'b0;
     record_place = sc_next;
     for (int k = SHORTCUTS - 1; k >= 0; k--) begin
-      if (sc_valid[k] && sc_slot[k] == record_slot) begin
+      if (sc_valid[k] && sc_word[k] == record_word) begin
         record_found = 1'b1;
         record_place = SC_PTR'(k);
       end
@@ -175,7 +195,7 @@ module lpd_labeler_lookup (
       sc_next <= '0;
       for (int k = 0; k < SHORTCUTS; k++) begin
         sc_valid[k] <= 1'b0;
-        sc_slot[k] <= '0;
+        sc_word[k] <= '0;
         sc_root[k] <= '0;
       end
     end else if (clear || line_start) begin
@@ -184,8 +204,8 @@ module lpd_labeler_lookup (
         sc_valid[k] <= 1'b0;
     end else if (record) begin
       sc_valid[record_place] <= 1'b1;
-      sc_slot[record_place] <= record_slot;
-      sc_root[record_place] <= entry_addr[head];
+      sc_word[record_place] <= record_word;
+      sc_root[record_place] <= record_root;
       if (!record_found)
         sc_next <= sc_next + 1'b1;
     end
@@ -269,6 +289,7 @@ module lpd_labeler_lookup (
     logic [9:0] word_in;
     logic [8:0] addr_in;
     logic [1:0] kind_in;
+    logic       step;
 
     assign write_hit = mt_wr_en && entry_valid[e] && entry_state[e] != STATE_LOAD
                        && mt_wr_addr == entry_addr[e];
@@ -299,7 +320,12 @@ module lpd_labeler_lookup (
         addr_in = {entry_addr[e][8], word_in[7:0]};
       else if (kind_in == KIND_MAPPED)
         addr_in = {current_half, word_in[7:0]};
+      step = settle && (kind_in == KIND_LINK || kind_in == KIND_MAPPED);
     end
+
+    assign entry_addr_in[e] = addr_in;
+
+    assign entry_record[e] = returning && kind_in == KIND_ROOT && entry_hops[e] == 2'd2;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -312,7 +338,7 @@ module lpd_labeler_lookup (
         entry_word[e] <= '0;
         entry_override[e] <= 1'b0;
         entry_override_word[e] <= '0;
-        entry_slot[e] <= '0;
+        entry_via[e] <= '0;
         entry_hops[e] <= '0;
       end else if (clear) begin
         entry_valid[e] <= 1'b0;
@@ -331,9 +357,9 @@ module lpd_labeler_lookup (
           if (rl_tag_valid[2] && rl_tag_entry[2] == PTR'(e)) begin
             entry_start[e] <= rl_rd_data[10:0];
             entry_end[e] <= rl_rd_data[21:11];
-            entry_addr[e] <= load_addr;
-            entry_slot[e] <= load_slot;
-            entry_hops[e] <= '0;
+            entry_addr[e] <= load_hit ? load_root : load_addr;
+            entry_via[e] <= load_root;
+            entry_hops[e] <= {1'b0, load_hit};
             entry_state[e] <= STATE_NEED;
           end
 
@@ -354,9 +380,19 @@ module lpd_labeler_lookup (
             entry_word[e] <= word_in;
             entry_addr[e] <= addr_in;
             entry_override[e] <= 1'b0;
-            entry_state[e] <= kind_in == KIND_LINK || kind_in == KIND_MAPPED ? STATE_NEED : STATE_DONE;
-            if ((kind_in == KIND_LINK || kind_in == KIND_MAPPED) && entry_hops[e] != 2'd2)
-              entry_hops[e] <= entry_hops[e] + 2'd1;
+            entry_state[e] <= step ? STATE_NEED : STATE_DONE;
+          end
+
+          // a step, and a jump from the word it reached
+          if (step) begin
+            if (returning && return_hit)
+              entry_addr[e] <= return_root;
+            if (entry_hops[e] == 2'd0)
+              entry_via[e] <= addr_in;
+            if (entry_hops[e] == 2'd0 && !(returning && return_hit))
+              entry_hops[e] <= 2'd1;
+            else
+              entry_hops[e] <= 2'd2;
           end
         end
       end
