@@ -1296,9 +1296,9 @@ proc top_up_decap {round} {
 # The repair times func mode, in which the reset ports reach their registers through synchronizers. In shift,
 # test_mode hands them straight to the registers, and in full-17 sign-off found removal at fast 0.088 ns short at five
 # of axi_rst_n's registers, which no repair of the flow had seen. flow/shift_hold.tcl lists the pins whose hold or
-# removal slack in shift is under the hold margin on the routes before the hold pass, and each of them gets a delay
-# cell of its own: the smallest whose delay at fast (first figure) covers the miss, where setup or recovery in func
-# has room for its delay at slow (second figure).
+# removal slack in shift is under the hold margin on the routes before the hold pass, and each of them gets delay
+# cells of its own in front of it: the smallest whose delay at fast (first figure) covers the miss, or the largest
+# and then more, while setup or recovery in func keeps room for their delay at slow (second figure).
 set fix_shift_delays {sg13g2_dlygate4sd1_1 0.10 0.50 sg13g2_dlygate4sd2_1 0.14 0.60 sg13g2_dlygate4sd3_1 0.27 0.90}
 
 proc delay_shift_pins {file} {
@@ -1310,35 +1310,48 @@ proc delay_shift_pins {file} {
     set short {}
     foreach line $lines {
         if {$line eq ""} continue
-        if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> pin slack]} {
+        if {![regexp {^(\S+)/([^/\s]+) (-?[0-9.]+)$} $line -> name terminal slack] &&
+            ![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
             error "delay_shift_pins: line not read: $line"
         }
+        # The timer's reports drop the escapes that the database keeps in bus-like names
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {![info exists terminal] || $inst eq "NULL"} {
+            lappend short "$name (no cell pin)"
+            unset -nocomplain terminal
+            continue
+        }
+        set label [$inst getName]/$terminal
+        set iterm [$inst findITerm $terminal]
+        set pin [sta::find_pin $label]
+        unset terminal
         set need [expr {$::eco_hold_margin - $slack}]
-        foreach {cell fast slow} $::fix_shift_delays {
-            if {$fast >= $need} break
-        }
-        set inst [$block findInst [file dirname $pin]]
-        if {[string first / $pin] < 0 || $inst eq "NULL"} {
-            lappend short "$pin (a port)"
-            continue
-        }
-        set iterm [$inst findITerm [file tail $pin]]
-        set room [get_property [sta::find_pin $pin] slack_max]
-        if {$room ne "" && $room - $slow < $::eco_setup_margin} {
-            lappend short "$pin (setup slack $room ns)"
-            continue
+        set room [get_property $pin slack_max]
+        if {$room eq ""} {
+            set room 1e9
         }
         lassign [$iterm getAvgXY] found x y
-        set net [$iterm getNet]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] shift_hold_$added]
-        set branch [odb::dbNet_create $block shift_hold_net_$added]
-        $iterm disconnect
-        $iterm connect $branch
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $branch
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
-        incr added
+        while {$need > 0} {
+            foreach {cell fast slow} $::fix_shift_delays {
+                if {$fast >= $need} break
+            }
+            if {$room - $slow < $::eco_setup_margin} {
+                lappend short "$label ($need ns short, setup slack $room ns)"
+                break
+            }
+            set net [$iterm getNet]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] shift_hold_$added]
+            set branch [odb::dbNet_create $block shift_hold_net_$added]
+            $iterm disconnect
+            $iterm connect $branch
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+            $buffer setPlacementStatus PLACED
+            incr added
+            set need [expr {$need - $fast}]
+            set room [expr {$room - $slow}]
+        }
     }
     puts "fix: $added delay cells for hold or removal in shift, [llength $short] pins left short: [lrange $short 0 9]"
 }
