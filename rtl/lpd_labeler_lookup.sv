@@ -132,17 +132,23 @@ module lpd_labeler_lookup (
   assign mt_rd_addr = entry_addr[issue_entry];
 
   // Shortcuts are looked up for the word that a run arrives at from the run
-  // list and for the word that a read has just stepped to.
+  // list and for the word that a read has just stepped to. The second uses
+  // the read word alone, off the paths of this cycle's merge-table write:
+  // a word that a read found a link or a mapping no write changes.
   logic [8:0] load_addr;
   logic       load_hit;
   logic [8:0] load_root;
-  logic [8:0] entry_addr_in [ENTRIES];
+  logic [9:0] return_word;
   logic [8:0] return_addr;
+  logic       return_step;
   logic       return_hit;
   logic [8:0] return_root;
 
   assign load_addr = {!current_half, rl_rd_data[29:22]};
-  assign return_addr = entry_addr_in[mt_tag_entry[2]];
+  assign return_word = entry_override[mt_tag_entry[2]] ? entry_override_word[mt_tag_entry[2]] : mt_rd_data;
+  assign return_step = return_word[9:8] == KIND_LINK || return_word[9:8] == KIND_MAPPED;
+  assign return_addr = return_word[9:8] == KIND_MAPPED ? {current_half, return_word[7:0]}
+                                                      : {entry_addr[mt_tag_entry[2]][8], return_word[7:0]};
 
   always_comb begin
     load_hit = 1'b0;
@@ -155,7 +161,7 @@ module lpd_labeler_lookup (
         load_root = sc_root[k];
       end
       if (sc_valid[k] && sc_word[k] == return_addr) begin
-        return_hit = 1'b1;
+        return_hit = return_step;
         return_root = sc_root[k];
       end
     end
@@ -323,8 +329,6 @@ module lpd_labeler_lookup (
       step = settle && (kind_in == KIND_LINK || kind_in == KIND_MAPPED);
     end
 
-    assign entry_addr_in[e] = addr_in;
-
     assign entry_record[e] = returning && kind_in == KIND_ROOT && entry_hops[e] == 2'd2;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -384,9 +388,9 @@ module lpd_labeler_lookup (
           end
 
           // a step, and a jump from the word it reached
+          if (returning && return_hit)
+            entry_addr[e] <= return_root;
           if (step) begin
-            if (returning && return_hit)
-              entry_addr[e] <= return_root;
             if (entry_hops[e] == 2'd0)
               entry_via[e] <= addr_in;
             if (entry_hops[e] == 2'd0 && !(returning && return_hit))
