@@ -278,14 +278,16 @@ labeler is 256 one-pixel runs at every second column, on which it spends
 about three core cycles a run, as many as the stream takes to deliver it, so
 after such a line it needs 6 to 8 idle cycles to catch up. The lookups keep
 ahead of it on such a line as long as each run takes at most three reads on
-average, which the shortcuts give for runs under any number of arches.
+average, which the shortcuts give for runs under any number of arches,
+also when each gap of a comb brings a set of its own.
 
 Nesting is the one case that the line's idle cycles do not cover. Take five
 arches nested inside one another whose feet reach line y-1, with line y
 bridging each foot to the next one outward by a merge of kind B. Every bridge
 makes one more current set point to its neighbour, so the lookups of the
-feet in line y+1, each of its own slot, walk up to five merge-table reads,
-and no shortcut helps them. When line y+1 holds 256 one-pixel runs from
+feet in line y+1, each of its own slot, walk up to five merge-table reads
+side by side, before the first of them ends and gives the others a
+shortcut. When line y+1 holds 256 one-pixel runs from
 column 0, the events wait behind these lookups, and the event FIFO still has
 room at five levels but overflows at six. Deeper nesting can therefore lose
 events, and they are counted in EVENTS_DROPPED. The noise and lattice cases
