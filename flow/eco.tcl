@@ -169,27 +169,19 @@ puts "eco: wires of [dict size $touched] nets taken up, [dict size $kept] clock 
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# The rerouting rounds stop at their limit or as soon as no gcell is over. In run full-17 the ECO's global routing
-# ended its 30 rounds with one Metal5 gcell one track over, where TR3's data nets and three clock nets cross (Metal5
-# used to 17.5% overall), and the detailed router refuses congested guides (DRT-0352). The ECO therefore routes with
-# up to eco_congestion_iterations rounds and, should a gcell still be over, once more with Metal5's reserve
-# (route_layer_adjustments) halved. Overflow after that stops the stage, with the congestion report and the failed
+# The rerouting rounds stop at their limit or as soon as no gcell is over. Metal5 keeps half the reserve of the routing
+# stages (route_layer_adjustments): with the clock routes kept, full-18's ECO left 67 gcells over after 100 rounds
+# at the full reserve, in the tree store's channels and along its east side, and none with it halved. The detailed
+# router refuses congested guides (DRT-0352), so overflow stops the stage, with the congestion report and the failed
 # database kept.
 set eco_congestion_iterations 100
 set congestion_report $out/reports/eco_congestion.rpt
 file delete -force $congestion_report
+set_global_routing_layer_adjustment Metal5 [expr {[dict get $route_layer_adjustments Metal5] / 2.0}]
 if {[catch {global_route -congestion_iterations $eco_congestion_iterations -verbose \
     -congestion_report_file $congestion_report} message]} {
-    puts "eco: global routing left overflow ($message), routing again with Metal5's reserve halved"
-    if {[file exists $congestion_report]} {
-        file rename -force $congestion_report $out/reports/eco_congestion_first.rpt
-    }
-    set_global_routing_layer_adjustment Metal5 [expr {[dict get $route_layer_adjustments Metal5] / 2.0}]
-    if {[catch {global_route -congestion_iterations $eco_congestion_iterations -verbose \
-        -congestion_report_file $congestion_report} message]} {
-        write_db $out/9_eco_failed.odb
-        error $message
-    }
+    write_db $out/9_eco_failed.odb
+    error $message
 }
 foreach net $kept_nets {
     if {[$net getWire] ne "NULL"} {
