@@ -9,13 +9,22 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Floorplan of lyssa_lpd, drawn by make floorplan-png from run full-18's routed database before the ECO stage, the current RTL](runs/floorplan_18.png)
+![Floorplan of lyssa_lpd, drawn by make floorplan-png from run full-18's routed database before the ECO stage, the RTL of commit 588e5c1](runs/floorplan_18.png)
 
-Status: not signed off. The current RTL (commit 588e5c1, section Current
-design) adds shortcuts to the labeler's lookup. Its layout, run full-18
-(`runs/full_pass_18.rst`, `make eco` from an empty build folder with the
-scripts of commit 683c61e), is routed without violations and was in its ECO stage's antenna repair
-at 21:45 on 26 December, when this was written. It has been through no fix pass and no sign-off run.
+Status: not signed off. The current RTL (commit 76548d8, section Current
+design) keys the labeler's lookup shortcuts by the first word that a walk
+steps to, so that a comb whose every gap brings a set of its own loses no
+events (`runs/lookup_words.rst`). It has no layout yet: its two trial
+layouts were stopped in their clock tree stage.
+
+Run full-19 (`runs/full_pass_19.rst`) lays out the RTL of commit 588e5c1,
+the shortcuts keyed by a run's own slot, which carries every other mend of
+this round, with the flow of commit 57f4866: the ECO stage keeps the global
+routes of untouched clock nets and routes once with Metal5's reserve
+halved, and a fourth fix pass repairs hold alone, in func and at the pins
+that shift mode finds short of hold or removal. Its stages up to detailed
+routing repeat full-18's figures; it was in its ECO stage when this was
+written.
 
 The last sign-off run is run full-17's (`runs/full_pass_17.rst`), on the
 RTL of commit 47024ba, before the shortcuts: SIGNOFF FAIL, 26 checks passed
@@ -23,12 +32,8 @@ and three failed, on core_clk's port skew (1.638 ns against at most 0.5 ns),
 one clock pin at 229.7 ps of slew at typical, two clock pins over the
 fanout limit, hold at fast (-0.012 ns) and removal in shift (-0.088 ns).
 Setup and recovery passed (+0.096 ns), and so did DRC with fill, LVS, power
-(80.5 mW) and IR drop (1.42%). Most of those misses came from clock nets
-routed far round, which the flow now guards against at the clock tree and
-ECO stages; no finished layout shows the result yet (section Closed and
-open). The
-function checks of the current RTL pass (bench 17 of 17 items in 12 runs,
-coverage and mutants).
+(80.5 mW) and IR drop (1.42%). The function checks of the current RTL pass
+(bench 17 of 17 items in 12 runs, coverage and mutants).
 
 The last layout of the RTL before the eight-entry lookup is run full-16
 (`runs/full_pass_16.rst`, commit 36e309a), which failed sign-off on one
@@ -36,7 +41,8 @@ item, core_clk's port skew in shift (1.499 ns at `u_mbist.bist_start`).
 
 What changed in this round: the labeler no longer loses events when blobs
 finish quickly, when pix_clk drifts against core_clk or when runs lie under
-bridged arches, a frame that cuts
+bridged arches, also where each gap of a comb brings a set of its own, a
+frame that cuts
 an accepted frame short is discarded, a frame's first pixel right after an
 acceptance no longer takes a busy bank, the OKAY answer of release 1.1 is
 in the RTL, sign-off's power window is the interval in which every lane is
@@ -47,12 +53,12 @@ verification needs, with a third review of the changed parts
 The outline is fixed at 3,869.76 by 1,288.98 um of core for 52% utilization
 at placement, in a die of 3,910.08 by 1,334.34 um (5,217,376 um2, within the
 specification's 5,217,400 um2), from the measured area of release 1.0
-(`doc/plan.rst`, floorplan section). The current RTL places at 52.9%
-(run full-18).
+(`doc/plan.rst`, floorplan section). The RTL of commit 588e5c1 places at
+52.9% (runs full-18 and full-19), the current RTL at 53.2% (run full-21).
 
 ## Current design
 
-The RTL of commit 588e5c1 is release 1.0's RTL (commit 5146dcd) with these
+The RTL of commit 76548d8 is release 1.0's RTL (commit 5146dcd) with these
 changes:
 
 - The tracker turns finished blobs into records in two three-cycle stages
@@ -69,12 +75,16 @@ changes:
   pix_clk against core_clk. With four, lines of one-pixel runs under one
   run lost events when pix_clk drifted against core_clk (case `teeth` at
   12.55 ns).
-- The lookup keeps four shortcuts, each from a previous run's slot to the
-  root that a walk of two or more steps from it reached, so a later run of
-  that slot starts at that root. Runs under bridged arches then take one
-  or two merge-table reads each instead of one for each arch. Without them,
+- The lookup keeps four shortcuts, each from the first word that a walk of
+  two or more steps went to from its run's slot, to the root where the walk
+  ended. A run whose slot is such a word starts at that root, and a read
+  that steps to one goes on from its root, so the runs under bridged arches
+  take about two merge-table reads each instead of one for each arch, also
+  when each gap of a comb brings a set of its own. Without shortcuts,
   one-pixel teeth under two arches lost 163 events at a pix_clk of 12.5 ns
-  (case `arches`).
+  (case `arches`). With shortcuts keyed by a run's own slot (commit
+  588e5c1), legs under a bar in every gap of a comb inside two arches lost
+  143 (case `combs`).
 - A frame whose first pixel cuts an accepted frame short is discarded and
   counted in FRAMES_DISCARDED. Release 1.0 processed it after a core reset
   and lost its events while the labeler closed the short frame.
@@ -87,10 +97,11 @@ changes:
   and axil_rresp[0] are therefore tied low.
 
 Cases `noise`, `lattice`, `nesting`, `separation`, `shortend`, `bankrace`,
-`teeth`, `arches` and `unmapped` cover the changes, and the first four,
-`teeth` and `arches` run at a pix_clk of 12.5 ns and again of 12.55 ns.
-`teeth` fails at 12.55 ns on the RTL with four entries, and `arches` at
-both periods on the RTL without shortcuts. `noise`, `lattice`, `shortend`, `bankrace`
+`teeth`, `arches`, `combs` and `unmapped` cover the changes, and the first
+four, `teeth`, `arches` and `combs` run at a pix_clk of 12.5 ns and again of
+12.55 ns. `teeth` fails at 12.55 ns on the RTL with four entries, `arches`
+at both periods on the RTL without shortcuts, and `combs` at both on the
+RTL of commit 588e5c1. `noise`, `lattice`, `shortend`, `bankrace`
 and `unmapped` each fail on release 1.0's RTL; `nesting` and `separation`
 were not run on it.
 
@@ -141,8 +152,8 @@ RTL's layout, not yet through its fix passes.
 | Scan shift through all eight chains on the final netlist | 8 chains of 1,440 and 1,441 flops shifted at 25 MHz through the final netlist | full-17 | closed |
 | BIST on the final netlist | 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-17 | closed |
 | Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-17 | closed |
-| Testbench passes on RTL and netlists | RTL: 17 of 17 items on commit 588e5c1; gate-level simulations in sign-off (gatesim, 24 of 24) pass on full-17's netlist, not yet run on the current RTL's | bench, full-17 | open for the current netlist |
-| Mutants | 28 of 30 overall, 17 of 20 in control logic; survivors 17, 96, 102 and 104 proved equivalent by `make mutant-proofs`, survivor 26 (the shortcut's place) neither caught nor proved | bench | open |
+| Testbench passes on RTL and netlists | RTL: 17 of 17 items on commit 5e91a16; gate-level simulations in sign-off (gatesim, 24 of 24) pass on full-17's netlist, not yet run on a netlist of the shortcuts | bench, full-17 | open for the current netlist |
+| Mutants | 28 of 30 overall, 17 of 20 in control logic on commit 5e91a16; survivors 17, 96, 102 and 104 proved equivalent by `make mutant-proofs` (on commit 588e5c1), survivor 26 (the step count of a walk whose first step jumps held at one) neither caught nor proved | bench | open |
 | Coverage 90% lines and branches | 98.9% of lines and 96.5% of branches (coverage check, 3 of 3 items) | bench | closed |
 | Hand-off views read back | pass: netlist, LEF, GDS, the three SPEF files and the Liberty models against the block at each corner | full-17 | closed |
 
