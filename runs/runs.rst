@@ -120,6 +120,12 @@ full-18            683c61e    4      place   -0.61       -12.1   not run     n/a
 full-18            683c61e    4      cts     -1.33       -139.4  +0.05       n/a   not run  58,525
 full-18            683c61e    4      groute  -1.75       -260.7  -0.43       0     n/a      61,208
 full-18            683c61e    4      droute  -2.03 (7)   -241.7  -0.23 (7)   n/a   0        61,208
+full-19            (19)       4      place   -0.61       -12.1   not run     n/a   not run  50,059
+full-19            (19)       4      cts     -1.33       -139.4  +0.05       n/a   not run  58,525
+full-19            (19)       4      groute  -1.75       -260.7  -0.43       0     n/a      61,208
+full-19            (19)       4      droute  -2.03 (7)   -241.7  -0.23 (7)   n/a   0        61,208
+full-20            519804a    4      place   -2.59       -332.1  not run     n/a   not run  51,947
+full-21            76548d8    4      place   -1.78       -16.6   not run     n/a   not run  50,913
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (16) Commit a00a66d with the two clock-tree fixes of commit faf61cd in its
@@ -159,6 +165,16 @@ ROUTE_THREADS=14, from an empty build folder in a fresh clone, the layout of
 the lookup's shortcuts (RTL of commit 588e5c1); every stage ran with the
 scripts of commit 683c61e, and its first ECO start, with commit 9758bb8, was
 stopped in antenna repair (``full_pass_18.rst``).
+
+(19) The RTL of commit 588e5c1 with the flow of commit 57f4866: full-19 is
+``make detail-route`` and then ``make signoff``, both with THREADS=8
+ROUTE_THREADS=14, from an empty build folder in a fresh clone of commit
+c235153 with main's flow commits 80bdde0, c0190a2, 6316691 and 57f4866
+applied; it repeats full-18's stages to detailed routing
+(``full_pass_19.rst``). full-20 and full-21 are ``make detail-route`` from
+empty build folders in fresh clones of commits 519804a and 76548d8, the
+lookup's shortcut words, stopped in their clock tree stage
+(``lookup_words.rst``); full-21 ran with THREADS=7.
 
 eco1-trial is release 1.1's layout stage on full-14's routed database taken
 through the finishing stage, timed in func mode by ``flow/report_timing.tcl``
