@@ -198,7 +198,7 @@ The full flow and sign-off:
 
 It builds every stage from synthesis to the filled GDS (`make synth floorplan
 pdn global-place place scan cts global-route detail-route eco fix fix-again
-fix-last final`,
+fix-last fix-hold final`,
 outputs in `build/flow/`) and the hand-off views (`make views`), runs
 `signoff run signoff/lyssa_lpd.toml` with `--record`, and then the own checks
 and their self-tests (`make checks checks-selftest`): scan shift through all
@@ -230,8 +230,8 @@ does not apply.
 
 Closed for the current design: the specification (`doc/plan.rst`,
 `doc/interface.rst`), the design review table (`doc/design_review.rst`,
-three reviews), the RTL of every unit at commit 588e5c1, the reference
-model and twenty-three testbench cases in twelve runs, which pass on the
+three reviews), the RTL of every unit at commit 76548d8, the reference
+model and twenty-four testbench cases in twelve runs, which pass on the
 RTL, coverage, the constraints of the three modes and the fixed outline. On
 full-17's layout of the RTL before the shortcuts: setup and recovery in
 every mode, DRC with fill, LVS, antennas, power and IR drop, the gate-level
@@ -240,15 +240,16 @@ count and 13 of the 15 SRAM clock offsets.
 
 Open:
 
-- Sign-off of the current RTL's layout. full-18 ends at the routing stage
-  (8_detail_route, 0 violations); its ECO stage was in antenna repair when
-  this was written. `make signoff` in its build folder goes on from the
-  ECO (about 1 h 40 min on this machine, most of it global routing and
-  antenna repair with the clock routes kept), then the three fix passes
-  and the finishing stage (about 2 h 20 min in full-17) and sign-off
-  (65 min).
-- Causes of full-17's sign-off misses, and the mends that full-18 carries
-  (`runs/full_pass_18.rst`):
+- A layout of the current RTL. Its two trial layouts (full-20 and full-21,
+  `runs/lookup_words.rst`) were stopped in their clock tree stage so that
+  full-19, the layout of the RTL of commit 588e5c1, could finish within
+  the session. full-21 placed at -1.78 ns, on a placement detour from
+  `u_regs.tree_req` to TR4's write register; the lookup's entries stood at
+  -0.39 ns.
+- Sign-off of full-19 (`runs/full_pass_19.rst`), which was in its ECO stage
+  when this was written. `make signoff` in its build folder goes on from
+  there.
+- Causes of full-17's sign-off misses, and the mends that full-19 carries:
   - core_clk's port skew (1.638 ns) and the clock slew at typical (229.7
     ps): three leaf nets of the result registers' clock gate along the east
     edge were routed 3.2 to 4.3 mm for 540 to 570 um apart by the ECO's
@@ -257,38 +258,35 @@ Open:
   - TR2's and TR3's SRAM clocks (0.352 and 0.506 ns early at slow, against
     0.9 +- 0.2 ns): their tap lines ran round the end of a macro row. The
     clock tree stage now takes taps whose line passes no macro, where there
-    are such within reach. In full-18 that left RL0's clock 0.58 ns, DS4's
-    0.65 ns and DS1's 0.74 ns ahead at the clock tree stage, so RL0's is
-    outside 0.9 +- 0.2 ns unless the fix stage's tap step moves it.
+    are such within reach. That left RL0's clock 0.58 ns, DS4's 0.65 ns and
+    DS1's 0.74 ns ahead at the clock tree stage of full-18 and full-19, so
+    RL0's is outside 0.9 +- 0.2 ns unless the fix stage's tap step moves it.
   - Fanout 11 and 9 at two clock outputs, from the fix stage's port
     register and slow-clock buffers: both now hold at most 8 loads.
   - Hold at fast (-0.012 ns into a TR0 scan input) and removal in shift at
-    fast (-0.088 ns from axi_rst_n to `u_regs.tree_wdata[16]`): no mend
-    yet. The flow times func mode only, so it does not see the removal
-    check of shift, where test_mode takes the reset ports past their
-    synchronizers.
+    fast (-0.088 ns from axi_rst_n to `u_regs.tree_wdata[16]`): a fourth
+    fix pass repairs hold on the last routes, in func and at the pins that
+    shift mode finds short (`flow/shift_hold.tcl`).
 - Setup margin. The flow, with Liberty revision 0.1.4, reads the paths of
   about 33 to 46 cells from the event FIFO's read pointer through the
   labeler's event decision and the merge-table write to the lookup's
-  entries at -1.75 ns after global routing in full-18 (full-17: -0.93 ns;
-  full-17's fix passes ended at -0.13 ns and its sign-off at +0.096 ns).
-  A register at the event FIFO's output would take the FIFO's read
-  multiplexer off these paths; it is not done.
-- Mutant 26 (bit 0 of the shortcut's place inverted) survives: it writes a
-  slot recorded again beside its own place and so loses another slot's
-  shortcut. In probes it held more events in the event FIFO (5 against 2)
-  but lost none, so no case catches it, and it is not equivalent
-  (`runs/full_pass_18.rst`). Mutants 17, 96, 102 and
-  104 survive too, and `make mutant-proofs` proves all four equivalent on
-  the current RTL (17 in 3 s, 96 in 155 s, 102 in 189 s, 104 in 1 s), each
-  under the conditions written beside it in `tests/equiv/prove_mutants.py`;
-  its self-test, also run on the current RTL, fails on four changes at the
-  same pins that do alter an output.
-- The cell count. full-18 has 1,452 more cells at placement than full-17,
-  whose final database had 63,252, so the current RTL's final count may
+  entries at -1.75 ns after global routing in full-18 and full-19
+  (full-17: -0.93 ns; full-17's fix passes ended at -0.13 ns and its
+  sign-off at +0.096 ns). A register at the event FIFO's output would take
+  the FIFO's read multiplexer off these paths; it is not done.
+- Mutant 26 survives: the step count of a walk whose first read steps to a
+  shortcut's word is held at one, so the walk records nothing when it ends
+  at that shortcut's root. That record would only renew the shortcut it
+  used, unless the shortcut was replaced during the walk's last read, so
+  the mutant can cost reads but changes no result by itself. No bench run
+  catches it, and it is not equivalent, so it has no proof. Mutants 17, 96, 102 and 104 survive too, and `make
+  mutant-proofs` proves all four equivalent under the conditions written
+  beside them in `tests/equiv/prove_mutants.py`.
+- The cell count. full-18 and full-19 have 61,208 cells after global
+  routing, and full-17's final database had 63,252, so the final count may
   pass our targets check's 64,000 (sign-off's own size check counts logic
   cells against 96,000). The clock tree's 758 dummy loads and 6,842 delay
-  cells for hold are the largest groups besides the logic.
+  cells for hold were the largest groups besides the logic in full-18.
 - The event rule's bounds have little margin. Cases `nesting` and
   `separation` pass at five levels of nesting and frames 512 pix_clk apart,
   but six levels lose events, and frames 508 pix_clk apart lose one.
@@ -296,7 +294,11 @@ Open:
   them (`doc/design_review.rst`, cases 22, 23 and 25). The power of the
   pixel phase is not measured (case 31). The bench's `+pix_jitter_ps` runs
   (teeth, noise, lattice, nesting, separation and arches with 300 or 600 ps
-  of jitter, passing) were made by hand and are not among its twelve runs.
+  of jitter, passing) were made by hand before the shortcut words and are
+  not among its twelve runs.
+- The bench's runs take 55 s in all on the current RTL, over the 40 s that
+  sign-off notes as its budget (`combs` adds about 7 s to two runs), which
+  makes gate-level simulation and the mutants check slower.
 - The Liberty revision (`runs/timing_gap.rst`). Sign-off times the standard
   cells with revision 0.1.3 of the kit's Liberty, from the OpenROAD flow's
   platform folder, and the flow with the kit's own revision 0.1.4, which
