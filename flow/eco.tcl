@@ -188,12 +188,10 @@ foreach net $kept_nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-# Diodes on the global routes, in one round: with the clock routes kept and Metal5's reserve halved, the later rounds
-# stayed in incremental global routing for over an hour in full-18 (the third round of its first start, 24 passes for
-# 685 nets, and the second round of its second). What the first leaves goes to the repair on the detailed routes below.
-set fences [take_down_fences]
-repair_antennas -iterations 1 -ratio_margin 30
-put_up_fences $fences
+# No diodes on the global routes: with the clock routes kept and Metal5's reserve halved, incremental global routing
+# after the diodes went on for over an hour in full-18's later antenna rounds, and in full-19 its first round
+# (286 violations, 302 jumpers and 120 diodes, 1,338 nets to route again) was still in it after ten minutes. The repair
+# on the detailed routes below takes them all.
 adopt_fenced_cells
 check_placement -verbose
 global_connect
