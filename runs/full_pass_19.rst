@@ -2,14 +2,16 @@ Full pass 19: full-18's layout with the ECO routed once and a hold pass
 ========================================================================
 
 Run full-19 lays out the RTL of commit 588e5c1 (the lookup's shortcuts keyed
-by a run's own slot) with the flow of commit 57f4866. It is ``make
+by a run's own slot) with the flow of commit e00bc79. It is ``make
 detail-route`` and then ``make signoff``, both with THREADS=8
 ROUTE_THREADS=14, from an empty build folder, in a fresh clone of commit
-c235153 with main's flow commits 80bdde0, c0190a2, 6316691 and 57f4866
-applied, so ``make`` there runs the RTL of commit 588e5c1 with the scripts
-of commit 57f4866. The run was stopped once in its global routing stage, at 06:47, for the
+c235153 with main's flow commits 80bdde0, c0190a2, 6316691, 57f4866 and
+e00bc79 applied, so ``make`` there runs the RTL of commit 588e5c1 with the scripts
+of commit e00bc79. The run was stopped once in its global routing stage, at 06:47, for the
 layout of a newer RTL (run full-20), and began again at 06:48 from its
-unchanged clock tree database.
+unchanged clock tree database. Its first ECO start (commit 57f4866, one
+antenna round on the global routes) was stopped at 08:06 (section ECO
+stage).
 
 Changes to the flow
 -------------------
@@ -17,8 +19,8 @@ Changes to the flow
 ==============================  ===============================================================
 Stage                           Change
 ==============================  ===============================================================
-ECO                             one round of antenna repair on the global routes, and one
-                                global routing with Metal5's reserve halved
+ECO                             one global routing with Metal5's reserve halved, and no
+                                antenna repair on the global routes
 fix, a fourth run (fix-hold)    hold repair alone on the third run's routes: in func, and a
                                 delay cell in front of each pin that ``flow/shift_hold.tcl``
                                 finds under the hold margin at hold or removal in shift mode
@@ -55,3 +57,21 @@ droute             -2.03        -241.69   -0.23    61,208      07:32; 0 violatio
 
 The droute row is the ECO stage's reading of the routed database with
 extracted parasitics.
+
+ECO stage
+---------
+
+The first ECO start (07:35, commit 57f4866) removed 136 hold and chain
+buffers, added 1,946 cells in its repair and kept the routes of 4,408 clock
+nets, as full-18's had. Its one global routing at half of Metal5's reserve
+needed 78 extra rounds and ended at 07:56 with no overflow::
+
+    Metal5         1035075        147700           14.27%             0 /  0 /  0
+    Total          2868896        648541           22.61%             0 /  0 /  0
+
+Its antenna round on the global routes found 286 violations, put in 302
+jumpers for 217 nets and 120 diodes, and then stayed in incremental global
+routing of 1,338 nets for ten minutes on one core, the behaviour that had
+taken over an hour in full-18. The stage was stopped at 08:06, and commit
+e00bc79 leaves every antenna to the repair on the detailed routes. The ECO
+began again at 08:07.
