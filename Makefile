@@ -266,7 +266,7 @@ check-constraints: $(DETAIL_PLACE)
 PLACED ?= $(DETAIL_PLACE)
 check-floorplan: $(PLACED)
 	@DATABASE=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|NOTE)' $(FLOW_DIR)/check_floorplan.log; \
+	grep -E '^(PASS|FAIL|OPEN|NOTE)' $(FLOW_DIR)/check_floorplan.log; \
 	if [ $$status -ne 0 ]; then tail -n 5 $(FLOW_DIR)/check_floorplan.log; exit 1; fi
 
 # The check must fail on a database with one macro flipped

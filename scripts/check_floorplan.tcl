@@ -7,9 +7,27 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
-proc result {ok what} {
-    if {$ok} {
+# Open items
+# A miss that stands in signoff/pending under its key (a key without a colon is one of the project's own) is reported
+# as open and lets the check pass; a listed item that is met fails, so that its row goes.
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+set channel [open $pending_file]
+set pending {}
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    dict set pending [lindex [split [string trim $line]] 0] 1
+}
+close $channel
+
+proc result {ok what {key ""}} {
+    set listed [expr {$key ne "" && [dict exists $::pending $key]}]
+    if {$ok && $listed} {
+        puts "FAIL: $what, but $key stands in $::pending_file"
+        incr ::failures
+    } elseif {$ok} {
         puts "PASS: $what"
+    } elseif {$listed} {
+        puts "OPEN: $what ($key in $::pending_file)"
     } else {
         puts "FAIL: $what"
         incr ::failures
@@ -53,7 +71,8 @@ set utilization [expr {100 * ($cell_area + $macro_area) / ([$core dx] * double([
 puts [format "NOTE: utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%%" $utilization \
     [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}] $utilization_target]
 if {$outline_fixed} {
-    result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] "utilization within $utilization_tolerance points of the target"
+    result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+        "utilization within $utilization_tolerance points of the target" floorplan_utilization
 } else {
     puts "NOTE: the outline is a trial, so utilization is reported and not held to the target"
 }

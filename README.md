@@ -137,7 +137,7 @@ RTL's layout, not yet through its fix passes.
 | Hold at the fast corner | missed by 0.012 ns at 2 endpoints in func, shift and mbist; removal in shift missed by 0.088 ns at 5 (slack check, 59 of 63 items) | full-17 | open |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
 | Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | in the constraints; sdc, constrained and exceptions checks pass | full-17 | closed for the constraints |
-| Utilization 52%, outline fixed at RTL freeze | 52.9% at placement; die 5,217,376 um2 against at most 5,217,400 um2 | full-18 | closed |
+| Utilization 52%, outline fixed at RTL freeze | current RTL: 54.3% at placement by the floorplan check (53.2% by the flow's count, run full-21), 0.3 points over the check's 2.0, listed in `signoff/pending`; RTL of commit 588e5c1: 54.0% (52.9% by the flow, full-19); die 5,217,376 um2 against at most 5,217,400 um2 | ci-place, full-21, full-19 | open |
 | Planned size (first estimate about 32,000 placed cells) | current RTL: 50,059 at placement, 61,208 after global routing (full-18); before the shortcuts 63,252 on the final database (full-17). Our targets check holds the final count to 64,000, twice the first estimate; sign-off's size check counts 39,957 logic cells against at most 96,000 (full-17) | full-18, full-17 | open for the current RTL's final database |
 | Tail under 156,000 core cycles | 85,785 | bench | closed |
 | Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | bench | closed |
@@ -232,7 +232,7 @@ Closed for the current design: the specification (`doc/plan.rst`,
 `doc/interface.rst`), the design review table (`doc/design_review.rst`,
 three reviews), the RTL of every unit at commit 76548d8, the reference
 model and twenty-four testbench cases in twelve runs, which pass on the
-RTL, coverage, the constraints of the three modes and the fixed outline. On
+RTL, coverage, the constraints of the three modes and the die area. On
 full-17's layout of the RTL before the shortcuts: setup and recovery in
 every mode, DRC with fill, LVS, antennas, power and IR drop, the gate-level
 simulations, scan, BIST, the reset simulation, decap, spares, the cell
@@ -240,6 +240,11 @@ count and 13 of the 15 SRAM clock offsets.
 
 Open:
 
+- Utilization. The shortcut words add 15,042 um2 of cells at placement,
+  which takes the floorplan check's count from 54.0% of the core to 54.3%
+  against 52% +- 2.0 points in the outline fixed at RTL freeze. The item
+  stands in `signoff/pending`, where the floorplan check reads it as open
+  (and fails should it be met while listed).
 - A layout of the current RTL. Its two trial layouts (full-20 and full-21,
   `runs/lookup_words.rst`) were stopped in their clock tree stage so that
   full-19, the layout of the RTL of commit 588e5c1, could finish within
