@@ -15,7 +15,9 @@ Status: not signed off. The current RTL (commit 76548d8, section Current
 design) keys the labeler's lookup shortcuts by the first word that a walk
 steps to, so that a comb whose every gap brings a set of its own loses no
 events (`runs/lookup_words.rst`). It has no layout yet: its two trial
-layouts were stopped in their clock tree stage.
+layouts were stopped in their clock tree stage. It takes placement to 54.3%
+of the core by the floorplan check, 0.3 points over that check's 52% +- 2.0,
+which stands open in `signoff/pending`.
 
 Run full-19 (`runs/full_pass_19.rst`) lays out the RTL of commit 588e5c1,
 the shortcuts keyed by a run's own slot, which carries every other mend of
@@ -53,8 +55,10 @@ verification needs, with a third review of the changed parts
 The outline is fixed at 3,869.76 by 1,288.98 um of core for 52% utilization
 at placement, in a die of 3,910.08 by 1,334.34 um (5,217,376 um2, within the
 specification's 5,217,400 um2), from the measured area of release 1.0
-(`doc/plan.rst`, floorplan section). The RTL of commit 588e5c1 places at
-52.9% (runs full-18 and full-19), the current RTL at 53.2% (run full-21).
+(`doc/plan.rst`, floorplan section). By the flow's count, which leaves out
+tie cells, the RTL of commit 588e5c1 places at 52.9% (runs full-18 and
+full-19) and the current RTL at 53.2% (run full-21); by the floorplan
+check's, 54.0% and 54.3%.
 
 ## Current design
 
