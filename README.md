@@ -56,9 +56,9 @@ The outline is fixed at 3,869.76 by 1,288.98 um of core for 52% utilization
 at placement, in a die of 3,910.08 by 1,334.34 um (5,217,376 um2, within the
 specification's 5,217,400 um2), from the measured area of release 1.0
 (`doc/plan.rst`, floorplan section). By the detailed placement stage's
-count the RTL of commit 588e5c1 places at 52.9% (runs full-18 and
+count, which leaves out tie cells, the RTL of commit 588e5c1 places at 52.9% (runs full-18 and
 full-19) and the current RTL at 53.2% (run full-21); by the floorplan
-check's count, which takes in more cells, 54.0% and 54.3%.
+check's count, 54.0% and 54.3%.
 
 ## Current design
 
