@@ -193,8 +193,8 @@ It runs the model's self-test and a fresh generation of the cases, then
 `signoff run signoff/lyssa_lpd.toml --only lock,design,bench,mutants,coverage`, the
 flow through detailed placement with a check of every mode's constraints,
 `signoff run --early` on the placed database, and the floorplan check with its
-self-test. It took 11 min 1 s on a clean clone of commit 9758bb8, with
-full-18's ECO stage running beside it.
+self-test. It took 19 min on a clean clone of commit 039ce15, at low
+priority beside full-19's ECO stage.
 
 The full flow and sign-off:
 
