@@ -74,4 +74,9 @@ jumpers for 217 nets and 120 diodes, and then stayed in incremental global
 routing of 1,338 nets for ten minutes on one core, the behaviour that had
 taken over an hour in full-18. The stage was stopped at 08:06, and commit
 e00bc79 leaves every antenna to the repair on the detailed routes. The ECO
-began again at 08:07.
+began again at 08:07 and ended at 08:55. Its repair and global routing
+repeated the first start's (78 extra rounds, 16 min 13 s of global
+routing, no overflow), and the repair on the detailed routes took the
+antennas from 264 nets over the ratio to 27, 1 and 0 in three rounds of
+diodes and detailed routing, with 0 violations left and 63,975 cells
+(diodes counted, tie cells not).
