@@ -1292,6 +1292,25 @@ proc top_up_decap {round} {
         [expr {$cell_area / $dbu2}]]
 }
 
+# Single-load sg13g2_buf_1 left by setup repair under rebuffer names, whose output misses setup
+proc remove_failing_chain_buffers {} {
+    set chain {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_1"} continue
+        if {[$inst isDoNotTouch]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+        set output [get_pins -quiet [$inst getName]/X]
+        if {[llength $output] && [get_property $output slack_max] < 0} {
+            lappend chain [$inst getName]
+        }
+    }
+    if {[llength $chain]} {
+        remove_buffers {*}$chain
+    }
+    puts "fix: [llength $chain] chain buffers on failing setup paths removed"
+}
+
 # Hold and removal in shift
 # The repair times func mode, in which the reset ports reach their registers through synchronizers. In shift,
 # test_mode hands them straight to the registers, and in full-17 sign-off found removal at fast 0.088 ns short at five
@@ -1406,6 +1425,14 @@ for {set round $first_round} {$round <= $electrical_round} {incr round} {
         if {!$hold_only} {
             advance_launch_registers
         }
+    }
+
+    # Chains of single-load sg13g2_buf_1 under rebuffer names whose output misses setup go before the repair, as in
+    # the ECO stage, whose own setup repair left 32 of them in a row on the path to RL0's write data in full-19
+    # (4.1 ns of a -1.48 ns path before the second round), which a repair that only sizes cells up cannot take off.
+    # Buffers are removed before incremental global routing starts, which does not take them (GRT-0703).
+    if {$round < $electrical_round} {
+        remove_failing_chain_buffers
     }
 
     # Incremental global routing follows the nets that change from here on. A clock buffer's branch made before it
