@@ -2,12 +2,12 @@ Full pass 19: full-18's layout with the ECO routed once and a hold pass
 ========================================================================
 
 Run full-19 lays out the RTL of commit 588e5c1 (the lookup's shortcuts keyed
-by a run's own slot) with the flow of commit e00bc79. It is ``make
+by a run's own slot) with the flow of commit 24f613b. It is ``make
 detail-route`` and then ``make signoff``, both with THREADS=8
 ROUTE_THREADS=14, from an empty build folder, in a fresh clone of commit
-c235153 with main's flow commits 80bdde0, c0190a2, 6316691, 57f4866 and
-e00bc79 applied, so ``make`` there runs the RTL of commit 588e5c1 with the scripts
-of commit e00bc79. The run was stopped once in its global routing stage, at 06:47, for the
+c235153 with main's flow commits 80bdde0, c0190a2, 6316691, 57f4866,
+e00bc79 and 24f613b applied, so ``make`` there runs the RTL of commit 588e5c1 with the scripts
+of commit 24f613b. The run was stopped once in its global routing stage, at 06:47, for the
 layout of a newer RTL (run full-20), and began again at 06:48 from its
 unchanged clock tree database. Its first ECO start (commit 57f4866, one
 antenna round on the global routes) was stopped at 08:06 (section ECO
@@ -21,6 +21,9 @@ Stage                           Change
 ==============================  ===============================================================
 ECO                             one global routing with Metal5's reserve halved, and no
                                 antenna repair on the global routes
+fix                             chain buffers (single-load sg13g2_buf_1 under rebuffer names)
+                                whose output misses setup are removed before each timing
+                                round's repair
 fix, a fourth run (fix-hold)    hold repair alone on the third run's routes: in func, and a
                                 delay cell in front of each pin that ``flow/shift_hold.tcl``
                                 finds under the hold margin at hold or removal in shift mode
@@ -80,3 +83,22 @@ routing, no overflow), and the repair on the detailed routes took the
 antennas from 264 nets over the ratio to 27, 1 and 0 in three rounds of
 diodes and detailed routing, with 0 violations left and 63,975 cells
 (diodes counted, tie cells not).
+
+Fix stage
+---------
+
+The fix stage's first start (08:56, commit e00bc79) found the ECO's
+database at -8.52 ns (TNS -275.6 ns, the worst from ``u_mbist.bist_start``)
+and hold +0.04 ns. Before its first round, 9 of core_clk's 90 port
+registers and 29 of axi_clk's 109 were more than 0.4 ns after their clock's
+mean (full-17: 72 and 61), and the tap step moved RL0's tap line (0.682 ns
+early, predicted 0.924 ns after the move) and three others. After the first
+round the worst path ran to RL0's and RL1's write data (-1.48 ns, TNS
+-47.7 ns before the second round), through 32 single-load ``sg13g2_buf_1``
+in a row under rebuffer names that the ECO's setup repair had put in,
+4.1 ns of the path. The fix stage's repair only sizes cells up, so commit
+24f613b removes such buffers whose output misses setup before each timing
+round's repair; on that round's database it removed 159 and took WNS to
+-0.67 ns and TNS to -25.7 ns (placement estimates on the merged nets). The
+first start was stopped in its second round at 09:31, and the stage began
+again from the ECO's database at 09:32.
