@@ -1408,6 +1408,15 @@ for {set round $first_round} {$round <= $electrical_round} {incr round} {
             dict set pins [$net getName] [net_pins $net]
         }
     }
+    # Chains of single-load sg13g2_buf_1 under rebuffer names whose output misses setup go first, as in the ECO
+    # stage, whose own setup repair left 32 of them in a row on the path to RL0's write data in full-19 (4.1 ns of a
+    # -1.48 ns path before the second round), which a repair that only sizes cells up cannot take off. They go
+    # before the clock steps, after which buffer removal stopped on the parasitics (EST-0104 in full-19), and before
+    # incremental global routing starts, which does not take removed buffers (GRT-0703).
+    if {$round < $electrical_round} {
+        remove_failing_chain_buffers
+    }
+
     if {$round < $electrical_round} {
         if {$round == 1} {
             advance_clock_gate $fix_advance_registers $fix_clock_advance
@@ -1425,14 +1434,6 @@ for {set round $first_round} {$round <= $electrical_round} {incr round} {
         if {!$hold_only} {
             advance_launch_registers
         }
-    }
-
-    # Chains of single-load sg13g2_buf_1 under rebuffer names whose output misses setup go before the repair, as in
-    # the ECO stage, whose own setup repair left 32 of them in a row on the path to RL0's write data in full-19
-    # (4.1 ns of a -1.48 ns path before the second round), which a repair that only sizes cells up cannot take off.
-    # Buffers are removed before incremental global routing starts, which does not take them (GRT-0703).
-    if {$round < $electrical_round} {
-        remove_failing_chain_buffers
     }
 
     # Incremental global routing follows the nets that change from here on. A clock buffer's branch made before it
