@@ -2,12 +2,12 @@ Full pass 19: full-18's layout with the ECO routed once and a hold pass
 ========================================================================
 
 Run full-19 lays out the RTL of commit 588e5c1 (the lookup's shortcuts keyed
-by a run's own slot) with the flow of commit 24f613b. It is ``make
+by a run's own slot) with the flow of commit 25d3a9f. It is ``make
 detail-route`` and then ``make signoff``, both with THREADS=8
 ROUTE_THREADS=14, from an empty build folder, in a fresh clone of commit
 c235153 with main's flow commits 80bdde0, c0190a2, 6316691, 57f4866,
-e00bc79 and 24f613b applied, so ``make`` there runs the RTL of commit 588e5c1 with the scripts
-of commit 24f613b. The run was stopped once in its global routing stage, at 06:47, for the
+e00bc79, 24f613b and 25d3a9f applied, so ``make`` there runs the RTL of commit 588e5c1 with the scripts
+of commit 25d3a9f. The run was stopped once in its global routing stage, at 06:47, for the
 layout of a newer RTL (run full-20), and began again at 06:48 from its
 unchanged clock tree database. Its first ECO start (commit 57f4866, one
 antenna round on the global routes) was stopped at 08:06 (section ECO
@@ -101,4 +101,12 @@ in a row under rebuffer names that the ECO's setup repair had put in,
 round's repair; on that round's database it removed 159 and took WNS to
 -0.67 ns and TNS to -25.7 ns (placement estimates on the merged nets). The
 first start was stopped in its second round at 09:31, and the stage began
-again from the ECO's database at 09:32.
+again from the ECO's database at 09:32. That start stopped in its first
+round on the buffer removal, which came after the round's clock steps::
+
+    launch registers: 4 moved to earlier branches, 0 clock buffers left without loads removed
+    [ERROR EST-0104] inconsistent parasitics state
+
+On the ECO's database with its extraction and no other change, the removal
+took 163 buffers out (TNS -275.6 to -243.3 ns), so commit 25d3a9f removes
+them before the clock steps, and the stage began again at 09:48.

@@ -166,11 +166,11 @@ the lookup's shortcuts (RTL of commit 588e5c1); every stage ran with the
 scripts of commit 683c61e, and its first ECO start, with commit 9758bb8, was
 stopped in antenna repair (``full_pass_18.rst``).
 
-(19) The RTL of commit 588e5c1 with the flow of commit 24f613b: full-19 is
+(19) The RTL of commit 588e5c1 with the flow of commit 25d3a9f: full-19 is
 ``make detail-route`` and then ``make signoff``, both with THREADS=8
 ROUTE_THREADS=14, from an empty build folder in a fresh clone of commit
 c235153 with main's flow commits 80bdde0, c0190a2, 6316691, 57f4866,
-e00bc79 and 24f613b applied; it repeats full-18's stages to detailed routing
+e00bc79, 24f613b and 25d3a9f applied; it repeats full-18's stages to detailed routing
 (``full_pass_19.rst``). full-20 and full-21 are ``make detail-route`` from
 empty build folders in fresh clones of commits 519804a and 76548d8, the
 lookup's shortcut words, stopped in their clock tree stage

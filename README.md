@@ -21,7 +21,7 @@ which stands open in `signoff/pending`.
 
 Run full-19 (`runs/full_pass_19.rst`) lays out the RTL of commit 588e5c1,
 the shortcuts keyed by a run's own slot, which carries every other mend of
-this round, with the flow of commit 24f613b: the ECO stage keeps the global
+this round, with the flow of commit 25d3a9f: the ECO stage keeps the global
 routes of untouched clock nets, routes once with Metal5's reserve halved
 and repairs antennas on the detailed routes only, and a fourth fix pass repairs hold alone, in func and at the pins
 that shift mode finds short of hold or removal. Its stages up to detailed
