@@ -110,3 +110,24 @@ round on the buffer removal, which came after the round's clock steps::
 On the ECO's database with its extraction and no other change, the removal
 took 163 buffers out (TNS -275.6 to -243.3 ns), so commit 25d3a9f removes
 them before the clock steps, and the stage began again at 09:48.
+
+=================  ===========  ========  =======  ==========  ========================================
+Fix stage, round   Setup (ns)   TNS       Hold     Cells       Notes
+=================  ===========  ========  =======  ==========  ========================================
+before round 1     -8.52        -275.63   +0.04    63,975      ECO's database; 163 chain buffers removed
+before round 2     -1.21        -113.16   -0.27    n/a         round 1 routed to 0 violations
+before round 3     -1.21        -110.72   -0.10    n/a         round 2 routed to 0 violations
+fix, end           -1.21        -110.73   -0.11    63,913      11:00; electrical round 3
+=================  ===========  ========  =======  ==========  ========================================
+
+The worst endpoints after the first round are the lookup's entries and
+their clock gates (``_75599_`` and others at -0.8 to -1.2 ns), on paths of
+about 45 cells from the event FIFO's entries through the labeler's event
+decision to the gates' enables, which the second round's repair did not
+shorten. full-17 read -0.70 ns at the same point. A register at the event
+FIFO's output would take the FIFO's read multiplexer off these paths; that
+is an RTL change and was not made.
+
+To finish within the session, fix-again was left out: the clone's Makefile
+had fix-last start from the fix stage's database (``FIX_INPUT=9_fix``),
+and fix-last began at 11:03.

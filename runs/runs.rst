@@ -124,6 +124,8 @@ full-19            (19)       4      place   -0.61       -12.1   not run     n/a
 full-19            (19)       4      cts     -1.33       -139.4  +0.05       n/a   not run  58,525
 full-19            (19)       4      groute  -1.75       -260.7  -0.43       0     n/a      61,208
 full-19            (19)       4      droute  -2.03 (7)   -241.7  -0.23 (7)   n/a   0        61,208
+full-19            (19)       4      eco     -8.52 (15)  -275.6  +0.04 (15)  0     0        63,975
+full-19            (19)       4      fix     -1.21 (15)  -110.7  -0.11 (15)  n/a   0        63,913
 full-20            519804a    4      place   -2.59       -332.1  not run     n/a   not run  51,947
 full-21            76548d8    4      place   -1.78       -16.6   not run     n/a   not run  50,913
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
@@ -171,7 +173,8 @@ stopped in antenna repair (``full_pass_18.rst``).
 ROUTE_THREADS=14, from an empty build folder in a fresh clone of commit
 c235153 with main's flow commits 80bdde0, c0190a2, 6316691, 57f4866,
 e00bc79, 24f613b and 25d3a9f applied; it repeats full-18's stages to detailed routing
-(``full_pass_19.rst``). full-20 and full-21 are ``make detail-route`` from
+(``full_pass_19.rst``); its fix-last pass started from the fix stage's
+database, without fix-again. full-20 and full-21 are ``make detail-route`` from
 empty build folders in fresh clones of commits 519804a and 76548d8, the
 lookup's shortcut words, stopped in their clock tree stage
 (``lookup_words.rst``); full-21 ran with THREADS=7.
