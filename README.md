@@ -24,9 +24,13 @@ the shortcuts keyed by a run's own slot, which carries every other mend of
 this round, with the flow of commit 25d3a9f: the ECO stage keeps the global
 routes of untouched clock nets, routes once with Metal5's reserve halved
 and repairs antennas on the detailed routes only, and a fourth fix pass repairs hold alone, in func and at the pins
-that shift mode finds short of hold or removal. Its stages up to detailed
-routing repeat full-18's figures; it was in its ECO stage when this was
-written.
+that shift mode finds short of hold or removal, and the fix stage removes
+chains of single-load buffers on failing setup paths. Its stages up to
+detailed routing repeat full-18's figures. After the ECO and the fix stage
+it reads -1.21 ns of setup (TNS -110.7 ns) on the paths from the event FIFO
+to the lookup's entries, which the fix stage's repair does not shorten, so
+its sign-off will fail setup; it was in its third fix pass when this was
+written, with fix-again left out to finish within the session.
 
 The last sign-off run is run full-17's (`runs/full_pass_17.rst`), on the
 RTL of commit 47024ba, before the shortcuts: SIGNOFF FAIL, 26 checks passed
@@ -276,13 +280,16 @@ Open:
     fast (-0.088 ns from axi_rst_n to `u_regs.tree_wdata[16]`): a fourth
     fix pass repairs hold on the last routes, in func and at the pins that
     shift mode finds short (`flow/shift_hold.tcl`).
-- Setup margin. The flow, with Liberty revision 0.1.4, reads the paths of
-  about 33 to 46 cells from the event FIFO's read pointer through the
-  labeler's event decision and the merge-table write to the lookup's
-  entries at -1.75 ns after global routing in full-18 and full-19
-  (full-17: -0.93 ns; full-17's fix passes ended at -0.13 ns and its
-  sign-off at +0.096 ns). A register at the event FIFO's output would take
-  the FIFO's read multiplexer off these paths; it is not done.
+- Setup. The flow, with Liberty revision 0.1.4, reads the paths of about
+  33 to 46 cells from the event FIFO through the labeler's event decision
+  to the lookup's entries and their clock gates at -1.75 ns after global
+  routing in full-18 and full-19, and at -1.21 ns after full-19's fix stage
+  (full-17: -0.93 ns after global routing, -0.27 ns after its fix stage and
+  +0.096 ns at sign-off). The fix stage's repair, which only sizes cells
+  up, leaves them where they are. A register at the event FIFO's output
+  would take the FIFO's read multiplexer off these paths; that RTL change
+  is not made, and the current RTL's shortcut compare adds one multiplexer
+  level in front of `entry_addr`.
 - Mutant 26 survives: the step count of a walk whose first read steps to a
   shortcut's word is held at one, so the walk records nothing when it ends
   at that shortcut's root. That record would only renew the shortcut it
