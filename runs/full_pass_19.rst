@@ -131,3 +131,22 @@ is an RTL change and was not made.
 To finish within the session, fix-again was left out: the clone's Makefile
 had fix-last start from the fix stage's database (``FIX_INPUT=9_fix``),
 and fix-last began at 11:03.
+
+fix-last, the port registers' and taps' clock steps and one timing round on
+the fix stage's routes, ended at 11:38 with setup -1.16 ns (TNS -107.7 ns)
+and hold +0.04 ns. Before its round, 7 of core_clk's 90 port registers and
+1 of axi_clk's 109 were more than 0.4 ns after their clock's mean; the tap
+step found no better tap for DS3 (0.760 ns early) and DS4 (0.614 ns).
+
+``flow/shift_hold.tcl`` on fix-last's routes and extraction listed six
+pins, five of them the registers whose removal sign-off had missed in
+full-17::
+
+    u_regs.tree_wdata[16]$_DFF_PN0_/RESET_B -0.16
+    u_regs.tree_wdata[20]$_DFF_PN0_/RESET_B -0.11
+    u_regs.tree_wdata[24]$_DFF_PN0_/RESET_B -0.11
+    u_regs.tree_wdata[25]$_DFF_PN0_/RESET_B -0.09
+    u_regs.tree_wdata[0]$_DFF_PN0_/RESET_B -0.06
+    u_labeler.u_rl0.rd_data[15]$_DFF_PN0_/SCD 0.04
+
+The hold pass (fix-hold) began at 11:40.
