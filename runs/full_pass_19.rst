@@ -149,4 +149,8 @@ full-17::
     u_regs.tree_wdata[0]$_DFF_PN0_/RESET_B -0.06
     u_labeler.u_rl0.rd_data[15]$_DFF_PN0_/SCD 0.04
 
-The hold pass (fix-hold) began at 11:40.
+The hold pass (fix-hold) began at 11:40 and ended at 12:00. It put one
+delay cell in front of each of the six pins, none left short for want of
+setup room in func, and its hold repair and routing ended at setup
+-1.16 ns (TNS -108.4 ns) and hold -0.00 ns in func on the flow's
+extraction.
