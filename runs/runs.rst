@@ -127,7 +127,7 @@ full-19            (19)       4      droute  -2.03 (7)   -241.7  -0.23 (7)   n/a
 full-19            (19)       4      eco     -8.52 (15)  -275.6  +0.04 (15)  0     0        63,975
 full-19            (19)       4      fix     -1.21 (15)  -110.7  -0.11 (15)  n/a   0        63,913
 full-19            (19)       4      fix3    -1.16 (15)  -107.7  +0.04 (15)  n/a   0        63,941
-full-19            (19)       4      fixhold -1.16 (15)  -108.4  -0.00 (15)  n/a   0        63,958
+full-19            (19)       4      fix4    -1.16 (15)  -108.4  -0.00 (15)  n/a   0        63,958
 full-20            519804a    4      place   -2.59       -332.1  not run     n/a   not run  51,947
 full-21            76548d8    4      place   -1.78       -16.6   not run     n/a   not run  50,913
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
