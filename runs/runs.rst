@@ -94,9 +94,9 @@ full-15            2c3aa97    4      groute  -0.63       -38.5   -0.18       0  
 full-15            2c3aa97    4      droute  -1.28 (7)   -22.9   -0.17 (7)   n/a   0        57,220
 full-15            2c3aa97    4      eco     -1.01 (15)  -21.3   -0.02 (15)  n/a   n/a      59,203
 full-15            93a7d72    4      fix     -0.89 (15)  -5.8    -0.04 (15)  n/a   0        59,295
-full-15            93a7d72    4      final   +0.18 (3)   0.0     +0.01 (3)   0     n/a (17)  59,295
+full-15            93a7d72    4      final   +0.18 (3)   0.0     +0.01 (3)   0     n/a(17)  59,295
 full-15b           7a345ec    4      fix2    -0.16 (15)  -0.5    -0.06 (15)  n/a   0        59,308
-full-15b           b1cde30    4      final   +0.05 (3)   0.0     -0.01 (3)   0     n/a (17)  59,308
+full-15b           b1cde30    4      final   +0.05 (3)   0.0     -0.01 (3)   0     n/a(17)  59,308
 full-16            36e309a    4      place   -0.16       -0.2    not run     n/a   not run  46,023
 full-16            36e309a    4      cts     -0.99       -6.4    +0.05       n/a   not run  54,588
 full-16            36e309a    4      groute  -0.63       -38.5   -0.18       0     n/a      57,220
