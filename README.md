@@ -26,11 +26,17 @@ routes of untouched clock nets, routes once with Metal5's reserve halved
 and repairs antennas on the detailed routes only, and a fourth fix pass repairs hold alone, in func and at the pins
 that shift mode finds short of hold or removal, and the fix stage removes
 chains of single-load buffers on failing setup paths. Its stages up to
-detailed routing repeat full-18's figures. After the ECO and the fix stage
-it reads -1.21 ns of setup (TNS -110.7 ns) on the paths from the event FIFO
-to the lookup's entries, which the fix stage's repair does not shorten, so
-its sign-off will fail setup; it was in its third fix pass when this was
-written, with fix-again left out to finish within the session.
+detailed routing repeat full-18's figures. Its last fix pass ended at
+-1.16 ns of setup (TNS -108.4 ns) on the paths from the event FIFO to the
+lookup's entries, which the fix stage's repair does not shorten, and hold
+-0.00 ns in func on the flow's extraction, so its sign-off will fail setup.
+fix-again was left out to finish within the session. The shift-mode check
+found the five registers whose removal full-17's sign-off had missed
+(`u_regs.tree_wdata[16]` at -0.16 ns), and the hold pass gave each a delay
+cell. The port registers came out closer to their clock's mean than in
+full-17 (7 of core_clk's 90 and 1 of axi_clk's 109 more than 0.4 ns after
+it before the last pass, against 68 and 67 in full-17). It was in its
+finishing stage, with sign-off to follow, when this was written.
 
 The last sign-off run is run full-17's (`runs/full_pass_17.rst`), on the
 RTL of commit 47024ba, before the shortcuts: SIGNOFF FAIL, 26 checks passed
@@ -259,9 +265,9 @@ Open:
   the session. full-21 placed at -1.78 ns, on a placement detour from
   `u_regs.tree_req` to TR4's write register; the lookup's entries stood at
   -0.39 ns.
-- Sign-off of full-19 (`runs/full_pass_19.rst`), which was in its ECO stage
-  when this was written. `make signoff` in its build folder goes on from
-  there.
+- Sign-off of full-19 (`runs/full_pass_19.rst`), which was in its
+  finishing stage when this was written; its setup (-1.16 ns at the last
+  fix pass) will fail.
 - Causes of full-17's sign-off misses, and the mends that full-19 carries:
   - core_clk's port skew (1.638 ns) and the clock slew at typical (229.7
     ps): three leaf nets of the result registers' clock gate along the east
@@ -279,7 +285,9 @@ Open:
   - Hold at fast (-0.012 ns into a TR0 scan input) and removal in shift at
     fast (-0.088 ns from axi_rst_n to `u_regs.tree_wdata[16]`): a fourth
     fix pass repairs hold on the last routes, in func and at the pins that
-    shift mode finds short (`flow/shift_hold.tcl`).
+    shift mode finds short (`flow/shift_hold.tcl`). In full-19 the shift
+    check found the same five registers and the pass gave each a delay
+    cell; no sign-off has judged the result yet.
 - Setup. The flow, with Liberty revision 0.1.4, reads the paths of about
   33 to 46 cells from the event FIFO through the labeler's event decision
   to the lookup's entries and their clock gates at -1.75 ns after global
