@@ -17,19 +17,19 @@ The new case ``arches`` runs nine frames. Each was also run on its own,
 on the RTL before the change and after it (Verilator, as sign-off's bench
 builds it), with EVENTS_DROPPED read where 0 is expected:
 
-=================================================  ==============  ==============  =====
-Frame                                              12.5 ns before  12.55 ns before after
-=================================================  ==============  ==============  =====
-one arch around the comb                           0               0               0
-two arches (the input of the case's first miss)    163             162             0
-three arches                                       190             190             0
-four arches                                        199             198             0
-two arches, a blob between each two teeth          0               0               0
-three arches, blobs                                48              47              0
-four arches, blobs                                 143             139             0
-four arches from column 0, 8 idle cycles a line    202             201             0
-the same with blobs                                143             141             0
-=================================================  ==============  ==============  =====
+=================================================  ==============  ===============  =====
+Frame                                              12.5 ns before  12.55 ns before  after
+=================================================  ==============  ===============  =====
+one arch around the comb                           0               0                0
+two arches (the input of the case's first miss)    163             162              0
+three arches                                       190             190              0
+four arches                                        199             198              0
+two arches, a blob between each two teeth          0               0                0
+three arches, blobs                                48              47               0
+four arches, blobs                                 143             139              0
+four arches from column 0, 8 idle cycles a line    202             201              0
+the same with blobs                                143             141              0
+=================================================  ==============  ===============  =====
 
 "After" holds at both periods. Outside the committed cases, 48 generated
 cases of six random frames each (one or two nests of one to four bridged
