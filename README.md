@@ -140,10 +140,10 @@ Figures name their run in `runs/runs.rst`. full-17 is the layout of the RTL
 before the shortcuts (commit 47024ba) from an empty build folder through
 three fix passes, with its sign-off run and our own checks on its final
 database. Its rows are closed or open for that layout only, since no
-layout of the current RTL has reached sign-off yet. full-18 is the current
-RTL's layout, not yet through its fix passes.
-`bench` is sign-off's bench, coverage and mutants checks on commit 588e5c1
-(the current RTL).
+layout of the current RTL exists. full-18 and full-19 are layouts of the
+RTL of commit 588e5c1; full-19 went through three fix passes without a
+sign-off verdict in this repository. `bench` is sign-off's bench, coverage
+and mutants checks on commit 5e91a16 (the current RTL).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -152,7 +152,7 @@ RTL's layout, not yet through its fix passes.
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
 | Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | in the constraints; sdc, constrained and exceptions checks pass | full-17 | closed for the constraints |
 | Utilization 52%, outline fixed at RTL freeze | current RTL: 54.3% at placement by the floorplan check (53.2% by the flow's count, run full-21), 0.3 points over the check's 2.0, listed in `signoff/pending`; RTL of commit 588e5c1: 54.0% (52.9% by the flow, full-19); die 5,217,376 um2 against at most 5,217,400 um2 | ci-place, full-21, full-19 | open |
-| Planned size (first estimate about 32,000 placed cells) | current RTL: 50,059 at placement, 61,208 after global routing (full-18); before the shortcuts 63,252 on the final database (full-17). Our targets check holds the final count to 64,000, twice the first estimate; sign-off's size check counts 39,957 logic cells against at most 96,000 (full-17) | full-18, full-17 | open for the current RTL's final database |
+| Planned size (first estimate about 32,000 placed cells) | RTL of commit 588e5c1: 50,059 at placement, 61,208 after global routing and 63,958 after the last fix pass, before fill and decap counts (full-19); before the shortcuts 63,252 on the final database (full-17). Our targets check holds the final count to 64,000, twice the first estimate; sign-off's size check counts 39,957 logic cells against at most 96,000 (full-17) | full-19, full-17 | open for the current RTL |
 | Tail under 156,000 core cycles | 85,785 | bench | closed |
 | Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | bench | closed |
 | Decap at least 5% of standard-cell area | 76,092 um2, 5.10% | full-17 | closed |
@@ -160,7 +160,7 @@ RTL's layout, not yet through its fix passes.
 | Static IR drop at most 2% at 1.25 times peak | 1.42% on VSS and 1.26% on VDD at 80.5 mW, the lanes-busy peak (at most 1.6% at peak) | full-17 | closed |
 | Zero antenna violations, DRC and LVS clean with fill | antennas, DRC with fill (3 of 3 items, 3,925 s) and LVS (15 of 15) pass | full-17 | closed |
 | Fill density | within the kit's density rules (sign-off's DRC, which runs the kit's density deck) | full-17 | closed |
-| SRAM clocks about 0.9 ns ahead of the registers | 13 of 15 within 0.9 +- 0.2 ns at slow (0.859 to 0.975 ns early); TR2 0.352 and TR3 0.506 ns early | full-17 | open |
+| SRAM clocks about 0.9 ns ahead of the registers | 13 of 15 within 0.9 +- 0.2 ns at slow (0.859 to 0.975 ns early); TR2 0.352 and TR3 0.506 ns early (full-17). full-19's last fix pass left DS3 0.760 and DS4 0.614 ns early with no better tap within reach, after moving RL0's tap (0.682 ns, predicted 0.924 ns) | full-17, full-19 | open |
 | Clock slew and port skew | core_clk port skew 1.638 ns (at most 0.5 ns in func and mbist, 1.2 ns in shift); clock slew 229.7 ps at typical at one pin (at most 150 ps); pix_clk and axi_clk pass (clocks check, 22 of 33 items) | full-17 | open |
 | Slew, capacitance and fanout | slew and capacitance pass; fanout 11 and 9 at two clock buffer outputs (at most 8) (electrical, 19 of 28 items) | full-17 | open |
 | Scan shift through all eight chains on the final netlist | 8 chains of 1,440 and 1,441 flops shifted at 25 MHz through the final netlist | full-17 | closed |
