@@ -152,7 +152,7 @@ and mutants checks on commit 5e91a16 (the current RTL).
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
 | Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | in the constraints; sdc, constrained and exceptions checks pass | full-17 | closed for the constraints |
 | Utilization 52%, outline fixed at RTL freeze | current RTL: 54.3% at placement by the floorplan check (53.2% by the flow's count, run full-21), 0.3 points over the check's 2.0, listed in `signoff/pending`; RTL of commit 588e5c1: 54.0% (52.9% by the flow, full-19); die 5,217,376 um2 against at most 5,217,400 um2 | ci-place, full-21, full-19 | open |
-| Planned size (first estimate about 32,000 placed cells) | RTL of commit 588e5c1: 50,059 at placement, 61,208 after global routing and 63,958 after the last fix pass, before fill and decap counts (full-19); before the shortcuts 63,252 on the final database (full-17). Our targets check holds the final count to 64,000, twice the first estimate; sign-off's size check counts 39,957 logic cells against at most 96,000 (full-17) | full-19, full-17 | open for the current RTL |
+| Planned size (first estimate about 32,000 placed cells) | RTL of commit 588e5c1: 50,059 at placement, 61,208 after global routing and 63,958 after the last fix pass, without fill, decap, tap and tie cells (full-19); before the shortcuts 63,252 on the final database (full-17). Our targets check holds the final count to 64,000, twice the first estimate; sign-off's size check counts 39,957 logic cells against at most 96,000 (full-17) | full-19, full-17 | open for the current RTL |
 | Tail under 156,000 core cycles | 85,785 | bench | closed |
 | Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | bench | closed |
 | Decap at least 5% of standard-cell area | 76,092 um2, 5.10% | full-17 | closed |
