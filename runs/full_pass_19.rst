@@ -13,6 +13,10 @@ unchanged clock tree database. Its first ECO start (commit 57f4866, one
 antenna round on the global routes) was stopped at 08:06 (section ECO
 stage).
 
+.. image:: floorplan_19.png
+
+The picture is ``make floorplan-png`` on full-19's final database.
+
 Changes to the flow
 -------------------
 
@@ -154,3 +158,40 @@ delay cell in front of each of the six pins, none left short for want of
 setup room in func, and its hold repair and routing ended at setup
 -1.16 ns (TNS -108.4 ns) and hold -0.00 ns in func on the flow's
 extraction.
+
+Sign-off of full-19
+-------------------
+
+The finishing stage ended at 12:20 and the views at 12:24, when ``signoff
+run signoff/lyssa_lpd.toml -j 12 --out build/signoff/full --record`` and
+``make -k checks checks-selftest THREADS=2`` started side by side, the two
+steps of ``make signoff``. At 12:37, when this record was written, 19 checks
+had ended, among them:
+
+- slack (61 of 63 items): setup in func and mbist at slow, -0.922 ns from
+  ``u_front_end.u_event_fifo.entry[35]`` to the lookup's clock gate
+  ``_75629_``, 191 of 25,753 endpoints, 59.4 ns in all. Hold in every mode
+  at both corners, and removal in shift, passed.
+- clocks (32 of 33 items): core_clk's port skew in shift at slow, 1.742 ns
+  against at most 1.2 ns, at ``u_labeler.g_ds[4].u_ds.read_addr_q[1]``
+  (5.647 ns against a mean of 3.905 ns), 9 of 5,688 registers reset from
+  the ports over. Port skew in func and mbist and clock slew passed.
+- electrical (28 of 28), antenna, equiv, gatesim (24 of 24), bench (17 of
+  17), coverage, crossings, structure, placement, grid, parasitics,
+  corners, sdc, constrained, exceptions and size passed.
+
+DRC, LVS, power and IR drop had not ended. Our own checks on the final
+database: the reset simulation (21 control bits known 233 core cycles after
+reset, on the RTL and the netlist), scan (8 chains of 1,460 and 1,461
+flops at 25 MHz) and BIST (5,133 core cycles, a stuck-at cell found in each
+macro) passed. The targets check failed on DS4's SRAM clock, 0.614 ns early
+at slow against 0.9 +- 0.2 ns, and passed the rest: 63,958 placed cells
+(ceiling 64,000), decap 5.10%, 1,384 spare cells in 173 complete groups
+within 140.9 um, and the other 14 offsets (RL0 0.921 ns). The floorplan
+check passed at placement (54.0%).
+
+Against full-17's sign-off, hold at fast, removal in shift, port skew in
+func and mbist, clock slew and fanout now pass. What is left is setup on
+the event FIFO's paths into the lookup, which needs the RTL change above,
+the shift-mode skew of nine registers reset from the ports (DS4's read
+address among them) and DS4's tap.

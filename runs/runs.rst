@@ -128,6 +128,7 @@ full-19            (19)       4      eco     -8.52 (15)  -275.6  +0.04 (15)  0  
 full-19            (19)       4      fix     -1.21 (15)  -110.7  -0.11 (15)  n/a   0        63,913
 full-19            (19)       4      fix3    -1.16 (15)  -107.7  +0.04 (15)  n/a   0        63,941
 full-19            (19)       4      fix4    -1.16 (15)  -108.4  -0.00 (15)  n/a   0        63,958
+full-19            (19)       4      final   -0.92 (3)   -59.4   met (3)     0     n/a(20)  63,958
 full-20            519804a    4      place   -2.59       -332.1  not run     n/a   not run  51,947
 full-21            76548d8    4      place   -1.78       -16.6   not run     n/a   not run  50,913
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
@@ -176,7 +177,8 @@ ROUTE_THREADS=14, from an empty build folder in a fresh clone of commit
 c235153 with main's flow commits 80bdde0, c0190a2, 6316691, 57f4866,
 e00bc79, 24f613b and 25d3a9f applied; it repeats full-18's stages to detailed routing
 (``full_pass_19.rst``); its fix-last pass started from the fix stage's
-database, without fix-again. full-20 and full-21 are ``make detail-route`` from
+database, without fix-again. (20) Sign-off's DRC had not ended when this was
+written. full-20 and full-21 are ``make detail-route`` from
 empty build folders in fresh clones of commits 519804a and 76548d8, the
 lookup's shortcut words, stopped in their clock tree stage
 (``lookup_words.rst``); full-21 ran with THREADS=7.

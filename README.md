@@ -9,7 +9,7 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Floorplan of lyssa_lpd, drawn by make floorplan-png from run full-18's routed database before the ECO stage, the RTL of commit 588e5c1](runs/floorplan_18.png)
+![Floorplan of lyssa_lpd, drawn by make floorplan-png from run full-19's final database, the RTL of commit 588e5c1](runs/floorplan_19.png)
 
 Status: not signed off. The current RTL (commit 76548d8, section Current
 design) keys the labeler's lookup shortcuts by the first word that a walk
@@ -23,29 +23,28 @@ Run full-19 (`runs/full_pass_19.rst`) lays out the RTL of commit 588e5c1,
 the shortcuts keyed by a run's own slot, which carries every other mend of
 this round, with the flow of commit 25d3a9f: the ECO stage keeps the global
 routes of untouched clock nets, routes once with Metal5's reserve halved
-and repairs antennas on the detailed routes only, and a fourth fix pass repairs hold alone, in func and at the pins
-that shift mode finds short of hold or removal, and the fix stage removes
-chains of single-load buffers on failing setup paths. Its stages up to
-detailed routing repeat full-18's figures. Its last fix pass ended at
--1.16 ns of setup (TNS -108.4 ns) on the paths from the event FIFO to the
-lookup's entries, which the fix stage's repair does not shorten, and hold
--0.00 ns in func on the flow's extraction, so its sign-off will fail setup.
-fix-again was left out to finish within the session. The shift-mode check
-found the five registers whose removal full-17's sign-off had missed
-(`u_regs.tree_wdata[16]` at -0.16 ns), and the hold pass gave each a delay
-cell. The port registers came out closer to their clock's mean than in
-full-17 (7 of core_clk's 90 and 1 of axi_clk's 109 more than 0.4 ns after
-it before the last pass, against 68 and 67 in full-17). It was in its
-finishing stage, with sign-off to follow, when this was written.
+and repairs antennas on the detailed routes only, the fix stage removes
+chains of single-load buffers on failing setup paths, and a fourth fix
+pass repairs hold alone, in func and at the pins that shift mode finds
+short of hold or removal (fix-again was left out to finish within the
+session). Its sign-off run had not ended when this was written, at 12:37
+on 27 December: 19 checks had, two of them failing. Setup misses by
+0.922 ns at slow in func and mbist (191 endpoints) on the paths from the
+event FIFO to the lookup's entries and their clock gates, and core_clk's
+port skew in shift is 1.742 ns against at most 1.2 ns at nine registers
+reset from the ports. Hold at fast, removal in shift, port skew in func and
+mbist, clock slew, fanout, antennas, equivalence and the gate-level
+simulations pass; DRC, LVS, power and IR drop had not ended. Our own
+checks pass but for DS4's SRAM clock (0.614 ns early).
 
-The last sign-off run is run full-17's (`runs/full_pass_17.rst`), on the
-RTL of commit 47024ba, before the shortcuts: SIGNOFF FAIL, 26 checks passed
-and three failed, on core_clk's port skew (1.638 ns against at most 0.5 ns),
-one clock pin at 229.7 ps of slew at typical, two clock pins over the
-fanout limit, hold at fast (-0.012 ns) and removal in shift (-0.088 ns).
-Setup and recovery passed (+0.096 ns), and so did DRC with fill, LVS, power
-(80.5 mW) and IR drop (1.42%). The function checks of the current RTL pass
-(bench 17 of 17 items in 12 runs, coverage and mutants).
+The last complete sign-off run is run full-17's (`runs/full_pass_17.rst`),
+on the RTL of commit 47024ba, before the shortcuts: SIGNOFF FAIL on
+core_clk's port skew (1.638 ns against at most 0.5 ns), one clock pin at
+229.7 ps of slew at typical, two clock pins over the fanout limit, hold at
+fast (-0.012 ns) and removal in shift (-0.088 ns), with setup, DRC with
+fill, LVS, power (80.5 mW) and IR drop (1.42%) passing. The function checks
+of the current RTL pass (bench 17 of 17 items in 12 runs, coverage and
+mutants).
 
 The last layout of the RTL before the eight-entry lookup is run full-16
 (`runs/full_pass_16.rst`, commit 36e309a), which failed sign-off on one
@@ -141,14 +140,14 @@ before the shortcuts (commit 47024ba) from an empty build folder through
 three fix passes, with its sign-off run and our own checks on its final
 database. Its rows are closed or open for that layout only, since no
 layout of the current RTL exists. full-18 and full-19 are layouts of the
-RTL of commit 588e5c1; full-19 went through three fix passes without a
-sign-off verdict in this repository. `bench` is sign-off's bench, coverage
+RTL of commit 588e5c1; full-19's rows give the checks of its sign-off run
+that had ended when this was written. `bench` is sign-off's bench, coverage
 and mutants checks on commit 5e91a16 (the current RTL).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | setup and recovery met in every mode and corner (sign-off's slack check; setup slack +0.096 ns) | full-17 | closed |
-| Hold at the fast corner | missed by 0.012 ns at 2 endpoints in func, shift and mbist; removal in shift missed by 0.088 ns at 5 (slack check, 59 of 63 items) | full-17 | open |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | full-17: setup and recovery met in every mode and corner (setup slack +0.096 ns). full-19: setup missed by 0.922 ns in func and mbist at 191 endpoints, from the event FIFO to the lookup's entries | full-17, full-19 | open |
+| Hold at the fast corner | full-19: hold and removal met in every mode at both corners (slack check, 61 of 63 items, the two misses being setup); full-17 missed hold by 0.012 ns and removal in shift by 0.088 ns | full-19 | closed for full-19 |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
 | Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | in the constraints; sdc, constrained and exceptions checks pass | full-17 | closed for the constraints |
 | Utilization 52%, outline fixed at RTL freeze | current RTL: 54.3% at placement by the floorplan check (53.2% by the flow's count, run full-21), 0.3 points over the check's 2.0, listed in `signoff/pending`; RTL of commit 588e5c1: 54.0% (52.9% by the flow, full-19); die 5,217,376 um2 against at most 5,217,400 um2 | ci-place, full-21, full-19 | open |
@@ -160,9 +159,9 @@ and mutants checks on commit 5e91a16 (the current RTL).
 | Static IR drop at most 2% at 1.25 times peak | 1.42% on VSS and 1.26% on VDD at 80.5 mW, the lanes-busy peak (at most 1.6% at peak) | full-17 | closed |
 | Zero antenna violations, DRC and LVS clean with fill | antennas, DRC with fill (3 of 3 items, 3,925 s) and LVS (15 of 15) pass | full-17 | closed |
 | Fill density | within the kit's density rules (sign-off's DRC, which runs the kit's density deck) | full-17 | closed |
-| SRAM clocks about 0.9 ns ahead of the registers | 13 of 15 within 0.9 +- 0.2 ns at slow (0.859 to 0.975 ns early); TR2 0.352 and TR3 0.506 ns early (full-17). full-19's last fix pass left DS3 0.760 and DS4 0.614 ns early with no better tap within reach, after moving RL0's tap (0.682 ns, predicted 0.924 ns) | full-17, full-19 | open |
-| Clock slew and port skew | core_clk port skew 1.638 ns (at most 0.5 ns in func and mbist, 1.2 ns in shift); clock slew 229.7 ps at typical at one pin (at most 150 ps); pix_clk and axi_clk pass (clocks check, 22 of 33 items) | full-17 | open |
-| Slew, capacitance and fanout | slew and capacitance pass; fanout 11 and 9 at two clock buffer outputs (at most 8) (electrical, 19 of 28 items) | full-17 | open |
+| SRAM clocks about 0.9 ns ahead of the registers | full-19: 14 of 15 within 0.9 +- 0.2 ns at slow (0.760 to 0.967 ns early, RL0 0.921 ns after the fix stage moved its tap); DS4 0.614 ns early, no better tap within reach. full-17: TR2 and TR3 out | full-19 | open |
+| Clock slew and port skew | full-19: clock slew and port skew in func and mbist pass; core_clk's port skew in shift 1.742 ns against at most 1.2 ns at 9 of 5,688 registers reset from the ports (clocks check, 32 of 33 items). full-17: port skew 1.638 ns in func, slew 229.7 ps | full-19 | open |
+| Slew, capacitance and fanout | full-19: pass (electrical, 28 of 28 items); full-17 had fanout 11 and 9 at two clock buffers | full-19 | closed for full-19 |
 | Scan shift through all eight chains on the final netlist | 8 chains of 1,440 and 1,441 flops shifted at 25 MHz through the final netlist | full-17 | closed |
 | BIST on the final netlist | 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-17 | closed |
 | Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-17 | closed |
@@ -265,29 +264,18 @@ Open:
   the session. full-21 placed at -1.78 ns, on a placement detour from
   `u_regs.tree_req` to TR4's write register; the lookup's entries stood at
   -0.39 ns.
-- Sign-off of full-19 (`runs/full_pass_19.rst`), which was in its
-  finishing stage when this was written; its setup (-1.16 ns at the last
-  fix pass) will fail.
-- Causes of full-17's sign-off misses, and the mends that full-19 carries:
-  - core_clk's port skew (1.638 ns) and the clock slew at typical (229.7
-    ps): three leaf nets of the result registers' clock gate along the east
-    edge were routed 3.2 to 4.3 mm for 540 to 570 um apart by the ECO's
-    global routing of every net. The ECO now keeps the global routes of the
-    clock nets that its repair leaves alone.
-  - TR2's and TR3's SRAM clocks (0.352 and 0.506 ns early at slow, against
-    0.9 +- 0.2 ns): their tap lines ran round the end of a macro row. The
-    clock tree stage now takes taps whose line passes no macro, where there
-    are such within reach. That left RL0's clock 0.58 ns, DS4's 0.65 ns and
-    DS1's 0.74 ns ahead at the clock tree stage of full-18 and full-19, so
-    RL0's is outside 0.9 +- 0.2 ns unless the fix stage's tap step moves it.
-  - Fanout 11 and 9 at two clock outputs, from the fix stage's port
-    register and slow-clock buffers: both now hold at most 8 loads.
-  - Hold at fast (-0.012 ns into a TR0 scan input) and removal in shift at
-    fast (-0.088 ns from axi_rst_n to `u_regs.tree_wdata[16]`): a fourth
-    fix pass repairs hold on the last routes, in func and at the pins that
-    shift mode finds short (`flow/shift_hold.tcl`). In full-19 the shift
-    check found the same five registers and the pass gave each a delay
-    cell; no sign-off has judged the result yet.
+- full-19's sign-off (`runs/full_pass_19.rst`): setup (-0.922 ns), and
+  core_clk's port skew in shift (1.742 ns at nine registers reset from the
+  ports, DS4's read address among them); DRC, LVS, power and IR drop had
+  not ended.
+- full-17's other sign-off misses pass in full-19: hold at fast and
+  removal in shift (the hold pass's delay cells on the five registers that
+  the shift check found), port skew in func and mbist and the clock slew
+  (the ECO keeps the routes of untouched clock nets; full-17's ECO had
+  routed three leaf nets 3.2 to 4.3 mm for 540 to 570 um apart), and fanout
+  (at most 8 loads on the fix stage's clock buffers). TR2's and TR3's SRAM
+  clocks pass too, with taps whose line passes no macro, but DS4's is
+  0.614 ns early against 0.9 +- 0.2 ns, with no better tap within reach.
 - Setup. The flow, with Liberty revision 0.1.4, reads the paths of about
   33 to 46 cells from the event FIFO through the labeler's event decision
   to the lookup's entries and their clock gates at -1.75 ns after global
@@ -306,11 +294,13 @@ Open:
   catches it, and it is not equivalent, so it has no proof. Mutants 17, 96, 102 and 104 survive too, and `make
   mutant-proofs` proves all four equivalent under the conditions written
   beside them in `tests/equiv/prove_mutants.py`.
-- The cell count. full-18 and full-19 have 61,208 cells after global
-  routing, and full-17's final database had 63,252, so the final count may
-  pass our targets check's 64,000 (sign-off's own size check counts logic
-  cells against 96,000). The clock tree's 758 dummy loads and 6,842 delay
-  cells for hold were the largest groups besides the logic in full-18.
+- The cell count. full-19's final database has 63,958 cells by our
+  targets check, against its 64,000, and the current RTL places 854 more
+  cells than the RTL of commit 588e5c1 (full-21 against full-19), so its
+  layout will likely pass the ceiling (sign-off's own size check counts
+  logic cells against 96,000). The clock tree's 758 dummy loads and 6,842
+  delay cells for hold were the largest groups besides the logic in
+  full-18.
 - The event rule's bounds have little margin. Cases `nesting` and
   `separation` pass at five levels of nesting and frames 512 pix_clk apart,
   but six levels lose events, and frames 508 pix_clk apart lose one.
