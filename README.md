@@ -249,7 +249,15 @@ RTL, coverage, the constraints of the three modes and the die area. On
 full-17's layout of the RTL before the shortcuts: setup and recovery in
 every mode, DRC with fill, LVS, antennas, power and IR drop, the gate-level
 simulations, scan, BIST, the reset simulation, decap, spares, the cell
-count and 13 of the 15 SRAM clock offsets.
+count and 13 of the 15 SRAM clock offsets. On full-19's layout of the RTL
+of commit 588e5c1, full-17's other misses pass: hold at fast and removal
+in shift (the hold pass's delay cells on the five registers that the shift
+check found), port skew in func and mbist and the clock slew (the ECO
+keeps the routes of untouched clock nets; full-17's ECO had routed three
+leaf nets 3.2 to 4.3 mm for 540 to 570 um apart), and fanout (at most 8
+loads on the fix stage's clock buffers), with antennas, equivalence, the
+gate-level simulations, scan, BIST, the reset simulation, the cell count,
+decap, spares and 14 of the 15 SRAM clock offsets.
 
 Open:
 
@@ -267,15 +275,8 @@ Open:
 - full-19's sign-off (`runs/full_pass_19.rst`): setup (-0.922 ns), and
   core_clk's port skew in shift (1.742 ns at nine registers reset from the
   ports, DS4's read address among them); DRC, LVS, power and IR drop had
-  not ended.
-- full-17's other sign-off misses pass in full-19: hold at fast and
-  removal in shift (the hold pass's delay cells on the five registers that
-  the shift check found), port skew in func and mbist and the clock slew
-  (the ECO keeps the routes of untouched clock nets; full-17's ECO had
-  routed three leaf nets 3.2 to 4.3 mm for 540 to 570 um apart), and fanout
-  (at most 8 loads on the fix stage's clock buffers). TR2's and TR3's SRAM
-  clocks pass too, with taps whose line passes no macro, but DS4's is
-  0.614 ns early against 0.9 +- 0.2 ns, with no better tap within reach.
+  not ended. DS4's SRAM clock is 0.614 ns early against 0.9 +- 0.2 ns, with
+  no better tap within reach.
 - Setup. The flow, with Liberty revision 0.1.4, reads the paths of about
   33 to 46 cells from the event FIFO through the labeler's event decision
   to the lookup's entries and their clock gates at -1.75 ns after global
