@@ -683,9 +683,10 @@ module lpd_front_end #(
                             run_a4, run_a3, run_a2, run_y, run_last, run_start};
 
   lpd_front_end_fifo #(
-    .WIDTH      (14),
-    .DEPTH      (EVENT_DEPTH),
-    .RESET_DATA (1'b1)
+    .WIDTH           (14),
+    .DEPTH           (EVENT_DEPTH),
+    .RESET_DATA      (1'b1),
+    .REGISTERED_HEAD (1'b1)
   ) u_event_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
