@@ -437,6 +437,35 @@ dict for {name clock_pin} $port_registers {
 }
 puts "port registers: [dict size $port_registers], under [dict size $port_gates] clock gates, $ungated_ports ungated"
 
+# Late clock gates above registers reset from the ports
+# In shift the reset ports reach every register that they reset (flow/settings.tcl), and sign-off holds those
+# registers within 1.2 ns of their clock's mean. The tree builder hangs a gate's clock input like a register's, in a
+# leaf cluster that can lie hundreds of um from the gate, and the long-net repeaters then bring the clock back to it,
+# so the gate's own output can come after the mean. The fix stage's shift step shortens late subtrees below a gate,
+# not a late gate. A gate whose output comes more than cts_shift_gate_late after its clock's mean is therefore hung on
+# a tap as well, aimed so that its registers reset from the ports meet the mean. Hanging it here, before timing
+# repair, keeps hold repair from adding delay cells for a capture clock that comes late.
+set cts_shift_gate_late 0.6
+set shift_gates {}
+foreach inst [port_reset_registers $shift_reset_ports] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set gate [port_gate $clock_pin]
+    if {$gate eq "" || [dict exists $port_gates $gate]} continue
+    dict lappend shift_gates $gate $clock_pin
+}
+set late_gates 0
+dict for {gate pins} $shift_gates {
+    set clock [ungated [[$gate findITerm CLK] getNet]]
+    set output [arrival [sta::find_pin [$gate getName]/GCLK] slow $clock]
+    if {$output - [clock_mean $clock slow] <= $cts_shift_gate_late} continue
+    dict set port_gates $gate $pins
+    incr late_gates
+    puts [format "shift clock gate %s, %s: output %.3f ns after the mean at slow, %d registers reset from the ports" \
+        [$gate getName] $clock [expr {$output - [clock_mean $clock slow]}] [llength $pins]]
+}
+puts "shift clock gates: $late_gates of [dict size $shift_gates] gates above registers reset from the ports hung on taps"
+
 proc gate_lag {gate pins clock} {
     set input [sta::find_pin [$gate getName]/CLK]
     set sum 0.0

@@ -211,16 +211,6 @@ proc repair_electrical {round} {
     puts "fix round $round: [dict size $sized] drivers sized up or buffered, $buffers buffers added for slew and capacitance"
 }
 
-# Useful skew at the event FIFO's read pointer
-# Every setup miss after the fix in run full-8 (96 endpoints, worst -0.47 ns at slow) starts at
-# u_front_end.u_event_fifo.read_pointer[0] and ends in the labeler's lookup and merge registers, whose clock arrives
-# 1.1 ns before the read pointer's: the clock tree balanced the event FIFO's leaf behind a chain of 20 delay buffers.
-# The pointer's clock gate takes its clock from that chain a given delay earlier. What this costs was read on full-8's
-# fix database: paths into the pointer have 6.0 ns of setup slack, its gate's enable 2.2 ns, and hold out of it is
-# 0.19 ns at fast on scan data pins only, which the hold repair below then mends.
-set fix_advance_registers {u_front_end.u_event_fifo.read_pointer*}
-set fix_clock_advance 0.7
-
 proc arrival {iterm} {
     get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
 }
@@ -236,45 +226,6 @@ proc move_pin {iterm net} {
         }
     }
     return $old
-}
-
-proc advance_clock_gate {pattern advance} {
-    set registers [get_cells $pattern]
-    if {![llength $registers]} {
-        error "clock advance: no register matches $pattern"
-    }
-    set gates {}
-    foreach register $registers {
-        set inst [sta::sta_to_db_inst $register]
-        set net [[$inst findITerm CLK] getNet]
-        while 1 {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver $iterm
-                }
-            }
-            if {$driver eq ""} {
-                error "clock advance: the clock of [$inst getName] has no gate"
-            }
-            set cell [$driver getInst]
-            if {[[$cell getMaster] getName] eq $::clock_gate_cell} {
-                dict set gates $cell 1
-                break
-            }
-            set net [[$cell findITerm A] getNet]
-        }
-    }
-    if {[dict size $gates] != 1} {
-        error "clock advance: $pattern is clocked by [dict size $gates] gates"
-    }
-    set gate [lindex [dict keys $gates] 0]
-    set moved [advance_gate $gate $advance]
-    if {![llength $moved]} {
-        error "clock advance: no clock buffer ahead of [$gate getName] within reach"
-    }
-    puts [format "clock advance: %s (%s) moved to %s, clock %.3f ns before at slow, asked %.3f" [$gate getName] \
-        $pattern {*}$moved $advance]
 }
 
 # Moves a clock gate's clock input up its chain of clock buffers to the first net that arrives at least ADVANCE
@@ -458,10 +409,37 @@ proc clock_output {inst} {
     return ""
 }
 
-proc rehang_port_registers {} {
-    set ::port_gate_hangs {}
+# The branch (a buffer's or port's clock output) of the same gate or port as a port register's CLOCK pin, within
+# fix_port_reach of it and with fewer than fix_port_fanout loads, that ends nearest MEAN, from fix_port_window before it
+# to fix_port_late after it and from EARLIEST to LATEST; returns the net and its time, or two empty strings
+proc port_branch {clock mean earliest latest} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set root [clock_root [$clock getNet]]
+    lassign [$clock getAvgXY] found x y
+    set best ""
+    set best_time ""
+    foreach candidate [$block getInsts] {
+        if {[[$candidate getMaster] getName] eq $::clock_gate_cell} continue
+        set output [clock_output $candidate]
+        if {$output eq ""} continue
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || $net eq [$clock getNet]} continue
+        lassign [$output getAvgXY] found cx cy
+        if {abs($cx - $x) + abs($cy - $y) > $::fix_port_reach * $dbu || [crosses_macro $cx $cy $x $y]} continue
+        if {[llength [$net getITerms]] - 1 >= $::fix_port_fanout} continue
+        set end [arrival $output]
+        if {$end < $mean - $::fix_port_window || $end > $mean + $::fix_port_late || $end < $earliest || $end > $latest} continue
+        if {[clock_root $net] ne $root} continue
+        if {$best_time ne "" && abs($end - $mean) >= abs($best_time - $mean)} continue
+        set best $net
+        set best_time $end
+    }
+    list $best $best_time
+}
+
+proc rehang_port_registers {} {
+    set ::port_gate_hangs {}
     set arrivals {}
     foreach inst [port_registers $::fix_port_prefixes] {
         set clock [$inst findITerm CLK]
@@ -500,26 +478,7 @@ proc rehang_port_registers {} {
                 incr lines
                 continue
             }
-            set root [clock_root [$clock getNet]]
-            lassign [$clock getAvgXY] found x y
-            set best ""
-            set best_time ""
-            foreach candidate [$block getInsts] {
-                if {[[$candidate getMaster] getName] eq $::clock_gate_cell} continue
-                set output [clock_output $candidate]
-                if {$output eq ""} continue
-                set net [$output getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || $net eq [$clock getNet]} continue
-                lassign [$output getAvgXY] found cx cy
-                if {abs($cx - $x) + abs($cy - $y) > $::fix_port_reach * $dbu || [crosses_macro $cx $cy $x $y]} continue
-                if {[llength [$net getITerms]] - 1 >= $::fix_port_fanout} continue
-                set end [arrival $output]
-                if {$end < $mean - $::fix_port_window || $end > $mean + $::fix_port_late || $end > $time - 0.1} continue
-                if {[clock_root $net] ne $root} continue
-                if {$best_time ne "" && abs($end - $mean) >= abs($best_time - $mean)} continue
-                set best $net
-                set best_time $end
-            }
+            lassign [port_branch $clock $mean -1e9 [expr {$time - 0.1}]] best best_time
             if {$best eq ""} {
                 puts [format "  %s at %.3f ns: no earlier branch within reach" [$inst getName] $time]
                 lappend ::port_gate_hangs [list $inst $time $mean]
@@ -529,9 +488,61 @@ proc rehang_port_registers {} {
             puts [format "  %s at %.3f ns moved to %s (driver output at %.3f ns)" [$inst getName] $time [$best getName] $best_time]
             incr moved
         }
+        set early [lmap entry $registers {expr {[lindex $entry 1] < $mean - $::fix_port_window ? $entry : [continue]}}]
+        puts [format "port registers of %s: %d earlier than %.2f ns before the mean" $name [llength $early] $::fix_port_window]
+        foreach entry [lsort -real -increasing -index 1 $early] {
+            lassign $entry inst time
+            set result [delay_early_port_register $inst $mean $name]
+            if {[llength $result]} {
+                lassign $result kind net
+                lappend emptied $net
+                incr [expr {$kind eq "line" ? "lines" : "moved"}]
+            }
+        }
     }
     set removed [remove_unloaded_buffers $emptied]
     puts "port registers: $lines clock line buffers and $moved registers moved to earlier branches, $removed clock buffers left without loads removed"
+}
+
+# Early port registers
+# A port register more than fix_port_window before its clock's mean takes its clock later: one buffer of its clock
+# line moves onto a later branch aimed at the mean (move_port_line), or else the register itself takes the branch of
+# the same gate or port within fix_port_reach that ends nearest the mean, from fix_port_window before it to
+# fix_port_late after it and at least 0.1 ns after the register's own clock. A register that comes later keeps the
+# setup slack of the paths that it starts (fix_launch_margin more than the delay). Sign-off's 0.5 ns around the mean
+# binds on either side. Returns the kind of move and the net that the clock pin or line buffer left, or nothing.
+proc output_setup_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set slack [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc delay_early_port_register {inst mean name} {
+    set clock [$inst findITerm CLK]
+    set time [arrival $clock]
+    if {$time >= $mean - $::fix_port_window} {
+        puts [format "  %s now at %.3f ns, moved along with another" [$inst getName] $time]
+        return {}
+    }
+    set feed [move_port_line $inst $time $mean $name]
+    if {$feed ne ""} {
+        return [list line $feed]
+    }
+    set room [expr {[output_setup_slack $inst] - $::fix_launch_margin}]
+    lassign [port_branch $clock $mean [expr {$time + 0.1}] [expr {$time + $room}]] best best_time
+    if {$best eq ""} {
+        puts [format "  %s at %.3f ns: no later branch within reach (setup room %.3f ns)" [$inst getName] $time $room]
+        return {}
+    }
+    set old [move_pin $clock $best]
+    puts [format "  %s at %.3f ns moved to %s (driver output at %.3f ns)" [$inst getName] $time [$best getName] $best_time]
+    return [list branch $old]
 }
 
 # Port registers without a branch in reach
@@ -645,47 +656,7 @@ proc hang_port_registers_on_gates {} {
 set fix_shift_late 0.9
 set fix_shift_trunk_delay 0.4
 set fix_shift_leaf_delay 0.2
-set fix_shift_reset_ports {core_rst_n axi_rst_n pix_rst_n}
 
-# Registers whose reset or set pins the given ports reach through logic
-proc port_reset_registers {ports} {
-    set block [ord::get_db_block]
-    set front {}
-    foreach port $ports {
-        set bterm [$block findBTerm $port]
-        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-            error "reset ports: no port $port"
-        }
-        lappend front [$bterm getNet]
-    }
-    set seen {}
-    set registers {}
-    while {[llength $front]} {
-        set next {}
-        foreach net $front {
-            if {[dict exists $seen $net]} continue
-            dict set seen $net 1
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                if {[[$inst getMaster] isBlock]} continue
-                if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} {
-                    if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
-                        dict set registers $inst 1
-                    }
-                    continue
-                }
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
-                    }
-                }
-            }
-        }
-        set front $next
-    }
-    return [dict keys $registers]
-}
 
 # The point above a clock buffer from which a new buffer can feed it: up its chain of buffers, the first output that
 # arrives by TARGET with room for another load, or the clock gate; "" at the clock's port
@@ -713,7 +684,7 @@ proc shorten_port_reset_subtrees {} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::clock_repeat_buffer]
     set arrivals {}
-    foreach inst [port_reset_registers $::fix_shift_reset_ports] {
+    foreach inst [port_reset_registers $::shift_reset_ports] {
         set clock [$inst findITerm CLK]
         if {[$clock getNet] eq "NULL"} continue
         set clocks [get_property [sta::find_pin [$inst getName]/CLK] clocks]
@@ -841,8 +812,8 @@ proc remove_waiting_branches {} {
 # paths out of these registers that get short are mended by the hold repair after it. Port registers are left to the
 # step above, which holds them near their clock's mean.
 set fix_launch_margin 0.05
-# At most as far as the read pointer's advance above; in a probe on full-10's ECO database the nearest earlier branches
-# lay up to 1.24 ns ahead, which hold repair at fast would have to buy back on the scan and functional paths out
+# At most 0.8 ns earlier; in a probe on full-10's ECO database the nearest earlier branches lay up to 1.24 ns ahead,
+# which hold repair at fast would have to buy back on the scan and functional paths out
 set fix_launch_limit 0.8
 # Nor earlier than fix_launch_early before the mean arrival of all the clock's registers: sign-off holds the registers
 # on port paths in shift within 1.2 ns of that mean, 5,273 of core_clk's, and full-16's third fix pass moved
@@ -1122,7 +1093,8 @@ proc retap_macros {} {
 # fast in a trial; a line's buffer takes its neighbours along. A move shifts every register below the moved buffer:
 # it stands only where each of them keeps its inputs' setup slack less fix_launch_margin (when it comes earlier) and
 # each port register among them stays from fix_port_window before its clock's mean to fix_port_late after it, and
-# not onto a net below the moved buffer itself. Hold paths that get short are mended by the hold repair after it.
+# not onto a net below the moved buffer itself; when it comes later, each keeps the setup slack of the paths that it
+# starts less fix_launch_margin. Hold paths that get short are mended by the hold repair after it.
 proc accept_port_tap {clock mean element branch delta} {
     lassign [clock_subtree [[[$element getInst] findITerm X] getNet]] nets registers
     if {$branch in $nets} {
@@ -1134,6 +1106,9 @@ proc accept_port_tap {clock mean element branch delta} {
             return 0
         }
         if {$delta < 0 && [input_setup_slack $register] - $::fix_launch_margin < -$delta} {
+            return 0
+        }
+        if {$delta > 0 && [output_setup_slack $register] - $::fix_launch_margin < $delta} {
             return 0
         }
     }
@@ -1418,9 +1393,6 @@ for {set round $first_round} {$round <= $electrical_round} {incr round} {
     }
 
     if {$round < $electrical_round} {
-        if {$round == 1} {
-            advance_clock_gate $fix_advance_registers $fix_clock_advance
-        }
         if {$round == $clock_round} {
             rehang_port_registers
             retap_macros
@@ -1438,7 +1410,7 @@ for {set round $first_round} {$round <= $electrical_round} {incr round} {
 
     # Incremental global routing follows the nets that change from here on. A clock buffer's branch made before it
     # started got no guides and no wire in run full-9 (clock_fix_net_2_0, open at sign-off), so it starts before the
-    # clock buffers. The advance and the port registers above remove buffers, which the incremental update does not
+    # clock buffers. The port register and launch steps above remove buffers, which the incremental update does not
     # take (GRT-0703), so they come before it.
     global_route -start_incremental
     if {$round == $clock_round} {

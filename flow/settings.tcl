@@ -327,3 +327,49 @@ set gds_layer_map $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 set gds_merge_script $::env(FLOW_HOME)/util/def2stream.py
 # The SRAM views hold empty placeholder cells of the bit array
 set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+
+# Registers reset from the ports
+# In shift, test_mode bypasses the reset synchronizers, so the reset ports reach every register that they reset, and
+# sign-off holds those registers within 1.2 ns (3% of the 40 ns shift period) of their clock's mean arrival. The
+# clock tree and fix stages find them here.
+set shift_reset_ports {core_rst_n axi_rst_n pix_rst_n}
+
+# Registers whose reset or set pins the given ports reach through logic
+proc port_reset_registers {ports} {
+    set block [ord::get_db_block]
+    set front {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "reset ports: no port $port"
+        }
+        lappend front [$bterm getNet]
+    }
+    set seen {}
+    set registers {}
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock]} continue
+                if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} {
+                    if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+                        dict set registers $inst 1
+                    }
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict keys $registers]
+}
