@@ -187,6 +187,13 @@ freed one by one.
 Order of events
 ~~~~~~~~~~~~~~~
 
+The front end hands its run start and run end events to the labeler through
+an event FIFO of 16 entries, whose head the labeler reads every cycle. The
+head comes from a register that holds the entry at the read pointer, so the
+labeler's decision on an event starts at a register and not behind the
+FIFO's read multiplexer; it holds the same event in every cycle as the entry
+itself.
+
 The labeler walks line y's runs and line y-1's runs together in order of
 column. Each current run C has a start point at C.start and an end point at
 C.end. Each previous run P has a resolution point at P.end. At one column,

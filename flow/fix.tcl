@@ -678,9 +678,77 @@ proc clock_anchor {leaf target} {
     }
 }
 
+# Late clock gates above registers reset from the ports
+# The step below shortens the subtree under a gate, but where the gate's own output already comes after its target, a
+# new buffer beside the gate ends late too. Such a gate first takes its clock from another branch of its tree within
+# macro_tap_radius (best_tap), aimed so that its latest late register comes fix_port_window after the mean, where the
+# gate's enable and the inputs of every register below it keep their setup slack less fix_launch_margin. The tree
+# builder can hang a gate's clock input in a leaf cluster hundreds of um away, behind the long-net repeaters: DS4's
+# read address gate hangs 700 um from its clock's driver at the east edge, its output 0.89 ns and its nine registers
+# 1.34 ns after core_clk's mean at slow on run full-22's clock tree database.
+proc accept_gate_tap {gate element branch delta} {
+    if {$delta >= 0} {
+        return 0
+    }
+    if {[get_property [sta::find_pin [$gate getName]/GATE] slack_max] - $::fix_launch_margin < -$delta} {
+        return 0
+    }
+    foreach register [gate_registers $gate] {
+        if {[input_setup_slack $register] - $::fix_launch_margin < -$delta} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc advance_late_shift_gates {} {
+    set latest {}
+    foreach inst [port_reset_registers $::shift_reset_ports] {
+        set clock [$inst findITerm CLK]
+        if {[$clock getNet] eq "NULL"} continue
+        set gate [clock_root [$clock getNet]]
+        if {![string match *dbInst $gate] || [[$gate getMaster] getName] ne $::clock_gate_cell} continue
+        set time [arrival $clock]
+        if {![dict exists $latest $gate] || $time > [dict get $latest $gate]} {
+            dict set latest $gate $time
+        }
+    }
+    set emptied {}
+    set moved 0
+    set means {}
+    dict for {gate time} $latest {
+        set input [$gate findITerm CLK]
+        set clocks [get_property [sta::find_pin [$gate getName]/CLK] clocks]
+        if {![llength $clocks]} continue
+        set name [get_name [lindex $clocks 0]]
+        if {![dict exists $means $name]} {
+            dict set means $name [mean_clock_arrival $name slow]
+        }
+        set mean [dict get $means $name]
+        set output [arrival [$gate findITerm GCLK]]
+        if {$time <= $mean + $::fix_shift_late || $output <= $mean + $::fix_shift_late - $::fix_shift_trunk_delay - $::fix_shift_leaf_delay} continue
+        set best [best_tap [list $input] $time [expr {$mean + $::fix_port_window}] [clock_root [$input getNet]] $name \
+            [list accept_gate_tap $gate]]
+        if {$best eq ""} {
+            puts [format "  gate %s: output %.3f ns and registers up to %.3f ns after the mean, no earlier branch within reach" \
+                [$gate getName] [expr {$output - $mean}] [expr {$time - $mean}]]
+            continue
+        }
+        lassign $best element branch predicted
+        set feed [$input getNet]
+        move_pin $input $branch
+        lappend emptied $feed
+        incr moved
+        puts [format "  gate %s: output %.3f ns and registers up to %.3f ns after the mean, clock moved from %s to %s (predicted %.3f ns after it)" \
+            [$gate getName] [expr {$output - $mean}] [expr {$time - $mean}] [$feed getName] [$branch getName] [expr {$predicted - $mean}]]
+    }
+    puts "late shift clock gates: $moved moved to earlier branches"
+    return $emptied
+}
+
 proc shorten_port_reset_subtrees {} {
     set ::new_branches {}
-    set emptied {}
+    set emptied [advance_late_shift_gates]
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::clock_repeat_buffer]
     set arrivals {}
