@@ -93,14 +93,13 @@ GLOBAL_ROUTE := $(FLOW_DIR)/7_global_route.odb
 DETAIL_ROUTE := $(FLOW_DIR)/8_detail_route.odb
 ECO := $(FLOW_DIR)/9_eco.odb
 FIX := $(FLOW_DIR)/9_fix.odb
-FIX_AGAIN := $(FLOW_DIR)/9_fix_again.odb
 FIX_LAST := $(FLOW_DIR)/9_fix_last.odb
 SHIFT_PINS := $(FLOW_DIR)/9_shift_pins.txt
 FIX_HOLD := $(FLOW_DIR)/9_fix_hold.odb
 FINAL := $(FLOW_DIR)/final.odb
 LIBERTY := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
 
-.PHONY: scan cts global-route detail-route eco fix fix-again fix-last fix-hold final timing-report
+.PHONY: scan cts global-route detail-route eco fix fix-last fix-hold final timing-report
 
 scan: $(SCAN)
 cts: $(CTS)
@@ -108,7 +107,6 @@ global-route: $(GLOBAL_ROUTE)
 detail-route: $(DETAIL_ROUTE)
 eco: $(ECO)
 fix: $(FIX)
-fix-again: $(FIX_AGAIN)
 fix-last: $(FIX_LAST)
 fix-hold: $(FIX_HOLD)
 final: $(FINAL)
@@ -138,23 +136,19 @@ $(FIX): $(ECO) FORCE
 	$(call run_stage,$@,$(ECO) flow/fix.tcl flow/parasitics.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix.tcl)
 	@grep -E '^(fix|timing|worst slack|tns|antenna|placed cells)' $(FIX).log
 
-# The fix stage again on its own result: one timing round on the routes and the electrical round (flow/fix.tcl)
-$(FIX_AGAIN): $(FIX) FORCE
-	$(call run_stage,$@,$(FIX) flow/fix.tcl flow/parasitics.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) FIX_INPUT=9_fix FIX_OUTPUT=9_fix_again FIX_FIRST_ROUND=4 FIX_ROUNDS=1 openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix.tcl)
-	@grep -E '^(fix|timing|worst slack|tns|antenna|placed cells)' $(FIX_AGAIN).log
-
-# The fix stage a third time, with the port registers' and SRAM taps' clock steps in its timing round (flow/fix.tcl)
-$(FIX_LAST): $(FIX_AGAIN) FORCE
-	$(call run_stage,$@,$(FIX_AGAIN) flow/fix.tcl flow/parasitics.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) FIX_INPUT=9_fix_again FIX_OUTPUT=9_fix_last FIX_FIRST_ROUND=6 FIX_ROUNDS=1 FIX_CLOCK_STEPS=1 openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix.tcl)
+# The fix stage again on its own result, one timing round on the routes with the port registers' and SRAM taps' clock
+# steps, and the electrical round (flow/fix.tcl)
+$(FIX_LAST): $(FIX) FORCE
+	$(call run_stage,$@,$(FIX) flow/fix.tcl flow/parasitics.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) FIX_INPUT=9_fix FIX_OUTPUT=9_fix_last FIX_FIRST_ROUND=4 FIX_ROUNDS=1 FIX_CLOCK_STEPS=1 openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix.tcl)
 	@grep -E '^(fix|timing|worst slack|tns|antenna|decap|port registers|macro tap|clock gates|placed cells)' $(FIX_LAST).log
 
-# Pins short of hold or removal in shift mode on the third run's routes, and the fix stage a fourth time for hold alone
+# Pins short of hold or removal in shift mode on the second run's routes, and the fix stage a third time for hold alone
 $(SHIFT_PINS): $(FIX_LAST) FORCE
 	$(call run_stage,$@,$(FIX_LAST) flow/shift_hold.tcl $(SETTINGS) constraints/shift.sdc constraints/clocks.sdc constraints/ports.sdc $(LIBERTY),,env SHIFT_INPUT=9_fix_last SHIFT_PINS=$@ $(OPENROAD) flow/shift_hold.tcl)
 	@grep -E '^shift hold' $(SHIFT_PINS).log
 
 $(FIX_HOLD): $(SHIFT_PINS) FORCE
-	$(call run_stage,$@,$(FIX_LAST) $(SHIFT_PINS) flow/fix.tcl flow/parasitics.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) FIX_INPUT=9_fix_last FIX_OUTPUT=9_fix_hold FIX_FIRST_ROUND=8 FIX_ROUNDS=1 FIX_SHIFT_PINS=$(SHIFT_PINS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix.tcl)
+	$(call run_stage,$@,$(FIX_LAST) $(SHIFT_PINS) flow/fix.tcl flow/parasitics.tcl $(FENCES) $(SETTINGS) $(SDC) $(RC) $(LIBERTY),,env THREADS=$(ROUTE_THREADS) FIX_INPUT=9_fix_last FIX_OUTPUT=9_fix_hold FIX_FIRST_ROUND=6 FIX_ROUNDS=1 FIX_SHIFT_PINS=$(SHIFT_PINS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix.tcl)
 	@grep -E '^(fix|timing|worst slack|tns|antenna|placed cells)' $(FIX_HOLD).log
 
 $(FINAL): $(FIX_HOLD) FORCE

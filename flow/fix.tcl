@@ -8,15 +8,15 @@ set_thread_count $::env(THREADS)
 file mkdir $out/reports
 
 # The stage runs three times (Makefile). The first run starts from the ECO's database with round 1's clock changes,
-# its timing rounds and the electrical round. The second and third start from the result before them with one timing
-# round and the electrical round, numbered on from the rounds before so that the names of new cells stay unique: the
-# first run's last timing round judges the nets that its own repair makes on placement estimates, and in run full-15
-# two fanout buffers that it put on the core reset's tree (sg13g2_buf_1, 180 and 242 fF on their routes) left
-# recovery at the tree store's registers 0.89 ns short at slow, which only a round on the routes can see. The third
-# run (FIX_CLOCK_STEPS) takes the port registers and SRAM taps again in its timing round, on the routes that the
-# second left (run full-15b: axi_clk port registers 0.61 ns after their clock's mean and TR1 1.16 ns early at
-# sign-off). A fourth run (FIX_SHIFT_PINS) repairs hold alone, in func and at the pins that a timer run in shift
-# found short, on the routes that the third left.
+# its timing rounds and the electrical round. The second starts from the first one's result with one timing round on
+# the routes and the electrical round, numbered on from the rounds before so that the names of new cells stay unique:
+# the first run's last timing round judges the nets that its own repair makes on placement estimates, and in run
+# full-15 two fanout buffers that it put on the core reset's tree (sg13g2_buf_1, 180 and 242 fF on their routes) left
+# recovery at the tree store's registers 0.89 ns short at slow, which only a round on the routes can see. The second
+# run (FIX_CLOCK_STEPS) also takes the port registers and SRAM taps again in its timing round (run full-15b: axi_clk
+# port registers 0.61 ns after their clock's mean and TR1 1.16 ns early at sign-off). A third run (FIX_SHIFT_PINS)
+# repairs hold alone, in func and at the pins that a timer run in shift found short, on the routes that the second
+# left.
 set fix_input [expr {[info exists ::env(FIX_INPUT)] ? $::env(FIX_INPUT) : "9_eco"}]
 set fix_output [expr {[info exists ::env(FIX_OUTPUT)] ? $::env(FIX_OUTPUT) : "9_fix"}]
 set first_round [expr {[info exists ::env(FIX_FIRST_ROUND)] ? $::env(FIX_FIRST_ROUND) : 1}]
@@ -1061,9 +1061,10 @@ proc clock_time {iterm corner {clock core_clk}} {
 # keeping the line's delay below it and the wire delay of its own input's hop in proportion to the hop's length.
 # ACCEPT, where given, is called with the element, the branch and the predicted change at the sink, and can refuse a
 # move. Returns the element, the branch and the predicted time, or "".
-proc best_tap {elements time target root clock {accept ""}} {
+proc best_tap {elements time target root clock {accept ""} {radius ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {($radius eq "" ? $::macro_tap_radius : $radius) * $dbu}]
     set best ""
     set best_error [expr {abs($target - $time)}]
     foreach element $elements {
@@ -1084,7 +1085,7 @@ proc best_tap {elements time target root clock {accept ""}} {
             if {$branch eq "NULL" || $branch eq $feed || [$branch getSigType] ne "CLOCK"} continue
             if {[llength [$branch getITerms]] - 1 >= $::fix_port_fanout} continue
             lassign [$output getAvgXY] found cx cy
-            if {abs($cx - $x) + abs($cy - $y) > $::macro_tap_radius * $dbu || [crosses_macro $cx $cy $x $y]} continue
+            if {abs($cx - $x) + abs($cy - $y) > $reach || [crosses_macro $cx $cy $x $y]} continue
             if {[clock_root $branch] ne $root} continue
             set start [clock_time $output slow $clock]
             if {$start eq ""} continue
@@ -1097,6 +1098,74 @@ proc best_tap {elements time target root clock {accept ""}} {
         }
     }
     return $best
+}
+
+# An SRAM's clock buffer that legalization moved away from the SRAM's clock pins
+# The clock tree stage puts each SRAM's clock buffer beside the middle of the SRAM's pin edge, and where a fence lies
+# there (the zone between TR4's pins and DS4's), the legalizer moves the buffer out of it: DS4's buffer stands 370 um
+# east of DS4's clock pins in run full-22, and its tap line, 730 um long, leaves DS4's clock 0.54 ns ahead of the
+# registers at slow against 0.9 ns. An SRAM without a better tap whose buffer stands more than
+# fix_macro_buffer_reach from its clock pins has the buffer moved beside them, into the zone that holds that spot, and
+# the next round with clock steps looks for its tap from there, within twice macro_tap_radius where none is nearer.
+set fix_macro_buffer_reach 100.0
+
+proc move_macro_buffer {inst buffer} {
+    if {![string match macro_clock_* [$buffer getName]]} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} continue
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {!$count} {
+        return 0
+    }
+    set pin_x [expr {$sum_x / $count}]
+    set pin_y [expr {$sum_y / $count}]
+    lassign [[$buffer findITerm A] getAvgXY] found x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $::fix_macro_buffer_reach * $dbu} {
+        return 0
+    }
+    set master [$buffer getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set box [$inst getBBox]
+    if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
+        set new_y [expr {[$box yMin] - 2 * $dbu - $height}]
+    } else {
+        set new_y [expr {[$box yMax] + 2 * $dbu}]
+    }
+    set new_x [expr {$pin_x - $width / 2}]
+    set centre_x [expr {$new_x + $width / 2}]
+    set centre_y [expr {$new_y + $height / 2}]
+    foreach region [$block getRegions] {
+        set boundary [lindex [$region getBoundaries] 0]
+        set group [lindex [$region getGroups] 0]
+        if {$group eq "" || $boundary eq ""} continue
+        if {$centre_x >= [$boundary xMin] && $centre_x < [$boundary xMax] && $centre_y >= [$boundary yMin] && $centre_y < [$boundary yMax]} {
+            if {[$buffer getGroup] eq "NULL"} {
+                $group addInst $buffer
+            }
+            break
+        }
+    }
+    $buffer setLocation $new_x $new_y
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$buffer getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return 1
 }
 
 proc retap_macros {} {
@@ -1133,7 +1202,16 @@ proc retap_macros {} {
             puts [format "macro tap: %s %.3f ns early at slow, no tap line found" [$inst getName] $early]
             continue
         }
-        set best [best_tap $elements $time $target [clock_root [[lindex $elements end] getNet]] core_clk]
+        set root [clock_root [[lindex $elements end] getNet]]
+        set best [best_tap $elements $time $target $root core_clk]
+        if {$best eq "" && [move_macro_buffer $inst [[lindex $elements 0] getInst]]} {
+            puts [format "macro tap: %s %.3f ns early at slow, no better tap within reach, its clock buffer moved beside its clock pins" \
+                [$inst getName] $early]
+            continue
+        }
+        if {$best eq ""} {
+            set best [best_tap $elements $time $target $root core_clk "" [expr {2 * $::macro_tap_radius}]]
+        }
         if {$best eq ""} {
             puts [format "macro tap: %s %.3f ns early at slow, no better tap within reach" [$inst getName] $early]
             continue

@@ -9,7 +9,7 @@ FINAL_DB ?= $(FLOW_DIR)/final.odb
 NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(SYNTH))
 SCAN_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST) $(FLOW_DIR)/5_scan.v) $(CHECKS_DIR)/5_scan.v)
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
-STAGE_DBS := $(FLOW_DIR)/final.odb $(FLOW_DIR)/9_fix_hold.odb $(FLOW_DIR)/9_fix_last.odb $(FLOW_DIR)/9_fix_again.odb $(FLOW_DIR)/9_fix.odb $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/8_detail_route.odb $(FLOW_DIR)/7_global_route.odb \
+STAGE_DBS := $(FLOW_DIR)/final.odb $(FLOW_DIR)/9_fix_hold.odb $(FLOW_DIR)/9_fix_last.odb $(FLOW_DIR)/9_fix.odb $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/8_detail_route.odb $(FLOW_DIR)/7_global_route.odb \
     $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/5_scan.odb $(DETAIL_PLACE)
 TARGETS_DB ?= $(firstword $(wildcard $(STAGE_DBS)) $(FINAL_DB))
 
