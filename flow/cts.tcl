@@ -445,7 +445,7 @@ puts "port registers: [dict size $port_registers], under [dict size $port_gates]
 # not a late gate. A gate whose output comes more than cts_shift_gate_late after its clock's mean is therefore hung on
 # a tap as well, aimed so that its registers reset from the ports meet the mean. Hanging it here, before timing
 # repair, keeps hold repair from adding delay cells for a capture clock that comes late.
-set cts_shift_gate_late 0.6
+set cts_shift_gate_late 0.3
 set shift_gates {}
 foreach inst [port_reset_registers $shift_reset_ports] {
     set clock_pin [$inst findITerm CLK]
@@ -455,16 +455,21 @@ foreach inst [port_reset_registers $shift_reset_ports] {
     dict lappend shift_gates $gate $clock_pin
 }
 set late_gates 0
+set latest_left -1e9
 dict for {gate pins} $shift_gates {
     set clock [ungated [[$gate findITerm CLK] getNet]]
     set output [arrival [sta::find_pin [$gate getName]/GCLK] slow $clock]
-    if {$output - [clock_mean $clock slow] <= $cts_shift_gate_late} continue
+    if {$output - [clock_mean $clock slow] <= $cts_shift_gate_late} {
+        set latest_left [expr {max($latest_left, $output - [clock_mean $clock slow])}]
+        continue
+    }
     dict set port_gates $gate $pins
     incr late_gates
     puts [format "shift clock gate %s, %s: output %.3f ns after the mean at slow, %d registers reset from the ports" \
         [$gate getName] $clock [expr {$output - [clock_mean $clock slow]}] [llength $pins]]
 }
-puts "shift clock gates: $late_gates of [dict size $shift_gates] gates above registers reset from the ports hung on taps"
+puts [format "shift clock gates: %d of %d gates above registers reset from the ports hung on taps, the latest output of the others %.3f ns after the mean" \
+    $late_gates [dict size $shift_gates] $latest_left]
 
 proc gate_lag {gate pins clock} {
     set input [sta::find_pin [$gate getName]/CLK]
