@@ -280,9 +280,17 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 puts "global route repair: [expr {[llength [$block getInsts]] - $before}] hold buffers"
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 put_up_fences $fences
-global_route -start_incremental
 legalize
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+
+# Global routing again
+# The repair's cells are legalized and every net is routed again. An incremental update after legalization rerouted the
+# nets of about 1,000 hold buffers by maze routing for over 90 minutes on one thread in run full-22, where the first
+# global routing had taken 17 extra rounds and under 5 minutes.
+if {[catch {global_route -congestion_iterations $route_congestion_iterations -verbose \
+    -congestion_report_file $out/reports/congestion_repair.rpt} message]} {
+    write_db $out/7_global_route_failed.odb
+    error $message
+}
 write_db $out/7_1_repaired.odb
 
 # Decap
