@@ -86,7 +86,7 @@ $(DETAIL_PLACE): $(GLOBAL_PLACE) FORCE
 
 # Back end from the placed database to GDS
 
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 14
 SCAN := $(FLOW_DIR)/5_scan.odb
 CTS := $(FLOW_DIR)/6_cts.odb
 GLOBAL_ROUTE := $(FLOW_DIR)/7_global_route.odb
