@@ -283,10 +283,13 @@ put_up_fences $fences
 legalize
 
 # Global routing again
-# The repair's cells are legalized and every net is routed again. An incremental update after legalization rerouted the
-# nets of about 1,000 hold buffers by maze routing for over 90 minutes on one thread in run full-22, where the first
-# global routing had taken 17 extra rounds and under 5 minutes.
-if {[catch {global_route -congestion_iterations $route_congestion_iterations -verbose \
+# The repair's cells are legalized and every net is routed again, as in the ECO stage with up to 100 rerouting rounds
+# and half of Metal5's reserve. An incremental update after legalization rerouted the nets of about 1,000 hold
+# buffers by maze routing for over 90 minutes on one thread in run full-22, where the first global routing had taken
+# 17 extra rounds and under 5 minutes, and in run full-23 a second routing with the first one's 30 rounds and reserve
+# left 9 gcells over.
+set_global_routing_layer_adjustment Metal5 [expr {[dict get $route_layer_adjustments Metal5] / 2.0}]
+if {[catch {global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $out/reports/congestion_repair.rpt} message]} {
     write_db $out/7_global_route_failed.odb
     error $message
