@@ -382,15 +382,9 @@ check_placement -verbose
 check_supply_pins
 
 # Antennas
-# Diodes beside the gates of nets that break the ratio on the global routes, with a margin of 30%, before detailed
-# routing. The repair legalizes its diodes itself, so the fences are down meanwhile; diodes that land inside a fence
-# join its zone.
-check_antennas -report_file $out/reports/global_route_antennas_before.rpt
-set fences [take_down_fences]
-repair_antennas -iterations 5 -ratio_margin 30
-put_up_fences $fences
-adopt_fenced_cells
-check_placement -verbose
+# Reported only. The detailed routing stage repairs antennas on its routes. The repair on the global routes rerouted its
+# nets by incremental maze routing for over 20 minutes on one thread in its second round in run full-23, as the ECO
+# stage's did in full-18 and full-19, and the ECO routes every net again in any case.
 check_antennas -report_file $out/reports/global_route_antennas.rpt
 
 # Timing
