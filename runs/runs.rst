@@ -131,6 +131,13 @@ full-19            (19)       4      fix4    -1.16 (15)  -108.4  -0.00 (15)  n/a
 full-19            (19)       4      final   -0.92 (3)   -59.4   met (3)     0     n/a(20)  63,958
 full-20            519804a    4      place   -2.59       -332.1  not run     n/a   not run  51,947
 full-21            76548d8    4      place   -1.78       -16.6   not run     n/a   not run  50,913
+d980653-repro      d980653    4      place   -1.78       -16.4   not run     n/a   not run  50,913
+d980653-repro      d980653    4      cts     -1.12       -114.3  +0.05       n/a   not run  60,049
+d980653-repro      d980653    4      groute  -1.87       -243.0  -0.39       0     n/a      62,226
+full-22            5509302    4      place   -0.62       -41.4   not run     n/a   not run  51,349
+full-22            5509302    4      cts     -0.51       -6.5    +0.05       n/a   not run  59,833
+full-23            (21)       4      cts     -0.51       -6.5    +0.05       n/a   not run  59,838
+full-24            dc299e4    4      groute  -1.54 (22)  -113.8  -2.04 (22)  0     n/a      62,567
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (16) Commit a00a66d with the two clock-tree fixes of commit faf61cd in its
@@ -182,6 +189,19 @@ written. full-20 and full-21 are ``make detail-route`` from
 empty build folders in fresh clones of commits 519804a and 76548d8, the
 lookup's shortcut words, stopped in their clock tree stage
 (``lookup_words.rst``); full-21 ran with THREADS=7.
+
+d980653-repro is ``make final`` from an empty build folder in a fresh clone
+of commit d980653 with the Makefile's thread counts, stopped in detailed
+routing to read its clock tree database (``full_pass_24.rst``). full-22 is
+``make final`` in a fresh clone of commit 5509302, the event FIFO's head
+register, stopped in its global route stage's incremental update. (21)
+full-23 takes full-22's scan database and runs the clock tree stage of
+commit 77de710; its global route stage, with commits cae9d2d and 863b335,
+was stopped in antenna repair. (22) full-24 takes full-23's clock tree
+database and runs the global route stage of commit dc299e4 and the later
+stages with ROUTE_THREADS=14; the row is the stage's last timing on the
+second routing's estimates. Its later stages had not ended when this was
+written.
 
 eco1-trial is release 1.1's layout stage on full-14's routed database taken
 through the finishing stage, timed in func mode by ``flow/report_timing.tcl``

@@ -9,33 +9,28 @@ an AXI4-Lite port sets the frame size and thresholds and loads the trees. It
 is hardened as one flat block, `lyssa_lpd`, in IHP SG13G2 at a 120 MHz core
 clock with 15 SRAM macros.
 
-![Floorplan of lyssa_lpd, drawn by make floorplan-png from run full-19's final database, the RTL of commit 588e5c1](runs/floorplan_19.png)
+![Floorplan of lyssa_lpd, drawn by make floorplan-png from run full-24's clock tree database, the RTL of commit 9d16042](runs/floorplan_24.png)
 
-Status: not signed off. The current RTL (commit 76548d8, section Current
-design) keys the labeler's lookup shortcuts by the first word that a walk
-steps to, so that a comb whose every gap brings a set of its own loses no
-events (`runs/lookup_words.rst`). It has no layout yet: its two trial
-layouts were stopped in their clock tree stage. It takes placement to 54.3%
-of the core by the floorplan check, 0.3 points over that check's 52% +- 2.0,
-which stands open in `signoff/pending`.
+Status: not signed off. `make signoff` on a clean checkout of commit
+d980653 failed sign-off on setup, 0.327 ns short in func and mbist at 148
+endpoints on the paths from the event FIFO to the lookup's clock gates, and
+on core_clk's port skew, 0.503 ns before the mean in func and mbist at an
+MT collar register and 1.528 ns after it in shift at DS4's nine read
+address registers (that run's sign-off figures; `runs/full_pass_24.rst`).
+The current RTL (commit 9d16042, section Current design) registers the
+event FIFO's head, which takes the FIFO's read multiplexer off those paths,
+and the clock tree and fix stages now hang late clock gates above
+registers reset from the ports, move early port registers later and put
+DS4's SRAM clock buffer back beside its pins. The current RTL has no
+finished layout. Its run full-24, with the flow of commit dc299e4, had
+reached its detailed routing stage when this was written, at 07:20 on 28
+December, with setup at -0.51 ns (TNS -6.5 ns) after the clock tree, against
+-1.12 ns (TNS -114.3 ns) for d980653's RTL.
 
-Run full-19 (`runs/full_pass_19.rst`) lays out the RTL of commit 588e5c1,
-the shortcuts keyed by a run's own slot, which carries every other mend of
-this round, with the flow of commit 25d3a9f: the ECO stage keeps the global
-routes of untouched clock nets, routes once with Metal5's reserve halved
-and repairs antennas on the detailed routes only, the fix stage removes
-chains of single-load buffers on failing setup paths, and a fourth fix
-pass repairs hold alone, in func and at the pins that shift mode finds
-short of hold or removal (fix-again was left out to finish within the
-session). Its sign-off run had not ended when this was written, at 12:37
-on 27 December: 19 checks had, two of them failing. Setup misses by
-0.922 ns at slow in func and mbist (191 endpoints) on the paths from the
-event FIFO to the lookup's entries and their clock gates, and core_clk's
-port skew in shift is 1.742 ns against at most 1.2 ns at nine registers
-reset from the ports. Hold at fast, removal in shift, port skew in func and
-mbist, clock slew, fanout, antennas, equivalence and the gate-level
-simulations pass; DRC, LVS, power and IR drop had not ended. Our own
-checks pass but for DS4's SRAM clock (0.614 ns early).
+Run full-19 (`runs/full_pass_19.rst`) laid out the RTL of commit 588e5c1,
+before the shortcut words; its sign-off run did not end, and its checks that
+had ended failed setup (-0.922 ns) and core_clk's port skew in shift
+(1.742 ns).
 
 The last complete sign-off run is run full-17's (`runs/full_pass_17.rst`),
 on the RTL of commit 47024ba, before the shortcuts: SIGNOFF FAIL on
@@ -66,12 +61,12 @@ at placement, in a die of 3,910.08 by 1,334.34 um (5,217,376 um2, within the
 specification's 5,217,400 um2), from the measured area of release 1.0
 (`doc/plan.rst`, floorplan section). By the detailed placement stage's
 count, which leaves out tie cells, the RTL of commit 588e5c1 places at 52.9% (runs full-18 and
-full-19) and the current RTL at 53.2% (run full-21); by the floorplan
-check's count, 54.0% and 54.3%.
+full-19) and the current RTL at 53.2% (run full-22); by the floorplan
+check's count, 54.0% and 54.4%.
 
 ## Current design
 
-The RTL of commit 76548d8 is release 1.0's RTL (commit 5146dcd) with these
+The RTL of commit 9d16042 is release 1.0's RTL (commit 5146dcd) with these
 changes:
 
 - The tracker turns finished blobs into records in two three-cycle stages
@@ -108,6 +103,12 @@ changes:
 - Addresses in no row of the register map, and tree words 10 to 15, answer
   OKAY instead of DECERR, which release 1.1 was to carry on metal. axil_bresp[0]
   and axil_rresp[0] are therefore tied low.
+- The event FIFO's head comes from a register that holds the entry at the
+  read pointer, loaded with the entry that each cycle's push and pop leave
+  there, so the head is the same in every cycle as before and the labeler's
+  event decision starts at a register. Before it, 1.8 ns of the 8.33 ns
+  period went to the read pointer's fan-out and the FIFO's read
+  multiplexer on the paths that missed setup (`runs/full_pass_24.rst`).
 
 Cases `noise`, `lattice`, `nesting`, `separation`, `shortend`, `bankrace`,
 `teeth`, `arches`, `combs` and `unmapped` cover the changes, and the first
@@ -139,19 +140,22 @@ Figures name their run in `runs/runs.rst`. full-17 is the layout of the RTL
 before the shortcuts (commit 47024ba) from an empty build folder through
 three fix passes, with its sign-off run and our own checks on its final
 database. Its rows are closed or open for that layout only, since no
-layout of the current RTL exists. full-18 and full-19 are layouts of the
-RTL of commit 588e5c1; full-19's rows give the checks of its sign-off run
-that had ended when this was written. `bench` is sign-off's bench, coverage
-and mutants checks on commit 5e91a16 (the current RTL).
+finished layout of the current RTL exists. full-18 and full-19 are layouts
+of the RTL of commit 588e5c1; full-19's rows give the checks of its sign-off
+run that had ended. d980653 is the sign-off report of `make signoff` on a
+clean checkout of that commit (`runs/full_pass_24.rst`), full-22 to full-24
+are layouts of the current RTL that had not ended, and `bench` is sign-off's
+bench, coverage and mutants checks in CI on commit b453da4 (the current
+RTL).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | full-17: setup and recovery met in every mode and corner (setup slack +0.096 ns). full-19: setup missed by 0.922 ns in func and mbist at 191 endpoints, from the event FIFO to the lookup's entries | full-17, full-19 | open |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | full-17: setup and recovery met in every mode and corner (setup slack +0.096 ns). d980653's layout: setup missed by 0.327 ns in func and mbist at 148 endpoints, from the event FIFO to the lookup's clock gates. Current RTL: -0.51 ns after the clock tree (full-24), no sign-off yet | full-17, d980653, full-24 | open |
 | Hold at the fast corner | full-19: hold and removal met in every mode at both corners (slack check, 61 of 63 items, the two misses being setup); full-17 missed hold by 0.012 ns and removal in shift by 0.088 ns | full-19 | closed for full-19 |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
 | Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | in the constraints; sdc, constrained and exceptions checks pass | full-17 | closed for the constraints |
-| Utilization 52%, outline fixed at RTL freeze | current RTL: 54.3% at placement by the floorplan check (53.2% by the flow's count, run full-21), 0.3 points over the check's 2.0, listed in `signoff/pending`; RTL of commit 588e5c1: 54.0% (52.9% by the flow, full-19); die 5,217,376 um2 against at most 5,217,400 um2 | ci-place, full-21, full-19 | open |
-| Planned size (first estimate about 32,000 placed cells) | RTL of commit 588e5c1: 50,059 at placement, 61,208 after global routing and 63,958 after the last fix pass, without fill, decap, tap and tie cells (full-19); before the shortcuts 63,252 on the final database (full-17). Our targets check holds the final count to 64,000, twice the first estimate; sign-off's size check counts 39,957 logic cells against at most 96,000 (full-17) | full-19, full-17 | open for the current RTL |
+| Utilization 52%, outline fixed at RTL freeze | current RTL: 54.4% at placement by the floorplan check (53.2% by the flow's count, run full-22), 0.4 points over the check's 2.0, listed in `signoff/pending`; RTL of commit 588e5c1: 54.0% (52.9% by the flow, full-19); die 5,217,376 um2 against at most 5,217,400 um2 | ci-place, full-22, full-19 | open |
+| Planned size (first estimate about 32,000 placed cells) | current RTL: 51,349 at placement and 62,567 after global routing (full-24), no final database yet; RTL of commit 588e5c1: 50,059 at placement, 61,208 after global routing and 63,958 after the last fix pass, without fill, decap, tap and tie cells (full-19); before the shortcuts 63,252 on the final database (full-17). Our targets check holds the final count to 64,000, twice the first estimate; sign-off's size check counts 39,957 logic cells against at most 96,000 (full-17) | full-24, full-19, full-17 | open for the current RTL |
 | Tail under 156,000 core cycles | 85,785 | bench | closed |
 | Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | bench | closed |
 | Decap at least 5% of standard-cell area | 76,092 um2, 5.10% | full-17 | closed |
@@ -159,15 +163,15 @@ and mutants checks on commit 5e91a16 (the current RTL).
 | Static IR drop at most 2% at 1.25 times peak | 1.42% on VSS and 1.26% on VDD at 80.5 mW, the lanes-busy peak (at most 1.6% at peak) | full-17 | closed |
 | Zero antenna violations, DRC and LVS clean with fill | antennas, DRC with fill (3 of 3 items, 3,925 s) and LVS (15 of 15) pass | full-17 | closed |
 | Fill density | within the kit's density rules (sign-off's DRC, which runs the kit's density deck) | full-17 | closed |
-| SRAM clocks about 0.9 ns ahead of the registers | full-19: 14 of 15 within 0.9 +- 0.2 ns at slow (0.760 to 0.967 ns early, RL0 0.921 ns after the fix stage moved its tap); DS4 0.614 ns early, no better tap within reach. full-17: TR2 and TR3 out | full-19 | open |
-| Clock slew and port skew | full-19: clock slew and port skew in func and mbist pass; core_clk's port skew in shift 1.742 ns against at most 1.2 ns at 9 of 5,688 registers reset from the ports (clocks check, 32 of 33 items). full-17: port skew 1.638 ns in func, slew 229.7 ps | full-19 | open |
+| SRAM clocks about 0.9 ns ahead of the registers | full-19: 14 of 15 within 0.9 +- 0.2 ns at slow (0.760 to 0.967 ns early, RL0 0.921 ns after the fix stage moved its tap); DS4 0.614 ns early, no better tap within reach. Current RTL: DS4 0.519 ns early after the clock tree (full-24), its buffer 370 um from its pins, which the fix stage now moves back; not yet run. full-17: TR2 and TR3 out | full-19, full-24 | open |
+| Clock slew and port skew | d980653's layout: core_clk's port skew 0.503 ns in func and mbist at one of 82 port registers (against 0.5) and 1.528 ns in shift at 9 of 5,700 registers reset from the ports (against 1.2). full-19: clock slew and port skew in func and mbist pass, shift 1.742 ns. full-17: port skew 1.638 ns in func, slew 229.7 ps | d980653, full-19 | open |
 | Slew, capacitance and fanout | full-19: pass (electrical, 28 of 28 items); full-17 had fanout 11 and 9 at two clock buffers | full-19 | closed for full-19 |
 | Scan shift through all eight chains on the final netlist | 8 chains of 1,440 and 1,441 flops shifted at 25 MHz through the final netlist | full-17 | closed |
 | BIST on the final netlist | 5,133 core cycles to mbist_done, a stuck-at cell found in each of the 15 macros | full-17 | closed |
 | Four-state reset simulation | 21 control bits known 233 core cycles after reset, on the RTL and the final netlist | full-17 | closed |
-| Testbench passes on RTL and netlists | RTL: 17 of 17 items on commit 5e91a16; gate-level simulations in sign-off (gatesim, 24 of 24) pass on full-17's netlist, not yet run on a netlist of the shortcuts | bench, full-17 | open for the current netlist |
-| Mutants | 28 of 30 overall, 17 of 20 in control logic on commit 5e91a16; survivors 17, 96, 102 and 104 proved equivalent by `make mutant-proofs` on the same commit, survivor 26 (the step count of a walk whose first step jumps held at one) neither caught nor proved | bench | open |
-| Coverage 90% lines and branches | 98.9% of lines and 96.5% of branches (coverage check, 3 of 3 items) | bench | closed |
+| Testbench passes on RTL and netlists | RTL: 17 of 17 items on commit b453da4; gate-level simulations in sign-off (gatesim, 24 of 24) pass on full-17's netlist, not yet run on a netlist of the current RTL | bench, full-17 | open for the current netlist |
+| Mutants | 28 of 30 overall, 17 of 20 in control logic on commit b453da4, the same survivors as on commit 5e91a16; survivors 17, 96, 102 and 104 proved equivalent by `make mutant-proofs` on commit 5e91a16 (not run again on the current RTL, whose change since lies in the front end's FIFO, in none of their files), survivor 26 (the step count of a walk whose first step jumps held at one) neither caught nor proved | bench | open |
+| Coverage 90% lines and branches | 99.0% of lines and 96.6% of branches (coverage check, 3 of 3 items) | bench | closed |
 | Hand-off views read back | pass: netlist, LEF, GDS, the three SPEF files and the Liberty models against the block at each corner | full-17 | closed |
 
 ## Layout of the repository
@@ -202,16 +206,16 @@ It runs the model's self-test and a fresh generation of the cases, then
 `signoff run signoff/lyssa_lpd.toml --only lock,design,bench,mutants,coverage`, the
 flow through detailed placement with a check of every mode's constraints,
 `signoff run --early` on the placed database, and the floorplan check with its
-self-test. It took 19 min on a clean clone of commit 039ce15, at low
-priority beside full-19's ECO stage.
+self-test. It took about 17 min on a clean clone of commit b453da4, at low
+priority beside a layout run.
 
 The full flow and sign-off:
 
     make signoff
 
 It builds every stage from synthesis to the filled GDS (`make synth floorplan
-pdn global-place place scan cts global-route detail-route eco fix fix-again
-fix-last fix-hold final`,
+pdn global-place place scan cts global-route detail-route eco fix fix-last
+fix-hold final`,
 outputs in `build/flow/`) and the hand-off views (`make views`), runs
 `signoff run signoff/lyssa_lpd.toml` with `--record`, and then the own checks
 and their self-tests (`make checks checks-selftest`): scan shift through all
@@ -222,8 +226,9 @@ check. It takes hours. A stage runs again only when the content of its
 inputs changes. `make mutant-proofs` runs the mutant equivalence proofs
 outside CI (about 4 minutes). `make crossing-slack` reports the worst setup
 and hold slack between core_clk and axi_clk at slow and fast on the final
-database with the views' parasitics, for the integration notes. `LANES`, `THREADS`, `ROUTE_THREADS` and the
-core size are make variables.
+database with the views' parasitics, for the integration notes. `LANES`, `THREADS` (4), `ROUTE_THREADS` (14,
+for detailed routing, the ECO and the fix stages) and the core size are make variables, and a layout repeats
+exactly only at the same thread counts.
 
 `make floorplan-png` draws the floorplan picture, `build/flow/floorplan.png`,
 from the final database without fill: the die and core outline, each SRAM
@@ -243,7 +248,7 @@ does not apply.
 
 Closed for the current design: the specification (`doc/plan.rst`,
 `doc/interface.rst`), the design review table (`doc/design_review.rst`,
-three reviews), the RTL of every unit at commit 76548d8, the reference
+three reviews), the RTL of every unit at commit 9d16042, the reference
 model and twenty-four testbench cases in twelve runs, which pass on the
 RTL, coverage, the constraints of the three modes and the die area. On
 full-17's layout of the RTL before the shortcuts: setup and recovery in
@@ -261,32 +266,27 @@ decap, spares and 14 of the 15 SRAM clock offsets.
 
 Open:
 
-- Utilization. The shortcut words add 15,042 um2 of cells at placement,
-  which takes the floorplan check's count from 54.0% of the core to 54.3%
-  against 52% +- 2.0 points in the outline fixed at RTL freeze. The item
+- Utilization. The shortcut words add 15,042 um2 of cells at placement and
+  the event FIFO's head register 3,316 um2 at synthesis, which takes the
+  floorplan check's count from 54.0% of the core to 54.4% against 52% +-
+  2.0 points in the outline fixed at RTL freeze. The item
   stands in `signoff/pending`, where the floorplan check reads it as open
   (and fails should it be met while listed).
-- A layout of the current RTL. Its two trial layouts (full-20 and full-21,
-  `runs/lookup_words.rst`) were stopped in their clock tree stage so that
-  full-19, the layout of the RTL of commit 588e5c1, could finish within
-  the session. full-21 placed at -1.78 ns, on a placement detour from
-  `u_regs.tree_req` to TR4's write register; the lookup's entries stood at
-  -0.39 ns.
-- full-19's sign-off (`runs/full_pass_19.rst`): setup (-0.922 ns), and
-  core_clk's port skew in shift (1.742 ns at nine registers reset from the
-  ports, DS4's read address among them); DRC, LVS, power and IR drop had
-  not ended. DS4's SRAM clock is 0.614 ns early against 0.9 +- 0.2 ns, with
-  no better tap within reach.
-- Setup. The flow, with Liberty revision 0.1.4, reads the paths of about
-  33 to 46 cells from the event FIFO through the labeler's event decision
-  to the lookup's entries and their clock gates at -1.75 ns after global
-  routing in full-18 and full-19, and at -1.21 ns after full-19's fix stage
-  (full-17: -0.93 ns after global routing, -0.27 ns after its fix stage and
-  +0.096 ns at sign-off). The fix stage's repair, which only sizes cells
-  up, leaves them where they are. A register at the event FIFO's output
-  would take the FIFO's read multiplexer off these paths; that RTL change
-  is not made, and the current RTL's shortcut compare adds one multiplexer
-  level in front of `entry_addr`.
+- A layout of the current RTL through sign-off. full-24 (flow of commit
+  dc299e4) had reached detailed routing when this was written. The layout
+  of commit d980653 failed sign-off on setup (-0.327 ns, from the event
+  FIFO to the lookup's clock gates) and on core_clk's port skew (0.503 ns
+  in func and mbist at `u_labeler.u_mt.u_collar.count[2]`, 1.528 ns in
+  shift at DS4's read address registers). The head register, the clock
+  tree stage's late shift gates, the fix stage's early port registers and
+  late gates, and DS4's buffer move are the changes for these items
+  (`runs/full_pass_24.rst`); none has been judged by sign-off yet. The
+  global route stage now routes every net again after its repair and
+  leaves antennas to the detailed routing stage, after its incremental
+  updates stalled in full-22 and full-23.
+- full-19's sign-off (`runs/full_pass_19.rst`) did not end: setup
+  (-0.922 ns) and core_clk's port skew in shift (1.742 ns) failed; DRC,
+  LVS, power and IR drop had not ended.
 - Mutant 26 survives: the step count of a walk whose first read steps to a
   shortcut's word is held at one, so the walk records nothing when it ends
   at that shortcut's root. That record would only renew the shortcut it
@@ -296,10 +296,10 @@ Open:
   mutant-proofs` proves all four equivalent under the conditions written
   beside them in `tests/equiv/prove_mutants.py`.
 - The cell count. full-19's final database has 63,958 cells by our
-  targets check, against its 64,000, and the current RTL places 854 more
-  cells than the RTL of commit 588e5c1 (full-21 against full-19), so its
-  layout will likely pass the ceiling (sign-off's own size check counts
-  logic cells against 96,000). The clock tree's 758 dummy loads and 6,842
+  targets check, against its 64,000. The current RTL's layout has 62,567
+  after global routing (full-24; full-19 had 61,208 there), so the ECO and
+  fix stages' hold and repair cells may take it over the ceiling
+  (sign-off's own size check counts logic cells against 96,000). The clock tree's 758 dummy loads and 6,842
   delay cells for hold were the largest groups besides the logic in
   full-18.
 - The event rule's bounds have little margin. Cases `nesting` and
@@ -311,9 +311,9 @@ Open:
   (teeth, noise, lattice, nesting, separation and arches with 300 or 600 ps
   of jitter, passing) were made by hand before the shortcut words and are
   not among its twelve runs.
-- The bench's runs take 55 s in all on the current RTL, over the 40 s that
-  sign-off notes as its budget (`combs` adds about 7 s to two runs), which
-  makes gate-level simulation and the mutants check slower.
+- The bench's runs took 41 s in all in CI on commit b453da4, over the 40 s
+  that sign-off notes as its budget (`combs` adds about 7 s to two runs),
+  which makes gate-level simulation and the mutants check slower.
 - The Liberty revision (`runs/timing_gap.rst`). Sign-off times the standard
   cells with revision 0.1.3 of the kit's Liberty, from the OpenROAD flow's
   platform folder, and the flow with the kit's own revision 0.1.4, which
