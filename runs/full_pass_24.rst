@@ -132,6 +132,17 @@ routing, and the clock nets' routes of the second are others. d980653's
 stage had ended at -1.87 ns and -0.39 ns. The ECO stage repairs on the
 extracted detailed routes, and the fix passes after it repair hold.
 
+Detailed routing
+----------------
+
+full-24's detailed routing stage ran from 07:15 to 07:58 on 14 threads. The
+router ended with no violations, and the antenna repair on its routes took
+the nets over the ratio from 326 to 19, 6 and 0 in three rounds with 767,
+34 and 13 diodes, with no violations left after each reroute. d980653's
+global route stage had mended its 291 antenna nets with 332 jumpers and 91
+diodes; here the 814 diodes of the detailed routing stage count against the
+targets check's ceiling of 64,000 cells.
+
 Runs
 ----
 
