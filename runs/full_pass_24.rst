@@ -143,6 +143,30 @@ global route stage had mended its 291 antenna nets with 332 jumpers and 91
 diodes; here the 814 diodes of the detailed routing stage count against the
 targets check's ceiling of 64,000 cells.
 
+ECO stage
+---------
+
+full-24's ECO stage started at 07:58 and failed at 08:53. On the detailed
+routes' extraction it read setup at -3.43 ns, and its setup repair left
+-2.374 ns (81 endpoints) at the result queue's output registers
+(``u_result_out.res_tdata[62]`` from ``queue_read[0]``), a path that
+placement estimates put at +3.96 ns, so its routed wires are long; that was
+not looked into further. Hold repair added 858 buffers (hold at fast from
+-1.498 ns to +0.100 ns), and the stage added 2,351 cells in all. Its global
+routing with the 4,366 clock nets' routes kept stopped after 65 extra rounds
+with gcells over, and the stage failed on it::
+
+    Metal2          300229        121038           40.32%             1 /  1 / 206
+    Metal5         1028976        176866           17.19%             3 /  0 / 124
+    Total          2860350        729117           25.49%             8 /  3 / 593
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+full-19's ECO had converged in 78 rounds with no overflow. full-24 carries
+the 814 diodes of its detailed routing stage and about 1,000 more cells
+from the hold repairs than d980653's layout; which of these fills the
+gcells over was not read from the congestion report before this was
+written.
+
 Runs
 ----
 
@@ -152,7 +176,7 @@ Run             Commit                                   Reached
 d980653-repro   d980653                                  stopped in detailed routing (04:01)
 full-22         5509302 (head register), db770ad         stopped in the global route stage (06:07)
 full-23         77de710, cae9d2d, 863b335 (from CTS)     stopped in the global route stage (07:15)
-full-24         dc299e4 (from full-23's CTS database)    see ``runs.rst``
+full-24         dc299e4 (from full-23's CTS database)    failed in the ECO stage on overflow (08:53)
 ==============  =======================================  ===========================================
 
 All four ran ``make final`` with THREADS=4, full-22 with ROUTE_THREADS=8
@@ -164,8 +188,9 @@ database.
 What is not done
 ----------------
 
-No layout of this RTL has reached sign-off. full-24 had not ended when this
-was written; its rows in ``runs.rst`` are the stages that had. Setup,
-the three port skew items and DS4's SRAM clock are therefore open, and the
-changes above have been tried only on the databases named, with the
-flow's own estimates or extraction, not with sign-off's.
+No layout of this RTL has reached sign-off. full-24 failed in its ECO
+stage's global routing, so setup, the three port skew items and DS4's SRAM
+clock are open, and the changes above have been tried only on the
+databases named, with the flow's own estimates or extraction, not with
+sign-off's. The ECO's overflow and the result queue's routed paths are the
+next things to read.

@@ -138,6 +138,8 @@ full-22            5509302    4      place   -0.62       -41.4   not run     n/a
 full-22            5509302    4      cts     -0.51       -6.5    +0.05       n/a   not run  59,833
 full-23            (21)       4      cts     -0.51       -6.5    +0.05       n/a   not run  59,838
 full-24            dc299e4    4      groute  -1.54 (22)  -113.8  -2.04 (22)  0     n/a      62,567
+full-24            dc299e4    4      droute  n/a         n/a     n/a         n/a   0        63,381 (23)
+full-24            dc299e4    4      eco     -2.37 (24)  n/a     +0.10 (24)  593   n/a      n/a (24)
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (16) Commit a00a66d with the two clock-tree fixes of commit faf61cd in its
@@ -199,9 +201,11 @@ full-23 takes full-22's scan database and runs the clock tree stage of
 commit 77de710; its global route stage, with commits cae9d2d and 863b335,
 was stopped in antenna repair. (22) full-24 takes full-23's clock tree
 database and runs the global route stage of commit dc299e4 and the later
-stages with ROUTE_THREADS=14; the row is the stage's last timing on the
-second routing's estimates. Its later stages had not ended when this was
-written.
+stages with ROUTE_THREADS=14; the groute row is the stage's last timing on
+the second routing's estimates. (23) 62,567 cells and the 814 diodes of the
+stage's antenna repair. (24) The ECO's repair on the detailed routes'
+extraction; its global routing then left 593 gcells over and the stage
+failed (``full_pass_24.rst``).
 
 eco1-trial is release 1.1's layout stage on full-14's routed database taken
 through the finishing stage, timed in func mode by ``flow/report_timing.tcl``

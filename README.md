@@ -22,10 +22,12 @@ event FIFO's head, which takes the FIFO's read multiplexer off those paths,
 and the clock tree and fix stages now hang late clock gates above
 registers reset from the ports, move early port registers later and put
 DS4's SRAM clock buffer back beside its pins. The current RTL has no
-finished layout. Its run full-24, with the flow of commit dc299e4, had
-reached its detailed routing stage when this was written, at 07:20 on 28
-December, with setup at -0.51 ns (TNS -6.5 ns) after the clock tree, against
--1.12 ns (TNS -114.3 ns) for d980653's RTL.
+finished layout. Its run full-24, with the flow of commit dc299e4, read
+setup at -0.51 ns (TNS -6.5 ns) after the clock tree, against -1.12 ns
+(TNS -114.3 ns) for d980653's RTL, routed with no violations and no
+antenna left, and then failed in its ECO stage: the ECO's global routing
+left 593 gcells over, and its repair had left -2.37 ns on the result
+queue's routed output paths.
 
 Run full-19 (`runs/full_pass_19.rst`) laid out the RTL of commit 588e5c1,
 before the shortcut words; its sign-off run did not end, and its checks that
@@ -150,12 +152,12 @@ RTL).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | full-17: setup and recovery met in every mode and corner (setup slack +0.096 ns). d980653's layout: setup missed by 0.327 ns in func and mbist at 148 endpoints, from the event FIFO to the lookup's clock gates. Current RTL: -0.51 ns after the clock tree (full-24), no sign-off yet | full-17, d980653, full-24 | open |
+| Core clock 120 MHz at slow, 1.08 V, 125 C with OCV | full-17: setup and recovery met in every mode and corner (setup slack +0.096 ns). d980653's layout: setup missed by 0.327 ns in func and mbist at 148 endpoints, from the event FIFO to the lookup's clock gates. Current RTL: -0.51 ns after the clock tree, -2.37 ns after the ECO's repair on the detailed routes (full-24, which failed in its ECO), no sign-off | full-17, d980653, full-24 | open |
 | Hold at the fast corner | full-19: hold and removal met in every mode at both corners (slack check, 61 of 63 items, the two misses being setup); full-17 missed hold by 0.012 ns and removal in shift by 0.088 ns | full-19 | closed for full-19 |
 | Uncertainty 250 ps setup, 50 ps hold | in the constraints of all three modes | ci-place | closed for the constraints |
 | Port budgets (pixels 5.0 ns in, AXI4-Lite 8.0 ns, results 3.75 ns) | in the constraints; sdc, constrained and exceptions checks pass | full-17 | closed for the constraints |
 | Utilization 52%, outline fixed at RTL freeze | current RTL: 54.4% at placement by the floorplan check (53.2% by the flow's count, run full-22), 0.4 points over the check's 2.0, listed in `signoff/pending`; RTL of commit 588e5c1: 54.0% (52.9% by the flow, full-19); die 5,217,376 um2 against at most 5,217,400 um2 | ci-place, full-22, full-19 | open |
-| Planned size (first estimate about 32,000 placed cells) | current RTL: 51,349 at placement and 62,567 after global routing (full-24), no final database yet; RTL of commit 588e5c1: 50,059 at placement, 61,208 after global routing and 63,958 after the last fix pass, without fill, decap, tap and tie cells (full-19); before the shortcuts 63,252 on the final database (full-17). Our targets check holds the final count to 64,000, twice the first estimate; sign-off's size check counts 39,957 logic cells against at most 96,000 (full-17) | full-24, full-19, full-17 | open for the current RTL |
+| Planned size (first estimate about 32,000 placed cells) | current RTL: 51,349 at placement, 62,567 after global routing and 63,381 with the detailed routing stage's diodes (full-24), no final database; RTL of commit 588e5c1: 50,059 at placement, 61,208 after global routing and 63,958 after the last fix pass, without fill, decap, tap and tie cells (full-19); before the shortcuts 63,252 on the final database (full-17). Our targets check holds the final count to 64,000, twice the first estimate; sign-off's size check counts 39,957 logic cells against at most 96,000 (full-17) | full-24, full-19, full-17 | open for the current RTL |
 | Tail under 156,000 core cycles | 85,785 | bench | closed |
 | Scoring within 5% of 262,144 / LANES | 65,557 (ratio 1.0003) | bench | closed |
 | Decap at least 5% of standard-cell area | 76,092 um2, 5.10% | full-17 | closed |
@@ -273,7 +275,10 @@ Open:
   stands in `signoff/pending`, where the floorplan check reads it as open
   (and fails should it be met while listed).
 - A layout of the current RTL through sign-off. full-24 (flow of commit
-  dc299e4) had reached detailed routing when this was written. The layout
+  dc299e4) failed in its ECO stage on global routing overflow (593 gcells
+  over after 65 extra rounds, with the clock routes kept), after a setup
+  repair that left -2.37 ns at the result queue's output registers, whose
+  routed wires are long and were not looked into. The layout
   of commit d980653 failed sign-off on setup (-0.327 ns, from the event
   FIFO to the lookup's clock gates) and on core_clk's port skew (0.503 ns
   in func and mbist at `u_labeler.u_mt.u_collar.count[2]`, 1.528 ns in
@@ -297,8 +302,9 @@ Open:
   beside them in `tests/equiv/prove_mutants.py`.
 - The cell count. full-19's final database has 63,958 cells by our
   targets check, against its 64,000. The current RTL's layout has 62,567
-  after global routing (full-24; full-19 had 61,208 there), so the ECO and
-  fix stages' hold and repair cells may take it over the ceiling
+  after global routing (full-24; full-19 had 61,208 there) and 63,381 with
+  its detailed routing stage's 814 diodes, and its ECO added 2,351 cells
+  before it failed, so the ceiling will likely not hold
   (sign-off's own size check counts logic cells against 96,000). The clock tree's 758 dummy loads and 6,842
   delay cells for hold were the largest groups besides the logic in
   full-18.
