@@ -166,7 +166,9 @@ foreach net [$block getNets] {
 }
 set restored [restore_routed_wires $out/8_detail_route.odb $touched]
 puts "eco: wires of [dict size $touched] nets taken up, [dict size $kept] clock nets kept, $restored wires restored"
-foreach {layer adjustment} $route_layer_adjustments {
+# The vertical layers keep the global route stage's smaller reserve (route_vertical_adjustments there)
+set route_vertical_adjustments {Metal2 0.5 Metal4 0.05}
+foreach {layer adjustment} [dict merge $route_layer_adjustments $route_vertical_adjustments] {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 # The rerouting rounds stop at their limit or as soon as no gcell is over. Metal5 keeps half the reserve of the routing

@@ -252,7 +252,14 @@ puts [format "spares: %d groups, %d cells, %.2f%% of %d instances, %d cells beyo
 
 # Global routing
 # Metal2 and Metal3 carry the cells' pin access and lose more capacity than the upper layers
-foreach {layer adjustment} $route_layer_adjustments {
+# The vertical layers keep less reserve here than route_layer_adjustments gives: Metal2 0.5 and Metal4 0.05
+# (route_vertical_adjustments). East of the tree store's macros, which block Metal2 to Metal4, the strip of about
+# 210 um to the die edge holds the result queue, the registers and the port logic, and every vertical route of that
+# side has to pass through it. With 0.65 and 0.15, the second global routing of full-24's repaired database sent 29
+# of the strip's 4,101 nets, 15 of them clock nets, more than 300 um beyond their pins' box, up to 1.8 mm round the
+# macros, and the detailed routes followed; with 0.5 and 0.05 none (14 rounds, 6.73 m of wire against 7.07 m).
+set route_vertical_adjustments {Metal2 0.5 Metal4 0.05}
+foreach {layer adjustment} [dict merge $route_layer_adjustments $route_vertical_adjustments] {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 # Any overflow left after the rerouting rounds stops the stage. Routes between the tree store's zones must go round
