@@ -27,7 +27,12 @@ setup at -0.51 ns (TNS -6.5 ns) after the clock tree, against -1.12 ns
 (TNS -114.3 ns) for d980653's RTL, routed with no violations and no
 antenna left, and then failed in its ECO stage: the ECO's global routing
 left 593 gcells over, and its repair had left -2.37 ns on the result
-queue's routed output paths.
+queue's routed output paths. Both came from global routes that left the
+strip east of the tree store's macros and went round them, up to 1.8 mm
+for nets whose pins lie within 0.6 mm (`runs/full_pass_25.rst`). Commit
+4aace05 lowers the reserve of the vertical layers in the global route and
+ECO stages, which on full-24's repaired database left no such detour;
+run full-25 takes it from full-24's clock tree database.
 
 Run full-19 (`runs/full_pass_19.rst`) laid out the RTL of commit 588e5c1,
 before the shortcut words; its sign-off run did not end, and its checks that
@@ -277,8 +282,13 @@ Open:
 - A layout of the current RTL through sign-off. full-24 (flow of commit
   dc299e4) failed in its ECO stage on global routing overflow (593 gcells
   over after 65 extra rounds, with the clock routes kept), after a setup
-  repair that left -2.37 ns at the result queue's output registers, whose
-  routed wires are long and were not looked into. The layout
+  repair that left -2.37 ns at the result queue's output registers. Both
+  come from global routes of the strip east of the tree store that go
+  round its macros (a clock repeater net of 220 um with 1.42 ns, a data
+  net of 320 um with 552 fF); commit 4aace05 gives Metal2 and Metal4 less
+  reserve in global routing, tried on global routes only, and run full-25
+  with it had not ended when this was written (`runs/full_pass_25.rst`).
+  The layout
   of commit d980653 failed sign-off on setup (-0.327 ns, from the event
   FIFO to the lookup's clock gates) and on core_clk's port skew (0.503 ns
   in func and mbist at `u_labeler.u_mt.u_collar.count[2]`, 1.528 ns in
