@@ -121,4 +121,12 @@ and the worst hold pin DS4's ``A_DIN[24]`` at both corners. The global
 route stage checks antennas on its routes only and found 292 nets, which
 the detailed routing stage repairs.
 
-STATE_AT_LANDING
+What is not done
+----------------
+
+The detailed routing stage started at 14:33 with 14 threads; its first
+iteration had 827 violations at 70% when this was written. Nothing of
+full-25 after the global route stage has been judged: the detailed routes'
+detours, the ECO's global routing, setup, hold, the port skew items and
+DS4's SRAM clock are open, and sign-off has not run. The layout picture of
+this run's clock tree database is ``floorplan_24.png`` (the same database).
