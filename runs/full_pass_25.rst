@@ -121,12 +121,20 @@ and the worst hold pin DS4's ``A_DIN[24]`` at both corners. The global
 route stage checks antennas on its routes only and found 292 nets, which
 the detailed routing stage repairs.
 
+The detailed routing stage (14 threads) ended at 15:17: no violations,
+5,332,357 um of routed signal and clock wire (full-24: 5,546,650 um), 841
+diodes in five antenna rounds (283, 29, then a few nets), and one net still
+over the antenna ratio after the fifth round (full-24: none). 131 nets are
+routed more than 500 um longer than half their pins' box (full-24: 221); the
+longest detour is 1.9 mm on a net of 1.0 mm that crosses the tree store,
+and none of the strip's 4 mm detours is left.
+
 What is not done
 ----------------
 
-The detailed routing stage started at 14:33 with 14 threads; its first
-iteration had 827 violations at 70% when this was written. Nothing of
-full-25 after the global route stage has been judged: the detailed routes'
-detours, the ECO's global routing, setup, hold, the port skew items and
-DS4's SRAM clock are open, and sign-off has not run. The layout picture of
-this run's clock tree database is ``floorplan_24.png`` (the same database).
+The ECO stage started at 15:17 and was stopped unfinished when this session
+ended. Nothing of full-25 after detailed routing has been judged: the
+antenna net left, the ECO's global routing, setup, hold, the port skew items
+and DS4's SRAM clock are open, and sign-off has not run. The layout picture
+of this run's clock tree database is ``floorplan_24.png`` (the same
+database).

@@ -141,6 +141,7 @@ full-24            dc299e4    4      groute  -1.54 (22)  -113.8  -2.04 (22)  0  
 full-24            dc299e4    4      droute  n/a         n/a     n/a         n/a   0        63,381 (23)
 full-24            dc299e4    4      eco     -2.37 (24)  n/a     +0.10 (24)  593   n/a      n/a (24)
 full-25            4aace05    4      groute  -0.92 (25)  -101.0  -0.33 (25)  0     n/a      62,391
+full-25            4aace05    4      droute  n/a         n/a     n/a         n/a   1        63,232 (26)
 =================  =========  =====  ======  ==========  ======  ==========  ====  =======  ================
 
 (16) Commit a00a66d with the two clock-tree fixes of commit faf61cd in its
@@ -211,7 +212,9 @@ database and runs the global route stage of commit 4aace05 (less reserve
 on Metal2 and Metal4) with THREADS=4; the row is the stage's last timing,
 setup and hold at slow on the second routing's estimates (hold at fast
 -0.32 ns), with the stage in 10 minutes against full-24's 83
-(``full_pass_25.rst``).
+(``full_pass_25.rst``). (26) 62,391 cells and the detailed routing
+stage's 841 diodes; one net stays over the antenna ratio after five rounds.
+The ECO stage was stopped unfinished.
 
 eco1-trial is release 1.1's layout stage on full-14's routed database taken
 through the finishing stage, timed in func mode by ``flow/report_timing.tcl``

@@ -32,7 +32,9 @@ strip east of the tree store's macros and went round them, up to 1.8 mm
 for nets whose pins lie within 0.6 mm (`runs/full_pass_25.rst`). Commit
 4aace05 lowers the reserve of the vertical layers in the global route and
 ECO stages, which on full-24's repaired database left no such detour;
-run full-25 takes it from full-24's clock tree database.
+run full-25 took it from full-24's clock tree database through detailed
+routing (setup -0.92 ns after its global route stage, against -1.54 ns) and
+was stopped in its ECO stage unfinished.
 
 Run full-19 (`runs/full_pass_19.rst`) laid out the RTL of commit 588e5c1,
 before the shortcut words; its sign-off run did not end, and its checks that
@@ -286,8 +288,10 @@ Open:
   come from global routes of the strip east of the tree store that go
   round its macros (a clock repeater net of 220 um with 1.42 ns, a data
   net of 320 um with 552 fF); commit 4aace05 gives Metal2 and Metal4 less
-  reserve in global routing, tried on global routes only, and run full-25
-  with it had not ended when this was written (`runs/full_pass_25.rst`).
+  reserve in global routing; run full-25 with it routed in detail with no
+  violations, 131 nets over 500 um of detour against 221 and one antenna
+  net left, and was stopped in its ECO stage unfinished
+  (`runs/full_pass_25.rst`).
   The layout
   of commit d980653 failed sign-off on setup (-0.327 ns, from the event
   FIFO to the lookup's clock gates) and on core_clk's port skew (0.503 ns
