@@ -132,7 +132,7 @@ and none of the strip's 4 mm detours is left.
 What is not done
 ----------------
 
-The ECO stage started at 15:17 and was stopped unfinished when this session
+The ECO stage started at 15:17 and was stopped unfinished when work on it
 ended. Nothing of full-25 after detailed routing has been judged: the
 antenna net left, the ECO's global routing, setup, hold, the port skew items
 and DS4's SRAM clock are open, and sign-off has not run. The layout picture
